@@ -1,0 +1,68 @@
+# Both clocks come from the tester at 20 MHz, and capture pulses one of them at a time.
+
+# clk_core
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_sys
+create_clock -name clk_sys -period 50.0 [get_ports clk_sys]
+set_clock_uncertainty -setup 0.5 [get_clocks clk_sys]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_sys]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan capture, with the reset bypass and the forced clock gates in use
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# pad drivers and board load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# clock of the last register of each chain, chain 0 first
+set chain_tails {clk_sys clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
+
+# singles ports, which feed the receivers in capture
+set singles [get_ports {rx0_data[*] rx0_valid rx1_data[*] rx1_valid}]
+set_input_delay -clock clk_sys -max 10.0 $singles
+set_input_delay -clock clk_sys -min 2.0 $singles
+
+# pair port, of which pair_data[7:0] are the scan outputs
+set pair_outputs [get_ports {pair_data[8] pair_data[9] pair_data[10] pair_data[11] pair_data[12] pair_data[13] pair_data[14] pair_data[15] pair_valid}]
+set_input_delay -clock clk_sys -max 9.0 [get_ports pair_stall]
+set_input_delay -clock clk_sys -min 0.0 [get_ports pair_stall]
+set_output_delay -clock clk_sys -max 8.0 $pair_outputs
+set_output_delay -clock clk_sys -min 0.0 $pair_outputs
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [lindex $chain_tails $chain]
+  set_output_delay -clock $clock -max 8.0 [get_ports "pair_data\[$chain\]"]
+  set_output_delay -clock $clock -min 0.0 [get_ports "pair_data\[$chain\]"]
+}
+
+# The first stage of each synchronizer samples a signal of the other clock, so its input is
+# bounded to one core period from the launching register and has no hold check.
+set first_stages [get_pins -hierarchical {*stage1*/D}]
+set_max_delay 7.142 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# A fifo word stays unchanged from its write until well after its Gray pointer has been
+# synchronized, so the read path from storage is bounded like a synchronizer input.
+set rx_words [get_cells -hierarchical {*u_rx_fifo*storage*}]
+set pair_words [get_cells -hierarchical {*u_pair_fifo*storage*}]
+set_max_delay 7.142 -ignore_clock_latency -from $rx_words -to [get_clocks clk_core]
+set_max_delay 7.142 -ignore_clock_latency -from $pair_words -to [get_clocks clk_sys]
+set_false_path -hold -from $rx_words -to [get_clocks clk_core]
+set_false_path -hold -from $pair_words -to [get_clocks clk_sys]
+
+# In test mode the reset synchronizers pass rst_n straight to every register, and the
+# tester changes it only between shift and capture, so it is bounded to one core period
+# and has no removal check.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,19 @@
+=============
+Kokum-CP Docs
+=============
+
+Kokum-CP is a PET coincidence processor in IHP SG13G2. Its documents are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Contents
+   * - Kokum-CP Specification
+     - the design, clocks, resets and modes, data flow, memories, the derived sizes and margins,
+       floorplan, power grid, clock trees, test and verification
+   * - Kokum-CP Interface
+     - pins, word formats, registers, resets, memory BIST and the outcome where requests meet
+   * - Kokum-CP Design Review
+     - the faults found in the specification before design work, their fixes and the runs that
+       cover them

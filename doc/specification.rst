@@ -1,0 +1,868 @@
+======================
+Kokum-CP Specification
+======================
+
+Design
+======
+
+Kokum-CP is the coincidence processor of a whole-body PET scanner. One part serves one scanner
+and is fed by the two half-ring singles concentrators. It corrects each single with a
+per-half-module calibration, merges the two streams in time order and gathers the singles into
+coincidence windows. Each candidate pair of a window is scored on time difference, energy and
+field of view, a programmed policy resolves windows with more than one accepted pair, and the
+pairs leave on a third 16-bit port as 48-bit records. The host configures the chip with packets
+on port 0, and each packet is answered by a record in the pair stream.
+
+The chip is built in IHP SG13G2 with about 30,000 standard cells, nine single-port SRAM macros
+and 73 pads. The core logic runs on ``clk_core`` at 140 MHz and the ports on ``clk_sys`` at
+50 MHz.
+
+The design is implemented flat, as one level named ``kokum_cp``, in one OpenROAD-flow-scripts
+run with the project's floorplan, pad, power-grid, scan, clock and repair scripts as Tcl hooks.
+The top module ``kokum_cp`` contains the 73 pad cells, the scan output multiplexers and one
+instance ``u_core`` of ``kokum_core``, which holds all other logic and the macros. At this size a
+partition would add abstracts, a shared IR-drop budget and flat-timing scripts without
+shortening any run.
+
+What is seen at the pins and registers, with the word formats and the effect of each reset, is
+specified in the document Kokum-CP Interface.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Period in func and mbist
+     - Period in shift and capture
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - south
+     - 7.142 ns (140 MHz)
+     - 50 ns
+     - 0.2 / 0.05 ns
+   * - ``clk_sys``
+     - south
+     - 20 ns (50 MHz)
+     - 50 ns
+     - 0.5 / 0.05 ns
+
+The two clocks are asynchronous to each other in func and mbist. Each crossing passes a
+``synchronizer`` wrapper or an ``async_fifo`` with Gray pointers. Each crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period with a false path for hold, in
+every mode. In shift both clocks come from the tester at 20 MHz and in phase. Capture pulses one
+clock at a time, so the crossings keep their functional constraints there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Means
+   * - singles and packets of port 0 and port 1
+     - sys to core
+     - ``u_rx_fifo0`` and ``u_rx_fifo1``, 8 entries each
+   * - pair records and configuration responses
+     - core to sys
+     - ``u_pair_fifo``, 16 entries
+   * - flush request and its sys-reset bit
+     - core to sys
+     - ``synchronizer``
+   * - flush acknowledge
+     - sys to core
+     - ``synchronizer``
+   * - MBIST_SELECT to the receivers
+     - core to sys
+     - ``synchronizer``
+   * - receiver drop events, as toggles
+     - sys to core
+     - ``synchronizer``
+   * - ``rst_n`` and the soft reset pulses
+     - pad to each domain
+     - ``reset_synchronizer``
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a ``reset_synchronizer`` in each
+domain. Each domain has a hard reset, released from ``rst_n`` alone, and a logic reset, which a
+soft reset pulse also asserts. The synchronizers release two edges of their own clock after their
+input rises. In ``test_mode`` all four pass ``rst_n`` straight through, so the tester controls
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Output
+     - Input
+     - Resets
+   * - ``u_reset_core_hard``
+     - ``rst_core_n``
+     - ``rst_n``
+     - configuration registers, the soft reset sequencer, core sides of the three FIFOs
+   * - ``u_reset_core_logic``
+     - ``core_logic_reset_n``
+     - ``rst_n`` and the core soft pulse
+     - all other ``clk_core`` logic, counters included
+   * - ``u_reset_sys_hard``
+     - ``rst_sys_n``
+     - ``rst_n``
+     - receiver beat counters and drop toggles, sys sides of the FIFOs, ``u_sys_reset_control``
+   * - ``u_reset_sys_logic``
+     - ``sys_logic_reset_n``
+     - ``rst_n`` and the sys soft pulse
+     - all other ``clk_sys`` logic
+
+A soft reset is requested by a configuration write and runs a flush handshake between
+``u_config_regs`` in the core and ``u_sys_reset_control`` on the sys side, so that no FIFO side
+is cleared while the other domain reads it:
+
+#. The write sets the flush request, with a bit that says whether the sys domain is to be reset.
+   Both cross into ``clk_sys``. From then on the core reads no receive FIFO and writes no record
+   into the pair FIFO.
+#. The receivers stop accepting at the next single boundary and the transmitter finishes the
+   record it has started. When both receivers discard and the transmitter is idle, the sys sides
+   of all three FIFOs are cleared synchronously. For a sys reset the sys soft pulse is then held
+   for four ``clk_sys`` cycles, and after four more cycles for the release, the acknowledge is
+   raised.
+#. On the acknowledge the core sides of the FIFOs are cleared for eight ``clk_core`` cycles. For a
+   core reset the core soft pulse is held for the first four of them. When the core logic reset
+   has been released, the flush request is dropped.
+#. The sys side then stops clearing, the receivers accept again at the next single boundary, the
+   transmitter resumes and the acknowledge is dropped. The core reads its FIFOs again once the
+   acknowledge is low.
+
+The receivers' beat counters are on the hard reset, so a soft reset keeps framing. The
+effect of each reset on data in flight, counters, registers and SRAM contents is given in
+Kokum-CP Interface, section Resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Use
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST_SELECT = 0
+     - normal operation
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, MBIST_SELECT = 1
+     - the BIST engine drives the SRAM BIST ports at 140 MHz
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan shift at 20 MHz
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - scan capture at 20 MHz, with the reset bypass and the forced clock gates timed
+
+MBIST_SELECT is the configuration bit that hands the SRAM BIST ports to the engine. It is changed
+only while the engine is idle and no single is in flight, and the testbench asserts that rule.
+
+Pads
+====
+
+The ring has 73 pads: 57 signal pads, five core VDD and five core VSS pads, and three
+IOVDD/IOVSS pairs. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Total
+   * - west
+     - ``rx0_data[15:0]``, ``rx0_valid``
+     - VDD, VSS, IOVDD, IOVSS
+     - 21
+   * - north
+     - ``rx1_data[15:0]``, ``rx1_valid``
+     - VDD, VSS, IOVDD, IOVSS
+     - 21
+   * - east
+     - ``pair_data[15:0]``, ``pair_valid``, ``pair_stall``
+     - VDD, VSS, IOVDD, IOVSS
+     - 22
+   * - south
+     - ``clk_core``, ``clk_sys``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 2 VDD, 2 VSS
+     - 9
+
+The west, north and east sides each have one I/O supply pair for their bus pads, and the five
+slow inputs on the south side draw on the same I/O ring. The second core supply pair on the south
+side feeds the scoring channel, where the IR hot spot is expected. The pin table, with pad
+instance names and timing, is in Kokum-CP Interface, section Pins.
+
+The output pads' Liberty capacitance limit (about 2.1 pF at the slow corner) lies below the
+10 pF board load. Their outside pins are therefore listed as macro pins in the sign-off
+configuration and held to the pads' delay tables, which reach 15 pF.
+
+Data flow and units
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (module)
+     - Clock
+     - Job
+   * - ``u_receiver0``, ``u_receiver1`` (``single_receiver``)
+     - sys
+     - three beats to one 48-bit word, packets marked on port 0
+   * - ``u_rx_fifo0``, ``u_rx_fifo1`` (``async_fifo``)
+     - sys to core
+     - one per receiver
+   * - ``u_calibration``
+     - core
+     - one table lookup a cycle for both ports, time offset added, energy window flag set,
+       packets passed to the register file
+   * - ``u_reorder0``, ``u_reorder1`` (``reorder_queue``)
+     - core
+     - each port's corrected singles back in time order
+   * - ``u_time_merge``
+     - core
+     - two-way merge on corrected time, with a hold-off when one stream is empty
+   * - ``u_window_former``
+     - core
+     - ring write, the one-cycle window-close decision, window descriptors
+   * - ``u_window_loader``
+     - core
+     - reads closed windows from the four ring banks, operands to the scoring channel, crystal
+       numbers to the record builder
+   * - ``u_scoring_array``
+     - core
+     - three operand sets, pair sequencer, operand crossbar, four ``scoring_lane`` instances
+   * - ``u_policy_unit``
+     - core
+     - keep one pair, split into disjoint pairs or reject, per window
+   * - ``u_record_builder``
+     - core
+     - crystal numbers of the windows in flight, pair records, the pair FIFO write
+   * - ``u_pair_fifo`` (``async_fifo``)
+     - core to sys
+     - records and responses
+   * - ``u_pair_transmitter``
+     - sys
+     - three beats a record, ``pair_valid``, ``pair_stall``
+   * - ``u_config_regs``
+     - core
+     - register file, counters, table and map access, soft reset sequencer, MBIST control
+   * - ``u_sys_reset_control``
+     - sys
+     - sys side of the flush handshake
+   * - ``u_mbist_engine``
+     - core
+     - March test of one macro at a time through the BIST ports
+
+Front end
+---------
+
+Each receiver registers its pads, counts beats and writes a complete single into its FIFO.
+Receiver 0 marks a word with a zero energy field as a configuration packet. The calibration unit
+serves the two FIFOs in turn, one lookup a cycle, and passes packets to ``u_config_regs``. The
+table is indexed by half-module (the module number and the top bit of the crystal number) and
+gives a 14-bit signed time offset and a 9-bit energy window. The offset is added modulo 2\ :sup:`24`
+and a single outside its energy window is kept and flagged. Flagged singles open, close and count
+in windows like any other, and a lane does not accept a pair that contains one.
+
+Sorting queues
+--------------
+
+Offsets can reorder a port's own stream when two singles are closer than the difference of their
+offsets. Each port therefore passes an eight-entry sorting queue that releases singles in
+corrected-time order. A single is released once the newest raw time on its port has moved past
+its corrected time by SORT_SPAN ticks, the largest programmed offset magnitude, or once it has
+waited SORT_TIMEOUT cycles. The timeout matters at low count rates, where the next single on the
+port can be far away.
+
+A single can wait for a raw-time advance of up to twice SORT_SPAN. At line rate a port delivers a
+single every 60 ns on average, so the eight entries keep a port in order while twice the largest
+offset magnitude stays below seven single intervals, that is for offsets up to 210 ns in
+magnitude. When a queue is full it stops taking singles, and the receive FIFO behind it fills.
+
+Merge and window former
+-----------------------
+
+``u_time_merge`` compares the heads of the two queues and sends the earlier single first, port 0
+first on equal times. When one queue is empty, the head of the other waits MERGE_HOLDOFF cycles
+before it is sent alone. MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the port skew (the largest
+delay, in core cycles, by which one concentrator's singles can trail the other's singles of the
+same time), so that a single released late by its queue still meets the merge in order.
+
+Each merged single gets a 10-bit ring index and is written to bank ``index[1:0]`` at address
+``index[9:2]``. A window opens on a single and gathers the following singles whose corrected time
+is within WINDOW_WIDTH ticks of the opening single. The first single outside the width closes it
+and opens the next, and IDLE_TIMEOUT cycles without a single also close it. IDLE_TIMEOUT must
+exceed MERGE_HOLDOFF. The close decision is a one-cycle loop: compare, choose, register.
+
+Windows of one single are dropped. Groups of more than eight are rejected and counted, and their
+ring entries are freed at once. Other entries are freed when their window is loaded. The writer
+stalls the merge only before it would overwrite an entry that is still needed. The window former
+sends two-single windows to their own descriptor queue and larger windows to a second one.
+
+Loader and scoring channel
+--------------------------
+
+The loader serves the two-single queue first. For a larger window it reads four consecutive ring
+indices a cycle, one from each bank. Operands are 32 bits (energy flag, module number, corrected
+time) and cross to the scoring channel four a cycle, into one of two operand sets for larger
+windows or into a third set reserved for two-single windows. At the same time the window's
+crystal numbers go to the record builder under a window tag. A ring write wins a bank over a
+loader read, and the read is retried in the next cycle. The loader reads a single only after the
+cycle in which it was written.
+
+The sequencer issues the n(n-1)/2 pairs of a window in the order (0,1), (0,2) to (0,n-1), (1,2)
+and so on, one pair a lane and cycle. An operand set is released when its last pair is issued. A
+two-single window takes the next lane slot ahead of a larger window in progress, which loses one
+cycle. The crossbar gives each lane its two operands. Each lane reads its own copy of the
+module-pair map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lane stage
+   * - L0
+     - operands and pair index registered at the lane
+   * - L1
+     - map address ``{moduleA, moduleB[6]}`` taken by the lane's map copy, time difference computed
+   * - L2
+     - map word registered beside the macro, time-difference test registered
+   * - L3
+     - bit ``moduleB[5:0]`` selected, accept bit registered for the policy unit
+
+A lane accepts a pair when both singles are inside their energy windows, the map bit is set and
+the magnitude of the time difference is at most TIME_LIMIT.
+
+Policy and records
+------------------
+
+``u_policy_unit`` collects the accept bits of each window, up to one a lane and cycle. With one
+accepted pair it sends that pair. With more it keeps the pair of smallest time difference, splits
+into disjoint pairs taken in that order, or rejects the window, as programmed. A two-single window
+bypasses the policy, since its one pair needs no decision. The policy unit sends the window tag,
+pair index and time difference to ``u_record_builder``, which writes the record into the pair
+FIFO. Configuration responses go first at that write, then two-single records, then the records
+of larger windows. The pair FIFO never stalls the pipeline: a record that finds it full is
+dropped and counted.
+
+Memories
+========
+
+All macros are ``RM_IHPSG13_1P_*_c2_bm_bist``, instantiated only inside the ``sram_256x64`` and
+``sram_256x32`` wrappers (instance ``u_macro``), with ``A_DLY`` tied high and ``A_BIST_CLK`` on
+the ``A_CLK`` net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Instance
+     - Macro
+     - Count
+     - Size (um)
+   * - calibration table
+     - ``u_calibration/u_table``
+     - 256x32
+     - 1
+     - 416.64 x 118.78
+   * - window ring banks
+     - ``u_ring_bank0`` to ``u_ring_bank3``
+     - 256x64
+     - 4
+     - 784.48 x 118.78
+   * - module-pair map, one copy a lane
+     - ``u_scoring_array/g_lane[k].u_lane/u_map``
+     - 256x64
+     - 4
+     - 784.48 x 118.78
+
+A wrapper takes address and controls driven from a register at edge k, the macro latches them at
+edge k+1, and the read data is registered in the wrapper at edge k+2 with no logic between the
+macro pins and that register. Map writes are broadcast to all copies, 32 bits at a time under the
+bit mask, and host map reads come from copy 0. The wrappers also carry the BIST ports and a
+sticky fail flag, which compares the registered read data with the expected background.
+
+Sizes and margins
+=================
+
+The figures below are derived from the requirements, the kit's Liberty and LEF data and the
+architecture. None of them is measured yet. The macros have slow, typical and fast Liberty
+models, so the SRAM figures are not estimates from a typical-only model.
+
+Throughput
+----------
+
+At line rate each port delivers one single every three ``clk_sys`` cycles, 50/3 = 16.7 M
+singles/s, and both ports together 33.3 M singles/s. That is one single every 4.2 core cycles.
+Each stage must take less time per single than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles per window of eight singles
+     - Arrival time of eight singles
+     - Load
+   * - calibration, one lookup a cycle
+     - 8
+     - 33.6
+     - 24%
+   * - window former, one single a cycle
+     - 8
+     - 33.6
+     - 24%
+   * - loader, four singles a cycle
+     - 2
+     - 33.6
+     - 6%
+   * - scoring, ceil(n(n-1)/8) with four lanes
+     - 7
+     - 33.6
+     - 21%
+
+Smaller windows load the scoring channel less, since a window of n singles takes
+ceil(n(n-1)/8) cycles against 4.2 n cycles of arrivals. The throughput goal of the locked limits
+is 33.0 singles scored per microsecond under the virus load, with no single lost.
+
+No policy sends more than floor(n/2) records for a window of n singles, so the record rate is at
+most half the singles rate, 16.7 M records/s. The pair port carries one record every three
+``clk_sys`` cycles, also 16.7 M records/s. The split policy on eight-single windows with an
+all-accept map reaches that rate, with no margin. Input and output are both paced by ``clk_sys``,
+so the pair FIFO's fill stays bounded, but any configuration response or ``pair_stall`` cycle at
+that load costs a dropped record. The virus load is therefore run without configuration traffic
+or stall during its measured interval.
+
+Lane count
+----------
+
+The number of scoring lanes, ``LANES``, is the design's sizing parameter. It stays 4 until the
+first synthesis, which sets it once to the value from 3 to 6 that brings the cell count nearest
+30,000. Each lane adds a map copy, two crossbar outputs and a lane pipeline. A window of n singles
+takes ceil(n(n-1)/(2 ``LANES``)) cycles, and an eight-single window takes 10 cycles with three
+lanes, so any value in the range sustains line rate with at least a factor of three in hand.
+
+Map copies 0 and 1 sit in R1 and copies 2 and 3 in R2. With three lanes R2 holds copy 2 alone,
+west of the spine. With five or six lanes copies 4 and 5 form a row R2' back to back with R2,
+facing a second scoring channel below R3, and this is drawn before the first placement. The core
+then holds one more macro row and one more channel. With the same cell area and two more macros,
+53% utilization gives a core about 1,650 um high, inside the 1,730 um that the die allows, and the
+three channels share about 1,060 um instead of the 970 um of two channels.
+
+Latency of a two-single window
+------------------------------
+
+The requirement is 12 core cycles from the registered close decision to the record's write into
+the pair FIFO, which is the output buffer. The path, counted in ``clk_core`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - close decision registered, descriptor in the two-single queue
+   * - 1
+     - the two banks latch the read addresses (the loader serves this queue first)
+   * - 2
+     - bank data registered at the macros
+   * - 3
+     - operands registered in the reserved two-single operand set
+   * - 4
+     - L0, lane inputs registered
+   * - 5
+     - L1, map address latched, time difference computed
+   * - 6
+     - L2, map word and time test registered
+   * - 7
+     - L3, accept bit registered
+   * - 8
+     - record built, without a policy decision
+   * - 9
+     - record written into the pair FIFO
+
+Three events can each add one cycle:
+
+* A ring write to one of the two banks at edge 1 wins the bank. Ring writes go to consecutive
+  banks, so the retry at edge 2 cannot meet a second conflict.
+* The lane slot at edge 4 is already taken by a pair of a larger window, and the two-single pair
+  takes the next one.
+* A configuration response is written into the pair FIFO in the same cycle. Packets are handled
+  one at a time and take several cycles each, so at most one response can be ahead.
+
+The worst case is therefore 12 cycles, which meets the limit with no margin. Two two-single
+windows close at least two cycles apart, because each needs two singles, so they do not queue
+behind each other. Neither an operand set nor a descriptor queue is shared with larger windows.
+The bound holds for every two-single window whose record is not dropped at a full pair FIFO and
+that meets no host map access. A host map access stops the sequencer until a cycle in which no
+lane has a pair at L1, which can delay the pairs behind it by one cycle, so map changes are made
+between acquisitions. The latency run measures the worst case, and the ``PAIR_LATENCY_MAX``
+register keeps it in the chip.
+
+I/O timing
+----------
+
+All I/O is timed on ``clk_sys`` at the clock pad, because the concentrators and the acquisition
+board budget their I/O on that pin. The slow corner (1.08 V, 125 C) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output path, ``clk_sys`` pad to ``pair_data`` pad
+     - ns
+   * - ``clk_sys`` insertion delay, pad to register, at most
+     - 3.5
+   * - clock to output of the output register
+     - 0.4
+   * - wire and buffers to the pad
+     - 0.8
+   * - ``sg13g2_IOPadOut16mA`` into 10 pF
+     - 4.3
+   * - clock to out
+     - 9.0
+   * - allowed (20 ns period less 8 ns output delay)
+     - 12.0
+   * - margin, less 0.5 ns of setup uncertainty
+     - 2.5
+
+An input single arrives 10 ns after the ``clk_sys`` pad edge, passes the input pad (at most about
+1.0 ns for a falling edge at the slow corner) and reaches its pad register about 0.5 ns later. The
+register's clock arrives after the insertion delay, so the setup slack is about
+20 - 0.5 - 10 - 1.0 - 0.5 - 0.1 = 7.9 ns plus the insertion delay, over 10 ns for an insertion
+above 2.1 ns. ``pair_stall``, with 9 ns of input delay, goes into a register as well and has one
+nanosecond more. The 2 ns input hold works the other way: a late clock needs delay on the input
+paths, up to about the insertion delay less 2 ns less the pad delay, and the flow's hold repair
+adds it at the pad registers. Each nanosecond of ``clk_sys`` insertion taken from the 3.5 ns
+budget is a nanosecond of output margin.
+
+SRAM read timing
+----------------
+
+At the slow corner the macros' clock-to-output is 5.15 to 5.46 ns, and 5.73 ns with the 5%
+derate. Of the 7.142 ns period, 0.2 ns of setup uncertainty and the derated clock-to-output leave
+1.2 ns for the wire and the capture register's setup, which is too little for any logic. Each
+read port is therefore captured by a register placed at the macro pins.
+
+The macros' input hold is 0.7 to 1.05 ns at the slow corner. Their clock pins are tapped about
+0.7 ns before the registers around them. That adds 0.7 ns to the read path, to 1.9 ns, and brings
+the input hold requirement down to 0 to 0.35 ns against the launching register's clock, which its
+clock-to-output covers. The input side loses the same 0.7 ns of setup and still has about 6.2 ns
+for the launching register, the address logic and the wire, while the macros' setup times are
+negative.
+
+IR drop
+-------
+
+The requirement is a static drop of at most 2% of 1.2 V, 24 mV per rail, at 1.25 times the virus
+load's power. Static drop is linear in load current, so this is 24 mV / 1.25 = 19.2 mV, 1.6% per
+rail, at the virus load itself, which is what the sign-off command measures and what the locked
+limits state. The design is flat, so the whole budget belongs to this one level. The virus load
+is the workload run of the testbench: both ports at line rate, eight-single windows, an all-accept
+map and the split policy.
+
+MBIST tests one macro at a time, so its total power stays below the virus load's. The drop local
+to the macro under test is not covered by the virus-load analysis and is estimated separately.
+
+Die and core
+------------
+
+The east side carries the most pads and sets the die: 22 pads of 80 um, two 180 um corners, and a
+70 um bond pad and a 70 um seal-ring offset at each end need 1,760 + 360 + 280 = 2,400 um with no
+filler. The kit's supply pads fail DRC where they abut, so fillers are placed between them. The die
+is square, about 2,480 um on a side. From the die edge the seal-ring offset, the bond pad and the
+180 um pad cell take 320 um, which leaves an opening of 1,840 um inside the ring.
+
+Two 256x64 macros and the 160 um spine gap take 784.48 + 160 + 784.48 = 1,729 um, so the core is
+about 1,730 um wide, with a band of about 55 um on each side between pad ring and core for the
+core ring and the I/O routes. The die is pad-limited in width.
+
+The height follows from the core utilization of 53% (standard cells after scan, clock tree and
+repair, plus macros, over the core area):
+
+  height = (macro area + cell area) / (0.53 x 1,730 um)
+
+The nine macros cover 8 x 93,181 + 49,488 = 794,930 um\ :sup:`2`. The row stack in the floorplan
+below needs about 1,450 um, which matches a cell area of about 534,600 um\ :sup:`2`, or 17.8
+um\ :sup:`2` a cell at 30,000 cells. The first placed netlist gives the real cell area, and the
+two channels change height to keep 53%.
+
+R2/R3 gap
+---------
+
+Every net between the window channel and the scoring channel passes the 160 um spine gap in the
+back-to-back rows R2 and R3, because the macros block Metal1 to Metal4 and Metal5 runs
+horizontally. The gap has about 330 tracks on each of Metal2 and Metal4 (0.48 um pitch), and at
+most 60% of them, about 400, are planned for use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net group
+     - Direction
+     - Wires
+   * - operands, four of 32 bits a cycle
+     - south
+     - 128
+   * - operand control: valid, set select, half, window size, window tag
+     - south
+     - 10
+   * - operand sets free
+     - north
+     - 3
+   * - host map access: valid, write, address, half, write data
+     - south
+     - 43
+   * - host map access: ready, read valid, read data
+     - north
+     - 34
+   * - MBIST to the map copies: enable, select per copy, write, read, address, data, clear
+     - south
+     - 17
+   * - MBIST fail flags of the map copies
+     - north
+     - 4
+   * - settings: TIME_LIMIT, POLICY
+     - south
+     - 15
+   * - policy results: valid, window tag, pair index, time difference, last
+     - north
+     - 24
+   * - policy reject event
+     - north
+     - 1
+   * - clocks: ``clk_core`` trunk to the root, branches back south, early SRAM branch, ``clk_sys``
+       trunk
+     - both
+     - 5
+   * - resets and test: ``rst_n``, core hard and logic resets, ``test_mode``, ``scan_en``
+     - both
+     - 5
+   * - scan chains, each crossing at most twice
+     - both
+     - 16
+   * - total
+     -
+     - 305
+
+The total is 305 wires against about 400 planned tracks, 46% of the tracks in the gap. Six lanes
+add four MBIST wires. The global route congestion map of the first placement checks this table.
+
+Floorplan
+=========
+
+The macros sit in four rows of two, each row with a 160 um gap at its centre, and the gaps line up
+into a vertical spine. The rows and channels, from south to north, with heights in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row or channel
+     - Height
+     - Contents
+     - Orientation, pins face
+   * - R1, at the south core edge
+     - 118.78
+     - map copies 0 and 1
+     - MX (DEF FS), north
+   * - scoring channel
+     - about 270
+     - operand sets, crossbar, lanes 0 to 3, policy unit at the spine
+     -
+   * - R2
+     - 118.78
+     - map copies 2 and 3
+     - R0 (DEF N), south
+   * - R3, back to back with R2
+     - 118.78
+     - ring banks 0 and 1
+     - MX (DEF FS), north
+   * - window channel
+     - about 700
+     - receivers, FIFOs, calibration, sorting queues, merge, window former, loader, record builder,
+       register file, MBIST engine, pair FIFO and transmitter at the east end
+     -
+   * - R4, at the north core edge
+     - 118.78
+     - ring banks 2 and 3
+     - R0 (DEF N), south
+
+The macros' pins lie along one long edge, the south edge in R0. Both macros of a row have the same
+orientation. The calibration table stands rotated at the west end of the window channel, R90
+(DEF W) with its pins east, beside the port 0 entry.
+
+Nothing crosses a macro row except through the spine. Port 1 enters through the spine gap in R4,
+and its receiver sits below that gap. Clocks, reset and test pins enter through the gap in R1. The
+R2/R3 gap carries the nets listed under R2/R3 gap above. Port 0's receiver sits at the west end of
+the window channel and the pair FIFO and transmitter at the east end, beside their pads. The
+loader sits at the spine between the two bank rows, and the record builder east of it.
+
+Halos are 40 um on the pin side of each macro, where the pins face logic, and 10 um elsewhere.
+The channel heights include the halos. R2 and R3 abut, and the spine gaps are kept for routing,
+clock buffers and repeaters.
+
+Power grid
+==========
+
+A core ring on TopMetal1 and TopMetal2 runs in the band inside the pad ring and is joined to the
+ten core supply pads. The grid inside is built from Metal1 follow-pin rails, Metal5 straps, and
+vertical TopMetal1 and horizontal TopMetal2 straps. Over each SRAM the Metal5 straps cross the
+macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them. Signals stop at
+Metal5, so over the macros straps and signals share Metal5.
+
+In the scoring channel the Metal5 straps are kept sparse, because the crossbar and lane wiring
+needs those tracks. The channel is fed instead by a denser TopMetal1 pitch with via stacks down to
+Metal1. The first grid is analysed at the virus load, and its fix is designed from that IR map.
+Both maps are kept with the run records.
+
+Clock trees
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion from its pad
+     - Skew
+     - Origin of the limit
+   * - ``clk_sys``
+     - 3.5 ns or less
+     - 0.6 ns or less
+     - requirement, slow corner
+   * - ``clk_core``
+     - 3.5 ns or less
+     - 0.3 ns or less, not counting the SRAM taps
+     - project target for clock tree synthesis
+   * - ``clk_core`` SRAM clock pins
+     - 0.55 to 0.85 ns before the registers around them
+     -
+     - project target, see SRAM read timing
+
+``clk_core`` runs from its pad up the spine to a root buffer at the die centre, which lies in the
+window channel, and from there into a tree over both channels with leaf clusters of at most eight
+sinks, the kit's fanout limit. The SRAM clock pins tap the tree about 0.7 ns before the registers
+around them. Clock gates (``clock_gate`` wrapping ``sg13g2_slgcp_1``, test enable from
+``test_mode``) sit on the operand sets, each lane, the register file and the MBIST engine. The
+crossings ignore clock latency, so the ``clk_core`` insertion delay matters only for the hold of
+the scan inputs, and its limit keeps that delay padding as small as that of ``clk_sys``.
+
+``clk_sys`` registers sit at three edges of the window channel: at the west end (port 0), below the
+north spine gap (port 1) and at the east end (pair port). Its tree is a trunk up the spine to a
+central buffer and three branches of matched length from there. It must stay within 3.5 ns of
+insertion from the pad and 0.6 ns of skew at the slow corner. Its buffers are kept out of the
+scoring channel.
+
+Test
+====
+
+Scan
+----
+
+Full scan uses mux-D flip-flops inserted after synthesis, in eight chains balanced within 10% and
+stitched in placement order. Chain i (0 to 7) enters on ``rx0_data[i]`` and leaves on
+``pair_data[i]``. ``kokum_core`` declares ``scan_in[7:0]`` and ``scan_out[7:0]`` in the RTL. In
+``kokum_cp`` each of the eight low ``pair_data`` bits passes an explicit ``sg13g2_mux2_1``
+(``u_scan_mux0`` to ``u_scan_mux7``) that ``test_mode`` switches to the chain output, so synthesis
+keeps it. ``scan_en`` selects shift.
+
+A chain holds the registers of one clock, or crosses once from one clock to the other through a
+lock-up latch, transparent while the launching clock is low. The stitching therefore keeps the
+``clk_sys`` registers of a chain together at one end of it. No chain ends on the first stage of a
+synchronizer. In shift and capture each scan pad is timed against the clock of its own chain.
+
+MBIST
+-----
+
+``u_mbist_engine`` tests one macro at a time through the BIST ports with March C-, ten operations
+a word, about 2,560 cycles a macro and about 23,000 cycles, 165 us, for all nine. It is started
+and read through configuration packets, so there is no MBIST pad. SRAM contents are undefined
+after the test and must be written again. The procedure is given in Kokum-CP Interface, section
+Memory BIST.
+
+Verification
+============
+
+The top-level testbench is self-checking. It is written from this specification and compares
+every record, response and counter with a reference model. The sign-off command runs it on the
+RTL and on the netlists, with coverage and mutants, and checks equivalence, clock-domain
+crossings, timing in all four modes at the slow and fast corners with extracted parasitics and 5%
+OCV, layout, the power grid, static IR drop, DRC and LVS against the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - What it drives
+     - What it checks
+   * - workload
+     - the virus load: both ports at line rate, eight-single windows, an all-accept map, the
+       split policy, no configuration traffic or stall in the measured interval
+     - records against the model, ``FIGURE throughput_msps`` (at least 33.0),
+       ``FIGURE lost_singles`` (0), the switching activity for power and IR drop
+   * - latency
+     - two-single windows right after eight-single windows under each policy, with ring writes
+       on the pair's banks and configuration responses meeting the record
+     - ``FIGURE two_single_latency_cycles`` (at most 12), ``PAIR_LATENCY_MAX`` against it
+   * - policies
+     - each policy on windows of 1 to 12 singles, back-to-back windows under split, long runs of
+       one-single windows and of nine-single groups, ``pair_stall`` held long and released with
+       configuration reads in flight
+     - records and counters against the model, ring entries freed, no response dropped
+   * - reorder
+     - offsets that reorder a port, low count rates where singles leave the sorting queue by
+       SORT_TIMEOUT, port skew up to the programmed margin
+     - merged order and records against the model
+   * - reset_hard
+     - ``rst_n`` in mid-traffic with the FIFOs part full, line-rate traffic resumed with ``valid``
+       low only for the required cycles after release
+     - outputs and registers against their reset values, framing, a single in the first cycle
+       allowed after release
+   * - reset_core
+     - core soft reset in mid-traffic, FIFOs part full, a record being sent
+     - effects listed in Kokum-CP Interface, section Resets, and an access in the first cycle
+       after the reset ends
+   * - reset_sys
+     - sys soft reset, and both bits together, under the same conditions
+     - as reset_core
+   * - framing
+     - ``valid`` gaps after beat 0 and beat 1, back-to-back singles with ``valid`` held high,
+       zero-energy words on port 1, a full receive FIFO
+     - dropped singles and DROPS counters against the model
+   * - config
+     - every register read and written with its response, pointer increments and wrap, fills,
+       map and table writes in mid-traffic and after the quiet interval, host map and table
+       accesses against lookups, counter clears
+     - responses, register values and records against the model
+   * - mbist
+     - MBIST over all nine macros with singles arriving and packets answered, a stuck bit forced
+       on one macro's output
+     - status, fail bit of that macro only, singles discarded, run length
+
+The project's own scripts measure what the sign-off command does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script check
+     - Limit
+   * - ``clk_sys`` insertion and skew from its pad, slow corner
+     - 3.5 ns, 0.6 ns
+   * - core utilization of the placed design
+     - 53%
+   * - floorplan and scan settings held by CI: utilization, keep-outs, pin sides, macro
+       orientation, chains, routing layers
+     - as this specification
+   * - scan shift simulation through every chain on the final netlist
+     - a pattern passes each chain
+   * - four-state reset simulation (Icarus)
+     - no control output unknown after reset
+
+The design is flat, so no flat-timing script across a hierarchy is needed.

@@ -1,0 +1,95 @@
+include = "signoff/kokum_cp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/1_2_yosys.v"
+odb = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/6_final.odb"
+gds = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/6_final.gds"
+
+# the kit's corners, with the pad cells' Liberty at the same core supply
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.macro_pin]]
+name = ["pad_pair_data*/pad", "pad_pair_valid/pad"]
+reason = "the board's 10 pF lies above the output pads' Liberty limit of about 2.1 pF, while their delay tables reach 15 pF"
+
+# crossings between clk_core and clk_sys
+[[crossing]]
+scheme = "synchroniser"
+from = ["*fifo*write_gray*", "*fifo*read_gray*", "*fifo*write_binary*", "*fifo*read_binary*", "*fifo*side_up*"]
+reason = "Gray pointers and side-ready flags of the asynchronous fifos, each through a two-flop synchronizer of the other clock. Synthesis merges the top Gray bit with the top bit of the binary count."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_regs*flush_*", "*u_sys_reset_control*ack_out*", "*u_receiver*drop_state*", "*u_config_regs*mbist_select_register*"]
+reason = "soft reset handshake, dropped-single toggles and the MBIST select, each a level or a toggle that stays until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_rx_fifo*storage*", "*u_pair_fifo*storage*"]
+reason = "fifo words, read only at an address that the synchronized write pointer has passed"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released through one reset synchronizer per clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives every register's reset between shift and capture"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "the scan flops and chains are inserted and stitched in the flow after synthesis, and scan_en reaches them only then"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lock-up latches where a scan chain passes from one clock to the other hold the data for half a cycle"
+
+# the virus load, measured over its steady interval after the configuration traffic
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"

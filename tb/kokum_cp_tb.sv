@@ -1,0 +1,1468 @@
+`timescale 1ns/1ps
+
+module kokum_cp_tb;
+  import kokum_model::*;
+
+  localparam real SYS_PERIOD_NS = 20.0;
+  localparam real DRIVE_NS = 6.0;
+  localparam real SAMPLE_NS = 15.0;
+
+  localparam int ITEM_SINGLE = 0;
+  localparam int ITEM_PACKET = 1;
+  localparam int ITEM_PARTIAL = 2;
+  localparam int ITEM_IDLE = 3;
+
+  // pins
+  logic        clk_core = 1'b0;
+  logic        clk_sys = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] rx_data [2];
+  logic        rx_valid [2];
+  logic        pair_stall = 1'b0;
+  wire  [15:0] pair_data;
+  wire         pair_valid;
+
+  kokum_cp dut (
+    .rx0_data   (rx_data[0]),
+    .rx0_valid  (rx_valid[0]),
+    .rx1_data   (rx_data[1]),
+    .rx1_valid  (rx_valid[1]),
+    .pair_data  (pair_data),
+    .pair_valid (pair_valid),
+    .pair_stall (pair_stall),
+    .clk_core   (clk_core),
+    .clk_sys    (clk_sys),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode)
+  );
+
+  // clocks, asynchronous to each other
+  real core_period_ns = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.3;
+    forever #(SYS_PERIOD_NS / 2.0) clk_sys = ~clk_sys;
+  end
+
+  longint core_cycles = 0;
+  always @(posedge clk_core)
+    core_cycles <= core_cycles + 1;
+
+  // bench state
+  kokum_predictor model;
+  string   test_name = "workload";
+  int      errors = 0;
+  longint  sys_cycle = 0;
+  int      next_id = 0;
+  single_t burst [$];
+  single_t staged [int];
+  single_t all_singles [int];
+  real     start_ns [int];
+  real     sent_ns [int];
+  int      records_at_send [int];
+  real     last_single_ns = 0.0;
+  bit      packets_quiet = 1'b1;
+  int      packet_group = 0;
+  int      group_next = 1;
+  bit      check_pin_latency = 1'b0;
+  real     pin_latency_worst_ns = 0.0;
+  logic [31:0] response_value [64];
+  real     response_ns [64];
+  real     change_settled_ns = 0.0;
+  bit      response_seen [64];
+  longint  clock_ticks = 64'd1000;
+
+  typedef struct {
+    bit          valid;
+    logic [15:0] data;
+    int          single;
+    bit          first;
+    bit          last;
+  } beat_t;
+
+  typedef struct {
+    int      kind;
+    int      single;
+    packet_t packet;
+    int      beats;
+  } item_t;
+
+  beat_t port_beats [2][$];
+  item_t items [2][$];
+  int    hold_low [2];
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0t ns: %s", $realtime, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // port drivers, pair port monitor and stall, once per clk_sys cycle
+  logic [15:0] record_beats [3];
+  int          record_beat_count = 0;
+  int          records_received = 0;
+  bit          stall_request = 1'b0;
+  real         stall_chance = 0.0;
+  logic [7:0]  stall_history = '0;
+  int          reset_low_cycles = 0;
+
+  initial begin
+    rx_data[0] = '0;
+    rx_data[1] = '0;
+    rx_valid[0] = 1'b0;
+    rx_valid[1] = 1'b0;
+    hold_low[0] = 0;
+    hold_low[1] = 0;
+    forever begin
+      @(posedge clk_sys);
+      sys_cycle++;
+      #(DRIVE_NS);
+      for (int p = 0; p < 2; p++)
+        drive_port(p);
+      if (stall_chance > 0.0)
+        pair_stall = ($urandom_range(999) < int'(stall_chance * 1000.0));
+      else
+        pair_stall = stall_request;
+      stall_history = {stall_history[6:0], pair_stall};
+      #(SAMPLE_NS - DRIVE_NS);
+      sample_pair_port();
+    end
+  end
+
+  task automatic drive_port(int p);
+    beat_t beat;
+    if (hold_low[p] > 0 || port_beats[p].size() == 0) begin
+      if (hold_low[p] > 0)
+        hold_low[p]--;
+      rx_valid[p] = 1'b0;
+      return;
+    end
+    beat = port_beats[p].pop_front();
+    rx_valid[p] = beat.valid;
+    rx_data[p] = beat.data;
+    if (beat.single >= 0) begin
+      last_single_ns = $realtime;
+      if (beat.first)
+        start_ns[beat.single] = $realtime;
+      if (beat.last) begin
+        sent_ns[beat.single] = $realtime;
+        records_at_send[beat.single] = records_received;
+      end
+    end
+  endtask
+
+  task automatic sample_pair_port();
+    if (!rst_n) begin
+      record_beat_count = 0;
+      reset_low_cycles++;
+      if (reset_low_cycles > 1 && pair_valid !== 1'b0)
+        fail("pair_valid is not low during rst_n");
+      return;
+    end
+    reset_low_cycles = 0;
+    // the transmitter registers pair_stall, so a start seen now was decided on the value driven two cycles ago
+    if (pair_valid === 1'b1) begin
+      if (record_beat_count == 0 && stall_history[2])
+        fail("a record started while pair_stall was high");
+      record_beats[record_beat_count] = pair_data;
+      record_beat_count++;
+      if (record_beat_count == 3) begin
+        record_beat_count = 0;
+        take_record({record_beats[0], record_beats[1], record_beats[2]});
+      end
+    end
+    else begin
+      if (pair_valid !== 1'b0)
+        fail("pair_valid is unknown");
+      else if (pair_data !== 16'd0)
+        fail($sformatf("pair_data is %04h while pair_valid is low", pair_data));
+      if (record_beat_count != 0)
+        fail($sformatf("record cut after %0d beats", record_beat_count));
+      record_beat_count = 0;
+    end
+  endtask
+
+  task automatic take_record(logic [47:0] record);
+    records_received++;
+    if (record[47]) begin
+      if (!model.check_response(record))
+        fail(model.last_error);
+      else begin
+        response_value[record[45:40]] = record[39:8];
+        response_ns[record[45:40]] = $realtime;
+        response_seen[record[45:40]] = 1'b1;
+      end
+      return;
+    end
+    if (!model.check_pair(record)) begin
+      fail(model.last_error);
+      return;
+    end
+    if (check_pin_latency && model.last_owner.window >= 0)
+      check_two_single_delay(model.last_owner.window);
+  endtask
+
+  // Pin bound for a two-single record, from the last beat of the single that closes its window.
+  // In: receiver to FIFO write (3 clk_sys), then FIFO crossing, calibration, sorting queue, merge
+  // and window former (18 clk_core). At line rate the closing single may wait up to one single
+  // interval in its sorting queue for the next single of its port and one at the merge for the
+  // other port (6 clk_sys). Then the 12 clk_core limit itself. Out: pair FIFO crossing, transmitter
+  // and its output register (4 clk_sys), the two later beats (2 clk_sys), margin (2 clk_sys and
+  // 2 clk_core), and 3 clk_sys for every record sent in between.
+  task automatic check_two_single_delay(int window);
+    int  closer;
+    real delay_ns;
+    real bound_ns;
+    int  between;
+    if (model.window_size[window] != 2 || model.window_closer[window] < 0)
+      return;
+    closer = model.window_closer[window];
+    if (!sent_ns.exists(closer))
+      return;
+    delay_ns = $realtime - sent_ns[closer];
+    between = records_received - 1 - records_at_send[closer];
+    if (between < 0)
+      between = 0;
+    bound_ns = 17.0 * SYS_PERIOD_NS + 32.0 * core_period_ns + 3.0 * SYS_PERIOD_NS * between;
+    if (delay_ns - 3.0 * SYS_PERIOD_NS * between > pin_latency_worst_ns)
+      pin_latency_worst_ns = delay_ns - 3.0 * SYS_PERIOD_NS * between;
+    if (delay_ns > bound_ns)
+      fail($sformatf("two-single record took %.1f ns from its closing single, bound %.1f ns", delay_ns, bound_ns));
+  endtask
+
+  // waiting
+  task automatic sys_cycles(int count);
+    repeat (count) @(posedge clk_sys);
+  endtask
+
+  task automatic wait_ns(real delay);
+    if (delay > 0.0)
+      #(delay);
+  endtask
+
+  task automatic wait_ports_idle();
+    while (port_beats[0].size() != 0 || port_beats[1].size() != 0)
+      @(posedge clk_sys);
+  endtask
+
+  // Quiet interval Q: the last single before it may wait SORT_TIMEOUT in its sorting queue,
+  // MERGE_HOLDOFF at the merge and IDLE_TIMEOUT for its window to close, and the stages from the
+  // receiver to the pair FIFO write add at most 80 clk_core.
+  function automatic real quiet_ns();
+    return real'(model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 80) * core_period_ns;
+  endfunction
+
+  // the limit counts from the last beat sent
+  task automatic wait_outstanding(real limit_ns, string what);
+    real deadline;
+    wait_ports_idle();
+    deadline = $realtime + limit_ns;
+    while ((model.required_total != 0 || model.responses_required() != 0) && $realtime < deadline)
+      @(posedge clk_sys);
+    if (model.required_total != 0)
+      fail($sformatf("%s: %0d pair records missing:%s", what, model.required_total, model.describe_missing(6)));
+    if (model.responses_required() != 0)
+      fail($sformatf("%s: %0d responses missing, first for address %02h", what, model.responses_required(),
+                     model.responses[0].address));
+  endtask
+
+  // every burst is done and every record out; the 16-record pair FIFO drains in 1 us
+  task automatic settle(string what);
+    wait_ports_idle();
+    wait_ns(quiet_ns());
+    wait_outstanding(2000.0, what);
+    sys_cycles(20);
+    model.forget_optional();
+    model.forget_skippable();
+  endtask
+
+  task automatic give_up_missing_records();
+    int missing = model.give_up_missing();
+    model.count(COUNT_PAIRS, -missing, -missing);
+    model.count(COUNT_RECORD_DROPS, missing, missing);
+    $display("note: %0d records dropped at the pair FIFO", missing);
+  endtask
+
+  // singles
+  function automatic logic [14:0] crystal_in(int module_number);
+    return {7'(module_number), 8'($urandom_range(255))};
+  endfunction
+
+  function automatic int add_single(longint raw, logic [14:0] crystal, logic [8:0] energy, int port = -1, bit maybe = 1'b0);
+    single_t s;
+    s.id = next_id;
+    next_id++;
+    s.port = port;
+    s.raw = raw;
+    s.crystal = crystal;
+    s.energy = energy;
+    s.phase = 0;
+    s.maybe = maybe;
+    burst.push_back(s);
+    return s.id;
+  endfunction
+
+  // corrected times for a group: first at clock_ticks, then random steps; clock then moves on
+  function automatic void add_group(int n, int step_low, int step_high, int modules [$], int energy_low, int energy_high,
+                                    int gap, bit maybe = 1'b0);
+    longint t = clock_ticks;
+    for (int i = 0; i < n; i++) begin
+      int module_number = modules[$urandom_range(modules.size() - 1)];
+      logic [14:0] crystal = crystal_in(module_number);
+      void'(add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(energy_high, energy_low)), -1, maybe));
+      t += $urandom_range(step_high, step_low);
+    end
+    clock_ticks = t + gap;
+  endfunction
+
+  // raw order per port, ports balanced so that both run at line rate in step
+  function automatic void launch();
+    single_t ordered [$];
+    int      load [2];
+    foreach (burst[i]) begin
+      int position = ordered.size();
+      while (position > 0 && burst[i].raw < ordered[position - 1].raw)
+        position--;
+      ordered.insert(position, burst[i]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      load[p] = 0;
+      foreach (items[p][k])
+        load[p] += item_beats(items[p][k]);
+    end
+    foreach (ordered[i]) begin
+      item_t item;
+      int p = ordered[i].port;
+      if (p < 0) begin
+        if (load[0] == load[1])
+          p = $urandom_range(1);
+        else
+          p = load[0] < load[1] ? 0 : 1;
+      end
+      ordered[i].port = p;
+      staged[ordered[i].id] = ordered[i];
+      item.kind = ITEM_SINGLE;
+      item.single = ordered[i].id;
+      item.beats = 3;
+      items[p].push_back(item);
+      load[p] += 3;
+    end
+    burst.delete();
+  endfunction
+
+  function automatic int item_beats(item_t item);
+    case (item.kind)
+      ITEM_SINGLE: return 3;
+      ITEM_PACKET: return 3;
+      ITEM_PARTIAL: return item.beats + 1;
+      default: return item.beats;
+    endcase
+  endfunction
+
+  function automatic item_t packet_item(bit write, logic [5:0] address, logic [31:0] data);
+    item_t item;
+    item.kind = ITEM_PACKET;
+    item.single = -1;
+    item.packet.write = write;
+    item.packet.address = address;
+    item.packet.data = data;
+    item.beats = 3;
+    return item;
+  endfunction
+
+  function automatic item_t gap_item(int kind, int beats);
+    item_t item;
+    item.kind = kind;
+    item.single = -1;
+    item.beats = beats;
+    item.packet.write = 1'b0;
+    item.packet.address = '0;
+    item.packet.data = '0;
+    return item;
+  endfunction
+
+  function automatic void add_packet(bit write, logic [5:0] address, logic [31:0] data);
+    items[0].push_back(packet_item(write, address, data));
+  endfunction
+
+  // Hands the staged items to the drivers, both ports starting in the same cycle. With classify set,
+  // the packets change the setup in mid-traffic: singles sent more than a quiet interval before the
+  // first packet are judged by the old setup, those sent more than a quiet interval after the last
+  // packet by the new one, and the rest by either.
+  task automatic commit(bit classify = 1'b0, bit predict_singles = 1'b1);
+    kokum_setup old_setup;
+    kokum_setup new_setup;
+    single_t    list [$];
+    int         position;
+    int         first_change = -1;
+    int         last_change = -1;
+    int         quiet_beats;
+    response_t  expected;
+
+    wait_ports_idle();
+    old_setup = model.setup.clone();
+    quiet_beats = int'(quiet_ns() / SYS_PERIOD_NS) + 1;
+
+    position = 0;
+    foreach (items[0][k]) begin
+      if (items[0][k].kind == ITEM_PACKET) begin
+        if (first_change < 0)
+          first_change = position;
+        last_change = position + 3;
+        if (model.access(items[0][k].packet, packet_group, packets_quiet, expected))
+          model.expect_response(expected);
+      end
+      position += item_beats(items[0][k]);
+    end
+    new_setup = model.setup.clone();
+
+    for (int p = 0; p < 2; p++) begin
+      position = 0;
+      foreach (items[p][k]) begin
+        if (items[p][k].kind == ITEM_SINGLE) begin
+          single_t s = staged[items[p][k].single];
+          s.port = p;
+          if (classify && first_change >= 0) begin
+            if (position + 3 + quiet_beats < first_change)
+              s.phase = 0;
+            else if (position > last_change + quiet_beats)
+              s.phase = 1;
+            else
+              s.phase = 2;
+          end
+          list.push_back(s);
+          all_singles[s.id] = s;
+        end
+        position += item_beats(items[p][k]);
+      end
+    end
+    if (predict_singles)
+      model.predict(list, old_setup, new_setup);
+    if (classify && last_change >= 0)
+      change_settled_ns = $realtime + DRIVE_NS + real'(last_change + quiet_beats) * SYS_PERIOD_NS;
+
+    for (int p = 0; p < 2; p++) begin
+      foreach (items[p][k])
+        push_item(p, items[p][k]);
+      items[p].delete();
+    end
+    staged.delete();
+  endtask
+
+  task automatic push_item(int p, item_t item);
+    beat_t beat;
+    logic [47:0] word;
+    beat.single = -1;
+    beat.first = 1'b0;
+    beat.last = 1'b0;
+    case (item.kind)
+      ITEM_SINGLE: begin
+        single_t s = staged[item.single];
+        word = single_word(24'(s.raw), s.crystal, s.energy);
+        for (int b = 0; b < 3; b++) begin
+          beat.valid = 1'b1;
+          beat.data = word[47 - 16 * b -: 16];
+          beat.single = s.id;
+          beat.first = b == 0;
+          beat.last = b == 2;
+          port_beats[p].push_back(beat);
+        end
+      end
+      ITEM_PACKET: begin
+        word = packet_word(item.packet);
+        for (int b = 0; b < 3; b++) begin
+          beat.valid = 1'b1;
+          beat.data = word[47 - 16 * b -: 16];
+          port_beats[p].push_back(beat);
+        end
+      end
+      ITEM_PARTIAL: begin
+        word = (item.packet.address != 0) ? packet_word(item.packet) : {$urandom(), 16'($urandom())};
+        for (int b = 0; b < item.beats; b++) begin
+          beat.valid = 1'b1;
+          beat.data = word[47 - 16 * b -: 16];
+          port_beats[p].push_back(beat);
+        end
+        beat.valid = 1'b0;
+        beat.data = 16'($urandom());
+        port_beats[p].push_back(beat);
+      end
+      default: begin
+        for (int b = 0; b < item.beats; b++) begin
+          beat.valid = 1'b0;
+          beat.data = p == 0 ? rx_data[0] : rx_data[1];
+          port_beats[p].push_back(beat);
+        end
+      end
+    endcase
+  endtask
+
+  // configuration access helpers
+  task automatic write_register(logic [5:0] address, logic [31:0] data);
+    add_packet(1'b1, address, data);
+    commit();
+  endtask
+
+  task automatic read_register(logic [5:0] address);
+    add_packet(1'b0, address, '0);
+    commit();
+  endtask
+
+  // read whose data the bench judges itself
+  task automatic read_value(logic [5:0] address, output logic [31:0] value);
+    response_seen[address] = 1'b0;
+    packets_quiet = 1'b0;
+    read_register(address);
+    packets_quiet = 1'b1;
+    wait_outstanding(5000.0, "register read");
+    if (!response_seen[address])
+      fail($sformatf("no response to the read of %02h", address));
+    value = response_value[address];
+  endtask
+
+  task automatic check_counters(string what);
+    for (int address = REG_SINGLES0; address <= REG_RECORD_DROPS; address++)
+      add_packet(1'b0, 6'(address), '0);
+    commit();
+    wait_outstanding(5000.0, what);
+  endtask
+
+  task automatic clear_counters();
+    for (int address = REG_SINGLES0; address <= REG_RECORD_DROPS; address++)
+      add_packet(1'b1, 6'(address), '0);
+    commit();
+    wait_outstanding(5000.0, "counter clear");
+  endtask
+
+  function automatic logic [31:0] table_entry(int offset, int energy_low, int energy_high);
+    return {9'(energy_high), 9'(energy_low), 14'(offset)};
+  endfunction
+
+  // fills are answered when done; a MAP_FILL makes 512 writes that each wait for a lane slot
+  task automatic fill_wait();
+    real started;
+    wait_ports_idle();
+    started = $realtime;
+    wait_outstanding(20000.0, "fill");
+    $display("note: fill answered after %.0f ns", $realtime - started);
+  endtask
+
+  task automatic program_basic(int policy, int width, int time_limit);
+    add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    add_packet(1'b1, REG_WINDOW_WIDTH, 32'(width));
+    add_packet(1'b1, REG_TIME_LIMIT, 32'(time_limit));
+    add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
+    add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
+    add_packet(1'b1, REG_SORT_SPAN, 32'd0);
+    add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
+    add_packet(1'b1, REG_CONTROL, 32'(policy));
+    commit();
+    fill_wait();
+  endtask
+
+  task automatic set_policy(int policy);
+    write_register(REG_CONTROL, (model.setup.control & ~32'h3) | 32'(policy));
+    wait_outstanding(5000.0, "policy");
+  endtask
+
+  task automatic apply_reset();
+    rst_n = 1'b0;
+    model.hard_reset();
+    sys_cycles(8);
+    @(posedge clk_sys);
+    #(12.0);
+    rst_n = 1'b1;
+    sys_cycles(4);
+  endtask
+
+  // a mix of window sizes at line rate
+  task automatic mixed_burst(int windows, int size_low, int size_high, int modules [$], bit maybe = 1'b0);
+    for (int w = 0; w < windows; w++)
+      add_group($urandom_range(size_high, size_low), 2, 6, modules, 120, 380, 500, maybe);
+    launch();
+    commit();
+  endtask
+
+  int all_modules [$];
+  initial begin
+    for (int m = 0; m < 128; m++)
+      all_modules.push_back(m);
+  end
+
+  // workload: the virus load and the throughput figure
+  task automatic test_workload();
+    int  warm = 8;
+    int  measured = 120;
+    int  tail = 8;
+    int  first_measured = -1;
+    int  first_tail = -1;
+    int  measured_ids [$];
+    int  scored = 0;
+    real interval_ns;
+    real throughput;
+
+    // small offsets on every half-module, all energies in window
+    add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    for (int h = 0; h < 256; h++)
+      add_packet(1'b1, REG_TABLE_DATA, table_entry($urandom_range(2) - 1, $urandom_range(70, 50), $urandom_range(460, 440)));
+    add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    add_packet(1'b1, REG_WINDOW_WIDTH, 32'd40);
+    add_packet(1'b1, REG_TIME_LIMIT, 32'd100);
+    add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
+    add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
+    add_packet(1'b1, REG_SORT_SPAN, 32'd1);
+    add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
+    add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    commit();
+    fill_wait();
+
+    // eight singles 3 ticks apart, ports alternating, every single on its own crystal
+    for (int w = 0; w < warm + measured + tail; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [14:0] crystal = 15'($urandom());
+        int id = add_single(clock_ticks + 3 * i, crystal, 9'($urandom_range(400, 100)), i % 2);
+        if (w == warm && i == 0)
+          first_measured = id;
+        if (w == warm + measured && i == 0)
+          first_tail = id;
+        if (w >= warm && w < warm + measured)
+          measured_ids.push_back(id);
+      end
+      clock_ticks += 1000;
+    end
+    launch();
+    commit();
+    settle("workload");
+
+    interval_ns = start_ns[first_tail] - start_ns[first_measured];
+    foreach (measured_ids[k])
+      if (model.scored.exists(measured_ids[k]))
+        scored++;
+    throughput = real'(scored) / (interval_ns / 1000.0);
+    $display("FIGURE throughput_msps %.2f", throughput);
+    $display("FIGURE lost_singles %0d", measured_ids.size() - scored);
+    $display("FIGURE measure_start_ns %.1f", start_ns[first_measured]);
+    $display("FIGURE measure_end_ns %.1f", start_ns[first_tail]);
+    check_counters("workload counters");
+  endtask
+
+  // latency: R2
+  task automatic test_latency();
+    logic [31:0] value;
+    int worst = 0;
+    int two [$];
+    two.push_back(3);
+    two.push_back(77);
+    program_basic(POLICY_SPLIT, 50, 50);
+    check_pin_latency = 1'b1;
+
+    // two-single windows alone, closed by the next window's first single
+    for (int w = 0; w < 40; w++) begin
+      void'(add_single(clock_ticks, crystal_in(two[0]), 9'd200, 0));
+      void'(add_single(clock_ticks + 4, crystal_in(two[1]), 9'd210, 1));
+      clock_ticks += 500;
+    end
+    launch();
+    commit();
+    settle("two-single windows");
+    read_value(REG_PAIR_LATENCY_MAX, value);
+    $display("note: PAIR_LATENCY_MAX %0d after two-single windows alone", value[7:0]);
+    if (value[7:0] > worst)
+      worst = value[7:0];
+    if (value == 0)
+      fail("PAIR_LATENCY_MAX is 0 after two-single windows");
+    write_register(REG_PAIR_LATENCY_MAX, 0);
+    wait_outstanding(5000.0, "latency clear");
+
+    // right after eight-single windows, under each policy
+    for (int policy = 0; policy < 3; policy++) begin
+      set_policy(policy);
+      for (int w = 0; w < 30; w++) begin
+        for (int i = 0; i < 8; i++)
+          void'(add_single(clock_ticks + 3 * i, crystal_in($urandom_range(127)), 9'($urandom_range(380, 120)), i % 2));
+        clock_ticks += 500;
+        void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 0));
+        void'(add_single(clock_ticks + 2, crystal_in($urandom_range(127)), 9'd220, 1));
+        clock_ticks += 500;
+      end
+      launch();
+      for (int k = 1; k <= 6; k++) begin
+        items[0].insert(k * 22, packet_item(1'b0, REG_ID, '0));
+        items[1].insert(k * 22, gap_item(ITEM_IDLE, 3));
+      end
+      commit();
+      settle($sformatf("two-single windows after eight, policy %0d", policy));
+      read_value(REG_PAIR_LATENCY_MAX, value);
+      $display("note: PAIR_LATENCY_MAX %0d after eight-single windows, policy %0d", value[7:0], policy);
+      if (value[7:0] > worst)
+        worst = value[7:0];
+      if (value == 0)
+        fail("PAIR_LATENCY_MAX is 0 after two-single windows");
+      write_register(REG_PAIR_LATENCY_MAX, 0);
+      wait_outstanding(5000.0, "latency clear");
+      read_value(REG_PAIR_LATENCY_MAX, value);
+      if (value != 0)
+        fail($sformatf("PAIR_LATENCY_MAX reads %0d after its clear", value));
+    end
+    check_pin_latency = 1'b0;
+    $display("note: worst two-single delay at the pins %.1f ns", pin_latency_worst_ns);
+    $display("FIGURE two_single_latency_cycles %0d", worst);
+    check_counters("latency counters");
+  endtask
+
+  // policies: R3 (back-to-back windows under split), R7 (long runs of dropped and oversize groups)
+  task automatic test_policies();
+    int few [$];
+    int pair_modules [$];
+    for (int m = 0; m < 8; m++)
+      few.push_back(m);
+    program_basic(POLICY_KEEP, 100, 40);
+
+    // narrower energy windows on some half-modules, half the module pairs out of view
+    for (int h = 0; h < 16; h += 3) begin
+      add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
+      add_packet(1'b1, REG_TABLE_DATA, table_entry(0, 180, 320));
+    end
+    for (int m = 0; m < 8; m++) begin
+      add_packet(1'b1, REG_MAP_POINTER, 32'(2 * {m[6:0], 1'b0}));
+      add_packet(1'b1, REG_MAP_DATA, $urandom() | 32'h0000_0001);
+    end
+    commit();
+    wait_outstanding(5000.0, "policy setup");
+
+    // several accepted pairs a window, under each policy, windows back to back
+    for (int policy = 0; policy < 3; policy++) begin
+      set_policy(policy);
+      for (int w = 0; w < 50; w++)
+        add_group($urandom_range(8, 3), 1, 14, few, 60, 440, 300);
+      launch();
+      commit();
+      settle($sformatf("policy %0d", policy));
+      check_counters($sformatf("policy %0d counters", policy));
+    end
+
+    // split on eight-single windows with every pair in view
+    set_policy(POLICY_SPLIT);
+    mixed_burst(60, 8, 8, all_modules);
+    settle("split back to back");
+
+    // ties between the ports leave port 0 first
+    for (int w = 0; w < 20; w++) begin
+      void'(add_single(clock_ticks, crystal_in($urandom_range(20, 10)), 9'd200, 1));
+      void'(add_single(clock_ticks, crystal_in($urandom_range(20, 10)), 9'd210, 0));
+      void'(add_single(clock_ticks + 5, crystal_in($urandom_range(20, 10)), 9'd220, 1));
+      clock_ticks += 500;
+    end
+    launch();
+    commit();
+    settle("ties");
+    check_counters("tie counters");
+
+    // time stamps wrapping at 2^24
+    clock_ticks = 64'h100_0000 - 5000;
+    mixed_burst(30, 2, 8, all_modules);
+    settle("time wrap");
+
+    // wide window: time differences near the 14-bit limit
+    write_register(REG_WINDOW_WIDTH, 8000);
+    write_register(REG_TIME_LIMIT, 8191);
+    wait_outstanding(5000.0, "wide window");
+    for (int w = 0; w < 10; w++) begin
+      void'(add_single(clock_ticks, crystal_in(30), 9'd200));
+      void'(add_single(clock_ticks + 3000, crystal_in(31), 9'd200));
+      void'(add_single(clock_ticks + 7990, crystal_in(32), 9'd200));
+      clock_ticks += 20000;
+    end
+    launch();
+    commit();
+    settle("wide window");
+    write_register(REG_WINDOW_WIDTH, 100);
+    write_register(REG_TIME_LIMIT, 40);
+    clear_counters();
+
+    // windows of one single and groups of nine or more, more than the ring holds
+    for (int w = 0; w < 640; w++)
+      add_group(1, 1, 1, all_modules, 120, 380, 300);
+    for (int w = 0; w < 50; w++)
+      add_group(9 + (w % 4 == 0 ? $urandom_range(8) : 0), 1, 5, all_modules, 120, 380, 300);
+    launch();
+    commit();
+    settle("dropped and oversize groups");
+    check_counters("dropped and oversize counters");
+
+    // normal windows still work after them
+    mixed_burst(30, 2, 8, all_modules);
+    settle("after oversize");
+    check_counters("final counters");
+
+    stall_phase();
+  endtask
+
+  // reorder: R1
+  task automatic test_reorder();
+    int halves [$];
+    int low_a;
+    int low_b;
+    real deadline;
+    program_basic(POLICY_SPLIT, 30, 100);
+
+    // offsets on sixteen half-modules, largest magnitude 40
+    add_packet(1'b1, REG_SORT_SPAN, 32'd40);
+    for (int h = 0; h < 16; h++) begin
+      int offset = (h == 2) ? 40 : (h == 3) ? -40 : (h < 2) ? 0 : $urandom_range(80) - 40;
+      add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
+      add_packet(1'b1, REG_TABLE_DATA, table_entry(offset, 16, 500));
+    end
+    commit();
+    wait_outstanding(5000.0, "offsets");
+
+    // the case from the review: port 0 sends 1000 (+40) then 1030 (-40)
+    void'(add_single(clock_ticks + 1000, {7'd1, 1'b0, 7'($urandom())}, 9'd200, 0));
+    void'(add_single(clock_ticks + 1030, {7'd1, 1'b1, 7'($urandom())}, 9'd200, 0));
+    void'(add_single(clock_ticks + 995, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 1));
+    void'(add_single(clock_ticks + 1050, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1));
+    clock_ticks += 3000;
+    launch();
+    commit();
+
+    // windows of corrected time whose raw order differs on a port
+    for (int w = 0; w < 80; w++) begin
+      int n = $urandom_range(8, 2);
+      longint t = clock_ticks;
+      for (int i = 0; i < n; i++) begin
+        logic [14:0] crystal = {7'($urandom_range(7)), 1'($urandom()), 7'($urandom())};
+        void'(add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(400, 100))));
+        t += $urandom_range(4, 1);
+      end
+      clock_ticks += 1000;
+    end
+    launch();
+    commit();
+    settle("reordered ports");
+    check_counters("reorder counters");
+
+    // port 1 reaches the chip 15 cycles late, within MERGE_HOLDOFF less SORT_TIMEOUT
+    for (int w = 0; w < 40; w++)
+      add_group($urandom_range(8, 2), 1, 4, all_modules, 100, 400, 1000);
+    launch();
+    items[1].push_front(gap_item(ITEM_IDLE, 15));
+    commit();
+    settle("port skew");
+
+    // low rate: A on port 0 at 1,000, B on port 1 at 1,005, nothing after them for a long time
+    write_register(REG_SORT_TIMEOUT, 40);
+    write_register(REG_MERGE_HOLDOFF, 60);
+    write_register(REG_IDLE_TIMEOUT, 100);
+    wait_outstanding(5000.0, "low-rate setup");
+    clock_ticks += 100000;
+    low_a = add_single(clock_ticks + 1000, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 0);
+    low_b = add_single(clock_ticks + 1005, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1);
+    launch();
+    commit();
+    wait_ports_idle();
+    deadline = $realtime + quiet_ns() + 1000.0;
+    while (model.required_total != 0 && $realtime < deadline)
+      @(posedge clk_sys);
+    if (model.required_total != 0)
+      fail("low-rate pair A-B not reported before the next singles");
+    sys_cycles(100);
+    clock_ticks += 100000;
+    mixed_burst(10, 2, 6, all_modules);
+    settle("after low rate");
+    check_counters("low-rate counters");
+  endtask
+
+  // resets: R6 and R8, each reset alone in mid-traffic with the FIFOs part full, an access and a
+  // single in the first cycle after it
+  task automatic test_reset(int kind);
+    int     stream_addresses [$];
+    int     stream_group;
+    real    fill_ns;
+    int     burst_slots = 30;
+    int     soft_bits [$];
+
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(40, 2, 8, all_modules);
+    settle("before reset");
+    check_counters("before reset");
+
+    // addresses without side effects, every one different, for the access stream after a reset
+    for (int a = 0; a <= 8; a++)
+      stream_addresses.push_back(a);
+    stream_addresses.push_back(REG_TABLE_FILL);
+    stream_addresses.push_back(REG_MAP_POINTER);
+    stream_addresses.push_back(REG_SINGLES0);
+    stream_addresses.push_back(REG_DROPS0);
+    for (int a = REG_WINDOWS; a <= REG_PAIR_LATENCY_MAX; a++)
+      stream_addresses.push_back(a);
+    for (int a = 6'h1A; a <= 6'h3F; a++)
+      stream_addresses.push_back(a);
+
+    // Records pile up behind a stall while line-rate traffic runs that the reset may cut. A table
+    // fill with the words already there holds the calibration port, so the receive FIFOs fill.
+    stall_request = 1'b1;
+    for (int w = 0; w < (kind == 0 ? 18 : 10); w++)
+      add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+    launch();
+    begin
+      item_t head [$];
+      for (int k = 0; k < burst_slots && items[0].size() > 0; k++)
+        head.push_back(items[0].pop_front());
+      head.push_back(packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
+      if (kind != 0)
+        head.push_back(packet_item(1'b1, REG_SOFT_RESET, kind == 1 ? 32'd1 : 32'd2));
+      while (items[0].size() > 0)
+        head.push_back(items[0].pop_front());
+      items[0] = head;
+    end
+    commit();
+    fill_ns = $realtime + DRIVE_NS + real'(3 * burst_slots) * SYS_PERIOD_NS;
+    foreach (model.responses[k]) begin
+      model.responses[k].may_skip = 1'b1;
+      model.responses[k].group = 100000 + k;
+    end
+    if (kind == 1)
+      model.core_reset();
+
+    if (kind == 0) begin
+      // rst_n in the middle of the fill, with the transmitter busy
+      wait_ns(fill_ns + 800.0 - $realtime);
+      stall_request = 1'b0;
+      wait_ns(200.0);
+      rst_n = 1'b0;
+      model.hard_reset();
+      foreach (model.responses[k])
+        model.responses[k].may_skip = 1'b1;
+      sys_cycles(10);
+      @(posedge clk_sys);
+      #(12.0);
+      rst_n = 1'b1;
+      // the concentrators drop what they had and hold valid low at the first four edges
+      port_beats[0].delete();
+      port_beats[1].delete();
+      rx_valid[0] = 1'b0;
+      rx_valid[1] = 1'b0;
+      hold_low[0] = 3;
+      hold_low[1] = 3;
+    end
+
+    // Reads on port 0 and lone singles on port 1 from the first allowed cycle on. After rst_n the
+    // first beat is sampled at the fifth edge and must be taken. After a soft reset the stream
+    // starts while the fill still holds the port, so its head meets the flush and may be lost, but
+    // only as a prefix. Counters survive a sys reset and counted what the flush dropped, so they
+    // are not judged there.
+    stream_group = group_next++;
+    packet_group = kind == 0 ? 0 : stream_group;
+    packets_quiet = kind != 2;
+    foreach (stream_addresses[k])
+      add_packet(1'b0, 6'(stream_addresses[k]), '0);
+    for (int k = 0; k < stream_addresses.size(); k++) begin
+      void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 1, kind != 0));
+      clock_ticks += 1000;
+    end
+    launch();
+    commit();
+    packet_group = 0;
+    packets_quiet = 1'b1;
+    if (kind != 0) begin
+      wait_ns(fill_ns + 1500.0 - $realtime);
+      stall_request = 1'b0;
+    end
+    wait_ports_idle();
+    wait_ns(3000.0);
+    if (kind != 0) begin
+      if (!model.group_answered.exists(stream_group))
+        fail("no access after the reset was answered");
+      else
+        $display("note: %0d of %0d accesses after the reset answered", model.group_answered[stream_group],
+                 stream_addresses.size());
+    end
+    if (model.responses_required() != 0)
+      fail($sformatf("%0d accesses after the reset lost", model.responses_required()));
+    model.forget_skippable();
+    model.forget_optional();
+    wait_ns(3000.0);
+    if (kind == 0)
+      program_basic(POLICY_SPLIT, 50, 50);
+
+    // a soft reset in plain line-rate traffic: what starts 48 cycles after the packet is taken
+    if (kind == 1)
+      soft_bits.push_back(1);
+    if (kind == 2) begin
+      soft_bits.push_back(2);
+      soft_bits.push_back(3);
+    end
+    foreach (soft_bits[b]) begin
+      int k = 0;
+      settle("before soft reset");
+      mixed_burst(10, 2, 8, all_modules);
+      settle("before soft reset");
+      for (int w = 0; w < 6; w++)
+        add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+      launch();
+      while (items[1].size() > 24)
+        void'(items[1].pop_back());
+      while (items[0].size() > 24)
+        void'(items[0].pop_back());
+      add_packet(1'b1, REG_SOFT_RESET, 32'(soft_bits[b]));
+      stream_group = group_next++;
+      packet_group = stream_group;
+      packets_quiet = soft_bits[b] != 2;
+      if (soft_bits[b] != 2)
+        model.core_reset();
+      foreach (stream_addresses[j])
+        add_packet(1'b0, 6'(stream_addresses[j]), '0);
+      for (int j = 0; j < stream_addresses.size() + 1; j++) begin
+        void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 1, 1'b1));
+        clock_ticks += 1000;
+      end
+      launch();
+      commit();
+      packet_group = 0;
+      packets_quiet = 1'b1;
+      // the stream's packet j starts 3j + 1 cycles after the last beat of SOFT_RESET
+      foreach (model.responses[r]) begin
+        if (model.responses[r].group == stream_group) begin
+          model.responses[r].may_skip = 3 * k + 1 <= 48;
+          k++;
+        end
+      end
+      wait_ports_idle();
+      wait_ns(3000.0);
+      if (model.responses_required() != 0)
+        fail($sformatf("soft reset %0d: %0d accesses lost more than 48 cycles after it", soft_bits[b],
+                       model.responses_required()));
+      if (model.group_answered.exists(stream_group))
+        $display("note: soft reset %0d, %0d of %0d accesses answered", soft_bits[b], model.group_answered[stream_group],
+                 stream_addresses.size());
+      model.forget_skippable();
+      model.forget_optional();
+      wait_ns(quiet_ns());
+    end
+
+    // configuration survives a soft reset, rst_n restores reset values
+    for (int a = REG_CONTROL; a <= REG_SORT_TIMEOUT; a++)
+      add_packet(1'b0, 6'(a), '0);
+    add_packet(1'b0, REG_ID, '0);
+    add_packet(1'b0, REG_TABLE_POINTER, '0);
+    add_packet(1'b0, REG_MAP_POINTER, '0);
+    commit();
+    wait_outstanding(5000.0, "registers after reset");
+
+    // exact again after the reset
+    clear_counters();
+    mixed_burst(40, 2, 8, all_modules);
+    settle("after reset");
+    check_counters("after reset");
+  endtask
+
+  // framing: R6
+  task automatic test_framing();
+    logic [31:0] taken [2];
+    logic [31:0] dropped [2];
+    int          sent [2];
+    program_basic(POLICY_SPLIT, 50, 50);
+
+    // valid gaps inside singles, a cut configuration packet, zero-energy words on port 1
+    for (int w = 0; w < 40; w++)
+      add_group($urandom_range(6, 4), 2, 6, all_modules, 120, 380, 500);
+    launch();
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        int at = 6 + 10 * k;
+        items[p].insert(at, gap_item(ITEM_PARTIAL, 1 + k % 2));
+        if (k == 2)
+          items[p].insert(at + 1, gap_item(ITEM_IDLE, 4));
+      end
+      items[p].insert(80, gap_item(ITEM_IDLE, 1));
+    end
+    begin
+      item_t cut = packet_item(1'b0, REG_CONTROL, '0);
+      cut.kind = ITEM_PARTIAL;
+      cut.beats = 2;
+      items[0].insert(40, cut);
+      for (int k = 0; k < 3; k++) begin
+        item_t zero = packet_item(1'b0, REG_ID, '0);
+        zero.packet.data = $urandom();
+        zero.packet.write = k[0];
+        items[1].insert(30 + 15 * k, zero);
+        items[0].insert(31 + 15 * k, gap_item(ITEM_IDLE, 3));
+      end
+    end
+    model.count(COUNT_DROPS0, 7, 7);
+    model.count(COUNT_DROPS1, 6, 6);
+    commit();
+    settle("valid gaps");
+    check_counters("valid gap counters");
+
+    // random stall while records stream, keep one pair a window
+    set_policy(POLICY_KEEP);
+    stall_chance = 0.25;
+    mixed_burst(60, 4, 8, all_modules);
+    settle("random stall");
+    stall_chance = 0.0;
+    check_counters("random stall counters");
+
+    // A table fill in line-rate traffic holds the calibration port, so both receive FIFOs fill.
+    // Which singles are dropped is open, but every single is either taken or dropped.
+    set_policy(POLICY_SPLIT);
+    clear_counters();
+    for (int w = 0; w < 16; w++)
+      add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+    launch();
+    items[0].insert(10, packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
+    items[1].insert(10, gap_item(ITEM_IDLE, 3));
+    for (int p = 0; p < 2; p++) begin
+      sent[p] = 0;
+      foreach (items[p][k])
+        if (items[p][k].kind == ITEM_SINGLE)
+          sent[p]++;
+    end
+    commit();
+    settle("full receive FIFOs");
+    for (int p = 0; p < 2; p++) begin
+      read_value(p == 0 ? REG_SINGLES0 : REG_SINGLES1, taken[p]);
+      read_value(p == 0 ? REG_DROPS0 : REG_DROPS1, dropped[p]);
+      $display("note: port %0d took %0d and dropped %0d of %0d singles during the fill", p, taken[p], dropped[p], sent[p]);
+      if (taken[p] + dropped[p] != sent[p])
+        fail($sformatf("port %0d: %0d taken and %0d dropped of %0d singles sent", p, taken[p], dropped[p], sent[p]));
+      if (dropped[p] == 0)
+        fail($sformatf("port %0d dropped nothing while the fill held the calibration port", p));
+    end
+
+    // exact again afterwards
+    clear_counters();
+    mixed_burst(30, 2, 8, all_modules);
+    settle("after full FIFOs");
+    check_counters("framing counters");
+  endtask
+
+  // long stall at the virus load, records beyond the pair FIFO dropped and counted: R4
+  task automatic stall_phase();
+    set_policy(POLICY_SPLIT);
+    clear_counters();
+    stall_request = 1'b1;
+    for (int w = 0; w < 30; w++)
+      add_group(8, 2, 4, all_modules, 120, 380, 500);
+    launch();
+    add_packet(1'b0, REG_ID, '0);
+    add_packet(1'b0, REG_WINDOW_WIDTH, '0);
+    commit();
+    wait_ports_idle();
+    wait_ns(4000.0);
+    if (model.responses_required() < 2)
+      fail("a response came while pair_stall was high");
+    stall_request = 1'b0;
+    settle_lossy("long stall");
+
+    // responses on a full pair port at line rate: they pass, records give way, no single is lost
+    for (int w = 0; w < 60; w++)
+      add_group(8, 2, 4, all_modules, 120, 380, 500);
+    launch();
+    for (int k = 1; k <= 24; k++) begin
+      items[0].insert(k * 9, packet_item(1'b0, REG_ID, '0));
+      items[1].insert(k * 9, gap_item(ITEM_IDLE, 3));
+    end
+    commit();
+    settle_lossy("responses at line rate");
+  endtask
+
+  task automatic settle_lossy(string what);
+    wait_ports_idle();
+    wait_ns(quiet_ns() + 2000.0);
+    if (model.responses_required() != 0)
+      fail($sformatf("%s: %0d responses missing", what, model.responses_required()));
+    give_up_missing_records();
+    model.forget_optional();
+    check_counters(what);
+  endtask
+
+  // configuration: R5
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    int          map_modules [$];
+
+    // reset values of every address without side effects
+    for (int a = 0; a < 64; a++)
+      if (a != REG_TABLE_DATA && a != REG_MAP_DATA && a != REG_MAP_FILL && a != REG_SOFT_RESET && a != REG_MBIST)
+        add_packet(1'b0, 6'(a), '0);
+    commit();
+    wait_outstanding(10000.0, "reset values");
+    read_value(REG_MBIST, value);
+    if (value[17:16] != 2'b00)
+      fail($sformatf("MBIST reads %08h after reset", value));
+
+    // every register written with ones, a pattern and zeros
+    for (int round = 0; round < 3; round++) begin
+      for (int a = 0; a < 64; a++) begin
+        logic [31:0] data = round == 0 ? 32'hFFFF_FFFF : round == 1 ? $urandom() : 32'd0;
+        if (a == REG_TABLE_DATA || a == REG_TABLE_FILL || a == REG_MAP_DATA || a == REG_MAP_FILL
+            || a == REG_SOFT_RESET || a == REG_MBIST)
+          continue;
+        if (a == REG_CONTROL)
+          data = data & ~32'h4;
+        add_packet(1'b1, 6'(a), data);
+        add_packet(1'b0, 6'(a), '0);
+      end
+      commit();
+      wait_outstanding(10000.0, "register patterns");
+    end
+
+    // table through its pointer, with the pointer wrapping
+    add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    for (int h = 0; h < 256; h++)
+      add_packet(1'b1, REG_TABLE_DATA, $urandom());
+    add_packet(1'b0, REG_TABLE_POINTER, '0);
+    for (int h = 0; h < 256; h++)
+      add_packet(1'b0, REG_TABLE_DATA, '0);
+    add_packet(1'b1, REG_TABLE_POINTER, 32'd250);
+    for (int h = 0; h < 10; h++)
+      add_packet(1'b1, REG_TABLE_DATA, $urandom());
+    add_packet(1'b0, REG_TABLE_POINTER, '0);
+    add_packet(1'b1, REG_TABLE_POINTER, 32'd248);
+    for (int h = 0; h < 16; h++)
+      add_packet(1'b0, REG_TABLE_DATA, '0);
+    commit();
+    wait_outstanding(40000.0, "table access");
+    add_packet(1'b1, REG_TABLE_FILL, 32'h1234_5678);
+    commit();
+    fill_wait();
+    for (int k = 0; k < 8; k++) begin
+      add_packet(1'b1, REG_TABLE_POINTER, $urandom_range(255));
+      add_packet(1'b0, REG_TABLE_DATA, '0);
+    end
+    commit();
+    wait_outstanding(5000.0, "table fill");
+
+    // map through its pointer, both halves, with the pointer wrapping
+    add_packet(1'b1, REG_MAP_POINTER, 32'd0);
+    for (int h = 0; h < 512; h++)
+      add_packet(1'b1, REG_MAP_DATA, $urandom());
+    add_packet(1'b0, REG_MAP_POINTER, '0);
+    for (int h = 0; h < 512; h++)
+      add_packet(1'b0, REG_MAP_DATA, '0);
+    add_packet(1'b1, REG_MAP_POINTER, 32'd508);
+    for (int h = 0; h < 8; h++)
+      add_packet(1'b1, REG_MAP_DATA, $urandom());
+    add_packet(1'b0, REG_MAP_POINTER, '0);
+    add_packet(1'b1, REG_MAP_POINTER, 32'd506);
+    for (int h = 0; h < 10; h++)
+      add_packet(1'b0, REG_MAP_DATA, '0);
+    commit();
+    wait_outstanding(80000.0, "map access");
+    add_packet(1'b1, REG_MAP_FILL, 32'hA5C3_0F96);
+    commit();
+    fill_wait();
+    for (int k = 0; k < 8; k++) begin
+      add_packet(1'b1, REG_MAP_POINTER, $urandom_range(511));
+      add_packet(1'b0, REG_MAP_DATA, '0);
+    end
+    commit();
+    wait_outstanding(5000.0, "map fill");
+
+    // counters count and clear on a write
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(20, 2, 8, all_modules);
+    settle("counting");
+    check_counters("counting");
+    clear_counters();
+    check_counters("cleared");
+
+    // map write in mid-traffic on port 0 while port 1 carries singles: (5,9) goes out of view
+    map_modules.push_back(5);
+    map_modules.push_back(9);
+    map_modules.push_back(20);
+    for (int w = 0; w < 45; w++)
+      add_group(6, 2, 6, map_modules, 120, 380, 500);
+    launch();
+    items[0].insert(70, packet_item(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0})));
+    items[0].insert(71, packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 9)));
+    items[0].insert(72, packet_item(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0})));
+    items[0].insert(73, packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 5)));
+    items[1].insert(90, gap_item(ITEM_IDLE, 12));
+    commit(1'b1);
+    settle("map write in traffic");
+    if (response_ns[REG_MAP_DATA] > change_settled_ns)
+      fail("map write answered after singles judged by the new map were sent");
+    add_packet(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0}));
+    add_packet(1'b0, REG_MAP_DATA, '0);
+    add_packet(1'b0, REG_MAP_DATA, '0);
+    add_packet(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0}));
+    add_packet(1'b0, REG_MAP_DATA, '0);
+    commit();
+    wait_outstanding(5000.0, "map read back");
+
+    // every lane must now refuse (5,9) and (9,5)
+    map_modules.pop_back();
+    mixed_burst(40, 8, 8, map_modules);
+    settle("after map write");
+
+    // table write in mid-traffic: half-module 10 gets an energy window that its singles miss
+    for (int w = 0; w < 45; w++)
+      add_group(6, 2, 6, map_modules, 250, 300, 500);
+    for (int w = 0; w < 45; w++) begin
+      void'(add_single(clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
+      void'(add_single(clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
+      void'(add_single(clock_ticks + 6, {7'd5, 1'b0, 7'($urandom())}, 9'd270));
+      clock_ticks += 500;
+    end
+    launch();
+    items[0].insert(60, packet_item(1'b1, REG_TABLE_POINTER, 32'd10));
+    items[0].insert(61, packet_item(1'b1, REG_TABLE_DATA, table_entry(0, 16, 200)));
+    items[1].insert(80, gap_item(ITEM_IDLE, 6));
+    commit(1'b1);
+    settle("table write in traffic");
+    if (response_ns[REG_TABLE_DATA] > change_settled_ns)
+      fail("table write answered after singles judged by the new table were sent");
+    add_packet(1'b1, REG_TABLE_POINTER, 32'd10);
+    add_packet(1'b0, REG_TABLE_DATA, '0);
+    commit();
+    wait_outstanding(5000.0, "table read back");
+    for (int w = 0; w < 20; w++) begin
+      void'(add_single(clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
+      void'(add_single(clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
+      void'(add_single(clock_ticks + 6, {7'd5, 1'b1, 7'($urandom())}, 9'd270));
+      clock_ticks += 500;
+    end
+    launch();
+    commit();
+    settle("after table write");
+    check_counters("config counters");
+  endtask
+
+  // mbist
+  task automatic test_mbist();
+    logic [31:0] value;
+    real deadline;
+    real started;
+    real length;
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(20, 2, 8, all_modules);
+    settle("before mbist");
+    check_counters("before mbist");
+
+    // a start without MBIST_SELECT does nothing
+    write_register(REG_MBIST, 32'd1);
+    wait_outstanding(5000.0, "start without select");
+    read_value(REG_MBIST, value);
+    if (value[17] !== 1'b0)
+      fail($sformatf("MBIST busy without MBIST_SELECT (%08h)", value));
+
+    select_mbist(1'b1);
+
+    // singles are discarded, configuration packets still answered
+    for (int k = 0; k < 200; k++) begin
+      void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'($urandom_range(380, 120))));
+      clock_ticks += 3;
+      if (k % 8 == 7)
+        clock_ticks += 500;
+    end
+    launch();
+    items[0].insert(10, packet_item(1'b1, REG_MBIST, 32'd1));
+    items[0].insert(40, packet_item(1'b0, REG_ID, '0));
+    commit(1'b0, 1'b0);
+    wait_ports_idle();
+
+    deadline = $realtime + 400000.0;
+    started = $realtime;
+    value = '0;
+    while (!value[16] && $realtime < deadline) begin
+      wait_ns(5000.0);
+      read_value(REG_MBIST, value);
+      if (!value[16] && !value[17])
+        fail($sformatf("MBIST neither busy nor done (%08h)", value));
+    end
+    // about 23,000 core cycles for the nine macros
+    length = ($realtime - started) / core_period_ns;
+    $display("note: MBIST reads %08h after about %0d core cycles", value, int'(length));
+    if (length < 15000.0 || length > 32000.0)
+      fail($sformatf("MBIST took about %0d core cycles", int'(length)));
+    if (!value[16])
+      fail("MBIST not done");
+    if (value[17])
+      fail("MBIST still busy when done");
+    if (value[8:0] != 0)
+      fail($sformatf("MBIST fail bits %03h", value[8:0]));
+
+    wait_ns(quiet_ns());
+    select_mbist(1'b0);
+    check_counters("singles discarded during mbist");
+
+    // memory contents are lost: rewrite and run again
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(30, 2, 8, all_modules);
+    settle("after mbist");
+    check_counters("after mbist");
+  endtask
+
+  // MBIST_SELECT only changes with the engine idle and no single in flight
+  task automatic select_mbist(bit on);
+    if (port_beats[0].size() != 0 || port_beats[1].size() != 0 || $realtime - last_single_ns < quiet_ns())
+      fail("MBIST_SELECT changed with singles in flight");
+    write_register(REG_CONTROL, (model.setup.control & ~32'h4) | (on ? 32'h4 : 32'h0));
+    wait_outstanding(5000.0, "MBIST_SELECT");
+    sys_cycles(10);
+  endtask
+
+  // watchdog
+  real watchdog_ns = 3000000.0;
+  initial begin
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog after %.0f ns in test %s", watchdog_ns, test_name);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    model = new();
+    for (int a = 0; a < 64; a++) begin
+      response_value[a] = '0;
+      response_ns[a] = 0.0;
+      response_seen[a] = 1'b0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("note: test %s, clk_core %.3f ns", test_name, core_period_ns);
+
+    apply_reset();
+    sys_cycles(4);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "policies": test_policies();
+      "reorder": test_reorder();
+      "reset_hard": test_reset(0);
+      "reset_pin": test_reset(0);
+      "reset_core": test_reset(1);
+      "reset_sys": test_reset(2);
+      "framing": test_framing();
+      "config": test_config();
+      "mbist": test_mbist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (model.required_total != 0)
+      fail($sformatf("%0d pair records never came", model.required_total));
+    $display("FIGURE cycles %0d", core_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule

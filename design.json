@@ -40,7 +40,7 @@
       "+test=latency",
       "+test=policies",
       "+test=reorder",
-      "+test=reset_pin",
+      "+test=reset_hard",
       "+test=reset_core",
       "+test=reset_sys",
       "+test=framing",

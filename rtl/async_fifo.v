@@ -61,8 +61,8 @@ module async_fifo #(
   );
 
   // write side
-  // A side that sees the other side in reset clears its own pointers and reads as full or empty,
-  // so the two pointers always restart together. The write side reports itself up only once it
+  // a side that sees the other side in reset clears its own pointers and reads as full or empty,
+  // so the two pointers always restart together. the write side reports itself up only once it
   // sees the read side up, which orders the restart after a reset of either side alone.
   assign write_full = write_full_flag || !write_side_up || !read_side_up_synced || write_flush;
   assign write_accept = write_enable && !write_full;

@@ -79,7 +79,7 @@ module calibration (
   wire [47:0] head;
 
   // head selection
-  // A single is popped only when its sorting queue has room and no other single of that port is
+  // a single is popped only when its sorting queue has room and no other single of that port is
   // between here and the queue, because the table read cannot be stalled once issued.
   assign is_packet = fifo0_data[48];
   assign ready0 = !fifo0_empty && (is_packet ? !packet_valid : (!in_flight[0] && single_ready[0]));

@@ -156,7 +156,7 @@ module config_regs #(
   assign execute_write = (packet_state == PACKET_EXECUTE) && packet_write;
 
   // packet registers change only while a packet is handled
-  assign packet_gate_enable = config_valid || (packet_state != PACKET_IDLE);
+  assign packet_gate_enable = config_valid || (packet_state != PACKET_IDLE) || !hard_reset_n;
 
   clock_gate u_packet_clock_gate (
     .clock(clock),

@@ -15,7 +15,7 @@ module kokum_core (
   output pair_valid
 );
 
-  localparam LANES = 4;
+  localparam LANES = 3;
   localparam MACROS = 5 + LANES;
 
   // resets

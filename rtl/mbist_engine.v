@@ -48,7 +48,7 @@ module mbist_engine #(
 
   clock_gate u_clock_gate (
     .clock(clock),
-    .enable(start | running | draining),
+    .enable(start | running | draining | ~reset_n),
     .test_enable(test_mode),
     .gated_clock(engine_clock)
   );

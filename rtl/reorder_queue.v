@@ -137,7 +137,7 @@ module reorder_queue (
   assign head_time = slot_single[23:0];
   assign head_margin = release_limit - head_time;
   assign output_free = !held_valid || out_ready;
-  // The head stays during an insert cycle, so the single that leaves is always the smallest held.
+  // the head stays during an insert cycle, so the single that leaves is always the smallest held
   assign head_leaves = slot_valid[0] && output_free && !insert && ((head_due && head_stable) || (|(slot_expired & slot_valid)) || slot_valid[SLOTS-1]);
 
   always @(posedge clock or negedge reset_n) begin

@@ -142,14 +142,14 @@ module scoring_array #(
   // operand set loading
   clock_gate u_set0_clock_gate (
     .clock(clock),
-    .enable((|load_valid) & ~load_small & ~load_set),
+    .enable(((|load_valid) & ~load_small & ~load_set) | ~reset_n),
     .test_enable(test_mode),
     .gated_clock(set_clock[0])
   );
 
   clock_gate u_set1_clock_gate (
     .clock(clock),
-    .enable((|load_valid) & ~load_small & load_set),
+    .enable(((|load_valid) & ~load_small & load_set) | ~reset_n),
     .test_enable(test_mode),
     .gated_clock(set_clock[1])
   );
@@ -188,7 +188,7 @@ module scoring_array #(
 
   clock_gate u_small_clock_gate (
     .clock(clock),
-    .enable((|load_valid) & load_small),
+    .enable(((|load_valid) & load_small) | ~reset_n),
     .test_enable(test_mode),
     .gated_clock(small_clock)
   );

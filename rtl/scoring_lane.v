@@ -53,7 +53,7 @@ module scoring_lane (
   // lane clock runs while a pair is in flight
   clock_gate u_clock_gate (
     .clock(clock),
-    .enable(in_valid | valid_l0 | valid_l1 | valid_l2),
+    .enable(in_valid | valid_l0 | valid_l1 | valid_l2 | ~reset_n),
     .test_enable(test_mode),
     .gated_clock(lane_clock)
   );

@@ -15,20 +15,23 @@ module time_merge (
 
   reg port0_first;
   reg order_known;
-  reg [15:0] waited;
+  reg [1:0] gap0;
+  reg [1:0] gap1;
+  reg [15:0] waited0;
+  reg [15:0] waited1;
   reg merged_valid;
   reg [39:0] merged_single;
 
   wire [23:0] difference;
   wire both;
-  wire alone;
-  wire waited_enough;
+  wire waited0_enough;
+  wire waited1_enough;
   wire output_free;
   wire take0;
   wire take1;
 
-  // compare the two heads, used in the next cycle if neither head moves
-  // Port 0 goes first on equal times.
+  // head compare, used in the next cycle if neither head moves
+  // equal times let port 0 go first
   assign difference = in1_single[23:0] - in0_single[23:0];
   assign both = in0_valid && in1_valid;
 
@@ -43,23 +46,46 @@ module time_merge (
   end
 
   // hold-off for a lone head
-  assign alone = in0_valid != in1_valid;
-  assign waited_enough = waited >= merge_holdoff;
-
+  // Each side's wait runs from the start of its lone burst and is kept while the sorting
+  // queue hands over the next head, so a backlog behind a held head passes without a new
+  // wait. It restarts when the other side shows a head, or after three cycles without one.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      waited <= 16'd0;
-    end else if (!alone || take0 || take1) begin
-      waited <= 16'd0;
-    end else if (!waited_enough) begin
-      waited <= waited + 16'd1;
+      gap0 <= 2'd3;
+      gap1 <= 2'd3;
+    end else begin
+      gap0 <= in0_valid ? 2'd0 : (gap0 == 2'd3 ? gap0 : gap0 + 2'd1);
+      gap1 <= in1_valid ? 2'd0 : (gap1 == 2'd3 ? gap1 : gap1 + 2'd1);
     end
   end
 
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      waited0 <= 16'd0;
+    end else if (in1_valid || (!in0_valid && gap0 == 2'd3)) begin
+      waited0 <= 16'd0;
+    end else if (!waited0_enough) begin
+      waited0 <= waited0 + 16'd1;
+    end
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      waited1 <= 16'd0;
+    end else if (in0_valid || (!in1_valid && gap1 == 2'd3)) begin
+      waited1 <= 16'd0;
+    end else if (!waited1_enough) begin
+      waited1 <= waited1 + 16'd1;
+    end
+  end
+
+  assign waited0_enough = waited0 >= merge_holdoff;
+  assign waited1_enough = waited1 >= merge_holdoff;
+
   // selection
   assign output_free = !merged_valid || out_ready;
-  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : waited_enough);
-  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : waited_enough);
+  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : waited0_enough);
+  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : waited1_enough);
   assign in0_ready = take0;
   assign in1_ready = take1;
 

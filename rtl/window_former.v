@@ -105,14 +105,15 @@ module window_former (
 
   assign cycle_count = cycle;
 
-  // The pipeline stops only when a window would close with no room in its queue.
+  // the pipeline stops only when a window could close with no room in its queue
   assign room = !pair_full && !desc_full;
   assign decide = decide_valid && room;
   assign advance = !decide_valid || room;
 
   // ring space
-  // An entry is still needed while it starts a queued window, is the oldest the loader holds, or
-  // starts the open window. A group already past eight singles will be rejected, so it holds nothing.
+  // an entry is still needed while it starts a queued window, is the oldest the loader holds, or
+  // starts the open window. a group already past eight singles will be rejected, so it holds nothing.
+  // only the entry at next_index can be overwritten, so equality with each start is enough.
   assign ring_blocked = (!pair_empty && (pair_head[17:8] == next_index)) ||
                         (!desc_empty && (desc_head[13:4] == next_index)) ||
                         (ring_hold_valid && (ring_hold_index == next_index)) ||
@@ -169,6 +170,8 @@ module window_former (
   end
 
   // stage 2: compare against the open window and against the single ahead, which may open the next
+  // a single joins when its time is before the opening time (negative difference) or before the
+  // opening time plus width plus one, which gives the signed test without a second adder.
   assign open_difference = compare_time - open_time;
   assign open_limit_difference = compare_time - open_limit;
   assign last_difference = compare_time - decide_time;

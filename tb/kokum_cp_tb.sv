@@ -1,21 +1,291 @@
 `timescale 1ns/1ps
 
-module kokum_cp_tb;
+package kokum_stimulus;
   import kokum_model::*;
 
   localparam real SYS_PERIOD_NS = 20.0;
   localparam real DRIVE_NS = 6.0;
-  localparam real SAMPLE_NS = 15.0;
 
   localparam int ITEM_SINGLE = 0;
   localparam int ITEM_PACKET = 1;
   localparam int ITEM_PARTIAL = 2;
   localparam int ITEM_IDLE = 3;
 
+  typedef struct {
+    bit          valid;
+    logic [15:0] data;
+    int          single;
+    bit          first;
+    bit          last;
+  } beat_t;
+
+  typedef struct {
+    int      kind;
+    int      single;
+    packet_t packet;
+    int      beats;
+  } item_t;
+
+  // singles and packets staged per port, then turned into beats for the drivers
+  class kokum_traffic;
+    kokum_predictor model;
+    real     core_period_ns;
+    int      next_id;
+    longint  clock_ticks;
+    single_t burst [$];
+    single_t staged [int];
+    single_t all_singles [int];
+    item_t   items [2][$];
+    beat_t   port_beats [2][$];
+    bit      packets_quiet;
+    int      packet_group;
+    int      group_next;
+    real     change_settled_ns;
+
+    function new(kokum_predictor predictor, real period);
+      model = predictor;
+      core_period_ns = period;
+      next_id = 0;
+      clock_ticks = 64'd1000;
+      packets_quiet = 1'b1;
+      packet_group = 0;
+      group_next = 1;
+      change_settled_ns = 0.0;
+    endfunction
+
+    // Quiet interval Q: the last single before it may wait SORT_TIMEOUT in its sorting queue,
+    // MERGE_HOLDOFF at the merge and IDLE_TIMEOUT for its window to close, and the stages from the
+    // receiver to the pair FIFO write add at most 80 clk_core.
+    function real quiet_ns();
+      return real'(model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 80) * core_period_ns;
+    endfunction
+
+    // singles
+    function logic [14:0] crystal_in(int module_number);
+      return {7'(module_number), 8'($urandom_range(255))};
+    endfunction
+
+    function int add_single(longint raw, logic [14:0] crystal, logic [8:0] energy, int port = -1, bit maybe = 1'b0);
+      single_t s;
+      s.id = next_id;
+      next_id++;
+      s.port = port;
+      s.raw = raw;
+      s.crystal = crystal;
+      s.energy = energy;
+      s.phase = 0;
+      s.maybe = maybe;
+      burst.push_back(s);
+      return s.id;
+    endfunction
+
+    // corrected times for a group: first at clock_ticks, then random steps; clock then moves on
+    function void add_group(int n, int step_low, int step_high, int modules [$], int energy_low, int energy_high,
+                                      int gap, bit maybe = 1'b0);
+      longint t = clock_ticks;
+      for (int i = 0; i < n; i++) begin
+        int module_number = modules[$urandom_range(modules.size() - 1)];
+        logic [14:0] crystal = crystal_in(module_number);
+        void'(add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(energy_high, energy_low)), -1, maybe));
+        t += $urandom_range(step_high, step_low);
+      end
+      clock_ticks = t + gap;
+    endfunction
+
+    // raw order per port, ports balanced so that both run at line rate in step
+    function void launch();
+      single_t ordered [$];
+      int      load [2];
+      foreach (burst[i]) begin
+        int position = ordered.size();
+        while (position > 0 && burst[i].raw < ordered[position - 1].raw)
+          position--;
+        ordered.insert(position, burst[i]);
+      end
+      for (int p = 0; p < 2; p++) begin
+        load[p] = 0;
+        foreach (items[p][k])
+          load[p] += item_beats(items[p][k]);
+      end
+      foreach (ordered[i]) begin
+        item_t item;
+        int p = ordered[i].port;
+        if (p < 0) begin
+          if (load[0] == load[1])
+            p = $urandom_range(1);
+          else
+            p = load[0] < load[1] ? 0 : 1;
+        end
+        ordered[i].port = p;
+        staged[ordered[i].id] = ordered[i];
+        item.kind = ITEM_SINGLE;
+        item.single = ordered[i].id;
+        item.beats = 3;
+        items[p].push_back(item);
+        load[p] += 3;
+      end
+      burst.delete();
+    endfunction
+
+    function int item_beats(item_t item);
+      case (item.kind)
+        ITEM_SINGLE: return 3;
+        ITEM_PACKET: return 3;
+        ITEM_PARTIAL: return item.beats + 1;
+        default: return item.beats;
+      endcase
+    endfunction
+
+    function item_t packet_item(bit write, logic [5:0] address, logic [31:0] data);
+      item_t item;
+      item.kind = ITEM_PACKET;
+      item.single = -1;
+      item.packet.write = write;
+      item.packet.address = address;
+      item.packet.data = data;
+      item.beats = 3;
+      return item;
+    endfunction
+
+    function item_t gap_item(int kind, int beats);
+      item_t item;
+      item.kind = kind;
+      item.single = -1;
+      item.beats = beats;
+      item.packet.write = 1'b0;
+      item.packet.address = '0;
+      item.packet.data = '0;
+      return item;
+    endfunction
+
+    function void add_packet(bit write, logic [5:0] address, logic [31:0] data);
+      items[0].push_back(packet_item(write, address, data));
+    endfunction
+
+    // Hands the staged items to the drivers, both ports starting in the same cycle. With classify set,
+    // the packets change the setup in mid-traffic: singles sent more than a quiet interval before the
+    // first packet are judged by the old setup, those sent more than a quiet interval after the last
+    // packet by the new one, and the rest by either.
+    function void commit(bit classify, bit predict_singles);
+      kokum_setup old_setup;
+      kokum_setup new_setup;
+      single_t    list [$];
+      int         position;
+      int         first_change = -1;
+      int         last_change = -1;
+      int         quiet_beats;
+      response_t  expected;
+
+      old_setup = model.setup.clone();
+      quiet_beats = int'(quiet_ns() / SYS_PERIOD_NS) + 1;
+
+      position = 0;
+      foreach (items[0][k]) begin
+        if (items[0][k].kind == ITEM_PACKET) begin
+          if (first_change < 0)
+            first_change = position;
+          last_change = position + 3;
+          if (model.access(items[0][k].packet, packet_group, packets_quiet, expected))
+            model.expect_response(expected);
+        end
+        position += item_beats(items[0][k]);
+      end
+      new_setup = model.setup.clone();
+
+      for (int p = 0; p < 2; p++) begin
+        position = 0;
+        foreach (items[p][k]) begin
+          if (items[p][k].kind == ITEM_SINGLE) begin
+            single_t s = staged[items[p][k].single];
+            s.port = p;
+            if (classify && first_change >= 0) begin
+              if (position + 3 + quiet_beats < first_change)
+                s.phase = 0;
+              else if (position > last_change + quiet_beats)
+                s.phase = 1;
+              else
+                s.phase = 2;
+            end
+            list.push_back(s);
+            all_singles[s.id] = s;
+          end
+          position += item_beats(items[p][k]);
+        end
+      end
+      if (predict_singles)
+        model.predict(list, old_setup, new_setup);
+      if (classify && last_change >= 0)
+        change_settled_ns = $realtime + DRIVE_NS + real'(last_change + quiet_beats) * SYS_PERIOD_NS;
+
+      for (int p = 0; p < 2; p++) begin
+        foreach (items[p][k])
+          push_item(p, items[p][k]);
+        items[p].delete();
+      end
+      staged.delete();
+    endfunction
+
+    function void push_item(int p, item_t item);
+      beat_t beat;
+      logic [47:0] word;
+      beat.single = -1;
+      beat.first = 1'b0;
+      beat.last = 1'b0;
+      case (item.kind)
+        ITEM_SINGLE: begin
+          single_t s = staged[item.single];
+          word = single_word(24'(s.raw), s.crystal, s.energy);
+          for (int b = 0; b < 3; b++) begin
+            beat.valid = 1'b1;
+            beat.data = word[47 - 16 * b -: 16];
+            beat.single = s.id;
+            beat.first = b == 0;
+            beat.last = b == 2;
+            port_beats[p].push_back(beat);
+          end
+        end
+        ITEM_PACKET: begin
+          word = packet_word(item.packet);
+          for (int b = 0; b < 3; b++) begin
+            beat.valid = 1'b1;
+            beat.data = word[47 - 16 * b -: 16];
+            port_beats[p].push_back(beat);
+          end
+        end
+        ITEM_PARTIAL: begin
+          word = (item.packet.address != 0) ? packet_word(item.packet) : {$urandom(), 16'($urandom())};
+          for (int b = 0; b < item.beats; b++) begin
+            beat.valid = 1'b1;
+            beat.data = word[47 - 16 * b -: 16];
+            port_beats[p].push_back(beat);
+          end
+          beat.valid = 1'b0;
+          beat.data = 16'($urandom());
+          port_beats[p].push_back(beat);
+        end
+        default: begin
+          for (int b = 0; b < item.beats; b++) begin
+            beat.valid = 1'b0;
+            beat.data = '0;
+            port_beats[p].push_back(beat);
+          end
+        end
+      endcase
+    endfunction
+  endclass
+
+endpackage
+
+module kokum_cp_tb;
+  import kokum_model::*;
+  import kokum_stimulus::*;
+
+  localparam real SAMPLE_NS = 15.0;
+
   // pins
   logic        clk_core = 1'b0;
   logic        clk_sys = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [15:0] rx_data [2];
@@ -59,49 +329,24 @@ module kokum_cp_tb;
   // bench state
   kokum_predictor model;
   string   test_name = "workload";
+  bit      started = 1'b0;
+  bit      verbose = 1'b0;
   int      errors = 0;
-  longint  sys_cycle = 0;
-  int      next_id = 0;
-  single_t burst [$];
-  single_t staged [int];
-  single_t all_singles [int];
   real     start_ns [int];
   real     sent_ns [int];
   int      records_at_send [int];
   real     last_single_ns = 0.0;
-  bit      packets_quiet = 1'b1;
-  int      packet_group = 0;
-  int      group_next = 1;
   bit      check_pin_latency = 1'b0;
   real     pin_latency_worst_ns = 0.0;
   logic [31:0] response_value [64];
   real     response_ns [64];
-  real     change_settled_ns = 0.0;
   bit      response_seen [64];
-  longint  clock_ticks = 64'd1000;
 
-  typedef struct {
-    bit          valid;
-    logic [15:0] data;
-    int          single;
-    bit          first;
-    bit          last;
-  } beat_t;
-
-  typedef struct {
-    int      kind;
-    int      single;
-    packet_t packet;
-    int      beats;
-  } item_t;
-
-  beat_t port_beats [2][$];
-  item_t items [2][$];
   int    hold_low [2];
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %0t ns: %s", $realtime, message);
+    $display("BENCH FAIL %.1f ns: %s", $realtime, message);
     if (errors >= 25) begin
       $display("BENCH FAIL too many errors");
       $finish;
@@ -126,7 +371,6 @@ module kokum_cp_tb;
     hold_low[1] = 0;
     forever begin
       @(posedge clk_sys);
-      sys_cycle++;
       #(DRIVE_NS);
       for (int p = 0; p < 2; p++)
         drive_port(p);
@@ -142,13 +386,13 @@ module kokum_cp_tb;
 
   task automatic drive_port(int p);
     beat_t beat;
-    if (hold_low[p] > 0 || port_beats[p].size() == 0) begin
+    if (hold_low[p] > 0 || traffic.port_beats[p].size() == 0) begin
       if (hold_low[p] > 0)
         hold_low[p]--;
       rx_valid[p] = 1'b0;
       return;
     end
-    beat = port_beats[p].pop_front();
+    beat = traffic.port_beats[p].pop_front();
     rx_valid[p] = beat.valid;
     rx_data[p] = beat.data;
     if (beat.single >= 0) begin
@@ -195,6 +439,8 @@ module kokum_cp_tb;
 
   task automatic take_record(logic [47:0] record);
     records_received++;
+    if (verbose)
+      $display("note: %.1f ns record %012h", $realtime, record);
     if (record[47]) begin
       if (!model.check_response(record))
         fail(model.last_error);
@@ -207,11 +453,24 @@ module kokum_cp_tb;
     end
     if (!model.check_pair(record)) begin
       fail(model.last_error);
+      describe_crystal(record[46:32]);
+      describe_crystal(record[31:17]);
       return;
     end
     if (check_pin_latency && model.last_owner.window >= 0)
       check_two_single_delay(model.last_owner.window);
   endtask
+
+  // where a crystal of an unexpected record was sent
+  function automatic void describe_crystal(logic [14:0] crystal);
+    foreach (traffic.all_singles[id]) begin
+      single_t single = traffic.all_singles[id];
+      if (single.crystal == crystal)
+        $display("  single %0d crystal %05h port %0d raw %0d corrected %0d energy %0d sent %.1f ns%s", id, crystal,
+                 single.port, single.raw, single.raw + model.setup.offset(crystal), single.energy,
+                 sent_ns.exists(id) ? sent_ns[id] : -1.0, single.maybe ? " (may be lost)" : "");
+    end
+  endfunction
 
   // Pin bound for a two-single record, from the last beat of the single that closes its window.
   // In: receiver to FIFO write (3 clk_sys), then FIFO crossing, calibration, sorting queue, merge
@@ -252,16 +511,20 @@ module kokum_cp_tb;
   endtask
 
   task automatic wait_ports_idle();
-    while (port_beats[0].size() != 0 || port_beats[1].size() != 0)
+    while (traffic.port_beats[0].size() != 0 || traffic.port_beats[1].size() != 0)
       @(posedge clk_sys);
   endtask
 
-  // Quiet interval Q: the last single before it may wait SORT_TIMEOUT in its sorting queue,
-  // MERGE_HOLDOFF at the merge and IDLE_TIMEOUT for its window to close, and the stages from the
-  // receiver to the pair FIFO write add at most 80 clk_core.
+  kokum_traffic traffic;
+
   function automatic real quiet_ns();
-    return real'(model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 80) * core_period_ns;
+    return traffic.quiet_ns();
   endfunction
+
+  task automatic commit(bit classify = 1'b0, bit predict_singles = 1'b1);
+    wait_ports_idle();
+    traffic.commit(classify, predict_singles);
+  endtask
 
   // the limit counts from the last beat sent
   task automatic wait_outstanding(real limit_ns, string what);
@@ -270,8 +533,15 @@ module kokum_cp_tb;
     deadline = $realtime + limit_ns;
     while ((model.required_total != 0 || model.responses_required() != 0) && $realtime < deadline)
       @(posedge clk_sys);
-    if (model.required_total != 0)
+    if (model.required_total != 0) begin
       fail($sformatf("%s: %0d pair records missing:%s", what, model.required_total, model.describe_missing(6)));
+      foreach (model.required[record]) begin
+        if (model.required[record] > 0) begin
+          describe_crystal(record[46:32]);
+          describe_crystal(record[31:17]);
+        end
+      end
+    end
     if (model.responses_required() != 0)
       fail($sformatf("%s: %0d responses missing, first for address %02h", what, model.responses_required(),
                      model.responses[0].address));
@@ -294,237 +564,24 @@ module kokum_cp_tb;
     $display("note: %0d records dropped at the pair FIFO", missing);
   endtask
 
-  // singles
-  function automatic logic [14:0] crystal_in(int module_number);
-    return {7'(module_number), 8'($urandom_range(255))};
-  endfunction
-
-  function automatic int add_single(longint raw, logic [14:0] crystal, logic [8:0] energy, int port = -1, bit maybe = 1'b0);
-    single_t s;
-    s.id = next_id;
-    next_id++;
-    s.port = port;
-    s.raw = raw;
-    s.crystal = crystal;
-    s.energy = energy;
-    s.phase = 0;
-    s.maybe = maybe;
-    burst.push_back(s);
-    return s.id;
-  endfunction
-
-  // corrected times for a group: first at clock_ticks, then random steps; clock then moves on
-  function automatic void add_group(int n, int step_low, int step_high, int modules [$], int energy_low, int energy_high,
-                                    int gap, bit maybe = 1'b0);
-    longint t = clock_ticks;
-    for (int i = 0; i < n; i++) begin
-      int module_number = modules[$urandom_range(modules.size() - 1)];
-      logic [14:0] crystal = crystal_in(module_number);
-      void'(add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(energy_high, energy_low)), -1, maybe));
-      t += $urandom_range(step_high, step_low);
-    end
-    clock_ticks = t + gap;
-  endfunction
-
-  // raw order per port, ports balanced so that both run at line rate in step
-  function automatic void launch();
-    single_t ordered [$];
-    int      load [2];
-    foreach (burst[i]) begin
-      int position = ordered.size();
-      while (position > 0 && burst[i].raw < ordered[position - 1].raw)
-        position--;
-      ordered.insert(position, burst[i]);
-    end
-    for (int p = 0; p < 2; p++) begin
-      load[p] = 0;
-      foreach (items[p][k])
-        load[p] += item_beats(items[p][k]);
-    end
-    foreach (ordered[i]) begin
-      item_t item;
-      int p = ordered[i].port;
-      if (p < 0) begin
-        if (load[0] == load[1])
-          p = $urandom_range(1);
-        else
-          p = load[0] < load[1] ? 0 : 1;
-      end
-      ordered[i].port = p;
-      staged[ordered[i].id] = ordered[i];
-      item.kind = ITEM_SINGLE;
-      item.single = ordered[i].id;
-      item.beats = 3;
-      items[p].push_back(item);
-      load[p] += 3;
-    end
-    burst.delete();
-  endfunction
-
-  function automatic int item_beats(item_t item);
-    case (item.kind)
-      ITEM_SINGLE: return 3;
-      ITEM_PACKET: return 3;
-      ITEM_PARTIAL: return item.beats + 1;
-      default: return item.beats;
-    endcase
-  endfunction
-
-  function automatic item_t packet_item(bit write, logic [5:0] address, logic [31:0] data);
-    item_t item;
-    item.kind = ITEM_PACKET;
-    item.single = -1;
-    item.packet.write = write;
-    item.packet.address = address;
-    item.packet.data = data;
-    item.beats = 3;
-    return item;
-  endfunction
-
-  function automatic item_t gap_item(int kind, int beats);
-    item_t item;
-    item.kind = kind;
-    item.single = -1;
-    item.beats = beats;
-    item.packet.write = 1'b0;
-    item.packet.address = '0;
-    item.packet.data = '0;
-    return item;
-  endfunction
-
-  function automatic void add_packet(bit write, logic [5:0] address, logic [31:0] data);
-    items[0].push_back(packet_item(write, address, data));
-  endfunction
-
-  // Hands the staged items to the drivers, both ports starting in the same cycle. With classify set,
-  // the packets change the setup in mid-traffic: singles sent more than a quiet interval before the
-  // first packet are judged by the old setup, those sent more than a quiet interval after the last
-  // packet by the new one, and the rest by either.
-  task automatic commit(bit classify = 1'b0, bit predict_singles = 1'b1);
-    kokum_setup old_setup;
-    kokum_setup new_setup;
-    single_t    list [$];
-    int         position;
-    int         first_change = -1;
-    int         last_change = -1;
-    int         quiet_beats;
-    response_t  expected;
-
-    wait_ports_idle();
-    old_setup = model.setup.clone();
-    quiet_beats = int'(quiet_ns() / SYS_PERIOD_NS) + 1;
-
-    position = 0;
-    foreach (items[0][k]) begin
-      if (items[0][k].kind == ITEM_PACKET) begin
-        if (first_change < 0)
-          first_change = position;
-        last_change = position + 3;
-        if (model.access(items[0][k].packet, packet_group, packets_quiet, expected))
-          model.expect_response(expected);
-      end
-      position += item_beats(items[0][k]);
-    end
-    new_setup = model.setup.clone();
-
-    for (int p = 0; p < 2; p++) begin
-      position = 0;
-      foreach (items[p][k]) begin
-        if (items[p][k].kind == ITEM_SINGLE) begin
-          single_t s = staged[items[p][k].single];
-          s.port = p;
-          if (classify && first_change >= 0) begin
-            if (position + 3 + quiet_beats < first_change)
-              s.phase = 0;
-            else if (position > last_change + quiet_beats)
-              s.phase = 1;
-            else
-              s.phase = 2;
-          end
-          list.push_back(s);
-          all_singles[s.id] = s;
-        end
-        position += item_beats(items[p][k]);
-      end
-    end
-    if (predict_singles)
-      model.predict(list, old_setup, new_setup);
-    if (classify && last_change >= 0)
-      change_settled_ns = $realtime + DRIVE_NS + real'(last_change + quiet_beats) * SYS_PERIOD_NS;
-
-    for (int p = 0; p < 2; p++) begin
-      foreach (items[p][k])
-        push_item(p, items[p][k]);
-      items[p].delete();
-    end
-    staged.delete();
-  endtask
-
-  task automatic push_item(int p, item_t item);
-    beat_t beat;
-    logic [47:0] word;
-    beat.single = -1;
-    beat.first = 1'b0;
-    beat.last = 1'b0;
-    case (item.kind)
-      ITEM_SINGLE: begin
-        single_t s = staged[item.single];
-        word = single_word(24'(s.raw), s.crystal, s.energy);
-        for (int b = 0; b < 3; b++) begin
-          beat.valid = 1'b1;
-          beat.data = word[47 - 16 * b -: 16];
-          beat.single = s.id;
-          beat.first = b == 0;
-          beat.last = b == 2;
-          port_beats[p].push_back(beat);
-        end
-      end
-      ITEM_PACKET: begin
-        word = packet_word(item.packet);
-        for (int b = 0; b < 3; b++) begin
-          beat.valid = 1'b1;
-          beat.data = word[47 - 16 * b -: 16];
-          port_beats[p].push_back(beat);
-        end
-      end
-      ITEM_PARTIAL: begin
-        word = (item.packet.address != 0) ? packet_word(item.packet) : {$urandom(), 16'($urandom())};
-        for (int b = 0; b < item.beats; b++) begin
-          beat.valid = 1'b1;
-          beat.data = word[47 - 16 * b -: 16];
-          port_beats[p].push_back(beat);
-        end
-        beat.valid = 1'b0;
-        beat.data = 16'($urandom());
-        port_beats[p].push_back(beat);
-      end
-      default: begin
-        for (int b = 0; b < item.beats; b++) begin
-          beat.valid = 1'b0;
-          beat.data = p == 0 ? rx_data[0] : rx_data[1];
-          port_beats[p].push_back(beat);
-        end
-      end
-    endcase
-  endtask
 
   // configuration access helpers
   task automatic write_register(logic [5:0] address, logic [31:0] data);
-    add_packet(1'b1, address, data);
+    traffic.add_packet(1'b1, address, data);
     commit();
   endtask
 
   task automatic read_register(logic [5:0] address);
-    add_packet(1'b0, address, '0);
+    traffic.add_packet(1'b0, address, '0);
     commit();
   endtask
 
   // read whose data the bench judges itself
   task automatic read_value(logic [5:0] address, output logic [31:0] value);
     response_seen[address] = 1'b0;
-    packets_quiet = 1'b0;
+    traffic.packets_quiet = 1'b0;
     read_register(address);
-    packets_quiet = 1'b1;
+    traffic.packets_quiet = 1'b1;
     wait_outstanding(5000.0, "register read");
     if (!response_seen[address])
       fail($sformatf("no response to the read of %02h", address));
@@ -533,14 +590,14 @@ module kokum_cp_tb;
 
   task automatic check_counters(string what);
     for (int address = REG_SINGLES0; address <= REG_RECORD_DROPS; address++)
-      add_packet(1'b0, 6'(address), '0);
+      traffic.add_packet(1'b0, 6'(address), '0);
     commit();
     wait_outstanding(5000.0, what);
   endtask
 
   task automatic clear_counters();
     for (int address = REG_SINGLES0; address <= REG_RECORD_DROPS; address++)
-      add_packet(1'b1, 6'(address), '0);
+      traffic.add_packet(1'b1, 6'(address), '0);
     commit();
     wait_outstanding(5000.0, "counter clear");
   endtask
@@ -559,15 +616,15 @@ module kokum_cp_tb;
   endtask
 
   task automatic program_basic(int policy, int width, int time_limit);
-    add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
-    add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
-    add_packet(1'b1, REG_WINDOW_WIDTH, 32'(width));
-    add_packet(1'b1, REG_TIME_LIMIT, 32'(time_limit));
-    add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
-    add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
-    add_packet(1'b1, REG_SORT_SPAN, 32'd0);
-    add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
-    add_packet(1'b1, REG_CONTROL, 32'(policy));
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'(width));
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'(time_limit));
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd0);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(policy));
     commit();
     fill_wait();
   endtask
@@ -577,7 +634,9 @@ module kokum_cp_tb;
     wait_outstanding(5000.0, "policy");
   endtask
 
+  // rst_n falls after time 0 so that flops with an asynchronous reset see an edge
   task automatic apply_reset();
+    #(2.0);
     rst_n = 1'b0;
     model.hard_reset();
     sys_cycles(8);
@@ -590,8 +649,8 @@ module kokum_cp_tb;
   // a mix of window sizes at line rate
   task automatic mixed_burst(int windows, int size_low, int size_high, int modules [$], bit maybe = 1'b0);
     for (int w = 0; w < windows; w++)
-      add_group($urandom_range(size_high, size_low), 2, 6, modules, 120, 380, 500, maybe);
-    launch();
+      traffic.add_group($urandom_range(size_high, size_low), 2, 6, modules, 120, 380, 500, maybe);
+    traffic.launch();
     commit();
   endtask
 
@@ -601,7 +660,7 @@ module kokum_cp_tb;
       all_modules.push_back(m);
   end
 
-  // workload: the virus load and the throughput figure
+  // workload: the virus load and the throughput figure, R3 and R4 at line rate
   task automatic test_workload();
     int  warm = 8;
     int  measured = 120;
@@ -614,17 +673,17 @@ module kokum_cp_tb;
     real throughput;
 
     // small offsets on every half-module, all energies in window
-    add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
     for (int h = 0; h < 256; h++)
-      add_packet(1'b1, REG_TABLE_DATA, table_entry($urandom_range(2) - 1, $urandom_range(70, 50), $urandom_range(460, 440)));
-    add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
-    add_packet(1'b1, REG_WINDOW_WIDTH, 32'd40);
-    add_packet(1'b1, REG_TIME_LIMIT, 32'd100);
-    add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
-    add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
-    add_packet(1'b1, REG_SORT_SPAN, 32'd1);
-    add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
-    add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+      traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry($urandom_range(2) - 1, $urandom_range(70, 50), $urandom_range(460, 440)));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd40);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd100);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd96);
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd1);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd32);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
     commit();
     fill_wait();
 
@@ -632,7 +691,7 @@ module kokum_cp_tb;
     for (int w = 0; w < warm + measured + tail; w++) begin
       for (int i = 0; i < 8; i++) begin
         logic [14:0] crystal = 15'($urandom());
-        int id = add_single(clock_ticks + 3 * i, crystal, 9'($urandom_range(400, 100)), i % 2);
+        int id = traffic.add_single(traffic.clock_ticks + 3 * i, crystal, 9'($urandom_range(400, 100)), i % 2);
         if (w == warm && i == 0)
           first_measured = id;
         if (w == warm + measured && i == 0)
@@ -640,9 +699,9 @@ module kokum_cp_tb;
         if (w >= warm && w < warm + measured)
           measured_ids.push_back(id);
       end
-      clock_ticks += 1000;
+      traffic.clock_ticks += 1000;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("workload");
 
@@ -670,11 +729,11 @@ module kokum_cp_tb;
 
     // two-single windows alone, closed by the next window's first single
     for (int w = 0; w < 40; w++) begin
-      void'(add_single(clock_ticks, crystal_in(two[0]), 9'd200, 0));
-      void'(add_single(clock_ticks + 4, crystal_in(two[1]), 9'd210, 1));
-      clock_ticks += 500;
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in(two[0]), 9'd200, 0));
+      void'(traffic.add_single(traffic.clock_ticks + 4, traffic.crystal_in(two[1]), 9'd210, 1));
+      traffic.clock_ticks += 500;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("two-single windows");
     read_value(REG_PAIR_LATENCY_MAX, value);
@@ -691,16 +750,16 @@ module kokum_cp_tb;
       set_policy(policy);
       for (int w = 0; w < 30; w++) begin
         for (int i = 0; i < 8; i++)
-          void'(add_single(clock_ticks + 3 * i, crystal_in($urandom_range(127)), 9'($urandom_range(380, 120)), i % 2));
-        clock_ticks += 500;
-        void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 0));
-        void'(add_single(clock_ticks + 2, crystal_in($urandom_range(127)), 9'd220, 1));
-        clock_ticks += 500;
+          void'(traffic.add_single(traffic.clock_ticks + 3 * i, traffic.crystal_in($urandom_range(127)), 9'($urandom_range(380, 120)), i % 2));
+        traffic.clock_ticks += 500;
+        void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(127)), 9'd200, 0));
+        void'(traffic.add_single(traffic.clock_ticks + 2, traffic.crystal_in($urandom_range(127)), 9'd220, 1));
+        traffic.clock_ticks += 500;
       end
-      launch();
+      traffic.launch();
       for (int k = 1; k <= 6; k++) begin
-        items[0].insert(k * 22, packet_item(1'b0, REG_ID, '0));
-        items[1].insert(k * 22, gap_item(ITEM_IDLE, 3));
+        traffic.items[0].insert(k * 22, traffic.packet_item(1'b0, REG_ID, '0));
+        traffic.items[1].insert(k * 22, traffic.gap_item(ITEM_IDLE, 3));
       end
       commit();
       settle($sformatf("two-single windows after eight, policy %0d", policy));
@@ -722,7 +781,8 @@ module kokum_cp_tb;
     check_counters("latency counters");
   endtask
 
-  // policies: R3 (back-to-back windows under split), R7 (long runs of dropped and oversize groups)
+  // policies: R3 (back-to-back windows under split), R4 (stall phase), R7 (long runs of dropped
+  // and oversize groups)
   task automatic test_policies();
     int few [$];
     int pair_modules [$];
@@ -732,12 +792,12 @@ module kokum_cp_tb;
 
     // narrower energy windows on some half-modules, half the module pairs out of view
     for (int h = 0; h < 16; h += 3) begin
-      add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
-      add_packet(1'b1, REG_TABLE_DATA, table_entry(0, 180, 320));
+      traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
+      traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(0, 180, 320));
     end
     for (int m = 0; m < 8; m++) begin
-      add_packet(1'b1, REG_MAP_POINTER, 32'(2 * {m[6:0], 1'b0}));
-      add_packet(1'b1, REG_MAP_DATA, $urandom() | 32'h0000_0001);
+      traffic.add_packet(1'b1, REG_MAP_POINTER, 32'(2 * {m[6:0], 1'b0}));
+      traffic.add_packet(1'b1, REG_MAP_DATA, $urandom() | 32'h0000_0001);
     end
     commit();
     wait_outstanding(5000.0, "policy setup");
@@ -746,8 +806,8 @@ module kokum_cp_tb;
     for (int policy = 0; policy < 3; policy++) begin
       set_policy(policy);
       for (int w = 0; w < 50; w++)
-        add_group($urandom_range(8, 3), 1, 14, few, 60, 440, 300);
-      launch();
+        traffic.add_group($urandom_range(8, 3), 1, 14, few, 60, 440, 300);
+      traffic.launch();
       commit();
       settle($sformatf("policy %0d", policy));
       check_counters($sformatf("policy %0d counters", policy));
@@ -760,18 +820,46 @@ module kokum_cp_tb;
 
     // ties between the ports leave port 0 first
     for (int w = 0; w < 20; w++) begin
-      void'(add_single(clock_ticks, crystal_in($urandom_range(20, 10)), 9'd200, 1));
-      void'(add_single(clock_ticks, crystal_in($urandom_range(20, 10)), 9'd210, 0));
-      void'(add_single(clock_ticks + 5, crystal_in($urandom_range(20, 10)), 9'd220, 1));
-      clock_ticks += 500;
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(20, 10)), 9'd200, 1));
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(20, 10)), 9'd210, 0));
+      void'(traffic.add_single(traffic.clock_ticks + 5, traffic.crystal_in($urandom_range(20, 10)), 9'd220, 1));
+      traffic.clock_ticks += 500;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("ties");
     check_counters("tie counters");
 
+    // window width, time limit and energy bounds, each at the limit and one past it
+    write_register(REG_TIME_LIMIT, 100);
+    wait_outstanding(5000.0, "limit");
+    for (int w = 0; w < 8; w++) begin
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in(40), 9'd200));
+      void'(traffic.add_single(traffic.clock_ticks + 100 + (w % 2), traffic.crystal_in(41), 9'd200));
+      traffic.clock_ticks += 500;
+    end
+    traffic.launch();
+    commit();
+    settle("width bound");
+    write_register(REG_TIME_LIMIT, 40);
+    wait_outstanding(5000.0, "limit");
+    for (int w = 0; w < 8; w++) begin
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in(40), 9'd200));
+      void'(traffic.add_single(traffic.clock_ticks + 40 + (w % 2), traffic.crystal_in(41), 9'd200));
+      traffic.clock_ticks += 500;
+    end
+    for (int w = 0; w < 8; w++) begin
+      int energy [4] = '{179, 180, 320, 321};
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in(40), 9'd200));
+      void'(traffic.add_single(traffic.clock_ticks + 5, {7'd0, 1'b0, 7'($urandom())}, 9'(energy[w % 4])));
+      traffic.clock_ticks += 500;
+    end
+    traffic.launch();
+    commit();
+    settle("limit and energy bounds");
+
     // time stamps wrapping at 2^24
-    clock_ticks = 64'h100_0000 - 5000;
+    traffic.clock_ticks = 64'h100_0000 - 5000;
     mixed_burst(30, 2, 8, all_modules);
     settle("time wrap");
 
@@ -780,12 +868,12 @@ module kokum_cp_tb;
     write_register(REG_TIME_LIMIT, 8191);
     wait_outstanding(5000.0, "wide window");
     for (int w = 0; w < 10; w++) begin
-      void'(add_single(clock_ticks, crystal_in(30), 9'd200));
-      void'(add_single(clock_ticks + 3000, crystal_in(31), 9'd200));
-      void'(add_single(clock_ticks + 7990, crystal_in(32), 9'd200));
-      clock_ticks += 20000;
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in(30), 9'd200));
+      void'(traffic.add_single(traffic.clock_ticks + 3000, traffic.crystal_in(31), 9'd200));
+      void'(traffic.add_single(traffic.clock_ticks + 7990, traffic.crystal_in(32), 9'd200));
+      traffic.clock_ticks += 20000;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("wide window");
     write_register(REG_WINDOW_WIDTH, 100);
@@ -794,10 +882,10 @@ module kokum_cp_tb;
 
     // windows of one single and groups of nine or more, more than the ring holds
     for (int w = 0; w < 640; w++)
-      add_group(1, 1, 1, all_modules, 120, 380, 300);
+      traffic.add_group(1, 1, 1, all_modules, 120, 380, 300);
     for (int w = 0; w < 50; w++)
-      add_group(9 + (w % 4 == 0 ? $urandom_range(8) : 0), 1, 5, all_modules, 120, 380, 300);
-    launch();
+      traffic.add_group(9 + (w % 4 == 0 ? $urandom_range(8) : 0), 1, 5, all_modules, 120, 380, 300);
+    traffic.launch();
     commit();
     settle("dropped and oversize groups");
     check_counters("dropped and oversize counters");
@@ -818,46 +906,51 @@ module kokum_cp_tb;
     real deadline;
     program_basic(POLICY_SPLIT, 30, 100);
 
-    // offsets on sixteen half-modules, largest magnitude 40
-    add_packet(1'b1, REG_SORT_SPAN, 32'd40);
+    // Offsets on sixteen half-modules, largest magnitude 40. Raw time moves only a few ticks a
+    // single inside a window, so a single may wait several single intervals for its port's raw
+    // time to pass it by SORT_SPAN, and SORT_TIMEOUT must outlast that wait.
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd40);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd80);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd160);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd240);
     for (int h = 0; h < 16; h++) begin
       int offset = (h == 2) ? 40 : (h == 3) ? -40 : (h < 2) ? 0 : $urandom_range(80) - 40;
-      add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
-      add_packet(1'b1, REG_TABLE_DATA, table_entry(offset, 16, 500));
+      traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'(h));
+      traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(offset, 16, 500));
     end
     commit();
     wait_outstanding(5000.0, "offsets");
 
     // the case from the review: port 0 sends 1000 (+40) then 1030 (-40)
-    void'(add_single(clock_ticks + 1000, {7'd1, 1'b0, 7'($urandom())}, 9'd200, 0));
-    void'(add_single(clock_ticks + 1030, {7'd1, 1'b1, 7'($urandom())}, 9'd200, 0));
-    void'(add_single(clock_ticks + 995, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 1));
-    void'(add_single(clock_ticks + 1050, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1));
-    clock_ticks += 3000;
-    launch();
+    void'(traffic.add_single(traffic.clock_ticks + 1000, {7'd1, 1'b0, 7'($urandom())}, 9'd200, 0));
+    void'(traffic.add_single(traffic.clock_ticks + 1030, {7'd1, 1'b1, 7'($urandom())}, 9'd200, 0));
+    void'(traffic.add_single(traffic.clock_ticks + 995, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 1));
+    void'(traffic.add_single(traffic.clock_ticks + 1050, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1));
+    traffic.clock_ticks += 3000;
+    traffic.launch();
     commit();
 
     // windows of corrected time whose raw order differs on a port
     for (int w = 0; w < 80; w++) begin
       int n = $urandom_range(8, 2);
-      longint t = clock_ticks;
+      longint t = traffic.clock_ticks;
       for (int i = 0; i < n; i++) begin
         logic [14:0] crystal = {7'($urandom_range(7)), 1'($urandom()), 7'($urandom())};
-        void'(add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(400, 100))));
+        void'(traffic.add_single(t - model.setup.offset(crystal), crystal, 9'($urandom_range(400, 100))));
         t += $urandom_range(4, 1);
       end
-      clock_ticks += 1000;
+      traffic.clock_ticks += 1000;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("reordered ports");
     check_counters("reorder counters");
 
-    // port 1 reaches the chip 15 cycles late, within MERGE_HOLDOFF less SORT_TIMEOUT
+    // port 1 reaches the chip 15 clk_sys cycles late, within MERGE_HOLDOFF less SORT_TIMEOUT
     for (int w = 0; w < 40; w++)
-      add_group($urandom_range(8, 2), 1, 4, all_modules, 100, 400, 1000);
-    launch();
-    items[1].push_front(gap_item(ITEM_IDLE, 15));
+      traffic.add_group($urandom_range(8, 2), 1, 4, all_modules, 100, 400, 1000);
+    traffic.launch();
+    traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 15));
     commit();
     settle("port skew");
 
@@ -866,10 +959,10 @@ module kokum_cp_tb;
     write_register(REG_MERGE_HOLDOFF, 60);
     write_register(REG_IDLE_TIMEOUT, 100);
     wait_outstanding(5000.0, "low-rate setup");
-    clock_ticks += 100000;
-    low_a = add_single(clock_ticks + 1000, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 0);
-    low_b = add_single(clock_ticks + 1005, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1);
-    launch();
+    traffic.clock_ticks += 100000;
+    low_a = traffic.add_single(traffic.clock_ticks + 1000, {7'd0, 1'b0, 7'($urandom())}, 9'd200, 0);
+    low_b = traffic.add_single(traffic.clock_ticks + 1005, {7'd0, 1'b1, 7'($urandom())}, 9'd200, 1);
+    traffic.launch();
     commit();
     wait_ports_idle();
     deadline = $realtime + quiet_ns() + 1000.0;
@@ -878,7 +971,7 @@ module kokum_cp_tb;
     if (model.required_total != 0)
       fail("low-rate pair A-B not reported before the next singles");
     sys_cycles(100);
-    clock_ticks += 100000;
+    traffic.clock_ticks += 100000;
     mixed_burst(10, 2, 6, all_modules);
     settle("after low rate");
     check_counters("low-rate counters");
@@ -914,18 +1007,18 @@ module kokum_cp_tb;
     // fill with the words already there holds the calibration port, so the receive FIFOs fill.
     stall_request = 1'b1;
     for (int w = 0; w < (kind == 0 ? 18 : 10); w++)
-      add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
-    launch();
+      traffic.add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+    traffic.launch();
     begin
       item_t head [$];
-      for (int k = 0; k < burst_slots && items[0].size() > 0; k++)
-        head.push_back(items[0].pop_front());
-      head.push_back(packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
+      for (int k = 0; k < burst_slots && traffic.items[0].size() > 0; k++)
+        head.push_back(traffic.items[0].pop_front());
+      head.push_back(traffic.packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
       if (kind != 0)
-        head.push_back(packet_item(1'b1, REG_SOFT_RESET, kind == 1 ? 32'd1 : 32'd2));
-      while (items[0].size() > 0)
-        head.push_back(items[0].pop_front());
-      items[0] = head;
+        head.push_back(traffic.packet_item(1'b1, REG_SOFT_RESET, kind == 1 ? 32'd1 : 32'd2));
+      while (traffic.items[0].size() > 0)
+        head.push_back(traffic.items[0].pop_front());
+      traffic.items[0] = head;
     end
     commit();
     fill_ns = $realtime + DRIVE_NS + real'(3 * burst_slots) * SYS_PERIOD_NS;
@@ -950,8 +1043,8 @@ module kokum_cp_tb;
       #(12.0);
       rst_n = 1'b1;
       // the concentrators drop what they had and hold valid low at the first four edges
-      port_beats[0].delete();
-      port_beats[1].delete();
+      traffic.port_beats[0].delete();
+      traffic.port_beats[1].delete();
       rx_valid[0] = 1'b0;
       rx_valid[1] = 1'b0;
       hold_low[0] = 3;
@@ -963,19 +1056,19 @@ module kokum_cp_tb;
     // starts while the fill still holds the port, so its head meets the flush and may be lost, but
     // only as a prefix. Counters survive a sys reset and counted what the flush dropped, so they
     // are not judged there.
-    stream_group = group_next++;
-    packet_group = kind == 0 ? 0 : stream_group;
-    packets_quiet = kind != 2;
+    stream_group = traffic.group_next++;
+    traffic.packet_group = kind == 0 ? 0 : stream_group;
+    traffic.packets_quiet = kind != 2;
     foreach (stream_addresses[k])
-      add_packet(1'b0, 6'(stream_addresses[k]), '0);
+      traffic.add_packet(1'b0, 6'(stream_addresses[k]), '0);
     for (int k = 0; k < stream_addresses.size(); k++) begin
-      void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 1, kind != 0));
-      clock_ticks += 1000;
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(127)), 9'd200, 1, kind != 0));
+      traffic.clock_ticks += 1000;
     end
-    launch();
+    traffic.launch();
     commit();
-    packet_group = 0;
-    packets_quiet = 1'b1;
+    traffic.packet_group = 0;
+    traffic.packets_quiet = 1'b1;
     if (kind != 0) begin
       wait_ns(fill_ns + 1500.0 - $realtime);
       stall_request = 1'b0;
@@ -1010,28 +1103,28 @@ module kokum_cp_tb;
       mixed_burst(10, 2, 8, all_modules);
       settle("before soft reset");
       for (int w = 0; w < 6; w++)
-        add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
-      launch();
-      while (items[1].size() > 24)
-        void'(items[1].pop_back());
-      while (items[0].size() > 24)
-        void'(items[0].pop_back());
-      add_packet(1'b1, REG_SOFT_RESET, 32'(soft_bits[b]));
-      stream_group = group_next++;
-      packet_group = stream_group;
-      packets_quiet = soft_bits[b] != 2;
+        traffic.add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+      traffic.launch();
+      while (traffic.items[1].size() > 24)
+        void'(traffic.items[1].pop_back());
+      while (traffic.items[0].size() > 24)
+        void'(traffic.items[0].pop_back());
+      traffic.add_packet(1'b1, REG_SOFT_RESET, 32'(soft_bits[b]));
+      stream_group = traffic.group_next++;
+      traffic.packet_group = stream_group;
+      traffic.packets_quiet = soft_bits[b] != 2;
       if (soft_bits[b] != 2)
         model.core_reset();
       foreach (stream_addresses[j])
-        add_packet(1'b0, 6'(stream_addresses[j]), '0);
+        traffic.add_packet(1'b0, 6'(stream_addresses[j]), '0);
       for (int j = 0; j < stream_addresses.size() + 1; j++) begin
-        void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'd200, 1, 1'b1));
-        clock_ticks += 1000;
+        void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(127)), 9'd200, 1, 1'b1));
+        traffic.clock_ticks += 1000;
       end
-      launch();
+      traffic.launch();
       commit();
-      packet_group = 0;
-      packets_quiet = 1'b1;
+      traffic.packet_group = 0;
+      traffic.packets_quiet = 1'b1;
       // the stream's packet j starts 3j + 1 cycles after the last beat of SOFT_RESET
       foreach (model.responses[r]) begin
         if (model.responses[r].group == stream_group) begin
@@ -1054,10 +1147,10 @@ module kokum_cp_tb;
 
     // configuration survives a soft reset, rst_n restores reset values
     for (int a = REG_CONTROL; a <= REG_SORT_TIMEOUT; a++)
-      add_packet(1'b0, 6'(a), '0);
-    add_packet(1'b0, REG_ID, '0);
-    add_packet(1'b0, REG_TABLE_POINTER, '0);
-    add_packet(1'b0, REG_MAP_POINTER, '0);
+      traffic.add_packet(1'b0, 6'(a), '0);
+    traffic.add_packet(1'b0, REG_ID, '0);
+    traffic.add_packet(1'b0, REG_TABLE_POINTER, '0);
+    traffic.add_packet(1'b0, REG_MAP_POINTER, '0);
     commit();
     wait_outstanding(5000.0, "registers after reset");
 
@@ -1077,28 +1170,28 @@ module kokum_cp_tb;
 
     // valid gaps inside singles, a cut configuration packet, zero-energy words on port 1
     for (int w = 0; w < 40; w++)
-      add_group($urandom_range(6, 4), 2, 6, all_modules, 120, 380, 500);
-    launch();
+      traffic.add_group($urandom_range(6, 4), 2, 6, all_modules, 120, 380, 500);
+    traffic.launch();
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < 6; k++) begin
         int at = 6 + 10 * k;
-        items[p].insert(at, gap_item(ITEM_PARTIAL, 1 + k % 2));
+        traffic.items[p].insert(at, traffic.gap_item(ITEM_PARTIAL, 1 + k % 2));
         if (k == 2)
-          items[p].insert(at + 1, gap_item(ITEM_IDLE, 4));
+          traffic.items[p].insert(at + 1, traffic.gap_item(ITEM_IDLE, 4));
       end
-      items[p].insert(80, gap_item(ITEM_IDLE, 1));
+      traffic.items[p].insert(80, traffic.gap_item(ITEM_IDLE, 1));
     end
     begin
-      item_t cut = packet_item(1'b0, REG_CONTROL, '0);
+      item_t cut = traffic.packet_item(1'b0, REG_CONTROL, '0);
       cut.kind = ITEM_PARTIAL;
       cut.beats = 2;
-      items[0].insert(40, cut);
+      traffic.items[0].insert(40, cut);
       for (int k = 0; k < 3; k++) begin
-        item_t zero = packet_item(1'b0, REG_ID, '0);
+        item_t zero = traffic.packet_item(1'b0, REG_ID, '0);
         zero.packet.data = $urandom();
         zero.packet.write = k[0];
-        items[1].insert(30 + 15 * k, zero);
-        items[0].insert(31 + 15 * k, gap_item(ITEM_IDLE, 3));
+        traffic.items[1].insert(30 + 15 * k, zero);
+        traffic.items[0].insert(31 + 15 * k, traffic.gap_item(ITEM_IDLE, 3));
       end
     end
     model.count(COUNT_DROPS0, 7, 7);
@@ -1120,14 +1213,14 @@ module kokum_cp_tb;
     set_policy(POLICY_SPLIT);
     clear_counters();
     for (int w = 0; w < 16; w++)
-      add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
-    launch();
-    items[0].insert(10, packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
-    items[1].insert(10, gap_item(ITEM_IDLE, 3));
+      traffic.add_group(8, 2, 6, all_modules, 120, 380, 500, 1'b1);
+    traffic.launch();
+    traffic.items[0].insert(10, traffic.packet_item(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500)));
+    traffic.items[1].insert(10, traffic.gap_item(ITEM_IDLE, 3));
     for (int p = 0; p < 2; p++) begin
       sent[p] = 0;
-      foreach (items[p][k])
-        if (items[p][k].kind == ITEM_SINGLE)
+      foreach (traffic.items[p][k])
+        if (traffic.items[p][k].kind == ITEM_SINGLE)
           sent[p]++;
     end
     commit();
@@ -1155,10 +1248,10 @@ module kokum_cp_tb;
     clear_counters();
     stall_request = 1'b1;
     for (int w = 0; w < 30; w++)
-      add_group(8, 2, 4, all_modules, 120, 380, 500);
-    launch();
-    add_packet(1'b0, REG_ID, '0);
-    add_packet(1'b0, REG_WINDOW_WIDTH, '0);
+      traffic.add_group(8, 2, 4, all_modules, 120, 380, 500);
+    traffic.launch();
+    traffic.add_packet(1'b0, REG_ID, '0);
+    traffic.add_packet(1'b0, REG_WINDOW_WIDTH, '0);
     commit();
     wait_ports_idle();
     wait_ns(4000.0);
@@ -1169,11 +1262,11 @@ module kokum_cp_tb;
 
     // responses on a full pair port at line rate: they pass, records give way, no single is lost
     for (int w = 0; w < 60; w++)
-      add_group(8, 2, 4, all_modules, 120, 380, 500);
-    launch();
+      traffic.add_group(8, 2, 4, all_modules, 120, 380, 500);
+    traffic.launch();
     for (int k = 1; k <= 24; k++) begin
-      items[0].insert(k * 9, packet_item(1'b0, REG_ID, '0));
-      items[1].insert(k * 9, gap_item(ITEM_IDLE, 3));
+      traffic.items[0].insert(k * 9, traffic.packet_item(1'b0, REG_ID, '0));
+      traffic.items[1].insert(k * 9, traffic.gap_item(ITEM_IDLE, 3));
     end
     commit();
     settle_lossy("responses at line rate");
@@ -1197,8 +1290,8 @@ module kokum_cp_tb;
 
     // reset values of every address without side effects
     for (int a = 0; a < 64; a++)
-      if (a != REG_TABLE_DATA && a != REG_MAP_DATA && a != REG_MAP_FILL && a != REG_SOFT_RESET && a != REG_MBIST)
-        add_packet(1'b0, 6'(a), '0);
+      if (a != REG_TABLE_DATA && a != REG_MAP_DATA && a != REG_MBIST)
+        traffic.add_packet(1'b0, 6'(a), '0);
     commit();
     wait_outstanding(10000.0, "reset values");
     read_value(REG_MBIST, value);
@@ -1214,61 +1307,61 @@ module kokum_cp_tb;
           continue;
         if (a == REG_CONTROL)
           data = data & ~32'h4;
-        add_packet(1'b1, 6'(a), data);
-        add_packet(1'b0, 6'(a), '0);
+        traffic.add_packet(1'b1, 6'(a), data);
+        traffic.add_packet(1'b0, 6'(a), '0);
       end
       commit();
       wait_outstanding(10000.0, "register patterns");
     end
 
     // table through its pointer, with the pointer wrapping
-    add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
     for (int h = 0; h < 256; h++)
-      add_packet(1'b1, REG_TABLE_DATA, $urandom());
-    add_packet(1'b0, REG_TABLE_POINTER, '0);
+      traffic.add_packet(1'b1, REG_TABLE_DATA, $urandom());
+    traffic.add_packet(1'b0, REG_TABLE_POINTER, '0);
     for (int h = 0; h < 256; h++)
-      add_packet(1'b0, REG_TABLE_DATA, '0);
-    add_packet(1'b1, REG_TABLE_POINTER, 32'd250);
+      traffic.add_packet(1'b0, REG_TABLE_DATA, '0);
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd250);
     for (int h = 0; h < 10; h++)
-      add_packet(1'b1, REG_TABLE_DATA, $urandom());
-    add_packet(1'b0, REG_TABLE_POINTER, '0);
-    add_packet(1'b1, REG_TABLE_POINTER, 32'd248);
+      traffic.add_packet(1'b1, REG_TABLE_DATA, $urandom());
+    traffic.add_packet(1'b0, REG_TABLE_POINTER, '0);
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd248);
     for (int h = 0; h < 16; h++)
-      add_packet(1'b0, REG_TABLE_DATA, '0);
+      traffic.add_packet(1'b0, REG_TABLE_DATA, '0);
     commit();
     wait_outstanding(40000.0, "table access");
-    add_packet(1'b1, REG_TABLE_FILL, 32'h1234_5678);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, 32'h1234_5678);
     commit();
     fill_wait();
     for (int k = 0; k < 8; k++) begin
-      add_packet(1'b1, REG_TABLE_POINTER, $urandom_range(255));
-      add_packet(1'b0, REG_TABLE_DATA, '0);
+      traffic.add_packet(1'b1, REG_TABLE_POINTER, $urandom_range(255));
+      traffic.add_packet(1'b0, REG_TABLE_DATA, '0);
     end
     commit();
     wait_outstanding(5000.0, "table fill");
 
     // map through its pointer, both halves, with the pointer wrapping
-    add_packet(1'b1, REG_MAP_POINTER, 32'd0);
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'd0);
     for (int h = 0; h < 512; h++)
-      add_packet(1'b1, REG_MAP_DATA, $urandom());
-    add_packet(1'b0, REG_MAP_POINTER, '0);
+      traffic.add_packet(1'b1, REG_MAP_DATA, $urandom());
+    traffic.add_packet(1'b0, REG_MAP_POINTER, '0);
     for (int h = 0; h < 512; h++)
-      add_packet(1'b0, REG_MAP_DATA, '0);
-    add_packet(1'b1, REG_MAP_POINTER, 32'd508);
+      traffic.add_packet(1'b0, REG_MAP_DATA, '0);
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'd508);
     for (int h = 0; h < 8; h++)
-      add_packet(1'b1, REG_MAP_DATA, $urandom());
-    add_packet(1'b0, REG_MAP_POINTER, '0);
-    add_packet(1'b1, REG_MAP_POINTER, 32'd506);
+      traffic.add_packet(1'b1, REG_MAP_DATA, $urandom());
+    traffic.add_packet(1'b0, REG_MAP_POINTER, '0);
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'd506);
     for (int h = 0; h < 10; h++)
-      add_packet(1'b0, REG_MAP_DATA, '0);
+      traffic.add_packet(1'b0, REG_MAP_DATA, '0);
     commit();
     wait_outstanding(80000.0, "map access");
-    add_packet(1'b1, REG_MAP_FILL, 32'hA5C3_0F96);
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hA5C3_0F96);
     commit();
     fill_wait();
     for (int k = 0; k < 8; k++) begin
-      add_packet(1'b1, REG_MAP_POINTER, $urandom_range(511));
-      add_packet(1'b0, REG_MAP_DATA, '0);
+      traffic.add_packet(1'b1, REG_MAP_POINTER, $urandom_range(511));
+      traffic.add_packet(1'b0, REG_MAP_DATA, '0);
     end
     commit();
     wait_outstanding(5000.0, "map fill");
@@ -1286,22 +1379,22 @@ module kokum_cp_tb;
     map_modules.push_back(9);
     map_modules.push_back(20);
     for (int w = 0; w < 45; w++)
-      add_group(6, 2, 6, map_modules, 120, 380, 500);
-    launch();
-    items[0].insert(70, packet_item(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0})));
-    items[0].insert(71, packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 9)));
-    items[0].insert(72, packet_item(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0})));
-    items[0].insert(73, packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 5)));
-    items[1].insert(90, gap_item(ITEM_IDLE, 12));
+      traffic.add_group(6, 2, 6, map_modules, 120, 380, 500);
+    traffic.launch();
+    traffic.items[0].insert(70, traffic.packet_item(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0})));
+    traffic.items[0].insert(71, traffic.packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 9)));
+    traffic.items[0].insert(72, traffic.packet_item(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0})));
+    traffic.items[0].insert(73, traffic.packet_item(1'b1, REG_MAP_DATA, ~(32'd1 << 5)));
+    traffic.items[1].insert(90, traffic.gap_item(ITEM_IDLE, 12));
     commit(1'b1);
     settle("map write in traffic");
-    if (response_ns[REG_MAP_DATA] > change_settled_ns)
+    if (response_ns[REG_MAP_DATA] > traffic.change_settled_ns)
       fail("map write answered after singles judged by the new map were sent");
-    add_packet(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0}));
-    add_packet(1'b0, REG_MAP_DATA, '0);
-    add_packet(1'b0, REG_MAP_DATA, '0);
-    add_packet(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0}));
-    add_packet(1'b0, REG_MAP_DATA, '0);
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'({7'd5, 1'b0, 1'b0}));
+    traffic.add_packet(1'b0, REG_MAP_DATA, '0);
+    traffic.add_packet(1'b0, REG_MAP_DATA, '0);
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'({7'd9, 1'b0, 1'b0}));
+    traffic.add_packet(1'b0, REG_MAP_DATA, '0);
     commit();
     wait_outstanding(5000.0, "map read back");
 
@@ -1312,38 +1405,38 @@ module kokum_cp_tb;
 
     // table write in mid-traffic: half-module 10 gets an energy window that its singles miss
     for (int w = 0; w < 45; w++)
-      add_group(6, 2, 6, map_modules, 250, 300, 500);
+      traffic.add_group(6, 2, 6, map_modules, 250, 300, 500);
     for (int w = 0; w < 45; w++) begin
-      void'(add_single(clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
-      void'(add_single(clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
-      void'(add_single(clock_ticks + 6, {7'd5, 1'b0, 7'($urandom())}, 9'd270));
-      clock_ticks += 500;
+      void'(traffic.add_single(traffic.clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
+      void'(traffic.add_single(traffic.clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
+      void'(traffic.add_single(traffic.clock_ticks + 6, {7'd5, 1'b0, 7'($urandom())}, 9'd270));
+      traffic.clock_ticks += 500;
     end
-    launch();
-    items[0].insert(60, packet_item(1'b1, REG_TABLE_POINTER, 32'd10));
-    items[0].insert(61, packet_item(1'b1, REG_TABLE_DATA, table_entry(0, 16, 200)));
-    items[1].insert(80, gap_item(ITEM_IDLE, 6));
+    traffic.launch();
+    traffic.items[0].insert(60, traffic.packet_item(1'b1, REG_TABLE_POINTER, 32'd10));
+    traffic.items[0].insert(61, traffic.packet_item(1'b1, REG_TABLE_DATA, table_entry(0, 16, 200)));
+    traffic.items[1].insert(80, traffic.gap_item(ITEM_IDLE, 6));
     commit(1'b1);
     settle("table write in traffic");
-    if (response_ns[REG_TABLE_DATA] > change_settled_ns)
+    if (response_ns[REG_TABLE_DATA] > traffic.change_settled_ns)
       fail("table write answered after singles judged by the new table were sent");
-    add_packet(1'b1, REG_TABLE_POINTER, 32'd10);
-    add_packet(1'b0, REG_TABLE_DATA, '0);
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd10);
+    traffic.add_packet(1'b0, REG_TABLE_DATA, '0);
     commit();
     wait_outstanding(5000.0, "table read back");
     for (int w = 0; w < 20; w++) begin
-      void'(add_single(clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
-      void'(add_single(clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
-      void'(add_single(clock_ticks + 6, {7'd5, 1'b1, 7'($urandom())}, 9'd270));
-      clock_ticks += 500;
+      void'(traffic.add_single(traffic.clock_ticks, {7'd5, 1'b0, 7'($urandom())}, 9'd280));
+      void'(traffic.add_single(traffic.clock_ticks + 3, {7'd20, 1'b0, 7'($urandom())}, 9'd290));
+      void'(traffic.add_single(traffic.clock_ticks + 6, {7'd5, 1'b1, 7'($urandom())}, 9'd270));
+      traffic.clock_ticks += 500;
     end
-    launch();
+    traffic.launch();
     commit();
     settle("after table write");
     check_counters("config counters");
   endtask
 
-  // mbist
+  // mbist: receivers discard singles while the engine owns the SRAMs
   task automatic test_mbist();
     logic [31:0] value;
     real deadline;
@@ -1365,14 +1458,14 @@ module kokum_cp_tb;
 
     // singles are discarded, configuration packets still answered
     for (int k = 0; k < 200; k++) begin
-      void'(add_single(clock_ticks, crystal_in($urandom_range(127)), 9'($urandom_range(380, 120))));
-      clock_ticks += 3;
+      void'(traffic.add_single(traffic.clock_ticks, traffic.crystal_in($urandom_range(127)), 9'($urandom_range(380, 120))));
+      traffic.clock_ticks += 3;
       if (k % 8 == 7)
-        clock_ticks += 500;
+        traffic.clock_ticks += 500;
     end
-    launch();
-    items[0].insert(10, packet_item(1'b1, REG_MBIST, 32'd1));
-    items[0].insert(40, packet_item(1'b0, REG_ID, '0));
+    traffic.launch();
+    traffic.items[0].insert(10, traffic.packet_item(1'b1, REG_MBIST, 32'd1));
+    traffic.items[0].insert(40, traffic.packet_item(1'b0, REG_ID, '0));
     commit(1'b0, 1'b0);
     wait_ports_idle();
 
@@ -1410,7 +1503,7 @@ module kokum_cp_tb;
 
   // MBIST_SELECT only changes with the engine idle and no single in flight
   task automatic select_mbist(bit on);
-    if (port_beats[0].size() != 0 || port_beats[1].size() != 0 || $realtime - last_single_ns < quiet_ns())
+    if (traffic.port_beats[0].size() != 0 || traffic.port_beats[1].size() != 0 || $realtime - last_single_ns < quiet_ns())
       fail("MBIST_SELECT changed with singles in flight");
     write_register(REG_CONTROL, (model.setup.control & ~32'h4) | (on ? 32'h4 : 32'h0));
     wait_outstanding(5000.0, "MBIST_SELECT");
@@ -1418,7 +1511,7 @@ module kokum_cp_tb;
   endtask
 
   // watchdog
-  real watchdog_ns = 3000000.0;
+  real watchdog_ns = 1000000.0;
   initial begin
     #(watchdog_ns);
     $display("BENCH FAIL watchdog after %.0f ns in test %s", watchdog_ns, test_name);
@@ -1427,34 +1520,27 @@ module kokum_cp_tb;
 
   initial begin
     int seed;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     model = new();
+    traffic = new(model, core_period_ns);
     for (int a = 0; a < 64; a++) begin
       response_value[a] = '0;
       response_ns[a] = 0.0;
       response_seen[a] = 1'b0;
     end
     void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("note: test %s, clk_core %.3f ns", test_name, core_period_ns);
 
     apply_reset();
     sys_cycles(4);
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "policies": test_policies();
-      "reorder": test_reorder();
-      "reset_hard": test_reset(0);
-      "reset_pin": test_reset(0);
-      "reset_core": test_reset(1);
-      "reset_sys": test_reset(2);
-      "framing": test_framing();
-      "config": test_config();
-      "mbist": test_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    started = 1'b1;
+  end
 
+  // one process a test keeps each one's code apart
+  function automatic void finish_run();
     if (model.required_total != 0)
       fail($sformatf("%0d pair records never came", model.required_total));
     $display("FIGURE cycles %0d", core_cycles);
@@ -1463,6 +1549,81 @@ module kokum_cp_tb;
     else
       $display("BENCH FAIL %0d errors", errors);
     $finish;
+  endfunction
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "policies") begin
+      test_policies();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reorder") begin
+      test_reorder();
+      finish_run();
+    end
+  end
+
+  initial begin
+    int kind;
+    wait (started);
+    kind = test_name == "reset_core" ? 1 : test_name == "reset_sys" ? 2 : 0;
+    if (test_name inside {"reset_hard", "reset_pin", "reset_core", "reset_sys"}) begin
+      test_reset(kind);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mbist") begin
+      test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "latency", "policies", "reorder", "reset_hard", "reset_pin", "reset_core",
+                            "reset_sys", "framing", "config", "mbist"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
 endmodule

@@ -71,6 +71,7 @@ package kokum_model;
     int          window;
     int          single_a;
     int          single_b;
+    bit          either_order;
     bit          used;
   } optional_t;
 
@@ -381,6 +382,7 @@ package kokum_model;
           entry.window = window;
           entry.single_a = ordered[pair_a[k]].id;
           entry.single_b = ordered[pair_b[k]].id;
+          entry.either_order = uncertain;
           entry.used = 0;
           optional.push_back(entry);
         end
@@ -452,6 +454,7 @@ package kokum_model;
 
     // a pair record from the pins; returns 0 with last_error set when it fits nothing
     function bit check_pair(logic [47:0] record);
+      logic [47:0] swapped;
       last_owner.window = -1;
       if (required.exists(record) && required[record] > 0) begin
         required[record]--;
@@ -461,9 +464,12 @@ package kokum_model;
         scored[last_owner.single_b] = 1;
         return 1;
       end
+      // with singles lost on one port the merge may pass the other port's single first
+      swapped = {1'b0, record[31:17], record[46:32], 14'(-$signed(record[16:3])), 3'd0};
       foreach (optional[k]) begin
         int size = int'(record[2:0]) + 1;
-        if (!optional[k].used && optional[k].record == (record & ~48'h7)
+        if (!optional[k].used && (optional[k].record == (record & ~48'h7)
+                                  || (optional[k].either_order && optional[k].record == swapped))
             && size >= optional[k].size_low && size <= optional[k].size_high) begin
           optional[k].used = 1;
           last_owner.window = optional[k].window;

@@ -32,7 +32,9 @@ module policy_unit #(
   localparam STATE_SELECT = 2'd2;
 
   integer accept_index;
+  integer accept_buffer;
   integer fill_index;
+  integer fill_slot;
   integer lane;
   integer winner;
   genvar slot;
@@ -143,17 +145,22 @@ module policy_unit #(
     end
   end
 
+  // stores are written by constant index: a variable part-select on the left is avoided
   always @(posedge clock) begin
     if (result_valid) begin
-      for (fill_index = 0; fill_index < GROUPS; fill_index = fill_index + 1) begin
-        if (fill_group == fill_index) begin
-          sign_store[fill_buffer*SLOTS + LANES*fill_index +: LANES] <= result_sign;
-          magnitude_store[fill_buffer*13*SLOTS + 13*LANES*fill_index +: 13*LANES] <= result_magnitude;
-          rank_store[fill_buffer*GROUPS*RANKS + RANKS*fill_index +: RANKS] <= arrival_rank;
+      for (fill_slot = 0; fill_slot < 2; fill_slot = fill_slot + 1) begin
+        if (fill_buffer == fill_slot) begin
+          for (fill_index = 0; fill_index < GROUPS; fill_index = fill_index + 1) begin
+            if (fill_group == fill_index) begin
+              sign_store[fill_slot*SLOTS + LANES*fill_index +: LANES] <= result_sign;
+              magnitude_store[fill_slot*13*SLOTS + 13*LANES*fill_index +: 13*LANES] <= result_magnitude;
+              rank_store[fill_slot*GROUPS*RANKS + RANKS*fill_index +: RANKS] <= arrival_rank;
+            end
+          end
+          tag_store[2*fill_slot +: 2] <= result_tag;
+          size_store[3*fill_slot +: 3] <= result_size;
         end
       end
-      tag_store[2*fill_buffer +: 2] <= result_tag;
-      size_store[3*fill_buffer +: 3] <= result_size;
     end
   end
 
@@ -165,25 +172,31 @@ module policy_unit #(
       fill_buffer <= 1'b0;
       fill_group <= 5'd0;
     end else begin
-      if (result_valid) begin
-        for (accept_index = 0; accept_index < GROUPS; accept_index = accept_index + 1) begin
-          if (fill_group == accept_index) begin
-            accept_store[fill_buffer*SLOTS + LANES*accept_index +: LANES] <= result_accept;
+      for (accept_buffer = 0; accept_buffer < 2; accept_buffer = accept_buffer + 1) begin
+        if (result_valid && fill_buffer == accept_buffer) begin
+          for (accept_index = 0; accept_index < GROUPS; accept_index = accept_index + 1) begin
+            if (fill_group == accept_index) begin
+              accept_store[accept_buffer*SLOTS + LANES*accept_index +: LANES] <= result_accept;
+            end
+          end
+          accepted_store[2*accept_buffer +: 2] <= accepted_next;
+          if (result_last) begin
+            buffer_full[accept_buffer] <= 1'b1;
           end
         end
-        accepted_store[2*fill_buffer +: 2] <= accepted_next;
+        if (finish && resolve_buffer == accept_buffer) begin
+          buffer_full[accept_buffer] <= 1'b0;
+          accept_store[accept_buffer*SLOTS +: SLOTS] <= {SLOTS{1'b0}};
+          accepted_store[2*accept_buffer +: 2] <= 2'd0;
+        end
+      end
+      if (result_valid) begin
         if (result_last) begin
-          buffer_full[fill_buffer] <= 1'b1;
           fill_buffer <= ~fill_buffer;
           fill_group <= 5'd0;
         end else begin
           fill_group <= fill_group + 5'd1;
         end
-      end
-      if (finish) begin
-        buffer_full[resolve_buffer] <= 1'b0;
-        accept_store[resolve_buffer*SLOTS +: SLOTS] <= {SLOTS{1'b0}};
-        accepted_store[2*resolve_buffer +: 2] <= 2'd0;
       end
     end
   end

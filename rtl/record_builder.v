@@ -36,6 +36,8 @@ module record_builder (
 
   integer element;
   integer store_element;
+  integer small_entry;
+  integer large_group;
 
   // crystal numbers by window tag, larger windows in element order
   reg [15*32-1:0] large_crystal;
@@ -85,21 +87,30 @@ module record_builder (
 
   assign small_bank_b = load_rotate + 2'd1;
 
+  // stores are written by constant index: a variable part-select on the left is avoided
   always @(posedge clock) begin
     if (load_small) begin
-      if (load_valid[load_rotate]) begin
-        small_crystal_a[15*load_tag +: 15] <= load_crystals[15*load_rotate +: 15];
-      end
-      if (load_valid[small_bank_b]) begin
-        small_crystal_b[15*load_tag +: 15] <= load_crystals[15*small_bank_b +: 15];
-      end
-      if (|load_valid) begin
-        small_stamp[8*load_tag +: 8] <= load_stamp;
+      for (small_entry = 0; small_entry < 8; small_entry = small_entry + 1) begin
+        if (load_tag == small_entry) begin
+          if (load_valid[load_rotate]) begin
+            small_crystal_a[15*small_entry +: 15] <= load_crystals[15*load_rotate +: 15];
+          end
+          if (load_valid[small_bank_b]) begin
+            small_crystal_b[15*small_entry +: 15] <= load_crystals[15*small_bank_b +: 15];
+          end
+          if (|load_valid) begin
+            small_stamp[8*small_entry +: 8] <= load_stamp;
+          end
+        end
       end
     end else begin
-      for (store_element = 0; store_element < 4; store_element = store_element + 1) begin
-        if (element_valid[store_element]) begin
-          large_crystal[15*(8*load_tag[1:0] + 4*load_group + store_element) +: 15] <= element_crystals[15*store_element +: 15];
+      for (large_group = 0; large_group < 8; large_group = large_group + 1) begin
+        if ({load_tag[1:0], load_group} == large_group) begin
+          for (store_element = 0; store_element < 4; store_element = store_element + 1) begin
+            if (element_valid[store_element]) begin
+              large_crystal[15*(4*large_group + store_element) +: 15] <= element_crystals[15*store_element +: 15];
+            end
+          end
         end
       end
     end

@@ -5,8 +5,9 @@ Kokum-CP Design Review
 The specification was reviewed before design work by reviewers who had no part in it and had only
 the requirements and the specification. They worked concrete cases through it and recomputed its
 budgets. Each fault below was shown by a failing case, and the design now contains the fix. The
-runs named are testbench runs, described in Kokum-CP Specification, section Verification, or
-runs of the flow.
+runs named are testbench runs, runs of the flow or the project's own check scripts, all described
+in Kokum-CP Verification. Every testbench run named here passes on the RTL at commit 15a4c5b. The
+flow runs and scripts named have not been run yet.
 
 Plan review
 ===========
@@ -38,7 +39,7 @@ Plan review
      - A two-single window takes the next lane slot ahead of a larger window, bypasses the policy,
        and its record is written ahead of queued records. The bound holds for every two-single
        window whose record is not dropped at a full pair FIFO.
-     - latency
+     - latency, workload (9 cycles measured)
    * - R3
      - Records took crystal numbers from the operand set by pair index, but a set freed by its
        last issue was reloaded by the next window before the earlier window's records were
@@ -100,7 +101,7 @@ Plan review
      - high
      - Operands cross four a cycle (128 wires) into operand sets in the scoring channel, the
        policy unit sits at the spine, and the specification keeps a table of every net group that
-       crosses, 305 wires in all.
+       crosses, 329 wires in all.
      - first placement run, global route congestion, checked against the crossing table
    * - R11
      - The east side needs 2,400 um with no filler and left 15 um between pad ring and core for
@@ -114,8 +115,9 @@ Plan review
        and 5.
      - medium
      - A row R2' for them, back to back with R2 and facing a second scoring channel, is drawn
-       before the first placement. The lane count stays the sizing parameter.
-     - first synthesis cell count, floorplan drawn for the chosen count
+       before the first placement. The lane count stays the sizing parameter. The first synthesis
+       set three lanes, so R2' is not needed and R2 holds map copy 2 alone.
+     - first synthesis cell count, floorplan check for the chosen count
 
 Second review
 =============
@@ -138,16 +140,18 @@ accesses to the macros, the soft resets, the two-single path and the receivers a
        hold-off expires and later singles of the other port pass it, and true coincidences are
        lost.
      - high
-     - A single leaves its queue after SORT_TIMEOUT cycles at the latest, and MERGE_HOLDOFF must
-       exceed SORT_TIMEOUT plus the port skew, so the merge waits for it.
+     - A single leaves its queue about SORT_TIMEOUT + 2 cycles after it arrives at the latest, and
+       MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the port skew, so the merge waits for it. The
+       lone head waits once for each burst, so a backlog on one port is not held once a single.
      - reorder
    * - S2
      - A host map access meets lane lookups on the single-port map macros. A lookup in the same
        cycle reads a wrong word, or the write is lost, and lanes can judge the same cycle with
        different maps.
      - high
-     - The access waits for a cycle with no pair at L1, and the sequencer stops issuing while it
-       is pending. A host table access goes ahead of calibration lookups, which wait.
+     - The access is taken in a cycle in which no lane input holds a pair, so no pair is at L1
+       with it, and the sequencer stops issuing while it is pending. A host table access goes
+       ahead of calibration lookups, which wait.
      - config
    * - S3
      - A soft reset of one domain cleared asynchronously FIFO state that running logic in the
@@ -161,10 +165,11 @@ accesses to the macros, the soft resets, the two-single path and the receivers a
      - A two-single window could wait for a free operand set behind larger windows and miss the
        12-cycle limit.
      - high
-     - A third operand set is reserved for two-single windows, and they have their own descriptor
-       queue, which the loader serves first. The worst case, recomputed with a bank conflict, a
-       taken lane slot and a configuration response ahead, is 12 cycles.
-     - latency
+     - Two-single windows have their own descriptor queue, which the loader serves first, their
+       own three-entry operand store, and their pair goes to lane 0 ahead of a larger window. The
+       worst case, recomputed with a bank conflict, a pending host map access and a configuration
+       response ahead, is 12 cycles, and 10 without configuration traffic.
+     - latency (9 cycles measured)
    * - S5
      - After ``rst_n`` under line-rate traffic ``valid`` never falls, so a receiver waiting for a
        cycle with ``valid`` low never starts.

@@ -3,7 +3,7 @@ Kokum-CP Interface
 ==================
 
 Kokum-CP takes singles from two concentrators on two 16-bit input ports and sends pair records on
-a 16-bit output port. All three ports run on ``clk_sys`` at 50 MHz and carries 48-bit words in three
+a 16-bit output port. All three ports run on ``clk_sys`` at 50 MHz and carry 48-bit words in three
 beats. Port 0 also carries configuration packets from the host, and each packet is answered by a
 configuration response in the pair stream. This document gives what is seen at the pins and in
 the registers, which is what the testbench checks. The internal structure is described in the
@@ -225,10 +225,13 @@ follow each other with ``valid`` held high, which is line rate, one single every
 cycles.
 
 Each receiver writes a complete single into an eight-entry FIFO towards the core. A single that
-finds the FIFO full is dropped and counted in DROPS0 or DROPS1. SINGLES0 and SINGLES1 count the
+finds the FIFO full is dropped and counted in DROPS0 or DROPS1, and on port 0 a configuration
+packet that finds it full is dropped and counted in DROPS0 as well. A gap inside a single is
+counted only while the receiver accepts, not while it discards. SINGLES0 and SINGLES1 count the
 singles that the core takes from the FIFOs, without packets.
 
-A receiver accepts or discards whole singles and switches only at a single boundary. It discards
+A receiver accepts or discards whole singles. The choice is latched while its beat counter is at
+beat 0, so it changes only at a single boundary. It discards
 singles, without counting them, while the logic behind it is in reset, during a flush (see Resets)
 and while MBIST_SELECT is set. During a flush it discards configuration packets too. While
 MBIST_SELECT is set it still accepts packets.
@@ -237,6 +240,7 @@ Framing after rst_n
 -------------------
 
 After ``rst_n`` a receiver takes the first beat that follows a cycle with ``valid`` low as beat 0.
+Its ``valid`` register resets high, so only a real low cycle at the pin starts framing.
 The receivers leave reset at the second ``clk_sys`` rising edge after ``rst_n`` rises, or at the
 third when ``rst_n`` rises close to an edge. Each concentrator must therefore hold ``valid`` low at
 the first four ``clk_sys`` rising edges after ``rst_n`` rises. The first beat may be sampled at the
@@ -253,7 +257,8 @@ Records may follow each other with ``pair_valid`` held high, one record every th
 
 The transmitter registers ``pair_stall`` at each ``clk_sys`` edge. A record starts at an edge
 only when the value registered at the previous edge is low, and a started record always sends
-its three beats. After a reset the registered value starts high, so the first record can start
+its three beats. The whole record is taken from the pair FIFO with its first beat, so a flush of
+the FIFO cannot cut it. After a reset the registered value starts high, so the first record can start
 at the second edge after release at the earliest.
 
 The pair FIFO holds 16 records. While ``pair_stall`` is high, the FIFO fills, and at the virus load
@@ -305,9 +310,10 @@ Configuration
 =============
 
 The host sends packets on port 0 in the framing of singles. Packets are executed one at a time in
-the order of arrival. The next packet is taken only after the response of the previous one has
-been written into the pair FIFO. All packets are answered except a write to SOFT_RESET. The
-response data is:
+the order of arrival. The next packet is taken once the response of the previous one has been
+handed to the record builder, where it waits for room in the pair FIFO. A response cannot pass the
+one ahead of it, so responses leave in packet order. No packet is taken during a flush. All
+packets are answered except a write to SOFT_RESET. The response data is:
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +323,8 @@ response data is:
    * - read
      - the value read
    * - write to a register
-     - the register's value after the write, read when the response is built. A counter can
-       already show events after its clear, and MBIST shows busy after a start.
+     - the register's value two core cycles after the write. A counter can already show events
+       after its clear, and MBIST shows busy after a start.
    * - write to TABLE_DATA or MAP_DATA
      - the data written
    * - write to TABLE_FILL or MAP_FILL
@@ -429,7 +435,8 @@ write only (reads return 0), RC read, and a write of any value clears.
      - MBIST
      - RW
      - 0
-     - a write of 1 to [0] starts the test, read [8:0] fail per macro, [16] done, [17] busy
+     - a write of 1 to [0] starts the test, read [7:0] fail per macro, [8] 0, [16] done,
+       [17] busy
    * - 0x10
      - SINGLES0
      - RC
@@ -484,18 +491,22 @@ write only (reads return 0), RC read, and a write of any value clears.
 Settings
 --------
 
-The settings must satisfy three rules for singles to be merged in order:
+The settings must satisfy these rules for singles to be merged in order:
 
 * SORT_SPAN is at least the largest magnitude of the time offsets in the table.
+* SORT_TIMEOUT is nonzero and outlasts the time a port takes to advance its raw time by
+  2 x SORT_SPAN.
 * MERGE_HOLDOFF is greater than SORT_TIMEOUT plus the port skew, the largest delay in core
   cycles by which one concentrator's singles can reach the chip after the other's singles of the
   same time.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF.
 
-A sorting queue holds eight singles. At line rate it keeps its port in order for offsets of up to
-210 ns in magnitude, because a single waits for at most twice the offset and seven single
-intervals of 60 ns must cover that wait. WINDOW_WIDTH is 13 bits
-so that any time difference inside a window fits the 14-bit field of the record.
+In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
+releases its head early when it is full. Order is therefore kept while no eight singles of one
+port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
+allows offsets of up to 210 ns in magnitude. A lone head at the merge waits MERGE_HOLDOFF cycles
+once for each burst of its port, counted from the first single of the burst. WINDOW_WIDTH is 13
+bits so that any time difference inside a window fits the 14-bit field of the record.
 
 Counters
 --------
@@ -615,8 +626,8 @@ the core leaves reset two ``clk_core`` edges after ``rst_n`` rises.
 Memory BIST
 ===========
 
-The test covers all nine macros, one at a time, with a March C- test of about 2,560 core cycles a
-macro and about 23,000 cycles in all. To run it, the host:
+The test covers all eight macros, one at a time, with a March C- test of 2,560 core cycles a
+macro and about 20,500 cycles in all. To run it, the host:
 
 #. stops singles on both ports and waits for the quiet interval (see Shared resources and order),
 #. writes CONTROL with MBIST_SELECT set, keeping POLICY,
@@ -625,10 +636,23 @@ macro and about 23,000 cycles in all. To run it, the host:
 #. writes CONTROL with MBIST_SELECT clear,
 #. writes the table and the map again before singles are sent.
 
-Fail bit 0 is the calibration table, bits 1 to 4 ring banks 0 to 3, and bits 5 to 8 map copies 0
-to 3 (with other lane counts, bits 5 up to 4 + ``LANES``). A start is ignored while MBIST_SELECT is
-clear or a test is running. While MBIST_SELECT is set the receivers discard singles but accept
-packets, and responses are sent as usual.
+A start is ignored while MBIST_SELECT is clear or a test is running. While MBIST_SELECT is set
+the receivers discard singles but accept packets, and responses are sent as usual. Every core
+reset, a core soft reset included, clears the fail bits, done and busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST bit
+     - Macro
+   * - 0
+     - calibration table
+   * - 1 to 4
+     - ring banks 0 to 3
+   * - 5 to 7
+     - map copies 0 to 2
+   * - 8
+     - none, reads 0
 
 Shared resources and order
 ==========================
@@ -704,9 +728,10 @@ Cases
      - The order is free. The calibration serves the two ports in turn.
    * - host map access and lane lookups
      - map copies
-     - The sequencer stops issuing while the access is pending, and the access is made in a cycle
-       with no pair at L1, so all lanes see the same map in any cycle. Pairs behind it wait at
-       most one cycle.
+     - The sequencer stops issuing while the access is pending, and the access is taken in a
+       cycle in which no lane input holds a pair, so no lane has a pair at L1 when the macros take
+       it and all lanes see the same map in any cycle. Pairs behind it wait at most one cycle.
+       Read data is registered two edges after the access.
    * - host table access and calibration lookups
      - calibration table
      - The table access goes first and the lookup waits, one cycle for TABLE_DATA and 256 for
@@ -723,8 +748,8 @@ Cases
    * - configuration response and pair records
      - pair FIFO write
      - The response goes first. A response waits for room and is never dropped, and the next
-       packet waits for it, so port 0 can back up and drop singles. A record that finds the FIFO
-       full is dropped.
+       packet's response waits behind it, so port 0 can back up and drop singles. A record that
+       finds the FIFO full is dropped, one a cycle while the FIFO stays full.
    * - two-single record and queued records
      - pair FIFO write
      - The two-single record goes first, after a response. The order between windows is free, and

@@ -13,8 +13,10 @@ field of view, a programmed policy resolves windows with more than one accepted 
 pairs leave on a third 16-bit port as 48-bit records. The host configures the chip with packets
 on port 0, and each packet is answered by a record in the pair stream.
 
-The chip is built in IHP SG13G2 with about 30,000 standard cells, nine single-port SRAM macros
-and 73 pads. The core logic runs on ``clk_core`` at 140 MHz and the ports on ``clk_sys`` at
+The chip is built in IHP SG13G2 with eight single-port SRAM macros and 73 pads. The plan
+assumed about 30,000 standard cells. The first synthesis with four lanes gave about 61,000 cells
+including the pad cells, 8,771 of them flip-flops, and the lane count was then set to three (see
+Lane count). The core logic runs on ``clk_core`` at 140 MHz and the ports on ``clk_sys`` at
 50 MHz.
 
 The design is implemented flat, as one level named ``kokum_cp``, in one OpenROAD-flow-scripts
@@ -240,7 +242,8 @@ Data flow and units
        numbers to the record builder
    * - ``u_scoring_array``
      - core
-     - three operand sets, pair sequencer, operand crossbar, four ``scoring_lane`` instances
+     - two operand sets, a store for two-single windows, pair sequencer, operand crossbar, three
+       ``scoring_lane`` instances
    * - ``u_policy_unit``
      - core
      - keep one pair, split into disjoint pairs or reject, per window
@@ -274,40 +277,57 @@ gives a 14-bit signed time offset and a 9-bit energy window. The offset is added
 and a single outside its energy window is kept and flagged. Flagged singles open, close and count
 in windows like any other, and a lane does not accept a pair that contains one.
 
+Each port has at most one single between its FIFO and its sorting queue, because a table read
+cannot be stalled once issued. A single is popped only when its queue has room, so a port takes at
+most one single every five core cycles. A host table access, or a flush in progress, blocks every
+pop in that cycle.
+
 Sorting queues
 --------------
 
 Offsets can reorder a port's own stream when two singles are closer than the difference of their
 offsets. Each port therefore passes an eight-entry sorting queue that releases singles in
-corrected-time order. A single is released once the newest raw time on its port has moved past
-its corrected time by SORT_SPAN ticks, the largest programmed offset magnitude, or once it has
-waited SORT_TIMEOUT cycles. The timeout matters at low count rates, where the next single on the
-port can be far away.
+corrected-time order. The head is released once the newest raw time on its port has moved past
+its corrected time by SORT_SPAN ticks, the largest programmed offset magnitude. It is also
+released when any held single has waited SORT_TIMEOUT cycles, and at once when eight singles are
+held. A single therefore leaves about SORT_TIMEOUT + 2 cycles after it arrives at the latest. The
+timeout matters at low count rates, where the next single on the port can be far away.
 
-A single can wait for a raw-time advance of up to twice SORT_SPAN. At line rate a port delivers a
-single every 60 ns on average, so the eight entries keep a port in order while twice the largest
-offset magnitude stays below seven single intervals, that is for offsets up to 210 ns in
-magnitude. When a queue is full it stops taking singles, and the receive FIFO behind it fills.
+Every held single has a raw time within twice SORT_SPAN of the port's newest raw time. Order is
+therefore guaranteed while no eight singles of one port lie within 2 x SORT_SPAN of raw time, so
+that the queue is never forced to release early. At line rate a port delivers a single every
+60 ns, and eight singles span seven intervals, so this holds for offsets up to 210 ns in
+magnitude. SORT_TIMEOUT must also outlast the time a port takes to advance its raw time by
+2 x SORT_SPAN, or a timed-out head can leave ahead of a later single with an earlier corrected
+time.
 
 Merge and window former
 -----------------------
 
 ``u_time_merge`` compares the heads of the two queues and sends the earlier single first, port 0
-first on equal times. When one queue is empty, the head of the other waits MERGE_HOLDOFF cycles
-before it is sent alone. MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the port skew (the largest
-delay, in core cycles, by which one concentrator's singles can trail the other's singles of the
-same time), so that a single released late by its queue still meets the merge in order.
+first on equal times. The comparison is registered, so the merge sends at most one single every
+two cycles while both queues have a head. When one queue is empty, the head of the other waits
+before it is sent alone. The wait is counted from the start of that side's lone burst and is kept
+while the sorting queue hands over the next head, so a backlog on one port waits MERGE_HOLDOFF
+cycles once and not once a single. The count restarts when the other side shows a head, or after
+three cycles in which the lone side has no head. MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the
+port skew (the largest delay, in core cycles, by which one concentrator's singles can trail the
+other's singles of the same time), so that a single released late by its queue still meets the
+merge in order.
 
 Each merged single gets a 10-bit ring index and is written to bank ``index[1:0]`` at address
 ``index[9:2]``. A window opens on a single and gathers the following singles whose corrected time
 is within WINDOW_WIDTH ticks of the opening single. The first single outside the width closes it
 and opens the next, and IDLE_TIMEOUT cycles without a single also close it. IDLE_TIMEOUT must
-exceed MERGE_HOLDOFF. The close decision is a one-cycle loop: compare, choose, register.
+exceed MERGE_HOLDOFF. An idle close is registered exactly IDLE_TIMEOUT edges after the last
+decision. The close decision is a one-cycle loop: compare, choose, register.
 
 Windows of one single are dropped. Groups of more than eight are rejected and counted, and their
 ring entries are freed at once. Other entries are freed when their window is loaded. The writer
 stalls the merge only before it would overwrite an entry that is still needed. The window former
-sends two-single windows to their own descriptor queue and larger windows to a second one.
+sends two-single windows to their own descriptor queue and larger windows to a second one. Each
+queue is four deep, a descriptor carries the start index and the number of singles, and the
+pipeline stops only when a window could close with no room in its queue.
 
 Loader and scoring channel
 --------------------------
@@ -315,16 +335,17 @@ Loader and scoring channel
 The loader serves the two-single queue first. For a larger window it reads four consecutive ring
 indices a cycle, one from each bank. Operands are 32 bits (energy flag, module number, corrected
 time) and cross to the scoring channel four a cycle, into one of two operand sets for larger
-windows or into a third set reserved for two-single windows. At the same time the window's
+windows or into a three-entry store for two-single windows. At the same time the window's
 crystal numbers go to the record builder under a window tag. A ring write wins a bank over a
 loader read, and the read is retried in the next cycle. The loader reads a single only after the
 cycle in which it was written.
 
 The sequencer issues the n(n-1)/2 pairs of a window in the order (0,1), (0,2) to (0,n-1), (1,2)
-and so on, one pair a lane and cycle. An operand set is released when its last pair is issued. A
-two-single window takes the next lane slot ahead of a larger window in progress, which loses one
-cycle. The crossbar gives each lane its two operands. Each lane reads its own copy of the
-module-pair map:
+and so on, one pair a lane and cycle, three a cycle with three lanes. An operand set is released
+when its last pair is issued. The sequencer starts a window only while the policy unit has one of
+its two window buffers free. A two-single pair always goes to lane 0 and is issued ahead of a
+larger window in progress, which loses that whole issue cycle. The crossbar gives each lane its
+two operands. Each lane reads its own copy of the module-pair map:
 
 .. list-table::
    :header-rows: 1
@@ -343,17 +364,24 @@ module-pair map:
 A lane accepts a pair when both singles are inside their energy windows, the map bit is set and
 the magnitude of the time difference is at most TIME_LIMIT.
 
+A host map access is taken in a cycle in which no lane input (L0) holds a pair, so no lane has a
+pair at L1 when the macros take the access. While it waits, the sequencer issues nothing. The
+read data is registered two edges after the access, from copy 0.
+
 Policy and records
 ------------------
 
-``u_policy_unit`` collects the accept bits of each window, up to one a lane and cycle. With one
-accepted pair it sends that pair. With more it keeps the pair of smallest time difference, splits
-into disjoint pairs taken in that order, or rejects the window, as programmed. A two-single window
+``u_policy_unit`` collects the accept bits of each window, up to one a lane and cycle, into one of
+two window buffers. With one accepted pair it sends that pair. With more it keeps the pair of
+smallest time difference, splits into disjoint pairs taken in that order, or rejects the window,
+as programmed. Each choice is a round of two cycles, one for the best pair of each issue group and
+one for the best of those, so split takes up to four rounds on an eight-single window. A two-single window
 bypasses the policy, since its one pair needs no decision. The policy unit sends the window tag,
 pair index and time difference to ``u_record_builder``, which writes the record into the pair
 FIFO. Configuration responses go first at that write, then two-single records, then the records
-of larger windows. The pair FIFO never stalls the pipeline: a record that finds it full is
-dropped and counted.
+of larger windows. Two-single records wait in a two-entry queue. The pair FIFO never stalls the
+pipeline. While it is full, or a flush blocks it, a waiting response stays and one pair record is
+dropped and counted each cycle.
 
 Memories
 ========
@@ -383,20 +411,24 @@ the ``A_CLK`` net.
    * - module-pair map, one copy a lane
      - ``u_scoring_array/g_lane[k].u_lane/u_map``
      - 256x64
-     - 4
+     - 3
      - 784.48 x 118.78
 
 A wrapper takes address and controls driven from a register at edge k, the macro latches them at
 edge k+1, and the read data is registered in the wrapper at edge k+2 with no logic between the
-macro pins and that register. Map writes are broadcast to all copies, 32 bits at a time under the
-bit mask, and host map reads come from copy 0. The wrappers also carry the BIST ports and a
-sticky fail flag, which compares the registered read data with the expected background.
+macro pins and that register. The read port is enabled only for reads (``A_REN`` is the inverse
+of the write), so a write does not change the registered read data. That register has no reset.
+Ring banks are written whole, with every mask bit set. Map writes are broadcast to all copies, 32
+bits at a time under the bit mask, and host map reads come from copy 0. The wrappers also carry
+the BIST ports and a sticky fail flag, which compares the registered read data with the expected
+background.
 
 Sizes and margins
 =================
 
 The figures below are derived from the requirements, the kit's Liberty and LEF data and the
-architecture. None of them is measured yet. The macros have slow, typical and fast Liberty
+RTL. Only the throughput and latency figures named as bench results have been measured, by the
+testbench on the RTL at commit 15a4c5b. No layout figure is measured yet. The macros have slow, typical and fast Liberty
 models, so the SRAM figures are not estimates from a typical-only model.
 
 Throughput
@@ -413,10 +445,14 @@ Each stage must take less time per single than that:
      - Cycles per window of eight singles
      - Arrival time of eight singles
      - Load
-   * - calibration, one lookup a cycle
-     - 8
+   * - calibration, one single a port every five cycles, four per port
+     - 20
      - 33.6
-     - 24%
+     - 60%
+   * - merge, one single every two cycles with both heads present
+     - 16
+     - 33.6
+     - 48%
    * - window former, one single a cycle
      - 8
      - 33.6
@@ -425,14 +461,21 @@ Each stage must take less time per single than that:
      - 2
      - 33.6
      - 6%
-   * - scoring, ceil(n(n-1)/8) with four lanes
-     - 7
+   * - scoring, ceil(n(n-1)/6) with three lanes
+     - 10
      - 33.6
-     - 21%
+     - 30%
+   * - policy, split, four rounds of two cycles after the last accept bit
+     - 8
+     - 33.6
+     - 24%
 
 Smaller windows load the scoring channel less, since a window of n singles takes
-ceil(n(n-1)/8) cycles against 4.2 n cycles of arrivals. The throughput goal of the locked limits
-is 33.0 singles scored per microsecond under the virus load, with no single lost.
+ceil(n(n-1)/6) cycles against 4.2 n cycles of arrivals. The policy unit works on one window while
+it collects the next, so its rounds overlap the scoring of the following window. The throughput
+goal of the locked limits is 33.0 singles scored per microsecond under the virus load, with no
+single lost. The workload run of the testbench measured 33.33 singles per microsecond and no lost
+single.
 
 No policy sends more than floor(n/2) records for a window of n singles, so the record rate is at
 most half the singles rate, 16.7 M records/s. The pair port carries one record every three
@@ -445,18 +488,15 @@ or stall during its measured interval.
 Lane count
 ----------
 
-The number of scoring lanes, ``LANES``, is the design's sizing parameter. It stays 4 until the
-first synthesis, which sets it once to the value from 3 to 6 that brings the cell count nearest
-30,000. Each lane adds a map copy, two crossbar outputs and a lane pipeline. A window of n singles
-takes ceil(n(n-1)/(2 ``LANES``)) cycles, and an eight-single window takes 10 cycles with three
-lanes, so any value in the range sustains line rate with at least a factor of three in hand.
+The number of scoring lanes, ``LANES``, is the design's sizing parameter, set once by the first
+synthesis to the value from 3 to 6 that brings the cell count nearest 30,000. With four lanes that
+synthesis gave about 61,000 cells, well above the plan, so ``LANES`` is 3. Each lane carries a map
+copy, two crossbar outputs and a lane pipeline, so the design has three map copies, eight macros
+and three pairs a cycle. A window of n singles takes ceil(n(n-1)/6) cycles, and an eight-single
+window takes 10 cycles against 33.6 cycles of arrivals.
 
-Map copies 0 and 1 sit in R1 and copies 2 and 3 in R2. With three lanes R2 holds copy 2 alone,
-west of the spine. With five or six lanes copies 4 and 5 form a row R2' back to back with R2,
-facing a second scoring channel below R3, and this is drawn before the first placement. The core
-then holds one more macro row and one more channel. With the same cell area and two more macros,
-53% utilization gives a core about 1,650 um high, inside the 1,730 um that the die allows, and the
-three channels share about 1,060 um instead of the 970 um of two channels.
+Map copies 0 and 1 sit in R1 and copy 2 alone in R2, west of the spine. The east half of R2 is
+free for logic. The row R2' that five or six lanes would need is not drawn.
 
 Latency of a two-single window
 ------------------------------
@@ -476,7 +516,7 @@ the pair FIFO, which is the output buffer. The path, counted in ``clk_core`` edg
    * - 2
      - bank data registered at the macros
    * - 3
-     - operands registered in the reserved two-single operand set
+     - operands registered in the two-single store
    * - 4
      - L0, lane inputs registered
    * - 5
@@ -490,23 +530,24 @@ the pair FIFO, which is the output buffer. The path, counted in ``clk_core`` edg
    * - 9
      - record written into the pair FIFO
 
-Three events can each add one cycle:
+The two-single pair goes to lane 0 ahead of any larger window, so a larger window in progress
+costs it nothing. Three events can each add one cycle:
 
 * A ring write to one of the two banks at edge 1 wins the bank. Ring writes go to consecutive
   banks, so the retry at edge 2 cannot meet a second conflict.
-* The lane slot at edge 4 is already taken by a pair of a larger window, and the two-single pair
-  takes the next one.
-* A configuration response is written into the pair FIFO in the same cycle. Packets are handled
-  one at a time and take several cycles each, so at most one response can be ahead.
+* A host map access is pending at edge 4. The pair is issued in the next cycle, once the access
+  has been taken.
+* A configuration response is written into the pair FIFO in the same cycle. A response waits in
+  the record builder for the FIFO and the next packet's response cannot pass it, so at most one
+  response can be ahead.
 
-The worst case is therefore 12 cycles, which meets the limit with no margin. Two two-single
+The worst case is therefore 12 cycles, which meets the limit with no margin. Without
+configuration traffic only the bank conflict remains, and the bound is 10 cycles. Two two-single
 windows close at least two cycles apart, because each needs two singles, so they do not queue
 behind each other. Neither an operand set nor a descriptor queue is shared with larger windows.
-The bound holds for every two-single window whose record is not dropped at a full pair FIFO and
-that meets no host map access. A host map access stops the sequencer until a cycle in which no
-lane has a pair at L1, which can delay the pairs behind it by one cycle, so map changes are made
-between acquisitions. The latency run measures the worst case, and the ``PAIR_LATENCY_MAX``
-register keeps it in the chip.
+The bound holds for every two-single window whose record is not dropped at a full pair FIFO. The
+workload and latency runs of the testbench measured 9 cycles, and the ``PAIR_LATENCY_MAX``
+register keeps the worst case in the chip.
 
 I/O timing
 ----------
@@ -590,10 +631,11 @@ repair, plus macros, over the core area):
 
   height = (macro area + cell area) / (0.53 x 1,730 um)
 
-The nine macros cover 8 x 93,181 + 49,488 = 794,930 um\ :sup:`2`. The row stack in the floorplan
-below needs about 1,450 um, which matches a cell area of about 534,600 um\ :sup:`2`, or 17.8
-um\ :sup:`2` a cell at 30,000 cells. The first placed netlist gives the real cell area, and the
-two channels change height to keep 53%.
+The eight macros cover 7 x 93,181 + 49,488 = 701,755 um\ :sup:`2`. The row stack in the floorplan
+below needs about 1,450 um, which at 53% leaves about 627,800 um\ :sup:`2` for standard cells.
+The cell count of the first synthesis lies well above the plan's 30,000, so the core height is
+taken from the cell area of the first placed netlist, and the two channels change height to keep
+53%. Until that run record exists, the die and core figures here are planned.
 
 R2/R3 gap
 ---------
@@ -612,12 +654,12 @@ most 60% of them, about 400, are planned for use.
    * - operands, four of 32 bits a cycle
      - south
      - 128
-   * - operand control: valid, set select, half, window size, window tag
+   * - operand control: valid per bank, two-single flag, set, group, last, size, rotation, tag
      - south
-     - 10
-   * - operand sets free
+     - 16
+   * - operand set and two-single store released
      - north
-     - 3
+     - 2
    * - host map access: valid, write, address, half, write data
      - south
      - 43
@@ -626,16 +668,19 @@ most 60% of them, about 400, are planned for use.
      - 34
    * - MBIST to the map copies: enable, select per copy, write, read, address, data, clear
      - south
-     - 17
+     - 16
    * - MBIST fail flags of the map copies
      - north
-     - 4
+     - 3
    * - settings: TIME_LIMIT, POLICY
      - south
      - 15
-   * - policy results: valid, window tag, pair index, time difference, last
+   * - policy records: valid, ready, window tag, singles A and B, sign, magnitude, size
+     - both
+     - 27
+   * - two-single results: valid, tag, sign, magnitude
      - north
-     - 24
+     - 18
    * - policy reject event
      - north
      - 1
@@ -651,10 +696,11 @@ most 60% of them, about 400, are planned for use.
      - 16
    * - total
      -
-     - 305
+     - 329
 
-The total is 305 wires against about 400 planned tracks, 46% of the tracks in the gap. Six lanes
-add four MBIST wires. The global route congestion map of the first placement checks this table.
+The total, counted from the port lists of the RTL, is 329 wires against about 400 planned tracks,
+50% of the tracks in the gap. The global route congestion map of the first placement checks this
+table.
 
 Floorplan
 =========
@@ -675,11 +721,11 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - MX (DEF FS), north
    * - scoring channel
      - about 270
-     - operand sets, crossbar, lanes 0 to 3, policy unit at the spine
+     - operand sets, crossbar, lanes 0 to 2, policy unit at the spine
      -
    * - R2
      - 118.78
-     - map copies 2 and 3
+     - map copy 2, west of the spine, east half free for logic
      - R0 (DEF N), south
    * - R3, back to back with R2
      - 118.78
@@ -750,7 +796,10 @@ Clock trees
 window channel, and from there into a tree over both channels with leaf clusters of at most eight
 sinks, the kit's fanout limit. The SRAM clock pins tap the tree about 0.7 ns before the registers
 around them. Clock gates (``clock_gate`` wrapping ``sg13g2_slgcp_1``, test enable from
-``test_mode``) sit on the operand sets, each lane, the register file and the MBIST engine. The
+``test_mode``) sit on the two operand sets, the two-single store, each lane, the packet and
+setting registers of the register file and the MBIST engine. Each gate is held open while the
+reset of its domain is asserted, so the registers behind it are reset even when their clock would
+otherwise be stopped. The
 crossings ignore clock latency, so the ``clk_core`` insertion delay matters only for the hold of
 the scan inputs, and its limit keeps that delay padding as small as that of ``clk_sys``.
 
@@ -782,87 +831,16 @@ MBIST
 -----
 
 ``u_mbist_engine`` tests one macro at a time through the BIST ports with March C-, ten operations
-a word, about 2,560 cycles a macro and about 23,000 cycles, 165 us, for all nine. It is started
-and read through configuration packets, so there is no MBIST pad. SRAM contents are undefined
-after the test and must be written again. The procedure is given in Kokum-CP Interface, section
+a word, 2,560 cycles a macro and about 20,500 cycles, 146 us, for all eight (derived from the
+RTL). It is started and read through configuration packets, so there is no MBIST pad. A start is
+ignored unless MBIST_SELECT is set and the engine is idle. Each wrapper compares its own
+registered read data and keeps a sticky fail flag, and every core reset, soft resets included,
+clears the flags and the status. SRAM contents are undefined after the test and must be written
+again. The procedure and the fail bit of each macro are given in Kokum-CP Interface, section
 Memory BIST.
 
 Verification
 ============
 
-The top-level testbench is self-checking. It is written from this specification and compares
-every record, response and counter with a reference model. The sign-off command runs it on the
-RTL and on the netlists, with coverage and mutants, and checks equivalence, clock-domain
-crossings, timing in all four modes at the slow and fast corners with extracted parasitics and 5%
-OCV, layout, the power grid, static IR drop, DRC and LVS against the locked limits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Testbench run
-     - What it drives
-     - What it checks
-   * - workload
-     - the virus load: both ports at line rate, eight-single windows, an all-accept map, the
-       split policy, no configuration traffic or stall in the measured interval
-     - records against the model, ``FIGURE throughput_msps`` (at least 33.0),
-       ``FIGURE lost_singles`` (0), the switching activity for power and IR drop
-   * - latency
-     - two-single windows right after eight-single windows under each policy, with ring writes
-       on the pair's banks and configuration responses meeting the record
-     - ``FIGURE two_single_latency_cycles`` (at most 12), ``PAIR_LATENCY_MAX`` against it
-   * - policies
-     - each policy on windows of 1 to 12 singles, back-to-back windows under split, long runs of
-       one-single windows and of nine-single groups, ``pair_stall`` held long and released with
-       configuration reads in flight
-     - records and counters against the model, ring entries freed, no response dropped
-   * - reorder
-     - offsets that reorder a port, low count rates where singles leave the sorting queue by
-       SORT_TIMEOUT, port skew up to the programmed margin
-     - merged order and records against the model
-   * - reset_hard
-     - ``rst_n`` in mid-traffic with the FIFOs part full, line-rate traffic resumed with ``valid``
-       low only for the required cycles after release
-     - outputs and registers against their reset values, framing, a single in the first cycle
-       allowed after release
-   * - reset_core
-     - core soft reset in mid-traffic, FIFOs part full, a record being sent
-     - effects listed in Kokum-CP Interface, section Resets, and an access in the first cycle
-       after the reset ends
-   * - reset_sys
-     - sys soft reset, and both bits together, under the same conditions
-     - as reset_core
-   * - framing
-     - ``valid`` gaps after beat 0 and beat 1, back-to-back singles with ``valid`` held high,
-       zero-energy words on port 1, a full receive FIFO
-     - dropped singles and DROPS counters against the model
-   * - config
-     - every register read and written with its response, pointer increments and wrap, fills,
-       map and table writes in mid-traffic and after the quiet interval, host map and table
-       accesses against lookups, counter clears
-     - responses, register values and records against the model
-   * - mbist
-     - MBIST over all nine macros with singles arriving and packets answered, a stuck bit forced
-       on one macro's output
-     - status, fail bit of that macro only, singles discarded, run length
-
-The project's own scripts measure what the sign-off command does not:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Script check
-     - Limit
-   * - ``clk_sys`` insertion and skew from its pad, slow corner
-     - 3.5 ns, 0.6 ns
-   * - core utilization of the placed design
-     - 53%
-   * - floorplan and scan settings held by CI: utilization, keep-outs, pin sides, macro
-       orientation, chains, routing layers
-     - as this specification
-   * - scan shift simulation through every chain on the final netlist
-     - a pattern passes each chain
-   * - four-state reset simulation (Icarus)
-     - no control output unknown after reset
-
-The design is flat, so no flat-timing script across a hierarchy is needed.
+The testbench, the reference model, the project's own check scripts and what they leave out are
+described in Kokum-CP Verification.

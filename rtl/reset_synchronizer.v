@@ -8,9 +8,14 @@ module reset_synchronizer (
 
   reg stage1;
   reg stage2;
+  wire stage_reset_n;
 
-  always @(posedge clock or negedge async_reset_n) begin
-    if (!async_reset_n) begin
+  // In test mode the tester's reset also clears the stages, so a soft reset pulse held in a
+  // scan flop never resets them while a chain shifts through.
+  assign stage_reset_n = test_mode ? test_reset_n : async_reset_n;
+
+  always @(posedge clock or negedge stage_reset_n) begin
+    if (!stage_reset_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin

@@ -1,0 +1,198 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+STA ?= sta
+YOSYS ?= yosys
+VERILATOR ?= verilator
+IVERILOG ?= iverilog
+VVP ?= vvp
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+
+CHECK_DIR ?= build/checks
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/kokum_cp/base
+SIGNOFF_OUT ?= build/signoff/kokum_cp
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+# databases
+# The netlist checks take the final database, or the latest stitched one
+# until it exists. The clock check needs a tree, so it never falls back
+# past 4_cts.
+LATEST_ODB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+TREE_ODB = $(firstword $(wildcard $(addprefix $(FLOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)) $(FLOW_RESULTS)/6_final.odb)
+SYNTH_NETLIST = $(firstword $(wildcard $(FLOW_RESULTS)/1_2_yosys.v) $(FLOW_RESULTS)/1_synth.v)
+
+# kit views
+SLOW_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_TYP_LIBERTY = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+SIGNOFF_SPEF = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/slow*.spef))
+PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
+  check-close-loop ir-map check-mbist-drop test-checks
+
+# four-state reset simulation of the RTL
+RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
+RESET4STATE_WORK ?= $(CHECK_DIR)/reset4state
+check-reset4state:
+	@mkdir -p $(RESET4STATE_WORK)
+	$(IVERILOG) -g2005 -DFUNCTIONAL -s reset4state_tb -o $(RESET4STATE_WORK)/sim scripts/reset4state_tb.v \
+	  scripts/models/pads.v scripts/models/mux2.v scripts/models/latches.v $(RESET4STATE_RTL) $(SRAM_MODELS)
+	$(VVP) -n $(RESET4STATE_WORK)/sim | tee $(RESET4STATE_WORK)/run.log
+	@grep -q "^RESET4STATE PASS" $(RESET4STATE_WORK)/run.log
+
+# cell models for netlist simulation
+# read_liberty leaves out the clock gate, and its latch models are replaced
+# by the hand-written ones beside it.
+NETLIST_MODELS = $(CHECK_DIR)/models/cells.v scripts/models/latches.v scripts/models/pads.v
+VERILATE = $(VERILATOR) --binary --timing -O1 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+
+$(CHECK_DIR)/models/cells.v:
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	  delete sg13g2_dlh* sg13g2_dll*; write_verilog -noattr $@"
+
+# scan shift through every chain
+SCAN_ODB ?= $(LATEST_ODB)
+SCAN_WORK ?= $(CHECK_DIR)/scan
+
+$(SCAN_WORK)/netlist.v: $(SCAN_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl
+
+$(SCAN_WORK)/obj/scan_sim: scripts/scan_tb.sv $(SCAN_WORK)/netlist.v $(NETLIST_MODELS)
+	$(VERILATE) --top-module scan_tb -Mdir $(@D) -o scan_sim $^ $(SRAM_MODELS) > $(SCAN_WORK)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_WORK)/build.log; exit 1; }
+
+check-scan: $(SCAN_WORK)/obj/scan_sim
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS_OUT=$(SCAN_WORK)/chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(SCAN_WORK)/obj/scan_sim +chains=$(SCAN_WORK)/chains.txt | tee $(SCAN_WORK)/run.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/run.log
+
+# memory BIST through the pads
+MBIST_ODB ?= $(LATEST_ODB)
+MBIST_WORK ?= $(CHECK_DIR)/mbist
+
+$(MBIST_WORK)/netlist.v: $(MBIST_ODB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl
+
+$(MBIST_WORK)/obj/mbist_sim: scripts/mbist_tb.sv $(MBIST_WORK)/netlist.v $(NETLIST_MODELS)
+	$(VERILATE) --top-module mbist_tb -Mdir $(@D) -o mbist_sim $^ $(SRAM_MODELS) > $(MBIST_WORK)/build.log 2>&1 \
+	  || { tail -20 $(MBIST_WORK)/build.log; exit 1; }
+
+check-mbist-netlist: $(MBIST_WORK)/obj/mbist_sim
+	$(MBIST_WORK)/obj/mbist_sim +verilator+rand+reset+2 | tee $(MBIST_WORK)/run.log
+	@grep -q "^MBIST PASS" $(MBIST_WORK)/run.log
+
+# clk_sys insertion delay and skew
+CLK_SYS_ODB ?= $(TREE_ODB)
+CLK_SYS_SDC ?= constraints/func.sdc
+CLK_SYS_WORK ?= $(CHECK_DIR)/clk_sys
+check-clk-sys:
+	@mkdir -p $(CLK_SYS_WORK)
+	CHECK_LIBERTY="$(SLOW_LIBERTY)" CHECK_ODB=$(CLK_SYS_ODB) CHECK_SDC=$(CLK_SYS_SDC) CHECK_WORK=$(CLK_SYS_WORK) \
+	  $(PARASITICS) $(CHECK_OPENROAD) scripts/clk_sys_insertion.tcl | tee $(CLK_SYS_WORK)/run.log
+	@grep -q "^CLK_SYS PASS" $(CLK_SYS_WORK)/run.log
+
+# core utilization against the flow's target and tolerance
+UTILIZATION_ODB ?= $(LATEST_ODB)
+UTILIZATION_CONFIG ?= flow/config.mk
+check-utilization:
+	UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_CONFIG="$(UTILIZATION_CONFIG)" \
+	  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# window-close loop: structure in the synthesized netlist, slack in the database
+CLOSE_LOOP_NETLIST ?= $(SYNTH_NETLIST)
+CLOSE_LOOP_ODB ?= $(LATEST_ODB)
+CLOSE_LOOP_SDC ?= constraints/func.sdc
+CLOSE_LOOP_WORK ?= $(CHECK_DIR)/close_loop
+CLOSE_LOOP_REGISTERS ?= u_core/u_window_former/window_open* u_core/u_window_former/joined* \
+  u_core/u_window_former/open_count*
+check-close-loop:
+	@mkdir -p $(CLOSE_LOOP_WORK)
+	CLOSE_LOOP_LIBERTY="$(SLOW_LIBERTY)" CLOSE_LOOP_NETLIST=$(CLOSE_LOOP_NETLIST) \
+	  CLOSE_LOOP_REGISTERS="$(CLOSE_LOOP_REGISTERS)" $(STA) -no_init -no_splash -exit scripts/close_loop_netlist.tcl
+	CHECK_LIBERTY="$(SLOW_LIBERTY)" CHECK_ODB=$(CLOSE_LOOP_ODB) CHECK_SDC=$(CLOSE_LOOP_SDC) CHECK_WORK=$(CLOSE_LOOP_WORK) \
+	  CLOSE_LOOP_REGISTERS="$(CLOSE_LOOP_REGISTERS)" $(PARASITICS) $(CHECK_OPENROAD) scripts/close_loop_timing.tcl
+
+# maps of sign-off's static IR drop, scaled to the specification's limit
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+IR_MAP_DIR ?= $(CHECK_DIR)/ir
+ir-map:
+	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --supply 1.2 --limit-pct 1.6
+
+# static drop of one macro under MBIST, an estimate
+MBIST_DROP_ODB ?= $(LATEST_ODB)
+MBIST_DROP_MACROS ?= *
+MBIST_DROP_WORK ?= $(CHECK_DIR)/mbist_drop
+check-mbist-drop:
+	@mkdir -p $(MBIST_DROP_WORK)
+	CHECK_ODB=$(MBIST_DROP_ODB) CHECK_WORK=$(MBIST_DROP_WORK) MBIST_DROP_LIBERTY="$(SRAM_TYP_LIBERTY)" \
+	  MBIST_DROP_MACROS="$(MBIST_DROP_MACROS)" MBIST_DROP_SUPPLY=1.2 MBIST_DROP_PERIOD_NS=7.142 \
+	  MBIST_DROP_NETS="VDD VSS" $(CHECK_OPENROAD) scripts/mbist_drop.tcl | tee $(MBIST_DROP_WORK)/run.log
+	@grep -q "^MBIST DROP PASS" $(MBIST_DROP_WORK)/run.log
+
+# every check must fail on its bad input, and for the expected reason
+CASES = $(CHECK_DIR)/cases
+
+define expect_failure
+	@echo "$(1): $(2)"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(3) > $(CASES)/$(1).log 2>&1; then \
+	  echo "$(1) passed on $(2)"; exit 1; fi
+	@grep -q "$(4)" $(CASES)/$(1).log || { echo "$(1) failed without '$(4)', see $(CASES)/$(1).log"; exit 1; }
+	@grep "$(4)" $(CASES)/$(1).log | head -3
+endef
+
+$(CASES)/pair_transmitter.v: rtl/pair_transmitter.v tests/cases/reset4state_x_source.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/reset4state_x_source.sed $< > $@
+	@! cmp -s $< $@ || { echo "reset4state_x_source.sed no longer changes $<"; exit 1; }
+
+$(CASES)/close_loop_pipelined.v: $(CLOSE_LOOP_NETLIST) tests/cases/close_loop_pipelined.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/close_loop_pipelined.sed $< > $@
+	@grep -q "pipeline_joined" $@ || { echo "close_loop_pipelined.sed no longer changes $<"; exit 1; }
+
+$(CASES)/scan_enable_cut.odb: $(SCAN_ODB) tests/cases/scan_enable_cut.tcl
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
+
+$(CASES)/mbist_stuck_bit.odb: $(MBIST_ODB) tests/cases/mbist_stuck_bit.tcl
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_stuck_bit.tcl
+
+$(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut_straps.tcl
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
+
+test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES)/scan_enable_cut.odb \
+  $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb
+	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
+	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
+	  RESET4STATE_WORK=$(CASES)/reset4state,RESET4STATE FAIL)
+	$(call expect_failure,check-scan,the first flop of chain 3 without scan enable,\
+	  SCAN_ODB=$(CASES)/scan_enable_cut.odb SCAN_WORK=$(CASES)/scan,chain 3: length [0-9]*. [0-9]* bits compared after [0-9]* shifts. [1-9])
+	$(call expect_failure,check-mbist-netlist,ring bank 2 with a stuck BIST data bit,\
+	  MBIST_ODB=$(CASES)/mbist_stuck_bit.odb MBIST_WORK=$(CASES)/mbist,MBIST FAIL: fail bits 08)
+	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\
+	  CLK_SYS_SDC=tests/cases/clk_sys_late_source.sdc CLK_SYS_WORK=$(CASES)/clk_sys,CLK_SYS FAIL)
+	$(call expect_failure,check-utilization,a target of 70%,\
+	  UTILIZATION_CONFIG="$(UTILIZATION_CONFIG) tests/cases/utilization_target_70.mk",UTILIZATION FAIL)
+	$(call expect_failure,check-close-loop,the joined register behind a second register,\
+	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
+	$(call expect_failure,ir-map,a voltage file with an unreadable row,\
+	  IR_DIR=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\
+	  MBIST_DROP_ODB=$(CASES)/mbist_drop_cut_straps.odb MBIST_DROP_MACROS=u_core/u_ring_bank2/u_macro \
+	  MBIST_DROP_WORK=$(CASES)/mbist_drop,Unconnected instance u_core/u_ring_bank2/u_macro)
+	@echo "every check failed on its bad input"

@@ -83,7 +83,9 @@ module time_merge (
   assign waited1_enough = waited1 >= merge_holdoff;
 
   // selection
-  assign output_free = !merged_valid || out_ready;
+  // The merge takes a single only into an empty output register, so the window former's
+  // ready never reaches back into the sorting queues in the same cycle.
+  assign output_free = !merged_valid;
   assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : waited0_enough);
   assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : waited1_enough);
   assign in0_ready = take0;

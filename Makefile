@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build/flow
+WORK_HOME := $(CURDIR)/$(BUILD)
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/kokum_cp/base
+STAMPS := $(BUILD)/stamps
+OPENROAD ?= openroad
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE ?= constraints/func.sdc
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
+
+.PHONY: synth floorplan globalplace place cts route final ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+globalplace: $(STAMPS)/globalplace.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# input stamps
+# A stage runs again when the content of its inputs changes, and never for a
+# newer date alone. Each stamp holds one hash of the stage's files, of the
+# settings up to its own section of config.mk and of the previous stage's
+# results, and the file is rewritten only when that hash changes.
+settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { section = $$0 } \
+  section == "" || index("$(1)", section) { print }' flow/config.mk
+
+define stamp
+	@mkdir -p $(@D)
+	@{ $(call settings,$(2)); sha256sum $(1) $(FLOW_HOME)/Makefile; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FLOORPLAN_HOOKS = $(addprefix flow/,core.tcl pads.tcl tracks.tcl fastroute.tcl scan_insert.tcl macros.tcl pdn.tcl)
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call stamp,$(VERILOG_FILES) $(SDC_FILE),# synthesis)
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	$(call stamp,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOORPLAN_HOOKS),# synthesis# floorplan)
+
+$(STAMPS)/globalplace.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,# synthesis# floorplan# placement)
+
+$(STAMPS)/place.inputs: $(STAMPS)/globalplace.done FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb,# synthesis# floorplan# placement)
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc,# synthesis# floorplan# placement# clock tree)
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,# synthesis# floorplan# placement# clock tree# routing)
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,# synthesis# floorplan# placement# clock tree# routing# finishing)
+
+# stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ORFS) do-2_1_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_insert.tcl RUN_LOG_NAME_STEM=2_1_scan_insert
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+	touch $@
+
+$(STAMPS)/globalplace.done: $(STAMPS)/globalplace.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(ORFS) do-finish
+	touch $@
+
+# continuous integration
+# The flow runs to global placement, then the placed database is held to
+# its constraints, its macros and supplies, and the floorplan targets.
+ci-flow: $(STAMPS)/globalplace.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_3_checks \
+	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb STAGE=global
+
+ODB ?= $(RESULTS)/3_place.odb
+STAGE ?= placed
+check-floorplan:
+	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(ODB) --config flow/config.mk --stage $(STAGE)
+
+# the checker must reject a settings file that breaks the plan
+test-check-floorplan:
+	@if $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --odb $(ODB) \
+	  --config flow/config.mk --config tests/cases/floorplan_r1_pins_south.mk --stage $(STAGE); then \
+	  echo "check_floorplan accepted a bad floorplan"; exit 1; fi
+
+# a small picture of the placed design
+IMAGE ?= $(BUILD)/kokum_cp.png
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ODB) IMAGE_PNG=$(IMAGE) \
+	  $(OPENROAD) -no_init -no_splash -exit -gui flow/image.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

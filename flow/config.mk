@@ -1,0 +1,74 @@
+export DESIGN_NAME = kokum_cp
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# memories, all nine from the PDK's SRAM library
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# timing is closed at the slow corner and held at the fast one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# Every module keeps its hierarchy, so that equal registers of separate
+# lanes are never merged and instances keep readable names.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# The die is set by the pad ring. The core width is two 256x64 macros and the
+# spine, and its height follows from CORE_UTILIZATION_TARGET over the
+# synthesized cell area with scan flops, grown by CORE_CELL_GROWTH for the
+# clock tree and repair (see core.tcl).
+export DIE_SIZE = 2480
+export SPINE_WIDTH = 160
+export SCORING_CHANNEL = 270
+export CORE_UTILIZATION_TARGET = 53
+export CORE_UTILIZATION_TOLERANCE = 3
+export CORE_CELL_GROWTH = 1.18
+# Unrotated SRAMs have their pins on the south edge. R1 and R3 are mirrored
+# so that theirs face north into the channels, and the calibration table is
+# turned to face east.
+export MACRO_ROW_ORIENTS = MX R0 MX R0
+export CALIBRATION_ORIENT = R90
+export MACRO_HALO = 40
+export MACRO_EDGE_HALO = 10
+# Signals stay on Metal1 to Metal5, so that TopMetal1 and TopMetal2 carry
+# only the grid. Placement reads the layers too, so they are set here.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# Scan chains enter on rx0_data[0:7] and leave on pair_data[0:7], and are
+# stitched by location once the cells are placed.
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,117 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set edge_halo [expr {round($::env(MACRO_EDGE_HALO) * $dbu)}]
+
+# macros by master and hierarchical name
+# Flattened names keep the hierarchy as / or . and may escape the brackets
+# of the lane generate block, so the patterns allow both.
+set maps {}
+set banks {}
+set table {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {![string match RM_IHPSG13_1P_* $master]} {
+    continue
+  }
+  if {[regexp {u_scoring_array[/.]g_lane\\?\[(\d+)\\?\][/.]u_lane[/.]u_map[/.]u_macro$} $name -> lane]} {
+    dict set maps $lane $inst
+  } elseif {[regexp {u_ring_bank(\d+)[/.]u_macro$} $name -> bank]} {
+    dict set banks $bank $inst
+  } elseif {[regexp {u_calibration[/.]u_table[/.]u_macro$} $name]} {
+    set table $inst
+  } else {
+    utl::error FLW 920 "macro $name ($master) has no place in the floorplan"
+  }
+}
+# Five or six lanes need a third map row, which this floorplan does not have.
+set lanes [dict size $maps]
+if {$lanes < 3 || $lanes > 4 || [lsort -integer [dict keys $maps]] ne [lrange {0 1 2 3} 0 [expr {$lanes - 1}]]} {
+  utl::error FLW 921 "map copies [lsort [dict keys $maps]] do not fit rows R1 and R2"
+}
+if {[dict size $banks] != 4 || $table eq ""} {
+  utl::error FLW 922 "expected ring banks 0 to 3 and the calibration table"
+}
+
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+proc hard_blockage {x1 y1 x2 y2} {
+  odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2
+}
+
+# rows
+# With three lanes R2 holds map copy 2 alone, west of the spine.
+set sram [[dict get $maps 0] getMaster]
+set macro_width [$sram getWidth]
+set macro_height [$sram getHeight]
+set west_x $core_left
+set east_x [expr {$core_right - $macro_width}]
+set spine_left [expr {$west_x + $macro_width}]
+set spine_right $east_x
+set scoring [expr {round($::env(SCORING_CHANNEL) * $dbu)}]
+set r1_y $core_bottom
+set r2_y [expr {$r1_y + $macro_height + $scoring}]
+set r3_y [expr {$r2_y + $macro_height}]
+set r4_y [expr {$core_top - $macro_height}]
+set map_3 [expr {$lanes > 3 ? [dict get $maps 3] : ""}]
+foreach {row west east y} [list \
+    R1 [dict get $maps 0] [dict get $maps 1] $r1_y \
+    R2 [dict get $maps 2] $map_3 $r2_y \
+    R3 [dict get $banks 0] [dict get $banks 1] $r3_y \
+    R4 [dict get $banks 2] [dict get $banks 3] $r4_y] orient $::env(MACRO_ROW_ORIENTS) {
+  foreach inst [list $west $east] x [list $west_x $east_x] {
+    if {$inst eq ""} {
+      continue
+    }
+    place_at $inst $x $y $orient
+    utl::info FLW 923 "$row: [$inst getName], $orient"
+
+    # halo on the pin edge, and a narrow one at the spine
+    set box [$inst getBBox]
+    if {[$box yMax] < $core_top && $orient in {MX R180}} {
+      hard_blockage [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]
+    } elseif {[$box yMin] > $core_bottom && $orient in {R0 MY}} {
+      hard_blockage [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]
+    }
+    if {$x == $west_x} {
+      hard_blockage $spine_left [$box yMin] [expr {$spine_left + $edge_halo}] [$box yMax]
+    } else {
+      hard_blockage [expr {$spine_right - $edge_halo}] [$box yMin] $spine_right [$box yMax]
+    }
+  }
+}
+
+# calibration table at the west end of the window channel, pins east
+set window_bottom [expr {$r3_y + $macro_height}]
+set window_top $r4_y
+set table_width [[$table getMaster] getHeight]
+set table_height [[$table getMaster] getWidth]
+set table_y [expr {($window_bottom + $window_top - $table_height) / 2}]
+place_at $table $core_left $table_y $::env(CALIBRATION_ORIENT)
+utl::info FLW 924 "calibration table [$table getName], $::env(CALIBRATION_ORIENT)"
+set table_right [expr {$core_left + $table_width}]
+hard_blockage $table_right $table_y [expr {$table_right + $halo}] [expr {$table_y + $table_height}]
+hard_blockage $core_left [expr {$table_y - $edge_halo}] [expr {$table_right + $halo}] $table_y
+hard_blockage $core_left [expr {$table_y + $table_height}] \
+  [expr {$table_right + $halo}] [expr {$table_y + $table_height + $edge_halo}]
+
+# spine
+# The gaps in the macro rows stay free of logic for the wires that cross
+# between the channels. Soft blockages keep the global placer out and still
+# let clock and repair buffers in.
+foreach {y1 y2} [list $r1_y [expr {$r1_y + $macro_height}] $r2_y [expr {$r3_y + $macro_height}] \
+    $r4_y $core_top] {
+  set spine [odb::dbBlockage_create $block [expr {$spine_left + $edge_halo}] $y1 \
+    [expr {$spine_right - $edge_halo}] $y2]
+  $spine setSoft
+}

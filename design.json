@@ -45,7 +45,8 @@
       "+test=reset_sys",
       "+test=framing",
       "+test=config",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,8 +75,16 @@ package kokum_stimulus;
       s.energy = energy;
       s.phase = 0;
       s.maybe = maybe;
+      s.late = 1'b0;
       burst.push_back(s);
       return s.id;
+    endfunction
+
+    // the single reaches the merge after the rest of its burst has left it
+    function void mark_late(int id);
+      foreach (burst[i])
+        if (burst[i].id == id)
+          burst[i].late = 1'b1;
     endfunction
 
     // corrected times for a group: first at clock_ticks, then random steps; clock then moves on
@@ -407,6 +415,7 @@ module kokum_cp_tb;
   endtask
 
   task automatic sample_pair_port();
+    logic [15:0] visible = test_mode ? 16'hFF00 : 16'hFFFF;
     if (!rst_n) begin
       record_beat_count = 0;
       reset_low_cycles++;
@@ -419,7 +428,7 @@ module kokum_cp_tb;
     if (pair_valid === 1'b1) begin
       if (record_beat_count == 0 && stall_history[2])
         fail("a record started while pair_stall was high");
-      record_beats[record_beat_count] = pair_data;
+      record_beats[record_beat_count] = pair_data & visible;
       record_beat_count++;
       if (record_beat_count == 3) begin
         record_beat_count = 0;
@@ -429,7 +438,7 @@ module kokum_cp_tb;
     else begin
       if (pair_valid !== 1'b0)
         fail("pair_valid is unknown");
-      else if (pair_data !== 16'd0)
+      else if ((pair_data & visible) !== 16'd0)
         fail($sformatf("pair_data is %04h while pair_valid is low", pair_data));
       if (record_beat_count != 0)
         fail($sformatf("record cut after %0d beats", record_beat_count));
@@ -975,6 +984,82 @@ module kokum_cp_tb;
     mixed_burst(10, 2, 6, all_modules);
     settle("after low rate");
     check_counters("low-rate counters");
+
+    sort_expiry_phase();
+    lone_burst_phase();
+    late_single_phase();
+    check_counters("late single counters");
+  endtask
+
+  // Port 0 sends seven singles alone at line rate, and the merge holds the first (offset -40) for
+  // MERGE_HOLDOFF, so the sorting queue cannot release. The second (offset +40) has the latest
+  // corrected time and times out before the seventh is inserted below it. It must leave with the
+  // others once the merge moves, which puts all seven in one window.
+  task automatic sort_expiry_phase();
+    write_register(REG_WINDOW_WIDTH, 100);
+    write_register(REG_SORT_TIMEOUT, 24);
+    write_register(REG_MERGE_HOLDOFF, 200);
+    write_register(REG_IDLE_TIMEOUT, 300);
+    wait_outstanding(5000.0, "expiry setup");
+    for (int w = 0; w < 3; w++) begin
+      longint raw = traffic.clock_ticks;
+      void'(traffic.add_single(raw, {7'd1, 1'b1, 7'($urandom())}, 9'd200, 0));
+      void'(traffic.add_single(raw + 1, {7'd1, 1'b0, 7'($urandom())}, 9'd210, 0));
+      for (int i = 2; i < 7; i++)
+        void'(traffic.add_single(raw + i, {7'd0, 1'($urandom()), 7'($urandom())}, 9'(200 + 10 * i), 0));
+      traffic.clock_ticks += 100000;
+      traffic.launch();
+      commit();
+      settle("sort timeout while the merge holds");
+    end
+  endtask
+
+  // Port 0 sends nine singles 100 ticks apart, held at the merge for MERGE_HOLDOFF as one lone
+  // burst. Port 1 sends one single 5 ticks before the ninth and 23 clk_sys (about 64 clk_core)
+  // after it, a port skew within MERGE_HOLDOFF less SORT_TIMEOUT (108), so the settings rules
+  // promise that it leaves the merge ahead of the ninth and opens the window that the ninth joins.
+  task automatic lone_burst_phase();
+    write_register(REG_WINDOW_WIDTH, 30);
+    write_register(REG_SORT_TIMEOUT, 12);
+    write_register(REG_MERGE_HOLDOFF, 120);
+    write_register(REG_IDLE_TIMEOUT, 300);
+    wait_outstanding(5000.0, "lone burst setup");
+    for (int w = 0; w < 3; w++) begin
+      longint raw = traffic.clock_ticks;
+      for (int i = 1; i <= 9; i++)
+        void'(traffic.add_single(raw + 100 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+      void'(traffic.add_single(raw + 895, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1));
+      traffic.clock_ticks += 100000;
+      traffic.launch();
+      traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 3 * 8 + 23));
+      commit();
+      settle("lone burst");
+    end
+  endtask
+
+  // A single that reaches the merge after MERGE_HOLDOFF has passed the other port's lone burst is
+  // merged behind it although its time is earlier. It joins the open window by the signed rule, and
+  // its pairs carry negative time differences, the closest of them on lane 0, 1 or 2 by window size.
+  task automatic late_single_phase();
+    write_register(REG_WINDOW_WIDTH, 30);
+    write_register(REG_SORT_TIMEOUT, 24);
+    write_register(REG_MERGE_HOLDOFF, 60);
+    write_register(REG_IDLE_TIMEOUT, 400);
+    wait_outstanding(5000.0, "late single setup");
+    for (int n = 1; n <= 3; n++) begin
+      longint raw = traffic.clock_ticks;
+      int late;
+      for (int i = 0; i < n; i++)
+        void'(traffic.add_single(raw + 10 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+      late = traffic.add_single(raw - 2, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1);
+      traffic.mark_late(late);
+      traffic.clock_ticks += 100000;
+      traffic.launch();
+      // 70 clk_sys put it about 200 clk_core behind, between MERGE_HOLDOFF and IDLE_TIMEOUT
+      traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 70));
+      commit();
+      settle("late single");
+    end
   endtask
 
   // resets: R6 and R8, each reset alone in mid-traffic with the FIFOs part full, an access and a
@@ -1510,6 +1595,35 @@ module kokum_cp_tb;
     sys_cycles(10);
   endtask
 
+  // test_mode with scan_en low, as in capture: the reset synchronizers pass rst_n straight through
+  // and pair_data[7:0] carries the scan outputs, so records are compared on the other bits
+  task automatic test_test_mode();
+    #(2.0);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    model.hard_reset();
+    model.visible = 48'hFF00_FF00_FF00;
+    sys_cycles(8);
+    @(posedge clk_sys);
+    #(12.0);
+    rst_n = 1'b1;
+    sys_cycles(4);
+
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(20, 2, 8, all_modules);
+    settle("test mode");
+    check_counters("test mode counters");
+
+    // the soft pulse does not reach the core logic in test_mode, so the flush runs and the
+    // counters are kept
+    write_register(REG_SOFT_RESET, 32'd1);
+    sys_cycles(100);
+    check_counters("counters after a core soft reset in test mode");
+    mixed_burst(20, 2, 8, all_modules);
+    settle("after the soft reset in test mode");
+    check_counters("test mode counters after traffic");
+  endtask
+
   // watchdog
   real watchdog_ns = 1000000.0;
   initial begin
@@ -1619,8 +1733,16 @@ module kokum_cp_tb;
 
   initial begin
     wait (started);
+    if (test_name == "test_mode") begin
+      test_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (!(test_name inside {"workload", "latency", "policies", "reorder", "reset_hard", "reset_pin", "reset_core",
-                            "reset_sys", "framing", "config", "mbist"})) begin
+                            "reset_sys", "framing", "config", "mbist", "test_mode"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

@@ -55,6 +55,7 @@ package kokum_model;
     logic [8:0]  energy;
     int          phase;
     bit          maybe;
+    bit          late;
   } single_t;
 
   typedef struct {
@@ -225,8 +226,12 @@ package kokum_model;
     owner_t last_owner;
     int     group_answered [int];
 
+    // record bits that reach the pins; in test_mode pair_data[7:0] carries the scan outputs
+    logic [47:0] visible;
+
     function new();
       setup = new();
+      visible = '1;
       window_next = 0;
       required_total = 0;
       clear_counters();
@@ -285,10 +290,24 @@ package kokum_model;
       foreach (burst[i]) begin
         longint t = corrected(burst[i], old_setup, new_setup);
         int     position = ordered.size();
+        if (burst[i].late)
+          continue;
         while (position > 0 && earlier(burst[i], t, ordered[position - 1], times[position - 1]))
           position--;
         ordered.insert(position, burst[i]);
         times.insert(position, t);
+      end
+
+      // A late single reaches the merge only after the rest of its burst has left it, so it
+      // follows them whatever its time, and joins the open window by the signed membership rule.
+      foreach (burst[i]) begin
+        if (burst[i].late) begin
+          int position = ordered.size();
+          while (position > 0 && ordered[position - 1].late && burst[i].id < ordered[position - 1].id)
+            position--;
+          ordered.insert(position, burst[i]);
+          times.insert(position, corrected(burst[i], old_setup, new_setup));
+        end
       end
 
       // windows on the opening single
@@ -456,6 +475,14 @@ package kokum_model;
     function bit check_pair(logic [47:0] record);
       logic [47:0] swapped;
       last_owner.window = -1;
+      if (visible != '1) begin
+        foreach (required[key]) begin
+          if (required[key] > 0 && ((key ^ record) & visible) == '0) begin
+            record = key;
+            break;
+          end
+        end
+      end
       if (required.exists(record) && required[record] > 0) begin
         required[record]--;
         required_total--;
@@ -468,8 +495,8 @@ package kokum_model;
       swapped = {1'b0, record[31:17], record[46:32], 14'(-$signed(record[16:3])), 3'd0};
       foreach (optional[k]) begin
         int size = int'(record[2:0]) + 1;
-        if (!optional[k].used && (optional[k].record == (record & ~48'h7)
-                                  || (optional[k].either_order && optional[k].record == swapped))
+        if (!optional[k].used && (((optional[k].record ^ record) & visible & ~48'h7) == '0
+                                  || (optional[k].either_order && ((optional[k].record ^ swapped) & visible) == '0))
             && size >= optional[k].size_low && size <= optional[k].size_high) begin
           optional[k].used = 1;
           last_owner.window = optional[k].window;
@@ -651,8 +678,15 @@ package kokum_model;
 
     function bit response_fits(response_t expected, logic [47:0] record);
       logic [31:0] data = record[39:8] & expected.mask;
-      return record[46] == expected.write && record[45:40] == expected.address && record[7:0] == 8'd0
-             && (expected.mask == '0 || (data >= expected.low && data <= expected.high));
+      logic [31:0] seen = visible[39:8];
+      if (record[46] != expected.write || record[45:40] != expected.address || (record[7:0] & visible[7:0]) != 8'd0)
+        return 0;
+      if (expected.mask == '0)
+        return 1;
+      if (seen == '1)
+        return data >= expected.low && data <= expected.high;
+      // with bits hidden only an exact value can be judged
+      return expected.low != expected.high || ((data ^ expected.low) & seen) == '0;
     endfunction
 
     // responses come in packet order; packets of a stream group that follow a reset may be lost

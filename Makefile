@@ -7,13 +7,13 @@ STAMPS := $(BUILD)/stamps
 OPENROAD ?= openroad
 
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
-SDC_FILE ?= constraints/func.sdc
+SDC_FILE ?= constraints/flow.sdc
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts route final ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts route final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -41,10 +41,10 @@ endef
 FLOORPLAN_HOOKS = $(addprefix flow/,core.tcl pads.tcl tracks.tcl fastroute.tcl scan_insert.tcl macros.tcl pdn.tcl)
 
 $(STAMPS)/synth.inputs: FORCE
-	$(call stamp,$(VERILOG_FILES) $(SDC_FILE),# synthesis)
+	$(call stamp,$(VERILOG_FILES),# synthesis)
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
-	$(call stamp,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOORPLAN_HOOKS),# synthesis# floorplan)
+	$(call stamp,$(RESULTS)/1_2_yosys.v $(SDC_FILE) constraints/func.sdc $(FLOORPLAN_HOOKS),# synthesis# floorplan)
 
 $(STAMPS)/globalplace.inputs: $(STAMPS)/floorplan.done FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,# synthesis# floorplan# placement)
@@ -96,11 +96,34 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 
 # continuous integration
 # The flow runs to global placement, then the placed database is held to
-# its constraints, its macros and supplies, and the floorplan targets.
+# its constraints, its macros and its supplies.
 ci-flow: $(STAMPS)/globalplace.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_3_checks \
 	  CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb STAGE=global
+
+# the whole of continuous integration
+# Every step runs, and the target fails at the end if any of them failed.
+# The project's netlist and layout check scripts need a clock tree and take
+# longer than CI allows, so they and their tests run in the full sign-off.
+CI_OUT := build/ci
+CI_ODB := $(RESULTS)/3_3_place_gp.odb
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(CI_OUT)/$$name.log 2>&1 && ! grep -q "^SIGNOFF \(FAIL\|ERROR\)" $(CI_OUT)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "ci: $$name passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$name FAILED, see $(CI_OUT)/$$name.log"; tail -5 $(CI_OUT)/$$name.log; \
+	  fi; \
+	}; \
+	step signoff signoff run signoff/kokum_cp.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff; \
+	step flow $(MAKE) --no-print-directory ci-flow; \
+	step early signoff run signoff/kokum_cp.toml --early $(CI_ODB) --out $(CI_OUT)/early; \
+	step check-floorplan $(MAKE) --no-print-directory check-floorplan ODB=$(CI_ODB) STAGE=global; \
+	step test-check-floorplan $(MAKE) --no-print-directory test-check-floorplan ODB=$(CI_ODB) STAGE=global; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ODB ?= $(RESULTS)/3_place.odb
 STAGE ?= placed
@@ -108,11 +131,13 @@ check-floorplan:
 	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py \
 	  --odb $(ODB) --config flow/config.mk --stage $(STAGE)
 
-# the checker must reject a settings file that breaks the plan
+# the checker must reject a settings file that breaks the plan, for its R1 pins
 test-check-floorplan:
 	@if $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --odb $(ODB) \
-	  --config flow/config.mk --config tests/cases/floorplan_r1_pins_south.mk --stage $(STAGE); then \
+	  --config flow/config.mk --config tests/cases/floorplan_r1_pins_south.mk --stage $(STAGE) \
+	  > $(BUILD)/test-check-floorplan.log 2>&1; then \
 	  echo "check_floorplan accepted a bad floorplan"; exit 1; fi
+	@grep "R1 orientation R0 turns its pins south" $(BUILD)/test-check-floorplan.log
 
 # a small picture of the placed design
 IMAGE ?= $(BUILD)/kokum_cp.png
@@ -122,3 +147,7 @@ image:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+# back end, hand-off views and sign-off
+-include flow/signoff.mk
+-include scripts/checks.mk

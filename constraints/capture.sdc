@@ -26,25 +26,22 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# clock of the last register of each chain, chain 0 first
-set chain_tails {clk_sys clk_core clk_core clk_core clk_core clk_core clk_core clk_core}
-
 # singles ports, which feed the receivers in capture
 set singles [get_ports {rx0_data[*] rx0_valid rx1_data[*] rx1_valid}]
 set_input_delay -clock clk_sys -max 10.0 $singles
 set_input_delay -clock clk_sys -min 2.0 $singles
 
 # pair port, of which pair_data[7:0] are the scan outputs
+# Every chain ends on clk_core flops, so the scan outputs are timed on
+# clk_core.
 set pair_outputs [get_ports {pair_data[8] pair_data[9] pair_data[10] pair_data[11] pair_data[12] pair_data[13] pair_data[14] pair_data[15] pair_valid}]
+set scan_outputs [get_ports {pair_data[0] pair_data[1] pair_data[2] pair_data[3] pair_data[4] pair_data[5] pair_data[6] pair_data[7]}]
 set_input_delay -clock clk_sys -max 9.0 [get_ports pair_stall]
 set_input_delay -clock clk_sys -min 0.0 [get_ports pair_stall]
 set_output_delay -clock clk_sys -max 8.0 $pair_outputs
 set_output_delay -clock clk_sys -min 0.0 $pair_outputs
-for {set chain 0} {$chain < 8} {incr chain} {
-  set clock [lindex $chain_tails $chain]
-  set_output_delay -clock $clock -max 8.0 [get_ports "pair_data\[$chain\]"]
-  set_output_delay -clock $clock -min 0.0 [get_ports "pair_data\[$chain\]"]
-}
+set_output_delay -clock clk_core -max 8.0 $scan_outputs
+set_output_delay -clock clk_core -min 0.0 $scan_outputs
 
 # The first stage of each synchronizer samples a signal of the other clock, so its input is
 # bounded to one core period from the launching register and has no hold check.

@@ -56,14 +56,3 @@ set_false_path -hold -from $pair_words -to [get_clocks clk_sys]
 # so it is bounded to one core period and has no removal check.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# While scan_en is low the scan data pins are ignored, and a chain step that changes clock
-# is an asynchronous path, so it is bounded like any other crossing. A netlist from before
-# the chains are stitched has no scan flops.
-set scan_data [get_pins -quiet -hierarchical {*/SCD}]
-if {[llength $scan_data]} {
-  set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
-  set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_sys]
-  set_false_path -hold -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -through $scan_data -to [get_clocks clk_sys]
-}

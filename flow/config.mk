@@ -6,7 +6,8 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 
 # sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # memories, all nine from the PDK's SRAM library
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -31,16 +32,25 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The die is set by the pad ring. The core width is two 256x64 macros and the
-# spine, and its height follows from CORE_UTILIZATION_TARGET over the
-# synthesized cell area with scan flops, grown by CORE_CELL_GROWTH for the
-# clock tree and repair (see core.tcl).
-export DIE_SIZE = 2480
+# The core is two 256x64 macros and the spine wide (1,729 um). Its height
+# comes from the 53% target over the synthesized cells with scan flops,
+# grown by CORE_CELL_GROWTH, plus the macros: (929,900 x 1.26 + 701,800) /
+# (0.53 x 1,729) gives about 2,040 um. The growth is that of the first
+# placement, whose clock tree and repair were projected at 1.18 times the
+# placed cells, which were already 1.06 times the synthesized ones. The
+# four macro rows keep their height and the scoring and window channels
+# share the rest as 270 to 700. The die is the core plus the pad ring
+# (320 um) and a 55 um band on each side, about 2,790 um square, and never
+# below the pad-limited 2,480 um (see core.tcl).
+export DIE_LEAST = 2480
+export CORE_RING_BAND = 55
 export SPINE_WIDTH = 160
 export SCORING_CHANNEL = 270
+export WINDOW_CHANNEL = 700
 export CORE_UTILIZATION_TARGET = 53
 export CORE_UTILIZATION_TOLERANCE = 3
-export CORE_CELL_GROWTH = 1.18
+export CORE_CELL_GROWTH = 1.26
+export PLACED_CELL_GROWTH = 1.18
 # Unrotated SRAMs have their pins on the south edge. R1 and R3 are mirrored
 # so that theirs face north into the channels, and the calibration table is
 # turned to face east.
@@ -66,9 +76,13 @@ export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# clock tree, routing and finishing settings
+-include $(FLOW_DIR)/backend.mk

@@ -59,23 +59,23 @@ utl::info FLW 902 [format "cells %.0f um2 with scan, %.0f um2 grown, macros %.0f
   $cell_area $grown_area $macro_area $core_width $core_height]
 
 # The four macro rows, the scoring channel and the calibration table with
-# its halos set the least height, and the pad ring the greatest.
+# its halos set the least height.
 set least_height [expr {4 * $macro_height + $::env(SCORING_CHANNEL) + 416.64 + 2 * $::env(MACRO_HALO)}]
-set pad_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
-set greatest_height [expr {$::env(DIE_SIZE) - 2 * ($pad_depth + 40.0)}]
-if {$core_height > $greatest_height} {
-  utl::warn FLW 903 [format "core height %.2f um cut to %.2f um to fit inside the pad ring, so utilization rises above target" \
-    $core_height $greatest_height]
-  set core_height [expr {floor($greatest_height / $row_height) * $row_height}]
-}
 if {$core_height < $least_height} {
   utl::warn FLW 904 [format "core height %.2f um raised to %.2f um for the macro rows, so utilization falls below target" \
     $core_height $least_height]
   set core_height [expr {ceil($least_height / $row_height) * $row_height}]
 }
 
+# die
+# The pad ring and the band for the core ring and the I/O routes lie around
+# the core. The die is square and never smaller than the pad-limited side.
+set pad_depth [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set margin [expr {$pad_depth + $::env(CORE_RING_BAND)}]
+set die [expr {max($::env(DIE_LEAST), $core_width + 2 * $margin, $core_height + 2 * $margin)}]
+set die [expr {ceil($die / 10.0) * 10.0}]
+
 # centred in the die, on the site grid
-set die $::env(DIE_SIZE)
 set core_x [expr {round(($die - $core_width) / 2.0 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2.0 / $row_height) * $row_height}]
 set ::env(DIE_AREA) "0 0 $die $die"

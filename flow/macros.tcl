@@ -58,7 +58,15 @@ set west_x $core_left
 set east_x [expr {$core_right - $macro_width}]
 set spine_left [expr {$west_x + $macro_width}]
 set spine_right $east_x
-set scoring [expr {round($::env(SCORING_CHANNEL) * $dbu)}]
+
+# The two channels share the core height left by the four rows in the
+# proportion of their planned heights.
+set channels [expr {$core_top - $core_bottom - 4 * $macro_height}]
+set share [expr {double($::env(SCORING_CHANNEL)) / ($::env(SCORING_CHANNEL) + $::env(WINDOW_CHANNEL))}]
+set row_height [expr {round(3.78 * $dbu)}]
+set scoring [expr {round($channels * $share / $row_height) * $row_height}]
+utl::info FLW 925 [format "scoring channel %.2f um, window channel %.2f um" \
+  [expr {double($scoring) / $dbu}] [expr {double($channels - $scoring) / $dbu}]]
 set r1_y $core_bottom
 set r2_y [expr {$r1_y + $macro_height + $scoring}]
 set r3_y [expr {$r2_y + $macro_height}]

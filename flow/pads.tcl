@@ -86,20 +86,21 @@ place_pads -row IO_EAST $east
 # south: clocks, reset and test grouped under the spine, one core supply
 # pair at each quarter of the side
 set pad_pitch 90
-set centre [expr {$::env(DIE_SIZE) / 2.0}]
+set die_width [expr {double([[$block getDieArea] xMax]) / [$block getDbUnitsPerMicron]}]
+set centre [expr {$die_width / 2.0}]
 set south_signals [list [pad_of scan_en] [pad_of clk_sys] [pad_of clk_core] [pad_of rst_n] [pad_of test_mode]]
 set location [expr {$centre - 2 * $pad_pitch}]
 foreach pad $south_signals {
   place_pad -row IO_SOUTH -location $location $pad
   set location [expr {$location + $pad_pitch}]
 }
-set quarter [expr {$::env(DIE_SIZE) / 4.0}]
+set quarter [expr {$die_width / 4.0}]
 set south_vdd [supply_pads sg13g2_IOPadVdd south]
 set south_vss [supply_pads sg13g2_IOPadVss south]
 if {[llength $south_vdd] != 2 || [llength $south_vss] != 2} {
   utl::error FLW 913 "expected two core supply pairs on the south side"
 }
-foreach vdd $south_vdd vss $south_vss location [list $quarter [expr {$::env(DIE_SIZE) - $quarter}]] {
+foreach vdd $south_vdd vss $south_vss location [list $quarter [expr {$die_width - $quarter}]] {
   place_pad -row IO_SOUTH -location [expr {$location - $pad_pitch / 2.0}] $vdd
   place_pad -row IO_SOUTH -location [expr {$location + $pad_pitch / 2.0}] $vss
 }

@@ -73,23 +73,65 @@ foreach inst [$block getInsts] {
   set key [expr {$row % 2 ? -$x : $x}]
   dict lappend flops $clock [list $row $key $inst]
 }
-set order {}
+set sys_order {}
+set core_order {}
 foreach clock {clk_sys clk_core} {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {
-    lappend order [list [lindex $entry 2] $clock]
+    lappend [expr {$clock eq "clk_sys" ? "sys_order" : "core_order"}] [list [lindex $entry 2] $clock]
   }
 }
+set total [expr {[llength $sys_order] + [llength $core_order]}]
 
-# Equal shares of one sequence, clk_sys first, so that at most one chain
-# changes clock and does so once.
-set total [llength $order]
+# chain heads
+# In func and mbist a scan flop times its scan input whatever scan_en is,
+# so the path from each chain's scan pad must end on a clk_sys flop. Chains
+# 1 to 7 therefore start on two flops of receiver 0 each, the westmost ones
+# next to the port 0 pads, and chain 0 takes the other clk_sys flops. Each
+# chain then passes one lock-up latch into its clk_core flops, so every
+# chain starts on clk_sys and ends on clk_core.
+set receiver {}
+foreach member $sys_order {
+  set name [[lindex $member 0] getName]
+  if {[string match u_core/u_receiver0/* $name] && ![string match *stage* $name]} {
+    lassign [[lindex $member 0] getLocation] x y
+    lappend receiver [list $x $member]
+  }
+}
+set head_length 2
+set heads [lmap entry [lrange [lsort -integer -index 0 $receiver] 0 [expr {($chain_count - 1) * $head_length - 1}]] {
+  lindex $entry 1
+}]
+if {[llength $heads] != ($chain_count - 1) * $head_length} {
+  utl::error FLW 975 "receiver 0 has [llength $receiver] clk_sys flops for the chain heads"
+}
+set rest {}
+foreach member $sys_order {
+  if {$member ni $heads} {
+    lappend rest $member
+  }
+}
+# chain 0 starts on a register, not on a synchronizer stage
+set first [lsearch -index 0 -not -glob [lmap member $rest {list [[lindex $member 0] getName]}] *stage*]
+set rest [linsert [lreplace $rest $first $first] 0 [lindex $rest $first]]
+if {[llength $rest] >= $total / $chain_count} {
+  utl::error FLW 976 "[llength $rest] clk_sys flops leave chain 0 no clk_core flop"
+}
+
+# Chains of equal length, each its clk_sys flops first.
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set core_next 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $order $first $last]
+  set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  if {$chain == 0} {
+    set members $rest
+  } else {
+    set members [lrange $heads [expr {($chain - 1) * $head_length}] [expr {$chain * $head_length - 1}]]
+  }
+  set core_count [expr {$length - [llength $members]}]
+  lappend members {*}[lrange $core_order $core_next [expr {$core_next + $core_count - 1}]]
+  incr core_next $core_count
 
   # A chain may not end on the first stage of a synchronizer, so such a
   # flop trades places with the nearest flop of the same clock before it.
@@ -104,6 +146,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
       }
     }
+  }
+  if {[lindex $members 0 1] ne "clk_sys" || [lindex $members end 1] ne "clk_core"} {
+    utl::error FLW 977 "chain $chain runs from [lindex $members 0 1] to [lindex $members end 1]"
   }
 
   set previous [pad_net "rx0_data\[$chain\]" p2c]
@@ -160,9 +205,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 
 # scan enable tree
-# The flow's constraints hold scan_en at 0, so repair leaves its net alone.
-# It gets a tree of buffers here, eight loads each, grouped in the order of
-# the chains so that every group lies close together.
+# Eight loads a buffer, grouped in placement order so that every group lies
+# close together. Repair sizes the tree later, since the flow's constraints
+# leave scan_en free.
+set order [concat $sys_order $core_order]
 set scan_enable [[lindex $order 0 0] findITerm SCE]
 set scan_enable [$scan_enable getNet]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -17,6 +17,7 @@ TABLE_PINS = "east"
 LEAST_HALO = 40.0
 SPINE = 160.0
 SCORING_CHANNEL = 270.0
+WINDOW_CHANNEL = 700.0
 CHANNEL_TOLERANCE = 10.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 STRAP_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
@@ -99,6 +100,8 @@ def check_settings(settings):
         fail(f"setting: SPINE_WIDTH {settings['SPINE_WIDTH']} differs from {SPINE} um")
     if abs(setting(settings, "SCORING_CHANNEL", float) - SCORING_CHANNEL) > CHANNEL_TOLERANCE:
         fail(f"setting: SCORING_CHANNEL {settings['SCORING_CHANNEL']} differs from {SCORING_CHANNEL} um")
+    if abs(setting(settings, "WINDOW_CHANNEL", float) - WINDOW_CHANNEL) > CHANNEL_TOLERANCE:
+        fail(f"setting: WINDOW_CHANNEL {settings['WINDOW_CHANNEL']} differs from {WINDOW_CHANNEL} um")
     if setting(settings, "CORE_UTILIZATION_TARGET", float) != 53:
         fail(f"setting: CORE_UTILIZATION_TARGET {settings['CORE_UTILIZATION_TARGET']} is not 53")
     layers = (setting(settings, "MIN_ROUTING_LAYER"), setting(settings, "MAX_ROUTING_LAYER"))
@@ -124,7 +127,7 @@ def check_utilization(block, settings, stage):
                 unbuffered_area += area
     target = setting(settings, "CORE_UTILIZATION_TARGET", float)
     tolerance = setting(settings, "CORE_UTILIZATION_TOLERANCE", float)
-    growth = setting(settings, "CORE_CELL_GROWTH", float)
+    growth = setting(settings, "PLACED_CELL_GROWTH", float)
     measured = 100.0 * (cell_area + macro_area) / core_area
     if stage == "final":
         judged = measured
@@ -218,9 +221,13 @@ def check_macros(block, settings, stage):
             fail("R1 is not at the south core edge")
         if r4[2] != core.yMax():
             fail("R4 is not at the north core edge")
+        # the channels share the height left by the rows as planned
         scoring = (r2[1] - r1[2]) / dbu
-        if abs(scoring - SCORING_CHANNEL) > CHANNEL_TOLERANCE:
-            fail(f"scoring channel {scoring:.1f} um, the plan has about {SCORING_CHANNEL:.0f}")
+        window = (r4[1] - r3[2]) / dbu
+        share = SCORING_CHANNEL / (SCORING_CHANNEL + WINDOW_CHANNEL)
+        planned = share * (scoring + window)
+        if abs(scoring - planned) > CHANNEL_TOLERANCE:
+            fail(f"scoring channel {scoring:.1f} um, the plan's share of the channels is {planned:.1f} um")
         if r3[1] != r2[2]:
             fail("R3 does not stand back to back with R2")
         if len({r[3] for r in rows}) != 1 or max(r[4] for r in rows) - min(r[4] for r in rows) > dbu:
@@ -447,6 +454,8 @@ def trace_chain(block, index):
         return length, "a flop is clocked from neither clock pad"
     if len(clocks) > 2:
         return length, f"chain changes clock {len(clocks) - 1} times"
+    if clocks and (clocks[-1] != "clk_sys" or clocks[0] != "clk_core"):
+        return length, f"chain runs from {clocks[-1]} to {clocks[0]}, not from clk_sys to clk_core"
     if len(clocks) == 2 and latches != 1:
         return length, f"chain changes clock with {latches} lock-up latches"
     return length, None

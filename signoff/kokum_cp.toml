@@ -2,9 +2,9 @@ include = "signoff/kokum_cp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/1_2_yosys.v"
-odb = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/6_final.odb"
-gds = "build/kokum_cp/results/ihp-sg13g2/kokum_cp/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/kokum_cp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/kokum_cp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/kokum_cp/base/6_final.gds"
 
 # the kit's corners, with the pad cells' Liberty at the same core supply
 [[corner]]

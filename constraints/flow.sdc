@@ -1,0 +1,43 @@
+# The flow repairs one set of constraints for every mode, so it takes the
+# functional ones and lets scan_en, test_mode and the MBIST select switch.
+# Repair then also sees the shift paths (for hold), the reset bypass and
+# the forced clock gates of capture, and the MBIST paths, while each
+# sign-off mode holds these inputs by case analysis. The flow reads a copy
+# of this file from its results folder, so func.sdc is found by its path
+# in the flow's settings.
+source $::env(FUNC_SDC)
+
+# case analysis of the test inputs undone
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_pins -hierarchical {*u_config_regs*mbist_select_register*/Q}]
+
+# test inputs
+# The tester switches scan_en and test_mode only while both clocks are
+# stopped, so they are bounded like rst_n, to one core period from the pad,
+# with a late arrival only, which sizes their trees. A hold check would
+# only pad the trees with delay.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_core -max 0.0 $test_inputs
+set_max_delay 7.142 -ignore_clock_latency -from $test_inputs
+
+# scan chains
+# With scan_en free, the step of each chain from its clk_sys flops through
+# the lock-up latch into its clk_core flops is timed across the clocks, so
+# it is bounded like the other crossings. Shift times it in phase.
+set scan_data [get_pins -quiet -hierarchical {*/SCD}]
+if {[llength $scan_data]} {
+  set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
+}
+
+# scan outputs
+# With test_mode free, the last flop of each chain (clk_core) reaches its
+# pair_data pin through the scan mux, against the pin's clk_sys output
+# delay. Shift and capture time that path on clk_core at 20 MHz, so the
+# flow leaves it out and repairs the functional path through the mux.
+set scan_outputs [get_ports {pair_data[0] pair_data[1] pair_data[2] pair_data[3] pair_data[4] pair_data[5] pair_data[6] pair_data[7]}]
+set_false_path -from [get_clocks clk_core] -to $scan_outputs
+
+# The select of the scan muxes is static in every mode, so its bound above
+# stops at the registers and leaves the pads out.
+set_false_path -from [get_ports test_mode] -to $scan_outputs

@@ -39,5 +39,12 @@ set scan_outputs [get_ports {pair_data[0] pair_data[1] pair_data[2] pair_data[3]
 set_false_path -from [get_clocks clk_core] -to $scan_outputs
 
 # The select of the scan muxes is static in every mode, so its bound above
-# stops at the registers and leaves the pads out.
-set_false_path -from [get_ports test_mode] -to $scan_outputs
+# stops at the registers. It is cut at the mux select, because the path
+# otherwise ends at the bond pads beyond the ports.
+set_false_path -from [get_ports test_mode] -through [get_pins {u_scan_mux*/S}]
+
+# long wires
+# The placed netlist is repaired to a 1 ns transition, well inside the
+# kit's 2.5 ns, so that long nets between units get buffers before the
+# setup repair sizes the gates that drive them.
+set_max_transition 1.0 [current_design]

@@ -414,6 +414,9 @@ def trace_chain(block, index):
         return 0, "pair_data reaches no pad"
     net = pad.findITerm("c2p").getNet()
     mux = driver_of(net)
+    # repair may buffer the long wire from the mux to its pad
+    while mux is not None and mux.getInst().getMaster().getName().startswith("sg13g2_buf"):
+        mux = driver_of(mux.getInst().findITerm("A").getNet())
     if mux is None or not mux.getInst().getMaster().getName().startswith("sg13g2_mux2"):
         return 0, "pair_data has no scan mux"
     net = mux.getInst().findITerm("A1").getNet()

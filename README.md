@@ -8,7 +8,7 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placed design, run r002](runs/placement_r002.png)
+![placed design, run r003](runs/placement_r003.png)
 
 The design is **not signed off**. The figures below come from the runs named in the last
 column; the run records are in `runs/`.
@@ -19,9 +19,11 @@ column; the run records are in `runs/`.
 | singles lost under the virus load | 0 | 0 | bench `workload`, commit 15a4c5b |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | bench `latency`, commit 15a4c5b |
 | RTL line and branch coverage | at least 90% | passed | sign-off coverage, commit 15a4c5b |
-| mutants caught, all modules / control | 85% / 70% | 76.7% / passed | sign-off mutants, commit 15a4c5b |
-| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | -7.99 ns | r002 |
-| core utilization | 53% | 58.3% after placement | r002 |
+| mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 80% (16 of 20) | sign-off mutants, commit 1b5d727 |
+| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | +0.001 ns (TNS 0) | r003 |
+| clk_sys setup at the slow corner after placement | met | +4.92 ns | r003 |
+| core utilization | 53% | 50.5% after placement, 52.9% projected after the tree | r003 |
+| scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops | r003 |
 | setup and hold at the slow and fast corners (routed) | met | not yet run | |
 | static IR drop per rail at the virus load | 1.6% (2% at 1.25 times the load) | not yet run | |
 | clk_sys insertion / skew from its pad | 3.5 ns / 0.6 ns | not yet run | |

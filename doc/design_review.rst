@@ -6,8 +6,9 @@ The specification was reviewed before design work by reviewers who had no part i
 the requirements and the specification. They worked concrete cases through it and recomputed its
 budgets. Each fault below was shown by a failing case, and the design now contains the fix. The
 runs named are testbench runs, runs of the flow or the project's own check scripts, all described
-in Kokum-CP Verification. Every testbench run named here passes on the RTL at commit 15a4c5b. The
-flow runs and scripts named have not been run yet.
+in Kokum-CP Verification. Every testbench run named here passes on the RTL at commit 76ec7f2. The
+flow has run through detailed placement (runs r001 to r003). The clock tree, routing, the layout
+checks of the sign-off command and the check scripts on the final netlist have not been run yet.
 
 Plan review
 ===========
@@ -29,7 +30,7 @@ Plan review
      - Each port passes an eight-entry sorting queue after calibration that releases singles in
        corrected-time order once the port's raw time has moved past them by SORT_SPAN. It keeps
        order at line rate for offsets up to 210 ns.
-     - reorder
+     - reorder (the review's case and the offset phases)
    * - R2
      - An eight-single window closes and a two-single window closes two cycles later. The pair
        waits for lane slots and behind four split records and reaches the output buffer after 15
@@ -94,7 +95,9 @@ Plan review
      - A fourth mode, capture, at 20 MHz with one clock pulsed at a time. Scan pads are timed
        against the clock of their chain, and a chain crosses clocks at most once, through a
        lock-up latch.
-     - sign-off timing in capture, scan shift simulation on the final netlist
+     - sign-off timing in capture, scan shift simulation on the final netlist, test_mode (reset
+       bypass). Run r003 stitched every chain from ``clk_sys`` through one lock-up latch to
+       ``clk_core``.
    * - R10
      - Every net between the window and scoring channels must pass the 160 um R2/R3 gap: about
        280 operand wires plus 110 to 150 others, against about 400 usable tracks.
@@ -102,14 +105,15 @@ Plan review
      - Operands cross four a cycle (128 wires) into operand sets in the scoring channel, the
        policy unit sits at the spine, and the specification keeps a table of every net group that
        crosses, 329 wires in all.
-     - first placement run, global route congestion, checked against the crossing table
+     - trial global route of run r002 (no overflow), checked against the crossing table
    * - R11
      - The east side needs 2,400 um with no filler and left 15 um between pad ring and core for
        the core ring and I/O routes. The kit's supply pads fail DRC where they abut.
      - medium
-     - The die is about 2,480 um, with fillers between supply pads and a band of about 55 um for
-       the core ring and routes.
-     - first floorplan run, DRC of the pad ring
+     - The die is never below 2,480 um, with fillers between supply pads and a band of 55 um for
+       the core ring and routes. It is now sized from the core at 53% utilization, 2,800 um in run
+       r003.
+     - run r003 floorplan, DRC of the pad ring
    * - R12
      - If the first synthesis sets five or six lanes, the floorplan has no row for map copies 4
        and 5.
@@ -117,7 +121,7 @@ Plan review
      - A row R2' for them, back to back with R2 and facing a second scoring channel, is drawn
        before the first placement. The lane count stays the sizing parameter. The first synthesis
        set three lanes, so R2' is not needed and R2 holds map copy 2 alone.
-     - first synthesis cell count, floorplan check for the chosen count
+     - first synthesis cell count (run r001), floorplan check for the chosen count
 
 Second review
 =============
@@ -143,7 +147,9 @@ accesses to the macros, the soft resets, the two-single path and the receivers a
      - A single leaves its queue about SORT_TIMEOUT + 2 cycles after it arrives at the latest, and
        MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the port skew, so the merge waits for it. The
        lone head waits once for each burst, so a backlog on one port is not held once a single.
-     - reorder
+       The testbench later showed that each single of a lone burst ahead costs two more cycles,
+       and the rule now includes that term (Kokum-CP Interface, section Settings).
+     - reorder (low-rate, sort timeout, lone burst and late single phases)
    * - S2
      - A host map access meets lane lookups on the single-port map macros. A lookup in the same
        cycle reads a wrong word, or the write is lost, and lanes can judge the same cycle with

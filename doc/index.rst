@@ -10,13 +10,14 @@ Kokum-CP is a PET coincidence processor in IHP SG13G2. Its documents are:
    * - Document
      - Contents
    * - Kokum-CP Specification
-     - the design, clocks, resets and modes, data flow, memories, the derived sizes and margins,
-       floorplan, power grid, clock trees and test
+     - the design, clocks, resets, modes and flow constraints, data flow, memories, the derived
+       sizes and margins with the die and placed timing, floorplan, power grid, clock trees and
+       test
    * - Kokum-CP Interface
      - pins, word formats, registers, resets, memory BIST and the outcome where requests meet
    * - Kokum-CP Design Review
      - the faults found in the specification before design work, their fixes and the runs that
        cover them
    * - Kokum-CP Verification
-     - the testbench runs and what each covers, the reference model, the project's own check
-       scripts, where each check runs, and what is not covered
+     - the testbench runs and what each covers, the reference model, mutant results, the
+       project's own check scripts, where each check runs, and what is not covered

@@ -13,7 +13,9 @@ Pins
 ====
 
 All I/O timing is given at the pins against the rising edge at the ``clk_sys`` pin. In shift and
-capture the same delays apply at 20 MHz, each scan pin against the clock of its own chain.
+capture the same delays apply at 20 MHz. There the scan inputs (``rx0_data[7:0]``) are timed
+against ``clk_sys``, on which every chain starts, and the scan outputs (``pair_data[7:0]``)
+against ``clk_core``, on which every chain ends.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,10 @@ opens on a single. A following single joins it when (t - t\ :sub:`open`) mod 2\ 
 as signed, is at most WINDOW_WIDTH, where t is its corrected time and t\ :sub:`open` that of the
 opening single. The first single that does not join closes the window and opens the next. A
 window also closes when no single has arrived for IDLE_TIMEOUT core cycles (0 disables the
-timeout). Singles outside their energy window take part in windows like any other.
+timeout). Singles outside their energy window take part in windows like any other. A single
+that reaches the merge after the other port's burst has left it (settings outside the rules
+below) is merged out of time order. It joins the open window by the same signed rule, and its
+pairs carry a negative time difference.
 
 A window of one single is dropped and not counted. A group of more than eight singles is
 rejected, counted in OVERSIZE, and gives no records. Windows of 2 to 8 singles are counted in
@@ -496,16 +501,21 @@ The settings must satisfy these rules for singles to be merged in order:
 * SORT_SPAN is at least the largest magnitude of the time offsets in the table.
 * SORT_TIMEOUT is nonzero and outlasts the time a port takes to advance its raw time by
   2 x SORT_SPAN.
-* MERGE_HOLDOFF is greater than SORT_TIMEOUT plus the port skew, the largest delay in core
-  cycles by which one concentrator's singles can reach the chip after the other's singles of the
-  same time.
+* MERGE_HOLDOFF is greater than SORT_TIMEOUT + skew + 2 x n, where the skew is the largest
+  delay in core cycles by which one concentrator's singles can reach the chip after the other's
+  singles of the same time, and n is the number of singles of a lone burst on the other port that
+  are ahead of the late single. In other words, the skew between ports must stay below
+  MERGE_HOLDOFF - SORT_TIMEOUT - 2 x n.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF.
 
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
 allows offsets of up to 210 ns in magnitude. A lone head at the merge waits MERGE_HOLDOFF cycles
-once for each burst of its port, counted from the first single of the burst. WINDOW_WIDTH is 13
+once for each burst of its port, counted from the first single of the burst, and the burst then
+leaves at one single every two cycles, which is why each single ahead costs two cycles of the
+margin. The testbench found this term, and no analysis or other check covers it (see Kokum-CP
+Verification, section Not covered). WINDOW_WIDTH is 13
 bits so that any time difference inside a window fits the 14-bit field of the record.
 
 Counters
@@ -618,7 +628,12 @@ cycle in which the receivers accept again.
      - none
      - none
 
-The two soft reset bits may be written together, and the effects then add. ``pair_valid`` stays
+The two soft reset bits may be written together, and the effects then add.
+
+In ``test_mode`` the logic resets follow ``rst_n`` alone. A write to SOFT_RESET then runs the
+flush and nothing else, so counters, registers and the MBIST status are kept. Records are sent as
+usual, but ``pair_data[7:0]`` carries the scan outputs, so only ``pair_data[15:8]`` and
+``pair_valid`` show the record. ``pair_valid`` stays
 low while the transmitter's logic is in reset and during the flush once the current record has
 ended. ``rst_n`` must be low for at least 40 ns. Its release is synchronized in each domain, and
 the core leaves reset two ``clk_core`` edges after ``rst_n`` rises.

@@ -15,8 +15,9 @@ on port 0, and each packet is answered by a record in the pair stream.
 
 The chip is built in IHP SG13G2 with eight single-port SRAM macros and 73 pads. The plan
 assumed about 30,000 standard cells. The first synthesis with four lanes gave about 61,000 cells
-including the pad cells, 8,771 of them flip-flops, and the lane count was then set to three (see
-Lane count). The core logic runs on ``clk_core`` at 140 MHz and the ports on ``clk_sys`` at
+including the pad cells, and the lane count was then set to three (see Lane count). With three
+lanes synthesis gives 58,325 cells in all, of which 52,476 are logic cells (buffers and ties
+aside) and 8,670 are flip-flops. The core logic runs on ``clk_core`` at 140 MHz and the ports on ``clk_sys`` at
 50 MHz.
 
 The design is implemented flat, as one level named ``kokum_cp``, in one OpenROAD-flow-scripts
@@ -94,8 +95,9 @@ Resets
 ``rst_n`` is asserted asynchronously and released through a ``reset_synchronizer`` in each
 domain. Each domain has a hard reset, released from ``rst_n`` alone, and a logic reset, which a
 soft reset pulse also asserts. The synchronizers release two edges of their own clock after their
-input rises. In ``test_mode`` all four pass ``rst_n`` straight through, so the tester controls
-reset.
+input rises. In ``test_mode`` all four pass ``rst_n`` straight through, and their stages are cleared from
+``rst_n`` as well, so the tester controls reset. A soft reset pulse held in a scan flop during
+shift therefore cannot reset them, and the logic resets follow ``rst_n`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,26 @@ Modes
 
 MBIST_SELECT is the configuration bit that hands the SRAM BIST ports to the engine. It is changed
 only while the engine is idle and no single is in flight, and the testbench asserts that rule.
+
+Flow constraints
+----------------
+
+Sign-off times each mode with its own file (``func.sdc``, ``mbist.sdc``, ``shift.sdc``,
+``capture.sdc`` in ``constraints/``). The flow repairs one netlist for all four, so it reads
+``constraints/flow.sdc``, which sources ``func.sdc`` and leaves ``test_mode``, ``scan_en`` and
+MBIST_SELECT free. Placement and tree repair then also see the shift paths (hold repair included),
+the reset bypass, the forced clock gates and the MBIST paths. The file adds only what a free test
+input needs:
+
+* ``scan_en`` and ``test_mode`` are bounded to one core period from the pad, setup only, because
+  the tester switches them with the clocks stopped and a hold check would only pad their trees.
+* The step of each chain from its ``clk_sys`` flops through the lock-up latch into ``clk_core``
+  is bounded like the other crossings, and the ``clk_core`` path from the last flop of a chain to
+  its ``pair_data`` pin is left to shift and capture.
+* ``test_mode`` is cut at the select of the scan output multiplexers, which is constant in every
+  sign-off mode. Otherwise repair spends its passes on a path that ends at the bond pads.
+* A transition limit of 1.0 ns, tighter than the kit's 2.5 ns, makes repair buffer long wires
+  between units before it sizes the gates that drive them.
 
 Pads
 ====
@@ -305,15 +327,20 @@ Merge and window former
 -----------------------
 
 ``u_time_merge`` compares the heads of the two queues and sends the earlier single first, port 0
-first on equal times. The comparison is registered, so the merge sends at most one single every
-two cycles while both queues have a head. When one queue is empty, the head of the other waits
+first on equal times. The comparison is registered, and the merge loads only an empty output
+register, so that the window former's ready does not reach back into the sorting queues in the
+same cycle. The merge therefore sends at most one single every two cycles, and the window former
+receives at most one single every two cycles. When one queue is empty, the head of the other waits
 before it is sent alone. The wait is counted from the start of that side's lone burst and is kept
 while the sorting queue hands over the next head, so a backlog on one port waits MERGE_HOLDOFF
 cycles once and not once a single. The count restarts when the other side shows a head, or after
-three cycles in which the lone side has no head. MERGE_HOLDOFF must exceed SORT_TIMEOUT plus the
-port skew (the largest delay, in core cycles, by which one concentrator's singles can trail the
-other's singles of the same time), so that a single released late by its queue still meets the
-merge in order.
+three cycles in which the lone side has no head.
+
+Because the wait counts from the first single of the burst and the burst then leaves at one single
+every two cycles, each single of the burst ahead of a late single of the other port takes two
+cycles from the margin. MERGE_HOLDOFF must therefore exceed SORT_TIMEOUT plus the port skew plus
+two cycles for each single of the burst ahead. The rule was found by the testbench and is given
+with the other settings rules in Kokum-CP Interface, section Settings.
 
 Each merged single gets a 10-bit ring index and is written to bank ``index[1:0]`` at address
 ``index[9:2]``. A window opens on a single and gathers the following singles whose corrected time
@@ -427,9 +454,10 @@ Sizes and margins
 =================
 
 The figures below are derived from the requirements, the kit's Liberty and LEF data and the
-RTL. Only the throughput and latency figures named as bench results have been measured, by the
-testbench on the RTL at commit 15a4c5b. No layout figure is measured yet. The macros have slow, typical and fast Liberty
-models, so the SRAM figures are not estimates from a typical-only model.
+RTL. The throughput and latency figures named as bench results were measured by the testbench on
+the RTL at commit 15a4c5b. The layout figures named as measured come from flow run r003 at commit
+1b5d727, which reached detailed placement. Every other figure is derived. The macros have slow,
+typical and fast Liberty models, so the SRAM figures are not estimates from a typical-only model.
 
 Throughput
 ----------
@@ -449,14 +477,14 @@ Each stage must take less time per single than that:
      - 20
      - 33.6
      - 60%
-   * - merge, one single every two cycles with both heads present
+   * - merge, one single every two cycles
      - 16
      - 33.6
      - 48%
-   * - window former, one single a cycle
-     - 8
+   * - window former, one single every two cycles from the merge
+     - 16
      - 33.6
-     - 24%
+     - 48%
    * - loader, four singles a cycle
      - 2
      - 33.6
@@ -600,6 +628,35 @@ clock-to-output covers. The input side loses the same 0.7 ns of setup and still 
 for the launching register, the address logic and the wire, while the macros' setup times are
 negative.
 
+Placed timing
+-------------
+
+Run r003 (commit 1b5d727) measured after detailed placement, with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - WNS
+     - TNS
+   * - ``clk_core`` setup
+     - slow
+     - +0.001 ns
+     - 0
+   * - ``clk_sys`` setup
+     - slow
+     - +4.92 ns
+     -
+   * - hold, before the clock tree
+     - fast
+     - -0.107 ns
+     -
+
+The hold misses are all at SRAM ``A_DIN`` and ``A_ADDR`` pins, the macros' input hold. The early
+SRAM clock of the clock tree (see SRAM read timing) is to fix them. Clock tree, routing and
+parasitic timing have not been run.
+
 IR drop
 -------
 
@@ -616,26 +673,56 @@ to the macro under test is not covered by the virus-load analysis and is estimat
 Die and core
 ------------
 
-The east side carries the most pads and sets the die: 22 pads of 80 um, two 180 um corners, and a
-70 um bond pad and a 70 um seal-ring offset at each end need 1,760 + 360 + 280 = 2,400 um with no
-filler. The kit's supply pads fail DRC where they abut, so fillers are placed between them. The die
-is square, about 2,480 um on a side. From the die edge the seal-ring offset, the bond pad and the
-180 um pad cell take 320 um, which leaves an opening of 1,840 um inside the ring.
+The core is sized first and the die follows from it. The core is two 256x64 macros and the spine
+gap wide, 784.48 + 160 + 784.48 = 1,729 um. Its height follows from the core utilization of 53%
+(standard cells after scan, clock tree and repair, plus macros, over the core area):
 
-Two 256x64 macros and the 160 um spine gap take 784.48 + 160 + 784.48 = 1,729 um, so the core is
-about 1,730 um wide, with a band of about 55 um on each side between pad ring and core for the
-core ring and the I/O routes. The die is pad-limited in width.
+  height = (1.26 x cell area + macro area) / (0.53 x 1,729 um)
 
-The height follows from the core utilization of 53% (standard cells after scan, clock tree and
-repair, plus macros, over the core area):
+The cell area is that of the synthesized netlist with scan flops, about 929,900 um\ :sup:`2`. The
+factor 1.26 is the growth measured in run r002, 1.06 from synthesis to placement and a projected
+1.18 for the clock tree and repair. The eight macros cover 7 x 93,181 + 49,488 = 701,755
+um\ :sup:`2`. The height is therefore (1,171,700 + 701,755) / 916.4 = 2,044 um, or 2,045 um on
+the row grid. The four macro rows keep their height, and the scoring and window channels share
+the remaining 1,569.9 um in the planned proportion of 270 to 700.
 
-  height = (macro area + cell area) / (0.53 x 1,730 um)
+From the die edge the seal-ring offset (70 um), the bond pad (70 um) and the pad cell (180 um)
+take 320 um, and a band of 55 um on each side between pad ring and core carries the core ring
+and the I/O routes. The die is therefore 2,045 + 2 x (320 + 55) = 2,795 um, rounded up to a
+square of 2,800 um, with the core at (535.68, 378.0) on the site and row grid. The die is never
+made smaller than the pad-limited side: the east side has the most pads, and 22 pads of 80 um, two
+180 um corners and a bond pad and seal-ring offset at each end need 1,760 + 360 + 280 = 2,400 um
+with no filler. The kit's supply pads fail DRC where they abut, so fillers are placed between
+them, and with them the pad-limited side is 2,480 um. A die of 2,800 um leaves the ring room to
+spare.
 
-The eight macros cover 7 x 93,181 + 49,488 = 701,755 um\ :sup:`2`. The row stack in the floorplan
-below needs about 1,450 um, which at 53% leaves about 627,800 um\ :sup:`2` for standard cells.
-The cell count of the first synthesis lies well above the plan's 30,000, so the core height is
-taken from the cell area of the first placed netlist, and the two channels change height to keep
-53%. Until that run record exists, the die and core figures here are planned.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 2,800 x 2,800 um
+     - derived, run r003
+   * - core
+     - 1,729 x 2,045 um at (535.68, 378.0)
+     - derived, run r003
+   * - scoring channel, window channel
+     - 438.5 um, 1,131.4 um
+     - derived, run r003
+   * - utilization after placement
+     - 50.5%
+     - measured, run r003
+   * - utilization after the clock tree
+     - 52.9%
+     - projected from run r003
+   * - placed cells
+     - 70,423, of which 70,061 core cells
+     - measured, run r003
+
+The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
+the placed design to.
 
 R2/R3 gap
 ---------
@@ -699,8 +786,8 @@ most 60% of them, about 400, are planned for use.
      - 329
 
 The total, counted from the port lists of the RTL, is 329 wires against about 400 planned tracks,
-50% of the tracks in the gap. The global route congestion map of the first placement checks this
-table.
+50% of the tracks in the gap. The trial global route of the first placement (run r002) had no
+overflow, with Metal2 at 40.7% and Metal4 at 21.2% of their tracks used over the die.
 
 Floorplan
 =========
@@ -720,7 +807,7 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - map copies 0 and 1
      - MX (DEF FS), north
    * - scoring channel
-     - about 270
+     - 438.5
      - operand sets, crossbar, lanes 0 to 2, policy unit at the spine
      -
    * - R2
@@ -732,7 +819,7 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - ring banks 0 and 1
      - MX (DEF FS), north
    * - window channel
-     - about 700
+     - 1,131.4
      - receivers, FIFOs, calibration, sorting queues, merge, window former, loader, record builder,
        register file, MBIST engine, pair FIFO and transmitter at the east end
      -
@@ -741,7 +828,8 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - ring banks 2 and 3
      - R0 (DEF N), south
 
-The macros' pins lie along one long edge, the south edge in R0. Both macros of a row have the same
+The channel heights are those of run r003, in the planned proportion of 270 to 700 (see Die and
+core). The macros' pins lie along one long edge, the south edge in R0. Both macros of a row have the same
 orientation. The calibration table stands rotated at the west end of the window channel, R90
 (DEF W) with its pins east, beside the port 0 entry.
 
@@ -800,8 +888,8 @@ around them. Clock gates (``clock_gate`` wrapping ``sg13g2_slgcp_1``, test enabl
 setting registers of the register file and the MBIST engine. Each gate is held open while the
 reset of its domain is asserted, so the registers behind it are reset even when their clock would
 otherwise be stopped. The
-crossings ignore clock latency, so the ``clk_core`` insertion delay matters only for the hold of
-the scan inputs, and its limit keeps that delay padding as small as that of ``clk_sys``.
+crossings ignore clock latency, so the ``clk_core`` insertion delay matters only for the scan
+outputs, which are timed on ``clk_core`` in shift and capture.
 
 ``clk_sys`` registers sit at three edges of the window channel: at the west end (port 0), below the
 north spine gap (port 1) and at the east end (pair port). Its tree is a trunk up the spine to a
@@ -822,10 +910,17 @@ stitched in placement order. Chain i (0 to 7) enters on ``rx0_data[i]`` and leav
 (``u_scan_mux0`` to ``u_scan_mux7``) that ``test_mode`` switches to the chain output, so synthesis
 keeps it. ``scan_en`` selects shift.
 
-A chain holds the registers of one clock, or crosses once from one clock to the other through a
-lock-up latch, transparent while the launching clock is low. The stitching therefore keeps the
-``clk_sys`` registers of a chain together at one end of it. No chain ends on the first stage of a
-synchronizer. In shift and capture each scan pad is timed against the clock of its own chain.
+Every chain starts on ``clk_sys`` flops and crosses once to ``clk_core`` through a lock-up
+latch (``sg13g2_dllrq_1``), transparent while the launching clock is low. Chains 1 to 7 start on
+two flops of receiver 0, and chain 0 takes the other ``clk_sys`` flops. No chain ends on the first
+stage of a synchronizer. The scan input on ``rx0_data[i]`` is therefore timed on ``clk_sys`` and
+the scan output on ``pair_data[i]`` on ``clk_core``, in shift and capture. This order is needed
+because the kit's scan flops time their scan input whatever the scan enable is, so a chain that
+started on ``clk_core`` would put a pad input into a 7.142 ns path.
+
+Run r003 stitched eight chains of 1,083 to 1,084 flops, a spread of 0.1%, with eight lock-up
+latches. The reset synchronizer stages take ``rst_n`` in ``test_mode`` (see Resets), so shift
+cannot reset them.
 
 MBIST
 -----

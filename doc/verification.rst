@@ -47,7 +47,8 @@ limit.
 Runs
 ====
 
-Every run below passes on the RTL at commit 15a4c5b. None has yet run on a netlist.
+The testbench has eleven runs, and every one passes on the RTL at commit 76ec7f2. None has yet
+run on a netlist. The throughput and latency figures below were measured at commit 15a4c5b.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +82,12 @@ Every run below passes on the RTL at commit 15a4c5b. None has yet run on a netli
    * - reorder
      - offsets that reorder a port, including the review's case (1000 with +40, 1030 with -40),
        port 1 arriving 15 ``clk_sys`` cycles late, and a low count rate where singles leave the
-       sorting queue by SORT_TIMEOUT
-     - merged order and records against the model
+       sorting queue by SORT_TIMEOUT. Three further phases cover a sort timeout while the merge holds a
+       lone burst, with later singles inserted behind the timed-out one, a lone burst of nine
+       singles on port 0 with port 1 trailing by 23 ``clk_sys`` cycles, and a single that reaches
+       the merge after the other port's burst has left it.
+     - merged order and records against the model. The late single must join the open window by
+       the signed rule, with a negative time difference in its records.
      - R1, S1
    * - reset_hard
      - ``rst_n`` in mid-traffic with the FIFOs part full and a record being sent, ``valid`` low
@@ -117,6 +122,12 @@ Every run below passes on the RTL at commit 15a4c5b. None has yet run on a netli
      - no start without the select, status, all fail bits 0, run length, singles discarded,
        records correct after the rewrite
      -
+   * - test_mode
+     - ``rst_n`` with ``test_mode`` = 1 and ``scan_en`` = 0, traffic under split, a core soft
+       reset, more traffic
+     - records against the model on the bits that reach the pins (``pair_data[7:0]`` carries scan
+       outputs), counters kept across the soft reset, which only runs the flush
+     - R9 (reset bypass)
 
 The findings that no testbench run can show are covered by the flow and the check scripts:
 
@@ -128,12 +139,13 @@ The findings that no testbench run can show are covered by the flow and the chec
    * - R9, capture mode untimed
      - sign-off timing in the capture mode, scan shift simulation on the final netlist
    * - R10, nets through the R2/R3 gap
-     - global route congestion of the first placement against the crossing table in Kokum-CP
+     - trial global route of run r002 (no overflow), against the crossing table in Kokum-CP
        Specification
    * - R11, east side and supply pad spacing
-     - the floorplan run, DRC of the pad ring by the sign-off command
+     - the floorplan of run r003 (die sized from the core, 2,800 um), DRC of the pad ring by the
+       sign-off command
    * - R12, row for more map copies
-     - the first synthesis (three lanes), the floorplan check for that count
+     - the first synthesis (run r001, three lanes), the floorplan check for that count
 
 Sign-off command
 ================
@@ -144,6 +156,32 @@ in the func, mbist, shift and capture modes at the slow and fast corners with ex
 and 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, antennas, the power
 grid, static IR drop, DRC and LVS against the locked limits. The project writes no copy or test of
 these checks.
+
+Mutants
+-------
+
+The command seeds mutants into the RTL and runs the testbench against each. Results on the RTL at
+commit 76ec7f2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Caught
+     - Bar
+     - Result
+   * - all modules
+     - 25 of 30 (83.3%)
+     - 85%
+     - not met, listed as pending
+   * - control logic
+     - 16 of 20 (80%)
+     - 70%
+     - met
+
+The five survivors of the first set (0, 2, 7, 27 and 30) were judged unreachable or equivalent at
+the pins, so no testbench run can tell them from the design. They stand in the sign-off pending
+list with the figure.
 
 Check scripts
 =============
@@ -163,9 +201,9 @@ Check scripts
      - global placement in CI, placed design in sign-off
      - CI and ``make signoff``
    * - core utilization
-     - 53%
-     - placed design (part of the check above)
-     - CI and ``make signoff``
+     - 53%, within 3 points
+     - placed design, its own script and part of the check above
+     - CI (in the check above) and ``make signoff``
    * - scan shift simulation through every chain: a pattern in on ``rx0_data[i]`` and out on
        ``pair_data[i]`` after the chain length
      - each chain passes the pattern
@@ -201,25 +239,37 @@ Check scripts
      - routed database
      - ``make signoff``, an estimate
 
-CI runs ``signoff run --only lock,design,bench`` (with mutants from the first landing whose
-testbench passes, and coverage from RTL freeze on), the flow through global placement, which fails
-on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, ``signoff run --early`` on the placed database, and the floorplan and scan
-settings check. ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full
-command and every script above. A script that cannot run fails.
+CI runs ``make ci``, which is what the CI job calls. It runs ``signoff run --only
+lock,design,bench,coverage,mutants``, the flow through global placement with its checks (which fail
+on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), ``signoff run --early`` on the globally placed database, and the floorplan and scan
+settings check with its test on a bad settings file. It takes 19 minutes from a clean clone.
+
+``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full command and the
+other check scripts: scan shift, netlist MBIST, four-state reset, ``clk_sys`` insertion,
+utilization, window-close loop, IR maps and the drop local to MBIST. ``make test-checks`` runs
+these scripts on bad inputs, each of which they must reject. A script that cannot run fails.
 
 Not covered
 ===========
 
-* No layout database beyond the flow's own stages has been checked yet. The check scripts other
-  than the floorplan and scan settings check are not yet written, and none of the layout figures
-  above has been measured.
+* The flow has reached detailed placement (run r003). The clock tree, routing and every layout
+  check of the sign-off command have not run, and ``make signoff`` has not run to GDS, so the
+  check scripts of ``make signoff`` have no final netlist or routed database yet.
+* Mutants over all modules miss their bar (83.3% against 85%). The five survivors are judged
+  unreachable or equivalent at the pins, and no test was added for them.
 * Only the passing case of MBIST is simulated. A stuck bit needs a force inside the chip, which
   the testbench does not do, so the fail flags and the fail bit of each macro are checked by no
   simulation.
 * The 12-cycle worst case of a two-single window needs a bank conflict, a pending host map access
   and a response in the same window. The latency run measured 9 cycles, and the worst case rests on
   the analysis in Kokum-CP Specification.
+* The merge rule that the port skew stay below MERGE_HOLDOFF - SORT_TIMEOUT - 2 x n (n singles of
+  the lone burst ahead) was found by the testbench and is covered by nothing else. In the lone
+  burst phase (MERGE_HOLDOFF 120, SORT_TIMEOUT 12, nine singles) the RTL kept time order only
+  while port 1 trailed by less than about 70 core cycles (25 ``clk_sys`` cycles). The rule gives
+  90 cycles for that case, so it is not yet shown to be sufficient, and the phase runs only at 64
+  cycles (23 ``clk_sys`` cycles), inside both limits.
 * Settings outside the programming rules, such as offsets beyond the span the sorting queues keep
   in order, are not checked, and the chip's behaviour there is not specified.
 * Singles that arrive within the quiet interval of a configuration change may be judged under

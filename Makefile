@@ -53,13 +53,13 @@ $(STAMPS)/place.inputs: $(STAMPS)/globalplace.done FORCE
 	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place_repair.tcl,# synthesis# floorplan# placement)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc,# synthesis# floorplan# placement# clock tree)
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/backend.mk $(wildcard flow/cts*.tcl),# synthesis# floorplan# placement# clock tree)
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,# synthesis# floorplan# placement# clock tree# routing)
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/backend.mk $(wildcard flow/route*.tcl),# synthesis# floorplan# placement# clock tree# routing)
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,# synthesis# floorplan# placement# clock tree# routing# finishing)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# finishing)
 
 # stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs

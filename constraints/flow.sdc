@@ -20,16 +20,6 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay -clock clk_core -max 0.0 $test_inputs
 set_max_delay 7.142 -ignore_clock_latency -from $test_inputs
 
-# scan chains
-# With scan_en free, the step of each chain from its clk_sys flops through
-# the lock-up latch into its clk_core flops is timed across the clocks, so
-# it is bounded like the other crossings. Shift times it in phase.
-set scan_data [get_pins -quiet -hierarchical {*/SCD}]
-if {[llength $scan_data]} {
-  set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_sys] -through $scan_data -to [get_clocks clk_core]
-}
-
 # scan outputs
 # With test_mode free, the last flop of each chain (clk_core) reaches its
 # pair_data pin through the scan mux, against the pin's clk_sys output

@@ -56,3 +56,12 @@ set_false_path -hold -from $pair_words -to [get_clocks clk_sys]
 # so it is bounded to one core period and has no removal check.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The kit's scan flops time their scan input whatever scan_en is, so the one step of each chain
+# from its clk_sys lock-up latch into a clk_core flop is a crossing in this mode as well, bounded
+# like the others. The latches exist once the chains are stitched.
+set scan_lockups [get_pins -quiet {scan_lockup_*/Q}]
+if {[llength $scan_lockups]} {
+  set_max_delay 7.142 -ignore_clock_latency -through $scan_lockups -to [get_clocks clk_core]
+  set_false_path -hold -through $scan_lockups -to [get_clocks clk_core]
+}

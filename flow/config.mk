@@ -9,7 +9,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-# memories, all nine from the PDK's SRAM library
+# memories: the two SRAM macros of the kit that the chip uses
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)

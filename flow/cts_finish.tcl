@@ -1,0 +1,315 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# taps on the clk_core tree
+# Every buffer of the tree, up to the clock gates, with its output arrival.
+set ::clock_taps {}
+set nets [list [[[$block findInst pad_clk_core] findITerm p2c] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/X]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend ::clock_taps [list $pin [get_property $pin arrival_max_rise] $x $y]
+    lappend nets [$output getNet]
+  }
+}
+
+# clock pins hung on the tree
+# Memories and clock gates are fed from buffers of the register tree, each
+# through a buffer of its own beside it, at the arrival that it needs. For
+# each, the taps whose arrival plus an estimate of the path below comes
+# nearest (five within 500 um and three beyond) are tried, and the one that
+# measures nearest is kept.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc hang_buffer {name x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $inst
+}
+
+proc connect_tap {hang pin} {
+  set input [$hang findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+
+# the kit's fanout limit of eight holds on the clock nets too
+proc tap_is_full {hang pin} {
+  set loads 0
+  foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $hang} {
+      incr loads
+    }
+  }
+  return [expr {$loads >= 8}]
+}
+
+proc rank_taps {hang target below} {
+  lassign [$hang getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set near {}
+  set far {}
+  foreach tap $::clock_taps {
+    lassign $tap pin arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set entry [list $pin [expr {abs($arrival + $below + 0.0004 * $distance - $target)}]]
+    if {[tap_is_full $hang $pin]} {
+      continue
+    } elseif {$distance < 500} {
+      lappend near $entry
+    } else {
+      lappend far $entry
+    }
+  }
+  return [lmap entry [concat [lrange [lsort -real -index 1 $near] 0 4] \
+    [lrange [lsort -real -index 1 $far] 0 2]] {lindex $entry 0}]
+}
+
+# register clock pins below a net, through the buffers of its tree
+proc tree_registers {net} {
+  set registers {}
+  set pins [get_pins -of_objects $net]
+  while {[llength $pins]} {
+    set pin [lindex $pins 0]
+    set pins [lrange $pins 1 end]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]] && [llength $output_net]} {
+      lappend pins {*}[get_pins -of_objects $output_net]
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+# ungated registers, the reference for the clock gates
+set gated {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  dict set gated [get_full_name $gate] [tree_registers [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+}
+set ungated {}
+set gated_names [dict create]
+dict for {gate pins} $gated {
+  foreach pin $pins {
+    dict set gated_names [get_full_name $pin] 1
+  }
+}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![dict exists $gated_names [get_full_name $pin]] && ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend ungated $pin
+  }
+}
+set register_arrival [mean_arrival $ungated]
+
+# each memory MEMORY_CLOCK_ADVANCE ahead of the registers on its read data
+set memories {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set inst [sta::sta_to_db_inst $macro]
+  set registers {}
+  foreach output [get_pins -of_objects $macro -filter "direction == output"] {
+    foreach endpoint [get_fanout -from $output -endpoints_only -flat] {
+      lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock == 1"]
+    }
+  }
+  set target [expr {[mean_arrival $registers] - $::env(MEMORY_CLOCK_ADVANCE)}]
+
+  # beside the pin edge, clear of the halo
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set px [$pin_box xCenter]
+  set py [$pin_box yCenter]
+  set box [$inst getBBox]
+  set offset [expr {45 * $dbu}]
+  set edges [list \
+    [expr {abs($py - [$box yMax])}] [list $px [expr {[$box yMax] + $offset}]] \
+    [expr {abs($py - [$box yMin])}] [list $px [expr {[$box yMin] - $offset}]] \
+    [expr {abs($px - [$box xMax])}] [list [expr {[$box xMax] + $offset}] $py] \
+    [expr {abs($px - [$box xMin])}] [list [expr {[$box xMin] - $offset}] $py]]
+  lassign [lindex [lsort -real -stride 2 -index 0 $edges] 1] x y
+  set loads {}
+  foreach pin $::memory_clock_pins {
+    if {[lindex $pin 0] eq [$inst getName]} {
+      lappend loads [$inst findITerm [lindex $pin 1]]
+    }
+  }
+  set hang [hang_buffer memory_clock_[llength $memories] $x $y $loads]
+  lappend memories [list [get_full_name $macro] $hang [get_pins -of_objects $macro -filter "name == A_CLK"] $target 0.2]
+}
+
+# each clock gate so that its registers meet the ungated ones
+set gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set inst [sta::sta_to_db_inst $gate]
+  lassign [$inst getLocation] x y
+  set hang [hang_buffer gate_clock_[llength $gates] $x $y [list [$inst findITerm CLK]]]
+  lappend gates [list [get_full_name $gate] $hang [dict get $gated [get_full_name $gate]] $register_arrival 1.0]
+}
+global_connect
+
+# Clock gates are settled first, since they move the tree's arrivals, and
+# the memories after them. The path below each is measured once it hangs
+# on the tree.
+proc choose_taps {entries} {
+  foreach entry $entries {
+    lassign $entry name hang pins target below
+    connect_tap $hang [lindex [rank_taps $hang $target $below] 0]
+  }
+  estimate_parasitics -placement
+  set ranked {}
+  foreach entry $entries {
+    lassign $entry name hang pins target below
+    set tap [get_pins -of_objects [get_nets -of_objects [sta::find_pin [$hang getName]/A]] -filter "direction == output"]
+    set below [expr {[mean_arrival $pins] - [get_property $tap arrival_max_rise]}]
+    lappend ranked [list $name $hang $pins $target [rank_taps $hang $target $below]]
+  }
+
+  set chosen [dict create]
+  for {set trial 0} {$trial < 8} {incr trial} {
+    foreach entry $ranked {
+      lassign $entry name hang pins target candidates
+      if {$trial < [llength $candidates] && ![tap_is_full $hang [lindex $candidates $trial]]} {
+        connect_tap $hang [lindex $candidates $trial]
+      }
+    }
+    estimate_parasitics -placement
+    foreach entry $ranked {
+      lassign $entry name hang pins target candidates
+      set error [expr {abs([mean_arrival $pins] - $target)}]
+      set tap [get_pins -of_objects [get_nets -of_objects [sta::find_pin [$hang getName]/A]] -filter "direction == output"]
+      if {![dict exists $chosen $hang] || $error < [lindex [dict get $chosen $hang] 1]} {
+        dict set chosen $hang [list $tap $error]
+      }
+    }
+  }
+  dict for {hang choice} $chosen {
+    if {![tap_is_full $hang [lindex $choice 0]]} {
+      connect_tap $hang [lindex $choice 0]
+    }
+  }
+}
+
+choose_taps $gates
+choose_taps $memories
+
+# tree buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"
+        && [[$output getNet] getSigType] eq "CLOCK" && [llength [[$output getNet] getITerms]] == 1
+        && [llength [[$output getNet] getBTerms]] == 0} {
+      set net [$output getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 922 [format "ungated clk_core registers at %.3f ns" $register_arrival]
+foreach entry [concat $gates $memories] {
+  lassign $entry name hang pins target
+  utl::info FLW 923 [format "%s: clock at %.3f ns, %.3f ns from its target" $name [mean_arrival $pins] \
+    [expr {[mean_arrival $pins] - $target}]]
+}
+
+# clk_sys branches
+# The latest branch (west, with most of the registers and the deepest tree)
+# sets the mean arrival. The others are brought to it by delay cells in
+# front of their branch buffers, added one at a time while a branch is more
+# than 0.1 ns early.
+set branches [dict create]
+foreach branch {west north east} {
+  dict set branches $branch [tree_registers [get_nets clk_sys_$branch]]
+}
+estimate_parasitics -placement
+set latest 0.0
+dict for {branch pins} $branches {
+  set latest [expr {max($latest, [mean_arrival $pins])}]
+}
+for {set step 0} {$step < 12} {incr step} {
+  set added 0
+  dict for {branch pins} $branches {
+    set early [expr {$latest - [mean_arrival $pins]}]
+    if {$early < 0.1} {
+      continue
+    }
+    set branch_buffer [$block findInst clk_sys_$branch]
+    set input [$branch_buffer findITerm A]
+    set feed [$input getNet]
+    set cell [expr {$early > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_sys_${branch}_delay_$step]
+    $delay setLocation {*}[$branch_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_sys_${branch}_delay_$step]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $net
+    $input connect $net
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+dict for {branch pins} $branches {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  utl::info FLW 924 [format "clk_sys %s branch: %d registers, %.3f to %.3f ns" $branch [llength $pins] \
+    [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# timing with the tree
+# The constraints are read again so that the clocks are propagated and the
+# port budgets count from the tree's latency.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,5 @@
+# filler cells
+# They are placed before detailed routing, so that the router sees them, and
+# hold no decap, whose Metal1 breaks M1.b beside some wires.
+filler_placement $::env(FILL_CELLS)
+check_placement

@@ -20,14 +20,26 @@ column; the run records are in `runs/`.
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | bench `latency`, commit 15a4c5b |
 | RTL line and branch coverage | at least 90% | passed | sign-off coverage, commit 15a4c5b |
 | mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 80% (16 of 20) | sign-off mutants, commit 1b5d727 |
-| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | +0.001 ns (TNS 0) | r003 |
+| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | +0.001 ns (TNS 0) with the flow's Liberty; -0.145 ns with the kit's | r003 |
 | clk_sys setup at the slow corner after placement | met | +4.92 ns | r003 |
 | core utilization | 53% | 50.5% after placement, 52.9% projected after the tree | r003 |
 | scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops | r003 |
-| setup and hold at the slow and fast corners (routed) | met | not yet run | |
+| setup and hold at the slow and fast corners | met | after global route: 8 scan steps at -1.15 ns (constraint fixed since), hold -0.047 ns; not routed | r004 |
+| global route overflow / antenna violations | 0 / 0 | 0 / 0 | r004 |
 | static IR drop per rail at the virus load | 1.6% (2% at 1.25 times the load) | not yet run | |
-| clk_sys insertion / skew from its pad | 3.5 ns / 0.6 ns | not yet run | |
+| clk_sys insertion / skew from its pad | 3.5 ns / 0.6 ns | 2.12-2.57 ns / 0.44 ns at global route, estimated parasitics | r004 |
 | DRC and LVS | clean | not yet run | |
+
+## What is closed and what is open
+
+Closed: the RTL of every unit, the testbench and reference model (eleven runs, all passing on
+the RTL), coverage, the floorplan and power grid of the plan, scan insertion and stitching,
+placement with clk_core met after placement, clock trees and global routing without overflow.
+Open: the mutant bar (25 of 30 caught, listed in `signoff/pending`), detailed routing, fill,
+the GDS with its seal ring, the whole sign-off run in every mode, static IR drop, DRC and LVS,
+and the project's checks that need the final database. The flow still repairs with the
+platform's copy of the standard-cell Liberty, which is 2 to 3% faster than the kit's that
+sign-off reads. The RTL is not frozen.
 
 ## Layout of the repository
 

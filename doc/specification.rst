@@ -897,6 +897,33 @@ central buffer and three branches of matched length from there. It must stay wit
 insertion from the pad and 0.6 ns of skew at the slow corner. Its buffers are kept out of the
 scoring channel.
 
+The tree builder takes only the register tree of ``clk_core``. The SRAM clock pins and the clock
+gates are taken off the net before it runs and hung afterwards on the tree buffer that gives each
+its target arrival: about 0.7 ns ahead of the registers that take the macro's read data, and the
+mean arrival of the ungated registers for each gate. The ``clk_sys`` trunk, central buffer and
+branch buffers are placed by the flow's own script before the tree builder runs, and every
+``clk_sys`` register is put on its nearest branch.
+
+.. list-table:: Clock trees of run r004 at the slow corner (estimated parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global route
+   * - ``clk_core`` register arrival
+     - 3.04 to 3.52 ns
+     - 2.29 to 2.69 ns
+   * - ``clk_sys`` register arrival
+     - 2.89 to 3.24 ns (skew 0.345 ns)
+     - 2.12 to 2.57 ns (skew 0.44 ns)
+   * - SRAM clock advance
+     - 0.68 to 1.00 ns
+     - 0.70 to 1.05 ns, ring bank 2 1.59 ns
+
+The clock wires are balanced before global routing, where the flow estimates their resistance at
+about four times that of Metal4 and Metal5, so the advance and the skew move once the wires are
+routed. Extracted figures come only from a routed run.
+
 Test
 ====
 

@@ -3,3 +3,4 @@ r001,2026-12-20,14792fa,synthesis,,,,,,,,61245,four lanes; all cells with pads a
 r002,2026-12-20,15a4c5b,detailed placement,-7.99,-11535,,0,,1729x1758,58.3,69578,first real placement; WNS -12.18 on scan-in paths; die too small for 53%
 r003,2026-12-20,1b5d727,detailed placement,0.001,0,-0.107,,,1729x2045,50.5,70423,die 2800 um; scan chains restitched; hold misses only at SRAM inputs before the tree
 r004,2026-12-20,5d15db2,global route,-0.20 after tree; only 8 scan steps after global route,,-0.047,0,,1729x2045,,,clock tree and global route on the 08:36 placement; kit Liberty in one-corner sessions; detailed route not completed
+r005,2026-12-20,see git log,detailed placement,-0.110,-1.50,,,,1729x2045,50.5,,flow repairs with the kit's Liberty; WNS read with the kit's Liberty and func.sdc

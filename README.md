@@ -8,7 +8,7 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placed design, run r003](runs/placement_r003.png)
+![placed design, run r005](runs/placement_r005.png)
 
 The design is **not signed off**. The figures below come from the runs named in the last
 column; the run records are in `runs/`.
@@ -20,7 +20,7 @@ column; the run records are in `runs/`.
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | bench `latency`, commit 15a4c5b |
 | RTL line and branch coverage | at least 90% | passed | sign-off coverage, commit 15a4c5b |
 | mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 80% (16 of 20) | sign-off mutants, commit 1b5d727 |
-| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | +0.001 ns (TNS 0) with the flow's Liberty; -0.145 ns with the kit's | r003 |
+| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | -0.110 ns (TNS -1.50 ns), kit's Liberty | r005 |
 | clk_sys setup at the slow corner after placement | met | +4.92 ns | r003 |
 | core utilization | 53% | 50.5% after placement, 52.9% projected after the tree | r003 |
 | scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops | r003 |
@@ -37,9 +37,8 @@ the RTL), coverage, the floorplan and power grid of the plan, scan insertion and
 placement with clk_core met after placement, clock trees and global routing without overflow.
 Open: the mutant bar (25 of 30 caught, listed in `signoff/pending`), detailed routing, fill,
 the GDS with its seal ring, the whole sign-off run in every mode, static IR drop, DRC and LVS,
-and the project's checks that need the final database. The flow still repairs with the
-platform's copy of the standard-cell Liberty, which is 2 to 3% faster than the kit's that
-sign-off reads. The RTL is not frozen.
+and the project's checks that need the final database. The clock trees and global route of r004 were made before the
+flow moved to the kit's Liberty (r005) and have not been rerun. The RTL is not frozen.
 
 ## Layout of the repository
 

@@ -654,8 +654,14 @@ Run r003 (commit 1b5d727) measured after detailed placement, with ideal clocks:
      -
 
 The hold misses are all at SRAM ``A_DIN`` and ``A_ADDR`` pins, the macros' input hold. The early
-SRAM clock of the clock tree (see SRAM read timing) is to fix them. Clock tree, routing and
-parasitic timing have not been run.
+SRAM clock of the clock tree (see SRAM read timing) is to fix them.
+
+Run r003 repaired against the platform's copy of the standard-cell Liberty, an older revision
+that is 2 to 3% faster than the kit's, which sign-off reads. The flow now reads the kit's
+Liberty. Run r005 (commit ce8f4f9) repeated the placement so and read clk_core setup with the
+kit's slow Liberty and ``func.sdc``: WNS -0.110 ns, TNS -1.50 ns, the worst paths ending in the
+record builder's crystal store. Clock trees and global routing exist only on the older view
+(run r004, see Clock trees); detailed routing and extracted timing have not been run.
 
 IR drop
 -------

@@ -85,9 +85,12 @@ run on a netlist. The throughput and latency figures below were measured at comm
        sorting queue by SORT_TIMEOUT. Three further phases cover a sort timeout while the merge holds a
        lone burst, with later singles inserted behind the timed-out one, a lone burst of nine
        singles on port 0 with port 1 trailing by 23 ``clk_sys`` cycles, and a single that reaches
-       the merge after the other port's burst has left it.
+       the merge after the other port's burst has left it. A last phase sends a single
+       2\ :sup:`23` + 2 ticks after the opener of an open two-single window.
      - merged order and records against the model. The late single must join the open window by
-       the signed rule, with a negative time difference in its records.
+       the signed rule, with a negative time difference in its records. Under the signed rule that
+       single reads as earlier than the opener, so it must join too, and the window's first pair
+       leaves as a record of a three-single window.
      - R1, S1
    * - reset_hard
      - ``rst_n`` in mid-traffic with the FIFOs part full and a record being sent, ``valid`` low
@@ -256,8 +259,23 @@ Not covered
 * The flow has reached detailed placement (run r003). The clock tree, routing and every layout
   check of the sign-off command have not run, and ``make signoff`` has not run to GDS, so the
   check scripts of ``make signoff`` have no final netlist or routed database yet.
-* Mutants over all modules miss their bar (83.3% against 85%). The five survivors are judged
-  unreachable or equivalent at the pins, and no test was added for them.
+* Mutants over all modules miss their bar (83.3% against 85%). None of the five survivors can be
+  told from the design at the pins, so no test can catch them:
+
+  * 0, the ``test_mode`` bypass of the core logic reset removed. The logic leaves reset two
+    ``clk_core`` edges after ``rst_n`` instead of at once, and in those edges every input reaches it
+    through synchronizers that ``rst_n`` also clears, so it sees nothing but idle inputs.
+  * 2, ``write_side_up`` of the pair FIFO held at 1. The flag matters only when one side of the
+    FIFO is reset alone, and both sides are reset only by ``rst_n`` and so always together.
+  * 7, bank 1 read by a larger window in the cycle of a ring write to that bank. The read loads a
+    wrong operand, and the retry in the next cycle overwrites it before the set is marked ready.
+  * 27, ``head_stable`` of the port 1 sorting queue without reset. The flag only gates the release
+    of a head, and it differs only until the first ``clk_core`` edge after a reset, when the queue
+    cannot hold a head yet.
+  * 30, ``joined`` of the window former inverted. It is read only for two singles in consecutive
+    stages of the window former. The merge passes a single every second cycle at most, and the
+    former stalls only on a full descriptor or pair queue. Scoring keeps up with windows that
+    close at that rate, so two singles never reach consecutive stages.
 * Only the passing case of MBIST is simulated. A stuck bit needs a force inside the chip, which
   the testbench does not do, so the fail flags and the fail bit of each macro are checked by no
   simulation.

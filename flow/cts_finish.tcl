@@ -40,7 +40,7 @@ proc mean_arrival {pins} {
 
 proc hang_buffer {name x y loads} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -271,14 +271,14 @@ for {set step 0} {$step < 12} {incr step} {
     if {$early < 0.1} {
       continue
     }
-    set branch_buffer [$block findInst clk_sys_$branch]
+    set branch_buffer [$block findInst clk_sys_${branch}_buffer]
     set input [$branch_buffer findITerm A]
     set feed [$input getNet]
     set cell [expr {$early > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clk_sys_${branch}_delay_$step]
     $delay setLocation {*}[$branch_buffer getLocation]
     $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_sys_${branch}_delay_$step]
+    set net [odb::dbNet_create $block clk_sys_${branch}_delayed_$step]
     $net setSigType CLOCK
     $input disconnect
     [$delay findITerm A] connect $feed
@@ -306,7 +306,49 @@ dict for {branch pins} $branches {
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# rebuffer chains
+# Setup repair can string dozens of small buffers along one side path and
+# then fail on it (one chain of 53 cost 1.9 ns in config_regs). Every
+# rebuffer that drives or is driven by another is taken out, and those
+# paths are repaired again by sizing alone, ahead of hold repair.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver ""
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL"} {
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+  }
+  set loads {}
+  set output [[$inst findITerm X] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[string match *rebuffer* $driver] || ([llength $loads] == 1 && [string match *rebuffer* [lindex $loads 0]])} {
+    lappend chained [sta::find_instance [$inst getName]]
+  }
+}
+utl::info FLW 925 "[llength $chained] chained rebuffers removed"
+
+# remove_buffers with no argument strips every buffer, the clock tree too
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -match_cell_footprint
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

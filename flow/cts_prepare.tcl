@@ -56,17 +56,17 @@ set places [dict create \
   north [list $spine_x [expr {$centre_y + $reach}]] \
   east [list [expr {$spine_x + $reach}] $centre_y]]
 dict for {name place} $places {
-  set inst [odb::dbInst_create $block $buffer clk_sys_$name]
+  set inst [odb::dbInst_create $block $buffer clk_sys_${name}_buffer]
   $inst setLocation {*}$place
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_sys_$name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
 }
-[[$block findInst clk_sys_trunk] findITerm A] connect $pad_net
-[[$block findInst clk_sys_centre] findITerm A] connect [$block findNet clk_sys_trunk]
+[[$block findInst clk_sys_trunk_buffer] findITerm A] connect $pad_net
+[[$block findInst clk_sys_centre_buffer] findITerm A] connect [$block findNet clk_sys_trunk]
 foreach branch {west north east} {
-  [[$block findInst clk_sys_$branch] findITerm A] connect [$block findNet clk_sys_centre]
+  [[$block findInst clk_sys_${branch}_buffer] findITerm A] connect [$block findNet clk_sys_centre]
 }
 
 # each register goes to the nearest branch

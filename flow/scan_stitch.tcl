@@ -221,7 +221,7 @@ while {[llength $loads] > 8} {
   set next {}
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
     set name "scan_enable_${level}_[expr {$first / 8}]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm X] connect $net
     set x 0

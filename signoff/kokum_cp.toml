@@ -1,9 +1,13 @@
 include = "signoff/kokum_cp.limits.toml"
 design = "design.json"
 
+# the database that is judged; an earlier stage can be named with -D stage=4_cts
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/kokum_cp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/kokum_cp/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/kokum_cp/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/kokum_cp/base/6_final.gds"
 
 # the kit's corners, with the pad cells' Liberty at the same core supply

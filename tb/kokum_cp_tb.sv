@@ -988,6 +988,7 @@ module kokum_cp_tb;
     sort_expiry_phase();
     lone_burst_phase();
     late_single_phase();
+    half_range_phase();
     check_counters("late single counters");
   endtask
 
@@ -1059,6 +1060,24 @@ module kokum_cp_tb;
       traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 70));
       commit();
       settle("late single");
+    end
+  endtask
+
+  // A single half the time range after the opener of an open window reads as earlier under the
+  // signed rule, so it joins that window although the window's second single lies between them.
+  // The first pair then leaves as a record of a three-single window.
+  task automatic half_range_phase();
+    for (int w = 0; w < 2; w++) begin
+      longint raw = traffic.clock_ticks;
+      void'(traffic.add_single(raw, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+      void'(traffic.add_single(raw + 5, traffic.crystal_in($urandom_range(127, 8)), 9'd210, 0));
+      void'(traffic.add_single(raw + 64'h80_0002, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 0));
+      traffic.clock_ticks = raw + 64'h80_0002 + 100000;
+      traffic.launch();
+      // 40 clk_sys put the third single about 110 clk_core behind, well inside IDLE_TIMEOUT
+      traffic.items[0].insert(2, traffic.gap_item(ITEM_IDLE, 40));
+      commit();
+      settle("half range");
     end
   endtask
 

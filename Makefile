@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts route final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -21,6 +21,7 @@ floorplan: $(STAMPS)/floorplan.done
 globalplace: $(STAMPS)/globalplace.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
@@ -55,8 +56,11 @@ $(STAMPS)/place.inputs: $(STAMPS)/globalplace.done FORCE
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/backend.mk $(wildcard flow/cts*.tcl),# synthesis# floorplan# placement# clock tree)
 
-$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/backend.mk $(wildcard flow/route*.tcl),# synthesis# floorplan# placement# clock tree# routing)
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/backend.mk flow/route_prepare.tcl flow/route_antennas.tcl,# synthesis# floorplan# placement# clock tree# routing)
+
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl,# synthesis# floorplan# placement# clock tree# routing)
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# finishing)
@@ -86,8 +90,14 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	touch $@
 
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing starts from the global route, whose settings are judged
+# on their own first.
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs

@@ -3,3 +3,7 @@
 # hold no decap, whose Metal1 breaks M1.b beside some wires.
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# Repair buffers of the tree and global route, and the fillers, reach the
+# supplies only through this.
+global_connect

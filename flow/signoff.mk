@@ -1,8 +1,4 @@
-.PHONY: grt gds signoff handoff
-
-# global route alone, to judge settings before detailed routing
-grt: $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt
+.PHONY: gds signoff handoff
 
 # seal ring and stream
 # The seal ring is drawn by the kit's own generator over the whole die and

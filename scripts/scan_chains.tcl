@@ -75,6 +75,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set mux [[ord::get_db_block] findInst $end]
   set mux_net [[$mux findITerm X] getNet]
+
+  # repair may buffer the mux output on its way to the pad
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set mux_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
   if {[$mux_net getName] ne [[pad_pin_net "pair_data\[$chain\]" c2p] getName]} {
     puts "chain $chain: u_scan_mux$chain does not drive the pair_data\[$chain\] pad"
     set failed 1

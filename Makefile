@@ -30,7 +30,7 @@ final: $(STAMPS)/final.done
 # newer date alone. Each stamp holds one hash of the stage's files, of the
 # settings up to its own section of config.mk and of the previous stage's
 # results, and the file is rewritten only when that hash changes.
-settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|finishing)$$/ { section = $$0 } \
+settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|detailed routing|finishing)$$/ { section = $$0 } \
   section == "" || index("$(1)", section) { print }' flow/config.mk
 
 define stamp
@@ -60,10 +60,10 @@ $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/backend.mk flow/route_prepare.tcl flow/route_antennas.tcl,# synthesis# floorplan# placement# clock tree# routing)
 
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
-	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl,# synthesis# floorplan# placement# clock tree# routing)
+	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl flow/route_repair.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# finishing)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# finishing)
 
 # stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs

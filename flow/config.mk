@@ -98,3 +98,10 @@ export CTS_BUF_DISTANCE = 100
 
 # clock tree, routing and finishing settings
 -include $(FLOW_DIR)/backend.mk
+
+# detailed routing
+# Fillers fill the rows before detailed routing, so the flow's own antenna
+# repair after it finds no room for diodes (DPL-0036). route_repair.tcl
+# takes the fillers out for each round and puts them back.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

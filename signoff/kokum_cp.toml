@@ -1,6 +1,9 @@
 include = "signoff/kokum_cp.limits.toml"
 design = "design.json"
 
+# a flat 77,000-instance chip on a 2.8 mm die takes longer than the tools' default time-outs allow
+patience = 3
+
 # the database that is judged; an earlier stage can be named with -D stage=4_cts
 [vars]
 stage = "6_final"

@@ -16,8 +16,14 @@ $(SEAL_RING): $(STAMPS)/final.done
 	  -rd height=$$(awk '/^DIEAREA/ { print $$8 / 1000 }' $(RESULTS)/6_final.def) \
 	  -rd output=$@
 
-$(RESULTS)/6_final.gds: $(STAMPS)/final.done $(SEAL_RING)
-	$(ORFS) do-gds SEAL_GDS=$(SEAL_RING)
+# The kit's SRAM layouts hold four empty cells, which the streamer counts as
+# errors unless they are named. Front-end fill and the metal fill outside
+# the core go into the streamed top cell (fill.py), since the flow's own fill
+# covers the core's metal only.
+$(RESULTS)/6_final.gds: $(STAMPS)/final.done $(SEAL_RING) flow/fill.py
+	$(ORFS) do-gds SEAL_GDS=$(SEAL_RING) GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*'
+	klayout -b -r flow/fill.py -rd input=$@ -rd output=$@.filled
+	mv $@.filled $@
 
 gds: $(RESULTS)/6_final.gds
 

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts grt route final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -23,6 +23,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # input stamps
@@ -62,8 +63,11 @@ $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl flow/route_repair.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
 
-$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# finishing)
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
+
+$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# finishing)
 
 # stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -100,8 +104,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO on the routed database
+# Sign-off's own extraction of the routed database drives the repair, so
+# that the repair and sign-off read the same parasitics. The ECO ends with
+# the fillers and the metal fill, in place of the flow's fill step.
+ECO_PARASITICS = build/eco/parasitics
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	signoff run signoff/kokum_cp.toml --only parasitics -D stage=5_route --out $(ECO_PARASITICS)
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	test -f $(RESULTS)/6_1_fill.odb
+	touch $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
-	$(ORFS) do-finish
+	$(ORFS) do-6_final.sdc do-6_report elapsed
 	touch $@
 
 # continuous integration

@@ -22,8 +22,8 @@ $(SEAL_RING): $(STAMPS)/final.done
 # covers the core's metal only.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.done $(SEAL_RING) flow/fill.py
 	$(ORFS) do-gds SEAL_GDS=$(SEAL_RING) GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*'
-	klayout -b -r flow/fill.py -rd input=$@ -rd output=$@.filled
-	mv $@.filled $@
+	klayout -b -r flow/fill.py -rd input=$@ -rd output=$(RESULTS)/6_final_filled.gds
+	mv $(RESULTS)/6_final_filled.gds $@
 
 gds: $(RESULTS)/6_final.gds
 

@@ -33,9 +33,13 @@ gds: $(RESULTS)/6_final.gds
 SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
   check-close-loop check-mbist-drop
 
+# The checks run whatever the command's verdict, and the target fails if
+# either the command or any check failed.
 signoff: gds
-	signoff run signoff/kokum_cp.toml --out build/signoff/kokum_cp
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) ir-map
+	@status=0; \
+	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) --record --out build/signoff/kokum_cp || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) ir-map test-checks || status=1; \
+	exit $$status
 
 # hand-off views
 # Each Liberty view is written in a session of its own, because with several

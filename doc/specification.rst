@@ -30,6 +30,15 @@ shortening any run.
 What is seen at the pins and registers, with the word formats and the effect of each reset, is
 specified in the document Kokum-CP Interface.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ed9ecee, the last commit that changed ``rtl/``, with the core and die
+of section Die and core: a core of 1,729 x 2,045 um at (535.68, 378.0) um, sized for a core
+utilization of 53%, in a die of 2,800 x 2,800 um. From here on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. The first whole sign-off run on the
+frozen RTL is run r007.
+
 Clocks, resets and modes
 ========================
 
@@ -663,6 +672,45 @@ kit's slow Liberty and ``func.sdc``: WNS -0.110 ns, TNS -1.50 ns, the worst path
 record builder's crystal store. Clock trees and global routing exist only on the older view
 (run r004, see Clock trees); detailed routing and extracted timing have not been run.
 
+Routed timing
+-------------
+
+Run r007 (commit 8364af0) is the first whole sign-off run, on the routed database after the ECO,
+with the sign-off command's extraction and 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Modes
+     - Corner
+     - Worst
+     - Endpoints missing
+   * - setup
+     - func, mbist
+     - slow
+     - -1.720 ns (TNS -88.2 ns)
+     - 137 of 18,575
+   * - setup
+     - shift, capture
+     - slow
+     - -0.083 ns
+     - 2, from ``rst_n``
+   * - recovery
+     - shift, capture
+     - slow
+     - -0.281 ns
+     - 20, from ``rst_n``
+   * - hold
+     - all four
+     - fast
+     - -0.023 ns
+     - 2
+
+The routed database before the ECO read -0.74 ns of setup in func at the slow corner (run r006,
+sign-off slack check on ``5_route``). The ECO made it worse: buffers that its repair inserted were
+timed without their wires (see run r007), and the worst paths run through them.
+
 IR drop
 -------
 
@@ -672,6 +720,14 @@ rail, at the virus load itself, which is what the sign-off command measures and 
 limits state. The design is flat, so the whole budget belongs to this one level. The virus load
 is the workload run of the testbench: both ports at line rate, eight-single windows, an all-accept
 map and the split policy.
+
+On the first grid, run r007 read a worst static drop of 15.3 mV (1.27%) on VDD and 9.2 mV (0.76%)
+on VSS, fed from the five core supply pads of each rail, at the virus load's activity over its
+steady interval. Both are within 1.6%, so the first grid stands and no grid fix was designed; its
+map is kept as the "before" map (run r007). The pads' own current is left out. The drop local to the macro under MBIST was estimated by
+``make check-mbist-drop`` in run r007 from the typical-corner Liberty power of one macro at
+140 MHz over that macro alone: at most 0.149 mV on VDD and 0.135 mV on VSS (0.012%), at the lane 2
+map copy, on top of whatever the rest of the chip draws during MBIST.
 
 MBIST tests one macro at a time, so its total power stays below the virus load's. The drop local
 to the macro under test is not covered by the virus-load analysis and is estimated separately.
@@ -726,6 +782,10 @@ spare.
    * - placed cells
      - 70,423, of which 70,061 core cells
      - measured, run r003
+   * - utilization of the final database
+     - 55.2% (78,123 standard cells of 1,250,751 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+       over 3,535,689 um\ :sup:`2`)
+     - measured, run r007
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.
@@ -861,7 +921,10 @@ Metal5, so over the macros straps and signals share Metal5.
 In the scoring channel the Metal5 straps are kept sparse, because the crossbar and lane wiring
 needs those tracks. The channel is fed instead by a denser TopMetal1 pitch with via stacks down to
 Metal1. The first grid is analysed at the virus load, and its fix is designed from that IR map.
-Both maps are kept with the run records.
+Both maps are kept with the run records. Run r007 analysed the first grid and found it within the
+limit on both rails (see IR drop), so no fix was designed; its maps are the "before" maps of run
+r007. The worst VDD point lies at (1,772, 1,048) um, in the logic of row R2's east half beside the
+spine, and the window channel reads a larger drop than the scoring channel.
 
 Clock trees
 ===========
@@ -930,6 +993,17 @@ The clock wires are balanced before global routing, where the flow estimates the
 about four times that of Metal4 and Metal5, so the advance and the skew move once the wires are
 routed. Extracted figures come only from a routed run.
 
+Run r007 rebuilt the trees on the kit's Liberty. At the tree (slow corner, estimated parasitics)
+the ungated ``clk_core`` registers sat at 3.196 ns, the SRAM clock pins within 0.21 ns of their
+targets, and the ``clk_sys`` branches at 2.809 to 3.257 ns (west, 701 registers), 2.795 to
+3.150 ns (north, 262) and 3.106 to 3.233 ns (east, 101): insertion 2.795 to 3.257 ns and skew
+0.462 ns. On the final database with the sign-off command's extraction, ``check-clk-sys`` read
+``clk_sys`` at 2.429 to 3.058 ns over 1,064 sinks, a skew of 0.628 ns, which misses the limit
+of 0.6 ns. The three latest sinks are scan lock-up latches (3.058, 2.810 and 2.803 ns); the
+flip-flops alone span 2.429 to 2.798 ns, 0.369 ns. The sign-off clock check found two
+``clk_core`` register clock pins in lane 1 with a slew of 204.5 ps at the typical corner, over
+the 150 ps limit.
+
 Test
 ====
 
@@ -952,7 +1026,8 @@ because the kit's scan flops time their scan input whatever the scan enable is, 
 started on ``clk_core`` would put a pad input into a 7.142 ns path.
 
 Run r003 stitched eight chains of 1,083 to 1,084 flops, a spread of 0.1%, with eight lock-up
-latches. The reset synchronizer stages take ``rst_n`` in ``test_mode`` (see Resets), so shift
+latches. On the final netlist of run r007 the chains are the same, and ``check-scan`` shifted 256
+bits through each chain with no mismatch. The reset synchronizer stages take ``rst_n`` in ``test_mode`` (see Resets), so shift
 cannot reset them.
 
 MBIST

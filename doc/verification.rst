@@ -160,11 +160,19 @@ and 5% OCV, port budgets, slew, capacitance and fanout, placement, routing, ante
 grid, static IR drop, DRC and LVS against the locked limits. The project writes no copy or test of
 these checks.
 
+Coverage
+--------
+
+The command measures line and branch coverage of the RTL over every testbench run. The run of
+``make ci`` on a clean clone of commit 8364af0 read 99.3% of lines and 96.7% of branches, against
+the bar of 90% for each. Coverage runs in CI on every commit.
+
 Mutants
 -------
 
-The command seeds mutants into the RTL and runs the testbench against each. Results on the RTL at
-commit 76ec7f2:
+The command seeds mutants into the RTL and runs the testbench against each. Results of ``make ci``
+on a clean clone of commit 8364af0 (the RTL of the freeze, commit ed9ecee, with the bench of commit
+23ac0fc):
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +186,7 @@ commit 76ec7f2:
      - 85%
      - not met, listed as pending
    * - control logic
-     - 16 of 20 (80%)
+     - 17 of 20 (85%)
      - 70%
      - met
 
@@ -246,7 +254,8 @@ CI runs ``make ci``, which is what the CI job calls. It runs ``signoff run --onl
 lock,design,bench,coverage,mutants``, the flow through global placement with its checks (which fail
 on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), ``signoff run --early`` on the globally placed database, and the floorplan and scan
-settings check with its test on a bad settings file. It takes 19 minutes from a clean clone.
+settings check with its test on a bad settings file. It took 16 minutes on a clean clone of commit
+8364af0.
 
 ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full command and the
 other check scripts: scan shift, netlist MBIST, four-state reset, ``clk_sys`` insertion,
@@ -256,9 +265,22 @@ these scripts on bad inputs, each of which they must reject. A script that canno
 Not covered
 ===========
 
-* The flow has reached detailed placement (run r003). The clock tree, routing and every layout
-  check of the sign-off command have not run, and ``make signoff`` has not run to GDS, so the
-  check scripts of ``make signoff`` have no final netlist or routed database yet.
+* The first whole sign-off run (run r007) and the check scripts of ``make signoff`` ran on the
+  final database after the ECO. Its timing, electrical and clock-slew misses, listed in the
+  sign-off pending list, are not closed. The final netlist is simulated (scan shift, MBIST and
+  the sign-off command's gate-level runs) without cell or wire delays only.
+* The RTL comparison of the whole run r007 failed on sixteen pair-FIFO bits, through three
+  registers that synthesis tied to a constant or removed. They are listed as retimed registers in
+  the sign-off configuration since. A run of that check alone on the same database then passed,
+  with 24 of 28,267 compare points resting on 20,000 random cycles rather than a proof, and six
+  of the pair-FIFO bits behind those registers never changed in the random cycles. The whole run
+  has not been repeated with the list.
+* ``check-clk-sys`` fails on the final database of run r007 (skew 0.628 ns against 0.6 ns, the
+  latest sinks being the scan lock-up latches), so its bad-input test, which expects the same
+  failure message, tells nothing in that run.
+* The bad-input case of the scan shift check could not be built on the final database at first:
+  the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
+  on the pad's net. It now follows buffers and delay cells, as the chain tracer does.
 * Mutants over all modules miss their bar (83.3% against 85%). None of the five survivors can be
   told from the design at the pins, so no test can catch them:
 
@@ -276,9 +298,19 @@ Not covered
     stages of the window former. The merge passes a single every second cycle at most, and the
     former stalls only on a full descriptor or pair queue. Scoring keeps up with windows that
     close at that rate, so two singles never reach consecutive stages.
-* Only the passing case of MBIST is simulated. A stuck bit needs a force inside the chip, which
-  the testbench does not do, so the fail flags and the fail bit of each macro are checked by no
-  simulation.
+* The testbench simulates only the passing case of MBIST. A stuck bit needs a force inside the
+  chip, which the testbench does not do. The fail path is simulated only by the bad-input test of
+  the netlist MBIST script (``make test-checks``), which sticks one BIST data bit of ring bank 2 in
+  the final netlist and expects fail bit 3 alone; the fail bits of the other macros are checked by
+  no simulation.
+* Three mutants of the control set survive (17 of 20 caught, above the bar of 70%), and have not
+  been analysed or given a better test:
+
+  * 98, in ``u_pair_transmitter``: bit 1 of the beat count as loaded when a record starts.
+  * 101, in ``u_mbist_engine``: the read strobe to the macros held low. The testbench's MBIST run
+    then still passes, since it has no failing bit to find (see above).
+  * 102, in ``u_calibration``: the port served last inverted, which changes only the order in
+    which the two FIFOs are served.
 * The 12-cycle worst case of a two-single window needs a bank conflict, a pending host map access
   and a response in the same window. The latency run measured 9 cycles, and the worst case rests on
   the analysis in Kokum-CP Specification.

@@ -114,3 +114,19 @@ iterations to 0 violations, and the antenna rounds went as follows:
 
 Detailed routing with its three antenna rounds took 59 minutes. Wire length is 4.65 m, of which
 Metal2 1.09 m, Metal3 1.52 m, Metal4 1.34 m and Metal5 0.71 m, with 527,277 vias.
+
+Sign-off timing of the routed database
+--------------------------------------
+
+The sign-off command's parasitics and timing checks (``--only``, ``-D stage=5_route``) on this
+routed database, before any ECO:
+
+.. code-block:: text
+
+   setup, func, slow corner   -0.7375 ns, 148 endpoints, TNS -35.6 ns
+   hold, fast corner          +0.058 ns
+   electrical                 slew at the SRAM A_BIST_EN pins up to 2.8 ns; 111 fF on an
+                              A_DOUT pin against 64 fF; slow A_DIN edges
+   clock slew                 5 register clock pins over 150 ps at the typical corner
+
+These misses are what the ECO stage of run r007 was written for.

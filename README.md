@@ -8,37 +8,65 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placed design, run r005](runs/placement_r005.png)
+![routed chip, run r007](runs/routing_r007.png)
 
-The design is **not signed off**. The figures below come from the runs named in the last
-column; the run records are in `runs/`.
+The design is **not signed off**. The first whole sign-off run (r007, commit 8364af0) fails:
+setup, hold and recovery slack, slew and capacitance, clock slew, the signal-layer limit at the bond pads, the RTL comparison (since settled, see below) and DRC fail, and the mutant bar is open. At 19:30 the run's front-end DRC deck had been running for 80 minutes and had not ended, so the run's last line was not yet printed. The run started with only the mutant row in
+`signoff/pending`; every miss it found has been listed there since, with its figure. The figures below come from
+the runs named in the last column; the run records are in `runs/`.
+
+The RTL is frozen at commit ed9ecee (see RTL freeze below).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | bench `workload`, commit 15a4c5b |
-| singles lost under the virus load | 0 | 0 | bench `workload`, commit 15a4c5b |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | bench `latency`, commit 15a4c5b |
-| RTL line and branch coverage | at least 90% | passed | sign-off coverage, commit 15a4c5b |
-| mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 80% (16 of 20) | sign-off mutants, commit 1b5d727 |
-| clk_core setup at the slow corner after placement | WNS at least -0.36 ns | -0.110 ns (TNS -1.50 ns), kit's Liberty | r005 |
-| clk_sys setup at the slow corner after placement | met | +4.92 ns | r003 |
-| core utilization | 53% | 50.5% after placement, 52.9% projected after the tree | r003 |
-| scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops | r003 |
-| setup and hold at the slow and fast corners | met | after global route: 8 scan steps at -1.15 ns (constraint fixed since), hold -0.047 ns; not routed | r004 |
-| global route overflow / antenna violations | 0 / 0 | 0 / 0 | r004 |
-| static IR drop per rail at the virus load | 1.6% (2% at 1.25 times the load) | not yet run | |
-| clk_sys insertion / skew from its pad | 3.5 ns / 0.6 ns | 2.12-2.57 ns / 0.44 ns at global route, estimated parasitics | r004 |
-| DRC and LVS | clean | not yet run | |
+| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | r007 sign-off bench |
+| singles lost under the virus load | 0 | 0 | r007 sign-off bench |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | r007 sign-off bench |
+| RTL line and branch coverage | at least 90% | 99.3% / 96.7% | r007 sign-off coverage |
+| mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 85% (17 of 20) | r007 sign-off mutants |
+| setup, func and mbist, slow corner | met | -1.720 ns, 137 of 18,575 endpoints (TNS -88.2 ns) | r007 sign-off slack |
+| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns (2 endpoints), recovery -0.281 ns (20 endpoints) | r007 sign-off slack |
+| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | r007 sign-off slack |
+| slew and capacitance limits | met | 47 pins over in slew (worst 2.87 ns at an SRAM BIST address pin), 10 over in capacitance (worst 410 fF against 300) | r007 sign-off electrical |
+| clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | r007 sign-off clocks |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns (missed; the latest sinks are scan lock-up latches, the flip-flops alone span 0.369 ns) | r007 check-clk-sys |
+| core utilization | 53% | 55.2% (cells 1,250,751 um2 and macros 701,752 um2 over 3,535,689 um2), within the 3-point tolerance | r007 check-utilization |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | r007 sign-off ir |
+| scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops; shift simulation passed on all eight | r003; r007 check-scan |
+| MBIST of every macro, final netlist | done, no fail bit | done after 150.9 us, no fail bit (all eight macros) | r007 check-mbist-netlist |
+| DRC | clean | M2.b 1,288 and NW.b1 260 where macro rows R2 and R3 abut; Pad.fR 835 (recommended rule); metal density below the minimum on Metal2 to Metal5; front-end deck not ended at 19:30 | r007 sign-off drc |
+| LVS | clean | clean (25 of 25 items) | r007 sign-off lvs |
+| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | r007 |
+| signal layers | Metal1 to Metal5 | 57 pad nets on TopMetal2 at their bond pads | r007 sign-off routing |
+| `make signoff` from a clean checkout | one session | not finished at 19:30: synthesis to GDS took 3 h 19 min (14:21 to 17:40), and the sign-off command has run since | r007 |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit, the testbench and reference model (eleven runs, all passing on
-the RTL), coverage, the floorplan and power grid of the plan, scan insertion and stitching,
-placement with clk_core met after placement, clock trees and global routing without overflow.
-Open: the mutant bar (25 of 30 caught, listed in `signoff/pending`), detailed routing, fill,
-the GDS with its seal ring, the whole sign-off run in every mode, static IR drop, DRC and LVS,
-and the project's checks that need the final database. The clock trees and global route of r004 were made before the
-flow moved to the kit's Liberty (r005) and have not been rerun. The RTL is not frozen.
+Closed: the RTL of every unit and its freeze, the testbench and reference model, coverage, the
+floorplan and power grid of the plan, scan insertion and stitching, clock trees built as the plan
+says, global and detailed routing with antenna repair, fill cells, metal fill, the seal ring and the GDS, a whole
+sign-off run in all four modes at the slow and fast corners with the virus load as the power
+workload, static IR drop on the first grid, LVS, and runs of the project's own checks on the final
+database (all pass but the `clk_sys` skew).
+
+Open, each with its figure in `signoff/pending`: setup, hold and recovery slack, slew and
+capacitance, clock slew at two register pins, `clk_sys` skew, the mutant bar, and the
+signal-layer limit at the bond pads, which the specification's limit states more strictly than
+the requirement (see `signoff/pending`). The whole run also failed the RTL comparison on sixteen
+pair-FIFO bits, through three registers that synthesis tied to a constant or removed; with those
+listed as retimed in the sign-off configuration, the comparison alone passed on the same database
+(run r007), and the whole run has not been repeated.
+DRC finds Metal2 spacing and NWell spacing errors where the back-to-back macro rows R2 and R3 abut
+(the plan's floorplan), pad metal exit lengths, and metal density under the minimum.
+The timing and electrical misses come from the ECO on the routed database, which timed the nets
+that it created without their wires (run r007); the fix is described there and has not run yet.
+
+## RTL freeze
+
+The RTL is frozen at commit ed9ecee, the last commit that changed `rtl/`. The core is 1,729 x
+2,045 um at (535.68, 378.0) um, the outline that a core utilization of 53% gives (Kokum-CP
+Specification, section Die and core), and the die is 2,800 x 2,800 um (7.84 mm2). From here on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Layout of the repository
 
@@ -68,5 +96,14 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database and the
-floorplan and scan settings check. `make signoff` rebuilds the chip from a clean checkout to GDS
-and runs the whole sign-off and the project's own checks; it takes hours.
+floorplan and scan settings check. It took 16 minutes on a clean clone of commit 8364af0.
+
+    make signoff NUM_CORES=12
+
+rebuilds the chip from a clean checkout to GDS (synthesis, floorplan, scan, placement, clock
+trees, global and detailed routing, the ECO on the routed database, the final report, the seal
+ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
+own check scripts and their bad-input tests (`make test-checks`), and fails if the command or any
+script failed. In run r007 the build to GDS took 3 h 19 min on twelve threads, and the sign-off
+command over 1 h 50 min more, most of it in DRC. Each stage runs again only when the content of
+its inputs changes; `build/` may be a link to a folder outside the checkout.

@@ -275,6 +275,10 @@ Not covered
   with 24 of 28,267 compare points resting on 20,000 random cycles rather than a proof, and six
   of the pair-FIFO bits behind those registers never changed in the random cycles. The whole run
   has not been repeated with the list.
+* The sign-off command reads the macros and pad cells as black boxes in DRC. The deck's raw
+  markers where the macros of rows R2 and R3 meet (1,288 M2.b, 258 NW.b1) and where each bond pad
+  meets its I/O cell (835 Pad.fR) are therefore counted by no check, and whether the R2/R3 markers
+  are errors of the merged layout has not been judged (run r007).
 * ``check-clk-sys`` fails on the final database of run r007 (skew 0.628 ns against 0.6 ns, the
   latest sinks being the scan lock-up latches), so its bad-input test, which expects the same
   failure message, tells nothing in that run.

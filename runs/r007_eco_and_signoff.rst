@@ -40,11 +40,11 @@ Stage times
    * - final report, seal ring, GDS and fill
      - 8 min
    * - sign-off command
-     - started 17:40; not ended at 19:30, in its front-end DRC deck
+     - 2 h 39 min (17:40 to 20:19), bound by DRC
    * - own check scripts and their bad-input tests
-     - not yet run by ``make signoff``; run beside it, 9 min for the scripts and 9 min for their bad-input tests
+     - 16 min (20:19 to 20:35)
    * - ``make signoff`` in all
-     - 3 h 19 min to the start of the sign-off command (14:21 to 17:40)
+     - 6 h 14 min (14:21 to 20:35), exit status 2 for the command's FAIL and ``check-clk-sys``
 
 ECO on the routed database
 --------------------------
@@ -74,7 +74,14 @@ antenna rounds (33, 3, then 0 nets) left no antenna violation and no routing vio
 Sign-off
 --------
 
-The run fails. At 19:30 its front-end DRC deck had been running for 80 minutes and its last line was not yet printed. Its checks so far:
+The run ended in **SIGNOFF FAIL**:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kokum_cp (not signed off): 22 passed; failed: rtl, routing, drc, slack, clocks,
+   electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Its checks:
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +116,27 @@ The run fails. At 19:30 its front-end DRC deck had been running for 80 minutes a
      - 25 of 30 (83.3%), control 17 of 20 (85%)
    * - drc
      - fail
-     - M2.b 1,288 and NW.b1 260, where macro rows R2 and R3 abut west of the spine (258) and at
-       two R4 macro corners by the spine (2); Pad.fR, a recommended rule, 835 at the pads; global
-       density below 35% on Metal2 to Metal4 (M2.j to M4.j) and 42 windows of 800 um under 25% on
-       Metal2 to Metal5 (M2Fil.h to M5Fil.h); the front-end deck had not ended
-   * - goals, record, levels, faults
-     - not yet printed
-     -
+     - 47 violations: global density below 35% on Metal2, Metal3 and Metal4 (3), 800 um windows
+       under 25% coverage on Metal2 to Metal5 (11, 15, 12 and 4), NW.b1 at two R4 macro corners by
+       the spine (2)
+   * - goals
+     - pass
+     - throughput 33.33 singles/us, 0 lost, two-single latency 9 cycles
+   * - levels, faults, record, frozen, rebuilt
+     - not applicable
+     - ``--record`` wrote 19 figures to ``runs/signoff.csv``: power 142.6 mW at the virus load,
+       die 7.84 mm\ :sup:`2`, wire 4.67 m
+
+The DRC deck's raw markers also hold 1,288 Metal2 spacing (M2.b) and 258 NWell spacing (NW.b1)
+markers along y = 1,054.04 um, where the macros of the back-to-back rows R2 and R3 meet west of
+the spine, and 835 pad metal exit markers (Pad.fR, recommended) where each bond pad meets its I/O
+cell. The sign-off command reads macros and pads as black boxes and did not count them:
+
+.. code-block:: text
+
+   note: not counted: 835 markers inside black boxes, where a bond pad meets its I/O cell
+
+Whether the R2/R3 markers are errors of the merged layout has not been judged.
 
 The ``rtl`` miss comes from three registers that synthesis tied to a constant or removed: bit 0 of
 each of the two small records, which is written only with 1 and has no reset, and bit 0 of the
@@ -134,7 +155,8 @@ Own check scripts
 -----------------
 
 Run on the final database (``make -k`` of the scripts with ``CHECK_DIR=build/checks_early``, while
-the sign-off command was still in its DRC), and again by ``make signoff`` itself:
+the sign-off command was still in its DRC), and again by ``make signoff`` itself after the command,
+with the same results:
 
 .. code-block:: text
 

@@ -5,4 +5,4 @@ r003,2026-12-20,1b5d727,detailed placement,0.001,0,-0.107,,,1729x2045,50.5,70423
 r004,2026-12-20,5d15db2,global route,-0.20 after tree; only 8 scan steps after global route,,-0.047,0,,1729x2045,,,clock tree and global route on the 08:36 placement; kit Liberty in one-corner sessions; detailed route not completed
 r005,2026-12-20,see git log,detailed placement,-0.110,-1.50,,,,1729x2045,50.5,,flow repairs with the kit's Liberty; WNS read with the kit's Liberty and func.sdc
 r006,2026-12-20,334de22,detailed route,-0.738,-35.6,0.058,0,0,1729x2045,54.4,,utilization after the tree; first routed database; rebuffer chains removed after the tree; antenna rounds 18-1-1-0; figures from a sign-off timing run on 5_route; ECO not yet run
-r007,2026-12-20,8364af0,ECO and sign-off,-1.720,-88.17,-0.023,0,fail,1729x2045,55.2,78123,first whole sign-off run in all four modes; ECO timed its new nets without wires; IR VDD 1.27% VSS 0.76%; LVS clean; DRC M2.b and NW.b1 at the R2/R3 abutment
+r007,2026-12-20,8364af0,ECO and sign-off,-1.720,-88.17,-0.023,0,47,1729x2045,55.2,78123,first whole sign-off run in all four modes: SIGNOFF FAIL; ECO timed its new nets without wires; IR VDD 1.27% VSS 0.76%; LVS clean; DRC 45 density and 2 NW.b1; power 142.6 mW; make signoff 6 h 14 min

@@ -10,10 +10,12 @@ scan, and is implemented flat as the level `kokum_cp`.
 
 ![routed chip, run r007](runs/routing_r007.png)
 
-The design is **not signed off**. The first whole sign-off run (r007, commit 8364af0) fails:
-setup, hold and recovery slack, slew and capacitance, clock slew, the signal-layer limit at the bond pads, the RTL comparison (since settled, see below) and DRC fail, and the mutant bar is open. At 19:30 the run's front-end DRC deck had been running for 80 minutes and had not ended, so the run's last line was not yet printed. The run started with only the mutant row in
-`signoff/pending`; every miss it found has been listed there since, with its figure. The figures below come from
-the runs named in the last column; the run records are in `runs/`.
+The design is **not signed off**. The first whole sign-off run (r007, commit 8364af0) ended in
+**SIGNOFF FAIL**: 22 checks passed; rtl, routing, drc, slack, clocks and electrical failed, and
+mutants is open. The run started with only the mutant row in `signoff/pending`. Every miss it
+found has been listed there since, with its figure, and the rtl miss has since been settled (see
+below). The figures below come from the runs named in the last column; the run records are in
+`runs/`.
 
 The RTL is frozen at commit ed9ecee (see RTL freeze below).
 
@@ -34,11 +36,11 @@ The RTL is frozen at commit ed9ecee (see RTL freeze below).
 | static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | r007 sign-off ir |
 | scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops; shift simulation passed on all eight | r003; r007 check-scan |
 | MBIST of every macro, final netlist | done, no fail bit | done after 150.9 us, no fail bit (all eight macros) | r007 check-mbist-netlist |
-| DRC | clean | M2.b 1,288 and NW.b1 260 where macro rows R2 and R3 abut; Pad.fR 835 (recommended rule); metal density below the minimum on Metal2 to Metal5; front-end deck not ended at 19:30 | r007 sign-off drc |
+| DRC | clean | 47: metal density under the minimum on Metal2 to Metal5 (45), NW.b1 at two R4 macro corners (2) | r007 sign-off drc |
 | LVS | clean | clean (25 of 25 items) | r007 sign-off lvs |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | r007 |
 | signal layers | Metal1 to Metal5 | 57 pad nets on TopMetal2 at their bond pads | r007 sign-off routing |
-| `make signoff` from a clean checkout | one session | not finished at 19:30: synthesis to GDS took 3 h 19 min (14:21 to 17:40), and the sign-off command has run since | r007 |
+| `make signoff` from a clean checkout | one session | 6 h 14 min on twelve threads: 3 h 19 min to GDS, 2 h 39 min of the sign-off command (its DRC alone 2 h 39 min), 16 min of own scripts and their bad-input tests | r007 |
 
 ## What is closed and what is open
 
@@ -56,8 +58,12 @@ the requirement (see `signoff/pending`). The whole run also failed the RTL compa
 pair-FIFO bits, through three registers that synthesis tied to a constant or removed; with those
 listed as retimed in the sign-off configuration, the comparison alone passed on the same database
 (run r007), and the whole run has not been repeated.
-DRC finds Metal2 spacing and NWell spacing errors where the back-to-back macro rows R2 and R3 abut
-(the plan's floorplan), pad metal exit lengths, and metal density under the minimum.
+DRC fails on metal density, which the fill leaves under the minimum on Metal2 to Metal5, and on
+NWell spacing at two macro corners. The deck's raw markers also hold 1,288 Metal2 spacing (M2.b)
+and 258 NWell spacing (NW.b1) markers where the macros of the back-to-back rows R2 and R3 meet,
+and 835 pad metal exit markers (Pad.fR, a recommended rule) where each bond pad meets its I/O
+cell. The sign-off command reads macros and pads as black boxes and does not count them. The
+project has not judged whether the R2/R3 markers are real errors of the merged layout.
 The timing and electrical misses come from the ECO on the routed database, which timed the nets
 that it created without their wires (run r007); the fix is described there and has not run yet.
 
@@ -79,7 +85,7 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift, netlist MBIST, four-state reset, clk_sys insertion, utilization, window-close loop, IR map, MBIST local drop, floorplan settings |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r007 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 
 ## Tools
@@ -105,5 +111,5 @@ trees, global and detailed routing, the ECO on the routed database, the final re
 ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
 own check scripts and their bad-input tests (`make test-checks`), and fails if the command or any
 script failed. In run r007 the build to GDS took 3 h 19 min on twelve threads, and the sign-off
-command over 1 h 50 min more, most of it in DRC. Each stage runs again only when the content of
+command 2 h 39 min more, bound by its DRC, and the own scripts with their bad-input tests 16 min: 6 h 14 min in all (run r007). Each stage runs again only when the content of
 its inputs changes; `build/` may be a link to a folder outside the checkout.

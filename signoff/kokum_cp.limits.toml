@@ -97,3 +97,8 @@ max = 0
 [[goal]]
 figure = "bench_two_single_latency_cycles"
 max = 12
+
+# square die at the frozen outline: 53% core utilization, 2,800 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 7840000

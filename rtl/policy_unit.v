@@ -57,7 +57,7 @@ module policy_unit #(
   reg [1:0] state;
   reg [7:0] used;
   reg split_mode;
-  reg [3:0] free_count;
+  reg [3:1] free_count;
 
   reg [GROUPS-1:0] winner_valid;
   reg [13*GROUPS-1:0] winner_magnitude;
@@ -87,6 +87,7 @@ module policy_unit #(
   reg [7:0] used_next;
 
   wire [2:0] window_size;
+  wire [3:0] window_free;
   wire [1:0] window_accepted;
   wire window_ready;
   wire record_free;
@@ -303,9 +304,11 @@ module policy_unit #(
 
   // round control
   // a round takes two cycles, one for the group winners and one for the best of them
-  // every round uses two free singles, so the count needs no look at the new mask
+  // every round uses two free singles, so the count needs no look at the new mask and bit 0 of
+  // the free count is never read and not kept
+  assign window_free = {1'b0, window_size} + 4'd1;
   assign record_free = ~record_valid | record_ready;
-  assign round_more = split_mode & (free_count >= 4'd4);
+  assign round_more = split_mode & (free_count[3:2] != 2'd0);
   assign finish = ((state == STATE_SELECT) & ~|winner_valid)
                 | ((state == STATE_SELECT) & record_free & ~round_more)
                 | ((state == STATE_IDLE) & window_ready & (window_accepted == 2'd0 || (window_accepted == 2'd2 && policy[1])));
@@ -328,7 +331,7 @@ module policy_unit #(
       case (state)
         STATE_IDLE: begin
           used <= 8'd0;
-          free_count <= {1'b0, window_size} + 4'd1;
+          free_count <= window_free[3:1];
           if (window_ready) begin
             if (window_accepted == 2'd2 && policy[1]) begin
               reject_pulse <= 1'b1;
@@ -347,7 +350,7 @@ module policy_unit #(
           end else if (record_free) begin
             record_valid <= 1'b1;
             used <= used_next;
-            free_count <= free_count - 4'd2;
+            free_count <= free_count - 3'd1;
             state <= round_more ? STATE_GROUP : STATE_IDLE;
           end
         end

@@ -48,12 +48,12 @@ module record_builder (
   // records waiting for the fifo
   reg response_full;
   reg [47:0] response_record;
-  reg [47:0] small_record [0:1];
+  reg [43:0] small_record [0:1];
   reg [7:0] small_record_stamp [0:1];
   reg small_head;
   reg [1:0] small_count;
   reg large_full;
-  reg [47:0] large_record;
+  reg [46:0] large_record;
 
   reg latency_sample_valid;
   reg [7:0] latency_sample;
@@ -130,7 +130,8 @@ module record_builder (
   assign serve_large = large_full & ~small_waiting & ~serve_response;
 
   assign fifo_write = serve_response | ((serve_small | serve_large) & can_write);
-  assign fifo_data = serve_response ? response_record : (serve_small ? small_record[small_head] : large_record);
+  // the constant bits of a record are not stored: bit 47 is 0, and a two-single record has size 1
+  assign fifo_data = serve_response ? response_record : (serve_small ? {1'b0, small_record[small_head], 3'd1} : {1'b0, large_record});
 
   assign response_ready = ~response_full;
   assign record_ready = ~large_full | serve_large;
@@ -185,11 +186,11 @@ module record_builder (
       response_record <= response;
     end
     if (small_push) begin
-      small_record[small_tail] <= {1'b0, small_crystal_a[15*small_tag +: 15], small_crystal_b[15*small_tag +: 15], small_difference, 3'd1};
+      small_record[small_tail] <= {small_crystal_a[15*small_tag +: 15], small_crystal_b[15*small_tag +: 15], small_difference};
       small_record_stamp[small_tail] <= small_stamp[8*small_tag +: 8];
     end
     if (record_valid && record_ready) begin
-      large_record <= {1'b0, large_first, large_second, large_difference, record_size};
+      large_record <= {large_first, large_second, large_difference, record_size};
     end
     latency_sample <= cycle_count - small_record_stamp[small_head];
   end

@@ -94,11 +94,6 @@ ports = ["scan_en"]
 stage = "layout"
 reason = "the scan flops and chains are inserted and stitched in the flow after synthesis, and scan_en reaches them only then"
 
-# registers that synthesis replaced by a constant or removed
-[[retimed]]
-registers = ["u_core.u_record_builder.small_record[0][0]", "u_core.u_record_builder.small_record[1][0]", "u_core.u_policy_unit.free_count[0]"]
-reason = "bit 0 of each small record is written only with 1 and has no reset, so synthesis ties it to 1; bit 0 of free_count is read by nothing, since only free_count >= 4 is used, so synthesis removes it"
-
 [[allow]]
 what = "latch"
 names = ["*lockup*"]

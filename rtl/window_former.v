@@ -194,6 +194,11 @@ module window_former (
   assign join_last = before_last || before_last_limit;
   assign joins = window_open && ((follows_decision && !joined) ? join_last : join_open);
 
+  // the merge leaves a free cycle after every single, so join_last should never decide
+  always @(posedge clock) begin
+    assert (!reset_n || !(decide && window_open && follows_decision && !joined && (join_last != join_open)));
+  end
+
   assign idle_expired = (idle_timeout != 16'd0) && (idle_count >= idle_timeout);
   assign idle_close = window_open && idle_expired && !arrived_valid && !compare_valid && !decide_valid && room;
   assign close = (decide && window_open && !joins) || idle_close;

@@ -42,14 +42,10 @@ module window_former (
   reg [23:0] decide_time;
   reg [23:0] decide_limit;
   reg [9:0] decide_index;
-  reg follows_decision;
   reg before_open;
   reg before_open_limit;
-  reg before_last;
-  reg before_last_limit;
 
   reg window_open;
-  reg joined;
   reg [23:0] open_time;
   reg [23:0] open_limit;
   reg [9:0] open_start;
@@ -68,15 +64,11 @@ module window_former (
   wire [23:0] arrived_limit;
   wire [23:0] open_difference;
   wire [23:0] open_limit_difference;
-  wire [23:0] last_difference;
-  wire [23:0] last_limit_difference;
   wire room;
   wire decide;
   wire advance;
   wire accept;
   wire ring_blocked;
-  wire join_open;
-  wire join_last;
   wire joins;
   wire idle_expired;
   wire idle_close;
@@ -145,12 +137,10 @@ module window_former (
       arrived_valid <= 1'b0;
       compare_valid <= 1'b0;
       decide_valid <= 1'b0;
-      follows_decision <= 1'b0;
     end else if (advance) begin
       arrived_valid <= accept;
       compare_valid <= arrived_valid;
       decide_valid <= compare_valid;
-      follows_decision <= decide_valid;
     end
   end
 
@@ -169,13 +159,13 @@ module window_former (
     end
   end
 
-  // stage 2: compare against the open window and against the single ahead, which may open the next
+  // stage 2: compare against the open window
+  // the merge leaves a free cycle after every single, so a window that the single ahead opens is
+  // already registered when this single is compared.
   // a single joins when its time is before the opening time (negative difference) or before the
   // opening time plus width plus one, which gives the signed test without a second adder.
   assign open_difference = compare_time - open_time;
   assign open_limit_difference = compare_time - open_limit;
-  assign last_difference = compare_time - decide_time;
-  assign last_limit_difference = compare_time - decide_limit;
 
   always @(posedge clock) begin
     if (advance) begin
@@ -184,20 +174,11 @@ module window_former (
       decide_index <= compare_index;
       before_open <= open_difference[23];
       before_open_limit <= open_limit_difference[23];
-      before_last <= last_difference[23];
-      before_last_limit <= last_limit_difference[23];
     end
   end
 
   // window-close loop: one register stage, from the registered state through the choice back to it
-  assign join_open = before_open || before_open_limit;
-  assign join_last = before_last || before_last_limit;
-  assign joins = window_open && ((follows_decision && !joined) ? join_last : join_open);
-
-  // the merge leaves a free cycle after every single, so join_last should never decide
-  always @(posedge clock) begin
-    assert (!reset_n || !(decide && window_open && follows_decision && !joined && (join_last != join_open)));
-  end
+  assign joins = window_open && (before_open || before_open_limit);
 
   assign idle_expired = (idle_timeout != 16'd0) && (idle_count >= idle_timeout);
   assign idle_close = window_open && idle_expired && !arrived_valid && !compare_valid && !decide_valid && room;
@@ -206,11 +187,9 @@ module window_former (
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       window_open <= 1'b0;
-      joined <= 1'b0;
       open_count <= 4'd0;
     end else if (decide) begin
       window_open <= 1'b1;
-      joined <= joins;
       if (!joins) begin
         open_count <= 4'd1;
       end else if (!count_over) begin

@@ -100,14 +100,17 @@ module scoring_array #(
   reg [3:0] stage_last;
 
   reg host_read_l1;
+  reg host_read_l2;
   reg host_half_l1;
   reg host_half_l2;
+  reg host_half_l3;
 
   wire [1:0] set_clock;
   wire small_clock;
   wire issue_allowed;
   wire small_issue;
   wire issue_go;
+  wire lane_issue;
   wire issue_free;
   wire sequence_start;
   wire issue_load;
@@ -136,8 +139,6 @@ module scoring_array #(
   wire [LANES-1:0] lane_sign;
   wire [13*LANES-1:0] lane_magnitude;
   wire [64*LANES-1:0] lane_map_data;
-  wire [63:0] host_write_data;
-  wire [63:0] host_write_mask;
 
   // operand set loading
   clock_gate u_set0_clock_gate (
@@ -206,10 +207,14 @@ module scoring_array #(
   end
 
   // issue control
-  assign map_ready = map_valid & ~stage_valid[0];
+  // A pending host map access holds back issue while a pair is at l0 and is taken in a cycle in
+  // which no pair enters the lanes, because the lanes register it and their maps see it one
+  // cycle later. Host accesses and pairs then alternate, and each waits at most one cycle.
   assign issue_allowed = ~map_valid | ~stage_valid[0];
   assign small_issue = (small_count != 2'd0) & issue_allowed;
   assign issue_go = issue_valid & issue_allowed & ~small_issue;
+  assign lane_issue = issue_go | small_issue;
+  assign map_ready = map_valid & ~lane_issue;
   assign issue_free = ~issue_valid | issue_go;
   assign current_size = set_size[sequence_set];
   assign current_rotate = set_rotate[sequence_set];
@@ -333,7 +338,7 @@ module scoring_array #(
         stage_size[reset_stage] <= 3'd0;
       end
     end else begin
-      stage_valid <= {stage_valid[2:0], issue_go | small_issue};
+      stage_valid <= {stage_valid[2:0], lane_issue};
       stage_small <= {stage_small[2:0], small_issue};
       stage_last <= {stage_last[2:0], small_issue | issue_last};
       stage_lanes[0] <= lane_valid;
@@ -347,26 +352,26 @@ module scoring_array #(
     end
   end
 
-  // host map access
-  assign host_write_data = {map_write_data, map_write_data};
-  assign host_write_mask = map_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
+  // host map read: lane register, macro, read data register
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       host_read_l1 <= 1'b0;
+      host_read_l2 <= 1'b0;
       map_read_valid <= 1'b0;
     end else begin
       host_read_l1 <= map_ready & ~map_write;
-      map_read_valid <= host_read_l1;
+      host_read_l2 <= host_read_l1;
+      map_read_valid <= host_read_l2;
     end
   end
 
   always @(posedge clock) begin
     host_half_l1 <= map_half;
     host_half_l2 <= host_half_l1;
+    host_half_l3 <= host_half_l2;
   end
 
-  assign map_read_data = host_half_l2 ? lane_map_data[63:32] : lane_map_data[31:0];
+  assign map_read_data = host_half_l3 ? lane_map_data[63:32] : lane_map_data[31:0];
 
   // operand crossbar and lanes
   generate
@@ -398,8 +403,8 @@ module scoring_array #(
         .host_select(map_ready),
         .host_write(map_write),
         .host_address(map_address),
-        .host_write_data(host_write_data),
-        .host_write_mask(host_write_mask),
+        .host_data(map_write_data),
+        .host_half(map_half),
         .map_read_data(lane_map_data[64*lane +: 64]),
         .bist_enable(bist_enable),
         .bist_select(bist_select[lane]),

@@ -9,8 +9,8 @@ module scoring_lane (
   input host_select,
   input host_write,
   input [7:0] host_address,
-  input [63:0] host_write_data,
-  input [63:0] host_write_mask,
+  input [31:0] host_data,
+  input host_half,
   output [63:0] map_read_data,
   input bist_enable,
   input bist_select,
@@ -29,6 +29,12 @@ module scoring_lane (
   reg valid_l0;
   reg valid_l1;
   reg valid_l2;
+
+  reg host_select_q;
+  reg host_write_q;
+  reg [7:0] host_address_q;
+  reg [31:0] host_data_q;
+  reg host_half_q;
 
   reg [31:0] operand_a;
   reg [31:0] operand_b;
@@ -78,14 +84,35 @@ module scoring_lane (
     end
   end
 
+  // host map access
+  // A host access is registered here, beside the map copy, and reaches the macro one cycle after
+  // it is taken. The array takes it only in a cycle in which no pair enters the lanes, so the
+  // macro sees it in a cycle with no pair at l0.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      host_select_q <= 1'b0;
+    end else begin
+      host_select_q <= host_select;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (host_select) begin
+      host_write_q <= host_write;
+      host_address_q <= host_address;
+      host_data_q <= host_data;
+      host_half_q <= host_half;
+    end
+  end
+
   // l1 map address and time difference
   sram_256x64 u_map (
     .clock(clock),
-    .enable(host_select | valid_l0),
-    .write(host_select & host_write),
-    .address(host_select ? host_address : {operand_a[30:24], operand_b[30]}),
-    .write_data(host_write_data),
-    .write_mask(host_write_mask),
+    .enable(host_select_q | valid_l0),
+    .write(host_select_q & host_write_q),
+    .address(host_select_q ? host_address_q : {operand_a[30:24], operand_b[30]}),
+    .write_data({host_data_q, host_data_q}),
+    .write_mask({{32{host_half_q}}, {32{~host_half_q}}}),
     .read_data(map_read_data),
     .reset_n(reset_n),
     .bist_enable(bist_enable),

@@ -18,6 +18,7 @@
     "rtl/sys_reset_control.v",
     "rtl/config_regs.v",
     "rtl/mbist_engine.v",
+    "rtl/mbist_stage.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x32.v",
     "rtl/clock_gate.v",

@@ -62,6 +62,14 @@ module calibration (
   reg packet_valid;
   reg [38:0] packet;
 
+  wire table_bist_enable;
+  wire table_bist_select;
+  wire table_bist_write;
+  wire table_bist_read;
+  wire [7:0] table_bist_address;
+  wire table_bist_data;
+  wire table_bist_clear;
+
   wire [31:0] entry;
   wire [23:0] offset;
   wire [8:0] energy;
@@ -167,6 +175,28 @@ module calibration (
     end
   end
 
+  // bist bus register stage beside the table
+  mbist_stage #(
+    .MACROS(1)
+  ) u_mbist_stage (
+    .clock(clock),
+    .reset_n(reset_n),
+    .bist_enable(bist_enable),
+    .bist_select(bist_select),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .row_enable(table_bist_enable),
+    .row_select(table_bist_select),
+    .row_write(table_bist_write),
+    .row_read(table_bist_read),
+    .row_address(table_bist_address),
+    .row_data(table_bist_data),
+    .row_clear(table_bist_clear)
+  );
+
   sram_256x32 u_table (
     .clock(clock),
     .enable(request_enable),
@@ -176,13 +206,13 @@ module calibration (
     .write_mask({32{1'b1}}),
     .read_data(entry),
     .reset_n(reset_n),
-    .bist_enable(bist_enable),
-    .bist_select(bist_select),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_enable(table_bist_enable),
+    .bist_select(table_bist_select),
+    .bist_write(table_bist_write),
+    .bist_read(table_bist_read),
+    .bist_address(table_bist_address),
+    .bist_data(table_bist_data),
+    .bist_clear(table_bist_clear),
     .bist_fail(bist_fail)
   );
 

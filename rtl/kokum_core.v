@@ -195,6 +195,20 @@ module kokum_core (
   wire [7:0] bist_address;
   wire bist_data;
   wire bist_clear;
+  wire r3_bist_enable;
+  wire [1:0] r3_bist_select;
+  wire r3_bist_write;
+  wire r3_bist_read;
+  wire [7:0] r3_bist_address;
+  wire r3_bist_data;
+  wire r3_bist_clear;
+  wire r4_bist_enable;
+  wire [1:0] r4_bist_select;
+  wire r4_bist_write;
+  wire r4_bist_read;
+  wire [7:0] r4_bist_address;
+  wire r4_bist_data;
+  wire r4_bist_clear;
 
   // reset synchronizers
   reset_synchronizer u_reset_core_hard (
@@ -517,6 +531,50 @@ module kokum_core (
   );
 
   // ring banks
+  // The BIST bus is registered once a macro row, beside the row, so that no bus wire runs from
+  // the engine straight to a macro pin.
+  mbist_stage #(
+    .MACROS(2)
+  ) u_mbist_stage_r3 (
+    .clock(clk_core),
+    .reset_n(core_logic_reset_n),
+    .bist_enable(bist_enable),
+    .bist_select(bist_select[2:1]),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .row_enable(r3_bist_enable),
+    .row_select(r3_bist_select),
+    .row_write(r3_bist_write),
+    .row_read(r3_bist_read),
+    .row_address(r3_bist_address),
+    .row_data(r3_bist_data),
+    .row_clear(r3_bist_clear)
+  );
+
+  mbist_stage #(
+    .MACROS(2)
+  ) u_mbist_stage_r4 (
+    .clock(clk_core),
+    .reset_n(core_logic_reset_n),
+    .bist_enable(bist_enable),
+    .bist_select(bist_select[4:3]),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .row_enable(r4_bist_enable),
+    .row_select(r4_bist_select),
+    .row_write(r4_bist_write),
+    .row_read(r4_bist_read),
+    .row_address(r4_bist_address),
+    .row_data(r4_bist_data),
+    .row_clear(r4_bist_clear)
+  );
+
   sram_256x64 u_ring_bank0 (
     .clock(clk_core),
     .enable(bank_enable[0]),
@@ -526,13 +584,13 @@ module kokum_core (
     .write_mask({64{1'b1}}),
     .read_data(bank_read_data[63:0]),
     .reset_n(core_logic_reset_n),
-    .bist_enable(bist_enable),
-    .bist_select(bist_select[1]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_enable(r3_bist_enable),
+    .bist_select(r3_bist_select[0]),
+    .bist_write(r3_bist_write),
+    .bist_read(r3_bist_read),
+    .bist_address(r3_bist_address),
+    .bist_data(r3_bist_data),
+    .bist_clear(r3_bist_clear),
     .bist_fail(mbist_fail[1])
   );
 
@@ -545,13 +603,13 @@ module kokum_core (
     .write_mask({64{1'b1}}),
     .read_data(bank_read_data[127:64]),
     .reset_n(core_logic_reset_n),
-    .bist_enable(bist_enable),
-    .bist_select(bist_select[2]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_enable(r3_bist_enable),
+    .bist_select(r3_bist_select[1]),
+    .bist_write(r3_bist_write),
+    .bist_read(r3_bist_read),
+    .bist_address(r3_bist_address),
+    .bist_data(r3_bist_data),
+    .bist_clear(r3_bist_clear),
     .bist_fail(mbist_fail[2])
   );
 
@@ -564,13 +622,13 @@ module kokum_core (
     .write_mask({64{1'b1}}),
     .read_data(bank_read_data[191:128]),
     .reset_n(core_logic_reset_n),
-    .bist_enable(bist_enable),
-    .bist_select(bist_select[3]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_enable(r4_bist_enable),
+    .bist_select(r4_bist_select[0]),
+    .bist_write(r4_bist_write),
+    .bist_read(r4_bist_read),
+    .bist_address(r4_bist_address),
+    .bist_data(r4_bist_data),
+    .bist_clear(r4_bist_clear),
     .bist_fail(mbist_fail[3])
   );
 
@@ -583,13 +641,13 @@ module kokum_core (
     .write_mask({64{1'b1}}),
     .read_data(bank_read_data[255:192]),
     .reset_n(core_logic_reset_n),
-    .bist_enable(bist_enable),
-    .bist_select(bist_select[4]),
-    .bist_write(bist_write),
-    .bist_read(bist_read),
-    .bist_address(bist_address),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_enable(r4_bist_enable),
+    .bist_select(r4_bist_select[1]),
+    .bist_write(r4_bist_write),
+    .bist_read(r4_bist_read),
+    .bist_address(r4_bist_address),
+    .bist_data(r4_bist_data),
+    .bist_clear(r4_bist_clear),
     .bist_fail(mbist_fail[4])
   );
 

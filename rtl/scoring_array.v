@@ -47,6 +47,7 @@ module scoring_array #(
 );
 
   localparam SMALL_DEPTH = 3;
+  localparam ROWS = (LANES + 1) / 2;
 
   integer bank0;
   integer bank1;
@@ -56,6 +57,7 @@ module scoring_array #(
   integer stage;
   integer step;
   genvar lane;
+  genvar row;
 
   // large operand sets
   reg [31:0] set0_operand [0:7];
@@ -139,6 +141,15 @@ module scoring_array #(
   wire [LANES-1:0] lane_sign;
   wire [13*LANES-1:0] lane_magnitude;
   wire [64*LANES-1:0] lane_map_data;
+
+  // bist bus of each map row, two copies a row
+  wire [ROWS-1:0] row_bist_enable;
+  wire [LANES-1:0] lane_bist_select;
+  wire [ROWS-1:0] row_bist_write;
+  wire [ROWS-1:0] row_bist_read;
+  wire [8*ROWS-1:0] row_bist_address;
+  wire [ROWS-1:0] row_bist_data;
+  wire [ROWS-1:0] row_bist_clear;
 
   // operand set loading
   clock_gate u_set0_clock_gate (
@@ -373,6 +384,34 @@ module scoring_array #(
 
   assign map_read_data = host_half_l3 ? lane_map_data[63:32] : lane_map_data[31:0];
 
+  // bist bus register stage, one a map row
+  generate
+    for (row = 0; row < ROWS; row = row + 1) begin : g_map_row
+      localparam ROW_LANES = (LANES - 2 * row > 1) ? 2 : 1;
+
+      mbist_stage #(
+        .MACROS(ROW_LANES)
+      ) u_mbist_stage (
+        .clock(clock),
+        .reset_n(reset_n),
+        .bist_enable(bist_enable),
+        .bist_select(bist_select[2*row +: ROW_LANES]),
+        .bist_write(bist_write),
+        .bist_read(bist_read),
+        .bist_address(bist_address),
+        .bist_data(bist_data),
+        .bist_clear(bist_clear),
+        .row_enable(row_bist_enable[row]),
+        .row_select(lane_bist_select[2*row +: ROW_LANES]),
+        .row_write(row_bist_write[row]),
+        .row_read(row_bist_read[row]),
+        .row_address(row_bist_address[8*row +: 8]),
+        .row_data(row_bist_data[row]),
+        .row_clear(row_bist_clear[row])
+      );
+    end
+  endgenerate
+
   // operand crossbar and lanes
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -406,13 +445,13 @@ module scoring_array #(
         .host_data(map_write_data),
         .host_half(map_half),
         .map_read_data(lane_map_data[64*lane +: 64]),
-        .bist_enable(bist_enable),
-        .bist_select(bist_select[lane]),
-        .bist_write(bist_write),
-        .bist_read(bist_read),
-        .bist_address(bist_address),
-        .bist_data(bist_data),
-        .bist_clear(bist_clear),
+        .bist_enable(row_bist_enable[lane/2]),
+        .bist_select(lane_bist_select[lane]),
+        .bist_write(row_bist_write[lane/2]),
+        .bist_read(row_bist_read[lane/2]),
+        .bist_address(row_bist_address[8*(lane/2) +: 8]),
+        .bist_data(row_bist_data[lane/2]),
+        .bist_clear(row_bist_clear[lane/2]),
         .bist_fail(bist_fail[lane]),
         .out_accept(lane_accept[lane]),
         .out_sign(lane_sign[lane]),

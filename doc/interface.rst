@@ -743,10 +743,11 @@ Cases
      - The order is free. The calibration serves the two ports in turn.
    * - host map access and lane lookups
      - map copies
-     - The sequencer stops issuing while the access is pending, and the access is taken in a
-       cycle in which no lane input holds a pair, so no lane has a pair at L1 when the macros take
-       it and all lanes see the same map in any cycle. Pairs behind it wait at most one cycle.
-       Read data is registered two edges after the access.
+     - The access is taken in a cycle in which no pair enters the lanes, and while it is pending
+       the sequencer issues nothing if a pair is at L0. The macros take the access one edge after
+       it is taken, when no lane has a pair at L0, and all lanes see the same map in any cycle.
+       The access and the pairs behind it wait at most one cycle. Read data is registered three
+       edges after the access is taken.
    * - host table access and calibration lookups
      - calibration table
      - The table access goes first and the lookup waits, one cycle for TABLE_DATA and 256 for

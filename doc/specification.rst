@@ -358,6 +358,11 @@ and opens the next, and IDLE_TIMEOUT cycles without a single also close it. IDLE
 exceed MERGE_HOLDOFF. An idle close is registered exactly IDLE_TIMEOUT edges after the last
 decision. The close decision is a one-cycle loop: compare, choose, register.
 
+A single is compared with the open window one stage before its decision. Because the merge
+leaves a free cycle after every single, a window opened by the single ahead is already registered
+at that compare, so the former needs no compare against the single ahead. A merge that sent
+singles on consecutive cycles would break this.
+
 Windows of one single are dropped. Groups of more than eight are rejected and counted, and their
 ring entries are freed at once. Other entries are freed when their window is loaded. The writer
 stalls the merge only before it would overwrite an entry that is still needed. The window former
@@ -400,9 +405,28 @@ two operands. Each lane reads its own copy of the module-pair map:
 A lane accepts a pair when both singles are inside their energy windows, the map bit is set and
 the magnitude of the time difference is at most TIME_LIMIT.
 
-A host map access is taken in a cycle in which no lane input (L0) holds a pair, so no lane has a
-pair at L1 when the macros take the access. While it waits, the sequencer issues nothing. The
-read data is registered two edges after the access, from copy 0.
+Each lane registers a host map access beside its map copy, so the macros take the access one
+edge after the array has taken it. The array takes a pending access in a cycle in which no pair
+enters the lanes, and while the access is pending the sequencer issues nothing if a pair is at
+L0. No lane therefore has a pair at L0 in the cycle in which its map sees the access, and every
+copy sees it in the same cycle. Under traffic, host accesses and issue cycles alternate, and each
+waits at most one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the access is taken
+     - Host map access
+   * - 1
+     - ``host_select_q``, ``host_write_q``, ``host_address_q``, ``host_data_q`` and
+       ``host_half_q`` registered in each lane
+   * - 2
+     - taken by the map copies
+   * - 3
+     - read data of copy 0 registered in its wrapper and returned with ``map_read_valid``
+
+The write data is registered as its 32 bits and the bit mask as the half that they go to, and
+both are widened to 64 bits after the register.
 
 Policy and records
 ------------------
@@ -1034,13 +1058,46 @@ MBIST
 -----
 
 ``u_mbist_engine`` tests one macro at a time through the BIST ports with March C-, ten operations
-a word, 2,560 cycles a macro and about 20,500 cycles, 146 us, for all eight (derived from the
-RTL). It is started and read through configuration packets, so there is no MBIST pad. A start is
-ignored unless MBIST_SELECT is set and the engine is idle. Each wrapper compares its own
-registered read data and keeps a sticky fail flag, and every core reset, soft resets included,
-clears the flags and the status. SRAM contents are undefined after the test and must be written
-again. The procedure and the fail bit of each macro are given in Kokum-CP Interface, section
-Memory BIST.
+a word, 2,560 cycles a macro and 20,480 for all eight. It is started and read through
+configuration packets, so there is no MBIST pad. A start is ignored unless MBIST_SELECT is set and
+the engine is idle. The engine registers the bus (enable, select, write, read, address, data and
+clear), and each macro row registers it once more in its own ``mbist_stage``, which sits in the
+hierarchy beside the row's macros, so no bus wire runs from the engine to a macro pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Register stage
+   * - R1
+     - map copies 0 and 1
+     - ``u_scoring_array/g_map_row[0].u_mbist_stage``
+   * - R2
+     - map copy 2
+     - ``u_scoring_array/g_map_row[1].u_mbist_stage``
+   * - R3
+     - ring banks 0 and 1
+     - ``u_mbist_stage_r3``
+   * - R4
+     - ring banks 2 and 3
+     - ``u_mbist_stage_r4``
+   * - west end of the window channel
+     - calibration table
+     - ``u_calibration/u_mbist_stage``
+
+A stage carries only the select bits of its own macros, and its control bits are reset, so the
+macros leave reset in functional mode. Each wrapper compares its own registered read data with the
+expected background and keeps a sticky fail flag. The compare runs from the read data register to
+the flag in one cycle, and the wrapper delays the expected value and the read strobe to match, so
+the row stage shifts the whole operation by one cycle and changes no compare path. The last read of
+a test takes five edges from the engine's sequence to its flag, one each for the engine register,
+the row stage, the macro, the read data register and the flag. The engine then drains for five
+cycles, so done is set one cycle after the last flag can be set, 20,486 core cycles (146.3 us) after
+the register file registers the start (derived from the RTL and counted in a simulation of the
+engine). Every core reset, soft resets included, clears the flags and the status. SRAM contents are
+undefined after the test and must be written again. The procedure and the fail bit of each macro are
+given in Kokum-CP Interface, section Memory BIST.
 
 Verification
 ============

@@ -19,9 +19,9 @@ module mbist_engine #(
 
   // march c-: up w0, up (r0 w1), up (r1 w0), down (r0 w1), down (r1 w0), up r0
   localparam LAST_ELEMENT = 3'd5;
-  // The last read passes the bus register, the row stage, the macro and the read register before
-  // its compare sets the fail flag, five edges after the last operation. Done follows one cycle
-  // later, so a read of the status that shows done also shows every fail flag.
+  // The last read takes five edges from the sequence to its fail flag: bus register, row stage,
+  // macro, read register, flag. Done follows one cycle later, so a status read that shows done
+  // also shows every fail flag.
   localparam DRAIN_CYCLES = 3'd5;
 
   reg running;

@@ -19,7 +19,10 @@ module mbist_engine #(
 
   // march c-: up w0, up (r0 w1), up (r1 w0), down (r0 w1), down (r1 w0), up r0
   localparam LAST_ELEMENT = 3'd5;
-  localparam DRAIN_CYCLES = 3'd4;
+  // The last read takes five edges from the sequence to its fail flag: bus register, row stage,
+  // macro, read register, flag. Done follows one cycle later, so a status read that shows done
+  // also shows every fail flag.
+  localparam DRAIN_CYCLES = 3'd5;
 
   reg running;
   reg draining;

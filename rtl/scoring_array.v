@@ -47,6 +47,7 @@ module scoring_array #(
 );
 
   localparam SMALL_DEPTH = 3;
+  localparam ROWS = (LANES + 1) / 2;
 
   integer bank0;
   integer bank1;
@@ -56,6 +57,7 @@ module scoring_array #(
   integer stage;
   integer step;
   genvar lane;
+  genvar row;
 
   // large operand sets
   reg [31:0] set0_operand [0:7];
@@ -100,14 +102,17 @@ module scoring_array #(
   reg [3:0] stage_last;
 
   reg host_read_l1;
+  reg host_read_l2;
   reg host_half_l1;
   reg host_half_l2;
+  reg host_half_l3;
 
   wire [1:0] set_clock;
   wire small_clock;
   wire issue_allowed;
   wire small_issue;
   wire issue_go;
+  wire lane_issue;
   wire issue_free;
   wire sequence_start;
   wire issue_load;
@@ -136,8 +141,15 @@ module scoring_array #(
   wire [LANES-1:0] lane_sign;
   wire [13*LANES-1:0] lane_magnitude;
   wire [64*LANES-1:0] lane_map_data;
-  wire [63:0] host_write_data;
-  wire [63:0] host_write_mask;
+
+  // bist bus of each map row, two copies a row
+  wire [ROWS-1:0] row_bist_enable;
+  wire [LANES-1:0] lane_bist_select;
+  wire [ROWS-1:0] row_bist_write;
+  wire [ROWS-1:0] row_bist_read;
+  wire [8*ROWS-1:0] row_bist_address;
+  wire [ROWS-1:0] row_bist_data;
+  wire [ROWS-1:0] row_bist_clear;
 
   // operand set loading
   clock_gate u_set0_clock_gate (
@@ -206,10 +218,14 @@ module scoring_array #(
   end
 
   // issue control
-  assign map_ready = map_valid & ~stage_valid[0];
+  // A pending host map access holds back issue while a pair is at l0 and is taken in a cycle in
+  // which no pair enters the lanes, because the lanes register it and their maps see it one
+  // cycle later. Host accesses and pairs then alternate, and each waits at most one cycle.
   assign issue_allowed = ~map_valid | ~stage_valid[0];
   assign small_issue = (small_count != 2'd0) & issue_allowed;
   assign issue_go = issue_valid & issue_allowed & ~small_issue;
+  assign lane_issue = issue_go | small_issue;
+  assign map_ready = map_valid & ~lane_issue;
   assign issue_free = ~issue_valid | issue_go;
   assign current_size = set_size[sequence_set];
   assign current_rotate = set_rotate[sequence_set];
@@ -333,7 +349,7 @@ module scoring_array #(
         stage_size[reset_stage] <= 3'd0;
       end
     end else begin
-      stage_valid <= {stage_valid[2:0], issue_go | small_issue};
+      stage_valid <= {stage_valid[2:0], lane_issue};
       stage_small <= {stage_small[2:0], small_issue};
       stage_last <= {stage_last[2:0], small_issue | issue_last};
       stage_lanes[0] <= lane_valid;
@@ -347,26 +363,54 @@ module scoring_array #(
     end
   end
 
-  // host map access
-  assign host_write_data = {map_write_data, map_write_data};
-  assign host_write_mask = map_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
+  // host map read: lane register, macro, read data register
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       host_read_l1 <= 1'b0;
+      host_read_l2 <= 1'b0;
       map_read_valid <= 1'b0;
     end else begin
       host_read_l1 <= map_ready & ~map_write;
-      map_read_valid <= host_read_l1;
+      host_read_l2 <= host_read_l1;
+      map_read_valid <= host_read_l2;
     end
   end
 
   always @(posedge clock) begin
     host_half_l1 <= map_half;
     host_half_l2 <= host_half_l1;
+    host_half_l3 <= host_half_l2;
   end
 
-  assign map_read_data = host_half_l2 ? lane_map_data[63:32] : lane_map_data[31:0];
+  assign map_read_data = host_half_l3 ? lane_map_data[63:32] : lane_map_data[31:0];
+
+  // bist bus register stage, one a map row
+  generate
+    for (row = 0; row < ROWS; row = row + 1) begin : g_map_row
+      localparam ROW_LANES = (LANES - 2 * row > 1) ? 2 : 1;
+
+      mbist_stage #(
+        .MACROS(ROW_LANES)
+      ) u_mbist_stage (
+        .clock(clock),
+        .reset_n(reset_n),
+        .bist_enable(bist_enable),
+        .bist_select(bist_select[2*row +: ROW_LANES]),
+        .bist_write(bist_write),
+        .bist_read(bist_read),
+        .bist_address(bist_address),
+        .bist_data(bist_data),
+        .bist_clear(bist_clear),
+        .row_enable(row_bist_enable[row]),
+        .row_select(lane_bist_select[2*row +: ROW_LANES]),
+        .row_write(row_bist_write[row]),
+        .row_read(row_bist_read[row]),
+        .row_address(row_bist_address[8*row +: 8]),
+        .row_data(row_bist_data[row]),
+        .row_clear(row_bist_clear[row])
+      );
+    end
+  endgenerate
 
   // operand crossbar and lanes
   generate
@@ -398,16 +442,16 @@ module scoring_array #(
         .host_select(map_ready),
         .host_write(map_write),
         .host_address(map_address),
-        .host_write_data(host_write_data),
-        .host_write_mask(host_write_mask),
+        .host_data(map_write_data),
+        .host_half(map_half),
         .map_read_data(lane_map_data[64*lane +: 64]),
-        .bist_enable(bist_enable),
-        .bist_select(bist_select[lane]),
-        .bist_write(bist_write),
-        .bist_read(bist_read),
-        .bist_address(bist_address),
-        .bist_data(bist_data),
-        .bist_clear(bist_clear),
+        .bist_enable(row_bist_enable[lane/2]),
+        .bist_select(lane_bist_select[lane]),
+        .bist_write(row_bist_write[lane/2]),
+        .bist_read(row_bist_read[lane/2]),
+        .bist_address(row_bist_address[8*(lane/2) +: 8]),
+        .bist_data(row_bist_data[lane/2]),
+        .bist_clear(row_bist_clear[lane/2]),
         .bist_fail(bist_fail[lane]),
         .out_accept(lane_accept[lane]),
         .out_sign(lane_sign[lane]),

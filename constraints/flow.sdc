@@ -10,6 +10,7 @@ source $::env(FUNC_SDC)
 # case analysis of the test inputs undone
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_case_analysis [get_pins -hierarchical {*u_config_regs*mbist_select_register*/Q}]
+unset_case_analysis [get_pins -hierarchical {*u_mbist_stage*row_enable*/Q}]
 
 # test inputs
 # The tester switches scan_en and test_mode only while both clocks are

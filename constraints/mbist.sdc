@@ -21,6 +21,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # The MBIST select is a configuration register bit, so it is held at its flop's output.
 set_case_analysis 1 [get_pins -hierarchical {*u_config_regs*mbist_select_register*/Q}]
+# Each macro row's copy of it, one register stage later, holds the same value.
+set_case_analysis 1 [get_pins -hierarchical {*u_mbist_stage*row_enable*/Q}]
 
 # pad drivers and board load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

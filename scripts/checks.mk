@@ -116,7 +116,7 @@ CLOSE_LOOP_NETLIST ?= $(SYNTH_NETLIST)
 CLOSE_LOOP_ODB ?= $(LATEST_ODB)
 CLOSE_LOOP_SDC ?= constraints/func.sdc
 CLOSE_LOOP_WORK ?= $(CHECK_DIR)/close_loop
-CLOSE_LOOP_REGISTERS ?= u_core/u_window_former/window_open* u_core/u_window_former/joined* \
+CLOSE_LOOP_REGISTERS ?= u_core/u_window_former/window_open* \
   u_core/u_window_former/open_count*
 check-close-loop:
 	@mkdir -p $(CLOSE_LOOP_WORK)
@@ -161,7 +161,7 @@ $(CASES)/pair_transmitter.v: rtl/pair_transmitter.v tests/cases/reset4state_x_so
 $(CASES)/close_loop_pipelined.v: $(CLOSE_LOOP_NETLIST) tests/cases/close_loop_pipelined.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/close_loop_pipelined.sed $< > $@
-	@grep -q "pipeline_joined" $@ || { echo "close_loop_pipelined.sed no longer changes $<"; exit 1; }
+	@grep -q "pipeline_window_open" $@ || { echo "close_loop_pipelined.sed no longer changes $<"; exit 1; }
 
 $(CASES)/scan_enable_cut.odb: $(SCAN_ODB) tests/cases/scan_enable_cut.tcl
 	@mkdir -p $(@D)

@@ -1,9 +1,9 @@
-/\\joined\$_DFF[A-Z0-9_]*  *(/,/);/s/\.Q(joined)/.Q(joined_early)/
-/\\joined\$_DFF[A-Z0-9_]*  *(/i\
-  wire joined_early;\
-  sg13g2_dfrbpq_1 pipeline_joined (\
+/\\window_open\$_DFF[A-Z0-9_]*  *(/,/);/s/\.Q(window_open)/.Q(window_open_early)/
+/\\window_open\$_DFF[A-Z0-9_]*  *(/i\
+  wire window_open_early;\
+  sg13g2_dfrbpq_1 pipeline_window_open (\
     .CLK(clock),\
-    .D(joined_early),\
-    .Q(joined),\
+    .D(window_open_early),\
+    .Q(window_open),\
     .RESET_B(reset_n)\
   );

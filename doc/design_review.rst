@@ -184,3 +184,153 @@ accesses to the macros, the soft resets, the two-single path and the receivers a
        after ``rst_n`` rises, which is at least one cycle after the receivers leave reset at the
        second or third edge.
      - reset_hard
+
+Review of the register stages
+=============================
+
+The changes after commit 4ccdf4c were reviewed in the same way, up to commit 72290c9. They remove
+constant and unread register bits from the record builder and the policy unit, remove the
+window former's compare against the single ahead (``join_last``), register the host map access in
+each lane beside its map copy with a new take rule for review case S2, and register the MBIST bus
+once a macro row, with one more drain cycle in the engine. The cases were worked by hand through
+the RTL. The evidence is the testbench at 72290c9 (``signoff run`` of design and bench: 14 of 14
+and 15 of 15 passed, 33.33 M singles/s, no single lost, two-single latency 9 cycles),
+``check-reset4state`` (passed), a synthesis of this RTL (``make synth``) and simulations outside
+the repository. These add monitors to a copy of the RTL and the testbench and change the design
+only where a row says so. No flow stage beyond synthesis was run for this review, so the setup
+timing that the changes were made for, the slack of the close loop, coverage, mutants and the RTL
+comparison without the retimed list are not checked here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bad-input case of ``check-close-loop`` edits the ``joined`` register, which the
+       removal of ``join_last`` took out of the RTL. On the netlist of ``make synth`` from this RTL,
+       building ``build/checks/cases/close_loop_pipelined.v`` stops with "close_loop_pipelined.sed
+       no longer changes", so ``make test-checks`` fails and the check of the one-cycle
+       window-close loop is no longer seen to fail. On the netlist of the reference build, made
+       from the RTL before the removal, the same step inserts ``pipeline_joined``. The check itself still runs and passes with a warning that
+       ``joined*`` matches nothing. Kokum-CP Verification and the sign-off pending list still name
+       mutant 30 (``joined`` inverted) as a survivor.
+     - medium
+     - The check and its bad input follow ``window_open`` since commit f4d0bdb of the main
+       branch. On the netlist of this RTL that case inserts ``pipeline_window_open`` and the
+       netlist part of the check reports CLOSE LOOP FAIL, as it must. The survivor lists are
+       open.
+     - ``make test-checks``. Only the case build and the netlist part were run here.
+   * - T2
+     - The former stops whenever a queue is full and a single is at the decision, not only when a
+       window could close, and the stop removes the free cycle that the merge leaves. Width 10,
+       four windows of three singles, then singles at 5000 and 5001 (12, 13), A at 6000 and B at
+       6005, the merge sending one single every two cycles, the descriptor queue not read. The
+       queue fills at the decision of 12, and the former stops with 13 at the decision, a free
+       cycle at the compare and A at arrival, while the merge loads B. When the queue is read, 13
+       is decided, A moves to the compare and B is taken in the same edge. In the next cycle A is
+       decided and opens a window, while B is compared with the window of 12 and 13. B lies outside
+       it, so its decision closes A's window with one single, which is dropped, and the pair A-B is
+       lost. With the queue read at once, or on the RTL of 4ccdf4c with the queue held, the former
+       gives the two-single window that starts at A.
+     - low
+     - Open. The case needs a full queue. No testbench run fills either queue (at most one entry
+       in every run) or stops the former. With three lanes an eight-single window takes 10 issue
+       cycles, or 20 during a MAP_FILL, against 16 at the merge's fastest rate and 33.6 at line
+       rate, so scoring falls behind only in a burst during a MAP_FILL, which the interface
+       excludes. Either the specification states that the former must never stop with a single at
+       arrival, or the former takes a single only when its arrival stage is empty, which costs a
+       cycle only after a stop.
+     - No testbench run. A simulation of the window former and merge alone showed the case.
+   * - T3
+     - Host map access against pairs, by the cycle t in which the access is pending. With no pair
+       entering, the access is taken in cycle t, and in cycle t+1 ``host_select_q`` enables the
+       macros while no lane has ``valid_l0``. With a pair entering in cycle t, the access waits.
+       The pair is at L0 in cycle t+1, when its macro is enabled for it, and the access is taken
+       in that cycle while issue is held, so the macros are enabled for it in cycle t+2 with L0
+       empty. With a pair at L0 in cycle t, issue is held and the access is taken in cycle t. A
+       pair at L1 or later has already been latched by its macro. ``host_select_q`` and
+       ``valid_l0`` come from the same cycle's ``map_ready`` and ``lane_issue``, which exclude
+       each other, so they are never set together.
+     - none
+     - None needed. The case holds.
+     - No testbench run. In all eleven runs every access was taken in the cycle in which it was
+       presented, with no pair in any lane stage. In a copy of run workload with a MAP_FILL, a
+       MAP_DATA write and a read in mid-traffic, 204 accesses waited for a pair and 184 issue
+       cycles for an access, each at most one cycle, with no cycle in which any lane had both. With the take rule set back to
+       ``map_valid & ~stage_valid[0]``, lane 0 had both in 204 cycles, and that copy and runs
+       config, workload and policies still passed, because the map was all-accept.
+   * - T4
+     - MAP_FILL at line rate. The fill presents its next write in the cycle after each write is
+       taken. A write that meets an issue cycle waits one cycle, and the issue cycle after it
+       waits for the write, so at most accesses and issue cycles alternate. The fill then takes
+       at most 1,024 cycles instead of 512, and an eight-single window at most 20 issue cycles
+       instead of 10, against 33.6 cycles of arrivals.
+     - none
+     - None needed. The case holds.
+     - No testbench run. The copy of run workload in T3 measured 33.06 M singles/s with no single
+       lost and passed.
+   * - T5
+     - A MAP_DATA read taken in cycle t is registered in each lane at edge t+1, read by copy 0 at
+       t+2, and its word is registered beside the macro at t+3, when ``map_read_valid`` is set and
+       ``host_half_l3`` selects the half. A lane 0 lookup latched at t+3 changes the macro output
+       only after that edge. The register file waits for ``map_read_valid``, so only the response
+       moves, by one core cycle.
+     - none
+     - None needed. The case holds.
+     - config (reads of both halves with the pointer wrapping), without traffic at the read.
+   * - T6
+     - Two-single latency. A pending access holds a two-single pair only in a cycle with a pair at
+       L0, and the next cycle has none, so the cost stays one cycle and the worst case 12, as
+       given in the specification.
+     - none
+     - None needed. The case holds.
+     - latency (9 cycles). The one-cycle cost of an access never occurs in any run, so the worst
+       case rests on the analysis.
+   * - T7
+     - Window-close decision after the removal. ``joins`` is now ``window_open`` and two
+       registered compare bits, so the loop is ``window_open`` and ``open_count`` through one
+       choice.
+     - none
+     - None needed. The case holds.
+     - The netlist part of ``check-close-loop`` on the netlist of this RTL (each of
+       ``window_open`` and ``open_count[3:0]`` closes on itself in one stage). Slack not run.
+   * - T8
+     - MBIST through the row stages. A read issued at engine cycle s is on the bus at edge s+1,
+       at the row stage at s+2, taken by the macro at s+3, registered at s+4 and compared into
+       the flag at s+5. The expected value and the read strobe are delayed in the wrapper by the
+       same two edges. After the last read the engine drains five cycles, and done is set at
+       s+6. From the registered start this is 20,486 cycles.
+     - none
+     - None needed. The case holds.
+     - mbist (passing macros only, with a length check of 15,000 to 32,000 cycles). In a copy
+       with the last read of one macro failing, done came 20,486 cycles after the registered start
+       and one edge after the flag, and for each of the eight macros only its own bit was read
+       back (fail bits 001 to 080).
+   * - T9
+     - MBIST_SELECT and the row stages. ``A_BIST_EN`` follows the select one edge later. The next
+       table or map access comes with the next packet, at least three ``clk_sys`` cycles (8.4 core
+       cycles) later.
+     - none
+     - None needed. The case holds.
+     - mbist (table and map written again after the test, then traffic).
+   * - T10
+     - Resets alone in mid-traffic. A core soft reset cannot meet a host access in flight, because
+       packets are executed one at a time and the flush takes a round trip to ``clk_sys`` after
+       the reset packet, while an access reaches the macros two edges after it is taken.
+       ``host_select_q`` and the row stage controls are reset, so every macro leaves reset in
+       functional mode and idle. A ``clk_sys`` reset touches none of the new registers.
+     - none
+     - None needed. The case holds.
+     - reset_hard, reset_core, reset_sys (no overlap in any lane), ``check-reset4state``.
+   * - T11
+     - Records and split rounds after the bit removal. Records are rebuilt with bit 47 at 0 and
+       size 1 for a two-single record, as before. The free count is kept in pairs of singles,
+       and for three to eight singles split takes at most 1, 2, 2, 3, 3 and 4 rounds, as before.
+     - none
+     - None needed. The case holds.
+     - policies, workload, latency. The RTL comparison without the retimed list has not run.

@@ -211,14 +211,14 @@ comparison without the retimed list are not checked here.
      - Fix
      - Covered by
    * - T1
-     - The bad-input case of ``check-close-loop`` edits the ``joined`` register, which the
-       removal of ``join_last`` took out of the RTL. On the netlist of ``make synth`` from this RTL,
+     - The bad-input case of ``check-close-loop`` edits the ``joined`` register, which the removal
+       of ``join_last`` took out of the RTL. On the netlist of ``make synth`` from this RTL,
        building ``build/checks/cases/close_loop_pipelined.v`` stops with "close_loop_pipelined.sed
-       no longer changes", so ``make test-checks`` fails and the check of the one-cycle
-       window-close loop is no longer seen to fail. On the netlist of the reference build, made
-       from the RTL before the removal, the same step inserts ``pipeline_joined``. The check itself still runs and passes with a warning that
-       ``joined*`` matches nothing. Kokum-CP Verification and the sign-off pending list still name
-       mutant 30 (``joined`` inverted) as a survivor.
+       no longer changes", so ``make test-checks`` fails and the check of the one-cycle window-close
+       loop is no longer seen to fail. On the netlist of the reference build, made from the RTL
+       before the removal, the same step inserts ``pipeline_joined``. The check itself still runs
+       and passes with a warning that ``joined*`` matches nothing. Kokum-CP Verification and the
+       sign-off pending list still name mutant 30 (``joined`` inverted) as a survivor.
      - medium
      - The check and its bad input follow ``window_open`` since commit f4d0bdb of the main
        branch. On the netlist of this RTL that case inserts ``pipeline_window_open`` and the
@@ -260,10 +260,11 @@ comparison without the retimed list are not checked here.
      - None needed. The case holds.
      - No testbench run. In all eleven runs every access was taken in the cycle in which it was
        presented, with no pair in any lane stage. In a copy of run workload with a MAP_FILL, a
-       MAP_DATA write and a read in mid-traffic, 204 accesses waited for a pair and 184 issue
-       cycles for an access, each at most one cycle, with no cycle in which any lane had both. With the take rule set back to
-       ``map_valid & ~stage_valid[0]``, lane 0 had both in 204 cycles, and that copy and runs
-       config, workload and policies still passed, because the map was all-accept.
+       MAP_DATA write and a read in mid-traffic, 204 accesses waited for a pair and 184 issue cycles
+       for an access, each at most one cycle, with no cycle in which any lane had both. With the
+       take rule set back to ``map_valid & ~stage_valid[0]``, lane 0 had both in 204 cycles, and
+       that copy and runs config, workload and policies still passed, because the map was
+       all-accept.
    * - T4
      - MAP_FILL at line rate. The fill presents its next write in the cycle after each write is
        taken. A write that meets an issue cycle waits one cycle, and the issue cycle after it

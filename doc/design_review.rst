@@ -238,14 +238,16 @@ comparison without the retimed list are not checked here.
        lost. With the queue read at once, or on the RTL of 4ccdf4c with the queue held, the former
        gives the two-single window that starts at A.
      - low
-     - Open. The case needs a full queue. No testbench run fills either queue (at most one entry
-       in every run) or stops the former. With three lanes an eight-single window takes 10 issue
-       cycles, or 20 during a MAP_FILL, against 16 at the merge's fastest rate and 33.6 at line
-       rate, so scoring falls behind only in a burst during a MAP_FILL, which the interface
-       excludes. Either the specification states that the former must never stop with a single at
-       arrival, or the former takes a single only when its arrival stage is empty, which costs a
-       cycle only after a stop.
-     - No testbench run. A simulation of the window former and merge alone showed the case.
+     - Fixed: the former takes a single only when its arrival stage is empty, so two singles are
+       never in adjacent stages after a stop. This costs a cycle only after a stop, because the
+       merge leaves a free cycle after every single. The case needs a full queue. No testbench
+       run fills either queue (at most one entry in every run) or stops the former. With three
+       lanes an eight-single window takes 10 issue cycles, or 20 during a MAP_FILL, against 16 at
+       the merge's fastest rate and 33.6 at line rate, so scoring falls behind only in a burst
+       during a MAP_FILL, which the interface excludes.
+     - No testbench run reaches the case. A simulation of the window former and merge alone,
+       outside the repository, showed it before the fix. After the fix every bench run passes
+       (not a test of the case).
    * - T3
      - Host map access against pairs, by the cycle t in which the access is pending. With no pair
        entering, the access is taken in cycle t, and in cycle t+1 ``host_select_q`` enables the

@@ -360,8 +360,9 @@ decision. The close decision is a one-cycle loop: compare, choose, register.
 
 A single is compared with the open window one stage before its decision. Because the merge
 leaves a free cycle after every single, a window opened by the single ahead is already registered
-at that compare, so the former needs no compare against the single ahead. A merge that sent
-singles on consecutive cycles would break this.
+at that compare, so the former needs no compare against the single ahead. The former also
+takes a single only into an empty arrival stage, so the gap survives a stop of the pipeline on a
+full descriptor queue.
 
 Windows of one single are dropped. Groups of more than eight are rejected and counted, and their
 ring entries are freed at once. Other entries are freed when their window is loaded. The writer

@@ -111,7 +111,9 @@ module window_former (
                         (ring_hold_valid && (ring_hold_index == next_index)) ||
                         (window_open && !count_over && (open_start == next_index));
 
-  assign in_ready = advance && !ring_blocked;
+  // a single is taken only into an empty arrival stage, so that a stop never leaves two singles
+  // in adjacent stages: the decision of one must reach the window before the next is compared
+  assign in_ready = advance && !ring_blocked && !arrived_valid;
   assign accept = in_valid && in_ready;
 
   // index and ring write

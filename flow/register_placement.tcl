@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a point just outside the halo on the macro edge nearest the pin
+proc outside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set offset [expr {round(($::env(MACRO_HALO) + 4) * $dbu)}]
+  set pin [$iterm getBBox]
+  set px [$pin xCenter]
+  set py [$pin yCenter]
+  set box [[$iterm getInst] getBBox]
+  set edges [list \
+    [expr {abs($py - [$box yMax])}] [list $px [expr {[$box yMax] + $offset}]] \
+    [expr {abs($py - [$box yMin])}] [list $px [expr {[$box yMin] - $offset}]] \
+    [expr {abs($px - [$box xMax])}] [list [expr {[$box xMax] + $offset}] $py] \
+    [expr {abs($px - [$box xMin])}] [list [expr {[$box xMin] - $offset}] $py]]
+  return [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+}
+
+proc place_centred {inst x y} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# registers on macro pins
+# A register that loads a macro output on its D pin, or drives macro inputs
+# from its Q pin, goes to the mean of those pins. Pins more than one
+# channel apart in y belong to different macro rows, and such a register
+# stays where global placement put it.
+set targets [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set name [[$other getMTerm] getName]
+      if {([$iterm isOutputSignal] && $name eq "D") || ([$iterm isInputSignal] && [$other isOutputSignal])} {
+        dict lappend targets [$inst getName] [outside_pin $iterm]
+      }
+    }
+  }
+}
+
+set span_limit [expr {$::env(SCORING_CHANNEL) * $dbu}]
+set placed 0
+set spread 0
+dict for {name points} $targets {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span_limit} {
+    incr spread
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  place_centred [$block findInst $name] $x $y
+  incr placed
+}
+utl::info FLW 930 "$placed registers placed at their macro pins, $spread left with pins in more than one row"
+
+# lock-up latches beside their launching flop
+# A latch that takes D from a flop and opens on that flop's clock is one
+# clock tree sink among that flop's neighbours, rather than a lone sink
+# beside the next chain member of the other clock.
+set moved 0
+foreach latch [$block getInsts] {
+  set gate [$latch findITerm GATE_N]
+  set data [$latch findITerm D]
+  if {$gate eq "NULL" || $data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set launch ""
+  foreach iterm [[$data getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"
+        && [[$inst findITerm CLK] getNet] eq [$gate getNet]} {
+      set launch $inst
+    }
+  }
+  if {$launch eq ""} {
+    continue
+  }
+  set box [$launch getBBox]
+  set x [expr {[$box xMax] + [[$latch getBBox] getDX] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  place_centred $latch $x $y
+  set reset [[$latch findITerm RESET_B] getNet]
+  if {$reset ne "NULL"} {
+    foreach iterm [$reset getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        place_centred [$iterm getInst] $x $y
+      }
+    }
+  }
+  incr moved
+}
+utl::info FLW 931 "$moved lock-up latches placed beside their launching flops"

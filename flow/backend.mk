@@ -9,6 +9,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export MEMORY_CLOCK_ADVANCE = 0.7
+# Clock pins may see at most 150 ps at the typical corner. The tree is
+# repaired at the slow corner, where no slew is smaller, to 120 ps, which
+# leaves 30 ps for the routed wires.
+export CLOCK_SLEW_TARGET = 0.12
 
 # timing repair
 # Repair waits for the tree (cts_finish.tcl), because port budgets and the

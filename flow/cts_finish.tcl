@@ -2,6 +2,122 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# clock pin slew
+# The tree builder can leave a few registers on a long wire from an upper
+# level of its tree, where their clock slew is several times that of their
+# neighbours. Registers over CLOCK_SLEW_TARGET are gathered in groups of up
+# to eight within 50 um on their own net, and each group gets a buffer at
+# its centre. Clock gates are left out, since they are hung on the tree
+# below.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_slgcp_1"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slow_clock_pins {target} {
+  set pins {}
+  foreach pin [register_clock_pins] {
+    if {[get_property $pin slew_max] > $target} {
+      lappend pins [list [get_property $pin slew_max] [sta::sta_to_db_pin $pin]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $pins]
+}
+
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [register_clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# The new buffer takes the place of the tree buffer above the group, so it
+# is fed from that buffer's input net where the fanout limit allows. The
+# group then keeps its arrival.
+proc slew_buffer_feed {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set input [$driver findITerm A]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set above [$input getNet]
+    set loads 0
+    foreach other [$above getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[$above getSigType] eq "CLOCK" && $loads < 8} {
+      return $above
+    }
+  }
+  return $net
+}
+
+set slew_target $::env(CLOCK_SLEW_TARGET)
+utl::info FLW 926 [format "worst register clock pin slew %.3f ns, target %.3f ns" [worst_clock_slew] $slew_target]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set slew_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set slow [slow_clock_pins $slew_target]
+  if {![llength $slow]} {
+    break
+  }
+  set by_net [dict create]
+  foreach entry $slow {
+    set iterm [lindex $entry 1]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $by_net {
+    while {[llength $iterms]} {
+      lassign [[[lindex $iterms 0] getInst] getLocation] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) < 50 * $dbu} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set iterms $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $buffer_master clock_slew_${slew_buffers}_buffer]
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clock_slew_$slew_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [slew_buffer_feed [$block findNet $name]]
+      [$buffer findITerm X] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr slew_buffers
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+utl::info FLW 927 [format "%d clock slew buffers, worst register clock pin slew %.3f ns" $slew_buffers [worst_clock_slew]]
+
 # taps on the clk_core tree
 # Every buffer of the tree, up to the clock gates, with its output arrival.
 set ::clock_taps {}
@@ -300,6 +416,23 @@ dict for {branch pins} $branches {
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# lock-up latches against the clk_sys flops
+set latches {}
+set flops {}
+foreach pin [all_registers -clock clk_sys -clock_pins] {
+  if {[string match */GATE_N [get_full_name $pin]]} {
+    lappend latches [get_property $pin arrival_max_rise]
+  } else {
+    lappend flops [get_property $pin arrival_max_rise]
+  }
+}
+set flops [lsort -real $flops]
+set latches [lsort -real $latches]
+utl::info FLW 928 [format "clk_sys flops %.3f to %.3f ns, %d lock-up latches %.3f to %.3f ns" \
+  [lindex $flops 0] [lindex $flops end] [llength $latches] [lindex $latches 0] [lindex $latches end]]
+
+source [file join [file dirname [info script]] cts_reset_tree.tcl]
+
 # timing with the tree
 # The constraints are read again so that the clocks are propagated and the
 # port budgets count from the tree's latency.
@@ -355,3 +488,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+utl::info FLW 929 [format "worst register clock pin slew %.3f ns after repair" [worst_clock_slew]]

@@ -51,6 +51,53 @@ foreach macro [$block getInsts] {
   }
 }
 
+# A register may also reach macro inputs through one gate, such as an
+# address multiplexer, that drives nothing else. It goes to those pins when
+# it has no other load but the next scan input.
+proc macro_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return {}
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Q]
+  if {![[$inst getMaster] isSequential] || [dict exists $targets [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set gate [$iterm getInst]
+    set pins {}
+    if {![[$gate getMaster] isSequential] && ![[$gate getMaster] isBlock]} {
+      foreach gate_output [$gate getITerms] {
+        if {[$gate_output isOutputSignal] && [$gate_output getNet] ne "NULL"} {
+          set pins [macro_loads [$gate_output getNet]]
+        }
+      }
+    }
+    if {![llength $pins]} {
+      set points {}
+      break
+    }
+    lappend points {*}[lmap pin $pins {outside_pin $pin}]
+  }
+  if {[llength $points]} {
+    dict set targets [$inst getName] $points
+  }
+}
+
 set span_limit [expr {$::env(SCORING_CHANNEL) * $dbu}]
 set placed 0
 set spread 0

@@ -7,8 +7,8 @@ estimate_parasitics -placement
 # level of its tree, where their clock slew is several times that of their
 # neighbours. Registers over CLOCK_SLEW_TARGET are gathered in groups of up
 # to eight within 50 um on their own net, and each group gets a buffer at
-# its centre. Clock gates are left out, since they are hung on the tree
-# below.
+# its centre, with repeaters on the way where it lies far from the tree.
+# Clock gates are left out, since they are hung on the tree below.
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -31,10 +31,14 @@ proc slow_clock_pins {target} {
 
 proc worst_clock_slew {} {
   set worst 0.0
+  set name ""
   foreach pin [register_clock_pins] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+      set name [get_full_name $pin]
+    }
   }
-  return $worst
+  return [format "%.3f ns at %s" $worst $name]
 }
 
 # The new buffer takes the place of the tree buffer above the group, so it
@@ -64,8 +68,21 @@ proc slew_buffer_feed {net} {
   return $net
 }
 
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list $x $y]
+  }
+  return {0 0}
+}
+
 set slew_target $::env(CLOCK_SLEW_TARGET)
-utl::info FLW 926 [format "worst register clock pin slew %.3f ns, target %.3f ns" [worst_clock_slew] $slew_target]
+utl::info FLW 926 [format "worst register clock pin slew %s, target %.3f ns" [worst_clock_slew] $slew_target]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set slew_buffers 0
 for {set round 0} {$round < 3} {incr round} {
@@ -99,24 +116,35 @@ for {set round 0} {$round < 3} {incr round} {
         incr sum_x $x
         incr sum_y $y
       }
-      set buffer [odb::dbInst_create $block $buffer_master clock_slew_${slew_buffers}_buffer]
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clock_slew_$slew_buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [slew_buffer_feed [$block findNet $name]]
-      [$buffer findITerm X] connect $net
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+
+      # repeaters every 300 um from the feeding buffer
+      set feed [slew_buffer_feed [$block findNet $name]]
+      lassign [net_driver_location $feed] from_x from_y
+      set steps [expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / (300.0 * $dbu))))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $buffer_master clock_slew_${slew_buffers}_buffer]
+        $buffer setLocation [expr {round($from_x + ($x - $from_x) * $step / double($steps))}] \
+          [expr {round($from_y + ($y - $from_y) * $step / double($steps))}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_slew_$slew_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        set feed $net
+        incr slew_buffers
+      }
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $net
       }
-      incr slew_buffers
     }
   }
   global_connect
   estimate_parasitics -placement
 }
-utl::info FLW 927 [format "%d clock slew buffers, worst register clock pin slew %.3f ns" $slew_buffers [worst_clock_slew]]
+utl::info FLW 927 "$slew_buffers clock slew buffers, worst register clock pin slew [worst_clock_slew]"
 
 # taps on the clk_core tree
 # Every buffer of the tree, up to the clock gates, with its output arrival.
@@ -488,4 +516,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-utl::info FLW 929 [format "worst register clock pin slew %.3f ns after repair" [worst_clock_slew]]
+utl::info FLW 929 "worst register clock pin slew [worst_clock_slew] after repair"

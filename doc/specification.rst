@@ -973,6 +973,28 @@ mean arrival of the ungated registers for each gate. The ``clk_sys`` trunk, cent
 branch buffers are placed by the flow's own script before the tree builder runs, and every
 ``clk_sys`` register is put on its nearest branch.
 
+Every register clock pin must see 150 ps or less at the typical corner. The tree builder can
+leave a few registers on a long wire from an upper level of its tree, where their slew is several
+times that of their neighbours. Once the tree is built, the registers over 120 ps at the slow
+corner (``CLOCK_SLEW_TARGET``) are gathered in groups of up to eight within 50 um, and each group
+is driven by a ``sg13g2_buf_8`` at its centre. The buffer is fed from the input net of the tree
+buffer above the group where that net has fewer than eight loads, so the group keeps about the
+same arrival, and repeaters at most 300 um apart lead to a group that lies far from that buffer. No slew is smaller at the slow corner than at the typical one, so the target leaves
+30 ps for the routed wires.
+
+The eight scan lock-up latches take their gate from ``clk_sys`` and count in its skew. Each is
+placed beside the ``clk_sys`` flop that launches into it, after global placement, so that the
+tree builder clusters it with that flop. The registers that load a macro output, or drive macro
+inputs of a single macro row, are placed at the mean of those pins just outside the halo at the
+same step. Both moves follow the stitching of the scan chains, whose order they leave as it was.
+
+In ``test_mode`` the four reset synchronizers pass ``rst_n`` to every reset pin (see Resets), and
+the path from ``rst_n`` is bounded to one ``clk_core`` period (7.142 ns) in every mode. After the
+clock trees each synchronizer output gets a buffered tree in place of the buffers that placement
+repair strung along it. Its loads are halved across the longer side of their extent down to groups
+of at most eight, each group is driven by a ``sg13g2_buf_8`` at its centre, and a ``sg13g2_buf_16``
+beside the synchronizer's output gate drives the top level.
+
 .. list-table:: Clock trees of run r004 at the slow corner (estimated parasitics)
    :header-rows: 1
 
@@ -1003,6 +1025,50 @@ of 0.6 ns. The three latest sinks are scan lock-up latches (3.058, 2.810 and 2.8
 flip-flops alone span 2.429 to 2.798 ns, 0.369 ns. The sign-off clock check found two
 ``clk_core`` register clock pins in lane 1 with a slew of 204.5 ps at the typical corner, over
 the 150 ps limit.
+
+The register placement, slew repair and reset trees above were tried on the databases of run
+r008, which has the same RTL and flow as run r007: global placement onward for the placement
+step, the placed database for the tree stage. Figures are at the slow corner unless marked, with
+the flow's parasitic estimates, and none comes from a routed database. The global route was run
+on an earlier tree of this branch, whose slew repair had no repeaters and also regrouped clock
+gates. It was timed with the global route's parasitics.
+
+.. list-table:: Clock-tree stage on the run r008 placement
+   :header-rows: 1
+
+   * - Figure
+     - Run r008
+     - With these scripts
+   * - worst register clock pin slew, typical corner, at the tree
+     - 359 ps (10 pins over 150 ps)
+     - 109.2 ps
+   * - worst register clock pin slew, typical corner, after global route
+     - 118.5 ps
+     - 101.0 ps
+   * - ``clk_sys`` insertion at the tree (``check-clk-sys``)
+     - 2.795 to 3.257 ns, skew 0.462 ns
+     - 2.614 to 3.108 ns, skew 0.494 ns
+   * - lock-up latches at the tree
+     - 2.866 to 3.233 ns
+     - 2.766 to 3.107 ns
+   * - ``clk_sys`` insertion after global route
+     - 2.054 to 2.467 ns, skew 0.414 ns, latches 2.066 to 2.313 ns
+     - 1.957 to 2.321 ns, skew 0.364 ns, latches 2.083 to 2.143 ns
+   * - worst macro output load, placed
+     - 73.0 fF (5 pins over 64 fF)
+     - 16.3 fF
+   * - worst macro output load, after global route
+     - 64.0 fF
+     - 30.5 fF
+   * - reset tree insertion, ``rst_n`` buffer to loads
+     - no tree
+     - 0.82 to 1.59 ns
+   * - recovery slack from ``rst_n`` in shift, at the tree
+     - 1.815 ns
+     - 3.874 ns
+   * - recovery slack from ``rst_n`` in shift, after global route
+     - 3.024 ns
+     - 5.229 ns
 
 Test
 ====

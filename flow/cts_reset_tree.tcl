@@ -85,7 +85,7 @@ for {set depth 0} {$depth < 3} {incr depth} {
   set front [lsort -unique $next]
 }
 if {![llength $nets]} {
-  utl::error FLW 940 "no reset distribution net found behind the rst_n pad"
+  utl::error FLW 943 "no reset distribution net found behind the rst_n pad"
 }
 
 # reset trees
@@ -151,7 +151,7 @@ foreach net [lsort -unique $nets] {
   }
   [$root findITerm A] connect $net
   lappend ::reset_trees [list $name $loads]
-  utl::info FLW 941 "reset tree on $name: [llength $loads] loads, [expr {$level + 1}] levels, [expr {$count + 1}] buffers, [llength [lsort -unique $buffers]] buffers removed"
+  utl::info FLW 944 "reset tree on $name: [llength $loads] loads, [expr {$level + 1}] levels, [expr {$count + 1}] buffers, [llength [lsort -unique $buffers]] buffers removed"
 }
 global_connect
 
@@ -168,5 +168,5 @@ foreach tree $::reset_trees {
   foreach iterm $loads {
     set latest [expr {max($latest, [latest_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
   }
-  utl::info FLW 942 [format "reset tree on %s: insertion delay %.3f ns" $name [expr {$latest - $start}]]
+  utl::info FLW 945 [format "reset tree on %s: insertion delay %.3f ns" $name [expr {$latest - $start}]]
 }

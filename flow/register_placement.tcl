@@ -113,7 +113,7 @@ dict for {name points} $targets {
   place_centred [$block findInst $name] $x $y
   incr placed
 }
-utl::info FLW 930 "$placed registers placed at their macro pins, $spread left with pins in more than one row"
+utl::info FLW 932 "$placed registers placed at their macro pins, $spread left with pins in more than one row"
 
 # lock-up latches beside their launching flop
 # A latch that takes D from a flop and opens on that flop's clock is one
@@ -151,4 +151,4 @@ foreach latch [$block getInsts] {
   }
   incr moved
 }
-utl::info FLW 931 "$moved lock-up latches placed beside their launching flops"
+utl::info FLW 933 "$moved lock-up latches placed beside their launching flops"

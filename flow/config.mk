@@ -44,18 +44,18 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The core is two 256x64 macros and the spine wide (1,729 um). Its height
-# comes from the 53% target over the synthesized cells with scan flops,
-# grown by CORE_CELL_GROWTH, plus the macros: (929,900 x 1.26 + 701,800) /
-# (0.53 x 1,729) gives about 2,040 um. The growth is that of the first
-# placement, whose clock tree and repair were projected at 1.18 times the
-# placed cells, which were already 1.06 times the synthesized ones. The
+# The outline is frozen with the RTL: a core of 1,729 x 2,045 um (1,728.96 x
+# 2,044.98 on the site and row grid) at (535.68, 378.0) in a 2,800 um die.
+# It was sized for 53% over the synthesized cells with scan flops, grown by
+# CORE_CELL_GROWTH, plus the macros: (929,900 x 1.26 + 701,800) / (0.53 x
+# 1,729) gives about 2,040 um. The growth is that of the first placement,
+# whose clock tree and repair were projected at 1.18 times the placed cells,
+# which were already 1.06 times the synthesized ones. core.tcl holds the
+# outline whatever synthesis gives and reports the utilization in it. The
 # four macro rows keep their height and the scoring and window channels
-# share the rest as 270 to 700. The die is the core plus the pad ring
-# (320 um) and a 55 um band on each side, about 2,790 um square, and never
-# below the pad-limited 2,480 um (see core.tcl).
-export DIE_LEAST = 2480
-export CORE_RING_BAND = 55
+# share the rest as 270 to 700.
+export DIE_AREA = 0 0 2800 2800
+export CORE_AREA = 535.68 378.0 2264.64 2422.98
 export SPINE_WIDTH = 160
 export SCORING_CHANNEL = 270
 export WINDOW_CHANNEL = 700

@@ -52,8 +52,8 @@ export REMOVE_ABC_BUFFERS = 1
 # whose clock tree and repair were projected at 1.18 times the placed cells,
 # which were already 1.06 times the synthesized ones. core.tcl holds the
 # outline whatever synthesis gives and reports the utilization in it. The
-# four macro rows keep their height and the scoring and window channels
-# share the rest as 270 to 700.
+# four macro rows and the well gap between R2 and R3 keep their height, and
+# the scoring and window channels share the rest as 270 to 700.
 export DIE_AREA = 0 0 2800 2800
 export CORE_AREA = 535.68 378.0 2264.64 2422.98
 export SPINE_WIDTH = 160
@@ -70,6 +70,11 @@ export MACRO_ROW_ORIENTS = MX R0 MX R0
 export CALIBRATION_ORIENT = R90
 export MACRO_HALO = 40
 export MACRO_EDGE_HALO = 10
+# R2 and R3 stand apart by MACRO_WELL_SPACE, and every macro edge without a
+# halo keeps cells as far off. The SRAM NWell reaches the macro edges (0.225
+# um past the pin edge) and a cell's NWell 0.39 um past its own, so 2.5 um
+# clears NW.b1 (1.8 um) for both.
+export MACRO_WELL_SPACE = 2.5
 # Signals stay on Metal1 to Metal5, so that TopMetal1 and TopMetal2 carry
 # only the grid. Placement reads the layers too, so they are set here.
 export MIN_ROUTING_LAYER = Metal2

@@ -63,15 +63,16 @@ if {$bank_width == 0.0} {
 }
 
 # macro rows
-# Two 256x64 macros and the spine fill the width. The four rows, the
-# scoring channel and the calibration table with its halos set the least
-# height.
+# Two 256x64 macros and the spine fill the width. The four rows, the well
+# gap between R2 and R3, the scoring channel and the calibration table with
+# its halos set the least height.
 set spine [expr {$core_width - 2 * $bank_width}]
 if {abs($spine - $::env(SPINE_WIDTH)) > $site_width} {
   utl::error FLW 908 [format "core width %.2f um leaves a spine of %.2f um, not %s um" \
     $core_width $spine $::env(SPINE_WIDTH)]
 }
-set least_height [expr {4 * $macro_height + $::env(SCORING_CHANNEL) + 416.64 + 2 * $::env(MACRO_HALO)}]
+set least_height [expr {4 * $macro_height + $::env(MACRO_WELL_SPACE) + $::env(SCORING_CHANNEL) + 416.64 \
+  + 2 * $::env(MACRO_HALO)}]
 if {$core_height < $least_height} {
   utl::error FLW 904 [format "core height %.2f um is below the %.2f um that the macro rows need" \
     $core_height $least_height]

@@ -8,7 +8,8 @@ global_connect
 
 # channels between the macro rows
 # The upright macros fall into three bands (R1, R2 with R3, R4), and the
-# channels are the gaps between them, scoring channel first.
+# channels are the gaps between them, scoring channel first. Macros less than
+# a row apart, as R2 and R3 across their well gap, share a band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
 set merged {}
 foreach band [lsort -integer -index 0 $bands] {
   lassign $band low high
-  if {[llength $merged] && $low <= [lindex $merged end 1]} {
+  if {[llength $merged] && $low - [lindex $merged end 1] < round(3.78 * $dbu)} {
     lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
   } else {
     lappend merged [list $low $high]

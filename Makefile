@@ -160,13 +160,20 @@ check-floorplan:
 	$(OPENROAD) -no_init -exit -python scripts/check_floorplan.py \
 	  --odb $(ODB) --config flow/config.mk --stage $(STAGE)
 
-# the checker must reject a settings file that breaks the plan, for its R1 pins
+# the checker must reject a settings file that breaks the plan, for its R1
+# pins, and a database whose ring bank 2 corner has no keep-out
 test-check-floorplan:
 	@if $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --odb $(ODB) \
 	  --config flow/config.mk --config tests/cases/floorplan_r1_pins_south.mk --stage $(STAGE) \
 	  > $(BUILD)/test-check-floorplan.log 2>&1; then \
 	  echo "check_floorplan accepted a bad floorplan"; exit 1; fi
 	@grep "R1 orientation R0 turns its pins south" $(BUILD)/test-check-floorplan.log
+	CASE_ODB=$(ODB) CASE_OUT=$(BUILD)/floorplan_corner_open.odb \
+	  $(OPENROAD) -no_init -exit -python tests/cases/floorplan_corner_open.py
+	@if $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py --odb $(BUILD)/floorplan_corner_open.odb \
+	  --config flow/config.mk --stage $(STAGE) > $(BUILD)/test-check-floorplan-corner.log 2>&1; then \
+	  echo "check_floorplan accepted an open macro corner"; exit 1; fi
+	@grep "bank 2: no hard keep-out of 2.50 um at its south edge or corners" $(BUILD)/test-check-floorplan-corner.log
 
 # a small picture of the placed design
 IMAGE ?= $(BUILD)/kokum_cp.png

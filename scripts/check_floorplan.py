@@ -15,6 +15,10 @@ MACRO_ROWS = [
 ]
 TABLE_PINS = "east"
 LEAST_HALO = 40.0
+# NW.b1 (1.8 um) between the SRAM NWell, which reaches 0.225 um past the pin
+# edge, and a standard cell's, which reaches 0.39 um past the cell
+NWELL_SPACE = 1.8
+LEAST_WELL_KEEPOUT = NWELL_SPACE + 0.225 + 0.39
 SPINE = 160.0
 SCORING_CHANNEL = 270.0
 WINDOW_CHANNEL = 700.0
@@ -96,6 +100,9 @@ def check_settings(settings):
         fail(f"setting: calibration table orientation {table} turns its pins {PIN_SIDE.get(table)}, the plan wants {TABLE_PINS}")
     if setting(settings, "MACRO_HALO", float) < LEAST_HALO:
         fail(f"setting: MACRO_HALO {settings['MACRO_HALO']} is below {LEAST_HALO} um")
+    if setting(settings, "MACRO_WELL_SPACE", float) < LEAST_WELL_KEEPOUT:
+        fail(f"setting: MACRO_WELL_SPACE {settings['MACRO_WELL_SPACE']} is below {LEAST_WELL_KEEPOUT:.3f} um, "
+             f"which NW.b1 needs between macro and cell wells")
     if abs(setting(settings, "SPINE_WIDTH", float) - SPINE) > 1.0:
         fail(f"setting: SPINE_WIDTH {settings['SPINE_WIDTH']} differs from {SPINE} um")
     if abs(setting(settings, "SCORING_CHANNEL", float) - SCORING_CHANNEL) > CHANNEL_TOLERANCE:
@@ -139,30 +146,47 @@ def check_utilization(block, settings, stage):
         fail(f"utilization {judged:.1f}% is outside {target:.0f} +- {tolerance:.0f}%")
 
 
-def overlap(box, x1, y1, x2, y2):
-    return box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax()
+def inside(cells, x1, y1, x2, y2):
+    return [name for left, bottom, right, top, name in cells if left < x2 and x1 < right and bottom < y2 and y1 < top]
 
 
 def covered(block, x1, y1, x2, y2):
-    # the strip must lie inside the union of hard blockages, sampled every 5 um upwards
-    dbu = block.getDbUnitsPerMicron()
+    # the strip must lie inside the union of hard blockages and macros, judged
+    # between every pair of neighbouring box edges
     boxes = [b.getBBox() for b in block.getBlockages() if not b.isSoft()]
-    step = dbu
-    for y in range(y1 + step // 2, y2, step * 5):
+    boxes += [i.getBBox() for i in block.getInsts() if i.getMaster().getType() == "BLOCK"]
+    boxes = [b for b in boxes if b.xMin() < x2 and x1 < b.xMax() and b.yMin() < y2 and y1 < b.yMax()]
+    levels = sorted({y1, y2} | {b.yMin() for b in boxes if y1 < b.yMin() < y2}
+                    | {b.yMax() for b in boxes if y1 < b.yMax() < y2})
+    for low, high in zip(levels, levels[1:]):
+        y = (low + high) / 2
         spans = sorted((b.xMin(), b.xMax()) for b in boxes if b.yMin() <= y < b.yMax())
         reach = x1
-        for low, high in spans:
-            if low <= reach:
-                reach = max(reach, high)
+        for left, right in spans:
+            if left <= reach:
+                reach = max(reach, right)
         if reach < x2:
             return False
     return True
+
+
+def well_strips(box, core, depth):
+    # the four sides of a macro with their corners, clipped to the core
+    x1, x2 = max(core.xMin(), box.xMin() - depth), min(core.xMax(), box.xMax() + depth)
+    strips = {
+        "south": (x1, max(core.yMin(), box.yMin() - depth), x2, box.yMin()),
+        "north": (x1, box.yMax(), x2, min(core.yMax(), box.yMax() + depth)),
+        "west": (x1, box.yMin(), box.xMin(), box.yMax()),
+        "east": (box.xMax(), box.yMin(), x2, box.yMax()),
+    }
+    return {side: strip for side, strip in strips.items() if strip[0] < strip[2] and strip[1] < strip[3]}
 
 
 def check_macros(block, settings, stage):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     halo = round(setting(settings, "MACRO_HALO", float) * dbu)
+    well_space = round(setting(settings, "MACRO_WELL_SPACE", float) * dbu)
     orients = setting(settings, "MACRO_ROW_ORIENTS").split()
     macros = {}
     for inst in block.getInsts():
@@ -173,7 +197,11 @@ def check_macros(block, settings, stage):
             fail(f"macro {inst.getName()} has no place in the plan")
         else:
             macros[role] = inst
-    cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
+    cells = []
+    for inst in block.getInsts():
+        if inst.getMaster().isCore() and inst.isPlaced():
+            box = inst.getBBox()
+            cells.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), inst.getName()))
     lanes = sum(1 for role in macros if role.startswith("map"))
     if lanes not in (3, 4):
         fail(f"{lanes} map copies; this floorplan has rows for three or four")
@@ -197,7 +225,7 @@ def check_macros(block, settings, stage):
                 strip = (box.xMin(), box.yMin() - halo, box.xMax(), box.yMin())
             if not covered(block, *strip):
                 fail(f"{row}: {role} has no {halo / dbu:.0f} um keep-out on its pin edge")
-            intruders = [c.getName() for c in cells if c.isPlaced() and overlap(c.getBBox(), *strip)]
+            intruders = inside(cells, *strip)
             if intruders and stage != "global":
                 fail(f"{row}: {len(intruders)} cells inside the keep-out of {role}, such as {intruders[0]}")
         west_box = macros[west].getBBox()
@@ -228,12 +256,23 @@ def check_macros(block, settings, stage):
         planned = share * (scoring + window)
         if abs(scoring - planned) > CHANNEL_TOLERANCE:
             fail(f"scoring channel {scoring:.1f} um, the plan's share of the channels is {planned:.1f} um")
-        if r3[1] != r2[2]:
-            fail("R3 does not stand back to back with R2")
+        gap = r3[1] - r2[2]
+        if gap != well_space or gap < NWELL_SPACE * dbu:
+            fail(f"well gap between R2 and R3 {gap / dbu:.3f} um, the settings ask {well_space / dbu:.3f} um and NW.b1 at least {NWELL_SPACE} um")
+        if not covered(block, core.xMin(), r2[2], r2[3], r3[1]):
+            fail("the well gap between R2 and R3 has no hard blockage west of the spine")
         if len({r[3] for r in rows}) != 1 or max(r[4] for r in rows) - min(r[4] for r in rows) > dbu:
             fail("the spine gaps do not line up")
         print(f"{lanes} lanes, macro rows at {', '.join(f'{r[0]} {r[1] / dbu:.2f}' for r in rows)} um, "
               f"scoring channel {scoring:.1f} um, window channel {(r4[1] - r3[2]) / dbu:.1f} um")
+    for role, inst in sorted(macros.items()):
+        for side, strip in well_strips(inst.getBBox(), core, well_space).items():
+            if not covered(block, *strip):
+                fail(f"{role}: no hard keep-out of {well_space / dbu:.2f} um at its {side} edge or corners, "
+                     f"({strip[0] / dbu:.2f}, {strip[1] / dbu:.2f}) to ({strip[2] / dbu:.2f}, {strip[3] / dbu:.2f})")
+            intruders = inside(cells, *strip)
+            if intruders and stage != "global":
+                fail(f"{role}: {len(intruders)} cells within {well_space / dbu:.2f} um of its {side} edge, such as {intruders[0]}")
     table = macros.get("table")
     if table is None:
         fail("calibration table is missing")

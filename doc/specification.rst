@@ -858,6 +858,11 @@ overflow, with Metal2 at 40.7% and Metal4 at 21.2% of their tracks used over the
 Floorplan
 =========
 
+The die and core are frozen with the RTL: a core of 1,728.96 x 2,044.98 um at (535.68, 378.0) in a
+die of 2,800 x 2,800 um (see Die and core). The flow holds this outline whatever synthesis gives
+and reports the utilization that the netlist gives in it, both as synthesized and grown by the
+factor 1.26.
+
 The macros sit in four rows of two, each row with a 160 um gap at its centre, and the gaps line up
 into a vertical spine. The rows and channels, from south to north, with heights in um:
 
@@ -873,19 +878,23 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - map copies 0 and 1
      - MX (DEF FS), north
    * - scoring channel
-     - 438.5
+     - 434.70
      - operand sets, crossbar, lanes 0 to 2, policy unit at the spine
      -
    * - R2
      - 118.78
      - map copy 2, west of the spine, east half free for logic
      - R0 (DEF N), south
-   * - R3, back to back with R2
+   * - well gap
+     - 2.5
+     - hard placement blockage
+     -
+   * - R3
      - 118.78
      - ring banks 0 and 1
      - MX (DEF FS), north
    * - window channel
-     - 1,131.4
+     - 1,132.66
      - receivers, FIFOs, calibration, sorting queues, merge, window former, loader, record builder,
        register file, MBIST engine, pair FIFO and transmitter at the east end
      -
@@ -894,10 +903,11 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - ring banks 2 and 3
      - R0 (DEF N), south
 
-The channel heights are those of run r003, in the planned proportion of 270 to 700 (see Die and
-core). The macros' pins lie along one long edge, the south edge in R0. Both macros of a row have the same
-orientation. The calibration table stands rotated at the west end of the window channel, R90
-(DEF W) with its pins east, beside the port 0 entry.
+The two channels share the core height that the rows and the well gap leave, 1,567.4 um, in the
+planned proportion of 270 to 700, with the scoring channel rounded to whole rows. The macros' pins
+lie along one long edge, the south edge in R0. Both macros of a row have the same orientation. The
+calibration table stands rotated at the west end of the window channel, R90 (DEF W) with its pins
+east, beside the port 0 entry.
 
 Nothing crosses a macro row except through the spine. Port 1 enters through the spine gap in R4,
 and its receiver sits below that gap. Clocks, reset and test pins enter through the gap in R1. The
@@ -905,9 +915,52 @@ R2/R3 gap carries the nets listed under R2/R3 gap above. Port 0's receiver sits 
 the window channel and the pair FIFO and transmitter at the east end, beside their pads. The
 loader sits at the spine between the two bank rows, and the record builder east of it.
 
-Halos are 40 um on the pin side of each macro, where the pins face logic, and 10 um elsewhere.
-The channel heights include the halos. R2 and R3 abut, and the spine gaps are kept for routing,
-clock buffers and repeaters.
+Halos and keep-outs
+-------------------
+
+Every macro is surrounded by hard placement blockages, corners included, whose depth depends on
+what the edge faces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Keep-out
+     - Reason
+   * - pin edge
+     - 40 um
+     - room for the pin escapes and the registers at the pins
+   * - edge at the spine
+     - 10 um
+     - clear of the spine's soft blockage, which admits clock and repair buffers
+   * - any other edge inside the core
+     - 2.5 um (``MACRO_WELL_SPACE``)
+     - NW.b1, see below
+   * - corners
+     - the rectangle between the keep-outs of the two edges that meet there
+     - NW.b1 is measured diagonally too
+
+The SRAM NWell covers the whole macro, reaching its edges and 0.225 um past its pin edge, and a
+standard cell's NWell reaches 0.39 um past the cell. NW.b1 asks 1.8 um of PWell between NWells of
+different nets, so a cell must stay 1.8 + 0.225 + 0.39 = 2.415 um from a macro, which
+``MACRO_WELL_SPACE`` rounds to 2.5 um. The spine's blockages are soft, so without hard corners a
+buffer could stand diagonally off a macro corner, which is what gave the two NW.b1 violations at
+the R4 corners by the spine in run r007.
+
+R2 and R3 face each other with their edges away from the pins, where the SRAM has NWell and
+Metal2 up to 0.025 um from the edge. Abutted, the Metal2 ends on the two sides stand 0.05 um apart
+against the 0.21 um of M2.b. The two rows therefore stand ``MACRO_WELL_SPACE`` apart, which also
+clears NW.b1 between the macro wells, and R2's keep-out fills the gap. The height comes out of the
+two channels. In a trial outside the flow, two 256x64 macros streamed back to back and checked
+with the kit's whole rule deck, recommended rules included, gave 56 M2.b markers and no NW.b1
+marker. At the 2.5 um gap they gave only the 16 off-grid Metal1 pin markers that the two macros
+carry on their own (8 for a single macro). Run r007 found 1,288 M2.b and 258 NW.b1 markers along
+the abutted rows, on the sign-off command's black-box view of the macros. The NW.b1 part of them
+does not occur with the macros' own layout.
+
+The floorplan check holds the placed design to these keep-outs: every macro edge inside the core
+must lie under hard blockages or another macro for 2.5 um, corners included, and after placement
+no cell may stand there.
 
 Power grid
 ==========

@@ -1,5 +1,7 @@
 import os
+import re
 import sys
+import time
 
 import pya
 
@@ -13,10 +15,12 @@ def fail(message):
 # Without -rd, input would be Python's own function, so the names are looked
 # up among the script's globals.
 input_path, output_path = globals().get("input"), globals().get("output")
+threads = int(globals().get("threads") or 1)
 if not isinstance(input_path, str) or not isinstance(output_path, str):
-    fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds")
+    fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds [-rd threads=N]")
 if not os.path.isfile(input_path):
     fail(f"no layout at {input_path}")
+start = time.time()
 
 layout = pya.Layout()
 layout.read(input_path)
@@ -34,6 +38,10 @@ def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
+def drawn(number):
+    return [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
+
+
 # die inside the seal ring
 # Fill keeps 4.9 um from the ring's inner edge, the spacing that Seal.b asks
 # of Activ.
@@ -45,12 +53,13 @@ die.size(-um(4.9))
 # The seal ring and the metal fill that the streamer reads from the DEF are
 # instances over the whole die, so they are told apart by their layers.
 fill_datatype = 22
-filler_only, seal_ring = {}, {}
+filler_only, seal_ring, layers_of = {}, {}, {}
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    drawn = [info for info in layout.layer_infos() if not cell.begin_shapes_rec(layout.layer(info)).at_end()]
-    filler_only[index] = bool(drawn) and all(info.datatype == fill_datatype for info in drawn)
-    seal_ring[index] = any(info.layer == 39 and info.datatype == 0 for info in drawn)
+    used = [info for info in layout.layer_infos() if not cell.begin_shapes_rec(layout.layer(info)).at_end()]
+    filler_only[index] = bool(used) and all(info.datatype == fill_datatype for info in used)
+    seal_ring[index] = any(info.layer == 39 and info.datatype == 0 for info in used)
+    layers_of[index] = {info.layer for info in used}
 
 cells = pya.Region()
 for instance in top.each_inst():
@@ -89,26 +98,119 @@ scratch = layout.create_cell("fill_scratch")
 partly_filled, unfilled = pya.Region(), pya.Region()
 scratch.fill_region(device_free, tile.cell_index(), tile_box, None, partly_filled, pya.Vector(), unfilled)
 scratch.fill_region(partly_filled + unfilled, square.cell_index(), square_box, None, None, pya.Vector(), None)
+print(f"fill: front end done after {time.time() - start:.0f} s")
 
-# metal tiles
-# The flow fills metal inside the core only, which leaves Metal1 and Metal2
-# under the global minimum (35%) and the outer windows under the local one
-# (25%). Squares of 4.8 um at 0.6 um go outside the cells on these two
-# layers, 0.42 um from other metal of the layer (MFil.c) and 1.0 um from
-# cells (MFil.d to TRANS).
-metals = {"Metal1": 8, "Metal2": 10}
-flow_fill = [instance for instance in top.each_inst() if filler_only[instance.cell_index]]
-for name, number in metals.items():
-    metal = pya.Region()
-    for info in layout.layer_infos():
-        if info.layer == number:
-            metal.insert(top.shapes(layout.layer(info)))
-            for instance in flow_fill:
-                metal.insert(pya.Region(instance.cell.begin_shapes_rec(layout.layer(info))).transformed(instance.cplx_trans))
-    metal_free = die - cells.sized(um(1.0)) - metal.sized(um(0.42))
-    metal_tile = layout.create_cell(f"fill_{name}")
-    metal_tile.shapes(layer(number, fill_datatype)).insert(pya.Box(um(0.3), um(0.3), um(5.1), um(5.1)))
-    scratch.fill_region(metal_free, metal_tile.cell_index(), pya.Box(0, 0, um(5.4), um(5.4)), None, None, pya.Vector(), None)
+# metal layers
+# Every layer with a density rule is filled over the whole die, wherever the
+# wires and the flow's own fill leave room. The open area is cut into pieces
+# along the layer's routing direction, and the pieces still wider than the
+# rule allows are cut across it as well. Each piece is then opened to the
+# least fill width. The long gaps between parallel wires are filled so too,
+# which a fixed grid of squares would mostly miss. Metal1 to Metal5 take
+# pieces of at most 5 um (MFil.a2 5 um, MFil.a1 1 um) and TopMetal1 and
+# TopMetal2 of at most 10 um (TM1Fil.a1 10 um, TM1Fil.a 5 um). The cuts are
+# at least the fill space (MFil.b 0.42 um, TM1Fil.b 3 um) and are set per
+# layer and apart inside and outside the core, so that every layer stays
+# within its global bounds (35 to 60% on Metal1 to Metal5) while every
+# 800 um window over the wired core reaches 25%. Fill keeps the rule's space
+# from other metal of its layer (MFil.c 0.42 um, TM1Fil.c 3 um) and from
+# TRANS (MFil.d 1 um, TM1Fil.d 4.9 um).
+metals = [
+    # name, layer, vertical, piece, cut in the core, cut outside, least width, space to metal, space to TRANS
+    ("Metal1", 8, False, 5.0, 1.2, 1.2, 1.0, 0.42, 1.0),
+    ("Metal2", 10, True, 5.0, 0.6, 1.2, 1.0, 0.42, 1.0),
+    ("Metal3", 30, False, 5.0, 0.6, 1.8, 1.0, 0.42, 1.0),
+    ("Metal4", 50, True, 5.0, 1.8, 2.4, 1.0, 0.42, 1.0),
+    ("Metal5", 67, False, 5.0, 2.4, 3.0, 1.0, 0.42, 1.0),
+    ("TopMetal1", 126, True, 10.0, 3.0, 3.0, 5.0, 3.0, 4.9),
+    ("TopMetal2", 134, False, 10.0, 3.0, 3.0, 5.0, 3.0, 4.9),
+]
+
+# Macros and the pad ring are kept 1 um clear on the layers that they draw.
+# Standard cells block Metal1 whole, because their rails and pins leave no
+# room worth filling. On the other layers their own shapes are obstacles
+# like any wire. The core is the extent of the standard cells.
+standard_cell = re.compile(r"^sg13g2_[a-z0-9]")
+blocks = {}
+core = pya.Box()
+for instance in top.each_inst():
+    index = instance.cell_index
+    if filler_only[index] or seal_ring[index]:
+        continue
+    if standard_cell.match(instance.cell.name):
+        core += instance.bbox()
+        continue
+    for number in layers_of[index]:
+        blocks.setdefault(number, pya.Region()).insert(instance.bbox())
+if core.empty():
+    fail("no standard cell in the layout")
+trans = pya.Region()
+for index in drawn(26):
+    trans.insert(pya.Region(top.begin_shapes_rec(index)))
+
+
+def stripes(area, side, gap, vertical):
+    # stripes as wide as a piece from the die's lower left corner, within the area
+    pitch = um(side + gap)
+    box = die.bbox()
+    region = pya.Region()
+    for step in range(max(box.width(), box.height()) // pitch + 1):
+        if vertical:
+            region.insert(pya.Box(box.left + step * pitch, box.bottom, box.left + step * pitch + um(side), box.top))
+        else:
+            region.insert(pya.Box(box.left, box.bottom + step * pitch, box.right, box.bottom + step * pitch + um(side)))
+    return region & area
+
+
+class Collect(pya.TileOutputReceiver):
+    def __init__(self):
+        self.region = pya.Region()
+
+    def put(self, ix, iy, tile, region, dbu, clip):
+        self.region.insert(region)
+
+
+inside = pya.Region(core)
+for name, number, vertical, side, core_cut, outer_cut, least, space, trans_space in metals:
+    keep_out = blocks.get(number, pya.Region()).sized(um(1.0)) + trans.sized(um(trans_space))
+    if number == 8:
+        keep_out += cells.sized(um(1.0))
+    outside = die - inside.sized(um(outer_cut))
+    along = stripes(inside, side, core_cut, not vertical) + stripes(outside, side, outer_cut, not vertical)
+    across = stripes(inside, side, core_cut, vertical) + stripes(outside, side, outer_cut, vertical)
+
+    # The open area is found on tiles and cut into pieces as a whole, because
+    # a piece that crosses a tile edge would be judged from a part of it.
+    processor = pya.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(200.0, 200.0)
+    processor.tile_border(space + 1.0, space + 1.0)
+    processor.input("die", die)
+    processor.input("keep_out", keep_out)
+    names = []
+    for index in drawn(number):
+        if layout.get_info(index).datatype in (1, 25):
+            continue
+        names.append(f"metal{len(names)}")
+        processor.input(names[-1], layout, top.cell_index(), index)
+    collect = Collect()
+    processor.output("open", collect)
+    processor.var("space", um(space))
+    # Only the metal near the area left open is sized, which spares the rails
+    # and pins inside the standard cells on Metal1.
+    metal = f" - (({' + '.join(names)}) & area.sized(space)).sized(space)" if names else ""
+    processor.queue(f"var area = (die & _tile) - keep_out; _output(open, area{metal})")
+    processor.execute(f"open area on {name}")
+    half = um(least) // 2
+    pieces = (collect.region & along).sized(-half).sized(half)
+    if vertical:
+        broad = pieces.with_bbox_width(um(side) + 1, None, False)
+    else:
+        broad = pieces.with_bbox_height(um(side) + 1, None, False)
+    fill = (pieces - broad) + (broad & across).sized(-half).sized(half)
+    scratch.shapes(layer(number, fill_datatype)).insert(fill)
+    print(f"fill: {name} done after {time.time() - start:.0f} s")
 
 # shapes into the top cell
 # The tiles are flattened so that the top cell gains shapes but no cells.
@@ -116,7 +218,8 @@ scratch.flatten(True)
 for index in layout.layer_indexes():
     if not scratch.shapes(index).is_empty():
         top.shapes(index).insert(scratch.shapes(index))
-        print(f"fill: {scratch.shapes(index).size()} tiles on {layout.get_info(index)}")
+        print(f"fill: {scratch.shapes(index).size()} shapes on {layout.get_info(index)}")
 scratch.delete()
 
 layout.write(output_path)
+print(f"fill: written after {time.time() - start:.0f} s")

@@ -17,12 +17,12 @@ $(SEAL_RING): $(STAMPS)/final.done
 	  -rd output=$@
 
 # The kit's SRAM layouts hold four empty cells, which the streamer counts as
-# errors unless they are named. Front-end fill and the metal fill outside
-# the core go into the streamed top cell (fill.py), since the flow's own fill
-# covers the core's metal only.
+# errors unless they are named. Front-end fill and metal fill on every layer
+# go into the streamed top cell (fill.py). The flow's own fill covers the
+# core's metal only and leaves the windows over the wired core too sparse.
 $(RESULTS)/6_final.gds: $(STAMPS)/final.done $(SEAL_RING) flow/fill.py
 	$(ORFS) do-gds SEAL_GDS=$(SEAL_RING) GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*'
-	klayout -b -r flow/fill.py -rd input=$@ -rd output=$(RESULTS)/6_final_filled.gds
+	klayout -b -r flow/fill.py -rd input=$@ -rd output=$(RESULTS)/6_final_filled.gds -rd threads=$(NUM_CORES)
 	mv $(RESULTS)/6_final_filled.gds $@
 
 gds: $(RESULTS)/6_final.gds

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image ir-estimate clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -167,6 +167,29 @@ test-check-floorplan:
 	  > $(BUILD)/test-check-floorplan.log 2>&1; then \
 	  echo "check_floorplan accepted a bad floorplan"; exit 1; fi
 	@grep "R1 orientation R0 turns its pins south" $(BUILD)/test-check-floorplan.log
+
+# static IR drop at the virus load, estimated on a placed database
+# The power of each instance is the sign-off power check's, which needs a
+# routed database, so it is taken from the last one of the same netlist.
+# Sources and resistances are those of sign-off (see flow/ir_estimate.tcl).
+IR_ODB ?= $(RESULTS)/3_place.odb
+IR_POWER_STAGE ?= 5_route
+IR_POWER_OUT ?= build/ir/power
+IR_POWER ?= $(IR_POWER_OUT)/power/instances.tsv
+IR_OUT ?= build/ir/estimate
+IR_NETS ?= VDD VSS
+
+$(IR_POWER_OUT)/power/instances.tsv:
+	signoff run signoff/kokum_cp.toml --only power -D stage=$(IR_POWER_STAGE) -j $(NUM_CORES) --out $(IR_POWER_OUT)
+	test -f $@
+
+ir-estimate: $(IR_POWER)
+	@mkdir -p $(IR_OUT)
+	IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_NETS="$(IR_NETS)" IR_SUPPLY=1.2 IR_LIMIT_PCT=1.6 \
+	  IR_TECH_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/ir_estimate.tcl > $(IR_OUT)/ir_estimate.log 2>&1 \
+	  || { tail -5 $(IR_OUT)/ir_estimate.log; exit 1; }
+	cat $(IR_OUT)/ir_estimate.txt
 
 # a small picture of the placed design
 IMAGE ?= $(BUILD)/kokum_cp.png

@@ -80,6 +80,11 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The flow's final report would feed the grid at every TopMetal2 strap pin,
+# where the pads alone feed it, so its drop is left out and make ir-estimate
+# gives the flow's figure.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # placement
 # Scan chains enter on rx0_data[0:7] and leave on pair_data[0:7], and are

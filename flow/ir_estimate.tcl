@@ -1,6 +1,7 @@
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 set supply $::env(IR_SUPPLY)
 set limit_pct $::env(IR_LIMIT_PCT)
 file mkdir $::env(IR_OUT)
@@ -95,7 +96,7 @@ proc feed_from_pads {net} {
   foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {[string match PAD* $type] || $type eq "COVER"} {
-      lappend pads [$inst getBBox]
+      lappend pads $inst
     }
   }
   set sources {}
@@ -105,9 +106,10 @@ proc feed_from_pads {net} {
       foreach box [$pin getBoxes] {
         set layer [$box getTechLayer]
         foreach pad $pads {
-          if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] &&
-              [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
-            lappend sources [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set bounds [$pad getBBox]
+          if {[$box xMin] >= [$bounds xMin] && [$box xMax] <= [$bounds xMax] &&
+              [$box yMin] >= [$bounds yMin] && [$box yMax] <= [$bounds yMax]} {
+            lappend sources [list [$pad getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             break
           }
         }
@@ -121,10 +123,10 @@ proc feed_from_pads {net} {
   }
   set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
   foreach source $sources {
-    odb::dbBox_create $pin {*}$source
+    odb::dbBox_create $pin {*}[lrange $source 1 end]
   }
   $pin setPlacementStatus FIRM
-  return [llength $sources]
+  return $sources
 }
 
 foreach net [$block getNets] {
@@ -142,10 +144,33 @@ foreach name $::env(IR_NETS) {
   if {$net eq "NULL"} {
     utl::error FLW 964 "no net $name"
   }
-  set pads [feed_from_pads $net]
+  set sources [feed_from_pads $net]
   set file $::env(IR_OUT)/$name.voltage.csv
-  file delete $file
-  analyze_power_grid -net $name -voltage_file $file
+  set currents $::env(IR_OUT)/$name.current.csv
+  file delete $file $currents
+  analyze_power_grid -net $name -voltage_file $file -enable_em -em_outfile $currents
+
+  # current into the grid at each pad, from the segments that leave its pin
+  array unset fed
+  set stream [open $currents]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+    foreach source $sources {
+      lassign $source pad layer xl yl xh yh
+      set in0 [expr {$x0 * $dbu >= $xl && $x0 * $dbu <= $xh && $y0 * $dbu >= $yl && $y0 * $dbu <= $yh}]
+      set in1 [expr {$x1 * $dbu >= $xl && $x1 * $dbu <= $xh && $y1 * $dbu >= $yl && $y1 * $dbu <= $yh}]
+      if {$in0 != $in1} {
+        set fed($pad) [expr {([info exists fed($pad)] ? $fed($pad) : 0.0) + abs($amps)}]
+      }
+    }
+  }
+  close $stream
+  set feeds {}
+  foreach source $sources {
+    set pad [lindex $source 0]
+    lappend feeds [format "%s %.1f mA" $pad [expr {([info exists fed($pad)] ? $fed($pad) : 0.0) * 1e3}]]
+  }
 
   set nominal [expr {[$net getSigType] eq "POWER" ? $supply : 0.0}]
   set worst -1.0
@@ -164,10 +189,11 @@ foreach name $::env(IR_NETS) {
   if {$worst < 0} {
     utl::error FLW 965 "no voltages in $file"
   }
-  set line [format "estimate: %s worst drop %.2f mV (%.3f%% of %.2f V, limit %.1f%%) at (%.1f, %.1f) um, %s, fed at %d pads, %.2f mW" \
-    $name [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply $limit_pct {*}$place $where $pads \
+  set line [format "estimate: %s worst drop %.2f mV (%.3f%% of %.2f V, limit %.1f%%) at (%.1f, %.1f) um, %s, %.2f mW" \
+    $name [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply $limit_pct {*}$place $where \
     [expr {$core_power * 1e3}]]
   puts $line
   puts $report $line
+  puts $report "  fed at [join $feeds {, }]"
 }
 close $report

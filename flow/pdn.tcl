@@ -12,8 +12,7 @@ global_connect
 # scoring channel and the highest the window channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_bottom [$core yMin]
+set core_bottom [[$block getCoreArea] yMin]
 set bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && [$inst getOrient] in {R0 MX}} {
@@ -37,26 +36,13 @@ set channels {}
 foreach lower [lrange $merged 0 end-1] upper [lrange $merged 1 end] {
   lappend channels [list [lindex $lower 1] [lindex $upper 0]]
 }
-set row [expr {round(3.78 * $dbu)}]
-
-# scoring channel as a domain of its own on the same supplies
-# Its grid has twice the TopMetal1 straps and their via stacks to the rails,
-# and no Metal5 straps, because the crossbar and the map reads need Metal5.
-# The region reaches 0.7 um past a row boundary at each end, or pdngen
-# drops the vias of the rails on its edges.
-lassign [lindex $channels 0] low high
-set region_low [expr {$core_bottom + int(ceil(double($low - $core_bottom) / $row)) * $row - 700}]
-set region_high [expr {$core_bottom + int(floor(double($high - $core_bottom) / $row)) * $row + 700}]
-set region [odb::dbRegion_create $block scoring_channel]
-odb::dbBox_create $region [$core xMin] $region_low [$core xMax] $region_high
-set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name SCORING -power VDD -ground VSS -region scoring_channel
 
 # core grid
 # The ring takes the ten core supply pads. Metal1 rails meet the TopMetal1
 # straps through via stacks, and TopMetal2 spreads the current across.
 # Ring and TopMetal2 carry no signal, so they are made wide: most of the
 # drop at the virus load lies between the pads and the core edge.
+set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 20.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
@@ -64,25 +50,21 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.0 -offset 25.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 25.0 -extend_to_core_ring
 
-# Metal5 straps in the window channel
-# Every strap lies midway between two rails, clear of the rail via stacks,
-# which pdngen otherwise spends many minutes cutting back.
+# Metal5 straps in the window channel only
+# The crossbar and the map reads need Metal5 in the scoring channel, so it
+# has none. Every strap lies midway between two rails, clear of the rail
+# via stacks, which pdngen otherwise spends many minutes cutting back.
+set row [expr {3.78 * $dbu}]
 lassign [lindex $channels end] low high
-set first [expr {$core_bottom + (ceil(double($low - $core_bottom) / $row) + 4.5) * $row}]
+set first [expr {$core_bottom + (ceil(($low - $core_bottom) / $row) + 4.5) * $row}]
 set last [expr {$high - 4 * $row}]
 set pitch [expr {10 * $row}]
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch [expr {double($pitch) / $dbu}] \
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch [expr {$pitch / $dbu}] \
   -offset [expr {($first - $core_bottom) / $dbu}] -number_of_straps [expr {int(($last - $first) / $pitch) + 1}] \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
-
-define_pdn_grid -name scoring -voltage_domains SCORING
-add_pdn_stripe -grid scoring -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid scoring -layer TopMetal1 -width 3.0 -pitch 25.0 -offset 12.5
-add_pdn_connect -grid scoring -layers {Metal1 TopMetal1}
-add_pdn_connect -grid scoring -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
 # The macros' supply pins are upright Metal4 bars, VDD! below and VDDARRAY!

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image ir-estimate clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image ir-estimate congestion clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -172,12 +172,17 @@ test-check-floorplan:
 # The power of each instance is the sign-off power check's, which needs a
 # routed database, so it is taken from the last one of the same netlist.
 # Sources and resistances are those of sign-off (see flow/ir_estimate.tcl).
+# With IR_GRID=1 the grid of flow/pdn.tcl first replaces the database's own,
+# so that a grid change is judged without placing again.
 IR_ODB ?= $(RESULTS)/3_place.odb
+IR_FLOORPLAN ?= $(RESULTS)/2_3_floorplan_tapcell.odb
+IR_GRID ?= 0
 IR_POWER_STAGE ?= 5_route
 IR_POWER_OUT ?= build/ir/power
 IR_POWER ?= $(IR_POWER_OUT)/power/instances.tsv
 IR_OUT ?= build/ir/estimate
 IR_NETS ?= VDD VSS
+IR_DATABASE = $(if $(filter 1,$(IR_GRID)),$(IR_OUT)/grid.odb,$(IR_ODB))
 
 $(IR_POWER_OUT)/power/instances.tsv:
 	signoff run signoff/kokum_cp.toml --only power -D stage=$(IR_POWER_STAGE) -j $(NUM_CORES) --out $(IR_POWER_OUT)
@@ -185,11 +190,29 @@ $(IR_POWER_OUT)/power/instances.tsv:
 
 ir-estimate: $(IR_POWER)
 	@mkdir -p $(IR_OUT)
-	IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_NETS="$(IR_NETS)" IR_SUPPLY=1.2 IR_LIMIT_PCT=1.6 \
+	if [ "$(IR_GRID)" = 1 ]; then \
+	  FLOORPLAN_ODB=$(IR_FLOORPLAN) PDN_TCL=flow/pdn.tcl PDN_REPLACE_ODB=$(IR_ODB) PDN_REPLACE_OUT=$(IR_OUT)/grid.odb \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/pdn_replace.tcl > $(IR_OUT)/pdn_replace.log 2>&1 \
+	    || { tail -5 $(IR_OUT)/pdn_replace.log; exit 1; }; \
+	fi
+	IR_ODB=$(IR_DATABASE) IR_POWER=$(IR_POWER) IR_OUT=$(IR_OUT) IR_NETS="$(IR_NETS)" IR_SUPPLY=1.2 IR_LIMIT_PCT=1.6 \
 	  IR_TECH_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/ir_estimate.tcl > $(IR_OUT)/ir_estimate.log 2>&1 \
 	  || { tail -5 $(IR_OUT)/ir_estimate.log; exit 1; }
 	cat $(IR_OUT)/ir_estimate.txt
+
+# global-route usage by region, for a grid change against the signal layers
+CONGESTION_ODB ?= $(RESULTS)/5_1_grt.odb
+CONGESTION_OUT ?= build/congestion
+routing_layer = $(shell awk '/^export $(1)_ROUTING_LAYER/ { print $$4 }' flow/config.mk)
+
+congestion:
+	@mkdir -p $(CONGESTION_OUT)
+	QT_QPA_PLATFORM=offscreen CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_OUT=$(CONGESTION_OUT) \
+	  FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=$(call routing_layer,MIN) MAX_ROUTING_LAYER=$(call routing_layer,MAX) \
+	  $(OPENROAD) -no_init -no_splash -exit -gui -threads $(NUM_CORES) flow/congestion.tcl > $(CONGESTION_OUT)/congestion.log 2>&1 \
+	  || { tail -5 $(CONGESTION_OUT)/congestion.log; exit 1; }
+	cat $(CONGESTION_OUT)/congestion.txt
 
 # a small picture of the placed design
 IMAGE ?= $(BUILD)/kokum_cp.png

@@ -912,19 +912,381 @@ clock buffers and repeaters.
 Power grid
 ==========
 
-A core ring on TopMetal1 and TopMetal2 runs in the band inside the pad ring and is joined to the
-ten core supply pads. The grid inside is built from Metal1 follow-pin rails, Metal5 straps, and
-vertical TopMetal1 and horizontal TopMetal2 straps. Over each SRAM the Metal5 straps cross the
-macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them. Signals stop at
-Metal5, so over the macros straps and signals share Metal5.
+The ten core supply pads feed a ring on TopMetal2 and TopMetal1 in the band between the pad ring
+and the core. One grid covers the core: Metal1 follow-pin rails, vertical TopMetal1 straps joined
+to every rail by a via stack, horizontal TopMetal2 straps across the core, and Metal5 straps in
+the window channel. Over each upright SRAM, horizontal Metal5 straps cross the macro's Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connect to them, and over the rotated calibration
+table TopMetal1 straps do the same. Signals stop at Metal5, so over the macros and in the channels
+straps and signals share Metal5. ``flow/pdn.tcl`` finds the macro rows and the channels by query,
+so it also serves a floorplan in which R2 and R3 stand apart.
 
-In the scoring channel the Metal5 straps are kept sparse, because the crossbar and lane wiring
-needs those tracks. The channel is fed instead by a denser TopMetal1 pitch with via stacks down to
-Metal1. The first grid is analysed at the virus load, and its fix is designed from that IR map.
-Both maps are kept with the run records. Run r007 analysed the first grid and found it within the
-limit on both rails (see IR drop), so no fix was designed; its maps are the "before" maps of run
-r007. The worst VDD point lies at (1,772, 1,048) um, in the logic of row R2's east half beside the
-spine, and the window channel reads a larger drop than the scoring channel.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch per rail (um)
+     - Region
+   * - TopMetal2, TopMetal1
+     - ring, 5 um between the rails, 5 um from the core
+     - 20
+     - 
+     - band inside the pad ring, joined to the pad ring at every pad cell
+   * - TopMetal2
+     - horizontal straps
+     - 6
+     - 50
+     - whole core
+   * - TopMetal1
+     - vertical straps, via stacks to every rail
+     - 3
+     - 50
+     - whole core
+   * - Metal5
+     - horizontal straps midway between two rails
+     - 1.6
+     - 37.8 (10 rows)
+     - window channel only
+   * - Metal1
+     - follow-pin rails
+     - 0.44
+     - 7.56 (every other row edge)
+     - every row
+   * - Metal5
+     - horizontal straps over the upright SRAMs
+     - 2.0
+     - 20
+     - R1 to R4
+   * - TopMetal1
+     - vertical straps over the calibration table
+     - 3.0
+     - 20
+     - window channel, west end
+
+Drop budget
+-----------
+
+The limit is 19.2 mV per rail at the virus load (see IR drop). At the virus load the core draws
+117.7 mW without the pads (run r007, sign-off power check), 98 mA in each rail. The drop falls into
+two parts. The feed is the drop from the bond pads through the pad cells, the pad ring and the core
+ring to the core edge, read as the median over the cells within 15 um of the core edge. The core
+part is the rise from there to the worst cell. The budget keeps a sixth of the limit in reserve for the
+spread between the flow's estimate on a placed database and sign-off (about 10%, see Estimate in
+the flow) and for power that the virus load does not show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (mV)
+     - First grid, VDD / VSS (mV)
+     - This grid, VDD / VSS (mV)
+   * - feed, pads to the core edge
+     - 12.0
+     - 12.9 / 5.2
+     - 9.5 / 4.5
+   * - core, core edge to the worst cell
+     - 4.0
+     - 2.4 / 4.0
+     - 1.2 / 2.7
+   * - reserve
+     - 3.2
+     - 
+     - 
+   * - worst cell
+     - 19.2
+     - 15.3 / 9.1
+     - 10.7 / 7.1
+
+The figures come from ``make ir-estimate IR_GRID=1`` on the clock-tree database of run r007
+(``4_cts.odb``), which lays the grid of ``flow/pdn.tcl`` on it in place of the first one, with the
+power of run r007's sign-off. The feed dominates, so the grid is strengthened where the current
+enters. The ring and the TopMetal2 straps carry no signal and are made wide: a ring side of about
+1,800 um is 1.55 ohm with both layers 10 um wide and 0.77 ohm at 20 um, and a TopMetal2 strap
+across the core is 8.4 ohm at 3 um and 4.2 ohm at 6 um, with about 40 straps per rail. The 5 um
+between the ring rails is the kit's recommended spacing beside TopMetal2 wider than 5 um (TM2.bR).
+
+The feed is uneven. Each pad's current, from the segments that leave its bond pad (this grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - West
+     - East
+     - North
+     - South, west
+     - South, east
+   * - VDD (mA)
+     - 29.3
+     - 35.1
+     - 33.1
+     - 0.2
+     - 0.3
+   * - VSS (mA)
+     - 29.7
+     - 38.5
+     - 9.1
+     - 9.1
+     - 11.6
+
+Sign-off reads the same split on the first grid (run r007: VDD 26.6, 32.4, 38.6, 0.2 and 0.3 mA).
+The two south VDD pads feed almost nothing, and the VDD rail stands on three pads. A strap from
+the ring straight onto each of them left their current and the drop unchanged, so the limit lies
+between these bond pads and the pad ring, as the solver models the pad cell. Whether the layout has
+the same weakness, or only the model, has not been settled.
+
+Grid changes
+------------
+
+Each step was judged in the same way, with ``make ir-estimate IR_GRID=1`` on the r007 clock-tree
+database, so that placement stays the same. The second and third rows were trial versions of
+``flow/pdn.tcl`` that were not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD (mV)
+     - VSS (mV)
+   * - first grid (commit 4ccdf4c)
+     - 15.29
+     - 9.14
+   * - ring 20 um
+     - 14.14
+     - not run
+   * - ring 10 um, TopMetal1 and TopMetal2 straps 6 um (not kept)
+     - 12.82
+     - not run
+   * - ring 20 um, TopMetal2 straps 6 um, no Metal5 straps in the scoring channel
+     - 12.89
+     - 7.11
+   * - as above, one grid, so the scoring channel keeps the core's TopMetal1 pitch (this grid)
+     - 10.66
+     - 7.13
+
+The first grid gave the scoring channel a voltage domain of its own, with TopMetal1 straps at 25 um
+and three Metal5 straps per rail. The domain cut the core's TopMetal1 straps at its edges (VDD
+straps at y = 350 to 494, 502 to 934 and 940 to 2,451 um), so the current crossed the channel's
+edges only on TopMetal2. The Metal5 straps there carried almost no
+current: taking them out raised the scoring channel's worst VDD cell by 0.05 mV.
+
+On placed databases, each placed by the flow with its own grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - VDD (mV)
+     - VSS (mV)
+   * - reference build of the current netlist, first grid (``3_place.odb``)
+     - 13.90 (1.16%)
+     - 8.24 (0.69%)
+   * - ``make place`` with this grid (``3_place.odb``)
+     - 10.02 (0.84%)
+     - 6.29 (0.52%)
+
+Both come from ``make ir-estimate IR_ODB=...3_place.odb IR_POWER=...`` with the instance power of
+run r007's sign-off, and the maps below from ``make ir-map IR_DIR=build/ir/estimate``, scaled from
+0 to 19.2 mV. A placed database has no fillers, so empty rows show white.
+
+.. image:: ../runs/ir_vdd_placed_grid1.png
+   :alt: VDD static drop estimate, first grid, reference build 3_place.odb, scaled 0 to 19.2 mV
+
+.. image:: ../runs/ir_vdd_placed_grid2.png
+   :alt: VDD static drop estimate, this grid, make place 3_place.odb, scaled 0 to 19.2 mV
+
+.. image:: ../runs/ir_vss_placed_grid1.png
+   :alt: VSS static drop estimate, first grid, reference build 3_place.odb, scaled 0 to 19.2 mV
+
+.. image:: ../runs/ir_vss_placed_grid2.png
+   :alt: VSS static drop estimate, this grid, make place 3_place.odb, scaled 0 to 19.2 mV
+
+Metal5 in the scoring channel
+-----------------------------
+
+The crossbar into the lane inputs and the map reads crowd the scoring channel beside the map rows,
+and Metal5 is the only signal layer that also runs over the macros. The grid now leaves the
+channel's Metal5 to the signals, apart from the pads of the rail via stacks and the fill that
+pdngen adds around them, and with half the via stacks also frees Metal2 to Metal4 at the stacks.
+Share of the scoring channel's area that the grid takes on Metal5 (r007 clock-tree database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Straps
+     - Via pads
+     - Fill at the stacks
+     - Total
+   * - first grid
+     - 2.16%
+     - 2.26%
+     - 1.78%
+     - 6.2%
+   * - this grid
+     - 0
+     - 1.03%
+     - 0.89%
+     - 1.9%
+
+The design started from the global route of the reference build of the current netlist, first
+grid (``make congestion CONGESTION_ODB=...5_1_grt.odb``). Its most crowded band in the scoring
+channel is the 60 um beside R2, with Metal3 at 78.6% (56.6% of the global-route cells at 80% of
+their tracks or more), Metal4 at 57.8% (22.3%) and Metal5 at 45.7% (8.6%), against 64.0%, 38.6%
+and 32.7% beside R1. The global route has no overflow. Usage by region, as the mean over the
+global-route cells and the share of cells at 80% or more, on the r007 clock-tree database with
+each grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Grid
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - scoring channel
+     - first
+     - 86.8%, 83.3%
+     - 72.0%, 35.1%
+     - 53.7%, 14.1%
+     - 35.2%, 1.7%
+   * - scoring channel
+     - this
+     - 84.0%, 69.9%
+     - 71.7%, 35.0%
+     - 43.9%, 6.6%
+     - 29.4%, 1.0%
+   * - scoring channel, 60 um beside R2
+     - first
+     - 88.0%, 83.4%
+     - 78.4%, 53.7%
+     - 57.0%, 20.6%
+     - 46.6%, 9.9%
+   * - scoring channel, 60 um beside R2
+     - this
+     - 85.1%, 75.1%
+     - 78.4%, 52.6%
+     - 48.3%, 10.9%
+     - 39.2%, 6.3%
+   * - scoring channel, 60 um beside R1
+     - first
+     - 84.4%, 85.1%
+     - 69.2%, 24.9%
+     - 39.5%, 0.0%
+     - 34.2%, 1.0%
+   * - scoring channel, 60 um beside R1
+     - this
+     - 80.8%, 67.2%
+     - 68.0%, 21.1%
+     - 30.9%, 0.0%
+     - 30.1%, 1.0%
+   * - window channel
+     - first
+     - 89.0%, 83.4%
+     - 77.2%, 47.6%
+     - 54.4%, 15.0%
+     - 40.1%, 3.5%
+   * - window channel
+     - this
+     - 89.0%, 83.3%
+     - 77.3%, 48.0%
+     - 54.4%, 14.9%
+     - 40.0%, 3.5%
+
+The first grid's rows come from ``make congestion CONGESTION_ODB=...4_cts.odb`` on the r007
+database, this grid's from the same command on the database that ``make ir-estimate IR_GRID=1``
+wrote for it.
+The band of the scoring channel beside R2, under map copy 2 and the R2/R3 spine gap, is the most
+crowded, and Metal3 is its fullest horizontal layer. This grid leaves Metal3 as it was and takes
+Metal5 there from 46.6% to 39.2%, which leaves room for the crossbar and map-read wires to move up.
+The window channel is unchanged. Metal2 runs near its capacity everywhere, because the global
+route gives it only 35% of its tracks (``flow/fastroute.tcl``).
+
+Estimate in the flow
+--------------------
+
+``make ir-estimate`` gives the flow's own static drop at the virus load, on any database from
+placement on (``IR_ODB``, by default ``3_place.odb``), in a few minutes (``flow/ir_estimate.tcl``).
+It uses sign-off's feed points, sign-off's power of each instance and the kit's resistances:
+
+* Each rail is fed only at its pin shapes on the bond pads. The core grid has a pin on every
+  TopMetal2 strap, which the solver would otherwise take as ideal supplies.
+* The power of each instance is the sign-off power check's table (``power/instances.tsv``) at the
+  virus load, pads left out. The power check needs extracted parasitics, so it runs only on a
+  routed database; on ``3_place.odb`` it fails with "extraction found no routed net", and so does
+  the IR check that depends on it. The table therefore comes from the last routed database of the
+  same netlist (``IR_POWER``, or ``make`` runs ``signoff --only power`` on ``5_route``). Before the
+  clock tree the database lacks the tree's buffers, 59 mW of ``sg13g2_buf_16`` at the virus load,
+  and their power is shared evenly among the registers.
+* Layer and via resistances are read from the kit's technology LEF. The database carries the
+  platform's ``set_layer_rc`` values, fitted to signal wires: Metal1 1.367 ohm/sq against the kit's
+  0.135, and 2 ohm against 20 ohm per Metal1 to Metal5 via cut.
+
+The flow's final report had given 0.27% (3.27 mV) on VDD, against sign-off's 1.27%. Each cause
+alone, on the final database of run r007:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power
+     - Fed at
+     - Resistances
+     - VDD worst drop (mV)
+   * - the flow's default activity, slow corner, 273 mW
+     - every TopMetal2 strap pin
+     - database
+     - 3.26 (final report 3.27)
+   * - virus load, 117.7 mW
+     - every TopMetal2 strap pin
+     - database
+     - 3.21
+   * - virus load
+     - every TopMetal2 strap pin
+     - kit
+     - 1.81
+   * - virus load
+     - bond pads
+     - database
+     - 16.04
+   * - the flow's default activity, slow corner
+     - bond pads
+     - kit
+     - 33.47
+   * - virus load
+     - bond pads
+     - kit
+     - 15.27 (sign-off 15.27)
+
+The feed points account for the gap. Fed at every strap pin, the drop is local to the rails, and
+neither the power nor the resistances move it much. Fed at the pads, the flow's default activity,
+which overstates the power 2.3 times, would read twice sign-off's drop, so the estimate takes
+sign-off's power. The final report's own drop is now left out (``PWR_NETS_VOLTAGES`` is empty in
+``flow/config.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (run r007 netlist)
+     - Estimate, VDD / VSS (mV)
+     - Sign-off, VDD / VSS (mV)
+   * - ``6_final.odb`` of run r007
+     - 15.27 / 9.17
+     - 15.27 / 9.17
+   * - ``4_cts.odb`` of run r007
+     - 15.29 / 9.14
+     - cannot run before routing
+   * - ``3_place.odb`` of run r007 and of the reference build (same result)
+     - 13.90 / 8.24
+     - cannot run before routing
+
+On the placed database the estimate reads 9% (VDD) and 10% (VSS) below sign-off on the final one,
+because the tree's power sits on the registers and not on its buffers; from the clock tree on it
+agrees within 0.4%.
 
 Clock trees
 ===========

@@ -1090,7 +1090,11 @@ On placed databases, each placed by the flow with its own grid:
 
 Both come from ``make ir-estimate IR_ODB=...3_place.odb IR_POWER=...`` with the instance power of
 run r007's sign-off, and the maps below from ``make ir-map IR_DIR=build/ir/estimate``, scaled from
-0 to 19.2 mV. A placed database has no fillers, so empty rows show white.
+0 to 19.2 mV. A placed database has no fillers, so empty rows show white. On the same database of
+``make place``, sign-off's grid check (``--only grid,macros -D stage=3_place``) finds both rails fed
+and connected, and its macros check finds every macro supply pin on the grid. Its pins item fails
+there for the 16,350 supply pins of cells that placement repair adds, which ``route_prepare.tcl``
+ties with ``global_connect`` before global routing.
 
 .. image:: ../runs/ir_vdd_placed_grid1.png
    :alt: VDD static drop estimate, first grid, reference build 3_place.odb, scaled 0 to 19.2 mV

@@ -92,6 +92,25 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# wire parasitics
+# Every stage estimates its wires with layer_rc.tcl, whose values are fitted
+# to sign-off's extraction of the routed chip, in place of the platform's
+# setRC.tcl. On the routed database of run r007 the extraction reads
+# -0.860 ns of setup slack. The platform's values read +0.004 ns on the
+# placement estimate and -0.517 ns on a global route of the same design,
+# the fitted ones -0.474 and -0.984 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# repair margins
+# Slew and capacitance are repaired 10% inside their limits. Even with the
+# fitted values, the estimated capacitance of one net in five longer than
+# 100 um is 10% or more below the extracted one (run r007), mostly nets
+# that detour around the macros or run over them on Metal5. The global
+# route works to wider margins (backend.mk), and placement sets its setup
+# margin in place_repair.tcl.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100

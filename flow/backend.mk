@@ -16,6 +16,14 @@ export MEMORY_CLOCK_ADVANCE = 0.7
 # the constraints are passed again as TIMING_SDC.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
+
+# After the tree, setup is repaired 0.1 ns and hold 0.08 ns inside the
+# limits. Both are timed on the placement estimate, which cannot see the
+# detours around the macros. Against the extraction of run r007 a third of
+# the near-critical endpoints read 0.2 ns or more optimistic at setup, which
+# is left to the global route, and one endpoint in a hundred reads 0.05 ns
+# optimistic at hold. The global route keeps the same hold margin.
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.08
 export SKIP_REPORT_METRICS = 1
 
@@ -28,6 +36,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Repair after global routing works to wider margins, which route_prepare.tcl
+# sets for the stage. Against the extraction of run r007, one near-critical
+# endpoint in ten reads 0.23 ns or more optimistic at setup on the
+# global-route estimate, and one net in twenty longer than 100 um has 20%
+# less capacitance. What is left is for the ECO on the routed database.
+export GRT_SETUP_SLACK_MARGIN = 0.2
+export GRT_SLEW_MARGIN = 20
+export GRT_CAP_MARGIN = 20
 
 # finishing
 # Metal fill follows the platform's rules, and the seal ring is added when

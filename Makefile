@@ -52,7 +52,7 @@ $(STAMPS)/globalplace.inputs: $(STAMPS)/floorplan.done FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/register_placement.tcl,# synthesis# floorplan# placement)
 
 $(STAMPS)/place.inputs: $(STAMPS)/globalplace.done FORCE
-	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place_repair.tcl,# synthesis# floorplan# placement)
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place_repair.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/backend.mk $(wildcard flow/cts*.tcl),# synthesis# floorplan# placement# clock tree)

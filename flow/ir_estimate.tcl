@@ -82,7 +82,6 @@ foreach inst $registers {
   set own [expr {[info exists power($name)] ? $power($name) : 0.0}]
   psm::set_inst_power $inst [sta::cmd_scene] [expr {$own + $share}]
 }
-set core_power $table_power
 puts [format "core power %.2f mW, %.1f%% of it on instances of this database, the rest on %d registers" \
   [expr {$table_power * 1e3}] [expr {100.0 * $found_power / $table_power}] [llength $registers]]
 
@@ -191,7 +190,7 @@ foreach name $::env(IR_NETS) {
   }
   set line [format "estimate: %s worst drop %.2f mV (%.3f%% of %.2f V, limit %.1f%%) at (%.1f, %.1f) um, %s, %.2f mW" \
     $name [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply $limit_pct {*}$place $where \
-    [expr {$core_power * 1e3}]]
+    [expr {$table_power * 1e3}]]
   puts $line
   puts $report $line
   puts $report "  fed at [join $feeds {, }]"

@@ -46,6 +46,7 @@
       "+test=framing",
       "+test=config",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=u_table +sram_fault_bit=13 +mbist_fail=1",
       "+test=test_mode"
     ]
   },

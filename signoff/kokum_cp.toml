@@ -31,11 +31,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [decks]
 extra_rules = false
 
+# the kit's functional behaviour, with a read-data fault that the MBIST fault run selects
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/macros/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"
 
 # modes, the functional one first
 [[mode]]

@@ -1015,28 +1015,50 @@ module kokum_cp_tb;
     end
   endtask
 
-  // Port 0 sends nine singles 100 ticks apart, held at the merge for MERGE_HOLDOFF as one lone
-  // burst. Port 1 sends one single 5 ticks before the ninth and 23 clk_sys (about 64 clk_core)
-  // after it, a port skew within MERGE_HOLDOFF less SORT_TIMEOUT (108), so the settings rules
-  // promise that it leaves the merge ahead of the ninth and opens the window that the ninth joins.
+  // Lone bursts of n + 1 singles 100 ticks apart on port 0 at line rate, and on port 1 one single 5
+  // ticks before the burst's last. Port 1 sends at the lone burst bound of Kokum-CP Interface, where
+  // its single must open the window that the last burst single joins, and 9 core cycles past it,
+  // where it must be merged behind that single and join its window with a negative time difference.
   task automatic lone_burst_phase();
+    int  sizes [2] = '{2, 8};
+    real interval = 3.0 * SYS_PERIOD_NS / core_period_ns;
     write_register(REG_WINDOW_WIDTH, 30);
     write_register(REG_SORT_TIMEOUT, 12);
     write_register(REG_MERGE_HOLDOFF, 120);
     write_register(REG_IDLE_TIMEOUT, 300);
     wait_outstanding(5000.0, "lone burst setup");
-    for (int w = 0; w < 3; w++) begin
-      longint raw = traffic.clock_ticks;
-      for (int i = 1; i <= 9; i++)
-        void'(traffic.add_single(raw + 100 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
-      void'(traffic.add_single(raw + 895, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1));
-      traffic.clock_ticks += 100000;
-      traffic.launch();
-      traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 3 * 8 + 23));
-      commit();
-      settle("lone burst");
+    foreach (sizes[k]) begin
+      int  n = sizes[k];
+      real bound = lone_burst_bound(n, interval);
+      for (int past = 0; past < 2; past++) begin
+        int delay = past ? int'($ceil((bound + 9.0) * core_period_ns / SYS_PERIOD_NS))
+                         : int'($floor(bound * core_period_ns / SYS_PERIOD_NS));
+        $display("note: lone burst of %0d, port 1 at %0d clk_sys, bound %.1f clk_core", n + 1, delay, bound);
+        for (int w = 0; w < 2; w++) begin
+          longint raw = traffic.clock_ticks;
+          int late;
+          for (int i = 0; i <= n; i++)
+            void'(traffic.add_single(raw + 100 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+          late = traffic.add_single(raw + 100 * n - 5, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1);
+          if (past)
+            traffic.mark_late(late);
+          traffic.clock_ticks += 100000;
+          traffic.launch();
+          traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, delay));
+          commit();
+          settle(past ? "past the lone burst bound" : "at the lone burst bound");
+        end
+      end
     end
   endtask
+
+  // Latest last beat of a single, in clk_core cycles after the last beat of the first single of a
+  // lone burst on the other port, that keeps time order. n singles of the burst are earlier than it,
+  // and the burst's second single follows its first after the given interval.
+  function automatic real lone_burst_bound(int n, real interval);
+    real early = real'(model.setup.sort_timeout) - interval - 2.0;
+    return real'(model.setup.merge_holdoff) + 2.0 * n - 5.0 - (early > 0.0 ? early : 0.0);
+  endfunction
 
   // A single that reaches the merge after MERGE_HOLDOFF has passed the other port's lone burst is
   // merged behind it although its time is earlier. It joins the open window by the signed rule, and
@@ -1543,9 +1565,6 @@ module kokum_cp_tb;
   // mbist: receivers discard singles while the engine owns the SRAMs
   task automatic test_mbist();
     logic [31:0] value;
-    real deadline;
-    real started;
-    real length;
     program_basic(POLICY_SPLIT, 50, 50);
     mixed_burst(20, 2, 8, all_modules);
     settle("before mbist");
@@ -1572,25 +1591,7 @@ module kokum_cp_tb;
     traffic.items[0].insert(40, traffic.packet_item(1'b0, REG_ID, '0));
     commit(1'b0, 1'b0);
     wait_ports_idle();
-
-    deadline = $realtime + 400000.0;
-    started = $realtime;
-    value = '0;
-    while (!value[16] && $realtime < deadline) begin
-      wait_ns(5000.0);
-      read_value(REG_MBIST, value);
-      if (!value[16] && !value[17])
-        fail($sformatf("MBIST neither busy nor done (%08h)", value));
-    end
-    // about 23,000 core cycles for the nine macros
-    length = ($realtime - started) / core_period_ns;
-    $display("note: MBIST reads %08h after about %0d core cycles", value, int'(length));
-    if (length < 15000.0 || length > 32000.0)
-      fail($sformatf("MBIST took about %0d core cycles", int'(length)));
-    if (!value[16])
-      fail("MBIST not done");
-    if (value[17])
-      fail("MBIST still busy when done");
+    mbist_wait(value);
     if (value[8:0] != 0)
       fail($sformatf("MBIST fail bits %03h", value[8:0]));
 
@@ -1603,6 +1604,62 @@ module kokum_cp_tb;
     mixed_burst(30, 2, 8, all_modules);
     settle("after mbist");
     check_counters("after mbist");
+  endtask
+
+  // poll until done, about 20,500 core cycles for the eight macros
+  task automatic mbist_wait(output logic [31:0] value);
+    real deadline = $realtime + 400000.0;
+    real polled_from = $realtime;
+    real length;
+    value = '0;
+    while (!value[16] && $realtime < deadline) begin
+      wait_ns(5000.0);
+      read_value(REG_MBIST, value);
+      if (!value[16] && !value[17])
+        fail($sformatf("MBIST neither busy nor done (%08h)", value));
+    end
+    length = ($realtime - polled_from) / core_period_ns;
+    $display("note: MBIST reads %08h after about %0d core cycles", value, int'(length));
+    if (length < 15000.0 || length > 32000.0)
+      fail($sformatf("MBIST took about %0d core cycles", int'(length)));
+    if (!value[16])
+      fail("MBIST not done");
+    if (value[17])
+      fail("MBIST still busy when done");
+  endtask
+
+  // mbist_fault: the macro model named by +sram_fault reads one data bit as 0, and the fail
+  // bits read through packets must name that macro alone (+mbist_fail, hex)
+  task automatic test_mbist_fault();
+    logic [31:0] value;
+    logic [31:0] expected = 32'd0;
+    if (!$value$plusargs("mbist_fail=%h", expected) || expected == 0)
+      fail("no fail bits given with +mbist_fail");
+    program_basic(POLICY_SPLIT, 50, 50);
+    mixed_burst(10, 2, 8, all_modules);
+    settle("before mbist");
+    select_mbist(1'b1);
+
+    write_register(REG_MBIST, 32'd1);
+    wait_outstanding(5000.0, "MBIST start");
+    if (response_value[REG_MBIST][17] !== 1'b1)
+      fail($sformatf("MBIST not busy in the response to its start (%08h)", response_value[REG_MBIST]));
+    mbist_wait(value);
+    if (value[8:0] != expected[8:0])
+      fail($sformatf("MBIST fail bits %03h, expected %03h", value[8:0], expected[8:0]));
+
+    // the fail bits stay until a core reset clears them with done
+    read_value(REG_MBIST, value);
+    if (value[8:0] != expected[8:0] || !value[16])
+      fail($sformatf("MBIST reads %08h on a second read", value));
+    write_register(REG_SOFT_RESET, 32'd1);
+    model.core_reset();
+    sys_cycles(100);
+    read_value(REG_MBIST, value);
+    if (value != 0)
+      fail($sformatf("MBIST reads %08h after a core soft reset", value));
+    select_mbist(1'b0);
+    check_counters("after the failing mbist");
   endtask
 
   // MBIST_SELECT only changes with the engine idle and no single in flight
@@ -1752,6 +1809,14 @@ module kokum_cp_tb;
 
   initial begin
     wait (started);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "test_mode") begin
       test_test_mode();
       finish_run();
@@ -1761,7 +1826,7 @@ module kokum_cp_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "latency", "policies", "reorder", "reset_hard", "reset_pin", "reset_core",
-                            "reset_sys", "framing", "config", "mbist", "test_mode"})) begin
+                            "reset_sys", "framing", "config", "mbist", "mbist_fault", "test_mode"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

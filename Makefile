@@ -180,3 +180,4 @@ clean-flow:
 # back end, hand-off views and sign-off
 -include flow/signoff.mk
 -include scripts/checks.mk
+-include tests/mutants/proofs.mk

@@ -501,22 +501,74 @@ The settings must satisfy these rules for singles to be merged in order:
 * SORT_SPAN is at least the largest magnitude of the time offsets in the table.
 * SORT_TIMEOUT is nonzero and outlasts the time a port takes to advance its raw time by
   2 x SORT_SPAN.
-* MERGE_HOLDOFF is greater than SORT_TIMEOUT + skew + 2 x n, where the skew is the largest
-  delay in core cycles by which one concentrator's singles can reach the chip after the other's
-  singles of the same time, and n is the number of singles of a lone burst on the other port that
-  are ahead of the late single. In other words, the skew between ports must stay below
-  MERGE_HOLDOFF - SORT_TIMEOUT - 2 x n.
-* IDLE_TIMEOUT is greater than MERGE_HOLDOFF.
+* IDLE_TIMEOUT is greater than MERGE_HOLDOFF, and MERGE_HOLDOFF greater than SORT_TIMEOUT.
+* The concentrators keep to the lone burst bound below.
 
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
-allows offsets of up to 210 ns in magnitude. A lone head at the merge waits MERGE_HOLDOFF cycles
-once for each burst of its port, counted from the first single of the burst, and the burst then
-leaves at one single every two cycles, which is why each single ahead costs two cycles of the
-margin. The testbench found this term, and no analysis or other check covers it (see Kokum-CP
-Verification, section Not covered). WINDOW_WIDTH is 13
-bits so that any time difference inside a window fits the 14-bit field of the record.
+allows offsets of up to 210 ns in magnitude. WINDOW_WIDTH is 13 bits so that any time difference
+inside a window fits the 14-bit field of the record.
+
+Lone bursts
+-----------
+
+A lone burst is a run of singles on one port that reach the merge while the other port's sorting
+queue holds none. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
+cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
+it, and then passes the burst at one single every two cycles. A single on the other port that
+reaches the merge while the burst is held is compared with the burst's head and goes out in time
+order. A single that reaches it after the burst has been passed beyond its time cannot be put
+back in order. This gives a requirement on the concentrators, stated for the last beats of the
+singles at the pins, in ``clk_core`` cycles:
+
+  t\ :sub:`L` - t\ :sub:`1` <= MERGE_HOLDOFF - SORT_TIMEOUT + 2 x n + W - 7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - t\ :sub:`1`
+     - last beat of the first single of the lone burst
+   * - t\ :sub:`L`
+     - last beat of the single on the other port
+   * - n
+     - singles of the burst that go ahead of that single in merged order
+   * - W
+     - cycles that the burst's first single waits in its sorting queue, the smaller of
+       SORT_TIMEOUT + 2 and 4 + t\ :sub:`R` - t\ :sub:`1`, where t\ :sub:`R` is the last beat of
+       the first single of its port whose raw time is at least SORT_SPAN past the first single's
+       corrected time (usually the burst's second single, so at line rate W is at most 12.4)
+
+Both ports take the same number of cycles from the pins to their sorting queues, and a single
+alone in its sorting queue waits SORT_TIMEOUT + 2 cycles there, the worst case assumed for the
+single on the other port. The burst's first single reaches the merge W cycles after it entered
+its queue, and its k-th single after it (k = 1, 2, ...) is passed MERGE_HOLDOFF + 2k cycles after
+that. The single on the other port stays in order when it reaches the merge at least one cycle
+before the burst single behind it is passed, which gives the bound above with 4 cycles left for
+the phase between the two clocks. For a burst at line rate with W = 12.4 and the settings of the
+testbench (SORT_TIMEOUT 12, MERGE_HOLDOFF 120), the bound is 117.4 cycles after the burst's first
+single for n = 2 and 129.4 for n = 8, which lets the other port's single trail the burst single
+of equal time by 100.6 and 62.2 cycles (35 and 22 whole ``clk_sys`` cycles). Every single of a long
+burst at line rate therefore shortens the allowed port skew by about 6.4 cycles.
+
+The bound is exact for bursts of up to nine singles before the late one, which all wait in the
+sorting queue and its output register when the hold-off ends. The merge passes them every two
+cycles. Further singles of a longer burst wait in the receive FIFO, and are passed more slowly as
+they refill the sorting queue, which only adds margin. The sorting queue holds nine singles of a
+held burst and the receive FIFO eight more. A single that arrives while seventeen singles of its
+port wait is dropped at the receiver and counted in DROPS0 or DROPS1. At line rate the eighteenth
+single of a lone burst comes 142.8 cycles after the first, and the hold-off ends about
+MERGE_HOLDOFF + W + 14 cycles after the first, so with MERGE_HOLDOFF above about 110 a lone burst
+at line rate that lasts longer loses singles.
+
+A single that reaches the chip more than 8 cycles past the bound is merged behind every single
+of the burst that the merge passed before it arrived, the first of them with a later time
+included. It joins the window that is then open by the signed rule of Windows and records, so
+its pairs carry a negative time difference, and they are counted in WINDOWS and PAIRS as usual.
+If that window has already closed by IDLE_TIMEOUT, the single opens a window of its own. Between
+the bound and 8 cycles past it, either order can occur, depending on the phase of the clocks.
 
 Counters
 --------

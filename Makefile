@@ -151,6 +151,8 @@ ci:
 	step early signoff run signoff/kokum_cp.toml --early $(CI_ODB) --out $(CI_OUT)/early; \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan ODB=$(CI_ODB) STAGE=global; \
 	step test-check-floorplan $(MAKE) --no-print-directory test-check-floorplan ODB=$(CI_ODB) STAGE=global; \
+	step prove-mutants $(MAKE) --no-print-directory prove-mutants; \
+	step test-prove-mutants $(MAKE) --no-print-directory test-prove-mutants; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

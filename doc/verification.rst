@@ -18,6 +18,13 @@ as ``FIGURE name value`` lines and ends with ``BENCH PASS`` or ``BENCH FAIL`` an
 A watchdog fails a run that hangs. Configuration is done only through packets on port 0, as the
 host does it.
 
+The SRAM macros are simulated with the project's models in ``tb/macros/``, which the sign-off
+configuration names as the model of each macro, so that the RTL and every netlist use them. They
+behave as the kit's functional model. With ``+sram_fault=NAME``, the instance whose hierarchical
+name (``%m``) contains NAME reads data bit ``+sram_fault_bit`` of every word as 0, in functional
+and in BIST reads. The name is found the same way in the RTL and in a flattened netlist
+(``u_core.u_calibration.u_table.u_macro`` and ``u_u_core.u_calibration.u_table.u_macro``).
+
 Reference model
 ---------------
 
@@ -47,8 +54,13 @@ limit.
 Runs
 ====
 
-The testbench has eleven runs, and every one passes on the RTL at commit 76ec7f2. None has yet
-run on a netlist. The throughput and latency figures below were measured at commit 15a4c5b.
+The testbench has twelve runs, the most that the sign-off command takes. Every one passes on the
+RTL with the bench of commit b4c8685 (``signoff run --only design,bench,coverage``, 1.5 s of
+simulation for all twelve). Every one also passes on the synthesized netlist and on the netlist
+of the clock-tree database of the reference build for run r008, which has the same RTL
+(``signoff run --only gatesim -D stage=4_cts``), each from three random starts and from all ones
+(24 of 24 items). That build had no final netlist yet, so the runs have not been simulated on
+one. The throughput and latency figures below come from the bench run at commit b4c8685.
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +94,20 @@ run on a netlist. The throughput and latency figures below were measured at comm
    * - reorder
      - offsets that reorder a port, including the review's case (1000 with +40, 1030 with -40),
        port 1 arriving 15 ``clk_sys`` cycles late, and a low count rate where singles leave the
-       sorting queue by SORT_TIMEOUT. Three further phases cover a sort timeout while the merge holds a
-       lone burst, with later singles inserted behind the timed-out one, a lone burst of nine
-       singles on port 0 with port 1 trailing by 23 ``clk_sys`` cycles, and a single that reaches
-       the merge after the other port's burst has left it. A last phase sends a single
+       sorting queue by SORT_TIMEOUT. Further phases cover a sort timeout while the merge holds a
+       lone burst, with later singles inserted behind the timed-out one, and lone bursts of three
+       and nine singles on port 0 with one port 1 single 5 ticks before the burst's last, sent at
+       the lone burst bound of Kokum-CP Interface (41 and 46 ``clk_sys`` cycles after the burst's
+       first single) and 9 core cycles past it (46 and 50). In the next phase a single reaches the
+       merge after the other port's burst has left it, and a last phase sends a single
        2\ :sup:`23` + 2 ticks after the opener of an open two-single window.
-     - merged order and records against the model. The late single must join the open window by
-       the signed rule, with a negative time difference in its records. Under the signed rule that
-       single reads as earlier than the opener, so it must join too, and the window's first pair
-       leaves as a record of a three-single window.
-     - R1, S1
+     - merged order and records against the model. At the bound the port 1 single opens the
+       window that the burst's last single joins. Past the bound, and in the next phase, the
+       port 1 single must join the open window by the signed rule, with a negative time
+       difference in its records. The last phase's single reads as earlier than the opener under
+       the signed rule, so it joins too, and the window's first pair leaves as a record of a
+       three-single window.
+     - R1, S1, the lone burst bound
    * - reset_hard
      - ``rst_n`` in mid-traffic with the FIFOs part full and a record being sent, ``valid`` low
        only at the first four edges after release
@@ -125,6 +141,14 @@ run on a netlist. The throughput and latency figures below were measured at comm
      - no start without the select, status, all fail bits 0, run length, singles discarded,
        records correct after the rewrite
      -
+   * - mbist_fault
+     - ``+sram_fault=u_table +sram_fault_bit=13 +mbist_fail=1``: traffic, then the MBIST procedure
+       of Kokum-CP Interface with the calibration table's macro reading data bit 13 as 0, a second
+       read of MBIST, a core soft reset
+     - busy in the response to the start, fail bits exactly as ``+mbist_fail`` (bit 0, the
+       calibration table), done, run length, the fail bits and done kept on the second read,
+       MBIST reading 0 after the core soft reset
+     - the fail path of MBIST
    * - test_mode
      - ``rst_n`` with ``test_mode`` = 1 and ``scan_en`` = 0, traffic under split, a core soft
        reset, more traffic
@@ -163,36 +187,89 @@ these checks.
 Coverage
 --------
 
-The command measures line and branch coverage of the RTL over every testbench run. The run of
-``make ci`` on a clean clone of commit 8364af0 read 99.3% of lines and 96.7% of branches, against
-the bar of 90% for each. Coverage runs in CI on every commit.
+The command measures line and branch coverage of the RTL over every testbench run. With the bench
+of commit b4c8685 it read 99.5% of lines (1,205 of 1,211) and 96.9% of branches (563 of 581),
+against the bar of 90% for each. Coverage runs in CI on every commit.
 
 Mutants
 -------
 
-The command seeds mutants into the RTL and runs the testbench against each. Results of ``make ci``
-on a clean clone of commit 8364af0 (the RTL of the freeze, commit ed9ecee, with the bench of commit
-23ac0fc):
+The command seeds mutants into the RTL and runs the testbench against each. The draw depends on
+the RTL alone, which is that of the freeze (commit ed9ecee) in every run below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Set
-     - Caught
-     - Bar
-     - Result
-   * - all modules
+   * - Run
+     - Bench of commit
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``make ci`` on a clean clone of commit 8364af0
+     - 23ac0fc
      - 25 of 30 (83.3%)
-     - 85%
-     - not met, listed as pending
-   * - control logic
      - 17 of 20 (85%)
-     - 70%
-     - met
+   * - ``signoff run --only mutants`` at commit 4ccdf4c
+     - 23ac0fc
+     - 25 of 30, the same survivors
+     - 17 of 20, the same survivors
+   * - ``signoff run --only mutants`` at commit cd41938
+     - b4c8685
+     - 25 of 30, not met and listed as pending
+     - 18 of 20, met
 
-The five survivors of the first set (0, 2, 7, 27 and 30) were judged unreachable or equivalent at
-the pins, so no testbench run can tell them from the design. They stand in the sign-off pending
-list with the figure.
+The mutant check also drew two more mutants of the first set (18 and 26), which its own proof
+showed to change no output, and replaced them. The survivors of the last run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 0
+     - ``reset_synchronizer.v:28``, the ``test_mode`` bypass of the core logic reset removed at
+       its output
+     - Not proved. In ``test_mode`` the core logic leaves reset two ``clk_core`` edges after
+       ``rst_n`` instead of at once. Every input reaches it through FIFOs and synchronizers that
+       ``rst_n`` clears directly, and a FIFO shows its first word no earlier than two
+       ``clk_core`` edges after it was written, so the logic sees only idle inputs in those edges.
+       Its free-running cycle counters then run two counts behind, and only their differences are
+       used.
+   * - 2
+     - ``async_fifo.v:78``, ``write_side_up`` of the pair FIFO stuck at 1
+     - Not equal at the FIFO. After a reset the mutant takes a write one ``clk_core`` cycle
+       earlier (``dprove`` finds the sequence in 9 steps on the FIFO with its two reset
+       synchronizers, a search that is not kept as a make target). At the pins the first write
+       needs a packet or single read from a receive FIFO, whose own side flags cross later. A
+       proof with both receive FIFOs and that rule for the writer stayed undecided after 4
+       minutes of ``dprove``, so this is not proved.
+   * - 7
+     - ``window_loader.v:123``, bit 1 of ``~write_bank`` stuck at 1 in ``large_read``
+     - Not proved. A larger window reads bank 1 in the cycle of a ring write to it and loads the
+       macro's previous output as an operand. The retry in the next cycle overwrites it before
+       the set is complete.
+   * - 27
+     - ``reorder_queue.v:143``, ``head_stable`` of ``u_reorder1`` without reset
+     - Proved equal to the design at the outputs of ``reorder_queue`` (``make prove-mutants``).
+   * - 30
+     - ``window_former.v:206``, ``joined`` inverted
+     - Not equal at the window former. With the merge in front of it and its descriptor and
+       two-single queues free to fill, ABC's ``pdr`` finds a sequence of 137 cycles in which the
+       former stalls on a full queue while a single waits in the merge register (a search that is
+       not kept as a make target). Two singles then reach consecutive stages, and ``joined``
+       chooses the compare. No run fills those queues, so no run reaches it.
+   * - 98
+     - ``pair_transmitter.v:50``, bit 1 of the beat count inverted on every load but the start
+     - Proved equal to the design at the outputs of ``pair_transmitter`` (``make
+       prove-mutants``). The beats count 0, 3, 2, and an idle transmitter holds 2.
+   * - 102
+     - ``calibration.v:100``, ``last_port`` inverted
+     - Not analysed at the pins and not proved. The calibration then serves again the port it
+       served last when both become ready in the same cycle.
+
+Control mutant 101 (``mbist_engine.v:126``, the MBIST read strobe held low) survived every run
+before the mbist_fault run and is caught by it.
 
 Check scripts
 =============
@@ -250,12 +327,21 @@ Check scripts
      - routed database
      - ``make signoff``, an estimate
 
+The proofs of surviving mutants (``make prove-mutants``, ``tests/mutants/``) build each mutant
+from the RTL with a ``sed`` edit, join it and the original module in a miter and prove the miter
+with ABC's ``dprove`` from a common start of zeros, with every input and the reset free. An edit
+that matches nothing fails. ``make test-prove-mutants`` must see two visible edits rejected
+(``tests/cases/mutant_98_bit0.sed``, ``tests/cases/mutant_27_stuck.sed``).
+
 CI runs ``make ci``, which is what the CI job calls. It runs ``signoff run --only
 lock,design,bench,coverage,mutants``, the flow through global placement with its checks (which fail
 on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), ``signoff run --early`` on the globally placed database, and the floorplan and scan
-settings check with its test on a bad settings file. It took 16 minutes on a clean clone of commit
-8364af0.
+supply), ``signoff run --early`` on the globally placed database, the floorplan and scan settings
+check with its test on a bad settings file, and the mutant proofs with their test. It took 16
+minutes on a clean clone of commit 8364af0, before the proofs were added (about 10 s). The CI job
+holds a lock on ``build/ci.lock`` for the whole run. A second run in the same checkout would
+empty ``build/ci/signoff`` and rebuild the bench binaries there while the first run's mutant
+benches start them, which makes ``prlimit`` fail with "Text file busy".
 
 ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full command and the
 other check scripts: scan shift, netlist MBIST, four-state reset, ``clk_sys`` insertion,
@@ -285,45 +371,30 @@ Not covered
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.
-* Mutants over all modules miss their bar (83.3% against 85%). None of the five survivors can be
-  told from the design at the pins, so no test can catch them:
-
-  * 0, the ``test_mode`` bypass of the core logic reset removed. The logic leaves reset two
-    ``clk_core`` edges after ``rst_n`` instead of at once, and in those edges every input reaches it
-    through synchronizers that ``rst_n`` also clears, so it sees nothing but idle inputs.
-  * 2, ``write_side_up`` of the pair FIFO held at 1. The flag matters only when one side of the
-    FIFO is reset alone, and both sides are reset only by ``rst_n`` and so always together.
-  * 7, bank 1 read by a larger window in the cycle of a ring write to that bank. The read loads a
-    wrong operand, and the retry in the next cycle overwrites it before the set is marked ready.
-  * 27, ``head_stable`` of the port 1 sorting queue without reset. The flag only gates the release
-    of a head, and it differs only until the first ``clk_core`` edge after a reset, when the queue
-    cannot hold a head yet.
-  * 30, ``joined`` of the window former inverted. It is read only for two singles in consecutive
-    stages of the window former. The merge passes a single every second cycle at most, and the
-    former stalls only on a full descriptor or pair queue. Scoring keeps up with windows that
-    close at that rate, so two singles never reach consecutive stages.
-* The testbench simulates only the passing case of MBIST. A stuck bit needs a force inside the
-  chip, which the testbench does not do. The fail path is simulated only by the bad-input test of
-  the netlist MBIST script (``make test-checks``), which sticks one BIST data bit of ring bank 2 in
-  the final netlist and expects fail bit 3 alone; the fail bits of the other macros are checked by
-  no simulation.
-* Three mutants of the control set survive (17 of 20 caught, above the bar of 70%), and have not
-  been analysed or given a better test:
-
-  * 98, in ``u_pair_transmitter``: bit 1 of the beat count as loaded when a record starts.
-  * 101, in ``u_mbist_engine``: the read strobe to the macros held low. The testbench's MBIST run
-    then still passes, since it has no failing bit to find (see above).
-  * 102, in ``u_calibration``: the port served last inverted, which changes only the order in
-    which the two FIFOs are served.
+* Mutants over all modules miss their bar (see Mutants). Of the survivors, 27 and 98 are proved
+  equal to the design at their module's outputs. Survivors 0, 2 and 7 are held to be invisible at
+  the pins by the arguments in the table, which no proof covers. Survivor 30 is reachable in the
+  window former when it stalls on a full descriptor or two-single queue, which no run makes
+  happen. Survivor 102 has not been analysed. The bar of 26 cannot be met by better tests on this
+  RTL if survivors 0, 2 and 7 are as invisible at the pins as argued.
+* MBIST fails are simulated for one macro, the calibration table, by the mbist_fault run, and for
+  ring bank 2 by the bad-input test of the netlist MBIST script. The fail bits of the other six
+  macros are checked by no simulation.
 * The 12-cycle worst case of a two-single window needs a bank conflict, a pending host map access
   and a response in the same window. The latency run measured 9 cycles, and the worst case rests on
   the analysis in Kokum-CP Specification.
-* The merge rule that the port skew stay below MERGE_HOLDOFF - SORT_TIMEOUT - 2 x n (n singles of
-  the lone burst ahead) was found by the testbench and is covered by nothing else. In the lone
-  burst phase (MERGE_HOLDOFF 120, SORT_TIMEOUT 12, nine singles) the RTL kept time order only
-  while port 1 trailed by less than about 70 core cycles (25 ``clk_sys`` cycles). The rule gives
-  90 cycles for that case, so it is not yet shown to be sufficient, and the phase runs only at 64
-  cycles (23 ``clk_sys`` cycles), inside both limits.
+* The lone burst bound of Kokum-CP Interface is derived from the merge and the sorting queues and
+  tested for bursts of three and nine singles at line rate, with SORT_TIMEOUT 12 and
+  MERGE_HOLDOFF 120, at the bound and 9 cycles past it. Other settings, bursts slower than line
+  rate, bursts of more than nine singles and the loss of singles once seventeen of a held burst
+  wait are covered by the derivation alone. A sweep outside the testbench, not kept, placed the
+  edge within 2 cycles of the derived bound for bursts of 2 to 10 singles and saw the eighteenth
+  single of a line-rate burst dropped.
+* The window former's compare against the single just decided (``join_last``) is used only when
+  two singles reach consecutive stages, which needs the former to stall on a full queue. A probe
+  of every run, outside the testbench and not kept, counted no cycle with a full descriptor or
+  two-single queue, also with table-fill backlogs of two- to four-single windows and a map fill
+  in line-rate traffic, so that path is not exercised (see survivor 30).
 * Settings outside the programming rules, such as offsets beyond the span the sorting queues keep
   in order, are not checked, and the chip's behaviour there is not specified.
 * Singles that arrive within the quiet interval of a configuration change may be judged under

@@ -387,9 +387,10 @@ Not covered
   tested for bursts of three and nine singles at line rate, with SORT_TIMEOUT 12 and
   MERGE_HOLDOFF 120, at the bound and 9 cycles past it. Other settings, bursts slower than line
   rate, bursts of more than nine singles and the loss of singles once seventeen of a held burst
-  wait are covered by the derivation alone. A sweep outside the testbench, not kept, placed the
-  edge within 2 cycles of the derived bound for bursts of 2 to 10 singles and saw the eighteenth
-  single of a line-rate burst dropped.
+  wait are covered by the derivation alone. A sweep outside the testbench, not kept, found for
+  bursts of 2, 3, 5, 9 and 10 singles the change from in order to out of order within one
+  ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and saw the
+  eighteenth single of a line-rate burst dropped.
 * The window former's compare against the single just decided (``join_last``) is used only when
   two singles reach consecutive stages, which needs the former to stall on a full queue. A probe
   of every run, outside the testbench and not kept, counted no cycle with a full descriptor or

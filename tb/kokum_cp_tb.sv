@@ -1054,10 +1054,11 @@ module kokum_cp_tb;
 
   // Latest last beat of a single, in clk_core cycles after the last beat of the first single of a
   // lone burst on the other port, that keeps time order. n singles of the burst are earlier than it,
-  // and the burst's second single follows its first after the given interval.
+  // and the burst's second single releases the first from its sorting queue after the interval.
   function automatic real lone_burst_bound(int n, real interval);
-    real early = real'(model.setup.sort_timeout) - interval - 2.0;
-    return real'(model.setup.merge_holdoff) + 2.0 * n - 5.0 - (early > 0.0 ? early : 0.0);
+    real timeout = real'(model.setup.sort_timeout);
+    real wait_first = (interval + 4.0 < timeout + 2.0) ? interval + 4.0 : timeout + 2.0;
+    return real'(model.setup.merge_holdoff) - timeout + 2.0 * n + wait_first - 7.0;
   endfunction
 
   // A single that reaches the merge after MERGE_HOLDOFF has passed the other port's lone burst is

@@ -56,7 +56,8 @@ Runs
 
 The testbench has twelve runs, the most that the sign-off command takes. Every one passes on the
 RTL with the bench of commit b4c8685 (``signoff run --only design,bench,coverage``, 1.5 s of
-simulation for all twelve). Every one also passes on the synthesized netlist and on the netlist
+simulation for all twelve), and again with that of commit 60a582b, which only rewrites the lone
+burst bound in the form of Kokum-CP Interface. Every one also passes on the synthesized netlist and on the netlist
 of the clock-tree database of the reference build for run r008, which has the same RTL
 (``signoff run --only gatesim -D stage=4_cts``), each from three random starts and from all ones
 (24 of 24 items). That build had no final netlist yet, so the runs have not been simulated on
@@ -265,8 +266,10 @@ showed to change no output, and replaced them. The survivors of the last run:
        prove-mutants``). The beats count 0, 3, 2, and an idle transmitter holds 2.
    * - 102
      - ``calibration.v:100``, ``last_port`` inverted
-     - Not analysed at the pins and not proved. The calibration then serves again the port it
-       served last when both become ready in the same cycle.
+     - Not proved. The calibration then serves again the port it served last when both become
+       ready in the same cycle. A port becomes ready again only once its single in flight has
+       reached its sorting queue, or its packet has been taken, so the ports still alternate
+       under load, and the change serves one of two singles a cycle later.
 
 Control mutant 101 (``mbist_engine.v:126``, the MBIST read strobe held low) survived every run
 before the mbist_fault run and is caught by it.
@@ -375,8 +378,8 @@ Not covered
   equal to the design at their module's outputs. Survivors 0, 2 and 7 are held to be invisible at
   the pins by the arguments in the table, which no proof covers. Survivor 30 is reachable in the
   window former when it stalls on a full descriptor or two-single queue, which no run makes
-  happen. Survivor 102 has not been analysed. The bar of 26 cannot be met by better tests on this
-  RTL if survivors 0, 2 and 7 are as invisible at the pins as argued.
+  happen. Survivor 102 is argued to move a single by one cycle at most. The bar of 26 cannot be
+  met by better tests on this RTL if survivors 0, 2 and 7 are as invisible at the pins as argued.
 * MBIST fails are simulated for one macro, the calibration table, by the mbist_fault run, and for
   ring bank 2 by the bad-input test of the netlist MBIST script. The fail bits of the other six
   macros are checked by no simulation.

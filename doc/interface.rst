@@ -566,9 +566,12 @@ at line rate that lasts longer loses singles.
 A single that reaches the chip more than 8 cycles past the bound is merged behind every single
 of the burst that the merge passed before it arrived, the first of them with a later time
 included. It joins the window that is then open by the signed rule of Windows and records, so
-its pairs carry a negative time difference, and they are counted in WINDOWS and PAIRS as usual.
-If that window has already closed by IDLE_TIMEOUT, the single opens a window of its own. Between
-the bound and 8 cycles past it, either order can occur, depending on the phase of the clocks.
+its pairs carry a negative time difference, with the burst single as crystal A. The window and
+its records are counted in WINDOWS and PAIRS as usual, and nothing counts the change of order.
+If that window has already closed by IDLE_TIMEOUT, the single opens a window of its own, and
+when no later single joins it, it is dropped as a window of one, which no counter counts.
+Between the bound and 8 cycles past it, either order can occur, depending on the phase of the
+clocks.
 
 Counters
 --------

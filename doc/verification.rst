@@ -395,10 +395,11 @@ Not covered
   ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and saw the
   eighteenth single of a line-rate burst dropped.
 * The window former's compare against the single just decided (``join_last``) is used only when
-  two singles reach consecutive stages, which needs the former to stall on a full queue. A probe
-  of every run, outside the testbench and not kept, counted no cycle with a full descriptor or
-  two-single queue, also with table-fill backlogs of two- to four-single windows and a map fill
-  in line-rate traffic, so that path is not exercised (see survivor 30).
+  two singles reach consecutive stages, which needs the former to stall on a full queue of four.
+  A probe of every run, outside the testbench and not kept, saw the descriptor and two-single
+  queues hold one entry at most, also with table-fill backlogs of windows of two to eight singles
+  under each policy and with a map fill in line-rate traffic, so that path is not exercised (see
+  survivor 30).
 * Settings outside the programming rules, such as offsets beyond the span the sorting queues keep
   in order, are not checked, and the chip's behaviour there is not specified.
 * Singles that arrive within the quiet interval of a configuration change may be judged under

@@ -57,11 +57,14 @@ Runs
 The testbench has twelve runs, the most that the sign-off command takes. Every one passes on the
 RTL with the bench of commit b4c8685 (``signoff run --only design,bench,coverage``, 1.5 s of
 simulation for all twelve), and again with that of commit 60a582b, which only rewrites the lone
-burst bound in the form of Kokum-CP Interface. Every one also passes on the synthesized netlist and on the netlist
-of the clock-tree database of the reference build for run r008, which has the same RTL
-(``signoff run --only gatesim -D stage=4_cts``), each from three random starts and from all ones
-(24 of 24 items). That build had no final netlist yet, so the runs have not been simulated on
-one. The throughput and latency figures below come from the bench run at commit b4c8685.
+burst bound in the form of Kokum-CP Interface. Every one also passes on the netlists of the
+reference build for run r008, which has the same RTL, each from three random starts and from all
+ones: on the synthesized netlist and that of the clock-tree database with the bench of commit
+b4c8685 (``signoff run --only gatesim -D stage=4_cts``, 24 of 24 items), and on the synthesized
+netlist and that of the routed database with the bench of commit 60a582b (``-D stage=5_route``,
+24 of 24 items). That build stops at routing, so the runs have not been simulated on a final
+netlist after the ECO. The throughput and latency figures below come from the bench run at
+commit b4c8685, and the run at commit 60a582b gave the same.
 
 .. list-table::
    :header-rows: 1

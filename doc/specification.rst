@@ -346,10 +346,10 @@ cycles once and not once a single. The count restarts when the other side shows 
 three cycles in which the lone side has no head.
 
 Because the wait counts from the first single of the burst and the burst then leaves at one single
-every two cycles, each single of the burst ahead of a late single of the other port takes two
-cycles from the margin. MERGE_HOLDOFF must therefore exceed SORT_TIMEOUT plus the port skew plus
-two cycles for each single of the burst ahead. The rule was found by the testbench and is given
-with the other settings rules in Kokum-CP Interface, section Settings.
+every two cycles, a late single of the other port keeps its order only within a bound that depends
+on MERGE_HOLDOFF, SORT_TIMEOUT and the number of burst singles merged ahead of it. The bound, what
+happens past it, and the requirement that it places on the concentrators are given in Kokum-CP
+Interface, section Lone bursts.
 
 Each merged single gets a 10-bit ring index and is written to bank ``index[1:0]`` at address
 ``index[9:2]``. A window opens on a single and gathers the following singles whose corrected time

@@ -152,3 +152,34 @@ foreach latch [$block getInsts] {
   incr moved
 }
 utl::info FLW 933 "$moved lock-up latches placed beside their launching flops"
+
+# clock gates among their registers
+# A clock gate's clock input hangs on the root net, so global placement pulls
+# it toward the middle of the die, up to 700 um from the lane it gates (run
+# r008 tree: lane 0's enable net 164 fF, slew 2.2 ns, setup -1.31 ns at the
+# gate). Each goes to the mean of the registers on its gated clock, beside
+# its enable logic, and the tree builder then drives it from there.
+set gates 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  place_centred $gate [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  incr gates
+}
+utl::info FLW 934 "$gates clock gates placed among their registers"

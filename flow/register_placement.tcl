@@ -172,8 +172,8 @@ foreach gate [$block getInsts] {
       continue
     }
     set box [$inst getBBox]
-    lappend xs [$box xCenter]
-    lappend ys [$box yCenter]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   if {![llength $xs]} {
     continue

@@ -943,9 +943,10 @@ what the edge faces:
 The SRAM NWell covers the whole macro, reaching its edges and 0.225 um past its pin edge, and a
 standard cell's NWell reaches 0.39 um past the cell. NW.b1 asks 1.8 um of PWell between NWells of
 different nets, so a cell must stay 1.8 + 0.225 + 0.39 = 2.415 um from a macro, which
-``MACRO_WELL_SPACE`` rounds to 2.5 um. The spine's blockages are soft, so without hard corners a
-buffer could stand diagonally off a macro corner, which is what gave the two NW.b1 violations at
-the R4 corners by the spine in run r007.
+``MACRO_WELL_SPACE`` rounds to 2.5 um. In run r007 the pin-edge halo stopped at the macro's own
+width and the spine strip at its own height, and the soft spine blockage ends at the row, so a
+repair buffer stood diagonally off each R4 corner by the spine and gave the two NW.b1 violations
+there.
 
 R2 and R3 face each other with their edges away from the pins, where the SRAM has NWell and
 Metal2 up to 0.025 um from the edge. Abutted, the Metal2 ends on the two sides stand 0.05 um apart

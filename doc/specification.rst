@@ -796,8 +796,8 @@ spare.
      - 1,729 x 2,045 um at (535.68, 378.0)
      - derived, run r003
    * - scoring channel, window channel
-     - 438.5 um, 1,131.4 um
-     - derived, run r003
+     - 434.7 um, 1,132.7 um (R3 stands 2.5 um above R2)
+     - derived, run r008
    * - utilization after placement
      - 50.5%
      - measured, run r003

@@ -73,10 +73,16 @@ $(SCAN_WORK)/obj/scan_sim: scripts/scan_tb.sv $(SCAN_WORK)/netlist.v $(NETLIST_M
 	$(VERILATE) --top-module scan_tb -Mdir $(@D) -o scan_sim $^ $(SRAM_MODELS) > $(SCAN_WORK)/build.log 2>&1 \
 	  || { tail -20 $(SCAN_WORK)/build.log; exit 1; }
 
+# The expected capture is computed from the database and the Liberty
+# functions, apart from the simulation.
 check-scan: $(SCAN_WORK)/obj/scan_sim
-	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS_OUT=$(SCAN_WORK)/chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	$(SCAN_WORK)/obj/scan_sim +chains=$(SCAN_WORK)/chains.txt | tee $(SCAN_WORK)/run.log
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS_OUT=$(SCAN_WORK)/chains.txt SCAN_ORDER_OUT=$(SCAN_WORK)/order.txt \
+	  $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(OPENROAD) -no_init -exit -python scripts/scan_capture.py --odb $(SCAN_ODB) --order $(SCAN_WORK)/order.txt \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(SCAN_WORK)
+	$(SCAN_WORK)/obj/scan_sim +chains=$(SCAN_WORK)/chains.txt +capture=$(SCAN_WORK)/capture.txt | tee $(SCAN_WORK)/run.log
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/run.log
+	@grep -q "^SCAN CAPTURE PASS" $(SCAN_WORK)/run.log
 
 # memory BIST through the pads
 MBIST_ODB ?= $(LATEST_ODB)
@@ -167,6 +173,10 @@ $(CASES)/scan_enable_cut.odb: $(SCAN_ODB) tests/cases/scan_enable_cut.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
 
+$(CASES)/scan_enable_high.odb: $(SCAN_ODB) tests/cases/scan_enable_high.tcl
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/scan_enable_high.tcl
+
 $(CASES)/mbist_stuck_bit.odb: $(MBIST_ODB) tests/cases/mbist_stuck_bit.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_stuck_bit.tcl
@@ -176,12 +186,15 @@ $(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
 
 test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES)/scan_enable_cut.odb \
+  $(CASES)/scan_enable_high.odb \
   $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb
 	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
 	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
 	  RESET4STATE_WORK=$(CASES)/reset4state,RESET4STATE FAIL)
 	$(call expect_failure,check-scan,the first flop of chain 3 without scan enable,\
 	  SCAN_ODB=$(CASES)/scan_enable_cut.odb SCAN_WORK=$(CASES)/scan,chain 3: length [0-9]*. [0-9]* bits compared after [0-9]* shifts. [1-9])
+	$(call expect_failure,check-scan,32 window former flops with scan enable tied high,\
+	  SCAN_ODB=$(CASES)/scan_enable_high.odb SCAN_WORK=$(CASES)/scan_capture,capture 0 on clk_core. chain [0-7]: [0-9]* bits compared. [1-9])
 	$(call expect_failure,check-mbist-netlist,ring bank 2 with a stuck BIST data bit,\
 	  MBIST_ODB=$(CASES)/mbist_stuck_bit.odb MBIST_WORK=$(CASES)/mbist,MBIST FAIL: fail bits 08)
 	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\

@@ -41,6 +41,7 @@ proc chain_loads {net} {
 set lengths {}
 set failed 0
 set output [open $::env(SCAN_CHAINS_OUT) w]
+set order [open $::env(SCAN_ORDER_OUT) w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [pad_pin_net "rx0_data\[$chain\]" p2c]
   set flops 0
@@ -59,6 +60,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     if {[string match sg13g2_sdf* $master]} {
+      puts $order "$chain $flops [$inst getName]"
       incr flops
     } else {
       incr latches
@@ -93,6 +95,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $flops
 }
 close $output
+close $order
 
 # balance as the spread over the longest chain
 set scan_flops 0

@@ -195,7 +195,7 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  SCAN_ODB=$(CASES)/scan_enable_cut.odb SCAN_WORK=$(CASES)/scan,chain 3: length [0-9]*. [0-9]* bits compared after [0-9]* shifts. [1-9])
 	$(call expect_failure,check-scan,32 window former flops with scan enable tied high,\
 	  SCAN_ODB=$(CASES)/scan_enable_high.odb SCAN_WORK=$(CASES)/scan_capture,capture 0 on clk_core. chain [0-7]: [0-9]* bits compared. [1-9])
-	$(call expect_failure,check-mbist-netlist,ring bank 2 with a stuck BIST data bit,\
+	$(call expect_failure,check-mbist-netlist,ring bank 2 with a read data bit stuck at 1,\
 	  MBIST_ODB=$(CASES)/mbist_stuck_bit.odb MBIST_WORK=$(CASES)/mbist,MBIST FAIL: fail bits 08)
 	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\
 	  CLK_SYS_SDC=tests/cases/clk_sys_late_source.sdc CLK_SYS_WORK=$(CASES)/clk_sys,CLK_SYS FAIL)

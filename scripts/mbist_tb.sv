@@ -82,8 +82,15 @@ module mbist_tb;
     value = response_data;
   endtask
 
+  // core cycles, for the test time as the status shows it
+  longint core_cycles = 0;
+  always @(posedge clk_core)
+    core_cycles++;
+
   initial begin
     logic [31:0] value;
+    longint started;
+    longint finished;
     int polls;
 
     #205;
@@ -97,21 +104,29 @@ module mbist_tb;
 
     access(1'b1, CONTROL, 32'h4, value);
     repeat (10) @(negedge clk_sys);
-    access(1'b1, MBIST, 32'h1, value);
 
-    // The test takes about 20,000 core cycles, so the limit of 30,000 clk_sys
-    // cycles only catches a hung engine.
+    // the response to the start shows busy
+    access(1'b1, MBIST, 32'h1, value);
+    started = core_cycles;
+    $display("MBIST start answered with %08h", value);
+    if (!value[17] || value[16])
+      $fatal(1, "MBIST not busy after its start");
+
+    // The limit of five times the planned 20,500 core cycles only catches a
+    // hung engine; the test time itself is taken from the status.
     polls = 0;
     value = 32'h0;
-    while (!value[16] && polls < 300) begin
-      repeat (100) @(negedge clk_sys);
+    while (!value[16] && core_cycles - started < 102500) begin
+      repeat (10) @(negedge clk_sys);
       access(1'b0, MBIST, 32'd0, value);
       polls++;
     end
+    finished = core_cycles;
     access(1'b1, CONTROL, 32'h0, value);
     access(1'b0, MBIST, 32'd0, value);
 
-    $display("MBIST register %08h after %0d polls (%0.1f us)", value, polls, $realtime / 1000.0);
+    $display("MBIST register %08h after %0d polls, done seen %0d core cycles after the start (%0.1f us)",
+             value, polls, finished - started, (finished - started) * 7.142 / 1000.0);
     for (int macro = 0; macro < MACROS; macro++)
       $display("  macro %0d: %s", macro, value[macro] ? "fail" : "pass");
     if (value[16] && value[MACROS-1:0] == '0 && !value[17])

@@ -38,7 +38,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
   CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop ir-map check-mbist-drop test-checks
+  check-close-loop ir-map check-signal-layers check-mbist-drop test-checks
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -137,6 +137,11 @@ IR_MAP_DIR ?= $(CHECK_DIR)/ir
 ir-map:
 	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --supply 1.2 --limit-pct 1.6
 
+# no signal or clock shape above Metal5 outside the pad cells
+SIGNAL_LAYERS_ODB ?= $(LATEST_ODB)
+check-signal-layers:
+	$(OPENROAD) -no_init -exit -python scripts/signal_layers.py --odb $(SIGNAL_LAYERS_ODB) --top-layer Metal5
+
 # static drop of one macro under MBIST, an estimate
 MBIST_DROP_ODB ?= $(LATEST_ODB)
 MBIST_DROP_MACROS ?= *
@@ -181,13 +186,17 @@ $(CASES)/mbist_stuck_bit.odb: $(MBIST_ODB) tests/cases/mbist_stuck_bit.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_stuck_bit.tcl
 
+$(CASES)/signal_layers_topmetal1.odb: $(SIGNAL_LAYERS_ODB) tests/cases/signal_layers_topmetal1.py
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(OPENROAD) -no_init -exit -python tests/cases/signal_layers_topmetal1.py
+
 $(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut_straps.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
 
 test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES)/scan_enable_cut.odb \
   $(CASES)/scan_enable_high.odb \
-  $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb
+  $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb $(CASES)/signal_layers_topmetal1.odb
 	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
 	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
 	  RESET4STATE_WORK=$(CASES)/reset4state,RESET4STATE FAIL)
@@ -205,6 +214,8 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
 	$(call expect_failure,ir-map,a voltage file with an unreadable row,\
 	  IR_DIR=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
+	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
 	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\
 	  MBIST_DROP_ODB=$(CASES)/mbist_drop_cut_straps.odb MBIST_DROP_MACROS=u_core/u_ring_bank2/u_macro \
 	  MBIST_DROP_WORK=$(CASES)/mbist_drop,Unconnected instance u_core/u_ring_bank2/u_macro)

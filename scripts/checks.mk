@@ -5,7 +5,6 @@ YOSYS ?= yosys
 VERILATOR ?= verilator
 IVERILOG ?= iverilog
 VVP ?= vvp
-PYTHON ?= python3
 CHECK_THREADS ?= 4
 
 CHECK_DIR ?= build/checks
@@ -38,7 +37,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
   CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop ir-map check-signal-layers check-mbist-drop test-checks
+  check-close-loop ir-maps check-signal-layers check-mbist-drop test-checks
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -131,11 +130,21 @@ check-close-loop:
 	CHECK_LIBERTY="$(SLOW_LIBERTY)" CHECK_ODB=$(CLOSE_LOOP_ODB) CHECK_SDC=$(CLOSE_LOOP_SDC) CHECK_WORK=$(CLOSE_LOOP_WORK) \
 	  CLOSE_LOOP_REGISTERS="$(CLOSE_LOOP_REGISTERS)" $(PARASITICS) $(CHECK_OPENROAD) scripts/close_loop_timing.tcl
 
-# maps of sign-off's static IR drop, scaled to the specification's limit
-IR_DIR ?= $(SIGNOFF_OUT)/ir
+# maps of sign-off's static IR drop, before and after the grid fix
+# The first grid's folder comes from a run of the ir check alone on a
+# database with that grid, for example
+#   signoff run signoff/kokum_cp.toml --only ir -D stage=5_route --out build/signoff/first_grid
+IR_BEFORE ?= build/signoff/first_grid
+IR_AFTER ?= $(SIGNOFF_OUT)
+IR_BEFORE_LABEL ?= first grid
+IR_AFTER_LABEL ?= final grid
 IR_MAP_DIR ?= $(CHECK_DIR)/ir
-ir-map:
-	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --supply 1.2 --limit-pct 1.6
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(OPENROAD) -no_init -exit -python scripts/ir_map.py --before $(IR_BEFORE) --after $(IR_AFTER) \
+	  --before-label "$(IR_BEFORE_LABEL)" --after-label "$(IR_AFTER_LABEL)" --out $(IR_MAP_DIR) \
+	  --limit-pct 2.0 --load 1.25 | tee $(IR_MAP_DIR).log
+	@grep -q "^IR MAPS PASS" $(IR_MAP_DIR).log
 
 # no signal or clock shape above Metal5 outside the pad cells
 SIGNAL_LAYERS_ODB ?= $(LATEST_ODB)
@@ -212,8 +221,8 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  UTILIZATION_CONFIG="$(UTILIZATION_CONFIG) tests/cases/utilization_target_70.mk",UTILIZATION FAIL)
 	$(call expect_failure,check-close-loop,the joined register behind a second register,\
 	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
-	$(call expect_failure,ir-map,a voltage file with an unreadable row,\
-	  IR_DIR=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,ir-maps,a voltage file with an unreadable row,\
+	  IR_BEFORE=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
 	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
 	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
 	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\

@@ -1,4 +1,4 @@
-.PHONY: gds signoff handoff
+.PHONY: gds signoff views
 
 # seal ring and stream
 # The seal ring is drawn by the kit's own generator over the whole die and
@@ -42,19 +42,66 @@ signoff: gds
 	exit $$status
 
 # hand-off views
-# Each Liberty view is written in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output.
-HANDOFF = build/handoff
-HANDOFF_CORNERS = slow typ fast
+# Each view is built from the routed database or taken from the run that
+# judged it: the streamed layout of the flow, the parasitics that sign-off
+# extracted and the mode constraints that sign-off read. The views follow
+# make signoff, which leaves the final database and sign-off's parasitics.
+VIEWS ?= build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= build/signoff/kokum_cp/parasitics
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func mbist shift capture
+VIEW_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-handoff: gds
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/kokum_cp.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/kokum_cp.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/kokum_cp.spef
-	cp constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc $(HANDOFF)/
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/kokum_cp_$$corner.lib $(HANDOFF)/kokum_cp_$$corner.lib || exit 1; \
-	done
-	cp $(RESULTS)/kokum_cp.lef $(HANDOFF)/kokum_cp.lef
+VIEW_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEW_LIBERTY_slow_1p08V_125C = $(VIEW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach sram,256x64 256x32,$(VIEW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+VIEW_LIBERTY_typ_1p20V_25C = $(VIEW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach sram,256x64 256x32,$(VIEW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_typ_1p20V_25C.lib)
+VIEW_LIBERTY_fast_1p32V_m40C = $(VIEW_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(VIEW_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach sram,256x64 256x32,$(VIEW_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(sram)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+VIEW_FILES = $(VIEWS)/kokum_cp.gds $(VIEWS)/kokum_cp.lef $(VIEWS)/kokum_cp.v $(VIEWS)/kokum_cp_supplies.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kokum_cp_$(corner).lib $(VIEWS)/kokum_cp_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/kokum_cp_$(mode).sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_PARASITICS)/%.spef:
+	@echo "no $@: run make signoff, or signoff run signoff/kokum_cp.toml --only parasitics"; exit 1
+
+$(VIEWS)/kokum_cp.gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/kokum_cp.lef: $(VIEWS_ODB) flow/view_lef.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW_ODB=$< VIEW_OUT=$@ $(VIEW_OPENROAD) flow/view_lef.tcl > $(VIEWS)/logs/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/lef.log; exit 1; }
+
+$(VIEWS)/kokum_cp_supplies.v: $(VIEWS)/kokum_cp.v ;
+
+$(VIEWS)/kokum_cp.v: $(VIEWS_ODB) flow/view_netlist.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW_ODB=$< VIEW_OUT=$@ VIEW_SUPPLY_OUT=$(VIEWS)/kokum_cp_supplies.v \
+	  $(VIEW_OPENROAD) flow/view_netlist.tcl > $(VIEWS)/logs/netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/netlist.log; exit 1; }
+
+$(VIEWS)/kokum_cp_%.lib: $(VIEWS_ODB) $(VIEWS_PARASITICS)/%.spef constraints/func.sdc flow/view_liberty.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW_ODB=$< VIEW_SPEF=$(VIEWS_PARASITICS)/$*.spef VIEW_SDC=constraints/func.sdc VIEW_CORNER=$* \
+	  VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_OUT=$@ \
+	  $(VIEW_OPENROAD) flow/view_liberty.tcl > $(VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/$*.log; exit 1; }
+
+$(VIEWS)/kokum_cp_%.spef: $(VIEWS_PARASITICS)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/kokum_cp_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

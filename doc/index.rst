@@ -21,3 +21,6 @@ Kokum-CP is a PET coincidence processor in IHP SG13G2. Its documents are:
    * - Kokum-CP Verification
      - the testbench runs and what each covers, the reference model, mutant results, the
        project's own check scripts, where each check runs, and what is not covered
+   * - Kokum-CP Integration
+     - the pad map and bond order, supplies, clocks, reset, port timing, the configuration
+       sequence, the MBIST and scan procedures, the hand-off views and what is open

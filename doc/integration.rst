@@ -1,0 +1,787 @@
+====================
+Kokum-CP Integration
+====================
+
+Kokum-CP is delivered as a pad-limited die of 2,800 x 2,800 um in IHP SG13G2 with 73 pads, a seal
+ring and metal fill. It takes singles from two half-ring concentrators on two 16-bit ports and
+sends pair records to the acquisition board on a third, all three on ``clk_sys``, and it runs its
+core on ``clk_core``. This document gives what the package, the board and the test program need:
+the pads, supplies, clocks and reset, the port timing, the configuration sequence, the MBIST and
+scan procedures and the views that are handed over. The behaviour at the pins and the registers is
+specified in Kokum-CP Interface, and the design in Kokum-CP Specification.
+
+The design is not signed off (see Open items). Figures name the run that made them.
+
+Pads
+====
+
+Every pad cell has its bond pad (``bondpad_70x70``, 70 x 70 um on TopMetal2) on the die side of
+the seal ring, and the top-level pins lie on the bond pads. Bond pads are numbered
+counter-clockwise from the north end of the west side: the west side from north to south, the
+south side from west to east, the east side from south to north and the north side from east to
+west. The table was printed by ``scripts/pad_map.py`` from the final database of run r007, and the
+floorplan of the current flow gives the same table. Coordinates are
+those of the bond pad centre, with the origin at the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bond
+     - Pin or supply
+     - Pad instance
+     - Cell
+     - Side
+     - Bond pad centre x, y (um)
+   * - 1
+     - ``rx0_valid``
+     - ``pad_rx0_valid``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 2401.0
+   * - 2
+     - ``rx0_data[15]``
+     - ``pad_rx0_data15``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 2300.0
+   * - 3
+     - ``rx0_data[14]``
+     - ``pad_rx0_data14``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 2199.0
+   * - 4
+     - ``rx0_data[13]``
+     - ``pad_rx0_data13``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 2098.0
+   * - 5
+     - ``rx0_data[12]``
+     - ``pad_rx0_data12``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1997.0
+   * - 6
+     - ``VSS``
+     - ``pad_vss_west``
+     - ``sg13g2_IOPadVss``
+     - west
+     - 105.0, 1896.0
+   * - 7
+     - ``rx0_data[11]``
+     - ``pad_rx0_data11``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1795.0
+   * - 8
+     - ``rx0_data[10]``
+     - ``pad_rx0_data10``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1694.0
+   * - 9
+     - ``rx0_data[9]``
+     - ``pad_rx0_data9``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1593.0
+   * - 10
+     - ``rx0_data[8]``
+     - ``pad_rx0_data8``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1492.0
+   * - 11
+     - ``IOVDD``
+     - ``pad_iovdd_west``
+     - ``sg13g2_IOPadIOVdd``
+     - west
+     - 105.0, 1391.0
+   * - 12
+     - ``rx0_data[7]``
+     - ``pad_rx0_data7``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1290.0
+   * - 13
+     - ``rx0_data[6]``
+     - ``pad_rx0_data6``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1189.0
+   * - 14
+     - ``rx0_data[5]``
+     - ``pad_rx0_data5``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 1088.0
+   * - 15
+     - ``rx0_data[4]``
+     - ``pad_rx0_data4``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 987.0
+   * - 16
+     - ``IOVSS``
+     - ``pad_iovss_west``
+     - ``sg13g2_IOPadIOVss``
+     - west
+     - 105.0, 886.0
+   * - 17
+     - ``rx0_data[3]``
+     - ``pad_rx0_data3``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 785.0
+   * - 18
+     - ``rx0_data[2]``
+     - ``pad_rx0_data2``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 684.0
+   * - 19
+     - ``rx0_data[1]``
+     - ``pad_rx0_data1``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 583.0
+   * - 20
+     - ``rx0_data[0]``
+     - ``pad_rx0_data0``
+     - ``sg13g2_IOPadIn``
+     - west
+     - 105.0, 482.0
+   * - 21
+     - ``VDD``
+     - ``pad_vdd_west``
+     - ``sg13g2_IOPadVdd``
+     - west
+     - 105.0, 381.0
+   * - 22
+     - ``VDD``
+     - ``pad_vdd_south0``
+     - ``sg13g2_IOPadVdd``
+     - south
+     - 695.0, 105.0
+   * - 23
+     - ``VSS``
+     - ``pad_vss_south0``
+     - ``sg13g2_IOPadVss``
+     - south
+     - 785.0, 105.0
+   * - 24
+     - ``scan_en``
+     - ``pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - south
+     - 1260.0, 105.0
+   * - 25
+     - ``clk_sys``
+     - ``pad_clk_sys``
+     - ``sg13g2_IOPadIn``
+     - south
+     - 1350.0, 105.0
+   * - 26
+     - ``clk_core``
+     - ``pad_clk_core``
+     - ``sg13g2_IOPadIn``
+     - south
+     - 1440.0, 105.0
+   * - 27
+     - ``rst_n``
+     - ``pad_rst_n``
+     - ``sg13g2_IOPadIn``
+     - south
+     - 1530.0, 105.0
+   * - 28
+     - ``test_mode``
+     - ``pad_test_mode``
+     - ``sg13g2_IOPadIn``
+     - south
+     - 1620.0, 105.0
+   * - 29
+     - ``VDD``
+     - ``pad_vdd_south1``
+     - ``sg13g2_IOPadVdd``
+     - south
+     - 2095.0, 105.0
+   * - 30
+     - ``VSS``
+     - ``pad_vss_south1``
+     - ``sg13g2_IOPadVss``
+     - south
+     - 2185.0, 105.0
+   * - 31
+     - ``VDD``
+     - ``pad_vdd_east``
+     - ``sg13g2_IOPadVdd``
+     - east
+     - 2695.0, 377.0
+   * - 32
+     - ``pair_data[0]``
+     - ``pad_pair_data0``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 474.0
+   * - 33
+     - ``pair_data[1]``
+     - ``pad_pair_data1``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 571.0
+   * - 34
+     - ``pair_data[2]``
+     - ``pad_pair_data2``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 668.0
+   * - 35
+     - ``pair_data[3]``
+     - ``pad_pair_data3``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 765.0
+   * - 36
+     - ``IOVSS``
+     - ``pad_iovss_east``
+     - ``sg13g2_IOPadIOVss``
+     - east
+     - 2695.0, 862.0
+   * - 37
+     - ``pair_data[4]``
+     - ``pad_pair_data4``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 959.0
+   * - 38
+     - ``pair_data[5]``
+     - ``pad_pair_data5``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1056.0
+   * - 39
+     - ``pair_data[6]``
+     - ``pad_pair_data6``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1153.0
+   * - 40
+     - ``pair_data[7]``
+     - ``pad_pair_data7``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1250.0
+   * - 41
+     - ``IOVDD``
+     - ``pad_iovdd_east``
+     - ``sg13g2_IOPadIOVdd``
+     - east
+     - 2695.0, 1347.0
+   * - 42
+     - ``pair_data[8]``
+     - ``pad_pair_data8``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1444.0
+   * - 43
+     - ``pair_data[9]``
+     - ``pad_pair_data9``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1541.0
+   * - 44
+     - ``pair_data[10]``
+     - ``pad_pair_data10``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1638.0
+   * - 45
+     - ``pair_data[11]``
+     - ``pad_pair_data11``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1735.0
+   * - 46
+     - ``VSS``
+     - ``pad_vss_east``
+     - ``sg13g2_IOPadVss``
+     - east
+     - 2695.0, 1832.0
+   * - 47
+     - ``pair_data[12]``
+     - ``pad_pair_data12``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 1929.0
+   * - 48
+     - ``pair_data[13]``
+     - ``pad_pair_data13``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 2026.0
+   * - 49
+     - ``pair_data[14]``
+     - ``pad_pair_data14``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 2123.0
+   * - 50
+     - ``pair_data[15]``
+     - ``pad_pair_data15``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 2220.0
+   * - 51
+     - ``pair_valid``
+     - ``pad_pair_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - 2695.0, 2317.0
+   * - 52
+     - ``pair_stall``
+     - ``pad_pair_stall``
+     - ``sg13g2_IOPadIn``
+     - east
+     - 2695.0, 2414.0
+   * - 53
+     - ``VSS``
+     - ``pad_vss_north``
+     - ``sg13g2_IOPadVss``
+     - north
+     - 2401.0, 2695.0
+   * - 54
+     - ``rx1_data[15]``
+     - ``pad_rx1_data15``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 2300.0, 2695.0
+   * - 55
+     - ``rx1_data[14]``
+     - ``pad_rx1_data14``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 2199.0, 2695.0
+   * - 56
+     - ``rx1_data[13]``
+     - ``pad_rx1_data13``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 2098.0, 2695.0
+   * - 57
+     - ``rx1_data[12]``
+     - ``pad_rx1_data12``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1997.0, 2695.0
+   * - 58
+     - ``IOVDD``
+     - ``pad_iovdd_north``
+     - ``sg13g2_IOPadIOVdd``
+     - north
+     - 1896.0, 2695.0
+   * - 59
+     - ``rx1_data[11]``
+     - ``pad_rx1_data11``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1795.0, 2695.0
+   * - 60
+     - ``rx1_data[10]``
+     - ``pad_rx1_data10``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1694.0, 2695.0
+   * - 61
+     - ``rx1_data[9]``
+     - ``pad_rx1_data9``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1593.0, 2695.0
+   * - 62
+     - ``rx1_data[8]``
+     - ``pad_rx1_data8``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1492.0, 2695.0
+   * - 63
+     - ``rx1_valid``
+     - ``pad_rx1_valid``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1391.0, 2695.0
+   * - 64
+     - ``rx1_data[7]``
+     - ``pad_rx1_data7``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1290.0, 2695.0
+   * - 65
+     - ``rx1_data[6]``
+     - ``pad_rx1_data6``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1189.0, 2695.0
+   * - 66
+     - ``rx1_data[5]``
+     - ``pad_rx1_data5``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 1088.0, 2695.0
+   * - 67
+     - ``rx1_data[4]``
+     - ``pad_rx1_data4``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 987.0, 2695.0
+   * - 68
+     - ``IOVSS``
+     - ``pad_iovss_north``
+     - ``sg13g2_IOPadIOVss``
+     - north
+     - 886.0, 2695.0
+   * - 69
+     - ``rx1_data[3]``
+     - ``pad_rx1_data3``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 785.0, 2695.0
+   * - 70
+     - ``rx1_data[2]``
+     - ``pad_rx1_data2``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 684.0, 2695.0
+   * - 71
+     - ``rx1_data[1]``
+     - ``pad_rx1_data1``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 583.0, 2695.0
+   * - 72
+     - ``rx1_data[0]``
+     - ``pad_rx1_data0``
+     - ``sg13g2_IOPadIn``
+     - north
+     - 482.0, 2695.0
+   * - 73
+     - ``VDD``
+     - ``pad_vdd_north``
+     - ``sg13g2_IOPadVdd``
+     - north
+     - 381.0, 2695.0
+swig/python detected a memory leak of type 'odb::Rect *', no destructor found.
+
+Supplies
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pads
+     - Feeds
+   * - ``VDD``
+     - 1.2 V (1.08 to 1.32 V over the corners)
+     - ``pad_vdd_west``, ``pad_vdd_north``, ``pad_vdd_east``, ``pad_vdd_south0``, ``pad_vdd_south1``
+     - core logic, SRAM periphery and array, pad cells' core side
+   * - ``VSS``
+     - 0 V
+     - ``pad_vss_west``, ``pad_vss_north``, ``pad_vss_east``, ``pad_vss_south0``, ``pad_vss_south1``
+     - core ground
+   * - ``IOVDD``
+     - 3.3 V (3.0 to 3.6 V over the corners)
+     - ``pad_iovdd_west``, ``pad_iovdd_north``, ``pad_iovdd_east``
+     - I/O ring
+   * - ``IOVSS``
+     - 0 V
+     - ``pad_iovss_west``, ``pad_iovss_north``, ``pad_iovss_east``
+     - I/O ring ground
+
+The core ring on TopMetal1 and TopMetal2 joins all five pads of each core rail, and the pad cells
+abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/O supply pair of
+its own, and its five signal pads draw on the ring.
+
+At the virus load (both ports at line rate, eight-single windows, an all-accept map and the split
+policy) run r007 measured 142.6 mW for the chip. Of this, 24.9 mW is the pad cells' own power and
+117.7 mW is the core load on ``VDD``, about 98 mA at 1.2 V, or some 20 mA for each of its five
+pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner Liberty
+power, so these figures are estimates. The static drop at that load was 15.3 mV (1.27%) on ``VDD``
+and 9.2 mV (0.76%) on ``VSS`` (run r007), against 19.2 mV at the virus load, which is the
+specification's 2% at 1.25 times its power. ``make ir-maps`` draws the drop of the first and the
+final grid at 1.0 and 1.25 times the virus load, from the voltage files of sign-off's ``ir``
+check. Static drop is linear in the load current, so the 1.25 times map is the drop of the
+measured map scaled by 1.25.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Source
+     - Frequency
+     - Budgeted uncertainty, setup / hold
+   * - ``clk_sys``
+     - ``pad_clk_sys``
+     - the acquisition board's system clock, which also clocks both concentrators
+     - 50 MHz, 20 MHz in scan
+     - 0.5 / 0.05 ns
+   * - ``clk_core``
+     - ``pad_clk_core``
+     - a source of its own, with no phase relation to ``clk_sys``
+     - 140 MHz (7.142 ns), 20 MHz in scan
+     - 0.2 / 0.05 ns
+
+The two clocks are asynchronous in operation. All port timing is referred to ``clk_sys`` at its
+pin, so the board must deliver ``clk_sys`` to the chip and to the concentrators with the skew
+that their own budgets allow. In scan both clocks come from the tester in phase (see Scan test).
+
+``clk_sys`` reaches its registers through a trunk up the spine and three branches. Run r007
+measured the insertion delay from the pad at the slow corner with sign-off's extraction
+(``make check-clk-sys``) as 2.429 to 3.058 ns, a skew of 0.628 ns against the specification's
+0.6 ns. The three latest sinks are the scan lock-up latches, and the flip-flops alone span 2.429
+to 2.798 ns.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and must stay low for at least 40 ns with both clocks
+running. Its release is synchronized in each clock domain: the core leaves reset two ``clk_core``
+edges after ``rst_n`` rises, and the receivers at the second ``clk_sys`` rising edge, or the third
+when ``rst_n`` rises close to an edge. ``rst_n`` is not a timed input, so it may come from a
+supervisor or a board controller.
+
+The concentrators must follow the framing rule of Kokum-CP Interface, section Framing after
+rst_n: each holds ``valid`` low at the first four ``clk_sys`` rising edges after ``rst_n`` rises,
+and the first beat may be sampled at the fifth. A concentrator that sends at line rate from the
+release of ``rst_n`` never shows ``valid`` low, and its receiver does not start. The host can
+also reset the logic of one or both clock domains with a SOFT_RESET packet, which keeps framing
+(see Kokum-CP Interface, section Resets).
+
+Port timing
+===========
+
+Every signal port is timed against the rising edge of ``clk_sys`` at its pin, into a board load of
+10 pF on the outputs. The budgets below are the specification's, and the slack is that of sign-off
+in the func mode of run r007 (setup at the slow corner, hold at whichever of the slow and fast
+corners is worse, with 5% on-chip variation and the clock uncertainty above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget at the pins
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+   * - ``rx0_data[15:0]``, ``rx0_valid``
+     - valid from 10 ns after the edge until 2 ns after the next
+     - 8.783
+     - 0.489
+   * - ``rx1_data[15:0]``, ``rx1_valid``
+     - as port 0
+     - 9.306
+     - 0.302
+   * - ``pair_stall``
+     - valid 9 ns after the edge, no hold requirement
+     - 7.605
+     - 0.345
+   * - ``pair_data[15:0]``, ``pair_valid``
+     - clock to out at most 12 ns (output delay 8 ns), at least 0 ns, into 10 pF
+     - 2.530
+     - 2.695
+
+The output pads' Liberty limit of about 2.1 pF lies below the 10 pF board load. The outputs are
+therefore timed on the pads' delay tables, which reach 15 pF, and the slew limit at the pad's
+outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while the clocks are
+stopped, and both are bounded to one core period on the chip.
+
+Configuration from reset to traffic
+===================================
+
+The host speaks to the chip only through configuration packets on port 0 (Kokum-CP Interface,
+section Configuration packet), each answered by a response in the pair stream. It sends a packet
+only after the response to the previous one has arrived, because the port 0 FIFO holds eight
+words and a packet that finds it full is dropped.
+
+#. Hold ``rst_n`` low for at least 40 ns with both clocks running, then release it. Keep
+   ``test_mode`` and ``scan_en`` low. Keep ``valid`` low on both ports for the first four
+   ``clk_sys`` rising edges.
+#. Read ID (0x00) and check 0x4B435031.
+#. If the memories are to be tested, run MBIST now (see Memory BIST), since it leaves the table
+   and the map undefined.
+#. Write the settings: WINDOW_WIDTH, TIME_LIMIT, SORT_SPAN, SORT_TIMEOUT, MERGE_HOLDOFF and
+   IDLE_TIMEOUT, which must meet the rules of Kokum-CP Interface, section Settings
+   (SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT), and CONTROL with the POLICY and MBIST_SELECT
+   at 0.
+#. Write the calibration table: TABLE_POINTER = 0 and 256 writes of TABLE_DATA, or one
+   TABLE_FILL. The response to a fill comes when its 256 writes have completed.
+#. Write the map: MAP_POINTER = 0 and 512 writes of MAP_DATA, or one MAP_FILL, whose response
+   comes after its 512 writes. The host writes both (A, B) and (B, A) of every module pair.
+#. Clear the counters (writes to 0x10 to 0x19) if they are to count from the start of traffic.
+#. Start the singles on both ports.
+
+A setting changed later applies exactly to every later single only when no single enters either
+port during the quiet interval before the packet (Kokum-CP Interface, section Quiet interval).
+Table and map fills are made with singles stopped.
+
+Memory BIST
+===========
+
+The engine tests the eight macros one at a time with March C- and is driven only through
+configuration packets, so it needs no pin. It runs at the functional clocks with ``test_mode`` and
+``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Packet on port 0
+     - Response or wait
+   * - 1
+     - none: stop singles on both ports and wait for the quiet interval
+     -
+   * - 2
+     - write CONTROL (0x01) with MBIST_SELECT (bit 2) set, keeping POLICY
+     - the register value
+   * - 3
+     - write MBIST (0x0F) with bit 0 set
+     - MBIST with busy (bit 17) set and done (bit 16) clear
+   * - 4
+     - read MBIST (0x0F), repeated
+     - until done (bit 16) is set and busy clear; bits 7:0 are the fail flags
+   * - 5
+     - write CONTROL with MBIST_SELECT clear
+     - the register value
+   * - 6
+     - write the table and the map again
+     -
+
+The test takes 2,560 core cycles a macro, about 20,500 for all eight (146 us at 140 MHz), derived
+from the RTL. The host polls for done rather than waiting for a fixed time, because the test time
+is not part of the interface and changes with the pipeline of the MBIST bus. Fail bit 0 is the calibration table, bits 1 to 4
+ring banks 0 to 3 and bits 5 to 7 map copies 0 to 2.
+
+``make check-mbist-netlist`` runs these steps on the final netlist through the pads, polling about
+every 0.5 us. On the final netlist of run r007 the start was answered with busy, done was read
+20,532 core cycles after the start, and no fail bit was set. With read data bit 5 of ring bank 2
+stuck at 1 the same run read MBIST = 0x00010008, the fail bit of ring bank 2.
+
+Scan test
+=========
+
+Full scan uses eight chains of mux-D flip-flops. Chain i (0 to 7) enters on ``rx0_data[i]`` and
+leaves on ``pair_data[i]``. Every chain starts on ``clk_sys`` flops and crosses once to
+``clk_core`` flops through a lock-up latch, so both clocks must be applied in phase during shift.
+In run r007 chains 0 and 4 hold 1,083 flops and the other six 1,084, with 8,670 flops in all
+(7,614 on ``clk_core`` and 1,056 on ``clk_sys``). The order of the flops on each chain is written
+by ``scripts/scan_chains.tcl`` (``order.txt`` of ``make check-scan``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1, static for the whole test
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0, changed only with both clocks low
+   * - ``clk_core``, ``clk_sys``
+     - 20 MHz, in phase
+     - one pulse on one of them, the other held low
+   * - ``rst_n``
+     - 1; in ``test_mode`` it resets every register directly
+     - 1
+   * - ``rx0_data[7:0]``
+     - scan inputs, valid from 10 ns after the rising edge until 2 ns after the next
+     - held
+   * - ``pair_data[7:0]``
+     - scan outputs, valid from 42 ns after a rising edge of ``clk_core`` until the next edge
+     - ignored
+
+One pattern is applied as follows:
+
+#. Set ``test_mode`` to 1 and ``scan_en`` to 1, with ``rst_n`` high.
+#. Shift 1,084 times. The bit applied before shift e lands in position 1,084 - e of a chain of
+   1,084 flops, counted from the scan input, and the first bit of a 1,083-flop chain falls off the
+   end.
+#. Set ``scan_en`` to 0 with both clocks low, give one pulse on ``clk_core`` or on ``clk_sys``,
+   and set ``scan_en`` back to 1.
+#. Shift 1,084 times while the next pattern goes in. Before shift e the output of a chain of
+   length L shows the flop at position L - e, so the last flop appears first, before any shift.
+
+With unload and load overlapped a pattern takes 1,085 clock periods, 54.3 us at 20 MHz. The test
+clocks are 50 ns in shift and capture, and timing in those modes is signed off at that period.
+``make check-scan`` runs this procedure on the final netlist with two captures, first on
+``clk_core`` and then on ``clk_sys``, and compares every flop whose response is known. The
+response is computed from the database and the cells' Liberty functions, apart from the
+simulation. On the final netlist of run r007 the shift passed on all eight chains, and the two
+captures compared 8,190 and 8,670 bits with no mismatch. Only the 480 SRAM read registers have no
+known response after a ``clk_core`` capture, because they take the macros' outputs.
+
+Hand-off views
+==============
+
+``make views`` writes the views into ``build/views`` after ``make signoff``, which leaves the
+final database, the GDS and sign-off's parasitics. Each Liberty view is written in an OpenROAD
+session of its own with only its corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/views``
+     - Made by
+   * - layout with seal ring and fill
+     - ``kokum_cp.gds``
+     - the flow's ``6_final.gds`` (``make gds``: the kit's seal ring and ``flow/fill.py``)
+   * - abstract
+     - ``kokum_cp.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database (``flow/view_lef.tcl``)
+   * - timing models, slow, typical and fast
+     - ``kokum_cp_slow_1p08V_125C.lib``, ``kokum_cp_typ_1p20V_25C.lib``,
+       ``kokum_cp_fast_1p32V_m40C.lib``
+     - ``write_timing_model`` with the kit's Liberty of that corner, sign-off's SPEF of that corner
+       and the func constraints without a driving cell on the clock pins (``flow/view_liberty.tcl``)
+   * - netlist
+     - ``kokum_cp.v``
+     - ``write_verilog`` without physical-only cells (``flow/view_netlist.tcl``)
+   * - netlist with supply pins
+     - ``kokum_cp_supplies.v``
+     - ``write_verilog -include_pwr_gnd``, with the supply pads kept (``flow/view_netlist.tcl``)
+   * - parasitics
+     - ``kokum_cp_slow_1p08V_125C.spef``, ``kokum_cp_typ_1p20V_25C.spef``,
+       ``kokum_cp_fast_1p32V_m40C.spef``
+     - copies of sign-off's extraction (``build/signoff/kokum_cp/parasitics``)
+   * - constraints
+     - ``kokum_cp_func.sdc``, ``kokum_cp_mbist.sdc``, ``kokum_cp_shift.sdc``,
+       ``kokum_cp_capture.sdc``
+     - copies of ``constraints/*.sdc``, which sign-off reads for each mode
+
+The timing models describe the func mode only. They are built from the final database, so they
+carry the timing misses listed below.
+
+Open items
+==========
+
+The design is not signed off. The last whole sign-off run, r007, ended in SIGNOFF FAIL, and each
+miss stands in ``signoff/pending`` with its figure. Those that concern integration:
+
+* Setup in func and mbist misses by 1.720 ns, inside the core (run r007). The port paths above
+  meet their budgets.
+* The ``clk_sys`` skew of 0.628 ns misses the specification's 0.6 ns through the scan lock-up
+  latches (run r007).
+* DRC fails on metal density on Metal2 to Metal5 and on NWell spacing at two macro corners (run
+  r007), so the GDS is not yet fit for tape-out.
+* The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
+  TopMetal2, so sign-off's routing check fails on the 57 signal pins. The project's own check
+  (``make check-signal-layers``) finds no signal or clock shape above Metal5 outside the pad
+  cells.
+* The map of the final grid is drawn from the run that signs the final grid off, which has not
+  been made yet.

@@ -212,7 +212,7 @@ for rail in RAILS:
     summary = []
     for row, (folder, label, drops, run, layout, macro_mw) in enumerate(states):
         for column, scale in enumerate((1.0, args.load)):
-            items, panel_height, worst = panel(20 + column * (size + 40), 40 + row * (size + 80), layout, drops,
+            items, panel_height, worst = panel(20 + column * (size + 70), 40 + row * (size + 80), layout, drops,
                                                run, label, scale, limit, supply, size)
             body.extend(items)
             height = max(height, 40 + row * (size + 80) + panel_height)
@@ -244,7 +244,7 @@ for rail in RAILS:
     for number, note in enumerate(notes):
         bar.append(f'<text x="20" y="{bar_top + 55 + 16 * number}">{note}</text>')
     total_height = bar_top + 55 + 16 * len(notes)
-    total_width = 40 + 2 * size + 40
+    total_width = 2 * size + 130
     svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{total_width}" height="{total_height}" '
            f'viewBox="0 0 {total_width} {total_height}">',
            '<rect width="100%" height="100%" fill="white"/>',

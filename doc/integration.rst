@@ -765,7 +765,8 @@ session of its own with only its corner loaded.
      - copies of ``constraints/*.sdc``, which sign-off reads for each mode
 
 The timing models describe the func mode only. They are built from the final database, so they
-carry the timing misses listed below.
+carry the timing misses listed below. On the final database and sign-off folder of run r007,
+``make views`` wrote all of these files in about 3 minutes on one thread.
 
 Open items
 ==========
@@ -783,5 +784,5 @@ miss stands in ``signoff/pending`` with its figure. Those that concern integrati
   TopMetal2, so sign-off's routing check fails on the 57 signal pins. The project's own check
   (``make check-signal-layers``) finds no signal or clock shape above Metal5 outside the pad
   cells.
-* The map of the final grid is drawn from the run that signs the final grid off, which has not
-  been made yet.
+* No sign-off run of a final grid exists yet, so ``make ir-maps`` has drawn the first grid only
+  (run r007: 15.3 mV on ``VDD`` at the virus load, 19.1 mV at 1.25 times its power).

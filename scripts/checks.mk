@@ -5,7 +5,6 @@ YOSYS ?= yosys
 VERILATOR ?= verilator
 IVERILOG ?= iverilog
 VVP ?= vvp
-PYTHON ?= python3
 CHECK_THREADS ?= 4
 
 CHECK_DIR ?= build/checks
@@ -38,7 +37,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
   CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop ir-map check-mbist-drop test-checks
+  check-close-loop ir-maps check-signal-layers check-mbist-drop test-checks
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -73,10 +72,16 @@ $(SCAN_WORK)/obj/scan_sim: scripts/scan_tb.sv $(SCAN_WORK)/netlist.v $(NETLIST_M
 	$(VERILATE) --top-module scan_tb -Mdir $(@D) -o scan_sim $^ $(SRAM_MODELS) > $(SCAN_WORK)/build.log 2>&1 \
 	  || { tail -20 $(SCAN_WORK)/build.log; exit 1; }
 
+# The expected capture is computed from the database and the Liberty
+# functions, apart from the simulation.
 check-scan: $(SCAN_WORK)/obj/scan_sim
-	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS_OUT=$(SCAN_WORK)/chains.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
-	$(SCAN_WORK)/obj/scan_sim +chains=$(SCAN_WORK)/chains.txt | tee $(SCAN_WORK)/run.log
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS_OUT=$(SCAN_WORK)/chains.txt SCAN_ORDER_OUT=$(SCAN_WORK)/order.txt \
+	  $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(OPENROAD) -no_init -exit -python scripts/scan_capture.py --odb $(SCAN_ODB) --order $(SCAN_WORK)/order.txt \
+	  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(SCAN_WORK)
+	$(SCAN_WORK)/obj/scan_sim +chains=$(SCAN_WORK)/chains.txt +capture=$(SCAN_WORK)/capture.txt | tee $(SCAN_WORK)/run.log
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/run.log
+	@grep -q "^SCAN CAPTURE PASS" $(SCAN_WORK)/run.log
 
 # memory BIST through the pads
 MBIST_ODB ?= $(LATEST_ODB)
@@ -125,11 +130,26 @@ check-close-loop:
 	CHECK_LIBERTY="$(SLOW_LIBERTY)" CHECK_ODB=$(CLOSE_LOOP_ODB) CHECK_SDC=$(CLOSE_LOOP_SDC) CHECK_WORK=$(CLOSE_LOOP_WORK) \
 	  CLOSE_LOOP_REGISTERS="$(CLOSE_LOOP_REGISTERS)" $(PARASITICS) $(CHECK_OPENROAD) scripts/close_loop_timing.tcl
 
-# maps of sign-off's static IR drop, scaled to the specification's limit
-IR_DIR ?= $(SIGNOFF_OUT)/ir
+# maps of sign-off's static IR drop, before and after the grid fix
+# The first grid's folder comes from a run of the ir check alone on a
+# database with that grid, for example
+#   signoff run signoff/kokum_cp.toml --only ir -D stage=5_route --out build/signoff/first_grid
+IR_BEFORE ?= build/signoff/first_grid
+IR_AFTER ?= $(SIGNOFF_OUT)
+IR_BEFORE_LABEL ?= first grid
+IR_AFTER_LABEL ?= final grid
 IR_MAP_DIR ?= $(CHECK_DIR)/ir
-ir-map:
-	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --out $(IR_MAP_DIR) --supply 1.2 --limit-pct 1.6
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(OPENROAD) -no_init -exit -python scripts/ir_map.py --before $(IR_BEFORE) --after $(IR_AFTER) \
+	  --before-label "$(IR_BEFORE_LABEL)" --after-label "$(IR_AFTER_LABEL)" --out $(IR_MAP_DIR) \
+	  --limit-pct 2.0 --load 1.25 | tee $(IR_MAP_DIR).log
+	@grep -q "^IR MAPS PASS" $(IR_MAP_DIR).log
+
+# no signal or clock shape above Metal5 outside the pad cells
+SIGNAL_LAYERS_ODB ?= $(LATEST_ODB)
+check-signal-layers:
+	$(OPENROAD) -no_init -exit -python scripts/signal_layers.py --odb $(SIGNAL_LAYERS_ODB) --top-layer Metal5
 
 # static drop of one macro under MBIST, an estimate
 MBIST_DROP_ODB ?= $(LATEST_ODB)
@@ -167,22 +187,33 @@ $(CASES)/scan_enable_cut.odb: $(SCAN_ODB) tests/cases/scan_enable_cut.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
 
+$(CASES)/scan_enable_high.odb: $(SCAN_ODB) tests/cases/scan_enable_high.tcl
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/scan_enable_high.tcl
+
 $(CASES)/mbist_stuck_bit.odb: $(MBIST_ODB) tests/cases/mbist_stuck_bit.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_stuck_bit.tcl
+
+$(CASES)/signal_layers_topmetal1.odb: $(SIGNAL_LAYERS_ODB) tests/cases/signal_layers_topmetal1.py
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(OPENROAD) -no_init -exit -python tests/cases/signal_layers_topmetal1.py
 
 $(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut_straps.tcl
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
 
 test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES)/scan_enable_cut.odb \
-  $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb
+  $(CASES)/scan_enable_high.odb \
+  $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb $(CASES)/signal_layers_topmetal1.odb
 	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
 	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
 	  RESET4STATE_WORK=$(CASES)/reset4state,RESET4STATE FAIL)
 	$(call expect_failure,check-scan,the first flop of chain 3 without scan enable,\
 	  SCAN_ODB=$(CASES)/scan_enable_cut.odb SCAN_WORK=$(CASES)/scan,chain 3: length [0-9]*. [0-9]* bits compared after [0-9]* shifts. [1-9])
-	$(call expect_failure,check-mbist-netlist,ring bank 2 with a stuck BIST data bit,\
+	$(call expect_failure,check-scan,32 window former flops with scan enable tied high,\
+	  SCAN_ODB=$(CASES)/scan_enable_high.odb SCAN_WORK=$(CASES)/scan_capture,capture 0 on clk_core. chain [0-7]: [0-9]* bits compared. [1-9])
+	$(call expect_failure,check-mbist-netlist,ring bank 2 with a read data bit stuck at 1,\
 	  MBIST_ODB=$(CASES)/mbist_stuck_bit.odb MBIST_WORK=$(CASES)/mbist,MBIST FAIL: fail bits 08)
 	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\
 	  CLK_SYS_SDC=tests/cases/clk_sys_late_source.sdc CLK_SYS_WORK=$(CASES)/clk_sys,CLK_SYS FAIL)
@@ -190,8 +221,10 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  UTILIZATION_CONFIG="$(UTILIZATION_CONFIG) tests/cases/utilization_target_70.mk",UTILIZATION FAIL)
 	$(call expect_failure,check-close-loop,the joined register behind a second register,\
 	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
-	$(call expect_failure,ir-map,a voltage file with an unreadable row,\
-	  IR_DIR=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,ir-maps,a voltage file with an unreadable row,\
+	  IR_BEFORE=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
+	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
 	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\
 	  MBIST_DROP_ODB=$(CASES)/mbist_drop_cut_straps.odb MBIST_DROP_MACROS=u_core/u_ring_bank2/u_macro \
 	  MBIST_DROP_WORK=$(CASES)/mbist_drop,Unconnected instance u_core/u_ring_bank2/u_macro)

@@ -31,14 +31,14 @@ gds: $(RESULTS)/6_final.gds
 # Every stage is rebuilt as its inputs require, then the sign-off command
 # and the project's own checks run on the final database.
 SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop check-mbist-drop
+  check-close-loop check-mbist-drop check-signal-layers
 
 # The checks run whatever the command's verdict, and the target fails if
 # either the command or any check failed.
 signoff: gds
 	@status=0; \
 	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) --record --out build/signoff/kokum_cp || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) ir-map test-checks || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) test-checks || status=1; \
 	exit $$status
 
 # hand-off views

@@ -1560,7 +1560,95 @@ module kokum_cp_tb;
     traffic.launch();
     commit();
     settle("after table write");
+    map_lookup_phase();
     check_counters("config counters");
+  endtask
+
+  // Host map accesses meet lane lookups. Only the rows of the traffic's modules hold a mixed
+  // pattern, and the host reads and rewrites rows of other modules that are all 0 or all 1, so a
+  // lookup that takes the host's row instead of its own changes its accept bit. The rewrites keep
+  // every value, so every record stays required.
+  task automatic map_lookup_phase();
+    int          traffic_modules [$] = '{12, 33, 47, 70, 101, 118};
+    int          zero_modules [$] = '{2, 50, 90};
+    int          one_modules [$] = '{7, 64, 125};
+    int          host_modules [$];
+    logic [63:0] pattern [256];
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [8:0]  pointer = 9'd0;
+    int          end_position;
+    int          packets_in = 0;
+    int          idles_in = 0;
+
+    // map: a random symmetric pattern over the traffic's modules, rows of one_modules all 1
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'd0);
+    commit();
+    fill_wait();
+    foreach (pattern[w])
+      pattern[w] = '0;
+    foreach (traffic_modules[i]) begin
+      foreach (traffic_modules[j]) begin
+        if (j >= i) begin
+          bit accept = $urandom_range(99) < 55;
+          logic [13:0] forward = {7'(traffic_modules[i]), 7'(traffic_modules[j])};
+          logic [13:0] backward = {7'(traffic_modules[j]), 7'(traffic_modules[i])};
+          pattern[forward[13:6]][forward[5:0]] = accept;
+          pattern[backward[13:6]][backward[5:0]] = accept;
+        end
+      end
+    end
+    foreach (one_modules[i])
+      for (int half = 0; half < 2; half++)
+        pattern[{7'(one_modules[i]), 1'(half)}] = '1;
+    host_modules = {traffic_modules, one_modules};
+    foreach (host_modules[i]) begin
+      logic [63:0] low = pattern[{7'(host_modules[i]), 1'b0}];
+      logic [63:0] high = pattern[{7'(host_modules[i]), 1'b1}];
+      traffic.add_packet(1'b1, REG_MAP_POINTER, 32'({7'(host_modules[i]), 2'b00}));
+      traffic.add_packet(1'b1, REG_MAP_DATA, low[31:0]);
+      traffic.add_packet(1'b1, REG_MAP_DATA, low[63:32]);
+      traffic.add_packet(1'b1, REG_MAP_DATA, high[31:0]);
+      traffic.add_packet(1'b1, REG_MAP_DATA, high[63:32]);
+    end
+    commit();
+    wait_outstanding(10000.0, "map pattern");
+
+    // A host access can only meet the first pair of a run of issue cycles, because it is held
+    // while a pair is at L0. Windows of two or three singles are scored in runs of one or two
+    // cycles, so they give the most such cycles. Port 0 carries a MAP_DATA read or rewrite after
+    // every item, with a pointer write where the pointer leaves a host row, and a random delay of
+    // up to two beats. Port 1 idles for as many beats at the same place to keep both in step.
+    for (int w = 0; w < 300; w++)
+      traffic.add_group($urandom_range(3, 2), 2, 6, traffic_modules, 120, 380, 500);
+    traffic.launch();
+    host_modules = {zero_modules, one_modules};
+    end_position = traffic.items[0].size();
+    for (int position = 2; position < end_position; position++) begin
+      int packets = 1;
+      int shift = $urandom_range(2);
+      if (shift > 0) begin
+        traffic.items[0].insert(position + packets_in, traffic.gap_item(ITEM_IDLE, shift));
+        packets_in++;
+      end
+      if (pointer[1:0] == 2'd0 || $urandom_range(7) == 0) begin
+        pointer = {7'(host_modules[$urandom_range(host_modules.size() - 1)]), 2'($urandom_range(3))};
+        traffic.items[0].insert(position + packets_in, traffic.packet_item(1'b1, REG_MAP_POINTER, 32'(pointer)));
+        packets_in++;
+        packets++;
+      end
+      word = pattern[pointer[8:1]];
+      data = pointer[0] ? word[63:32] : word[31:0];
+      traffic.items[0].insert(position + packets_in, traffic.packet_item($urandom_range(1), REG_MAP_DATA, data));
+      packets_in++;
+      pointer++;
+      if (position + idles_in < traffic.items[1].size()) begin
+        traffic.items[1].insert(position + idles_in, traffic.gap_item(ITEM_IDLE, 3 * packets + shift));
+        idles_in++;
+      end
+    end
+    commit();
+    settle("map accesses in traffic");
   endtask
 
   // mbist: receivers discard singles while the engine owns the SRAMs

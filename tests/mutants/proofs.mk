@@ -22,12 +22,12 @@ endef
 
 # 98: bit 1 of the transmitter's beat count inverted on every load but the start, so the beats
 # count 0, 3, 2 and an idle transmitter holds 2
-# 27: head_stable of the sorting queue without its reset
+# 28: head_stable of the sorting queue without its reset, drawn in u_reorder1
 prove-mutants:
 	$(call prove_mutant,98,tests/mutants/98.sed,rtl/pair_transmitter.v,pair_transmitter)
 	@grep -q "^Networks are equivalent" $(MUTANT_WORK)/98/abc.log
-	$(call prove_mutant,27,tests/mutants/27.sed,rtl/reorder_queue.v,reorder_queue)
-	@grep -q "^Networks are equivalent" $(MUTANT_WORK)/27/abc.log
+	$(call prove_mutant,28,tests/mutants/28.sed,rtl/reorder_queue.v,reorder_queue)
+	@grep -q "^Networks are equivalent" $(MUTANT_WORK)/28/abc.log
 	@echo "MUTANT PROOFS PASS"
 
 # the proofs must reject a change that shows at the outputs: bit 0 in place of bit 1, and a
@@ -35,6 +35,6 @@ prove-mutants:
 test-prove-mutants:
 	$(call prove_mutant,98_bit0,tests/cases/mutant_98_bit0.sed,rtl/pair_transmitter.v,pair_transmitter)
 	@grep -q "^Networks are not equivalent" $(MUTANT_WORK)/98_bit0/abc.log
-	$(call prove_mutant,27_stuck,tests/cases/mutant_27_stuck.sed,rtl/reorder_queue.v,reorder_queue)
-	@grep -q "^Networks are not equivalent" $(MUTANT_WORK)/27_stuck/abc.log
+	$(call prove_mutant,28_stuck,tests/cases/mutant_28_stuck.sed,rtl/reorder_queue.v,reorder_queue)
+	@grep -q "^Networks are not equivalent" $(MUTANT_WORK)/28_stuck/abc.log
 	@echo "MUTANT PROOF CASES PASS"

@@ -66,6 +66,10 @@ netlist and that of the routed database with the bench of commit 60a582b (``-D s
 netlist after the ECO. The throughput and latency figures below come from the bench run at
 commit b4c8685, and the run at commit 60a582b gave the same.
 
+The bench of commit b05dcac adds the host map phase to the config run. With it every run passes
+on the RTL of commit 677e8d9 (1.6 s of simulation for all twelve, in the last mutant run below),
+with the same throughput and latency figures. This bench has not been run on a netlist.
+
 .. list-table::
    :header-rows: 1
    :widths: 11 37 34 18
@@ -135,9 +139,15 @@ commit b4c8685, and the run at commit 60a582b gave the same.
      - R6
    * - config
      - every register read and written with ones, a pattern and zeros, table and map through
-       their pointers with wrap, counter clears, a map write and a table write in mid-traffic
+       their pointers with wrap, counter clears, a map write and a table write in mid-traffic.
+       In the last phase the map rejects some pairs of six modules, and rows of six other modules
+       are all 0 or all 1. Port 0 then carries a MAP_DATA read or rewrite of those other rows
+       after every item of 300 windows of two or three singles at line rate, with pointer
+       writes and random delays of up to two beats, while port 1 idles as long.
      - responses, register values and records against the model, every lane refusing a pair
-       taken out of the map
+       taken out of the map. In the last phase the rewrites keep every value, so every record
+       is required and must match exactly. A pair whose lookup met a host access in the map copies
+       would read the host's row, and its accept bit would change.
      - R5, S2
    * - mbist
      - a start without MBIST_SELECT, then MBIST over all eight macros with singles arriving and
@@ -193,13 +203,19 @@ Coverage
 
 The command measures line and branch coverage of the RTL over every testbench run. With the bench
 of commit b4c8685 it read 99.5% of lines (1,205 of 1,211) and 96.9% of branches (563 of 581),
-against the bar of 90% for each. Coverage runs in CI on every commit.
+against the bar of 90% for each. On the RTL of commit 677e8d9 with the bench of commit b05dcac,
+in the last mutant run below, it read 99.5% of lines (1,228 of 1,234) and 97.3% of branches (569
+of 585). Coverage runs in CI on every commit.
 
 Mutants
 -------
 
 The command seeds mutants into the RTL and runs the testbench against each. The draw depends on
-the RTL alone, which is that of the freeze (commit ed9ecee) in every run below.
+the RTL alone. The first three runs below were made on the RTL of the freeze (commit ed9ecee).
+The later changes to the RTL (the host map access registered in each lane, the MBIST row stages,
+the window former without its ``join_last`` path) moved the draw, and the last two runs were
+made on the RTL of commit 677e8d9, with mutant numbers that differ from those of the first
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +236,20 @@ the RTL alone, which is that of the freeze (commit ed9ecee) in every run below.
      - b4c8685
      - 25 of 30, not met and listed as pending
      - 18 of 20, met
+   * - ``signoff run --only design,bench,coverage,mutants -j 4`` at commit 677e8d9
+     - 60a582b
+     - 26 of 30 (86.7%), met
+     - 17 of 20 (85%), met
+   * - ``signoff run --only design,bench,coverage,mutants -j 3`` at commit 61a6f6b
+     - b05dcac
+     - 26 of 30 (86.7%), met
+     - 18 of 20 (90%), met
 
-The mutant check also drew two more mutants of the first set (18 and 26), which its own proof
-showed to change no output, and replaced them. The survivors of the last run:
+In the draw on the RTL of commit 677e8d9 the command's own proof showed that mutants 19 and 27 of
+the first set change no output, and replaced them. Control mutant 100 (``scoring_array.v:228``, a
+host map access taken while a pair enters the lanes) survived the run at commit 677e8d9. The config
+run has caught it since the bench of commit b05dcac, in the last run with three unexpected and eight
+missing records. The survivors of the last run:
 
 .. list-table::
    :header-rows: 1
@@ -232,50 +259,63 @@ showed to change no output, and replaced them. The survivors of the last run:
      - Change
      - Outcome
    * - 0
-     - ``reset_synchronizer.v:28``, the ``test_mode`` bypass of the core logic reset removed at
-       its output
-     - Not proved. In ``test_mode`` the core logic leaves reset two ``clk_core`` edges after
-       ``rst_n`` instead of at once. Every input reaches it through FIFOs and synchronizers that
-       ``rst_n`` clears directly, and a FIFO shows its first word no earlier than two
-       ``clk_core`` edges after it was written, so the logic sees only idle inputs in those edges.
-       Its free-running cycle counters then run two counts behind, and only their differences are
-       used.
+     - ``reset_synchronizer.v:28``, the ``test_mode`` bypass of the core logic reset
+       (``u_reset_core_logic``) removed at its output
+     - Neither caught nor proved. In ``test_mode`` the core logic then leaves reset two
+       ``clk_core`` edges after ``rst_n`` rises instead of at once. The FIFOs and the
+       ``clk_sys`` logic take ``rst_n`` directly in ``test_mode``, and a single or packet needs
+       three ``clk_sys`` beats at a receiver and two ``clk_core`` edges through a receive FIFO
+       before the core logic can see it, so the core logic sees only empty FIFOs in those two
+       edges. Its free-running cycle counters then run two counts behind, and only their
+       differences are used. The mutant differs at the output of its reset synchronizer, so a
+       proof must hold the whole core and both clocks, which was not attempted.
    * - 2
      - ``async_fifo.v:78``, ``write_side_up`` of the pair FIFO stuck at 1
-     - Not equal at the FIFO. After a reset the mutant takes a write one ``clk_core`` cycle
-       earlier (``dprove`` finds the sequence in 9 steps on the FIFO with its two reset
-       synchronizers, a search that is not kept as a make target). At the pins the first write
-       needs a packet or single read from a receive FIFO, whose own side flags cross later. A
-       proof with both receive FIFOs and that rule for the writer stayed undecided after 4
-       minutes of ``dprove``, so this is not proved.
-   * - 7
+     - Neither caught nor proved. ``rst_n`` is the only reset of either side of the pair FIFO,
+       and a soft reset flushes both sides, in which ``write_side_up`` stays 1. The mutant
+       differs only after ``rst_n``, in the one ``clk_core`` cycle in which the write side first
+       sees the read side up and ``write_side_up`` is still 0, where it would take a write
+       (``dprove`` on the FIFO with its two reset synchronizers finds it in 9 steps, a search
+       that is not kept as a make target). A write needs a response or a record, so a packet or
+       single read from a receive FIFO. The write side of that FIFO waits for its own read side
+       to be seen up, which is after the pair FIFO's read side came up, and the word then
+       crosses two more ``clk_core`` edges and passes the calibration, so no write can come in
+       that cycle under any ratio of the clocks. A proof with both receive FIFOs and this rule
+       for the writer stayed undecided after 4 minutes of ``dprove``.
+   * - 8
      - ``window_loader.v:123``, bit 1 of ``~write_bank`` stuck at 1 in ``large_read``
-     - Not proved. A larger window reads bank 1 in the cycle of a ring write to it and loads the
-       macro's previous output as an operand. The retry in the next cycle overwrites it before
-       the set is complete.
-   * - 27
+     - Neither caught nor proved. A larger window then reads bank 1 in the cycle of a ring write
+       to it, whose address the bank takes, and loads the macro's output as the operand and
+       crystal of bank 1. Bank 1 stays pending as in the design, so the read is repeated in a
+       later cycle, before the group is complete and before ``load_last`` marks the set ready,
+       and it overwrites the same operand, size and crystal entries. The set is not issued
+       before ``load_last``. A tag comes back four larger windows later, and the set and policy
+       credits let that window be loaded only after the window that held the tag is done in the
+       policy unit, so no record reads the crystal entry in between. The loader alone differs at
+       ``load_valid``, so a proof must hold the loader, the scoring array's operand sets and
+       the record builder together, which was not attempted.
+   * - 28
      - ``reorder_queue.v:143``, ``head_stable`` of ``u_reorder1`` without reset
-     - Proved equal to the design at the outputs of ``reorder_queue`` (``make prove-mutants``).
-   * - 30
-     - ``window_former.v:206``, ``joined`` inverted
-     - Not equal at the window former. With the merge in front of it and its descriptor and
-       two-single queues free to fill, ABC's ``pdr`` finds a sequence of 137 cycles in which the
-       former stalls on a full queue while a single waits in the merge register (a search that is
-       not kept as a make target). Two singles then reach consecutive stages, and ``joined``
-       chooses the compare. No run fills those queues, so no run reaches it.
+     - Proved equal to the design at the outputs of ``reorder_queue`` (``make prove-mutants``,
+       ``tests/mutants/28.sed``).
    * - 98
      - ``pair_transmitter.v:50``, bit 1 of the beat count inverted on every load but the start
      - Proved equal to the design at the outputs of ``pair_transmitter`` (``make
-       prove-mutants``). The beats count 0, 3, 2, and an idle transmitter holds 2.
+       prove-mutants``, ``tests/mutants/98.sed``). The beats count 0, 3, 2, and an idle
+       transmitter holds 2.
    * - 102
-     - ``calibration.v:100``, ``last_port`` inverted
-     - Not proved. The calibration then serves again the port it served last when both become
-       ready in the same cycle. A port becomes ready again only once its single in flight has
-       reached its sorting queue, or its packet has been taken, so the ports still alternate
-       under load, and the change serves one of two singles a cycle later.
+     - ``calibration.v:108``, ``last_port`` inverted
+     - Neither caught nor proved. The calibration then serves again the port it served last
+       when both become ready in the same cycle. A port becomes ready again only once its single
+       in flight has reached its sorting queue, or its packet has been taken, so the ports still
+       alternate under load, and one of two singles that become ready together is served a
+       cycle later. Kokum-CP Interface leaves the order of a packet and a port 1 single free,
+       and singles of the two ports are merged by time stamp, so only a timing limit could show
+       the change. No run sends a single whose outcome turns on one ``clk_core`` cycle at the
+       calibration.
 
-Control mutant 101 (``mbist_engine.v:126``, the MBIST read strobe held low) survived every run
-before the mbist_fault run and is caught by it.
+Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held low)
+survived every run before the mbist_fault run and is caught by it.
 
 Check scripts
 =============
@@ -337,7 +377,7 @@ The proofs of surviving mutants (``make prove-mutants``, ``tests/mutants/``) bui
 from the RTL with a ``sed`` edit, join it and the original module in a miter and prove the miter
 with ABC's ``dprove`` from a common start of zeros, with every input and the reset free. An edit
 that matches nothing fails. ``make test-prove-mutants`` must see two visible edits rejected
-(``tests/cases/mutant_98_bit0.sed``, ``tests/cases/mutant_27_stuck.sed``).
+(``tests/cases/mutant_98_bit0.sed``, ``tests/cases/mutant_28_stuck.sed``).
 
 CI runs ``make ci``, which is what the CI job calls. It runs ``signoff run --only
 lock,design,bench,coverage,mutants``, the flow through global placement with its checks (which fail
@@ -377,12 +417,11 @@ Not covered
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.
-* Mutants over all modules miss their bar (see Mutants). Of the survivors, 27 and 98 are proved
-  equal to the design at their module's outputs. Survivors 0, 2 and 7 are held to be invisible at
-  the pins by the arguments in the table, which no proof covers. Survivor 30 is reachable in the
-  window former when it stalls on a full descriptor or two-single queue, which no run makes
-  happen. Survivor 102 is argued to move a single by one cycle at most. The bar of 26 cannot be
-  met by better tests on this RTL if survivors 0, 2 and 7 are as invisible at the pins as argued.
+* Mutants meet both bars in the last run (see Mutants). Of its survivors, 28 and 98 are proved
+  equal to the design at their module's outputs. Survivors 0, 2, 8 and 102 are held to be
+  invisible at the pins by the arguments in the table, which no proof covers. If they are, the
+  bar of 26 of 30 over all modules is met with no margin, and better tests cannot add to it on
+  this RTL.
 * MBIST fails are simulated for one macro, the calibration table, by the mbist_fault run, and for
   ring bank 2 by the bad-input test of the netlist MBIST script. The fail bits of the other six
   macros are checked by no simulation.
@@ -397,12 +436,10 @@ Not covered
   bursts of 2, 3, 5, 9 and 10 singles the change from in order to out of order within one
   ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and saw the
   eighteenth single of a line-rate burst dropped.
-* The window former's compare against the single just decided (``join_last``) is used only when
-  two singles reach consecutive stages, which needs the former to stall on a full queue of four.
-  A probe of every run, outside the testbench and not kept, saw the descriptor and two-single
-  queues hold one entry at most, also with table-fill backlogs of windows of two to eight singles
-  under each policy and with a map fill in line-rate traffic, so that path is not exercised (see
-  survivor 30).
+* The window former's stop on a full descriptor or two-single queue of four is not exercised.
+  A probe of every run on the RTL before the ``join_last`` path was removed, outside the
+  testbench and not kept, saw those queues hold one entry at most, also with table-fill backlogs
+  of windows of two to eight singles under each policy and with a map fill in line-rate traffic.
 * Settings outside the programming rules, such as offsets beyond the span the sorting queues keep
   in order, are not checked, and the chip's behaviour there is not specified.
 * Singles that arrive within the quiet interval of a configuration change may be judged under

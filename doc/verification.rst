@@ -261,58 +261,63 @@ missing records. The survivors of the last run:
    * - 0
      - ``reset_synchronizer.v:28``, the ``test_mode`` bypass of the core logic reset
        (``u_reset_core_logic``) removed at its output
-     - Neither caught nor proved. In ``test_mode`` the core logic then leaves reset two
-       ``clk_core`` edges after ``rst_n`` rises instead of at once. The FIFOs and the
-       ``clk_sys`` logic take ``rst_n`` directly in ``test_mode``, and a single or packet needs
-       three ``clk_sys`` beats at a receiver and two ``clk_core`` edges through a receive FIFO
-       before the core logic can see it, so the core logic sees only empty FIFOs in those two
-       edges. Its free-running cycle counters then run two counts behind, and only their
-       differences are used. The mutant differs at the output of its reset synchronizer, so a
-       proof must hold the whole core and both clocks, which was not attempted.
+     - Neither caught nor proved. In ``test_mode`` the core logic then leaves reset two ``clk_core``
+       edges after ``rst_n`` rises instead of at once. The FIFOs and the ``clk_sys`` logic take
+       ``rst_n`` directly in ``test_mode``, and a single or packet needs three ``clk_sys`` beats at
+       a receiver and two ``clk_core`` edges through a receive FIFO before the core logic can see
+       it, so the core logic sees only empty FIFOs in those two edges. Its free-running cycle
+       counters then run two counts behind, and only their differences are used. The mutant differs
+       at the output of its reset synchronizer, so a proof must hold the whole core and both clocks,
+       which was not attempted.
    * - 2
      - ``async_fifo.v:78``, ``write_side_up`` of the pair FIFO stuck at 1
-     - Neither caught nor proved. ``rst_n`` is the only reset of either side of the pair FIFO,
-       and a soft reset flushes both sides, in which ``write_side_up`` stays 1. The mutant
-       differs only after ``rst_n``, in the one ``clk_core`` cycle in which the write side first
-       sees the read side up and ``write_side_up`` is still 0, where it would take a write
-       (``dprove`` on the FIFO with its two reset synchronizers finds it in 9 steps, a search
-       that is not kept as a make target). A write needs a response or a record, so a packet or
-       single read from a receive FIFO. The write side of that FIFO waits for its own read side
-       to be seen up, which is after the pair FIFO's read side came up, and the word then
-       crosses two more ``clk_core`` edges and passes the calibration, so no write can come in
-       that cycle under any ratio of the clocks. A proof with both receive FIFOs and this rule
-       for the writer stayed undecided after 4 minutes of ``dprove``.
+     - Neither caught nor proved. ``rst_n`` is the only reset of either side of the pair FIFO, and a
+       soft reset flushes both sides, in which ``write_side_up`` stays 1. The mutant differs only
+       after ``rst_n``, in the one ``clk_core`` cycle in which the write side first sees the read
+       side up and ``write_side_up`` is still 0, where it would take a write (``dprove`` on the FIFO
+       with its two reset synchronizers finds it in 9 steps, a search that is not kept as a make
+       target). A write needs a response or a record, so a packet or single read from a receive
+       FIFO. The write side of that FIFO waits for its own read side to be seen up, which is after
+       the pair FIFO's read side came up, and the word then crosses two more ``clk_core`` edges and
+       passes the calibration, so no write can come in that cycle under any ratio of the clocks. A
+       probe of the twelve runs on the RTL, outside the testbench and not kept, saw no write offered
+       to any of the three FIFOs in such a cycle. A proof with both receive FIFOs and this rule for
+       the writer stayed undecided after 4 minutes of ``dprove``.
    * - 8
      - ``window_loader.v:123``, bit 1 of ``~write_bank`` stuck at 1 in ``large_read``
-     - Neither caught nor proved. A larger window then reads bank 1 in the cycle of a ring write
-       to it, whose address the bank takes, and loads the macro's output as the operand and
-       crystal of bank 1. Bank 1 stays pending as in the design, so the read is repeated in a
-       later cycle, before the group is complete and before ``load_last`` marks the set ready,
-       and it overwrites the same operand, size and crystal entries. The set is not issued
-       before ``load_last``. A tag comes back four larger windows later, and the set and policy
-       credits let that window be loaded only after the window that held the tag is done in the
-       policy unit, so no record reads the crystal entry in between. The loader alone differs at
-       ``load_valid``, so a proof must hold the loader, the scoring array's operand sets and
-       the record builder together, which was not attempted.
+     - Neither caught nor proved. A larger window then reads bank 1 in the cycle of a ring write to
+       it, whose address the bank takes, and loads the macro's output as the operand and crystal of
+       bank 1. Bank 1 stays pending as in the design, so the read is repeated in a later cycle,
+       before the group is complete and before ``load_last`` marks the set ready, and it overwrites
+       the same operand, size and crystal entries. The set is not issued before ``load_last``. A tag
+       comes back four larger windows later, and the set and policy credits let that window be
+       loaded only after the window that held the tag has finished in the policy unit. The record
+       builder reads a record's crystals when it takes the record, and it takes the last record of
+       that window within a few cycles, because it drops records on a full pair FIFO rather than
+       wait, and only two-single records and responses go first. The argument rests on that margin,
+       which no proof covers. A probe of the twelve runs on the RTL, outside the testbench and not
+       kept, saw 47 such reads (27 in reorder, 12 in policies), so the runs reach the change and
+       pass with it. The loader alone differs at ``load_valid``, so a proof must hold the loader,
+       the scoring array's operand sets and the record builder together, which was not attempted.
    * - 28
      - ``reorder_queue.v:143``, ``head_stable`` of ``u_reorder1`` without reset
      - Proved equal to the design at the outputs of ``reorder_queue`` (``make prove-mutants``,
        ``tests/mutants/28.sed``).
    * - 98
      - ``pair_transmitter.v:50``, bit 1 of the beat count inverted on every load but the start
-     - Proved equal to the design at the outputs of ``pair_transmitter`` (``make
-       prove-mutants``, ``tests/mutants/98.sed``). The beats count 0, 3, 2, and an idle
-       transmitter holds 2.
+     - Proved equal to the design at the outputs of ``pair_transmitter`` (``make prove-mutants``,
+       ``tests/mutants/98.sed``). The beats count 0, 3, 2, and an idle transmitter holds 2.
    * - 102
      - ``calibration.v:108``, ``last_port`` inverted
-     - Neither caught nor proved. The calibration then serves again the port it served last
-       when both become ready in the same cycle. A port becomes ready again only once its single
-       in flight has reached its sorting queue, or its packet has been taken, so the ports still
-       alternate under load, and one of two singles that become ready together is served a
-       cycle later. Kokum-CP Interface leaves the order of a packet and a port 1 single free,
-       and singles of the two ports are merged by time stamp, so only a timing limit could show
-       the change. No run sends a single whose outcome turns on one ``clk_core`` cycle at the
-       calibration.
+     - Neither caught nor proved. The calibration then serves again the port it served last when
+       both become ready in the same cycle. A port becomes ready again only once its single in
+       flight has reached its sorting queue, or its packet has been taken, so the ports still
+       alternate under load, and one of two singles that become ready together is served a cycle
+       later. Kokum-CP Interface leaves the order of a packet and a port 1 single free, and singles
+       of the two ports are merged by time stamp, so only a timing limit could show the change, and
+       no run sends a single whose outcome turns on one ``clk_core`` cycle at the calibration. A
+       probe of the twelve runs on the RTL, outside the testbench and not kept, saw both ports ready
+       together in 5,557 cycles, and every run passes with the change.
 
 Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held low)
 survived every run before the mbist_fault run and is caught by it.

@@ -68,7 +68,9 @@ commit b4c8685, and the run at commit 60a582b gave the same.
 
 The bench of commit b05dcac adds the host map phase to the config run. With it every run passes
 on the RTL of commit 677e8d9 (1.6 s of simulation for all twelve, in the last mutant run below),
-with the same throughput and latency figures. This bench has not been run on a netlist.
+with the same throughput and latency figures. This bench has not been run on a netlist. The
+reference build for run r008 was made from the RTL before the changes listed under Mutants, so
+the testbench runs have not been simulated on a netlist of the current RTL.
 
 .. list-table::
    :header-rows: 1

@@ -64,7 +64,7 @@ $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl flow/route_repair.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
 
 $(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# finishing)
@@ -105,17 +105,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	touch $@
 
 # ECO on the routed database
-# Sign-off's own extraction of the routed database drives the repair, so
-# that the repair and sign-off read the same parasitics. The ECO ends with
-# the fillers and the metal fill, in place of the flow's fill step.
-ECO_PARASITICS = build/eco/parasitics
-
+# Each round of the ECO extracts the layout as sign-off does, so that the
+# repair and sign-off read the same parasitics (eco.tcl). The ECO ends with
+# the fillers and the metal fill, in place of the flow's fill step. The run
+# target pipes its log through tee, so the database is the proof that the
+# script finished.
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	signoff run signoff/kokum_cp.toml --only parasitics -D stage=5_route --out $(ECO_PARASITICS)
 	rm -f $(RESULTS)/6_1_fill.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(RESULTS)/6_1_fill.odb
 	touch $@
 

@@ -124,3 +124,20 @@ export CTS_BUF_DISTANCE = 100
 # takes the fillers out for each round and puts them back.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
+# ECO on the routed database
+# Each round extracts the layout as sign-off does (eco_extract.tcl), and the
+# ECO stops once setup at the slow corner and hold at the fast corner keep
+# ECO_STOP_MARGIN with no slew, capacitance or fanout violation, or after
+# ECO_ROUNDS rounds of repair. The extraction is the one that sign-off
+# times, so the stop margin only covers the modes that the flow's
+# constraints merge. The repair margins cover the nets that a round
+# creates, which are timed on the placement estimate until the next
+# extraction. A path timed wholly on that estimate reads 0.03 ns
+# optimistic at the median and 0.28 ns at the upper quartile at setup, and
+# 0.05 ns at hold for one endpoint in a hundred (run r007).
+export ECO_ROUNDS = 3
+export ECO_STOP_MARGIN = 0.02
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
+export ECO_EXTRACT_TCL = $(FLOW_DIR)/eco_extract.tcl

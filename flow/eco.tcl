@@ -1,114 +1,240 @@
-# Timing and electrical ECO on the routed database, with sign-off's own
-# extracted parasitics. It ends with the fillers back in the rows and the
-# metal fill, and writes the database that the final report reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-
-# parasitics of the routed nets
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# cells as they stand before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
-# clock pins with slow edges
-# A far sink of a leaf net gets a buffer of its own beside it, and a leaf
-# driver smaller than the largest buffer is sized up first. The limit is
-# sign-off's 150 ps, read here at the slow corner.
-set clock_buffer [get_lib_cells */sg13g2_buf_16]
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 0.15} {
-    continue
+# extraction of the routed database
+# Each round writes the database and extracts it in a session of its own,
+# with the kit's rules and cut resistances as sign-off extracts, because
+# extract_parasitics drops the router's patches from the database that it
+# reads. Sign-off scales the capacitance to the slow and fast corners by the
+# SPEF's unit, and the copies read here are scaled the same way. Nets that
+# a repair changes are estimated, by the placement model of
+# LAYER_PARASITICS_FILE, until the next extraction.
+proc scale_spef {input output scale} {
+  set source [open $input r]
+  set target [open $output w]
+  while {[gets $source line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $target "*C_UNIT $scale PF"
+      break
+    }
+    puts $target $line
   }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set driver_cell [get_cells -of_objects $driver]
-  if {[get_property $driver_cell ref_name] ne "sg13g2_buf_16" && [string match sg13g2_buf_* [get_property $driver_cell ref_name]]} {
-    replace_cell $driver_cell $clock_buffer
-  } elseif {[get_property $pin slew_max] > 0.15} {
-    set name eco_clock_$count
-    set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [lmap value [$sink getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
-      -buffer_name ${name}_buffer -net_name $name
-    incr count
-  }
+  fcopy $source $target
+  close $source
+  close $target
 }
-utl::info FLW 950 "$count clock sinks given a buffer of their own"
 
-# slew, capacitance and fanout, then setup and hold
-# The margins cover the slow corner's 12% more wire capacitance than the
-# nominal extraction rules give.
-repair_design -slew_margin 15 -cap_margin 15 -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# placement of new and resized cells only
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend moved $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc extract_routed {round} {
+  set stem $::env(OBJECTS_DIR)/5_4_eco_$round
+  write_db $stem.odb
+  set ::env(EXTRACT_ODB) $stem.odb
+  set ::env(EXTRACT_SPEF) $stem.spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/5_4_eco_extract_$round.log 2>@1
+  estimate_parasitics -placement
+  dict for {corner scale} $::wire_corner_scale {
+    scale_spef $stem.spef $stem.$corner.spef $scale
+    read_spef -corner $corner $stem.$corner.spef
   }
+  file delete $stem.odb $stem.spef
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-utl::info FLW 951 "[llength $moved] cells new or resized"
 
-# wires of every net that touches a changed cell
-set touched [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# nets over the fanout limit when their antenna diodes are counted
+# Sign-off leaves antenna diodes out of the fanout of a net, and
+# repair_design counts them, so on these nets the diodes leave while
+# repair_design runs. Each returns to the net of the input pin nearest to
+# it, which is the gate or memory pin that it protects.
+proc detach_diodes {} {
+  set detached {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $diodes] || ![llength $loads] || [llength $loads] + [llength $diodes] <= 8} {
+      continue
+    }
+    foreach diode $diodes {
+      lassign [$diode getAvgXY] found x y
+      set nearest ""
+      foreach load $loads {
+        lassign [$load getAvgXY] found lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $shortest} {
+          set nearest $load
+          set shortest $distance
+        }
+      }
+      $diode disconnect
+      lappend detached [list $diode $nearest]
     }
   }
+  return $detached
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc attach_diodes {detached} {
+  foreach entry $detached {
+    lassign $entry diode load
+    $diode connect [$load getNet]
   }
 }
-utl::info FLW 952 "[dict size $touched] nets routed again"
-global_connect
-global_route -end_incremental
-set route_arguments {-verbose 1}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_arguments
 
-# antennas of the new wires, as after the first route
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  utl::info FLW 953 "antenna round $round: $violations nets break the rule"
-  if {!$violations} {
+# violations as sign-off counts them, fanout without the diodes
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    incr count [expr {$loads > 8}]
+  }
+  return $count
+}
+
+# rounds of repair
+# A round extracts the layout, stops when the slow corner's setup and the
+# fast corner's hold keep ECO_STOP_MARGIN and no pin breaks a slew,
+# capacitance or fanout limit, and otherwise repairs with the larger repair
+# margins and routes the changed nets again.
+set round 0
+while 1 {
+  extract_routed $round
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [fanout_violations]
+  utl::info FLW 954 [format "round %d extracted: setup %.3f ns (TNS %.2f ns), hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+    $round $setup [sta::total_negative_slack -max -corner slow] $hold $slew $capacitance $fanout]
+  report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
+  report_checks -path_delay min -corner fast -fields {cap slew fanout} -digits 3
+  if {($setup >= $::env(ECO_STOP_MARGIN) && $hold >= $::env(ECO_STOP_MARGIN) && $slew + $capacitance + $fanout == 0)
+      || $round == $::env(ECO_ROUNDS)} {
     break
   }
-  repair_antennas -ratio_margin 10
+  incr round
+
+  # cells as they stand before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+
+  # clock pins with slow edges
+  # A far sink of a leaf net gets a buffer of its own beside it, and a leaf
+  # driver smaller than the largest buffer is sized up first. The limit is
+  # sign-off's 150 ps, read here at the slow corner.
+  set clock_buffer [lindex [get_lib_cells */sg13g2_buf_16] 0]
+  set sink_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.15} {
+      continue
+    }
+    set driver_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_type [get_property $driver_cell ref_name]
+    if {$driver_type ne "sg13g2_buf_16" && [string match sg13g2_buf_* $driver_type]} {
+      replace_cell $driver_cell $clock_buffer
+    } else {
+      set name eco_clock_${round}_$count
+      set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      insert_buffer -buffer_cell $sink_buffer -load_pins $pin \
+        -location [lmap value [$sink getLocation] {expr {double($value) / $dbu}}] \
+        -buffer_name ${name}_buffer -net_name $name
+      incr count
+    }
+  }
+  utl::info FLW 950 "$count clock sinks given a buffer of their own"
+
+  # slew, capacitance and fanout, then setup and hold
+  set detached [detach_diodes]
+  utl::info FLW 955 "[llength $detached] antenna diodes out of their nets during repair_design"
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+  attach_diodes $detached
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -match_cell_footprint
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
+  # placement of new and resized cells only
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend moved $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 951 "[llength $moved] cells new or resized"
+  if {![llength $moved]} {
+    global_route -end_incremental
+    break
+  }
+
+  # wires of every net that touches a changed cell
+  set touched [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 952 "[dict size $touched] nets routed again"
   global_connect
-  detailed_route {*}$route_arguments
+  global_route -end_incremental
+  set route_arguments {-verbose 1}
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_arguments
+
+  # antennas of the new wires, as after the first route
+  for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+    set violations [check_antennas]
+    utl::info FLW 953 "antenna round $antenna_round: $violations nets break the rule"
+    if {!$violations} {
+      break
+    }
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    global_connect
+    detailed_route {*}$route_arguments
+  }
 }
 
 # fillers and metal fill

@@ -172,8 +172,14 @@ while 1 {
   utl::info FLW 955 "[llength $detached] antenna diodes out of their nets during repair_design"
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   attach_diodes $detached
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -match_cell_footprint
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint
+
+  # Buffers are never removed here. Joining the two nets of a removed buffer
+  # in the incremental global route fails (GRT-0703) where the route of a
+  # net does not reach the buffer's pin.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -match_cell_footprint
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -match_cell_footprint
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   report_worst_slack -max
   report_worst_slack -min

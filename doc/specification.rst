@@ -200,6 +200,52 @@ input needs:
 * A transition limit of 1.0 ns, tighter than the kit's 2.5 ns, makes repair buffer long wires
   between units before it sizes the gates that drive them.
 
+Every stage estimates its wires with ``flow/layer_rc.tcl``, whose layer, via and wire values are
+fitted net by net to the sign-off command's extraction of run r007's routed database (26,904 signal
+and 2,473 clock nets). Sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the fast
+one and leaves resistance as it is, and so do the estimates. On that database the extraction reads
+-0.860 ns of setup. The platform's own values read +0.004 ns on the placement estimate and
+-0.517 ns on the global route, the fitted ones -0.474 and -0.984 ns. The median error of a
+near-critical endpoint falls from 0.415 to 0.034 ns at placement and from 0.082 to 0.012 ns at
+global route. What remains comes from nets that detour around the macros or cross them on Metal5.
+
+Repair works to margins that cover the remaining error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Slew and capacitance
+   * - placement (ideal clocks)
+     - 0.1 ns
+     - none
+     - 10% inside the limits
+   * - after the clock tree
+     - 0.1 ns
+     - 0.08 ns
+     - 10%
+   * - global route
+     - 0.2 ns
+     - 0.08 ns
+     - 20%
+   * - ECO on the routed database
+     - as needed for 0.02 ns
+     - 0.05 ns
+     - 10%
+
+The memory antenna diodes are placed before global routing and joined to their nets only after
+the global-route repair, and the ECO takes diodes off a net while it repairs the net's fanout, so
+that a diode never counts toward the fanout limit of eight (run r007: 123 fanout violations at
+global route, and the ECO split such nets at the driver).
+
+The ECO runs in rounds on the routed database. Each round extracts the database in a session of
+its own with the kit's rules, as sign-off does, repairs with that extraction and with estimated
+wires on the nets that the round creates, routes the changed nets, repairs antennas, and stops
+when setup and hold reach 0.02 ns with no slew, capacitance or fanout violation, after three
+rounds, or when a round changes nothing.
+
 Pads
 ====
 
@@ -232,7 +278,9 @@ IOVDD/IOVSS pairs. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16
 
 The west, north and east sides each have one I/O supply pair for their bus pads, and the five
 slow inputs on the south side draw on the same I/O ring. The second core supply pair on the south
-side feeds the scoring channel, where the IR hot spot is expected. The pin table, with pad
+side was meant to feed the scoring channel. The drop analysis finds the two south VDD pads feeding
+0.2 and 0.3 mA of the 98 mA that the core draws on VDD (run r007, sign-off and the flow's estimate
+alike), so the VDD rail rests on its west, east and north pads (see Power grid). The pin table, with pad
 instance names and timing, is in Kokum-CP Interface, section Pins.
 
 The output pads' Liberty capacitance limit (about 2.1 pF at the slow corner) lies below the
@@ -734,7 +782,10 @@ with the sign-off command's extraction and 5% derates:
 
 The routed database before the ECO read -0.74 ns of setup in func at the slow corner (run r006,
 sign-off slack check on ``5_route``). The ECO made it worse: buffers that its repair inserted were
-timed without their wires (see run r007), and the worst paths run through them.
+timed without their wires (see run r007), and the worst paths run through them. The flow now
+estimates every stage with wires fitted to the extraction and the ECO repairs in rounds on a fresh
+extraction (see Flow constraints). Run r008 is the first build with these methods; its figures are
+in its run record.
 
 IR drop
 -------
@@ -748,8 +799,9 @@ map and the split policy.
 
 On the first grid, run r007 read a worst static drop of 15.3 mV (1.27%) on VDD and 9.2 mV (0.76%)
 on VSS, fed from the five core supply pads of each rail, at the virus load's activity over its
-steady interval. Both are within 1.6%, so the first grid stands and no grid fix was designed; its
-map is kept as the "before" map (run r007). The pads' own current is left out. The drop local to the macro under MBIST was estimated by
+steady interval. Both are within 1.6%. The grid was nevertheless changed where the drop peaks and
+where the scoring channel needs Metal5 (see Power grid), and the first grid's map is kept as the
+"before" map (run r007). The pads' own current is left out. The drop local to the macro under MBIST was estimated by
 ``make check-mbist-drop`` in run r007 from the typical-corner Liberty power of one macro at
 140 MHz over that macro alone: at most 0.149 mV on VDD and 0.135 mV on VSS (0.012%), at the lane 2
 map copy, on top of whatever the rest of the chip draws during MBIST.

@@ -231,7 +231,7 @@ Repair works to margins that cover the remaining error:
      - 0.08 ns
      - 20%
    * - ECO on the routed database
-     - as needed for 0.02 ns
+     - 0.1 ns
      - 0.05 ns
      - 10%
 

@@ -128,7 +128,7 @@ foreach net [lsort -unique $nets] {
       set box [$buffer getBBox]
       $buffer setLocation [expr {$x / [llength $group] - [$box getDX] / 2}] [expr {$y / [llength $group] - [$box getDY] / 2}]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block reset_tree_${base}_${level}_$count]
+      set output [odb::dbNet_create $block reset_tree_${base}_${level}_${count}_out]
       [$buffer findITerm X] connect $output
       foreach iterm $group {
         $iterm connect $output
@@ -144,7 +144,7 @@ foreach net [lsort -unique $nets] {
   set root [odb::dbInst_create $block $root_master reset_tree_${base}_root]
   $root setLocation {*}[[$driver getInst] getLocation]
   $root setPlacementStatus PLACED
-  set output [odb::dbNet_create $block reset_tree_${base}_root]
+  set output [odb::dbNet_create $block reset_tree_${base}_root_out]
   [$root findITerm X] connect $output
   foreach iterm $inputs {
     $iterm connect $output

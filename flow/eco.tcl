@@ -7,6 +7,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 
+# A Verilog netlist cannot hold a net and an instance of one name, which the
+# reset trees of runs up to r008 gave each buffer and its output net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_out
+    incr renamed
+  }
+}
+utl::info FLW 959 "$renamed nets renamed apart from the instance of the same name"
+
 # extraction of the routed database
 # Each round writes the database and extracts it in a session of its own,
 # with the kit's rules and cut resistances as sign-off extracts, because

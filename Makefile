@@ -31,7 +31,7 @@ final: $(STAMPS)/final.done
 # newer date alone. Each stamp holds one hash of the stage's files, of the
 # settings up to its own section of config.mk and of the previous stage's
 # results, and the file is rewritten only when that hash changes.
-settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|detailed routing|finishing)$$/ { section = $$0 } \
+settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|detailed routing|ECO on the routed database|finishing)$$/ { section = $$0 } \
   section == "" || index("$(1)", section) { print }' flow/config.mk
 
 define stamp
@@ -64,10 +64,10 @@ $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	$(call stamp,$(RESULTS)/5_1_grt.odb flow/backend.mk flow/route_fill.tcl flow/route_repair.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing)
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing# ECO on the routed database)
 
 $(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
-	$(call stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# finishing)
+	$(call stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# ECO on the routed database# finishing)
 
 # stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs

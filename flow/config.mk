@@ -134,7 +134,6 @@ export CTS_BUF_DISTANCE = 100
 # takes the fillers out for each round and puts them back.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
-
 # ECO on the routed database
 # Each round extracts the layout as sign-off does (eco_extract.tcl), and the
 # ECO stops once setup at the slow corner and hold at the fast corner keep

@@ -346,13 +346,15 @@ Check scripts
      - placed design, its own script and part of the check above
      - CI (in the check above) and ``make signoff``
    * - scan shift simulation through every chain: a pattern in on ``rx0_data[i]`` and out on
-       ``pair_data[i]`` after the chain length
-     - each chain passes the pattern
+       ``pair_data[i]`` after the chain length, then one capture on each clock with ``scan_en``
+       low, unloaded and compared with each flop's D input computed from the database and the
+       cells' Liberty functions
+     - each chain passes the pattern, every known captured bit matches
      - final netlist
      - ``make signoff``
    * - MBIST simulation: the procedure of Kokum-CP Interface, section Memory BIST, through
-       packets
-     - done set, all fail bits 0
+       packets, and again with one read-data bit of ring bank 2 tied
+     - done set, all fail bits 0; with the fault, ring bank 2's fail bit alone
      - final netlist
      - ``make signoff``
    * - four-state reset simulation (Icarus), no initial values
@@ -409,18 +411,25 @@ Not covered
   sign-off pending list, are not closed. The final netlist is simulated (scan shift, MBIST and
   the sign-off command's gate-level runs) without cell or wire delays only.
 * The RTL comparison of the whole run r007 failed on sixteen pair-FIFO bits, through three
-  registers that synthesis tied to a constant or removed. They are listed as retimed registers in
-  the sign-off configuration since. A run of that check alone on the same database then passed,
-  with 24 of 28,267 compare points resting on 20,000 random cycles rather than a proof, and six
-  of the pair-FIFO bits behind those registers never changed in the random cycles. The whole run
-  has not been repeated with the list.
-* The sign-off command reads the macros and pad cells as black boxes in DRC. The deck's raw
-  markers where the macros of rows R2 and R3 meet (1,288 M2.b, 258 NW.b1) and where each bond pad
-  meets its I/O cell (835 Pad.fR) are therefore counted by no check, and whether the R2/R3 markers
-  are errors of the merged layout has not been judged (run r007).
+  registers that synthesis tied to a constant or removed. Those registers are now removed in the
+  RTL and the retimed listing is gone. The comparison has not run on a database of the new RTL:
+  on run r008's global route the command's netlist checks (rtl, structure, equiv, crossings and
+  the netlist half of gatesim) stopped because each reset-tree buffer and its output net shared a
+  name, which a Verilog netlist cannot hold. The tree script names them apart since, and the ECO
+  renames such nets on a routed database.
+* The sign-off command reads the macros and pad cells as black boxes in DRC, so the deck's raw
+  markers inside them are counted by no check. Along the R2/R3 joint of run r007 they were 1,288
+  M2.b and 258 NW.b1 markers (``scripts/drc_macro_edges.py`` on run r007's marker files). A trial
+  of the kit's deck on two streamed macros gives 56 M2.b markers along the joint when they abut and
+  none at the 2.5 um well gap that the floorplan now keeps; the NW.b1 markers came from the black
+  box itself, since the checked layout holds no SRAM cell. The 835 Pad.fR markers where each bond
+  pad meets its I/O cell are the kit's and are left. The counts along every macro edge after the
+  gap wait for a sign-off DRC of the new build.
 * ``check-clk-sys`` fails on the final database of run r007 (skew 0.628 ns against 0.6 ns, the
   latest sinks being the scan lock-up latches), so its bad-input test, which expects the same
-  failure message, tells nothing in that run.
+  failure message, tells nothing in that run. On run r008's global route, with the latches beside
+  their launching flops, it passes at 0.579 ns on estimated wires; the latest sinks are now port
+  0's input registers.
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.

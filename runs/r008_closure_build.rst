@@ -79,3 +79,26 @@ The latest ``clk_sys`` sinks are port 0's input registers by the west pads, the 
 receive FIFO of port 1. The cell area is already 2.5% above that of run r007's final database
 (1,250,751 um2), before the ECO: 200 flip-flops of the new register stages with their scan twins,
 the reset trees, and the repair that the fitted wires ask for.
+
+Detailed routing and the end of the run
+---------------------------------------
+
+Detailed routing (``make route``, eight threads) took about 100 minutes: 19,809 violations after
+the first iteration, none after the seventh, and antenna rounds of 28, 1 and 0 nets. The ECO on the
+routed database (``make eco``) and a sign-off run of parts of the command on ``5_route`` were
+started from commit f6da6da, with the naming fix of the reset trees left out of that checkout so
+that the tree stage stood. Neither finished: the machine was shut down at the end of the session
+and replaced, and its build folder did not survive. Run r008 therefore leaves no sign-off figure.
+Its stage figures above are those that run r009, the clean ``make signoff`` of the same design
+with the naming fix, is compared with.
+
+Sign-off's netlist checks (rtl, structure, equiv, crossings and the netlist half of gatesim) had
+stopped on r008's global route, before that:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `reset_tree_..._0_0', a signal of the same name exists
+
+Each reset-tree buffer and its output net had one name, which a Verilog netlist cannot hold. The
+tree script names the nets apart since (commit 4603a8d), and the ECO renames any net that shares an
+instance's name on a routed database (229 nets on r008's).

@@ -37,7 +37,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
   CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop ir-maps check-signal-layers check-mbist-drop test-checks
+  check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -131,10 +131,24 @@ check-close-loop:
 	  CLOSE_LOOP_REGISTERS="$(CLOSE_LOOP_REGISTERS)" $(PARASITICS) $(CHECK_OPENROAD) scripts/close_loop_timing.tcl
 
 # maps of sign-off's static IR drop, before and after the grid fix
-# The first grid's folder comes from a run of the ir check alone on a
-# database with that grid, for example
-#   signoff run signoff/kokum_cp.toml --only ir -D stage=5_route --out build/signoff/first_grid
+# The first grid's folder comes from a run of the ir check alone on a copy of
+# the final database in which the first grid (flow/pdn_first_grid.tcl, run
+# r007's) replaces the final one, so that both maps carry the same cells,
+# activity and power. The copy is for this analysis only: the first grid's
+# Metal5 straps over the scoring channel overlap signal wires of the final
+# routing, which the IR check does not read.
+FIRST_GRID_STAGE = 6_final_first_grid
+FIRST_GRID_ODB = $(FLOW_RESULTS)/$(FIRST_GRID_STAGE).odb
 IR_BEFORE ?= build/signoff/first_grid
+$(FIRST_GRID_ODB): $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn_first_grid.tcl flow/pdn_replace.tcl
+	@mkdir -p $(CHECK_DIR)
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=flow/pdn_first_grid.tcl \
+	  PDN_REPLACE_ODB=$(FLOW_RESULTS)/6_final.odb PDN_REPLACE_OUT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/pdn_replace.tcl > $(CHECK_DIR)/first_grid.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/first_grid.log; rm -f $@; exit 1; }
+	grep "FLW-0966" $(CHECK_DIR)/first_grid.log
+first-grid-ir: $(FIRST_GRID_ODB)
+	signoff run signoff/kokum_cp.toml --only ir -D stage=$(FIRST_GRID_STAGE) -j $(CHECK_THREADS) --out $(IR_BEFORE)
 IR_AFTER ?= $(SIGNOFF_OUT)
 IR_BEFORE_LABEL ?= first grid
 IR_AFTER_LABEL ?= final grid

@@ -48,18 +48,29 @@ proc extract_routed {round} {
   set ::env(EXTRACT_SPEF) $stem.spef
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
     $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/5_4_eco_extract_$round.log 2>@1
-  estimate_parasitics -placement
   dict for {corner scale} $::wire_corner_scale {
     scale_spef $stem.spef $stem.$corner.spef $scale
-    read_spef -corner $corner $stem.$corner.spef
   }
   file delete $stem.odb $stem.spef
+  read_extracted $round
+}
+
+# A round's extraction, with every net that it does not hold estimated. The
+# estimator stops with EST-0104 (inconsistent parasitics state) when a net's
+# pins change by a database edit after read_spef, which the diodes' leaving
+# is (run r009), so the extraction is read again after that edit.
+proc read_extracted {round} {
+  set stem $::env(OBJECTS_DIR)/5_4_eco_$round
+  estimate_parasitics -placement
+  dict for {corner scale} $::wire_corner_scale {
+    read_spef -corner $corner $stem.$corner.spef
+  }
 }
 
 # nets over the fanout limit when their antenna diodes are counted
 # Sign-off leaves antenna diodes out of the fanout of a net, and
-# repair_design counts them, so on these nets the diodes leave while
-# repair_design runs. Each returns to the net of the input pin nearest to
+# repair_design counts them, so on these nets the diodes leave while the
+# repair runs. Each returns to the net of the input pin nearest to
 # it, which is the gate or memory pin that it protects.
 proc detach_diodes {} {
   set detached {}
@@ -152,6 +163,17 @@ while 1 {
   }
   global_route -start_incremental
 
+  # Antenna diodes leave their nets until the repair has ended, then each
+  # returns to the net of the input pin nearest to it. The repair times the
+  # nets without the diodes' pin capacitance, which the next round's
+  # extraction holds again; the extraction names the diodes' pins, which
+  # read_spef then reports as not on their nets (STA-1651).
+  set detached [detach_diodes]
+  utl::info FLW 955 "[llength $detached] antenna diodes out of their nets during the repair"
+  suppress_message STA 1651
+  read_extracted $round
+  unsuppress_message STA 1651
+
   # clock pins with slow edges
   # A far sink of a leaf net gets a buffer of its own beside it, and a leaf
   # driver smaller than the largest buffer is sized up first. The limit is
@@ -179,10 +201,7 @@ while 1 {
   utl::info FLW 950 "$count clock sinks given a buffer of their own"
 
   # slew, capacitance and fanout, then setup and hold
-  set detached [detach_diodes]
-  utl::info FLW 955 "[llength $detached] antenna diodes out of their nets during repair_design"
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
-  attach_diodes $detached
 
   # Buffers are never removed here. Joining the two nets of a removed buffer
   # in the incremental global route fails (GRT-0703) where the route of a
@@ -195,6 +214,7 @@ while 1 {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  attach_diodes $detached
 
   # placement of new and resized cells only
   set moved {}

@@ -154,6 +154,7 @@ while 1 {
       || $round == $::env(ECO_ROUNDS)} {
     break
   }
+  set extracted $round
   incr round
 
   # cells as they stand before the repair
@@ -171,7 +172,7 @@ while 1 {
   set detached [detach_diodes]
   utl::info FLW 955 "[llength $detached] antenna diodes out of their nets during the repair"
   suppress_message STA 1651
-  read_extracted $round
+  read_extracted $extracted
   unsuppress_message STA 1651
 
   # clock pins with slow edges

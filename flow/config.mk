@@ -144,9 +144,12 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # creates, which are timed on the placement estimate until the next
 # extraction. A path timed wholly on that estimate reads 0.03 ns
 # optimistic at the median and 0.28 ns at the upper quartile at setup, and
-# 0.05 ns at hold for one endpoint in a hundred (run r007).
+# 0.05 ns at hold for one endpoint in a hundred (run r007). The setup margin
+# is that upper quartile: at 0.1 ns, run r009's first round left its worst
+# path as it stood, because the repair read the path's nets that it had
+# touched on the estimate (+0.11 ns) where the next extraction read -0.117 ns.
 export ECO_ROUNDS = 3
 export ECO_STOP_MARGIN = 0.02
-export ECO_SETUP_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_EXTRACT_TCL = $(FLOW_DIR)/eco_extract.tcl

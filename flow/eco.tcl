@@ -201,6 +201,38 @@ while 1 {
   }
   utl::info FLW 950 "$count clock sinks given a buffer of their own"
 
+  # macro inputs with slow edges
+  # repair_design leaves the long nets from the placement's fanout buffers
+  # to the macros' BIST data and bit-mask pins, and the tie cells' nets to
+  # constant data pins, above the macros' limits (run r009: 457 macro pins
+  # above 0.5 ns at the slow corner, 415 of them behind sg13g2_buf_1, and
+  # up to 1.114 ns behind tie cells, against 0.595 ns at the slow corner and
+  # 0.38 ns at the fast one). A weak buffer driving such a net is sized up;
+  # any other driver gets a buffer beside each such pin.
+  set strong_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  set pin_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
+  set resized 0
+  set count 0
+  foreach pin [get_pins -quiet -filter "direction == input" */u_macro/*] {
+    if {[get_property $pin slew_max] <= 0.5} {
+      continue
+    }
+    set driver_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[get_property $driver_cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell $driver_cell $strong_buffer
+      incr resized
+    } elseif {[get_property $driver_cell ref_name] ne "sg13g2_buf_4"} {
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found x y
+      set name eco_macro_pin_${round}_$count
+      insert_buffer -buffer_cell $pin_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_buffer -net_name $name
+      incr count
+    }
+  }
+  utl::info FLW 956 "macro pins above 0.5 ns: $resized drivers sized up, $count pins given a buffer of their own"
+
   # slew, capacitance and fanout, then setup and hold
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 

@@ -148,7 +148,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # is that upper quartile: at 0.1 ns, run r009's first round left its worst
 # path as it stood, because the repair read the path's nets that it had
 # touched on the estimate (+0.11 ns) where the next extraction read -0.117 ns.
-export ECO_ROUNDS = 3
+# A second round of repair stops with EST-0104 (inconsistent parasitics
+# state) as it reads the slews of the macro pins (run r009), so the ECO
+# repairs once and extracts once more to judge the result.
+export ECO_ROUNDS = 1
 export ECO_STOP_MARGIN = 0.02
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05

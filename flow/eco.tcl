@@ -233,6 +233,25 @@ while 1 {
   }
   utl::info FLW 956 "macro pins above 0.5 ns: $resized drivers sized up, $count pins given a buffer of their own"
 
+  # weak buffers on long routed nets
+  # The placement's fanout buffers on the operand crossbar are mostly
+  # sg13g2_buf_1, sized for estimated wires, and drive up to 0.2 pF of routed
+  # wire (run r009: the worst paths of rounds 0 and 1 ran through five of them
+  # at 0.4 to 0.7 ns of slew). Each on a path within the setup margin is
+  # sized up ahead of repair_timing, which reads what it touches on the
+  # estimate and so does not see them.
+  set sized 0
+  foreach master {sg13g2_buf_1 sg13g2_buf_2} {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      set pin [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_property $pin slew_max] > 0.3 && [get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+        replace_cell $cell $strong_buffer
+        incr sized
+      }
+    }
+  }
+  utl::info FLW 957 "$sized buffers above 0.3 ns of slew on paths within the setup margin sized up"
+
   # slew, capacitance and fanout, then setup and hold
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 

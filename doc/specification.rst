@@ -231,7 +231,7 @@ Repair works to margins that cover the remaining error:
      - 0.08 ns
      - 20%
    * - ECO on the routed database
-     - 0.1 ns
+     - 0.3 ns
      - 0.05 ns
      - 10%
 
@@ -240,11 +240,17 @@ the global-route repair, and the ECO takes diodes off a net while it repairs the
 that a diode never counts toward the fanout limit of eight (run r007: 123 fanout violations at
 global route, and the ECO split such nets at the driver).
 
-The ECO runs in rounds on the routed database. Each round extracts the database in a session of
-its own with the kit's rules, as sign-off does, repairs with that extraction and with estimated
-wires on the nets that the round creates, routes the changed nets, repairs antennas, and stops
-when setup and hold reach 0.02 ns with no slew, capacitance or fanout violation, after three
-rounds, or when a round changes nothing.
+The ECO on the routed database extracts the database in a session of its own with the kit's
+rules, as sign-off does, and repairs with that extraction. The repair times every net that it
+touches on the placement estimate, which read the worst crossbar path of run r009 0.31 ns better
+than the extraction, so the ECO's setup margin is the upper quartile of that error (0.3 ns), and
+two kinds of weak driver are sized up before the repair, from the extraction alone: a buffer
+(``sg13g2_buf_1`` or ``sg13g2_buf_2``) above 0.3 ns of slew on a path within the margin, and the
+driver of a macro input above 0.5 ns, whose limit is 0.595 ns at the slow corner and 0.38 ns at
+the fast one. A macro input behind any other driver, such as a tie cell, gets a buffer beside the
+pin. The ECO then routes the changed nets, repairs antennas and extracts again to judge the
+result. It repairs once, because a second round stopped with EST-0104 (inconsistent parasitics
+state) in run r009.
 
 Pads
 ====

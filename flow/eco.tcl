@@ -208,20 +208,43 @@ while 1 {
   # above 0.5 ns at the slow corner, 415 of them behind sg13g2_buf_1, and
   # up to 1.114 ns behind tie cells, against 0.595 ns at the slow corner and
   # 0.38 ns at the fast one). A weak buffer driving such a net is sized up;
-  # any other driver gets a buffer beside each such pin.
+  # any other driver gets a buffer beside each such pin. A tie net with a
+  # macro pin above 0.3 ns gives every macro pin on it a buffer, because the
+  # fast corner's limit is met at about 0.8 times the slow slew behind a tie
+  # cell, and a tie net rerouted for one pin left others at up to 1.022 ns
+  # (run r009's sign-off).
   set strong_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
   set pin_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
-  set resized 0
-  set count 0
+  set macro_pins {}
+  set tie_nets [dict create]
   foreach pin [get_pins -quiet -filter "direction == input" */u_macro/*] {
-    if {[get_property $pin slew_max] <= 0.5} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
       continue
     }
-    set driver_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[get_property $driver_cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    set driver_cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+    if {$driver_cell eq ""} {
+      continue
+    }
+    set tied [string match sg13g2_tie* [get_property $driver_cell ref_name]]
+    set slew [get_property $pin slew_max]
+    if {$tied && $slew > 0.3} {
+      dict set tie_nets [get_full_name $net] 1
+    }
+    lappend macro_pins [list $pin $driver_cell $tied $slew [get_full_name $net]]
+  }
+  set resized 0
+  set count 0
+  foreach entry $macro_pins {
+    lassign $entry pin driver_cell tied slew net
+    set driver_type [get_property $driver_cell ref_name]
+    if {$tied ? ![dict exists $tie_nets $net] : $slew <= 0.5} {
+      continue
+    }
+    if {!$tied && $driver_type in {sg13g2_buf_1 sg13g2_buf_2}} {
       replace_cell $driver_cell $strong_buffer
       incr resized
-    } elseif {[get_property $driver_cell ref_name] ne "sg13g2_buf_4"} {
+    } elseif {$tied || $driver_type ne "sg13g2_buf_4"} {
       set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
       lassign [$iterm getAvgXY] found x y
       set name eco_macro_pin_${round}_$count
@@ -231,7 +254,7 @@ while 1 {
       incr count
     }
   }
-  utl::info FLW 956 "macro pins above 0.5 ns: $resized drivers sized up, $count pins given a buffer of their own"
+  utl::info FLW 956 "macro pins above 0.5 ns or on tie cells: $resized drivers sized up, $count pins given a buffer of their own"
 
   # weak buffers on long routed nets
   # The placement's fanout buffers on the operand crossbar are mostly

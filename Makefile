@@ -30,13 +30,15 @@ final: $(STAMPS)/final.done
 # A stage runs again when the content of its inputs changes, and never for a
 # newer date alone. Each stamp holds one hash of the stage's files, of the
 # settings up to its own section of config.mk and of the previous stage's
-# results, and the file is rewritten only when that hash changes.
+# results, and the file is rewritten only when that hash changes. The
+# files' paths stay out of the hash, so that a build copied to a checkout at
+# another path keeps its stages.
 settings = awk '/^\# (synthesis|floorplan|placement|clock tree|routing|detailed routing|ECO on the routed database|finishing)$$/ { section = $$0 } \
   section == "" || index("$(1)", section) { print }' flow/config.mk
 
 define stamp
 	@mkdir -p $(@D)
-	@{ $(call settings,$(2)); sha256sum $(1) $(FLOW_HOME)/Makefile; } | sha256sum > $@.new
+	@{ $(call settings,$(2)); sha256sum $(1) $(FLOW_HOME)/Makefile | cut -d " " -f 1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

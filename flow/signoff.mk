@@ -34,10 +34,12 @@ SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys 
   check-close-loop check-mbist-drop check-signal-layers
 
 # The checks run whatever the command's verdict, and the target fails if
-# either the command or any check failed.
+# either the command or any check failed. A release adds the command's
+# release bars: make signoff SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?= --record
 signoff: gds
 	@status=0; \
-	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) --record --out build/signoff/kokum_cp || status=1; \
+	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/kokum_cp || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) test-checks || status=1; \
 	exit $$status
 

@@ -19,9 +19,9 @@ Every pad cell has its bond pad (``bondpad_70x70``, 70 x 70 um on TopMetal2) on 
 the seal ring, and the top-level pins lie on the bond pads. Bond pads are numbered
 counter-clockwise from the north end of the west side: the west side from north to south, the
 south side from west to east, the east side from south to north and the north side from east to
-west. The table was printed by ``scripts/pad_map.py`` from the final database of run r007, and the
-floorplan of the current flow gives the same table. Coordinates are
-those of the bond pad centre, with the origin at the south-west corner of the die.
+west. The table was printed by ``scripts/pad_map.py`` from the final database of run r009, and it
+equals the table of run r007. Coordinates are those of the bond pad centre, with the origin at the
+south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,6 @@ those of the bond pad centre, with the origin at the south-west corner of the di
      - ``sg13g2_IOPadVdd``
      - north
      - 381.0, 2695.0
-swig/python detected a memory leak of type 'odb::Rect *', no destructor found.
 
 Supplies
 ========
@@ -503,16 +502,41 @@ The core ring on TopMetal1 and TopMetal2 joins all five pads of each core rail, 
 abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/O supply pair of
 its own, and its five signal pads draw on the ring.
 
-At the virus load (both ports at line rate, eight-single windows, an all-accept map and the split
-policy) run r007 measured 142.6 mW for the chip. Of this, 24.9 mW is the pad cells' own power and
-117.7 mW is the core load on ``VDD``, about 98 mA at 1.2 V, or some 20 mA for each of its five
-pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner Liberty
-power, so these figures are estimates. The static drop at that load was 15.3 mV (1.27%) on ``VDD``
-and 9.2 mV (0.76%) on ``VSS`` (run r007), against 19.2 mV at the virus load, which is the
-specification's 2% at 1.25 times its power. ``make ir-maps`` draws the drop of the first and the
-final grid at 1.0 and 1.25 times the virus load, from the voltage files of sign-off's ``ir``
-check. Static drop is linear in the load current, so the 1.25 times map is the drop of the
-measured map scaled by 1.25.
+The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
+policy. At this load the chip draws 145.2 mW (run r009), the sum of the instance power that
+sign-off's ``power`` check wrote. The sum is taken from that table because the command stopped
+before it wrote its report (see Open items). Of the 145.2 mW, 24.9 mW is the pad cells' own power
+and 120.3 mW is the core load on ``VDD``, about 100 mA at 1.2 V, or some 20 mA for each of its
+five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
+Liberty power, so these figures are estimates.
+
+Sign-off's ``ir`` check of run r009 found the static drops below on the final grid, with each
+rail fed at its five pads and the pads' own current left out. The specification allows 2% per
+rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
+itself. Static drop is linear in the load current, so the column at 1.25 times the power is the
+measured drop scaled by 1.25, not a second analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop at the virus load (run r009)
+     - Scaled to 1.25 times its power
+     - Limit at 1.25 times its power
+   * - ``VDD``
+     - 10.7 mV (0.89%), worst at (1814.9, 1493.1) um
+     - 13.4 mV (1.12%)
+     - 24.0 mV (2%)
+   * - ``VSS``
+     - 8.2 mV (0.69%), worst at (1040.0, 869.0) um
+     - 10.3 mV (0.86%)
+     - 24.0 mV (2%)
+
+With the first grid (run r007's) in place of the final one on a copy of run r009's final
+database, ``make first-grid-ir`` gave 14.5 mV (1.21%) on ``VDD`` and 10.5 mV (0.88%) on ``VSS``
+with the same cells and power. ``make ir-maps`` draws the drop of the first and the final grid at
+1.0 and 1.25 times the virus load from the voltage files of these two checks. It has not been run
+on those of run r009.
 
 Clocks
 ======
@@ -540,11 +564,13 @@ The two clocks are asynchronous in operation. All port timing is referred to ``c
 pin, so the board must deliver ``clk_sys`` to the chip and to the concentrators with the skew
 that their own budgets allow. In scan both clocks come from the tester in phase (see Scan test).
 
-``clk_sys`` reaches its registers through a trunk up the spine and three branches. Run r007
-measured the insertion delay from the pad at the slow corner with sign-off's extraction
-(``make check-clk-sys``) as 2.429 to 3.058 ns, a skew of 0.628 ns against the specification's
-0.6 ns. The three latest sinks are the scan lock-up latches, and the flip-flops alone span 2.429
-to 2.798 ns.
+``clk_sys`` reaches its registers through a trunk up the spine and three branches.
+``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
+sign-off's extraction. On the final database of run r010 it found 2.202 to 2.842 ns over 1,064
+register clock pins, which meets the specification's 3.5 ns, and a skew of 0.640 ns, which misses
+its 0.6 ns. The latest sink is one flip-flop of the port 0 receiver
+(``u_core/u_receiver0/rx_data_sampled[0]``) at 2.842 ns. Every other sink, the two scan lock-up
+latches included, lies between 2.202 and 2.588 ns (run r009 read the same within 2 ps).
 
 Reset
 =====
@@ -566,9 +592,9 @@ Port timing
 ===========
 
 Every signal port is timed against the rising edge of ``clk_sys`` at its pin, into a board load of
-10 pF on the outputs. The budgets below are the specification's, and the slack is that of sign-off
-in the func mode of run r007 (setup at the slow corner, hold at whichever of the slow and fast
-corners is worse, with 5% on-chip variation and the clock uncertainty above).
+10 pF on the outputs. The budgets below are the specification's, and the slack is that of
+sign-off in the func mode of run r009 (setup at the slow corner, hold at whichever of the slow and
+fast corners is worse, with 5% on-chip variation and the clock uncertainty above).
 
 .. list-table::
    :header-rows: 1
@@ -579,25 +605,31 @@ corners is worse, with 5% on-chip variation and the clock uncertainty above).
      - Worst hold slack (ns)
    * - ``rx0_data[15:0]``, ``rx0_valid``
      - valid from 10 ns after the edge until 2 ns after the next
-     - 8.783
-     - 0.489
+     - 8.959
+     - 0.287
    * - ``rx1_data[15:0]``, ``rx1_valid``
      - as port 0
-     - 9.306
-     - 0.302
+     - 9.076
+     - 0.303
    * - ``pair_stall``
      - valid 9 ns after the edge, no hold requirement
-     - 7.605
-     - 0.345
+     - 8.388
+     - 0.142
    * - ``pair_data[15:0]``, ``pair_valid``
      - clock to out at most 12 ns (output delay 8 ns), at least 0 ns, into 10 pF
-     - 2.530
-     - 2.695
+     - 3.010
+     - 2.510
 
 The output pads' Liberty limit of about 2.1 pF lies below the 10 pF board load. The outputs are
 therefore timed on the pads' delay tables, which reach 15 pF, and the slew limit at the pad's
 outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while the clocks are
 stopped, and both are bounded to one core period on the chip.
+
+Inside the chip, setup, hold, recovery and removal are met in every mode at the slow, typical
+and fast corners (run r010). The worst setup slack is 0.256 ns in func and mbist and 2.303 ns in
+shift and capture, both at the slow corner, and the worst hold slack is 0.067 ns, at the fast
+corner. The port slacks in the table are those of run r009, whose pads and port registers the
+ECO of run r010 did not change.
 
 Configuration from reset to traffic
 ===================================
@@ -662,13 +694,14 @@ configuration packets, so it needs no pin. It runs at the functional clocks with
 
 The test takes 2,560 core cycles a macro, about 20,500 for all eight (146 us at 140 MHz), derived
 from the RTL. The host polls for done rather than waiting for a fixed time, because the test time
-is not part of the interface and changes with the pipeline of the MBIST bus. Fail bit 0 is the calibration table, bits 1 to 4
-ring banks 0 to 3 and bits 5 to 7 map copies 0 to 2.
+is not part of the interface and changes with the pipeline of the MBIST bus. Fail bit 0 is the
+calibration table, bits 1 to 4 ring banks 0 to 3 and bits 5 to 7 map copies 0 to 2.
 
 ``make check-mbist-netlist`` runs these steps on the final netlist through the pads, polling about
-every 0.5 us. On the final netlist of run r007 the start was answered with busy, done was read
-20,532 core cycles after the start, and no fail bit was set. With read data bit 5 of ring bank 2
-stuck at 1 the same run read MBIST = 0x00010008, the fail bit of ring bank 2.
+every 0.5 us. On the final netlist of run r009 the start was answered with busy (0x00020000),
+done was read 20,532 core cycles (146.6 us) after the start, and no fail bit was set. With read
+data bit 5 of ring bank 2 stuck at 1 the same run read MBIST = 0x00010008, the fail bit of ring
+bank 2.
 
 Scan test
 =========
@@ -676,8 +709,8 @@ Scan test
 Full scan uses eight chains of mux-D flip-flops. Chain i (0 to 7) enters on ``rx0_data[i]`` and
 leaves on ``pair_data[i]``. Every chain starts on ``clk_sys`` flops and crosses once to
 ``clk_core`` flops through a lock-up latch, so both clocks must be applied in phase during shift.
-In run r007 chains 0 and 4 hold 1,083 flops and the other six 1,084, with 8,670 flops in all
-(7,614 on ``clk_core`` and 1,056 on ``clk_sys``). The order of the flops on each chain is written
+In run r009 chains 0 and 4 hold 1,108 flops and the other six 1,109, with 8,870 flops in all
+(7,814 on ``clk_core`` and 1,056 on ``clk_sys``). The order of the flops on each chain is written
 by ``scripts/scan_chains.tcl`` (``order.txt`` of ``make check-scan``).
 
 .. list-table::
@@ -708,21 +741,21 @@ by ``scripts/scan_chains.tcl`` (``order.txt`` of ``make check-scan``).
 One pattern is applied as follows:
 
 #. Set ``test_mode`` to 1 and ``scan_en`` to 1, with ``rst_n`` high.
-#. Shift 1,084 times. The bit applied before shift e lands in position 1,084 - e of a chain of
-   1,084 flops, counted from the scan input, and the first bit of a 1,083-flop chain falls off the
+#. Shift 1,109 times. The bit applied before shift e lands in position 1,109 - e of a chain of
+   1,109 flops, counted from the scan input, and the first bit of a 1,108-flop chain falls off the
    end.
 #. Set ``scan_en`` to 0 with both clocks low, give one pulse on ``clk_core`` or on ``clk_sys``,
    and set ``scan_en`` back to 1.
-#. Shift 1,084 times while the next pattern goes in. Before shift e the output of a chain of
+#. Shift 1,109 times while the next pattern goes in. Before shift e the output of a chain of
    length L shows the flop at position L - e, so the last flop appears first, before any shift.
 
-With unload and load overlapped a pattern takes 1,085 clock periods, 54.3 us at 20 MHz. The test
+With unload and load overlapped a pattern takes 1,110 clock periods, 55.5 us at 20 MHz. The test
 clocks are 50 ns in shift and capture, and timing in those modes is signed off at that period.
 ``make check-scan`` runs this procedure on the final netlist with two captures, first on
 ``clk_core`` and then on ``clk_sys``, and compares every flop whose response is known. The
 response is computed from the database and the cells' Liberty functions, apart from the
-simulation. On the final netlist of run r007 the shift passed on all eight chains, and the two
-captures compared 8,190 and 8,670 bits with no mismatch. Only the 480 SRAM read registers have no
+simulation. On the final netlist of run r009 the shift passed on all eight chains, and the two
+captures compared 8,390 and 8,870 bits with no mismatch. Only the 480 SRAM read registers have no
 known response after a ``clk_core`` capture, because they take the macros' outputs.
 
 Hand-off views
@@ -764,25 +797,30 @@ session of its own with only its corner loaded.
        ``kokum_cp_capture.sdc``
      - copies of ``constraints/*.sdc``, which sign-off reads for each mode
 
-The timing models describe the func mode only. They are built from the final database, so they
-carry the timing misses listed below. On the final database and sign-off folder of run r007,
-``make views`` wrote all of these files in about 3 minutes on one thread.
+The timing models describe the func mode only and carry the timing of the database that they
+are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
+sign-off folder of run r010 in about 2 minutes.
 
 Open items
 ==========
 
-The design is not signed off. The last whole sign-off run, r007, ended in SIGNOFF FAIL, and each
-miss stands in ``signoff/pending`` with its figure. Those that concern integration:
+The design is not signed off. Run r009 rebuilt the chip with ``make signoff`` from a clean
+checkout, and run r010 rebuilt its ECO and the later stages after a fix of four to seven constant
+SRAM data inputs over their slew limit. In the whole sign-off run of r010, setup, hold, slew,
+capacitance, fanout, clocks, DRC, LVS, IR drop and every functional check pass (SIGNOFF OPEN,
+28 checks passed). What run r010 leaves
+open:
 
-* Setup in func and mbist misses by 1.720 ns, inside the core (run r007). The port paths above
-  meet their budgets.
-* The ``clk_sys`` skew of 0.628 ns misses the specification's 0.6 ns through the scan lock-up
-  latches (run r007).
-* DRC fails on metal density on Metal2 to Metal5 and on NWell spacing at two macro corners (run
-  r007), so the GDS is not yet fit for tape-out.
+* The ``clk_sys`` skew of 0.640 ns misses the specification's 0.6 ns through one receiver
+  flip-flop (``make check-clk-sys``, see Clocks).
+* Core utilization is 56.2% against the specification's 53%, outside the 3 points that
+  ``make check-utilization`` allows (cells of 1,284,788 um2 and macros of 701,752 um2 in a core of
+  3,535,689 um2).
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
-  TopMetal2, so sign-off's routing check fails on the 57 signal pins. The project's own check
-  (``make check-signal-layers``) finds no signal or clock shape above Metal5 outside the pad
-  cells.
-* No sign-off run of a final grid exists yet, so ``make ir-maps`` has drawn the first grid only
-  (run r007: 15.3 mV on ``VDD`` at the virus load, 19.1 mV at 1.25 times its power).
+  TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
+  (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
+  clock shape above Metal5 elsewhere.
+
+The other own checks passed on the final database of run r010: the four-state reset simulation,
+scan shift and capture, netlist MBIST, the window-close loop and the MBIST local drop. Every
+check failed on its bad input (``make test-checks``, run r010).

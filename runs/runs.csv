@@ -6,3 +6,6 @@ r004,2026-12-20,5d15db2,global route,-0.20 after tree; only 8 scan steps after g
 r005,2026-12-20,see git log,detailed placement,-0.110,-1.50,,,,1729x2045,50.5,,flow repairs with the kit's Liberty; WNS read with the kit's Liberty and func.sdc
 r006,2026-12-20,334de22,detailed route,-0.738,-35.6,0.058,0,0,1729x2045,54.4,,utilization after the tree; first routed database; rebuffer chains removed after the tree; antenna rounds 18-1-1-0; figures from a sign-off timing run on 5_route; ECO not yet run
 r007,2026-12-20,8364af0,ECO and sign-off,-1.720,-88.17,-0.023,0,47,1729x2045,55.2,78123,first whole sign-off run in all four modes: SIGNOFF FAIL; ECO timed its new nets without wires; IR VDD 1.27% VSS 0.76%; LVS clean; DRC 45 density and 2 NW.b1; power 142.6 mW; make signoff 6 h 14 min
+r008,2026-12-21,f866a0d,detailed route,+0.203 at global route (flow estimate),,0.066,0,,1729x2045,56.1,78683,closure build from a clean build; ECO and sign-off started at f6da6da and lost with the machine; no sign-off figure
+r009,2026-12-21,f6da6da (ECO as of 82aa68f),sign-off (killed after 21 checks),0.226,0,0.068,0,not run,1729x2045,56.2,78775,clean make signoff; 1 h 37 min to GDS on 8 threads; electrical 4-7 tie-driven macro pins over slew; command killed by out-of-memory during DRC and LVS; IR VDD 0.89% VSS 0.69% (first grid 1.21% / 0.88%); clk_sys skew 0.637 ns
+r010,2026-12-21,9046d8f,sign-off,0.256,0,0.067,0,0,1729x2045,56.2,78848,ECO rebuilt on r009's routed database with tie-driven macro pins buffered; SIGNOFF OPEN (28 passed; open: routing top_layer tool row); DRC and LVS clean; IR VDD 0.89% VSS 0.69%; clk_sys skew 0.640 ns and utilization 56.2% fail (own checks); command 38 min

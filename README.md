@@ -8,71 +8,94 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![routed chip, run r007](runs/routing_r007.png)
+![routed chip, run r010](runs/routing_r010.png)
 
-The design is **not signed off**. The first whole sign-off run (r007, commit 8364af0) ended in
-**SIGNOFF FAIL**: 22 checks passed; rtl, routing, drc, slack, clocks and electrical failed, and
-mutants is open. The run started with only the mutant row in `signoff/pending`. Every miss it
-found has been listed there since, with its figure, and the rtl miss has since been settled (see
-below). The figures below come from the runs named in the last column; the run records are in
-`runs/`.
+The design is **not signed off**. Run r009 was `make signoff` from a clean checkout on eight
+threads (commit f6da6da, with the ECO fixes of commits b9f374e to 82aa68f made during the run): it
+built the chip to GDS in 1 h 37 min and met setup and hold in every mode at both corners, but its
+sign-off run was killed by the machine's out-of-memory handler during DRC and LVS, because other
+runs shared the machine, and it left four to seven constant macro inputs over their slew limit.
+Run r010 (commit 9046d8f) rebuilt the ECO and the stages after it on r009's routed database with
+those pins fixed at their cause, and ran the whole command with `--record`: **SIGNOFF OPEN**,
+28 checks passed and the only open item is the signal-layer limit, which the command cannot judge
+for a chip with bond pads (a row starting `tool:`). Two of the project's own checks fail:
+`clk_sys` skew (0.640 ns against 0.6 ns) and core utilization (56.2% against 53% +- 3).
 
-The RTL is frozen at commit ed9ecee (see RTL freeze below).
-
-| target (specification) | limit | measured | run |
+| target (specification) | limit | run r007 (first sign-off) | run r010 (run r009 where named) |
 |---|---|---|---|
-| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | r007 sign-off bench |
-| singles lost under the virus load | 0 | 0 | r007 sign-off bench |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen); 12 derived worst case | r007 sign-off bench |
-| RTL line and branch coverage | at least 90% | 99.3% / 96.7% | r007 sign-off coverage |
-| mutants caught, all modules / control | 85% / 70% | 83.3% (25 of 30) / 85% (17 of 20) | r007 sign-off mutants |
-| setup, func and mbist, slow corner | met | -1.720 ns, 137 of 18,575 endpoints (TNS -88.2 ns) | r007 sign-off slack |
-| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns (2 endpoints), recovery -0.281 ns (20 endpoints) | r007 sign-off slack |
-| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | r007 sign-off slack |
-| slew and capacitance limits | met | 47 pins over in slew (worst 2.87 ns at an SRAM BIST address pin), 10 over in capacitance (worst 410 fF against 300) | r007 sign-off electrical |
-| clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | r007 sign-off clocks |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns (missed; the latest sinks are scan lock-up latches, the flip-flops alone span 0.369 ns) | r007 check-clk-sys |
-| core utilization | 53% | 55.2% (cells 1,250,751 um2 and macros 701,752 um2 over 3,535,689 um2), within the 3-point tolerance | r007 check-utilization |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | r007 sign-off ir |
-| scan chains | 8, balanced within 10% | 8 x 1,083-1,084 flops; shift simulation passed on all eight | r003; r007 check-scan |
-| MBIST of every macro, final netlist | done, no fail bit | done after 150.9 us, no fail bit (all eight macros) | r007 check-mbist-netlist |
-| DRC | clean | 47: metal density under the minimum on Metal2 to Metal5 (45), NW.b1 at two R4 macro corners (2) | r007 sign-off drc |
-| LVS | clean | clean (25 of 25 items) | r007 sign-off lvs |
-| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | r007 |
-| signal layers | Metal1 to Metal5 | 57 pad nets on TopMetal2 at their bond pads | r007 sign-off routing |
-| `make signoff` from a clean checkout | one session | 6 h 14 min on twelve threads: 3 h 19 min to GDS, 2 h 39 min of the sign-off command (its DRC alone 2 h 39 min), 16 min of own scripts and their bad-input tests | r007 |
+| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
+| singles lost under the virus load | 0 | 0 | 0 |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen) | 9; 12 derived worst case |
+| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | passed (sign-off coverage and mutants) |
+| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.256 ns, TNS 0 |
+| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.303 ns |
+| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.067 ns |
+| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37) |
+| clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | passed (clocks 26 of 26) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.202 to 2.842 ns / **0.640 ns** (check-clk-sys) |
+| core utilization | 53% +- 3 | 55.2% | **56.2%** (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.7 mV (0.89%), VSS 8.2 mV (0.69%); first grid on the same cells 14.5 and 10.5 mV |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.4 mV (1.12%), VSS 10.3 mV (0.86%), scaled |
+| scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS |
+| MBIST of every macro on the final netlist | done, no fail bit | done, no fail bit | MBIST PASS; a stuck read bit of ring bank 2 is reported |
+| DRC | clean | 47 (metal density 45, NW.b1 2) | clean (drc 3 of 3; the kit's 835 Pad.fR markers where each bond pad meets its I/O cell are noted, not counted) |
+| LVS | clean | clean | clean (lvs 25 of 25) |
+| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
+| signal layers | Metal1 to Metal5 | 57 shapes above Metal5, all at bond pads | the same 57 bond pads (row starting `tool:`); check-signal-layers passes |
+| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | r009: 1 h 37 min to GDS on eight threads; r010: the command 38 min, the own checks and their bad-input tests about 20 min; about 2 h 35 min in all, not yet measured in one uninterrupted run |
+
+The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
+records are `runs/r009_clean_signoff.rst` and `runs/r010_tie_eco.rst`; `runs/runs.csv` lists
+every run.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit and its freeze, the testbench and reference model, coverage, the
-floorplan and power grid of the plan, scan insertion and stitching, clock trees built as the plan
-says, global and detailed routing with antenna repair, fill cells, metal fill, the seal ring and the GDS, a whole
-sign-off run in all four modes at the slow and fast corners with the virus load as the power
-workload, static IR drop on the first grid, LVS, and runs of the project's own checks on the final
-database (all pass but the `clk_sys` skew).
+Closed since run r007, each by a fix at its cause:
 
-Open, each with its figure in `signoff/pending`: setup, hold and recovery slack, slew and
-capacitance, clock slew at two register pins, `clk_sys` skew, the mutant bar, and the
-signal-layer limit at the bond pads, which the specification's limit states more strictly than
-the requirement (see `signoff/pending`). The whole run also failed the RTL comparison on sixteen
-pair-FIFO bits, through three registers that synthesis tied to a constant or removed; with those
-listed as retimed in the sign-off configuration, the comparison alone passed on the same database
-(run r007), and the whole run has not been repeated.
-DRC fails on metal density, which the fill leaves under the minimum on Metal2 to Metal5, and on
-NWell spacing at two macro corners. The deck's raw markers also hold 1,288 Metal2 spacing (M2.b)
-and 258 NWell spacing (NW.b1) markers where the macros of the back-to-back rows R2 and R3 meet,
-and 835 pad metal exit markers (Pad.fR, a recommended rule) where each bond pad meets its I/O
-cell. The sign-off command reads macros and pads as black boxes and does not count them. The
-project has not judged whether the R2/R3 markers are real errors of the merged layout.
-The timing and electrical misses come from the ECO on the routed database, which timed the nets
-that it created without their wires (run r007); the fix is described there and has not run yet.
+* RTL: the host map access and the MBIST bus are registered beside the macro rows, the three
+  registers that r007 listed as retimed are removed, the unreachable ``join_last`` path is removed
+  after an assertion showed that it never fired, and the window former takes a single only into
+  an empty arrival stage (design review case T2). Sign-off's rtl check passes without a retimed
+  listing (r009).
+* Timing: wire parasitics fitted to sign-off's extraction, repair margins at every stage, an ECO
+  on the routed database that sizes weak drivers of long routed nets and of macro inputs and
+  repairs on a fresh extraction. Setup, hold, slew, capacitance and fanout are met in every mode at every corner (r010).
+* Clocks: clock gates and macro-pin registers placed by script, lock-up latches beside their
+  launching flops, a clock-slew target of 120 ps and buffered test-mode reset trees. Sign-off's
+  clocks check passes (r010).
+* Floorplan and DRC: the frozen outline, a 2.5 um well gap between rows R2 and R3, hard keep-outs
+  on every macro edge, fill over the whole die inside the seal ring.
+* Power grid: a wider ring, wider TopMetal2 straps and no Metal5 over the scoring channel. At the
+  virus load the worst drop fell from 14.5 to 10.7 mV on VDD and from 10.5 to 8.2 mV on VSS
+  against the first grid on the same cells (sign-off's IR check, r009 and r010).
+* Verification: an MBIST fault run and a host-map collision phase in the bench, the lone-burst
+  bound stated as a requirement on the concentrators, mutant proofs, the scan check with a capture
+  cycle and the MBIST check reading its fail bit through the configuration port.
+
+Open, each in `signoff/pending`:
+
+* `clk_sys` skew 0.640 ns against 0.6 ns (r010). One register, port 0's
+  `rx_data_sampled[0]`, is clocked 0.25 ns after the next latest; without it the skew is 0.386 ns.
+* Core utilization 56.2% against 53% +- 3 (r010).
+* The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
+  `tool:`); the own check `check-signal-layers` stands in.
+* The release: `signoff run --release` on run r010 was started after its recorded run; its verdict is in `runs/r010_tie_eco.rst`. The release bars cannot pass while the signal-layer row stays open, since the release allows no open item.
 
 ## RTL freeze
 
-The RTL is frozen at commit ed9ecee, the last commit that changed `rtl/`. The core is 1,729 x
-2,045 um at (535.68, 378.0) um, the outline that a core utilization of 53% gives (Kokum-CP
-Specification, section Die and core), and the die is 2,800 x 2,800 um (7.84 mm2). From here on an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit ed9ecee. The core is 1,729 x 2,045 um at (535.68, 378.0) um, the
+outline that a core utilization of 53% gives (Kokum-CP Specification, section Die and core), and
+the die is 2,800 x 2,800 um (7.84 mm2); `flow/config.mk` now holds this outline whatever synthesis
+gives. Since the freeze the RTL has changed only for the reports and the review named in each
+commit:
+
+| commit | change | called for by |
+|---|---|---|
+| 50b9e09 | constant and unread register bits removed from the record builder and the policy unit | run r007, rtl check (16 pair-FIFO bits) |
+| fdda2da, e451baa | the window former's `join_last` path shown never to fire over every bench run, then removed | review of the merge change; every cell must serve the function |
+| d529330 | host map access registered in each lane beside its map copy | run r007, setup -1.720 ns to a map address pin |
+| 48ae12f | MBIST bus registered once per macro row | run r007, slew 2.87 ns at a BIST address pin |
+| 7583307 | the window former takes a single only into an empty arrival stage | design review case T2 |
 
 ## Layout of the repository
 
@@ -83,10 +106,11 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 | `constraints/` | SDC for the modes `func`, `mbist`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks for floorplan, pads, macros, power grid, scan, clock tree and routing |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | the project's own checks: scan shift, netlist MBIST, four-state reset, clk_sys insertion, utilization, window-close loop, IR map, MBIST local drop, floorplan settings |
+| `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
 | `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r007 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
+| `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
 ## Tools
 
@@ -101,15 +125,40 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
-global placement with its own checks, `signoff --early` on the placed database and the
-floorplan and scan settings check. It took 16 minutes on a clean clone of commit 8364af0.
+global placement with its own checks, `signoff --early` on the placed database, the floorplan and
+scan settings check and the mutant proofs. It took 12 minutes on a clean clone of commit bb9fe48.
 
-    make signoff NUM_CORES=12
+    make signoff NUM_CORES=8
 
 rebuilds the chip from a clean checkout to GDS (synthesis, floorplan, scan, placement, clock
 trees, global and detailed routing, the ECO on the routed database, the final report, the seal
 ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
 own check scripts and their bad-input tests (`make test-checks`), and fails if the command or any
-script failed. In run r007 the build to GDS took 3 h 19 min on twelve threads, and the sign-off
-command 2 h 39 min more, bound by its DRC, and the own scripts with their bad-input tests 16 min: 6 h 14 min in all (run r007). Each stage runs again only when the content of
-its inputs changes; `build/` may be a link to a folder outside the checkout.
+script failed. In run r007 it took 6 h 14 min on twelve threads, 2 h 39 min of it in the kit's
+extra DRC rules, which are now left out. In run r009 the stages to the GDS took 1 h 37 min on
+eight threads (synthesis to detailed routing 70 min, the ECO 23 min). For a release, add the
+release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
+record that the first run wrote. Each stage runs again only when the content of its inputs changes;
+`build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed thread
+count.
+
+    make views
+    make first-grid-ir ir-maps
+
+write the hand-off views from the database and sign-off folder that `make signoff` leaves, and the
+static drop maps of the first and the final grid at 1.0 and 1.25 times the virus load's power.
+`make first-grid-ir` puts the first grid (run r007's, `flow/pdn_first_grid.tcl`) in place of the
+final one on a copy of the final database and runs sign-off's IR check on it, so that both maps
+carry the same cells and power.
+
+| view | file under `build/` | made by |
+|---|---|---|
+| GDS with seal ring and fill | `views/kokum_cp.gds` | `make views` (the flow's `6_final.gds` from `make gds`) |
+| LEF abstract | `views/kokum_cp.lef` | `make views` (`flow/view_lef.tcl`) |
+| Liberty at the slow, typical and fast corners | `views/kokum_cp_slow_1p08V_125C.lib`, `_typ_1p20V_25C.lib`, `_fast_1p32V_m40C.lib` | `make views` (`flow/view_liberty.tcl`, one session a corner) |
+| Verilog netlist, without and with supply pins | `views/kokum_cp.v`, `views/kokum_cp_supplies.v` | `make views` (`flow/view_netlist.tcl`) |
+| SPEF at each extraction corner | `views/kokum_cp_<corner>.spef` | `make views` (sign-off's extraction) |
+| SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
+| static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
+
+The views were built from run r007's final database; none has been built from run r008 yet.

@@ -412,24 +412,22 @@ Not covered
   the sign-off command's gate-level runs) without cell or wire delays only.
 * The RTL comparison of the whole run r007 failed on sixteen pair-FIFO bits, through three
   registers that synthesis tied to a constant or removed. Those registers are now removed in the
-  RTL and the retimed listing is gone. The comparison has not run on a database of the new RTL:
-  on run r008's global route the command's netlist checks (rtl, structure, equiv, crossings and
-  the netlist half of gatesim) stopped because each reset-tree buffer and its output net shared a
-  name, which a Verilog netlist cannot hold. The tree script names them apart since, and the ECO
-  renames such nets on a routed database.
+  RTL and the retimed listing is gone. On the final databases of runs r009 and r010 the rtl
+  check passes without it.
 * The sign-off command reads the macros and pad cells as black boxes in DRC, so the deck's raw
   markers inside them are counted by no check. Along the R2/R3 joint of run r007 they were 1,288
   M2.b and 258 NW.b1 markers (``scripts/drc_macro_edges.py`` on run r007's marker files). A trial
   of the kit's deck on two streamed macros gives 56 M2.b markers along the joint when they abut and
   none at the 2.5 um well gap that the floorplan now keeps; the NW.b1 markers came from the black
   box itself, since the checked layout holds no SRAM cell. The 835 Pad.fR markers where each bond
-  pad meets its I/O cell are the kit's and are left. The counts along every macro edge after the
-  gap wait for a sign-off DRC of the new build.
+  pad meets its I/O cell are the kit's and are left. On run r010's marker files no M2.b marker
+  is left along any macro edge, and 516 NW.b1 markers lie along the R2/R3 joint west of the
+  spine, inside the two macros' black boxes, which sign-off does not count.
 * ``check-clk-sys`` fails on the final database of run r007 (skew 0.628 ns against 0.6 ns, the
   latest sinks being the scan lock-up latches), so its bad-input test, which expects the same
-  failure message, tells nothing in that run. On run r008's global route, with the latches beside
-  their launching flops, it passes at 0.579 ns on estimated wires; the latest sinks are now port
-  0's input registers.
+  failure message, tells nothing in that run. On the final database of run r010 it fails at
+  0.640 ns through one port 0 input register (``rx_data_sampled[0]``, 0.25 ns after every other
+  sink), so its bad-input test again tells nothing there.
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.

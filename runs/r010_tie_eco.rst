@@ -252,4 +252,17 @@ Release run
 ``signoff run signoff/kokum_cp.toml --release`` compares its figures with the record that the
 first run writes, so it cannot share that run. It was started at 08:33 from r010's checkout with
 ``-j 4``, beside the recorded run's last checks. The release allows no open item, so the
-signal-layer row (reason starting ``tool:``) alone fails it. @@RELEASE_RESULT@@
+signal-layer row (reason starting ``tool:``) alone fails it. By 09:25, 52 minutes in, every check
+but LVS had ended, and LVS was still extracting when the session had to end:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 796 s
+         fail top_layer: 57 nets above Metal5: clk_core on TopMetal2 at 1440.000 105.000 um, ...
+   PASS  lock, design, size, structure, placement, antenna, crossings, equiv, bench, grid, macros,
+         parasitics, electrical, corners, slack, power, coverage, ir, drc, gatesim, constrained,
+         clocks, exceptions, sdc, rtl, mutants
+
+The release run therefore has no verdict. With the routing item failing under the release bars,
+its verdict can only be a failure, on that one item, unless LVS also differs from the recorded
+run's clean result.

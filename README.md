@@ -79,7 +79,9 @@ Open, each in `signoff/pending`:
 * Core utilization 56.2% against 53% +- 3 (r010).
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
   `tool:`); the own check `check-signal-layers` stands in.
-* The release: `signoff run --release` on run r010 was started after its recorded run; its verdict is in `runs/r010_tie_eco.rst`. The release bars cannot pass while the signal-layer row stays open, since the release allows no open item.
+* The release: `signoff run --release` on run r010 fails the routing item (the signal-layer
+  row, open items fail a release) and passed every other check that had ended when this record was
+  written; its LVS had not finished, so the run has no verdict. No v1.0 tag is set.
 
 ## RTL freeze
 

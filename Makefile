@@ -51,7 +51,7 @@ $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	$(call stamp,$(RESULTS)/1_2_yosys.v $(SDC_FILE) constraints/func.sdc $(FLOORPLAN_HOOKS),# synthesis# floorplan)
 
 $(STAMPS)/globalplace.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/register_placement.tcl,# synthesis# floorplan# placement)
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/register_placement.tcl flow/tie_merge.tcl,# synthesis# floorplan# placement)
 
 $(STAMPS)/place.inputs: $(STAMPS)/globalplace.done FORCE
 	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/place_repair.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement)

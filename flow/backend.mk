@@ -13,6 +13,12 @@ export MEMORY_CLOCK_ADVANCE = 0.7
 # repaired at the slow corner, where no slew is smaller, to 120 ps, which
 # leaves 30 ps for the routed wires.
 export CLOCK_SLEW_TARGET = 0.12
+# A clk_sys register on a chain of slew buffers that arrives more than this
+# after the median clk_sys flop has its chain fed higher in the tree
+# (cts_finish.tcl). On run r010's tree the step moved port 0's
+# rx_data_sampled[0] up two levels, from 2.920 to 2.75 ns or less on the
+# placement estimate, against a median of 2.563 ns; the skew limit is 0.6 ns.
+export CLK_SYS_LATE_LIMIT = 0.2
 
 # timing repair
 # Repair waits for the tree (cts_finish.tcl), because port budgets and the

@@ -444,6 +444,100 @@ dict for {branch pins} $branches {
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# late clk_sys registers
+# A register far from its branch's leaves hangs on a chain of slew buffers
+# (above), whose delay comes on top of its leaf's. In run r010, port 0's
+# rx_data_sampled[0] sat at the end of four of them, 0.25 ns after every
+# other clk_sys register, and set the skew to 0.640 ns against 0.6 (own
+# check check-clk-sys; this step's estimate put it at 3.026 ns, 0.4 ns after
+# the rest of its branch). The first buffer of such a chain is fed from one
+# tree buffer higher at a time, while a register on the chain arrives more
+# than CLK_SYS_LATE_LIMIT after the median clk_sys flop and the net above
+# has room under the fanout limit of eight. Only the tree builder's own
+# buffers (clkbuf_*) are climbed, so a chain never leaves its branch.
+proc slew_chain_head {net} {
+  set head ""
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_slew_*_buffer [$driver getName]]} {
+      return $head
+    }
+    set head $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc tree_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match clkbuf_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+        return ""
+      }
+      set above [[$driver findITerm A] getNet]
+      if {$above eq "NULL" || [$above getSigType] ne "CLOCK"} {
+        return ""
+      }
+      set loads 0
+      foreach other [$above getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      return [expr {$loads < 8 ? $above : ""}]
+    }
+  }
+  return ""
+}
+
+set late_limit $::env(CLK_SYS_LATE_LIMIT)
+set moves 0
+for {set step 0} {$step < 6} {incr step} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk_sys -clock_pins] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
+  set heads [dict create]
+  foreach entry $arrivals {
+    lassign $entry arrival iterm
+    if {$arrival <= $median + $late_limit} {
+      continue
+    }
+    set head [slew_chain_head [$iterm getNet]]
+    if {$head ne ""} {
+      dict set heads $head [list $arrival [[$iterm getInst] getName]]
+    }
+  }
+  set moved 0
+  dict for {head entry} $heads {
+    set input [$head findITerm A]
+    set above [tree_parent_net [$input getNet]]
+    if {$above eq ""} {
+      utl::warn FLW 931 [format "%s at %.3f ns (median %.3f): no room higher in the tree for %s" \
+        [lindex $entry 1] [lindex $entry 0] $median [$head getName]]
+      continue
+    }
+    utl::info FLW 930 [format "%s at %.3f ns (median %.3f): %s moved from %s to %s" [lindex $entry 1] \
+      [lindex $entry 0] $median [$head getName] [[$input getNet] getName] [$above getName]]
+    $input disconnect
+    $input connect $above
+    incr moved
+    incr moves
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 932 "$moves slew-buffer chains fed higher in the clk_sys tree"
+
 # lock-up latches against the clk_sys flops
 set latches {}
 set flops {}

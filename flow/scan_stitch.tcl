@@ -248,3 +248,4 @@ utl::info FLW 974 "scan enable buffered in $level levels"
 global_connect
 utl::info FLW 973 "$total scan flops stitched into $chain_count chains"
 source [file join [file dirname [info script]] register_placement.tcl]
+source [file join [file dirname [info script]] tie_merge.tcl]

@@ -873,6 +873,16 @@ spare.
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.
 
+Every flip-flop of the kit has a reset pin, so each register without a reset has its ``RESET_B``
+tied high, and the flow's ``repair_tie_fanout`` gives each tied pin a tie cell of its own. Run
+r010 held 8,344 ``sg13g2_tiehi`` cells, 60,557 um\ :sup:`2` or 4.7% of the standard-cell area,
+and its final database stood at 56.2%. Once global placement has placed the loads, the tied pins
+of standard cells are gathered in groups of up to eight (the kit's fanout limit) within 40 um of
+the group's first pin, and each group keeps one tie cell at its centre (``flow/tie_merge.tcl``). A
+tie net that reaches a macro, a pad or a port keeps its cells, because the ECO sizes the drive of
+the macros' constant pins. On run r010's placed database the merge leaves 2,107 of 8,376 tie
+cells.
+
 R2/R3 gap
 ---------
 
@@ -1484,6 +1494,14 @@ is driven by a ``sg13g2_buf_8`` at its centre. The buffer is fed from the input 
 buffer above the group where that net has fewer than eight loads, so the group keeps about the
 same arrival, and repeaters at most 300 um apart lead to a group that lies far from that buffer. No slew is smaller at the slow corner than at the typical one, so the target leaves
 30 ps for the routed wires.
+
+A register on such a chain arrives later than its neighbours by the chain's delay. In run r010,
+port 0's ``rx_data_sampled[0]``, beside its pad at the west end, hung on four of these buffers and
+arrived 0.25 ns after every other ``clk_sys`` register, which set the skew to 0.640 ns. Once the
+branches are balanced, every ``clk_sys`` register on a slew chain that arrives more than
+``CLK_SYS_LATE_LIMIT`` (0.2 ns) after the median ``clk_sys`` flop has the chain's first buffer fed
+from one tree buffer higher, one level at a time, while the net above has fewer than eight loads.
+Only the tree builder's own buffers are climbed, so a chain stays on its branch.
 
 The eight scan lock-up latches take their gate from ``clk_sys`` and count in its skew. Each is
 placed beside the ``clk_sys`` flop that launches into it, after global placement, so that the

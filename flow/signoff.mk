@@ -34,8 +34,9 @@ SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys 
   check-close-loop check-mbist-drop check-signal-layers
 
 # The checks run whatever the command's verdict, and the target fails if
-# either the command or any check failed. A release adds the command's
-# release bars: make signoff SIGNOFF_FLAGS="--record --release".
+# either the command or any check failed. The command takes --record or
+# --release, not both; a release run compares its figures with the record
+# that a recorded run wrote, so it follows one: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 signoff: gds
 	@status=0; \

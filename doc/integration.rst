@@ -503,14 +503,12 @@ abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/
 its own, and its five signal pads draw on the ring.
 
 The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
-policy. At this load the chip draws 145.2 mW (run r009), the sum of the instance power that
-sign-off's ``power`` check wrote. The sum is taken from that table because the command stopped
-before it wrote its report (see Open items). Of the 145.2 mW, 24.9 mW is the pad cells' own power
-and 120.3 mW is the core load on ``VDD``, about 100 mA at 1.2 V, or some 20 mA for each of its
-five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
+policy. At this load the chip draws 145.5 mW (run r011, sign-off's ``power`` check). Of this,
+about 25 mW is the pad cells' own power and 120.6 mW is the core load on ``VDD``, about 100 mA at
+1.2 V, or some 20 mA for each of its five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
 Liberty power, so these figures are estimates.
 
-Sign-off's ``ir`` check of run r009 found the static drops below on the final grid, with each
+Sign-off's ``ir`` check of run r011 found the static drops below on the final grid, with each
 rail fed at its five pads and the pads' own current left out. The specification allows 2% per
 rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
 itself. Static drop is linear in the load current, so the column at 1.25 times the power is the
@@ -520,23 +518,23 @@ measured drop scaled by 1.25, not a second analysis.
    :header-rows: 1
 
    * - Rail
-     - Static drop at the virus load (run r009)
+     - Static drop at the virus load (run r011)
      - Scaled to 1.25 times its power
      - Limit at 1.25 times its power
    * - ``VDD``
-     - 10.7 mV (0.89%), worst at (1814.9, 1493.1) um
-     - 13.4 mV (1.12%)
+     - 10.9 mV (0.90%), worst at (1050.0, 865.6) um
+     - 13.6 mV (1.13%)
      - 24.0 mV (2%)
    * - ``VSS``
-     - 8.2 mV (0.69%), worst at (1040.0, 869.0) um
-     - 10.3 mV (0.86%)
+     - 8.1 mV (0.68%), worst at (1028.4, 869.0) um
+     - 10.2 mV (0.85%)
      - 24.0 mV (2%)
 
-With the first grid (run r007's) in place of the final one on a copy of run r009's final
-database, ``make first-grid-ir`` gave 14.5 mV (1.21%) on ``VDD`` and 10.5 mV (0.88%) on ``VSS``
+With the first grid (run r007's) in place of the final one on a copy of run r011's final
+database, ``make first-grid-ir`` gave 14.6 mV (1.22%) on ``VDD`` and 10.4 mV (0.87%) on ``VSS``
 with the same cells and power. ``make ir-maps`` draws the drop of the first and the final grid at
-1.0 and 1.25 times the virus load from the voltage files of these two checks. It has not been run
-on those of run r009.
+1.0 and 1.25 times the virus load from the voltage files of these two checks; the maps of run
+r011 are in its run record.
 
 Clocks
 ======
@@ -566,11 +564,10 @@ that their own budgets allow. In scan both clocks come from the tester in phase 
 
 ``clk_sys`` reaches its registers through a trunk up the spine and three branches.
 ``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
-sign-off's extraction. On the final database of run r010 it found 2.202 to 2.842 ns over 1,064
-register clock pins, which meets the specification's 3.5 ns, and a skew of 0.640 ns, which misses
-its 0.6 ns. The latest sink is one flip-flop of the port 0 receiver
-(``u_core/u_receiver0/rx_data_sampled[0]``) at 2.842 ns. Every other sink, the two scan lock-up
-latches included, lies between 2.202 and 2.588 ns (run r009 read the same within 2 ps).
+sign-off's extraction. On the final database of run r011 it found 2.236 to 2.625 ns over 1,064
+register clock pins, lock-up latches included, which meets the specification's 3.5 ns, and a
+skew of 0.390 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
+lock-up latches at 2.618 to 2.625 ns.
 
 Reset
 =====
@@ -626,10 +623,9 @@ outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while
 stopped, and both are bounded to one core period on the chip.
 
 Inside the chip, setup, hold, recovery and removal are met in every mode at the slow, typical
-and fast corners (run r010). The worst setup slack is 0.256 ns in func and mbist and 2.303 ns in
-shift and capture, both at the slow corner, and the worst hold slack is 0.067 ns, at the fast
-corner. The port slacks in the table are those of run r009, whose pads and port registers the
-ECO of run r010 did not change.
+and fast corners (run r011). The worst setup slack is 0.322 ns in func and mbist and 2.315 ns in
+shift and capture, both at the slow corner, and the worst hold slack is 0.088 ns, at the fast
+corner. The port slacks in the table are those of run r009 and were not read again on run r011.
 
 Configuration from reset to traffic
 ===================================
@@ -799,28 +795,26 @@ session of its own with only its corner loaded.
 
 The timing models describe the func mode only and carry the timing of the database that they
 are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
-sign-off folder of run r010 in about 2 minutes.
+sign-off folder of run r011 in 186 s.
 
 Open items
 ==========
 
-The design is not signed off. Run r009 rebuilt the chip with ``make signoff`` from a clean
-checkout, and run r010 rebuilt its ECO and the later stages after a fix of four to seven constant
-SRAM data inputs over their slew limit. In the whole sign-off run of r010, setup, hold, slew,
-capacitance, fanout, clocks, DRC, LVS, IR drop and every functional check pass (SIGNOFF OPEN,
-28 checks passed). What run r010 leaves
-open:
+The design is not signed off. Run r011 rebuilt the chip with ``make signoff`` from a clean
+checkout. In its whole sign-off run, setup, hold, capacitance, fanout, clocks, DRC, LVS, IR drop
+and every functional check pass, and so does every own check of the project (SIGNOFF FAIL,
+27 checks passed). What run r011 leaves open:
 
-* The ``clk_sys`` skew of 0.640 ns misses the specification's 0.6 ns through one receiver
-  flip-flop (``make check-clk-sys``, see Clocks).
-* Core utilization is 56.2% against the specification's 53%, outside the 3 points that
-  ``make check-utilization`` allows (cells of 1,284,788 um2 and macros of 701,752 um2 in a core of
-  3,535,689 um2).
+* Three BIST data inputs of lane 0's map reach 0.612 ns of slew against the macro's limit of
+  0.595 ns at the slow corner (sign-off's electrical check, every mode). They are on one net
+  behind a small buffer; a stage after the ECO now sizes such buffers, and its run (r012) is
+  recorded in the run records.
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
   clock shape above Metal5 elsewhere.
 
-The other own checks passed on the final database of run r010: the four-state reset simulation,
-scan shift and capture, netlist MBIST, the window-close loop and the MBIST local drop. Every
-check failed on its bad input (``make test-checks``, run r010).
+The own checks passed on the final database of run r011: the four-state reset simulation, scan
+shift and capture, netlist MBIST, ``clk_sys`` insertion and skew, utilization (54.8%), the
+window-close loop, the MBIST local drop and the signal layers. Every check failed on its bad input
+(``make test-checks``, run r011).

@@ -250,7 +250,8 @@ driver of a macro input above 0.5 ns, whose limit is 0.595 ns at the slow corner
 the fast one. A macro input behind any other driver, such as a tie cell, gets a buffer beside the
 pin. The ECO then routes the changed nets, repairs antennas and extracts again to judge the
 result. It repairs once, because a second round stopped with EST-0104 (inconsistent parasitics
-state) in run r009.
+state) in run r009, and again in a trial on run r010's routed database that ran the second round
+in an OpenROAD session of its own on the first round's database; its cause was not found.
 
 Pads
 ====
@@ -869,6 +870,10 @@ spare.
      - 55.2% (78,123 standard cells of 1,250,751 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
        over 3,535,689 um\ :sup:`2`)
      - measured, run r007
+   * - utilization of the final database, with the tie cells merged
+     - 54.8% (72,492 placed cells of 1,237,210 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+       over 3,535,689 um\ :sup:`2`)
+     - measured, run r011 (sign-off's figures)
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.
@@ -881,7 +886,7 @@ of standard cells are gathered in groups of up to eight (the kit's fanout limit)
 the group's first pin, and each group keeps one tie cell at its centre (``flow/tie_merge.tcl``). A
 tie net that reaches a macro, a pad or a port keeps its cells, because the ECO sizes the drive of
 the macros' constant pins. On run r010's placed database the merge leaves 2,107 of 8,376 tie
-cells.
+cells, and run r011, built with it from a clean checkout, left 2,107 and stood at 54.8%.
 
 R2/R3 gap
 ---------

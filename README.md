@@ -8,45 +8,44 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![routed chip, run r010](runs/routing_r010.png)
+![routed chip, run r011](runs/routing_r011.png)
 
-The design is **not signed off**. Run r009 was `make signoff` from a clean checkout on eight
-threads (commit f6da6da, with the ECO fixes of commits b9f374e to 82aa68f made during the run): it
-built the chip to GDS in 1 h 37 min and met setup and hold in every mode at both corners, but its
-sign-off run was killed by the machine's out-of-memory handler during DRC and LVS, because other
-runs shared the machine, and it left four to seven constant macro inputs over their slew limit.
-Run r010 (commit 9046d8f) rebuilt the ECO and the stages after it on r009's routed database with
-those pins fixed at their cause, and ran the whole command with `--record`: **SIGNOFF OPEN**,
-28 checks passed and the only open item is the signal-layer limit, which the command cannot judge
-for a chip with bond pads (a row starting `tool:`). Two of the project's own checks fail:
-`clk_sys` skew (0.640 ns against 0.6 ns) and core utilization (56.2% against 53% +- 3).
+The design is **not signed off**. Run r011 was `make signoff NUM_CORES=8` from a clean checkout
+(commit 41c70ad), with the tie cells merged and two late `clk_sys` slew chains fed higher in the
+tree: **SIGNOFF FAIL**, 27 checks passed, open only the signal-layer limit (a row starting
+`tool:`, which the command cannot judge for a chip with bond pads) and failed only `electrical`,
+on three BIST data inputs of lane 0's map at 0.612 ns against their slew limit of 0.595 ns at the
+slow corner, behind a weak buffer that the one-round ECO left. Every one of the project's own
+checks passes on r011, `clk_sys` skew (0.390 ns) and utilization (54.8%) included. Run r012 adds a
+stage after the ECO that sizes such buffers without a new net, on r011's ECO database
+(`runs/r011_clean_signoff.rst`); its result is in its record once it has one.
 
-| target (specification) | limit | run r007 (first sign-off) | run r010 (run r009 where named) |
+| target (specification) | limit | run r007 (first sign-off) | run r011 |
 |---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
 | singles lost under the virus load | 0 | 0 | 0 |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen) | 9; 12 derived worst case |
-| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | passed (sign-off coverage and mutants) |
-| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.256 ns, TNS 0 |
-| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.303 ns |
-| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.067 ns |
-| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37) |
+| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | lines 99.5%, branches 97.3%; mutants 26 of 30 (86.7%), control 18 of 20 |
+| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.322 ns, TNS 0 |
+| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.315 ns |
+| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.088 ns |
+| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | **3 macro pins over in slew**, 0.612 ns against 0.595 ns (electrical 33 of 37) |
 | clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | passed (clocks 26 of 26) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.202 to 2.842 ns / **0.640 ns** (check-clk-sys) |
-| core utilization | 53% +- 3 | 55.2% | **56.2%** (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.7 mV (0.89%), VSS 8.2 mV (0.69%); first grid on the same cells 14.5 and 10.5 mV |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.4 mV (1.12%), VSS 10.3 mV (0.86%), scaled |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.236 to 2.625 ns / 0.390 ns (check-clk-sys) |
+| core utilization | 53% +- 3 | 55.2% | 54.8% (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.9 mV (0.90%), VSS 8.1 mV (0.68%); first grid on the same cells 14.6 and 10.4 mV |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.6 mV (1.13%), VSS 10.2 mV (0.85%), scaled |
 | scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS |
 | MBIST of every macro on the final netlist | done, no fail bit | done, no fail bit | MBIST PASS; a stuck read bit of ring bank 2 is reported |
 | DRC | clean | 47 (metal density 45, NW.b1 2) | clean (drc 3 of 3; the kit's 835 Pad.fR markers where each bond pad meets its I/O cell are noted, not counted) |
 | LVS | clean | clean | clean (lvs 25 of 25) |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
 | signal layers | Metal1 to Metal5 | 57 shapes above Metal5, all at bond pads | the same 57 bond pads (row starting `tool:`); check-signal-layers passes |
-| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | r009: 1 h 37 min to GDS on eight threads; r010: the command 38 min, the own checks and their bad-input tests about 20 min; about 2 h 35 min in all, not yet measured in one uninterrupted run |
+| die area | at most 7,840,000 um2 | 7,840,000 um2 | 7,840,000 um2 (goals) |
+| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | 5 h 19 min on eight threads of a slower machine (GDS at 3 h 57 min, command 58 min, own checks 24 min); fails the aim on this machine |
 
 The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
-records are `runs/r009_clean_signoff.rst` and `runs/r010_tie_eco.rst`; `runs/runs.csv` lists
-every run.
+record is `runs/r011_clean_signoff.rst`; `runs/runs.csv` lists every run.
 
 ## What is closed and what is open
 
@@ -56,32 +55,39 @@ Closed since run r007, each by a fix at its cause:
   registers that r007 listed as retimed are removed, the unreachable ``join_last`` path is removed
   after an assertion showed that it never fired, and the window former takes a single only into
   an empty arrival stage (design review case T2). Sign-off's rtl check passes without a retimed
-  listing (r009).
+  listing (r009 to r011).
 * Timing: wire parasitics fitted to sign-off's extraction, repair margins at every stage, an ECO
   on the routed database that sizes weak drivers of long routed nets and of macro inputs and
-  repairs on a fresh extraction. Setup, hold, slew, capacitance and fanout are met in every mode at every corner (r010).
+  repairs on a fresh extraction. Setup, hold, capacitance and fanout are met in every mode at
+  every corner (r011).
 * Clocks: clock gates and macro-pin registers placed by script, lock-up latches beside their
-  launching flops, a clock-slew target of 120 ps and buffered test-mode reset trees. Sign-off's
-  clocks check passes (r010).
+  launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, and slew-buffer
+  chains that end late on `clk_sys` fed higher in the tree. Sign-off's clocks check passes and the
+  `clk_sys` skew is 0.390 ns (r011).
+* Utilization: tied reset pins share one tie cell among up to eight nearby pins (8,376 tie cells
+  to 2,107), which brought the core from 56.2% (r010) to 54.8% (r011).
 * Floorplan and DRC: the frozen outline, a 2.5 um well gap between rows R2 and R3, hard keep-outs
   on every macro edge, fill over the whole die inside the seal ring.
 * Power grid: a wider ring, wider TopMetal2 straps and no Metal5 over the scoring channel. At the
-  virus load the worst drop fell from 14.5 to 10.7 mV on VDD and from 10.5 to 8.2 mV on VSS
-  against the first grid on the same cells (sign-off's IR check, r009 and r010).
+  virus load the worst drop fell from 14.6 to 10.9 mV on VDD and from 10.4 to 8.1 mV on VSS
+  against the first grid on the same cells (sign-off's IR check, r011).
 * Verification: an MBIST fault run and a host-map collision phase in the bench, the lone-burst
   bound stated as a requirement on the concentrators, mutant proofs, the scan check with a capture
   cycle and the MBIST check reading its fail bit through the configuration port.
 
-Open, each in `signoff/pending`:
+Open:
 
-* `clk_sys` skew 0.640 ns against 0.6 ns (r010). One register, port 0's
-  `rx_data_sampled[0]`, is clocked 0.25 ns after the next latest; without it the skew is 0.386 ns.
-* Core utilization 56.2% against 53% +- 3 (r010).
+* Slew at three BIST data inputs of lane 0's map, 0.612 ns against 0.595 ns at the slow corner in
+  every mode (sign-off's electrical check, r011). The ECO repairs once, because a second round of
+  repair stops with EST-0104 (inconsistent parasitics state), also in a session of its own; run
+  r012 sizes the weak buffers before such pins in a stage of its own after the ECO.
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
-  `tool:`); the own check `check-signal-layers` stands in.
-* The release: `signoff run --release` on run r010 fails the routing item (the signal-layer
-  row, open items fail a release) and passed every other check that had ended when this record was
-  written; its LVS had not finished, so the run has no verdict. No v1.0 tag is set.
+  `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in.
+* The release: `signoff run --release` on run r010 failed the routing item (the signal-layer row;
+  open items fail a release) and had no verdict, because its LVS had not ended when that session
+  ended. No release run was made on r011, whose recorded run failed. No v1.0 tag is set.
+* `make signoff` from a clean checkout took longer than 5 hours on the machine of run r011 (see
+  the table); the same commit reached the GDS in 1 h 45 min on the machine before it.
 
 ## RTL freeze
 
@@ -110,7 +116,7 @@ commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r007 (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r011 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -128,7 +134,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 12 minutes on a clean clone of commit bb9fe48.
+scan settings check and the mutant proofs. It took 21 minutes on a clean clone of commit 41c70ad, beside run r011.
 
     make signoff NUM_CORES=8
 
@@ -137,12 +143,15 @@ trees, global and detailed routing, the ECO on the routed database, the final re
 ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
 own check scripts and their bad-input tests (`make test-checks`), and fails if the command or any
 script failed. In run r007 it took 6 h 14 min on twelve threads, 2 h 39 min of it in the kit's
-extra DRC rules, which are now left out. In run r009 the stages to the GDS took 1 h 37 min on
-eight threads (synthesis to detailed routing 70 min, the ECO 23 min). For a release, add the
+extra DRC rules, which are now left out. In run r011, on eight threads of a machine with 2.0 GHz
+cores, the stages to the GDS took 3 h 57 min (detailed routing 91 min, the ECO 79 min), the
+command 58 min and the own checks and their bad-input tests 24 min, 5 h 19 min in all; the same commit had reached the GDS in 1 h 45 min on
+the machine before it, whose run was lost with it. For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
 `build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed thread
-count.
+count on one machine; two machines of the same kind gave slightly different routed databases
+(run r011 record).
 
     make views
     make first-grid-ir ir-maps
@@ -163,4 +172,4 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were built from run r007's final database; none has been built from run r008 yet.
+The views were last built from run r011's final database and sign-off folder, in 186 s.

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts grt route eco final ci ci-flow check-floorplan test-check-floorplan image ir-estimate congestion clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco ecopins final ci ci-flow check-floorplan test-check-floorplan image ir-estimate congestion clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -24,6 +24,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+ecopins: $(STAMPS)/ecopins.done
 final: $(STAMPS)/final.done
 
 # input stamps
@@ -68,7 +69,10 @@ $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/eco.tcl flow/eco_extract.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing# ECO on the routed database)
 
-$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
+$(STAMPS)/ecopins.inputs: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc flow/eco_pins.tcl flow/eco_extract.tcl flow/layer_rc.tcl,# synthesis# floorplan# placement# clock tree# routing# detailed routing# ECO on the routed database)
+
+$(STAMPS)/final.inputs: $(STAMPS)/ecopins.done FORCE
 	$(call stamp,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/backend.mk flow/signoff.mk,# synthesis# floorplan# placement# clock tree# routing# detailed routing# ECO on the routed database# finishing)
 
 # stages
@@ -111,10 +115,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # repair and sign-off read the same parasitics (eco.tcl). The ECO ends with
 # the fillers and the metal fill, in place of the flow's fill step. The run
 # target pipes its log through tee, so the database is the proof that the
-# script finished.
+# script finished. Its database is kept as 5_4_eco for the macro-pin stage.
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -f $(RESULTS)/6_1_fill.odb
+	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	mv $(RESULTS)/6_1_fill.odb $(RESULTS)/5_4_eco.odb
+	mv $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_4_eco.sdc
+	touch $@
+
+# Macro inputs that the ECO's last extraction still finds slow get their weak
+# buffers sized up, with no new net (eco_pins.tcl), and the stage lays the
+# fillers and metal fill again.
+$(STAMPS)/ecopins.done: $(STAMPS)/ecopins.inputs
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco_pins
 	test -f $(RESULTS)/6_1_fill.odb
 	touch $@
 

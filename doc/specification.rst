@@ -253,6 +253,17 @@ result. It repairs once, because a second round stopped with EST-0104 (inconsist
 state) in run r009, and again in a trial on run r010's routed database that ran the second round
 in an OpenROAD session of its own on the first round's database; its cause was not found.
 
+A stage after the ECO (``flow/eco_pins.tcl``) takes the macro inputs that the ECO's single round
+leaves slow. It extracts the ECO's database as the ECO does and sizes every weak buffer
+(``sg13g2_buf_1`` or ``sg13g2_buf_2``) that drives a macro input above 0.45 ns at the slow
+corner to ``sg13g2_buf_4``, and each weak buffer before it whose output is above 0.3 ns. It
+creates and splits no net, so the estimator's state that stops a second round does not arise.
+The resized cells are legalized with every other cell locked, their nets are routed again with
+antenna rounds until none is left, and the fillers and metal fill are laid again. In run r011,
+without this stage, sign-off read 0.612 ns at three BIST data inputs of lane 0's map behind an
+``sg13g2_buf_1``; in run r012 the stage sized six buffers for sixteen macro inputs above 0.45 ns
+and routed eight nets again.
+
 Pads
 ====
 

@@ -139,8 +139,8 @@ scan settings check and the mutant proofs. It took 21 minutes on a clean clone o
     make signoff NUM_CORES=8
 
 rebuilds the chip from a clean checkout to GDS (synthesis, floorplan, scan, placement, clock
-trees, global and detailed routing, the ECO on the routed database, the final report, the seal
-ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
+trees, global and detailed routing, the ECO on the routed database, the macro-pin stage after it,
+the final report, the seal ring, the GDS and its fill), runs the whole sign-off command with `--record`, then the project's
 own check scripts and their bad-input tests (`make test-checks`), and fails if the command or any
 script failed. In run r007 it took 6 h 14 min on twelve threads, 2 h 39 min of it in the kit's
 extra DRC rules, which are now left out. In run r011, on eight threads of a machine with 2.0 GHz

@@ -795,26 +795,27 @@ session of its own with only its corner loaded.
 
 The timing models describe the func mode only and carry the timing of the database that they
 are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
-sign-off folder of run r011 in 186 s.
+sign-off folder of run r012 in 154 s.
 
 Open items
 ==========
 
 The design is not signed off. Run r011 rebuilt the chip with ``make signoff`` from a clean
-checkout. In its whole sign-off run, setup, hold, capacitance, fanout, clocks, DRC, LVS, IR drop
-and every functional check pass, and so does every own check of the project (SIGNOFF FAIL,
-27 checks passed). What run r011 leaves open:
+checkout, and sign-off failed only its electrical check, on three BIST data inputs of lane 0's
+map at 0.612 ns of slew against the macro's limit of 0.595 ns at the slow corner. Run r012 ran a
+new stage after the ECO, which sizes the weak buffers before such pins, and every later step on a
+copy of r011's build: in its whole sign-off run, setup, hold, slew, capacitance, fanout, clocks,
+DRC, LVS, IR drop and every functional check pass (SIGNOFF OPEN, 28 checks passed). What run r012
+leaves open:
 
-* Three BIST data inputs of lane 0's map reach 0.612 ns of slew against the macro's limit of
-  0.595 ns at the slow corner (sign-off's electrical check, every mode). They are on one net
-  behind a small buffer; a stage after the ECO now sizes such buffers, and its run (r012) is
-  recorded in the run records.
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
   clock shape above Metal5 elsewhere.
+* Run r012 is not a run from a clean checkout; one ``make signoff`` from a clean checkout with the
+  new stage has not been run.
 
-The own checks passed on the final database of run r011: the four-state reset simulation, scan
-shift and capture, netlist MBIST, ``clk_sys`` insertion and skew, utilization (54.8%), the
-window-close loop, the MBIST local drop and the signal layers. Every check failed on its bad input
-(``make test-checks``, run r011).
+The own checks passed on the final database of run r012: the four-state reset simulation, scan
+shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.236 to 2.624 ns, 0.389 ns),
+utilization (54.8%), the window-close loop, the MBIST local drop and the signal layers. Every
+check failed on its bad input (``make test-checks``, run r012).

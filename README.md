@@ -10,30 +10,31 @@ scan, and is implemented flat as the level `kokum_cp`.
 
 ![routed chip, run r011](runs/routing_r011.png)
 
-The design is **not signed off**. Run r011 was `make signoff NUM_CORES=8` from a clean checkout
-(commit 41c70ad), with the tie cells merged and two late `clk_sys` slew chains fed higher in the
-tree: **SIGNOFF FAIL**, 27 checks passed, open only the signal-layer limit (a row starting
-`tool:`, which the command cannot judge for a chip with bond pads) and failed only `electrical`,
-on three BIST data inputs of lane 0's map at 0.612 ns against their slew limit of 0.595 ns at the
-slow corner, behind a weak buffer that the one-round ECO left. Every one of the project's own
-checks passes on r011, `clk_sys` skew (0.390 ns) and utilization (54.8%) included. Run r012 adds a
-stage after the ECO that sizes such buffers without a new net, on r011's ECO database
-(`runs/r011_clean_signoff.rst`); its result is in its record once it has one.
+The design is **not signed off**: **SIGNOFF OPEN** in run r012, with 28 checks passed and open only
+the signal-layer limit, a row starting `tool:` because the command counts the bond pads, which
+the kit draws on TopMetal2, and so cannot judge a chip with bond pads on this item; the project's
+own check `check-signal-layers` stands in for it and passes. Run r011 was `make signoff
+NUM_CORES=8` from a clean checkout (commit 41c70ad): SIGNOFF FAIL, 27 checks passed, failed only
+`electrical`, on three BIST data inputs of lane 0's map at 0.612 ns against their slew limit of
+0.595 ns behind a weak buffer that the one-round ECO left. Run r012 (commit 91211ec) added a stage
+after the ECO that sizes such buffers without a new net, and ran it and every later step on a copy
+of r011's build, so r012 is not itself a run from a clean checkout. Every one of the project's own
+checks passes on r011 and on r012, `clk_sys` skew (0.390 ns) and utilization (54.8%) included.
 
-| target (specification) | limit | run r007 (first sign-off) | run r011 |
+| target (specification) | limit | run r007 (first sign-off) | run r012 (run r011 where named) |
 |---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
 | singles lost under the virus load | 0 | 0 | 0 |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen) | 9; 12 derived worst case |
 | RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | lines 99.5%, branches 97.3%; mutants 26 of 30 (86.7%), control 18 of 20 |
-| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.322 ns, TNS 0 |
+| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.323 ns, TNS 0 |
 | setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.315 ns |
-| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.088 ns |
-| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | **3 macro pins over in slew**, 0.612 ns against 0.595 ns (electrical 33 of 37) |
+| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.087 ns |
+| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37); r011: 3 macro pins over in slew, 0.612 ns against 0.595 ns |
 | clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | passed (clocks 26 of 26) |
 | clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.236 to 2.625 ns / 0.390 ns (check-clk-sys) |
 | core utilization | 53% +- 3 | 55.2% | 54.8% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.9 mV (0.90%), VSS 8.1 mV (0.68%); first grid on the same cells 14.6 and 10.4 mV |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.9 mV (0.90%), VSS 8.1 mV (0.68%); r011 first grid on the same cells 14.6 and 10.4 mV |
 | static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.6 mV (1.13%), VSS 10.2 mV (0.85%), scaled |
 | scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS |
 | MBIST of every macro on the final netlist | done, no fail bit | done, no fail bit | MBIST PASS; a stuck read bit of ring bank 2 is reported |
@@ -42,10 +43,11 @@ stage after the ECO that sizes such buffers without a new net, on r011's ECO dat
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
 | signal layers | Metal1 to Metal5 | 57 shapes above Metal5, all at bond pads | the same 57 bond pads (row starting `tool:`); check-signal-layers passes |
 | die area | at most 7,840,000 um2 | 7,840,000 um2 | 7,840,000 um2 (goals) |
-| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | 5 h 19 min on eight threads of a slower machine (GDS at 3 h 57 min, command 58 min, own checks 24 min); fails the aim on this machine |
+| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | r011: 5 h 19 min on eight threads of a slower machine (GDS at 3 h 57 min, command 58 min, own checks 24 min); fails the aim on this machine |
 
 The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
-record is `runs/r011_clean_signoff.rst`; `runs/runs.csv` lists every run.
+records are `runs/r011_clean_signoff.rst` and `runs/r012_macro_pin_stage.rst`; `runs/runs.csv`
+lists every run.
 
 ## What is closed and what is open
 
@@ -58,8 +60,9 @@ Closed since run r007, each by a fix at its cause:
   listing (r009 to r011).
 * Timing: wire parasitics fitted to sign-off's extraction, repair margins at every stage, an ECO
   on the routed database that sizes weak drivers of long routed nets and of macro inputs and
-  repairs on a fresh extraction. Setup, hold, capacitance and fanout are met in every mode at
-  every corner (r011).
+  repairs on a fresh extraction, and a stage after it that sizes the weak buffers before macro
+  inputs still slow. Setup, hold, slew, capacitance and fanout are met in every mode at every
+  corner (r012).
 * Clocks: clock gates and macro-pin registers placed by script, lock-up latches beside their
   launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, and slew-buffer
   chains that end late on `clk_sys` fed higher in the tree. Sign-off's clocks check passes and the
@@ -77,10 +80,10 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* Slew at three BIST data inputs of lane 0's map, 0.612 ns against 0.595 ns at the slow corner in
-  every mode (sign-off's electrical check, r011). The ECO repairs once, because a second round of
-  repair stops with EST-0104 (inconsistent parasitics state), also in a session of its own; run
-  r012 sizes the weak buffers before such pins in a stage of its own after the ECO.
+* Signed off from a clean checkout: the electrical miss of r011 was closed in r012 on a copy of
+  r011's build (see above); one `make signoff` from a clean checkout at commit 91211ec or later has
+  not been run. The ECO still repairs once: a second round of repair stops with EST-0104
+  (inconsistent parasitics state), also in a session of its own, whose cause was not found.
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
   `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in.
 * The release: `signoff run --release` on run r010 failed the routing item (the signal-layer row;
@@ -172,4 +175,4 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were last built from run r011's final database and sign-off folder, in 186 s.
+The views were last built from run r012's final database and sign-off folder, in 154 s.

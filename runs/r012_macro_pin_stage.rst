@@ -205,4 +205,20 @@ modes' SDC.
 Release run
 -----------
 
-@@RELEASE@@
+``signoff run signoff/kokum_cp.toml --release -j 8 --out build/signoff/release`` ran in r012's
+checkout from 17:38 to 18:32 (3,225 s), beside r012's own checks, and compared its figures with
+the record that r012's recorded run wrote:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1305 s
+         fail top_layer: 57 nets above Metal5: clk_core on TopMetal2 at 1440.000 105.000 um, ...
+   PASS  lock, design, size, bench, structure, placement, coverage, antenna, equiv, crossings, grid,
+         parasitics, electrical, macros, slack, gatesim, corners, constrained, clocks, exceptions,
+         power, sdc, ir, mutants, rtl, lvs, drc, goals
+   PASS  record       21 of 21 items passed
+   SIGNOFF FAIL kokum_cp (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the signal-layer row, whose reason starts
+``tool:``, fails the release alone; every other check passed and every recorded figure repeated.
+No v1.0 tag is set.

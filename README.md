@@ -86,9 +86,9 @@ Open:
   (inconsistent parasitics state), also in a session of its own, whose cause was not found.
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
   `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in.
-* The release: `signoff run --release` on run r010 failed the routing item (the signal-layer row;
-  open items fail a release) and had no verdict, because its LVS had not ended when that session
-  ended. No release run was made on r011, whose recorded run failed. No v1.0 tag is set.
+* The release: `signoff run --release` on run r012 gives SIGNOFF FAIL with 29 checks passed and
+  its 21 recorded figures repeated, failed only by the signal-layer row (open items fail a
+  release). No v1.0 tag is set.
 * `make signoff` from a clean checkout took longer than 5 hours on the machine of run r011 (see
   the table); the same commit reached the GDS in 1 h 45 min on the machine before it.
 

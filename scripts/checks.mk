@@ -160,6 +160,15 @@ ir-maps:
 	  --limit-pct 2.0 --load 1.25 | tee $(IR_MAP_DIR).log
 	@grep -q "^IR MAPS PASS" $(IR_MAP_DIR).log
 
+# worst setup and hold slack of each port group, from sign-off's timing (a report for the
+# integration notes, section Port timing; it fails when a group was not timed)
+PORT_SLACKS_FOLDER ?= $(SIGNOFF_OUT)
+PORT_SLACKS_LOG ?= $(CHECK_DIR)/port_slacks.log
+port-slacks:
+	@mkdir -p $(dir $(PORT_SLACKS_LOG))
+	python3 scripts/port_slacks.py $(PORT_SLACKS_FOLDER) func | tee $(PORT_SLACKS_LOG)
+	@grep -q "^PORT SLACKS DONE" $(PORT_SLACKS_LOG)
+
 # no signal or clock shape above Metal5 outside the pad cells
 SIGNAL_LAYERS_ODB ?= $(LATEST_ODB)
 check-signal-layers:
@@ -237,6 +246,8 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
 	$(call expect_failure,ir-maps,a voltage file with an unreadable row,\
 	  IR_BEFORE=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
+	$(call expect_failure,port-slacks,timing that names no pair_stall path,\
+	  PORT_SLACKS_FOLDER=tests/cases/port_slacks_no_stall PORT_SLACKS_LOG=$(CASES)/port_slacks.log,PORT SLACKS FAIL: no max slack for pair_stall)
 	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
 	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
 	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\

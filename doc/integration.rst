@@ -20,7 +20,7 @@ the seal ring, and the top-level pins lie on the bond pads. Bond pads are number
 counter-clockwise from the north end of the west side: the west side from north to south, the
 south side from west to east, the east side from south to north and the north side from east to
 west. The table was printed by ``scripts/pad_map.py`` from the final database of run r009, and it
-equals the table of run r007. Coordinates are those of the bond pad centre, with the origin at the
+equals the tables of runs r007 and r013 (the script run again on r013's final database). Coordinates are those of the bond pad centre, with the origin at the
 south-west corner of the die.
 
 .. list-table::
@@ -503,12 +503,12 @@ abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/
 its own, and its five signal pads draw on the ring.
 
 The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
-policy. At this load the chip draws 145.5 mW (run r011, sign-off's ``power`` check). Of this,
+policy. At this load the chip draws 145.5 mW (runs r011 and r013, sign-off's ``power`` check). Of this,
 about 25 mW is the pad cells' own power and 120.6 mW is the core load on ``VDD``, about 100 mA at
 1.2 V, or some 20 mA for each of its five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
 Liberty power, so these figures are estimates.
 
-Sign-off's ``ir`` check of run r011 found the static drops below on the final grid, with each
+Sign-off's ``ir`` check of run r013 found the static drops below on the final grid, with each
 rail fed at its five pads and the pads' own current left out. The specification allows 2% per
 rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
 itself. Static drop is linear in the load current, so the column at 1.25 times the power is the
@@ -518,23 +518,23 @@ measured drop scaled by 1.25, not a second analysis.
    :header-rows: 1
 
    * - Rail
-     - Static drop at the virus load (run r011)
+     - Static drop at the virus load (run r013)
      - Scaled to 1.25 times its power
      - Limit at 1.25 times its power
    * - ``VDD``
-     - 10.9 mV (0.90%), worst at (1050.0, 865.6) um
-     - 13.6 mV (1.13%)
+     - 10.85 mV (0.90%), worst at (1050.0, 865.6) um
+     - 13.56 mV (1.13%)
      - 24.0 mV (2%)
    * - ``VSS``
-     - 8.1 mV (0.68%), worst at (1028.4, 869.0) um
-     - 10.2 mV (0.85%)
+     - 8.13 mV (0.68%), worst at (1044.7, 869.0) um
+     - 10.16 mV (0.85%)
      - 24.0 mV (2%)
 
-With the first grid (run r007's) in place of the final one on a copy of run r011's final
-database, ``make first-grid-ir`` gave 14.6 mV (1.22%) on ``VDD`` and 10.4 mV (0.87%) on ``VSS``
-with the same cells and power. ``make ir-maps`` draws the drop of the first and the final grid at
-1.0 and 1.25 times the virus load from the voltage files of these two checks; the maps of run
-r011 are in its run record.
+With the first grid (run r007's) in place of the final one on a copy of run r013's final
+database, ``make first-grid-ir`` gave 14.64 mV (1.22%) on ``VDD`` and 10.44 mV (0.87%) on ``VSS``
+with the same cells and power (18.30 and 13.05 mV at 1.25 times). ``make ir-maps`` draws the drop
+of the first and the final grid at 1.0 and 1.25 times the virus load from the voltage files of
+these two checks; the maps of run r013 are in its run record.
 
 Clocks
 ======
@@ -564,10 +564,10 @@ that their own budgets allow. In scan both clocks come from the tester in phase 
 
 ``clk_sys`` reaches its registers through a trunk up the spine and three branches.
 ``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
-sign-off's extraction. On the final database of run r011 it found 2.236 to 2.625 ns over 1,064
+sign-off's extraction. On the final database of run r013 it found 2.225 to 2.607 ns over 1,064
 register clock pins, lock-up latches included, which meets the specification's 3.5 ns, and a
-skew of 0.390 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
-lock-up latches at 2.618 to 2.625 ns.
+skew of 0.382 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
+lock-up latches at 2.579 to 2.607 ns.
 
 Reset
 =====
@@ -590,8 +590,9 @@ Port timing
 
 Every signal port is timed against the rising edge of ``clk_sys`` at its pin, into a board load of
 10 pF on the outputs. The budgets below are the specification's, and the slack is that of
-sign-off in the func mode of run r009 (setup at the slow corner, hold at whichever of the slow and
-fast corners is worse, with 5% on-chip variation and the clock uncertainty above).
+sign-off in the func mode of run r013 (setup at the slow corner, hold at whichever of the slow,
+typical and fast corners is worse, with 5% on-chip variation and the clock uncertainty above),
+read from sign-off's timing files by ``make port-slacks``.
 
 .. list-table::
    :header-rows: 1
@@ -602,20 +603,20 @@ fast corners is worse, with 5% on-chip variation and the clock uncertainty above
      - Worst hold slack (ns)
    * - ``rx0_data[15:0]``, ``rx0_valid``
      - valid from 10 ns after the edge until 2 ns after the next
-     - 8.959
-     - 0.287
+     - 8.952
+     - 0.168 (slow corner)
    * - ``rx1_data[15:0]``, ``rx1_valid``
      - as port 0
-     - 9.076
-     - 0.303
+     - 9.084
+     - 0.253 (slow corner)
    * - ``pair_stall``
      - valid 9 ns after the edge, no hold requirement
-     - 8.388
-     - 0.142
+     - 8.246
+     - 0.190 (fast corner)
    * - ``pair_data[15:0]``, ``pair_valid``
      - clock to out at most 12 ns (output delay 8 ns), at least 0 ns, into 10 pF
-     - 3.010
-     - 2.510
+     - 2.937
+     - 2.498 (fast corner)
 
 The output pads' Liberty limit of about 2.1 pF lies below the 10 pF board load. The outputs are
 therefore timed on the pads' delay tables, which reach 15 pF, and the slew limit at the pad's
@@ -623,9 +624,10 @@ outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while
 stopped, and both are bounded to one core period on the chip.
 
 Inside the chip, setup, hold, recovery and removal are met in every mode at the slow, typical
-and fast corners (run r011). The worst setup slack is 0.322 ns in func and mbist and 2.315 ns in
-shift and capture, both at the slow corner, and the worst hold slack is 0.088 ns, at the fast
-corner. The port slacks in the table are those of run r009 and were not read again on run r011.
+and fast corners (run r013). The worst setup slack is 0.379 ns in func and mbist and 2.319 ns in
+shift and capture, both at the slow corner, and the worst hold slack is 0.085 ns, at the fast
+corner. Run r009's port slacks, which this table held before, differed by up to 0.12 ns in hold
+on the receive ports.
 
 Configuration from reset to traffic
 ===================================
@@ -694,10 +696,10 @@ is not part of the interface and changes with the pipeline of the MBIST bus. Fai
 calibration table, bits 1 to 4 ring banks 0 to 3 and bits 5 to 7 map copies 0 to 2.
 
 ``make check-mbist-netlist`` runs these steps on the final netlist through the pads, polling about
-every 0.5 us. On the final netlist of run r009 the start was answered with busy (0x00020000),
-done was read 20,532 core cycles (146.6 us) after the start, and no fail bit was set. With read
-data bit 5 of ring bank 2 stuck at 1 the same run read MBIST = 0x00010008, the fail bit of ring
-bank 2.
+every 0.5 us. On the final netlist of run r013 (and of r009 before it) the start was answered
+with busy (0x00020000), done was read 20,532 core cycles (146.6 us) after the start, and no fail
+bit was set. With read data bit 5 of ring bank 2 stuck at 1 the same check read fail bits 0x08,
+the fail bit of ring bank 2 (``make test-checks``, run r013).
 
 Scan test
 =========
@@ -705,7 +707,7 @@ Scan test
 Full scan uses eight chains of mux-D flip-flops. Chain i (0 to 7) enters on ``rx0_data[i]`` and
 leaves on ``pair_data[i]``. Every chain starts on ``clk_sys`` flops and crosses once to
 ``clk_core`` flops through a lock-up latch, so both clocks must be applied in phase during shift.
-In run r009 chains 0 and 4 hold 1,108 flops and the other six 1,109, with 8,870 flops in all
+In runs r009 to r013 chains 0 and 4 hold 1,108 flops and the other six 1,109, with 8,870 flops in all
 (7,814 on ``clk_core`` and 1,056 on ``clk_sys``). The order of the flops on each chain is written
 by ``scripts/scan_chains.tcl`` (``order.txt`` of ``make check-scan``).
 
@@ -750,8 +752,9 @@ clocks are 50 ns in shift and capture, and timing in those modes is signed off a
 ``make check-scan`` runs this procedure on the final netlist with two captures, first on
 ``clk_core`` and then on ``clk_sys``, and compares every flop whose response is known. The
 response is computed from the database and the cells' Liberty functions, apart from the
-simulation. On the final netlist of run r009 the shift passed on all eight chains, and the two
-captures compared 8,390 and 8,870 bits with no mismatch. Only the 480 SRAM read registers have no
+simulation. On the final netlist of run r013 the shift passed on all eight chains (256 bits
+compared on each), and the two captures compared 8,390 and 8,870 bits with no mismatch, as in
+run r009. Only the 480 SRAM read registers have no
 known response after a ``clk_core`` capture, because they take the macros' outputs.
 
 Hand-off views
@@ -794,28 +797,25 @@ session of its own with only its corner loaded.
      - copies of ``constraints/*.sdc``, which sign-off reads for each mode
 
 The timing models describe the func mode only and carry the timing of the database that they
-are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
-sign-off folder of run r012 in 154 s.
+are built from. ``make views NUM_CORES=3`` wrote all of these files from the final database and
+sign-off folder of run r013 in 166 s.
 
 Open items
 ==========
 
-The design is not signed off. Run r011 rebuilt the chip with ``make signoff`` from a clean
-checkout, and sign-off failed only its electrical check, on three BIST data inputs of lane 0's
-map at 0.612 ns of slew against the macro's limit of 0.595 ns at the slow corner. Run r012 ran a
-new stage after the ECO, which sizes the weak buffers before such pins, and every later step on a
-copy of r011's build: in its whole sign-off run, setup, hold, slew, capacitance, fanout, clocks,
-DRC, LVS, IR drop and every functional check pass (SIGNOFF OPEN, 28 checks passed). What run r012
-leaves open:
+The design is not signed off. Run r013 rebuilt the chip with ``make signoff NUM_CORES=12`` from a
+clean checkout of commit ad99124: sign-off passed setup, hold, slew, capacitance, fanout, clocks,
+DRC, LVS, IR drop and every functional check (SIGNOFF OPEN, 28 checks passed). What it leaves
+open:
 
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
-  clock shape above Metal5 elsewhere.
-* Run r012 is not a run from a clean checkout; one ``make signoff`` from a clean checkout with the
-  new stage has not been run.
+  clock shape above Metal5 elsewhere. The release run fails on this item alone.
+* Five macro inputs reach 0.465 to 0.494 ns of slew on the flow's extraction against the macros'
+  limit of 0.595 ns; sign-off passes them. They are driven straight by flip-flops.
 
-The own checks passed on the final database of run r012: the four-state reset simulation, scan
-shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.236 to 2.624 ns, 0.389 ns),
+The own checks passed on the final database of run r013: the four-state reset simulation, scan
+shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.225 to 2.607 ns, 0.382 ns),
 utilization (54.8%), the window-close loop, the MBIST local drop and the signal layers. Every
-check failed on its bad input (``make test-checks``, run r012).
+check failed on its bad input (``make test-checks``, run r013).

@@ -262,7 +262,8 @@ The resized cells are legalized with every other cell locked, their nets are rou
 antenna rounds until none is left, and the fillers and metal fill are laid again. In run r011,
 without this stage, sign-off read 0.612 ns at three BIST data inputs of lane 0's map behind an
 ``sg13g2_buf_1``; in run r012 the stage sized six buffers for sixteen macro inputs above 0.45 ns
-and routed eight nets again.
+and routed eight nets again, and in run r013, from a clean checkout, it sized the same six and
+sign-off passed every electrical item.
 
 Pads
 ====
@@ -882,9 +883,9 @@ spare.
        over 3,535,689 um\ :sup:`2`)
      - measured, run r007
    * - utilization of the final database, with the tie cells merged
-     - 54.8% (72,492 placed cells of 1,237,210 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+     - 54.8% (72,496 placed cells of 1,237,248 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
        over 3,535,689 um\ :sup:`2`)
-     - measured, run r011 (sign-off's figures)
+     - measured, run r013 (check-utilization; run r011: 72,492 cells of 1,237,210 um\ :sup:`2`)
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.

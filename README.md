@@ -8,46 +8,44 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![routed chip, run r011](runs/routing_r011.png)
+![routed chip, run r013](runs/routing_r013.png)
 
-The design is **not signed off**: **SIGNOFF OPEN** in run r012, with 28 checks passed and open only
-the signal-layer limit, a row starting `tool:` because the command counts the bond pads, which
-the kit draws on TopMetal2, and so cannot judge a chip with bond pads on this item; the project's
-own check `check-signal-layers` stands in for it and passes. Run r011 was `make signoff
-NUM_CORES=8` from a clean checkout (commit 41c70ad): SIGNOFF FAIL, 27 checks passed, failed only
-`electrical`, on three BIST data inputs of lane 0's map at 0.612 ns against their slew limit of
-0.595 ns behind a weak buffer that the one-round ECO left. Run r012 (commit 91211ec) added a stage
-after the ECO that sizes such buffers without a new net, and ran it and every later step on a copy
-of r011's build, so r012 is not itself a run from a clean checkout. Every one of the project's own
-checks passes on r011 and on r012, `clk_sys` skew (0.390 ns) and utilization (54.8%) included.
+The design is **not signed off**, and only the command's own limit stands in the way: run r013,
+`make signoff NUM_CORES=12` from a clean checkout of commit ad99124, gave **SIGNOFF OPEN** with 28
+checks passed and open only the signal-layer limit, a row starting `tool:` because the command
+counts the bond pads, which the kit draws on TopMetal2, and so cannot judge a chip with bond pads
+on this item; the project's own check `check-signal-layers` stands in for it and passes. Every one
+of the project's own checks passes on r013's final database. The release run on r013 fails on
+that row alone (see Release). `make signoff` took 5 h 08 min on this machine, 8 minutes over the
+5-hour aim.
 
-| target (specification) | limit | run r007 (first sign-off) | run r012 (run r011 where named) |
+| target (specification) | limit | run r007 (first sign-off) | run r013 (clean checkout, commit ad99124) |
 |---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
 | singles lost under the virus load | 0 | 0 | 0 |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen) | 9; 12 derived worst case |
-| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | lines 99.5%, branches 97.3%; mutants 26 of 30 (86.7%), control 18 of 20 |
-| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.323 ns, TNS 0 |
-| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.315 ns |
-| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.087 ns |
-| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37); r011: 3 macro pins over in slew, 0.612 ns against 0.595 ns |
+| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | passed (coverage 3 of 3); mutants 26 of 30 (86.7%), control 18 of 20 |
+| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.379 ns, TNS 0 |
+| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.319 ns |
+| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.085 ns |
+| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37) |
 | clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | passed (clocks 26 of 26) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.236 to 2.625 ns / 0.390 ns (check-clk-sys) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.225 to 2.607 ns / 0.382 ns (check-clk-sys) |
 | core utilization | 53% +- 3 | 55.2% | 54.8% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.9 mV (0.90%), VSS 8.1 mV (0.68%); r011 first grid on the same cells 14.6 and 10.4 mV |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.6 mV (1.13%), VSS 10.2 mV (0.85%), scaled |
-| scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.85 mV (0.90%), VSS 8.13 mV (0.68%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.56 mV (1.13%), VSS 10.16 mV (0.85%), scaled |
+| scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) |
 | MBIST of every macro on the final netlist | done, no fail bit | done, no fail bit | MBIST PASS; a stuck read bit of ring bank 2 is reported |
 | DRC | clean | 47 (metal density 45, NW.b1 2) | clean (drc 3 of 3; the kit's 835 Pad.fR markers where each bond pad meets its I/O cell are noted, not counted) |
 | LVS | clean | clean | clean (lvs 25 of 25) |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
 | signal layers | Metal1 to Metal5 | 57 shapes above Metal5, all at bond pads | the same 57 bond pads (row starting `tool:`); check-signal-layers passes |
 | die area | at most 7,840,000 um2 | 7,840,000 um2 | 7,840,000 um2 (goals) |
-| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | r011: 5 h 19 min on eight threads of a slower machine (GDS at 3 h 57 min, command 58 min, own checks 24 min); fails the aim on this machine |
+| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | 5 h 08 min on twelve threads of a 2.0 GHz machine (GDS at 3 h 41 min, command 61 min, own checks 26 min); missed by 8 minutes |
 
 The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
-records are `runs/r011_clean_signoff.rst` and `runs/r012_macro_pin_stage.rst`; `runs/runs.csv`
-lists every run.
+record is `runs/r013_clean_signoff.rst`; `runs/runs.csv` lists every run, and the records of runs
+r011 (the clean run before) and r012 (the macro-pin stage) tell how the last miss was closed.
 
 ## What is closed and what is open
 
@@ -57,40 +55,44 @@ Closed since run r007, each by a fix at its cause:
   registers that r007 listed as retimed are removed, the unreachable ``join_last`` path is removed
   after an assertion showed that it never fired, and the window former takes a single only into
   an empty arrival stage (design review case T2). Sign-off's rtl check passes without a retimed
-  listing (r009 to r011).
+  listing (r009 to r013).
 * Timing: wire parasitics fitted to sign-off's extraction, repair margins at every stage, an ECO
   on the routed database that sizes weak drivers of long routed nets and of macro inputs and
   repairs on a fresh extraction, and a stage after it that sizes the weak buffers before macro
   inputs still slow. Setup, hold, slew, capacitance and fanout are met in every mode at every
-  corner (r012).
+  corner (r012, and r013 from a clean checkout).
 * Clocks: clock gates and macro-pin registers placed by script, lock-up latches beside their
   launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, and slew-buffer
   chains that end late on `clk_sys` fed higher in the tree. Sign-off's clocks check passes and the
-  `clk_sys` skew is 0.390 ns (r011).
+  `clk_sys` skew is 0.382 ns (r013).
 * Utilization: tied reset pins share one tie cell among up to eight nearby pins (8,376 tie cells
-  to 2,107), which brought the core from 56.2% (r010) to 54.8% (r011).
+  to 2,107), which brought the core from 56.2% (r010) to 54.8% (r011 and r013).
 * Floorplan and DRC: the frozen outline, a 2.5 um well gap between rows R2 and R3, hard keep-outs
   on every macro edge, fill over the whole die inside the seal ring.
 * Power grid: a wider ring, wider TopMetal2 straps and no Metal5 over the scoring channel. At the
   virus load the worst drop fell from 14.6 to 10.9 mV on VDD and from 10.4 to 8.1 mV on VSS
-  against the first grid on the same cells (sign-off's IR check, r011).
+  against the first grid on the same cells (sign-off's IR check, r011 and r013).
 * Verification: an MBIST fault run and a host-map collision phase in the bench, the lone-burst
   bound stated as a requirement on the concentrators, mutant proofs, the scan check with a capture
   cycle and the MBIST check reading its fail bit through the configuration port.
 
 Open:
 
-* Signed off from a clean checkout: the electrical miss of r011 was closed in r012 on a copy of
-  r011's build (see above); one `make signoff` from a clean checkout at commit 91211ec or later has
-  not been run. The ECO still repairs once: a second round of repair stops with EST-0104
-  (inconsistent parasitics state), also in a session of its own, whose cause was not found.
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
-  `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in.
-* The release: `signoff run --release` on run r012 gives SIGNOFF FAIL with 29 checks passed and
-  its 21 recorded figures repeated, failed only by the signal-layer row (open items fail a
-  release). No v1.0 tag is set.
-* `make signoff` from a clean checkout took longer than 5 hours on the machine of run r011 (see
-  the table); the same commit reached the GDS in 1 h 45 min on the machine before it.
+  `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in and passes (r013).
+  It was tried again with signoff 1.6d on r012's database on 2026-12-21 and in r013's sign-off,
+  with the same finding.
+* The release: `signoff run --release` on run r013 fails on the signal-layer row alone (open items
+  fail a release); see Release.
+* `make signoff` from a clean checkout took 5 h 08 min on twelve threads of this machine (r013),
+  8 minutes over the 5-hour aim; runs r007 (6 h 14 min) and r011 (5 h 19 min) missed it too. Not
+  tried yet: the own checks beside the sign-off command instead of after it (about 20 minutes),
+  and the macro-pin stage inside the ECO's session (about 10 minutes).
+* The ECO repairs once: a second round of repair stops with EST-0104 (inconsistent parasitics
+  state), also in a session of its own, whose cause was not found; the macro-pin stage covers the
+  case that a second round was needed for.
+* Five macro inputs at 0.465 to 0.494 ns of slew on the flow's extraction (limit 0.595 ns) are
+  driven straight by flip-flops, which the macro-pin stage does not size.
 
 ## RTL freeze
 
@@ -119,7 +121,7 @@ commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r011 (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r013 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -139,7 +141,7 @@ It runs the lock, design, bench, coverage and mutant checks of `signoff`, the fl
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
 scan settings check and the mutant proofs. It took 21 minutes on a clean clone of commit 41c70ad, beside run r011.
 
-    make signoff NUM_CORES=8
+    make signoff NUM_CORES=12
 
 rebuilds the chip from a clean checkout to GDS (synthesis, floorplan, scan, placement, clock
 trees, global and detailed routing, the ECO on the routed database, the macro-pin stage after it,
@@ -149,7 +151,10 @@ script failed. In run r007 it took 6 h 14 min on twelve threads, 2 h 39 min of i
 extra DRC rules, which are now left out. In run r011, on eight threads of a machine with 2.0 GHz
 cores, the stages to the GDS took 3 h 57 min (detailed routing 91 min, the ECO 79 min), the
 command 58 min and the own checks and their bad-input tests 24 min, 5 h 19 min in all; the same commit had reached the GDS in 1 h 45 min on
-the machine before it, whose run was lost with it. For a release, add the
+the machine before it, whose run was lost with it. In run r013, on twelve threads of the same
+2.0 GHz machine and with the macro-pin stage, it took 5 h 08 min: 3 h 41 min to the GDS (detailed
+routing 70 min, the ECO 49.5 min, the macro-pin stage 31 min), the command 61 min and the own
+checks 26 min, with a peak of 16 GB of memory. For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
 `build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed thread
@@ -175,4 +180,4 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were last built from run r012's final database and sign-off folder, in 154 s.
+The views were last built from run r013's final database and sign-off folder (see its record).

@@ -315,7 +315,24 @@ only at its bond pad. The row keeps its reason; ``check-signal-layers`` stands i
 Release run
 -----------
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/kokum_cp.toml --release -j 8 --out build/signoff/release`` ran in r013's
+checkout once the recorded run had written ``runs/signoff.csv``, from 00:03:05 to 00:56:04
+(53 minutes), beside the own checks, the first grid's IR check and the views:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, antenna, coverage, crossings, equiv,
+         grid, parasitics, electrical (37 of 37), macros, slack (78 of 78), corners, constrained,
+         clocks (26 of 26), exceptions, sdc, gatesim, power, ir, mutants, rtl, lvs (25 of 25),
+         drc (3 of 3), goals
+   FAIL  routing      5 of 6 items passed, 1209 s
+         fail top_layer: 57 nets above Metal5: clk_core on TopMetal2 at 1440.000 105.000 um, ... [open: tool: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL kokum_cp (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+The release bars are met except one: the signal-layer item, whose pending row starts ``tool:``
+and which fails a release because a release allows nothing open. Every recorded figure of the
+recorded run repeated (record 21 of 21).
 
 Hand-off from this run
 ----------------------

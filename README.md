@@ -94,6 +94,18 @@ Open:
 * Five macro inputs at 0.465 to 0.494 ns of slew on the flow's extraction (limit 0.595 ns) are
   driven straight by flip-flops, which the macro-pin stage does not size.
 
+## Release
+
+Release 1.0 is tagged `v1.0` on the commit that gives this README's figures, those of run r013
+(`make signoff NUM_CORES=12` from a clean checkout of commit ad99124). The release run,
+`signoff run signoff/kokum_cp.toml --release` after the recorded run, gave **SIGNOFF FAIL** with
+29 checks passed and all 21 recorded figures repeated; it failed on one bar only, the
+signal-layer item `routing:top_layer` (57 nets on TopMetal2, each only at its bond pad), which is
+open on a row starting `tool:` and so fails a release, which allows nothing open. The release is
+therefore not signed off: it carries that one item, for which the command cannot judge a chip
+with bond pads and for which `check-signal-layers` stands in and passes. Record:
+`runs/r013_clean_signoff.rst`, section Release run.
+
 ## RTL freeze
 
 The RTL was frozen at commit ed9ecee. The core is 1,729 x 2,045 um at (535.68, 378.0) um, the

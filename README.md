@@ -93,6 +93,9 @@ Open:
   case that a second round was needed for.
 * Five macro inputs at 0.465 to 0.494 ns of slew on the flow's extraction (limit 0.595 ns) are
   driven straight by flip-flops, which the macro-pin stage does not size.
+* The ECO's antenna loop routes its third repair without checking it again (r011: rounds of 5, 1
+  and 1 nets; r013 reached 0 nets in its second round); sign-off's antenna check passed in every
+  run. The macro-pin stage checks after each route.
 
 ## Release
 
@@ -151,7 +154,7 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 21 minutes on a clean clone of commit 41c70ad, beside run r011.
+scan settings check and the mutant proofs. It took 17 minutes on a clean clone of commit 7cf1adc, its first two minutes beside the end of run r013's release run.
 
     make signoff NUM_CORES=12
 

@@ -348,4 +348,4 @@ a failure that the real database does not have.
 19,156 s (5 h 19 min): 3 h 57 min to the GDS, 58 minutes of sign-off and 24 minutes of own checks.
 This machine's 2.0 GHz cores took about twice as long for every stage as the machine of runs r009
 and r010, on which the lost first attempt of this run had reached the GDS in 1 h 45 min; on this
-machine ``make signoff`` misses the 5-hour aim of the closure issue.
+machine ``make signoff`` misses its 5-hour aim.

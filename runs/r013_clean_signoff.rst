@@ -111,7 +111,7 @@ Sign-off
    figures: ... synth_cells=58321 die_area_um2=7.84e+06 core_area_um2=3.5357e+06 cell_area_um2=1.2372e+06 wire_length_um=4.7928e+06 power_mw=145.46 period_ns=7.142 setup_slack_ns=0.37886 hold_slack_ns=0.085091 ...
    SIGNOFF OPEN kokum_cp (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-This is the verdict that the closure aims at from a clean checkout: every check passes except the
+This is the verdict that the closure work aims at from a clean checkout: every check passes except the
 signal-layer item, whose pending row starts ``tool:``. DRC counted no marker; the kit's 835 Pad.fR
 markers where each bond pad meets its I/O cell are noted by the command, not counted.
 ``scripts/drc_macro_edges.py`` on this run's marker files found the raw markers of runs r010 and
@@ -228,7 +228,7 @@ their bad-input tests, from 00:03 to 00:28:57, beside the release run below:
    Exit status: 0
 
 5 h 08 min in all: 3 h 41 min to the GDS, 61 minutes of sign-off and 26 minutes of own checks
-(those beside the release run). The 5-hour aim of the closure issue is missed by 8 minutes on
+(those beside the release run). The 5-hour aim for ``make signoff`` is missed by 8 minutes on
 this machine; see Time below.
 
 Time

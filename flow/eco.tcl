@@ -212,7 +212,16 @@ while 1 {
   # macro pin above 0.3 ns gives every macro pin on it a buffer, because the
   # fast corner's limit is met at about 0.8 times the slow slew behind a tie
   # cell, and a tie net rerouted for one pin left others at up to 1.022 ns
-  # (run r009's sign-off).
+  # (run r009's sign-off). A weak buffer is sized up from ECO_PIN_SLEW
+  # (0.45 ns), the macro-pin stage's threshold, and so is each weak buffer
+  # before it whose output is above ECO_PIN_UPSTREAM_SLEW, since in run
+  # r013 every pin that the macro-pin stage then sized (11 pins behind 5
+  # fanout buffers, up to 0.577 ns after the ECO) had read 0.462 to 0.488 ns
+  # on this round's extraction, under the 0.5 ns at which the ECO began, and
+  # the stage's route of 8 nets took 27 minutes.
+  set pin_slew [expr {[info exists ::env(ECO_PIN_SLEW)] ? $::env(ECO_PIN_SLEW) : 0.45}]
+  set upstream_slew [expr {[info exists ::env(ECO_PIN_UPSTREAM_SLEW)] ? $::env(ECO_PIN_UPSTREAM_SLEW) : 0.3}]
+  set weak {sg13g2_buf_1 sg13g2_buf_2}
   set strong_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
   set pin_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
   set macro_pins {}
@@ -238,13 +247,32 @@ while 1 {
   foreach entry $macro_pins {
     lassign $entry pin driver_cell tied slew net
     set driver_type [get_property $driver_cell ref_name]
-    if {$tied ? ![dict exists $tie_nets $net] : $slew <= 0.5} {
+    if {$tied ? ![dict exists $tie_nets $net] : $slew <= $pin_slew} {
       continue
     }
-    if {!$tied && $driver_type in {sg13g2_buf_1 sg13g2_buf_2}} {
-      replace_cell $driver_cell $strong_buffer
-      incr resized
-    } elseif {$tied || $driver_type ne "sg13g2_buf_4"} {
+    if {!$tied && $driver_type in $weak} {
+      # the driver, then each weak buffer before it with a slow output,
+      # read before any of them is sized
+      set chain [list $driver_cell]
+      set upstream $driver_cell
+      while 1 {
+        set input [get_pins -of_objects $upstream -filter "direction == input"]
+        set input_net [get_nets -quiet -of_objects $input]
+        if {$input_net eq ""} {
+          break
+        }
+        set upstream [get_cells -quiet -of_objects [get_pins -quiet -of_objects $input_net -filter "direction == output"]]
+        if {$upstream eq "" || [get_property $upstream ref_name] ni $weak
+            || [get_property [get_pins -of_objects $upstream -filter "direction == output"] slew_max] <= $upstream_slew} {
+          break
+        }
+        lappend chain $upstream
+      }
+      foreach cell $chain {
+        replace_cell $cell $strong_buffer
+        incr resized
+      }
+    } elseif {$tied || ($slew > 0.5 && $driver_type ne "sg13g2_buf_4")} {
       set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
       lassign [$iterm getAvgXY] found x y
       set name eco_macro_pin_${round}_$count
@@ -254,7 +282,7 @@ while 1 {
       incr count
     }
   }
-  utl::info FLW 956 "macro pins above 0.5 ns or on tie cells: $resized drivers sized up, $count pins given a buffer of their own"
+  utl::info FLW 956 "macro pins above $pin_slew ns behind weak buffers, above 0.5 ns or on tie cells: $resized buffers sized up, $count pins given a buffer of their own"
 
   # weak buffers on long routed nets
   # The placement's fanout buffers on the operand crossbar are mostly

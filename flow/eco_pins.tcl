@@ -11,7 +11,10 @@
 # whose output is above ECO_PIN_UPSTREAM_SLEW. No net is created or split.
 # The resized cells are legalized with every other cell locked, their nets
 # are routed again, and the fillers and metal fill are laid again as the
-# ECO lays them.
+# ECO lays them. The ECO's own round sizes weak buffers from the same
+# threshold (eco.tcl), so this stage routes only where the ECO's changes
+# leave a macro input slow behind a weak buffer; with nothing to size it
+# routes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block [ord::get_db_block]

@@ -29,9 +29,16 @@ gds: $(RESULTS)/6_final.gds
 
 # sign-off
 # Every stage is rebuilt as its inputs require, then the sign-off command
-# and the project's own checks run on the final database.
-SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop check-mbist-drop check-signal-layers
+# and the project's own checks run on the final database. The checks that
+# read only the final database and its netlist, with their bad-input cases,
+# run beside the command, their output kept in a log that is printed when
+# the command ends; the checks that read sign-off's extraction (clk_sys
+# insertion and the window-close loop's slack) and the cases of the IR maps
+# and port slacks, which read sign-off's folders, run after it.
+SIGNOFF_LAYOUT_CHECKS = check-reset4state check-scan check-mbist-netlist check-utilization \
+  check-mbist-drop check-signal-layers test-checks-layout
+SIGNOFF_PARASITIC_CHECKS = check-clk-sys check-close-loop test-checks-parasitics
+SIGNOFF_CHECKS_LOG = build/checks/layout_checks.log
 
 # The checks run whatever the command's verdict, and the target fails if
 # either the command or any check failed. The command takes --record or
@@ -39,9 +46,13 @@ SIGNOFF_CHECKS = check-reset4state check-scan check-mbist-netlist check-clk-sys 
 # that a recorded run wrote, so it follows one: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 signoff: gds
-	@status=0; \
+	@mkdir -p $(dir $(SIGNOFF_CHECKS_LOG)); status=0; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_LAYOUT_CHECKS) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/kokum_cp || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) test-checks || status=1; \
+	wait $$checks || { status=1; echo "own checks of the layout and netlist FAILED"; }; \
+	echo "own checks of the layout and netlist, run beside the sign-off command ($(SIGNOFF_CHECKS_LOG)):"; \
+	cat $(SIGNOFF_CHECKS_LOG); \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_PARASITIC_CHECKS) || status=1; \
 	exit $$status
 
 # hand-off views

@@ -37,7 +37,8 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
   CHECK_SET_RC=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
-  check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks
+  check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks \
+  test-checks-layout test-checks-parasitics
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -226,8 +227,14 @@ $(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
 
-test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES)/scan_enable_cut.odb \
-  $(CASES)/scan_enable_high.odb \
+# The cases split by what they read: those of the layout and netlist checks
+# need only the final database, and those of the parasitic checks also need
+# sign-off's extraction, so make signoff runs the first part beside the
+# sign-off command and the second after it (flow/signoff.mk).
+test-checks: test-checks-layout test-checks-parasitics
+	@echo "every check failed on its bad input"
+
+test-checks-layout: $(CASES)/pair_transmitter.v $(CASES)/scan_enable_cut.odb $(CASES)/scan_enable_high.odb \
   $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb $(CASES)/signal_layers_topmetal1.odb
 	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
 	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
@@ -238,19 +245,22 @@ test-checks: $(CASES)/pair_transmitter.v $(CASES)/close_loop_pipelined.v $(CASES
 	  SCAN_ODB=$(CASES)/scan_enable_high.odb SCAN_WORK=$(CASES)/scan_capture,capture 0 on clk_core. chain [0-7]: [0-9]* bits compared. [1-9])
 	$(call expect_failure,check-mbist-netlist,ring bank 2 with a read data bit stuck at 1,\
 	  MBIST_ODB=$(CASES)/mbist_stuck_bit.odb MBIST_WORK=$(CASES)/mbist,MBIST FAIL: fail bits 08)
-	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\
-	  CLK_SYS_SDC=tests/cases/clk_sys_late_source.sdc CLK_SYS_WORK=$(CASES)/clk_sys,CLK_SYS FAIL)
 	$(call expect_failure,check-utilization,a target of 70%,\
 	  UTILIZATION_CONFIG="$(UTILIZATION_CONFIG) tests/cases/utilization_target_70.mk",UTILIZATION FAIL)
+	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
+	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
+	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\
+	  MBIST_DROP_ODB=$(CASES)/mbist_drop_cut_straps.odb MBIST_DROP_MACROS=u_core/u_ring_bank2/u_macro \
+	  MBIST_DROP_WORK=$(CASES)/mbist_drop,Unconnected instance u_core/u_ring_bank2/u_macro)
+	@echo "the layout and netlist checks failed on their bad inputs"
+
+test-checks-parasitics: $(CASES)/close_loop_pipelined.v
+	$(call expect_failure,check-clk-sys,clk_sys source 4 ns late,\
+	  CLK_SYS_SDC=tests/cases/clk_sys_late_source.sdc CLK_SYS_WORK=$(CASES)/clk_sys,CLK_SYS FAIL)
 	$(call expect_failure,check-close-loop,the joined register behind a second register,\
 	  CLOSE_LOOP_NETLIST=$(CASES)/close_loop_pipelined.v CLOSE_LOOP_WORK=$(CASES)/close_loop,CLOSE LOOP FAIL)
 	$(call expect_failure,ir-maps,a voltage file with an unreadable row,\
 	  IR_BEFORE=tests/cases/ir_unreadable IR_MAP_DIR=$(CASES)/ir,cannot read)
 	$(call expect_failure,port-slacks,timing that names no pair_stall path,\
 	  PORT_SLACKS_FOLDER=tests/cases/port_slacks_no_stall PORT_SLACKS_LOG=$(CASES)/port_slacks.log,PORT SLACKS FAIL: no max slack for pair_stall)
-	$(call expect_failure,check-signal-layers,a TopMetal1 wire on the pair_valid net,\
-	  SIGNAL_LAYERS_ODB=$(CASES)/signal_layers_topmetal1.odb,SIGNAL LAYERS FAIL)
-	$(call expect_failure,check-mbist-drop,no supply shapes over ring bank 2,\
-	  MBIST_DROP_ODB=$(CASES)/mbist_drop_cut_straps.odb MBIST_DROP_MACROS=u_core/u_ring_bank2/u_macro \
-	  MBIST_DROP_WORK=$(CASES)/mbist_drop,Unconnected instance u_core/u_ring_bank2/u_macro)
-	@echo "every check failed on its bad input"
+	@echo "the checks that read sign-off's results failed on their bad inputs"

@@ -503,12 +503,12 @@ abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/
 its own, and its five signal pads draw on the ring.
 
 The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
-policy. At this load the chip draws 145.5 mW (runs r011 and r013, sign-off's ``power`` check). Of this,
+policy. At this load the chip draws 145.5 mW (runs r011, r013 and r014, sign-off's ``power`` check). Of this,
 about 25 mW is the pad cells' own power and 120.6 mW is the core load on ``VDD``, about 100 mA at
 1.2 V, or some 20 mA for each of its five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
 Liberty power, so these figures are estimates.
 
-Sign-off's ``ir`` check of run r013 found the static drops below on the final grid, with each
+Sign-off's ``ir`` check of run r014 found the static drops below on the final grid, with each
 rail fed at its five pads and the pads' own current left out. The specification allows 2% per
 rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
 itself. Static drop is linear in the load current, so the column at 1.25 times the power is the
@@ -518,23 +518,24 @@ measured drop scaled by 1.25, not a second analysis.
    :header-rows: 1
 
    * - Rail
-     - Static drop at the virus load (run r013)
+     - Static drop at the virus load (run r014)
      - Scaled to 1.25 times its power
      - Limit at 1.25 times its power
    * - ``VDD``
-     - 10.85 mV (0.90%), worst at (1050.0, 865.6) um
-     - 13.56 mV (1.13%)
+     - 10.86 mV (0.90%), worst at (1050.0, 865.6) um
+     - 13.57 mV (1.13%)
      - 24.0 mV (2%)
    * - ``VSS``
-     - 8.13 mV (0.68%), worst at (1044.7, 869.0) um
-     - 10.16 mV (0.85%)
+     - 8.14 mV (0.68%), worst at (1034.6, 869.4) um
+     - 10.17 mV (0.85%)
      - 24.0 mV (2%)
 
 With the first grid (run r007's) in place of the final one on a copy of run r013's final
 database, ``make first-grid-ir`` gave 14.64 mV (1.22%) on ``VDD`` and 10.44 mV (0.87%) on ``VSS``
 with the same cells and power (18.30 and 13.05 mV at 1.25 times). ``make ir-maps`` draws the drop
 of the first and the final grid at 1.0 and 1.25 times the virus load from the voltage files of
-these two checks; the maps of run r013 are in its run record.
+these two checks; the maps of run r013 are in its run record (run r014, on the same grid, read
+10.85 and 8.13 mV there; its first grid was not analysed).
 
 Clocks
 ======
@@ -564,10 +565,10 @@ that their own budgets allow. In scan both clocks come from the tester in phase 
 
 ``clk_sys`` reaches its registers through a trunk up the spine and three branches.
 ``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
-sign-off's extraction. On the final database of run r013 it found 2.225 to 2.607 ns over 1,064
+sign-off's extraction. On the final database of run r014 it found 2.230 to 2.605 ns over 1,064
 register clock pins, lock-up latches included, which meets the specification's 3.5 ns, and a
-skew of 0.382 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
-lock-up latches at 2.579 to 2.607 ns.
+skew of 0.375 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
+lock-up latches at 2.580 to 2.605 ns (run r013: 2.225 to 2.607 ns, 0.382 ns).
 
 Reset
 =====
@@ -590,7 +591,7 @@ Port timing
 
 Every signal port is timed against the rising edge of ``clk_sys`` at its pin, into a board load of
 10 pF on the outputs. The budgets below are the specification's, and the slack is that of
-sign-off in the func mode of run r013 (setup at the slow corner, hold at whichever of the slow,
+sign-off in the func mode of run r014 (setup at the slow corner, hold at whichever of the slow,
 typical and fast corners is worse, with 5% on-chip variation and the clock uncertainty above),
 read from sign-off's timing files by ``make port-slacks``.
 
@@ -603,20 +604,20 @@ read from sign-off's timing files by ``make port-slacks``.
      - Worst hold slack (ns)
    * - ``rx0_data[15:0]``, ``rx0_valid``
      - valid from 10 ns after the edge until 2 ns after the next
-     - 8.952
-     - 0.168 (slow corner)
+     - 8.954
+     - 0.166 (slow corner)
    * - ``rx1_data[15:0]``, ``rx1_valid``
      - as port 0
-     - 9.084
-     - 0.253 (slow corner)
+     - 9.091
+     - 0.250 (slow corner)
    * - ``pair_stall``
      - valid 9 ns after the edge, no hold requirement
-     - 8.246
-     - 0.190 (fast corner)
+     - 8.294
+     - 0.175 (fast corner)
    * - ``pair_data[15:0]``, ``pair_valid``
      - clock to out at most 12 ns (output delay 8 ns), at least 0 ns, into 10 pF
-     - 2.937
-     - 2.498 (fast corner)
+     - 2.913
+     - 2.500 (fast corner)
 
 The output pads' Liberty limit of about 2.1 pF lies below the 10 pF board load. The outputs are
 therefore timed on the pads' delay tables, which reach 15 pF, and the slew limit at the pad's
@@ -624,10 +625,10 @@ outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while
 stopped, and both are bounded to one core period on the chip.
 
 Inside the chip, setup, hold, recovery and removal are met in every mode at the slow, typical
-and fast corners (run r013). The worst setup slack is 0.379 ns in func and mbist and 2.319 ns in
-shift and capture, both at the slow corner, and the worst hold slack is 0.085 ns, at the fast
-corner. Run r009's port slacks, which this table held before, differed by up to 0.12 ns in hold
-on the receive ports.
+and fast corners (run r014). The worst setup slack is 0.408 ns in func and mbist and 2.265 ns in
+shift and capture, both at the slow corner, and the worst hold slack is 0.086 ns, at the fast
+corner. Run r013's port slacks differed from these by up to 0.048 ns (setup of ``pair_stall``)
+and 0.015 ns in hold; run r009's by up to 0.12 ns in hold on the receive ports.
 
 Configuration from reset to traffic
 ===================================
@@ -696,10 +697,10 @@ is not part of the interface and changes with the pipeline of the MBIST bus. Fai
 calibration table, bits 1 to 4 ring banks 0 to 3 and bits 5 to 7 map copies 0 to 2.
 
 ``make check-mbist-netlist`` runs these steps on the final netlist through the pads, polling about
-every 0.5 us. On the final netlist of run r013 (and of r009 before it) the start was answered
+every 0.5 us. On the final netlist of run r014 (and of r009 and r013 before it) the start was answered
 with busy (0x00020000), done was read 20,532 core cycles (146.6 us) after the start, and no fail
 bit was set. With read data bit 5 of ring bank 2 stuck at 1 the same check read fail bits 0x08,
-the fail bit of ring bank 2 (``make test-checks``, run r013).
+the fail bit of ring bank 2 (``make test-checks``, run r014).
 
 Scan test
 =========
@@ -707,7 +708,7 @@ Scan test
 Full scan uses eight chains of mux-D flip-flops. Chain i (0 to 7) enters on ``rx0_data[i]`` and
 leaves on ``pair_data[i]``. Every chain starts on ``clk_sys`` flops and crosses once to
 ``clk_core`` flops through a lock-up latch, so both clocks must be applied in phase during shift.
-In runs r009 to r013 chains 0 and 4 hold 1,108 flops and the other six 1,109, with 8,870 flops in all
+In runs r009 to r014 chains 0 and 4 hold 1,108 flops and the other six 1,109, with 8,870 flops in all
 (7,814 on ``clk_core`` and 1,056 on ``clk_sys``). The order of the flops on each chain is written
 by ``scripts/scan_chains.tcl`` (``order.txt`` of ``make check-scan``).
 
@@ -752,9 +753,9 @@ clocks are 50 ns in shift and capture, and timing in those modes is signed off a
 ``make check-scan`` runs this procedure on the final netlist with two captures, first on
 ``clk_core`` and then on ``clk_sys``, and compares every flop whose response is known. The
 response is computed from the database and the cells' Liberty functions, apart from the
-simulation. On the final netlist of run r013 the shift passed on all eight chains (256 bits
+simulation. On the final netlist of run r014 the shift passed on all eight chains (256 bits
 compared on each), and the two captures compared 8,390 and 8,870 bits with no mismatch, as in
-run r009. Only the 480 SRAM read registers have no
+runs r009 and r013. Only the 480 SRAM read registers have no
 known response after a ``clk_core`` capture, because they take the macros' outputs.
 
 Hand-off views
@@ -798,13 +799,13 @@ session of its own with only its corner loaded.
 
 The timing models describe the func mode only and carry the timing of the database that they
 are built from. ``make views NUM_CORES=3`` wrote all of these files from the final database and
-sign-off folder of run r013 in 166 s.
+sign-off folder of run r014 in 152 s.
 
 Open items
 ==========
 
-The design is not signed off. Run r013 rebuilt the chip with ``make signoff NUM_CORES=12`` from a
-clean checkout of commit ad99124: sign-off passed setup, hold, slew, capacitance, fanout, clocks,
+The design is not signed off. Run r014 rebuilt the chip with ``make signoff NUM_CORES=12`` from a
+clean checkout of commit ddca9f9 in 3 h 13 min: sign-off passed setup, hold, slew, capacitance, fanout, clocks,
 DRC, LVS, IR drop and every functional check (SIGNOFF OPEN, 28 checks passed). What it leaves
 open:
 
@@ -812,10 +813,10 @@ open:
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
   clock shape above Metal5 elsewhere. The release run fails on this item alone.
-* Five macro inputs reach 0.465 to 0.494 ns of slew on the flow's extraction against the macros'
+* Six macro inputs reach 0.463 to 0.486 ns of slew on the flow's extraction against the macros'
   limit of 0.595 ns; sign-off passes them. They are driven straight by flip-flops.
 
-The own checks passed on the final database of run r013: the four-state reset simulation, scan
-shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.225 to 2.607 ns, 0.382 ns),
+The own checks passed on the final database of run r014: the four-state reset simulation, scan
+shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.230 to 2.605 ns, 0.375 ns),
 utilization (54.8%), the window-close loop, the MBIST local drop and the signal layers. Every
-check failed on its bad input (``make test-checks``, run r013).
+check failed on its bad input (``make test-checks``, run r014).

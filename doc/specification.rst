@@ -245,10 +245,11 @@ rules, as sign-off does, and repairs with that extraction. The repair times ever
 touches on the placement estimate, which read the worst crossbar path of run r009 0.31 ns better
 than the extraction, so the ECO's setup margin is the upper quartile of that error (0.3 ns), and
 two kinds of weak driver are sized up before the repair, from the extraction alone: a buffer
-(``sg13g2_buf_1`` or ``sg13g2_buf_2``) above 0.3 ns of slew on a path within the margin, and the
-driver of a macro input above 0.5 ns, whose limit is 0.595 ns at the slow corner and 0.38 ns at
-the fast one. A macro input behind any other driver, such as a tie cell, gets a buffer beside the
-pin. The ECO then routes the changed nets, repairs antennas and extracts again to judge the
+(``sg13g2_buf_1`` or ``sg13g2_buf_2``) above 0.3 ns of slew on a path within the margin, and a
+weak buffer that drives a macro input above 0.45 ns, with each weak buffer before it whose output
+is above 0.3 ns; the macro inputs' limit is 0.595 ns at the slow corner and 0.38 ns at the fast
+one. A macro input above 0.5 ns behind any other driver but ``sg13g2_buf_4``, and every macro
+input of a tie net with one above 0.3 ns, gets a buffer beside the pin. The ECO then routes the changed nets, repairs antennas and extracts again to judge the
 result. It repairs once, because a second round stopped with EST-0104 (inconsistent parasitics
 state) in run r009, and again in a trial on run r010's routed database that ran the second round
 in an OpenROAD session of its own on the first round's database; its cause was not found.
@@ -263,7 +264,10 @@ antenna rounds until none is left, and the fillers and metal fill are laid again
 without this stage, sign-off read 0.612 ns at three BIST data inputs of lane 0's map behind an
 ``sg13g2_buf_1``; in run r012 the stage sized six buffers for sixteen macro inputs above 0.45 ns
 and routed eight nets again, and in run r013, from a clean checkout, it sized the same six and
-sign-off passed every electrical item.
+sign-off passed every electrical item. Each of those pins had been above 0.45 ns but under
+0.5 ns on the ECO's first extraction, so the ECO now sizes from the stage's threshold; in run
+r014 the stage sized one buffer (0.453 ns) and routed two nets, and sign-off again passed every
+electrical item.
 
 Pads
 ====
@@ -883,9 +887,9 @@ spare.
        over 3,535,689 um\ :sup:`2`)
      - measured, run r007
    * - utilization of the final database, with the tie cells merged
-     - 54.8% (72,496 placed cells of 1,237,248 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+     - 54.8% (72,488 placed cells of 1,237,276 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
        over 3,535,689 um\ :sup:`2`)
-     - measured, run r013 (check-utilization; run r011: 72,492 cells of 1,237,210 um\ :sup:`2`)
+     - measured, run r014 (check-utilization; run r013: 72,496 cells of 1,237,248 um\ :sup:`2`)
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.

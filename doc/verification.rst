@@ -400,8 +400,11 @@ benches start them, which makes ``prlimit`` fail with "Text file busy".
 
 ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full command and the
 other check scripts: scan shift, netlist MBIST, four-state reset, ``clk_sys`` insertion,
-utilization, window-close loop, IR maps and the drop local to MBIST. ``make test-checks`` runs
-these scripts on bad inputs, each of which they must reject. A script that cannot run fails.
+utilization, window-close loop, signal layers and the drop local to MBIST. ``make test-checks``
+runs these scripts, the IR maps and the port-slack report on bad inputs, each of which they must
+reject. A script that cannot run fails. The scripts that read only the final database and its
+netlist run beside the sign-off command with their bad inputs (``make test-checks-layout``), and
+those that read sign-off's extraction or folders after it (``make test-checks-parasitics``).
 
 Not covered
 ===========
@@ -412,7 +415,7 @@ Not covered
   the sign-off command's gate-level runs) without cell or wire delays only.
 * The RTL comparison of the whole run r007 failed on sixteen pair-FIFO bits, through three
   registers that synthesis tied to a constant or removed. Those registers are now removed in the
-  RTL and the retimed listing is gone. On the final databases of runs r009 to r013 the rtl
+  RTL and the retimed listing is gone. On the final databases of runs r009 to r014 the rtl
   check passes without it.
 * The sign-off command reads the macros and pad cells as black boxes in DRC, so the deck's raw
   markers inside them are counted by no check. Along the R2/R3 joint of run r007 they were 1,288
@@ -420,15 +423,15 @@ Not covered
   of the kit's deck on two streamed macros gives 56 M2.b markers along the joint when they abut and
   none at the 2.5 um well gap that the floorplan now keeps; the NW.b1 markers came from the black
   box itself, since the checked layout holds no SRAM cell. The 835 Pad.fR markers where each bond
-  pad meets its I/O cell are the kit's and are left. On the marker files of runs r010, r011 and r013 no
+  pad meets its I/O cell are the kit's and are left. On the marker files of runs r010, r011, r013 and r014 no
   M2.b marker is left along any macro edge, and 516 NW.b1 markers lie on each side of the R2/R3
   joint west of the spine and 4 at each end of those two macros, inside the macros' black boxes,
   which sign-off does not count.
 * ``check-clk-sys`` failed on the final databases of runs r007 (0.628 ns, the latest sinks being
   the scan lock-up latches) and r010 (0.640 ns, through one port 0 input register at the end of a
   slew-buffer chain), so its bad-input test, which expects the same failure message, told nothing
-  in those runs. On the final databases of runs r011 and r013 it passes (0.390 and 0.382 ns), and
-  its bad-input test failed as it should.
+  in those runs. On the final databases of runs r011, r013 and r014 it passes (0.390, 0.382 and
+  0.375 ns), and its bad-input test failed as it should.
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.

@@ -9,6 +9,7 @@ r007,2026-12-20,8364af0,ECO and sign-off,-1.720,-88.17,-0.023,0,47,1729x2045,55.
 r008,2026-12-21,f866a0d,detailed route,+0.203 at global route (flow estimate),,0.066,0,,1729x2045,56.1,78683,closure build from a clean build; ECO and sign-off started at f6da6da and lost with the machine; no sign-off figure
 r009,2026-12-21,f6da6da (ECO as of 82aa68f),sign-off (killed after 21 checks),0.226,0,0.068,0,not run,1729x2045,56.2,78775,clean make signoff; 1 h 37 min to GDS on 8 threads; electrical 4-7 tie-driven macro pins over slew; command killed by out-of-memory during DRC and LVS; IR VDD 0.89% VSS 0.69% (first grid 1.21% / 0.88%); clk_sys skew 0.637 ns
 r010,2026-12-21,9046d8f,sign-off,0.256,0,0.067,0,0,1729x2045,56.2,78848,ECO rebuilt on r009's routed database with tie-driven macro pins buffered; SIGNOFF OPEN (28 passed; open: routing top_layer tool row); DRC and LVS clean; IR VDD 0.89% VSS 0.69%; clk_sys skew 0.640 ns and utilization 56.2% fail (own checks); command 38 min
-r011,2026-12-21,41c70ad (flow as 05a5dc5),sign-off,0.322,0,0.088,0,0,1729x2045,54.8,72492,clean make signoff on 8 threads of a slower machine: GDS in 3 h 57 min; SIGNOFF FAIL (27 passed; failed: electrical, 3 BIST data pins of lane 0 map at 0.612 ns against 0.595; open: routing top_layer tool row); DRC and LVS clean; IR VDD 0.90% VSS 0.68% (first grid 1.22% / 0.87%); clk_sys skew 0.390 ns and utilization 54.8% pass; mutants 26 of 30; command 58 min
-r012,2026-12-21,91211ec,sign-off,0.323,0,0.087,0,0,1729x2045,54.8,72495,macro-pin stage after the ECO (6 weak buffers sized for 16 macro inputs) then final report GDS sign-off and own checks on a copy of r011 build (not a clean-checkout run); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; command 55 min; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)
-r013,2026-12-22,ad99124 (flow as 91211ec),sign-off,0.379,0,0.085,0,0,1729x2045,54.8,72496,clean make signoff on 12 threads: 5 h 08 min (GDS 3 h 41 min; command 61 min; own checks 26 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.382 ns; every own check passes; macro-pin stage sized 6 buffers for 16 pins; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)
+r011,2026-12-21,41c70ad (flow as 05a5dc5),sign-off,0.322,0,0.088,0,0,1729x2045,54.8,72492,"clean make signoff on 8 threads of a slower machine: GDS in 3 h 57 min; SIGNOFF FAIL (27 passed; failed: electrical, 3 BIST data pins of lane 0 map at 0.612 ns against 0.595; open: routing top_layer tool row); DRC and LVS clean; IR VDD 0.90% VSS 0.68% (first grid 1.22% / 0.87%); clk_sys skew 0.390 ns and utilization 54.8% pass; mutants 26 of 30; command 58 min"
+r012,2026-12-21,91211ec,sign-off,0.323,0,0.087,0,0,1729x2045,54.8,72495,"macro-pin stage after the ECO (6 weak buffers sized for 16 macro inputs) then final report GDS sign-off and own checks on a copy of r011 build (not a clean-checkout run); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; command 55 min; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
+r013,2026-12-22,ad99124 (flow as 91211ec),sign-off,0.379,0,0.085,0,0,1729x2045,54.8,72496,"clean make signoff on 12 threads: 5 h 08 min (GDS 3 h 41 min; command 61 min; own checks 26 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.382 ns; every own check passes; macro-pin stage sized 6 buffers for 16 pins; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
+r014,2026-12-22,ddca9f9,sign-off,0.408,0,0.086,0,0,1729x2045,54.8,72488,clean make signoff on 12 threads: 3 h 13 min (GDS 2 h 21 min; command 50 min with the layout and netlist checks beside it; 3 min of checks after it); ECO sizes macro-input buffers from 0.45 ns; SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.375 ns; every own check passes; macro-pin stage sized 1 buffer for 2 pins at 0.453 ns

@@ -325,6 +325,27 @@ same machine, which this run does not explain. Had every unchanged stage taken r
 run would have taken about 4 h 25 min. The command itself was 11 minutes shorter (its DRC ended at
 2,997 s against 3,677 s) with the checks running beside it.
 
+Release run
+-----------
+
+``signoff run signoff/kokum_cp.toml --release -j 8 --out build/signoff/release`` ran in r014's
+checkout once the recorded run had written ``runs/signoff.csv``, from 05:09:34 to 05:53:32
+(44 minutes), beside ``make views NUM_CORES=3`` (152 s) and, from 05:30, ``.ci/run`` on a clean
+clone of commit 2d67828:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, antenna, coverage, crossings, equiv,
+         grid, macros, parasitics, electrical, corners, slack, gatesim, power, clocks,
+         constrained, exceptions, sdc, ir, mutants, rtl, lvs, drc, goals
+   FAIL  routing      5 of 6 items passed, 1054 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL kokum_cp (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+As for r013: every release bar is met except the signal-layer item, whose pending row starts
+``tool:`` and which fails a release because a release allows nothing open, and every recorded
+figure repeated. ``.ci/run`` passed beside it (7 of 7 steps, 14 min 43 s).
+
 Before and after
 ----------------
 

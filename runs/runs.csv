@@ -12,4 +12,4 @@ r010,2026-12-21,9046d8f,sign-off,0.256,0,0.067,0,0,1729x2045,56.2,78848,ECO rebu
 r011,2026-12-21,41c70ad (flow as 05a5dc5),sign-off,0.322,0,0.088,0,0,1729x2045,54.8,72492,"clean make signoff on 8 threads of a slower machine: GDS in 3 h 57 min; SIGNOFF FAIL (27 passed; failed: electrical, 3 BIST data pins of lane 0 map at 0.612 ns against 0.595; open: routing top_layer tool row); DRC and LVS clean; IR VDD 0.90% VSS 0.68% (first grid 1.22% / 0.87%); clk_sys skew 0.390 ns and utilization 54.8% pass; mutants 26 of 30; command 58 min"
 r012,2026-12-21,91211ec,sign-off,0.323,0,0.087,0,0,1729x2045,54.8,72495,"macro-pin stage after the ECO (6 weak buffers sized for 16 macro inputs) then final report GDS sign-off and own checks on a copy of r011 build (not a clean-checkout run); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; command 55 min; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
 r013,2026-12-22,ad99124 (flow as 91211ec),sign-off,0.379,0,0.085,0,0,1729x2045,54.8,72496,"clean make signoff on 12 threads: 5 h 08 min (GDS 3 h 41 min; command 61 min; own checks 26 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.382 ns; every own check passes; macro-pin stage sized 6 buffers for 16 pins; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
-r014,2026-12-22,ddca9f9,sign-off,0.408,0,0.086,0,0,1729x2045,54.8,72488,clean make signoff on 12 threads: 3 h 13 min (GDS 2 h 21 min; command 50 min with the layout and netlist checks beside it; 3 min of checks after it); ECO sizes macro-input buffers from 0.45 ns; SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.375 ns; every own check passes; macro-pin stage sized 1 buffer for 2 pins at 0.453 ns
+r014,2026-12-22,ddca9f9,sign-off,0.408,0,0.086,0,0,1729x2045,54.8,72488,"clean make signoff on 12 threads: 3 h 13 min (GDS 2 h 21 min; command 50 min with the layout and netlist checks beside it; 3 min of checks after it); ECO sizes macro-input buffers from 0.45 ns; SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.375 ns; every own check passes; macro-pin stage sized 1 buffer for 2 pins at 0.453 ns; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"

@@ -45,8 +45,8 @@ alone (see Release).
 
 The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
 record is `runs/r014_clean_signoff.rst`; `runs/runs.csv` lists every run. The record of run r013
-(the clean run before, 5 h 08 min) holds the IR maps of the first and final grid, the release run
-of v1.0 and the hand-off views; the records of runs r011 and r012 tell how the last electrical
+(the clean run before, 5 h 08 min) holds the IR maps of the first and final grid and the release
+run of v1.0; the records of runs r011 and r012 tell how the last electrical
 miss was closed.
 
 ## What is closed and what is open
@@ -108,8 +108,8 @@ Open:
 
 ## Release
 
-Release 1.0 is tagged `v1.0` on the commit that gives this README's figures, those of run r013
-(`make signoff NUM_CORES=12` from a clean checkout of commit ad99124). The release run,
+Release 1.0 is tagged `v1.0` on commit cccdb38, whose README gives the figures of run r013
+(`make signoff NUM_CORES=12` from a clean checkout of commit ad99124). Its release run,
 `signoff run signoff/kokum_cp.toml --release` after the recorded run, gave **SIGNOFF FAIL** with
 29 checks passed and all 21 recorded figures repeated; it failed on one bar only, the
 signal-layer item `routing:top_layer` (57 nets on TopMetal2, each only at its bond pad), which is
@@ -117,6 +117,11 @@ open on a row starting `tool:` and so fails a release, which allows nothing open
 therefore not signed off: it carries that one item, for which the command cannot judge a chip
 with bond pads and for which `check-signal-layers` stands in and passes. Record:
 `runs/r013_clean_signoff.rst`, section Release run.
+
+The same release run on run r014's checkout (`--release -j 8 --out build/signoff/release`, 44
+minutes after the recorded run) gave the same verdict: **SIGNOFF FAIL**, 29 passed, record 21 of
+21, failed only on `routing:top_layer`. No release was tagged on r014. Record:
+`runs/r014_clean_signoff.rst`, section Release run.
 
 ## RTL freeze
 
@@ -163,7 +168,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 17 minutes on a clean clone of commit 7cf1adc, its first two minutes beside the end of run r013's release run.
+scan settings check and the mutant proofs. It took 15 minutes (7 of 7 steps passed) on a clean clone of commit 2d67828 with an empty HOME,
+beside run r014's release run.
 
     make signoff NUM_CORES=12
 

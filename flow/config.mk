@@ -44,25 +44,28 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# The outline is frozen with the RTL: a core of 1,729 x 2,045 um (1,728.96 x
-# 2,044.98 on the site and row grid) at (535.68, 378.0) in a 2,800 um die.
-# It was sized for 53% over the synthesized cells with scan flops, grown by
-# CORE_CELL_GROWTH, plus the macros: (929,900 x 1.26 + 701,800) / (0.53 x
-# 1,729) gives about 2,040 um. The growth is that of the first placement,
-# whose clock tree and repair were projected at 1.18 times the placed cells,
-# which were already 1.06 times the synthesized ones. core.tcl holds the
-# outline whatever synthesis gives and reports the utilization in it. The
-# four macro rows and the well gap between R2 and R3 keep their height, and
-# the scoring and window channels share the rest as 270 to 700.
-export DIE_AREA = 0 0 2800 2800
-export CORE_AREA = 535.68 378.0 2264.64 2422.98
-export SPINE_WIDTH = 160
-export SCORING_CHANNEL = 270
-export WINDOW_CHANNEL = 700
+# Release 1.1 outline: a square core at 53% of run r014's as-built cells and
+# macros, (1,237,276 + 701,752) / 0.53 = 3,658,600 um2, which is 3,985 sites
+# by 506 rows (1,912.80 x 1,912.68 um). The core starts on the row grid at
+# y = 378.0 and on the 0.48 um site and track grid at x = 377.76, so that
+# each side keeps the 375 um of seal-ring offset, bond pad, pad cell and
+# core-ring band, and the die is 2,666 um on the 1 um I/O site. The four
+# macro rows and the well gap take 477.62 um of the height; the channels
+# share the 1,435.06 um left, the scoring channel keeping release 1.0's
+# area (434.70 x 1,728.96 um) on whole rows. core.tcl holds the outline
+# whatever synthesis gives and reports the utilization in it.
+export DIE_AREA = 0 0 2666 2666
+export CORE_AREA = 377.76 378.0 2290.56 2290.68
+export SPINE_WIDTH = 343.84
+export SCORING_CHANNEL = 393.12
+export WINDOW_CHANNEL = 1041.94
 export CORE_UTILIZATION_TARGET = 53
 export CORE_UTILIZATION_TOLERANCE = 3
-export CORE_CELL_GROWTH = 1.26
-export PLACED_CELL_GROWTH = 1.18
+# Growth to run r014's final standard-cell area of 1,237,276 um2: 1.31 from
+# the synthesized cells with scan flops (941,411 um2), 1.29 from the
+# unbuffered cells of global placement (956,637 um2), where CI judges it.
+export CORE_CELL_GROWTH = 1.31
+export PLACED_CELL_GROWTH = 1.29
 # Unrotated SRAMs have their pins on the south edge. R1 and R3 are mirrored
 # so that theirs face north into the channels, and the calibration table is
 # turned to face east.
@@ -96,6 +99,10 @@ export GND_NETS_VOLTAGES =
 # stitched by location once the cells are placed.
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# A register whose macro pins spread further than this in y serves two macro
+# rows and stays where global placement put it. Pins across the scoring
+# channel lie 305 um apart outside their halos.
+export REGISTER_ROW_SPAN = 270
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -27,15 +27,77 @@ if {[llength $merged] < 3} {
 set core [$block getCoreArea]
 set left [expr {[$core xMin] / double($dbu)}]
 set right [expr {[$core xMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
 lassign [list [lindex $merged 0 1] [lindex $merged 1 0]] scoring_low scoring_high
 lassign [list [lindex $merged end-1 1] [lindex $merged end 0]] window_low window_high
+set middle_low [lindex $merged 1 0]
+set middle_high [lindex $merged end-1 1]
+lassign [lindex $merged 0] south_low south_high
+lassign [lindex $merged end] north_low north_high
+
+# the spine: the gap between the west and east macros of R3
+set spine_left $left
+set spine_right $right
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [expr {[$box yMin] / double($dbu)}]
+  if {$y < $middle_low || $y >= $middle_high} {
+    continue
+  }
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  if {$x1 - $left < 1.0} {
+    set spine_left [expr {max($spine_left, $x2)}]
+  } elseif {$right - $x2 < 1.0} {
+    set spine_right [expr {min($spine_right, $x1)}]
+  }
+}
+
+# region: name, x range, y range
+# The pad bands lie between the pad cells and the core, beside the macro
+# rows, where the pad nets of port 0 and the pair port run.
+set pad_west $die_left
+set pad_east $die_right
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  if {$y1 > [$die yMin] / double($dbu) + $x1 - $die_left && $y2 < [$die yMax] / double($dbu) - ($x1 - $die_left) \
+      && $x2 < $left} {
+    set pad_west [expr {max($pad_west, $x2)}]
+  } elseif {$y1 > [$die yMin] / double($dbu) + $die_right - $x2 && $y2 < [$die yMax] / double($dbu) - ($die_right - $x2) \
+      && $x1 > $right} {
+    set pad_east [expr {min($pad_east, $x1)}]
+  }
+}
+set west_band [list $pad_west $left]
+set east_band [list $right $pad_east]
 set regions [list \
-  "scoring channel" $scoring_low $scoring_high \
-  "scoring channel, 60 um beside R1" $scoring_low [expr {$scoring_low + 60}] \
-  "scoring channel, 60 um beside R2" [expr {$scoring_high - 60}] $scoring_high \
-  "window channel" $window_low $window_high \
-  "window channel, middle third" [expr {$window_low + ($window_high - $window_low) / 3.0}] \
-    [expr {$window_high - ($window_high - $window_low) / 3.0}]]
+  "scoring channel" $left $right $scoring_low $scoring_high \
+  "scoring channel, 60 um beside R1" $left $right $scoring_low [expr {$scoring_low + 60}] \
+  "scoring channel, 60 um beside R2" $left $right [expr {$scoring_high - 60}] $scoring_high \
+  "window channel" $left $right $window_low $window_high \
+  "window channel, middle third" $left $right [expr {$window_low + ($window_high - $window_low) / 3.0}] \
+    [expr {$window_high - ($window_high - $window_low) / 3.0}] \
+  "spine through R2 and R3" $spine_left $spine_right $middle_low $middle_high \
+  "west pad band beside R1" {*}$west_band $south_low $south_high \
+  "west pad band beside R2 and R3" {*}$west_band $middle_low $middle_high \
+  "west pad band beside R4" {*}$west_band $north_low $north_high \
+  "east pad band beside R1" {*}$east_band $south_low $south_high \
+  "east pad band beside R2 and R3" {*}$east_band $middle_low $middle_high \
+  "east pad band beside R4" {*}$east_band $north_low $north_high]
+utl::info FLW 978 [format "spine %.2f to %.2f um, pad bands %.2f to %.2f and %.2f to %.2f um" \
+  $spine_left $spine_right {*}$west_band {*}$east_band]
 
 # usage of each global-route cell, per layer
 # A cell counts as congested at 80% of its tracks or more.
@@ -59,14 +121,14 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   }
   close $stream
 }
-foreach {name low high} $regions {
+foreach {name x_low x_high low high} $regions {
   set line [format "%-36s" $name]
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set count 0
     set sum 0.0
     set hot 0
     foreach {x y usage} $cells($layer) {
-      if {$x >= $left && $x < $right && $y >= $low && $y < $high} {
+      if {$x >= $x_low && $x < $x_high && $y >= $low && $y < $high} {
         incr count
         set sum [expr {$sum + $usage}]
         if {$usage >= 80.0} {

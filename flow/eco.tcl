@@ -364,10 +364,15 @@ while 1 {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_arguments
 
   # antennas of the new wires, as after the first route
-  for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+  # Every route is checked, the one after the third repair too.
+  for {set antenna_round 1} {1} {incr antenna_round} {
     set violations [check_antennas]
     utl::info FLW 953 "antenna round $antenna_round: $violations nets break the rule"
     if {!$violations} {
+      break
+    }
+    if {$antenna_round > 3} {
+      utl::warn FLW 958 "$violations nets still break the antenna rule after three repairs"
       break
     }
     repair_antennas -ratio_margin 10

@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set span_limit [expr {$::env(SCORING_CHANNEL) * $dbu}]
+set span_limit [expr {$::env(REGISTER_ROW_SPAN) * $dbu}]
 set placed 0
 set spread 0
 dict for {name points} $targets {

@@ -19,9 +19,9 @@ LEAST_HALO = 40.0
 # edge, and a standard cell's, which reaches 0.39 um past the cell
 NWELL_SPACE = 1.8
 LEAST_WELL_KEEPOUT = NWELL_SPACE + 0.225 + 0.39
-SPINE = 160.0
-SCORING_CHANNEL = 270.0
-WINDOW_CHANNEL = 700.0
+SPINE = 343.84
+SCORING_CHANNEL = 393.12
+WINDOW_CHANNEL = 1041.94
 CHANNEL_TOLERANCE = 10.0
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 STRAP_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}

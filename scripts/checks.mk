@@ -38,7 +38,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
   check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks \
-  test-checks-layout test-checks-parasitics
+  test-checks-layout test-checks-parasitics cell-area test-cell-area
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -116,6 +116,19 @@ UTILIZATION_CONFIG ?= flow/config.mk
 check-utilization:
 	UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_CONFIG="$(UTILIZATION_CONFIG)" \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# standard-cell area by class, for the run records
+# Each cell counts to the stage that added it and each change of size to the
+# stage that made it, so the report reads every earlier stage of the run.
+# It takes the latest stage by default.
+CELL_AREA_STAGES = 1_synth 2_1_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 5_4_eco 6_1_fill 6_final
+CELL_AREA_ODB ?= $(lastword $(FLOW_RESULTS)/1_synth.odb \
+  $(foreach stage,$(CELL_AREA_STAGES),$(wildcard $(FLOW_RESULTS)/$(stage).odb)))
+CELL_AREA_STAGE ?= $(basename $(notdir $(CELL_AREA_ODB)))
+CELL_AREA_OUT ?= $(CHECK_DIR)/cell_area.csv
+cell-area:
+	$(OPENROAD) -no_init -exit -python scripts/cell_area.py --odb $(CELL_AREA_ODB) --stage $(CELL_AREA_STAGE) \
+	  --results $(FLOW_RESULTS) --csv $(CELL_AREA_OUT)
 
 # window-close loop: structure in the synthesized netlist, slack in the database
 CLOSE_LOOP_NETLIST ?= $(SYNTH_NETLIST)
@@ -227,6 +240,10 @@ $(CASES)/mbist_drop_cut_straps.odb: $(MBIST_DROP_ODB) tests/cases/mbist_drop_cut
 	@mkdir -p $(@D)
 	CASE_ODB=$< CASE_OUT=$@ $(CHECK_OPENROAD) tests/cases/mbist_drop_cut_straps.tcl
 
+$(CASES)/cell_area_spare_buffer.odb: $(CELL_AREA_ODB) tests/cases/cell_area_spare_buffer.py
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(OPENROAD) -no_init -exit -python tests/cases/cell_area_spare_buffer.py
+
 # The cases split by what they read: those of the layout and netlist checks
 # need only the final database, and those of the parasitic checks also need
 # sign-off's extraction, so make signoff runs the first part beside the
@@ -264,3 +281,10 @@ test-checks-parasitics: $(CASES)/close_loop_pipelined.v
 	$(call expect_failure,port-slacks,timing that names no pair_stall path,\
 	  PORT_SLACKS_FOLDER=tests/cases/port_slacks_no_stall PORT_SLACKS_LOG=$(CASES)/port_slacks.log,PORT SLACKS FAIL: no max slack for pair_stall)
 	@echo "the checks that read sign-off's results failed on their bad inputs"
+
+# the area report must reject a cell that no stage of the flow adds
+test-cell-area: $(CASES)/cell_area_spare_buffer.odb
+	$(call expect_failure,cell-area,a buffer placed by hand,\
+	  CELL_AREA_ODB=$(CASES)/cell_area_spare_buffer.odb CELL_AREA_STAGE=$(CELL_AREA_STAGE) \
+	  CELL_AREA_OUT=$(CASES)/cell_area.csv,CELL AREA FAIL: spare_buffer_0)
+	@echo "the area report failed on its bad input"

@@ -1,11 +1,14 @@
 # clock tree
 # CTS_ARGS replaces the flow's own flags, so cluster size and buffer distance
-# are repeated; cts_prepare.tcl appends the nets to build. Leaf buffers may
-# be small, because a cluster never holds more than eight registers.
+# are repeated; cts_prepare.tcl appends the nets to build. Leaf buffers are
+# named, because the tree builder otherwise takes the root buffer for them
+# too: every one of run r016's 2,496 tree buffers was an sg13g2_buf_16, 9.3%
+# of the standard-cell area. A cluster holds at most eight registers within
+# 50 um, which an sg13g2_buf_4 drives well inside the clock slew target.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter 50 -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets
+  -sink_clustering_buffer sg13g2_buf_4 -repair_clock_nets
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export MEMORY_CLOCK_ADVANCE = 0.7

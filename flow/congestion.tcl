@@ -80,6 +80,12 @@ foreach inst [$block getInsts] {
     set pad_east [expr {min($pad_east, $x1)}]
   }
 }
+if {$pad_west == $die_left || $pad_east == $die_right} {
+  utl::error FLW 979 "no pad cells found on the west or east side"
+}
+if {$spine_left == $left || $spine_right == $right} {
+  utl::error FLW 969 "no macro pair found at the core edges of row R3"
+}
 set west_band [list $pad_west $left]
 set east_band [list $right $pad_east]
 set regions [list \

@@ -38,7 +38,7 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
   check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks \
-  test-checks-layout test-checks-parasitics cell-area test-cell-area
+  test-checks-layout test-checks-parasitics cell-area test-cell-area compare-builds test-compare-builds
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -288,3 +288,25 @@ test-cell-area: $(CASES)/cell_area_spare_buffer.odb
 	  CELL_AREA_ODB=$(CASES)/cell_area_spare_buffer.odb CELL_AREA_STAGE=$(CELL_AREA_STAGE) \
 	  CELL_AREA_OUT=$(CASES)/cell_area.csv,CELL AREA FAIL: spare_buffer_0)
 	@echo "the area report failed on its bad input"
+
+# two builds of one commit, stage by stage
+# Each stage's database is written as DEF on both sides and compared by
+# statement, with the pins of a net as a set. The command fails when a stage
+# differs and names the first.
+COMPARE_FIRST ?= $(FLOW_RESULTS)
+COMPARE_SECOND ?=
+COMPARE_STAGES ?= 1_synth,2_1_floorplan,2_floorplan,3_3_place_gp,3_place,4_cts,5_1_grt,5_2_route,5_route,5_4_eco,6_1_fill,6_final
+compare-builds:
+	@test -n "$(COMPARE_SECOND)" || { echo "COMPARE_SECOND names no results folder"; exit 1; }
+	$(OPENROAD) -no_init -exit -python scripts/compare_builds.py --first $(COMPARE_FIRST) \
+	  --second $(COMPARE_SECOND) --stages $(COMPARE_STAGES)
+
+# the comparison must find a cell moved by one site
+$(CASES)/compare_moved/3_3_place_gp.odb: $(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/compare_builds_moved_cell.py
+	@mkdir -p $(@D)
+	CASE_ODB=$< CASE_OUT=$@ $(OPENROAD) -no_init -exit -python tests/cases/compare_builds_moved_cell.py
+
+test-compare-builds: $(CASES)/compare_moved/3_3_place_gp.odb
+	$(call expect_failure,compare-builds,one cell moved by a site,\
+	  COMPARE_SECOND=$(CASES)/compare_moved COMPARE_STAGES=3_3_place_gp,BUILDS DIFFER from stage 3_3_place_gp)
+	@echo "the build comparison failed on its bad input"

@@ -9,7 +9,11 @@ OPENROAD ?= openroad
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE ?= constraints/flow.sdc
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run with address-space randomization off. The detailed
+# router's result follows the addresses of its objects, so two builds at the
+# same thread count gave different routes from the same global route until
+# both ran so (run r015).
+ORFS = setarch $(shell uname -m) --addr-no-randomize $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 

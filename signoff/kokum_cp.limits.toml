@@ -98,7 +98,10 @@ max = 0
 figure = "bench_two_single_latency_cycles"
 max = 12
 
-# square die at the frozen outline: 53% core utilization, 2,800 um a side
+# square die around a square core: 53% core utilization of the as-built cells and macros
+# (1,939,000 um2, run r014) gives a core of 3,985 sites by 506 rows; the seal-ring offset, bond
+# pad, pad cell and a 55 um band for the core ring add 375 um a side, rounded to the row grid at
+# the core and to the 1 um I/O site at the die: 2,666 um at most
 [[goal]]
 figure = "die_area_um2"
-max = 7840000
+max = 7108000

@@ -17,7 +17,7 @@ ORFS = setarch $(shell uname -m) --addr-no-randomize $(MAKE) --no-print-director
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: synth floorplan globalplace place cts grt route eco ecopins final ci ci-flow check-floorplan test-check-floorplan image ir-estimate congestion clean-flow FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco ecopins final ci ci-flow check-floorplan test-check-floorplan image pictures test-pictures ir-estimate congestion clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(STAMPS)/synth.done
@@ -246,6 +246,32 @@ IMAGE ?= $(BUILD)/kokum_cp.png
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ODB) IMAGE_PNG=$(IMAGE) \
 	  $(OPENROAD) -no_init -no_splash -exit -gui flow/image.tcl
+
+# pictures for the run records and the README: the cells coloured by unit, and
+# the signal wires of each routing layer (the second needs a routed database)
+PICTURES ?= build/pictures
+PICTURE_KINDS ?= placement routing
+pictures:
+	@mkdir -p $(PICTURES)
+	$(OPENROAD) -no_init -exit -python scripts/layout_pictures.py --odb $(ODB) --out $(PICTURES) \
+	  $(addprefix --kind ,$(PICTURE_KINDS)) --min-layer $(call routing_layer,MIN) --max-layer $(call routing_layer,MAX)
+
+# the pictures must reject a cell of a unit that has no colour, and a
+# database without signal wires
+PICTURES_CASE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+PICTURES_TEST ?= $(BUILD)/test-pictures
+test-pictures:
+	@mkdir -p $(PICTURES_TEST)
+	CASE_ODB=$(PICTURES_CASE_ODB) CASE_OUT=$(PICTURES_TEST)/unknown_unit.odb \
+	  $(OPENROAD) -no_init -exit -python tests/cases/pictures_unknown_unit.py
+	@if $(MAKE) --no-print-directory pictures ODB=$(PICTURES_TEST)/unknown_unit.odb PICTURES=$(PICTURES_TEST) \
+	  PICTURE_KINDS=placement > $(PICTURES_TEST)/unknown_unit.log 2>&1; then \
+	  echo "the placement picture accepted a cell of no known unit"; exit 1; fi
+	@grep "PICTURES FAIL: 1 standard cell belongs to no known unit" $(PICTURES_TEST)/unknown_unit.log
+	@if $(MAKE) --no-print-directory pictures ODB=$(PICTURES_CASE_ODB) PICTURES=$(PICTURES_TEST) \
+	  PICTURE_KINDS=routing > $(PICTURES_TEST)/no_wires.log 2>&1; then \
+	  echo "the routing picture accepted a database without wires"; exit 1; fi
+	@grep "PICTURES FAIL: .* has no signal wires" $(PICTURES_TEST)/no_wires.log
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -337,3 +337,97 @@ comparison without the retimed list are not checked here.
      - none
      - None needed. The case holds.
      - policies, workload, latency. The RTL comparison without the retimed list has not run.
+
+Release 1.1 outline
+===================
+
+Release 1.1 lays the chip out again on a square core (see Kokum-CP Specification, sections Die
+and core and Floorplan). Before the outline moved, the plan for it was reviewed for budgets and
+limits that break at the new outline (cases A1 to A4). After the change was made, it was checked
+against the requirements by one reviewer who had no part in it, working from the requirements,
+the plan and the commit, with the figures of the first placement and global route of the new
+outline (cases O1 to O4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - 53% of run r014's 1,939,028 um\ :sup:`2` of cells and macros needs 3,985 sites by 506 rows
+       (1,912.80 x 1,912.68 um). With the core on the row and site grids and the die on the 1 um
+       I/O site, the die is 2,666 um, 7,107,556 um\ :sup:`2`, above the 7,100,000 um\ :sup:`2`
+       first planned.
+     - high
+     - The goal is 7,108,000 um\ :sup:`2`, a die of 2,666 um. The core stands at (377.76, 378.0)
+       um, on the site grid in x and the row grid in y, 375.44 and 375.32 um from the die's east
+       and north edges.
+     - goals check of run r017's sign-off (``die_area_um2``)
+   * - A2
+     - CI judges utilization at global placement from the placed cells times 1.18. On release 1.0
+       that read 51.8% where the final database stood at 54.8%, and on the new core it would read
+       50.0%, at the band's floor, so any cell-area recovery would fail CI while the final core
+       sits near 53%.
+     - high
+     - The factor is 1.29, release 1.0's growth from global placement (956,637 um\ :sup:`2`
+       unbuffered, run r015) to its final standard cells (1,237,276 um\ :sup:`2`, run r014). It
+       judges 54.8% on release 1.0's placement and 52.9% on the new core.
+     - ``check-floorplan`` on the global placement of runs r015 and r016, and in CI
+   * - A3
+     - The job asked for release 1.0's setup and hold margins (+0.408 and +0.086 ns) or better,
+       where the requirement asks that they are met. The wider spine moves lane 1 about 90 um
+       further from the sequencer on the second-worst path.
+     - medium
+     - Setup and hold are met at every corner in every mode, and the margins are reported beside
+       r014's, with any margin lost explained by its path.
+     - run r017's sign-off, worst paths in its record
+   * - A4
+     - Six port 0 pads and seven pair-port pads sit beside macro rows. In release 1.0 their routes
+       had bands of 215 um on the west and east; in release 1.1 the band is 55 um, of which the
+       core ring takes 50 um on the top metals.
+     - medium
+     - The pad nets' routes and the band's congestion are checked at global route, before
+       detailed routing.
+     - ``make congestion`` on run r016's global route (pad bands beside R1, R2 and R3, R4), run
+       r017's detailed route
+   * - O1
+     - Port 0's sorting queue and receiver spill into the empty west end of the scoring channel
+       (1,514 of ``u_reorder0``'s 4,861 cells at global placement of run r016, 1,508 in release
+       1.0). 48 of their nets then pass R2 and R3 through the west pad band instead of the spine,
+       against the plan's rule that nothing crosses a macro row except through the spine. In
+       release 1.0 the band was 215 um wide; at 57.76 um its Metal2 has 87% of its global-route
+       cells at 80% or more of their capacity (27% in release 1.0), with no overflow.
+     - medium
+     - Not fixed in release 1.1. A region that holds the two units to the window channel stops
+       global placement (GPL-0301, 134% utilization), because the placer keeps every other cell
+       out of a region. Holding every window-channel unit there would also move the scoring
+       array, 10,131 of whose 11,900 cells global placement puts in the window channel in both
+       releases, into the scoring channel, a placement change that needs a trial of its own.
+     - run r016's global route (no overflow); run r017's detailed route and DRC
+   * - O2
+     - ``clk_sys`` sinks go to the nearest branch buffer. On the wider core, 225 of port 1's FIFO
+       flops fall to the west branch (84 in release 1.0), which grows to 750 sinks, and at the
+       clock tree ``clk_sys`` reads 2.726 to 3.172 ns against 2.466 to 2.883 ns on release 1.0
+       rebuilt, 0.33 ns less margin to the 3.5 ns limit.
+     - low
+     - Not fixed in release 1.1: the insertion and skew stay within their limits. Assigning the
+       sinks by port would restore the margin.
+     - ``check-clk-sys`` on run r017
+   * - O3
+     - The congestion report fell back silently to the die edge when it found no pad cells and
+       to the core width when it found no spine, and its pad-band rows cover a 57.76 um band in
+       release 1.1 against 215.68 um in release 1.0.
+     - low
+     - The report stops with an error in both cases (FLW-0979, FLW-0969) and prints the band
+       widths it used (FLW-0978).
+     - ``make congestion`` on runs r015 and r016
+   * - O4
+     - The stage-by-stage build comparison had no make target and was never seen to fail.
+     - low
+     - ``make compare-builds`` runs it, and ``make test-compare-builds`` shows it failing on a
+       placement with one cell moved by one site.
+     - ``make test-compare-builds``

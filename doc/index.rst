@@ -24,3 +24,5 @@ Kokum-CP is a PET coincidence processor in IHP SG13G2. Its documents are:
    * - Kokum-CP Integration
      - the pad map and bond order, supplies, clocks, reset, port timing, the configuration
        sequence, the MBIST and scan procedures, the hand-off views and what is open
+   * - Kokum-CP Releases
+     - each release with its commit, the run that built it and the verdicts of its sign-off runs

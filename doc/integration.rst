@@ -2,7 +2,7 @@
 Kokum-CP Integration
 ====================
 
-Kokum-CP is delivered as a pad-limited die of 2,800 x 2,800 um in IHP SG13G2 with 73 pads, a seal
+Kokum-CP is delivered as a die of 2,666 x 2,666 um in IHP SG13G2 with 73 pads, a seal
 ring and metal fill. It takes singles from two half-ring concentrators on two 16-bit ports and
 sends pair records to the acquisition board on a third, all three on ``clk_sys``, and it runs its
 core on ``clk_core``. This document gives what the package, the board and the test program need:
@@ -19,9 +19,11 @@ Every pad cell has its bond pad (``bondpad_70x70``, 70 x 70 um on TopMetal2) on 
 the seal ring, and the top-level pins lie on the bond pads. Bond pads are numbered
 counter-clockwise from the north end of the west side: the west side from north to south, the
 south side from west to east, the east side from south to north and the north side from east to
-west. The table was printed by ``scripts/pad_map.py`` from the final database of run r009, and it
-equals the tables of runs r007 and r013 (the script run again on r013's final database). Coordinates are those of the bond pad centre, with the origin at the
-south-west corner of the die.
+west. The table was printed by ``scripts/pad_map.py`` from the floorplan database of run r016,
+the first placement of release 1.1's 2,666 um die, whose pads are placed at the floorplan and
+never move afterwards. The order of the pins and supplies is release 1.0's; only the coordinates
+changed. Coordinates are those of the bond pad centre, with the origin at the south-west corner
+of the die.
 
 .. list-table::
    :header-rows: 1
@@ -37,439 +39,439 @@ south-west corner of the die.
      - ``pad_rx0_valid``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 2401.0
+     - 105.0, 2275.0
    * - 2
      - ``rx0_data[15]``
      - ``pad_rx0_data15``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 2300.0
+     - 105.0, 2180.0
    * - 3
      - ``rx0_data[14]``
      - ``pad_rx0_data14``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 2199.0
+     - 105.0, 2085.0
    * - 4
      - ``rx0_data[13]``
      - ``pad_rx0_data13``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 2098.0
+     - 105.0, 1990.0
    * - 5
      - ``rx0_data[12]``
      - ``pad_rx0_data12``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1997.0
+     - 105.0, 1895.0
    * - 6
      - ``VSS``
      - ``pad_vss_west``
      - ``sg13g2_IOPadVss``
      - west
-     - 105.0, 1896.0
+     - 105.0, 1800.0
    * - 7
      - ``rx0_data[11]``
      - ``pad_rx0_data11``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1795.0
+     - 105.0, 1705.0
    * - 8
      - ``rx0_data[10]``
      - ``pad_rx0_data10``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1694.0
+     - 105.0, 1610.0
    * - 9
      - ``rx0_data[9]``
      - ``pad_rx0_data9``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1593.0
+     - 105.0, 1515.0
    * - 10
      - ``rx0_data[8]``
      - ``pad_rx0_data8``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1492.0
+     - 105.0, 1420.0
    * - 11
      - ``IOVDD``
      - ``pad_iovdd_west``
      - ``sg13g2_IOPadIOVdd``
      - west
-     - 105.0, 1391.0
+     - 105.0, 1325.0
    * - 12
      - ``rx0_data[7]``
      - ``pad_rx0_data7``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1290.0
+     - 105.0, 1230.0
    * - 13
      - ``rx0_data[6]``
      - ``pad_rx0_data6``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1189.0
+     - 105.0, 1135.0
    * - 14
      - ``rx0_data[5]``
      - ``pad_rx0_data5``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 1088.0
+     - 105.0, 1040.0
    * - 15
      - ``rx0_data[4]``
      - ``pad_rx0_data4``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 987.0
+     - 105.0, 945.0
    * - 16
      - ``IOVSS``
      - ``pad_iovss_west``
      - ``sg13g2_IOPadIOVss``
      - west
-     - 105.0, 886.0
+     - 105.0, 850.0
    * - 17
      - ``rx0_data[3]``
      - ``pad_rx0_data3``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 785.0
+     - 105.0, 755.0
    * - 18
      - ``rx0_data[2]``
      - ``pad_rx0_data2``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 684.0
+     - 105.0, 660.0
    * - 19
      - ``rx0_data[1]``
      - ``pad_rx0_data1``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 583.0
+     - 105.0, 565.0
    * - 20
      - ``rx0_data[0]``
      - ``pad_rx0_data0``
      - ``sg13g2_IOPadIn``
      - west
-     - 105.0, 482.0
+     - 105.0, 470.0
    * - 21
      - ``VDD``
      - ``pad_vdd_west``
      - ``sg13g2_IOPadVdd``
      - west
-     - 105.0, 381.0
+     - 105.0, 375.0
    * - 22
      - ``VDD``
      - ``pad_vdd_south0``
      - ``sg13g2_IOPadVdd``
      - south
-     - 695.0, 105.0
+     - 662.0, 105.0
    * - 23
      - ``VSS``
      - ``pad_vss_south0``
      - ``sg13g2_IOPadVss``
      - south
-     - 785.0, 105.0
+     - 752.0, 105.0
    * - 24
      - ``scan_en``
      - ``pad_scan_en``
      - ``sg13g2_IOPadIn``
      - south
-     - 1260.0, 105.0
+     - 1193.0, 105.0
    * - 25
      - ``clk_sys``
      - ``pad_clk_sys``
      - ``sg13g2_IOPadIn``
      - south
-     - 1350.0, 105.0
+     - 1283.0, 105.0
    * - 26
      - ``clk_core``
      - ``pad_clk_core``
      - ``sg13g2_IOPadIn``
      - south
-     - 1440.0, 105.0
+     - 1373.0, 105.0
    * - 27
      - ``rst_n``
      - ``pad_rst_n``
      - ``sg13g2_IOPadIn``
      - south
-     - 1530.0, 105.0
+     - 1463.0, 105.0
    * - 28
      - ``test_mode``
      - ``pad_test_mode``
      - ``sg13g2_IOPadIn``
      - south
-     - 1620.0, 105.0
+     - 1553.0, 105.0
    * - 29
      - ``VDD``
      - ``pad_vdd_south1``
      - ``sg13g2_IOPadVdd``
      - south
-     - 2095.0, 105.0
+     - 1995.0, 105.0
    * - 30
      - ``VSS``
      - ``pad_vss_south1``
      - ``sg13g2_IOPadVss``
      - south
-     - 2185.0, 105.0
+     - 2085.0, 105.0
    * - 31
      - ``VDD``
      - ``pad_vdd_east``
      - ``sg13g2_IOPadVdd``
      - east
-     - 2695.0, 377.0
+     - 2561.0, 371.0
    * - 32
      - ``pair_data[0]``
      - ``pad_pair_data0``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 474.0
+     - 2561.0, 462.0
    * - 33
      - ``pair_data[1]``
      - ``pad_pair_data1``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 571.0
+     - 2561.0, 553.0
    * - 34
      - ``pair_data[2]``
      - ``pad_pair_data2``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 668.0
+     - 2561.0, 644.0
    * - 35
      - ``pair_data[3]``
      - ``pad_pair_data3``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 765.0
+     - 2561.0, 735.0
    * - 36
      - ``IOVSS``
      - ``pad_iovss_east``
      - ``sg13g2_IOPadIOVss``
      - east
-     - 2695.0, 862.0
+     - 2561.0, 826.0
    * - 37
      - ``pair_data[4]``
      - ``pad_pair_data4``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 959.0
+     - 2561.0, 917.0
    * - 38
      - ``pair_data[5]``
      - ``pad_pair_data5``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1056.0
+     - 2561.0, 1008.0
    * - 39
      - ``pair_data[6]``
      - ``pad_pair_data6``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1153.0
+     - 2561.0, 1099.0
    * - 40
      - ``pair_data[7]``
      - ``pad_pair_data7``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1250.0
+     - 2561.0, 1190.0
    * - 41
      - ``IOVDD``
      - ``pad_iovdd_east``
      - ``sg13g2_IOPadIOVdd``
      - east
-     - 2695.0, 1347.0
+     - 2561.0, 1281.0
    * - 42
      - ``pair_data[8]``
      - ``pad_pair_data8``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1444.0
+     - 2561.0, 1372.0
    * - 43
      - ``pair_data[9]``
      - ``pad_pair_data9``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1541.0
+     - 2561.0, 1463.0
    * - 44
      - ``pair_data[10]``
      - ``pad_pair_data10``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1638.0
+     - 2561.0, 1554.0
    * - 45
      - ``pair_data[11]``
      - ``pad_pair_data11``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1735.0
+     - 2561.0, 1645.0
    * - 46
      - ``VSS``
      - ``pad_vss_east``
      - ``sg13g2_IOPadVss``
      - east
-     - 2695.0, 1832.0
+     - 2561.0, 1736.0
    * - 47
      - ``pair_data[12]``
      - ``pad_pair_data12``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 1929.0
+     - 2561.0, 1827.0
    * - 48
      - ``pair_data[13]``
      - ``pad_pair_data13``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 2026.0
+     - 2561.0, 1918.0
    * - 49
      - ``pair_data[14]``
      - ``pad_pair_data14``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 2123.0
+     - 2561.0, 2009.0
    * - 50
      - ``pair_data[15]``
      - ``pad_pair_data15``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 2220.0
+     - 2561.0, 2100.0
    * - 51
      - ``pair_valid``
      - ``pad_pair_valid``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2695.0, 2317.0
+     - 2561.0, 2191.0
    * - 52
      - ``pair_stall``
      - ``pad_pair_stall``
      - ``sg13g2_IOPadIn``
      - east
-     - 2695.0, 2414.0
+     - 2561.0, 2282.0
    * - 53
      - ``VSS``
      - ``pad_vss_north``
      - ``sg13g2_IOPadVss``
      - north
-     - 2401.0, 2695.0
+     - 2275.0, 2561.0
    * - 54
      - ``rx1_data[15]``
      - ``pad_rx1_data15``
      - ``sg13g2_IOPadIn``
      - north
-     - 2300.0, 2695.0
+     - 2180.0, 2561.0
    * - 55
      - ``rx1_data[14]``
      - ``pad_rx1_data14``
      - ``sg13g2_IOPadIn``
      - north
-     - 2199.0, 2695.0
+     - 2085.0, 2561.0
    * - 56
      - ``rx1_data[13]``
      - ``pad_rx1_data13``
      - ``sg13g2_IOPadIn``
      - north
-     - 2098.0, 2695.0
+     - 1990.0, 2561.0
    * - 57
      - ``rx1_data[12]``
      - ``pad_rx1_data12``
      - ``sg13g2_IOPadIn``
      - north
-     - 1997.0, 2695.0
+     - 1895.0, 2561.0
    * - 58
      - ``IOVDD``
      - ``pad_iovdd_north``
      - ``sg13g2_IOPadIOVdd``
      - north
-     - 1896.0, 2695.0
+     - 1800.0, 2561.0
    * - 59
      - ``rx1_data[11]``
      - ``pad_rx1_data11``
      - ``sg13g2_IOPadIn``
      - north
-     - 1795.0, 2695.0
+     - 1705.0, 2561.0
    * - 60
      - ``rx1_data[10]``
      - ``pad_rx1_data10``
      - ``sg13g2_IOPadIn``
      - north
-     - 1694.0, 2695.0
+     - 1610.0, 2561.0
    * - 61
      - ``rx1_data[9]``
      - ``pad_rx1_data9``
      - ``sg13g2_IOPadIn``
      - north
-     - 1593.0, 2695.0
+     - 1515.0, 2561.0
    * - 62
      - ``rx1_data[8]``
      - ``pad_rx1_data8``
      - ``sg13g2_IOPadIn``
      - north
-     - 1492.0, 2695.0
+     - 1420.0, 2561.0
    * - 63
      - ``rx1_valid``
      - ``pad_rx1_valid``
      - ``sg13g2_IOPadIn``
      - north
-     - 1391.0, 2695.0
+     - 1325.0, 2561.0
    * - 64
      - ``rx1_data[7]``
      - ``pad_rx1_data7``
      - ``sg13g2_IOPadIn``
      - north
-     - 1290.0, 2695.0
+     - 1230.0, 2561.0
    * - 65
      - ``rx1_data[6]``
      - ``pad_rx1_data6``
      - ``sg13g2_IOPadIn``
      - north
-     - 1189.0, 2695.0
+     - 1135.0, 2561.0
    * - 66
      - ``rx1_data[5]``
      - ``pad_rx1_data5``
      - ``sg13g2_IOPadIn``
      - north
-     - 1088.0, 2695.0
+     - 1040.0, 2561.0
    * - 67
      - ``rx1_data[4]``
      - ``pad_rx1_data4``
      - ``sg13g2_IOPadIn``
      - north
-     - 987.0, 2695.0
+     - 945.0, 2561.0
    * - 68
      - ``IOVSS``
      - ``pad_iovss_north``
      - ``sg13g2_IOPadIOVss``
      - north
-     - 886.0, 2695.0
+     - 850.0, 2561.0
    * - 69
      - ``rx1_data[3]``
      - ``pad_rx1_data3``
      - ``sg13g2_IOPadIn``
      - north
-     - 785.0, 2695.0
+     - 755.0, 2561.0
    * - 70
      - ``rx1_data[2]``
      - ``pad_rx1_data2``
      - ``sg13g2_IOPadIn``
      - north
-     - 684.0, 2695.0
+     - 660.0, 2561.0
    * - 71
      - ``rx1_data[1]``
      - ``pad_rx1_data1``
      - ``sg13g2_IOPadIn``
      - north
-     - 583.0, 2695.0
+     - 565.0, 2561.0
    * - 72
      - ``rx1_data[0]``
      - ``pad_rx1_data0``
      - ``sg13g2_IOPadIn``
      - north
-     - 482.0, 2695.0
+     - 470.0, 2561.0
    * - 73
      - ``VDD``
      - ``pad_vdd_north``
      - ``sg13g2_IOPadVdd``
      - north
-     - 381.0, 2695.0
+     - 375.0, 2561.0
 
 Supplies
 ========

@@ -835,9 +835,43 @@ to the macro under test is not covered by the virus-load analysis and is estimat
 Die and core
 ------------
 
-The core is sized first and the die follows from it. The core is two 256x64 macros and the spine
-gap wide, 784.48 + 160 + 784.48 = 1,729 um. Its height follows from the core utilization of 53%
-(standard cells after scan, clock tree and repair, plus macros, over the core area):
+Release 1.1 sizes a square core from the cells and macros that release 1.0 built, and the die
+follows from the core. In run r014 the final database held 1,237,276 um\ :sup:`2` of standard
+cells (fill and decap cells aside) and 701,752 um\ :sup:`2` of macros. At a core utilization of
+53% they need 1,939,028 / 0.53 = 3,658,600 um\ :sup:`2`, a square of 1,912.7 um. On the grids of
+the kit that is 3,985 sites of 0.48 um by 506 rows of 3.78 um, 1,912.80 x 1,912.68 um, or
+3,658,574 um\ :sup:`2`.
+
+Each side of the die keeps 375 um outside the core: the seal-ring offset (70 um), the bond pad
+(70 um), the pad cell (180 um) and a band of 55 um between the pad ring and the core for the core
+ring and the I/O routes, which release 1.0 used on its north and south sides. The core's lower
+left corner lies on the row grid at y = 378.0 um (100 rows) and on the 0.48 um site and track
+grid at x = 377.76 um, since 378.0 um is no whole number of sites. The core then ends at
+(2,290.56, 2,290.68) um, 375.44 and 375.32 um from a die edge of 2,666 um on the 1 um I/O site.
+The die is 2,666 x 2,666 um, 7,107,556 um\ :sup:`2`, 9.3% less than release 1.0's, under the
+specification's goal of 7,108,000 um\ :sup:`2`.
+
+The die is never made smaller than the pad-limited side. The east side has the most pads, 22 of
+80 um, and with two 180 um corners and a bond pad and seal-ring offset at each end it needs 1,760
++ 360 + 280 = 2,400 um with no filler. The kit's supply pads fail DRC where they abut, so fillers
+are placed between them, and with them the pad-limited side is 2,480 um, 186 um less than the
+die.
+
+The utilization in the flow is judged from the netlist before the clock tree and repair have
+added their cells. CI reads it at global placement as the unbuffered standard cells, grown by a
+factor of 1.29, plus the macros. The factor is release 1.0's growth from global placement to the
+final database: release 1.0 rebuilt to global placement (run r015) held 956,637 um\ :sup:`2`
+of unbuffered cells against r014's final 1,237,276 um\ :sup:`2`. The factor 1.18 used before
+judged 51.8% on release 1.0's placement, where its final database stood at 54.8%, and would judge
+50.0% on the new core. With 1.29 CI judges 54.8% on release 1.0's placement and 52.9% on the new
+core (run r016). The floorplan step reports the same projection from the synthesized cells with
+scan flops (941,411 um\ :sup:`2`), grown by r014's 1.31.
+
+Release 1.0's derivation is kept below, because its runs and records refer to it.
+
+Release 1.0 sized the core from the first placement. The core was two 256x64 macros and the
+spine gap wide, 784.48 + 160 + 784.48 = 1,729 um. Its height followed from the core utilization of 53%
+(standard cells after scan, clock tree and repair, plus macros, over the core area)::
 
   height = (1.26 x cell area + macro area) / (0.53 x 1,729 um)
 
@@ -907,10 +941,11 @@ cells, and run r011, built with it from a clean checkout, left 2,107 and stood a
 R2/R3 gap
 ---------
 
-Every net between the window channel and the scoring channel passes the 160 um spine gap in the
+Every net between the window channel and the scoring channel passes the spine gap in the
 back-to-back rows R2 and R3, because the macros block Metal1 to Metal4 and Metal5 runs
-horizontally. The gap has about 330 tracks on each of Metal2 and Metal4 (0.48 um pitch), and at
-most 60% of them, about 400, are planned for use.
+horizontally. The gap is 343.84 um wide in release 1.1 (160 um in release 1.0), about 716 tracks
+on each of Metal2 and Metal4 (0.48 um pitch), and at most 60% of them, about 860, are planned for
+use.
 
 .. list-table::
    :header-rows: 1
@@ -965,20 +1000,24 @@ most 60% of them, about 400, are planned for use.
      -
      - 329
 
-The total, counted from the port lists of the RTL, is 329 wires against about 400 planned tracks,
-50% of the tracks in the gap. The trial global route of the first placement (run r002) had no
-overflow, with Metal2 at 40.7% and Metal4 at 21.2% of their tracks used over the die.
+The total, counted from the port lists of the RTL, is 329 wires, 23% of the tracks in the gap
+(50% of release 1.0's 160 um gap). Repair and clock buffers add wires of their own. The trial
+global route of the first placement (run r002) had no overflow, with Metal2 at 40.7% and Metal4
+at 21.2% of their tracks used over the die. In the global route of the square core (run r016,
+``make congestion``) the gap's Metal2 stands at 81% and its Metal4 at 70% of their adjusted
+capacity, against 89% and 83% in release 1.0 rebuilt (run r015), with no overflow in either.
 
 Floorplan
 =========
 
-The die and core are frozen with the RTL: a core of 1,728.96 x 2,044.98 um at (535.68, 378.0) in a
-die of 2,800 x 2,800 um (see Die and core). The flow holds this outline whatever synthesis gives
-and reports the utilization that the netlist gives in it, both as synthesized and grown by the
-factor 1.26.
+The die and core are set in ``flow/config.mk``: a core of 1,912.80 x 1,912.68 um at (377.76,
+378.0) in a die of 2,666 x 2,666 um (see Die and core). The flow holds this outline whatever
+synthesis gives and reports the utilization that the netlist gives in it, both as synthesized
+and grown by the factor 1.31. Release 1.0's outline was a core of 1,728.96 x 2,044.98 um at
+(535.68, 378.0) in a die of 2,800 um.
 
-The macros sit in four rows of two, each row with a 160 um gap at its centre, and the gaps line up
-into a vertical spine. The rows and channels, from south to north, with heights in um:
+The macros sit in four rows of two, each row with a 343.84 um gap at its centre, and the gaps
+line up into a vertical spine. The rows and channels, from south to north, with heights in um:
 
 .. list-table::
    :header-rows: 1
@@ -992,7 +1031,7 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - map copies 0 and 1
      - MX (DEF FS), north
    * - scoring channel
-     - 434.70
+     - 393.12
      - operand sets, crossbar, lanes 0 to 2, policy unit at the spine
      -
    * - R2
@@ -1008,7 +1047,7 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - ring banks 0 and 1
      - MX (DEF FS), north
    * - window channel
-     - 1,132.66
+     - 1,041.94
      - receivers, FIFOs, calibration, sorting queues, merge, window former, loader, record builder,
        register file, MBIST engine, pair FIFO and transmitter at the east end
      -
@@ -1017,8 +1056,24 @@ into a vertical spine. The rows and channels, from south to north, with heights 
      - ring banks 2 and 3
      - R0 (DEF N), south
 
-The two channels share the core height that the rows and the well gap leave, 1,567.4 um, in the
-planned proportion of 270 to 700, with the scoring channel rounded to whole rows. The macros' pins
+The square core is 184 um wider and 132 um lower than release 1.0's. The macros stay at the core
+edges, so the added width goes to the spine, which grows from 160 to 343.84 um. Release 1.0's
+global route, rebuilt in run r015, showed the spine as the most crowded region of the chip:
+through R2 and R3 its Metal2 stood at 89% of its adjusted capacity with 99% of its cells at 80%
+or more, and its Metal4 at 83% with 79%, against 85% and 42% for the scoring channel. The width
+therefore serves best where every net between the channels passes. In the global route of the new
+outline (run r016) the spine fell to 81% and 69% on Metal2 and 70% and 46% on Metal4.
+
+The channels lose the 132 um of height. In release 1.0's placement the scoring channel held 25%
+and the window channel 39% of their area in cells, and the global-route congestion of the two
+channels was about equal (Metal2 85% and 89%, Metal3 74% and 78%). The scoring channel keeps
+release 1.0's area, 434.70 x 1,728.96 = 751,600 um\ :sup:`2`, which is 104 rows or 393.12 um at
+the new width (751,960 um\ :sup:`2`), and the window channel takes the other 1,041.94 um
+(1,993,000 um\ :sup:`2`, 1.8% more than in release 1.0). Run r016 gave both channels release
+1.0's congestion to within a point on every layer.
+
+The two channels share the core height that the rows and the well gap leave, 1,435.06 um, in the
+proportion of their heights above, with the scoring channel rounded to whole rows. The macros' pins
 lie along one long edge, the south edge in R0. Both macros of a row have the same orientation. The
 calibration table stands rotated at the west end of the window channel, R90 (DEF W) with its pins
 east, beside the port 0 entry.
@@ -1485,7 +1540,13 @@ Clock trees
 
 ``clk_core`` runs from its pad up the spine to a root buffer at the die centre, which lies in the
 window channel, and from there into a tree over both channels with leaf clusters of at most eight
-sinks, the kit's fanout limit. The SRAM clock pins tap the tree about 0.7 ns before the registers
+sinks, the kit's fanout limit. The upper levels of the tree are ``sg13g2_buf_16``, and each leaf
+cluster, at most eight sinks within 50 um, is driven by an ``sg13g2_buf_4``. Unless the leaf
+buffer is named, the tree builder takes its root buffer for the leaves too: in run r016 all 2,496
+tree buffers were ``sg13g2_buf_16``, 113,219 um\ :sup:`2` or 9.3% of the standard-cell area at
+the tree. With ``sg13g2_buf_4`` leaves the same placement took 67,723 um\ :sup:`2`, the worst
+register clock-pin slew before the slew step fell from 0.245 to 0.200 ns, and the ``clk_sys``
+arrivals moved by 0.05 ns at most. The SRAM clock pins tap the tree about 0.7 ns before the registers
 around them. Clock gates (``clock_gate`` wrapping ``sg13g2_slgcp_1``, test enable from
 ``test_mode``) sit on the two operand sets, the two-single store, each lane, the packet and
 setting registers of the register file and the MBIST engine. Each gate is held open while the

@@ -382,6 +382,16 @@ Check scripts
      - routed database
      - ``make signoff``, an estimate
 
+Two reports of the project serve the run records rather than a limit. ``make cell-area`` gives
+the standard-cell area of a database by class (synthesized logic, scan, tie cells, clock tree,
+reset trees, hold buffers, repair buffers and sizing of each stage, ECO and macro-pin stage,
+antenna diodes), attributing each cell to the stage that added it and each change of size to the
+stage that made it, and fails on a cell that no stage of the flow adds (``make test-cell-area``,
+a buffer placed by hand). ``make compare-builds`` writes each stage's database of two builds as
+DEF and compares them statement by statement, with the pins of a net as a set, and fails at the
+first stage that differs (``make test-compare-builds``, a placement with one cell moved by one
+site).
+
 The proofs of surviving mutants (``make prove-mutants``, ``tests/mutants/``) build each mutant
 from the RTL with a ``sed`` edit, join it and the original module in a miter and prove the miter
 with ABC's ``dprove`` from a common start of zeros, with every input and the reset free. An edit

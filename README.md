@@ -108,28 +108,21 @@ Open:
 
 ## Release
 
-Release 1.0 is tagged `v1.0` on commit cccdb38, whose README gives the figures of run r013
-(`make signoff NUM_CORES=12` from a clean checkout of commit ad99124). Its release run,
-`signoff run signoff/kokum_cp.toml --release` after the recorded run, gave **SIGNOFF FAIL** with
-29 checks passed and all 21 recorded figures repeated; it failed on one bar only, the
-signal-layer item `routing:top_layer` (57 nets on TopMetal2, each only at its bond pad), which is
-open on a row starting `tool:` and so fails a release, which allows nothing open. The release is
-therefore not signed off: it carries that one item, for which the command cannot judge a chip
-with bond pads and for which `check-signal-layers` stands in and passes. Record:
-`runs/r013_clean_signoff.rst`, section Release run.
-
-The same release run on run r014's checkout (`--release -j 8 --out build/signoff/release`, 44
-minutes after the recorded run) gave the same verdict: **SIGNOFF FAIL**, 29 passed, record 21 of
-21, failed only on `routing:top_layer`. No release was tagged on r014. Record:
-`runs/r014_clean_signoff.rst`, section Release run.
+Releases are listed, each with its commit, the run that built it and the verdicts of its two
+sign-off runs, in `doc/releases.rst` (Kokum-CP Releases); tags are not kept in the repository.
+Release 1.0 is commit cccdb38, built by run r013: its recorded run gave **SIGNOFF OPEN** and its
+release run **SIGNOFF FAIL** with 29 checks passed and all 21 recorded figures repeated, failed
+only on the signal-layer item, whose row starts `tool:` (open items fail a release). It is
+therefore not signed off. Release 1.1 is described under the table above.
 
 ## RTL freeze
 
-The RTL was frozen at commit ed9ecee. The core is 1,729 x 2,045 um at (535.68, 378.0) um, the
-outline that a core utilization of 53% gives (Kokum-CP Specification, section Die and core), and
-the die is 2,800 x 2,800 um (7.84 mm2); `flow/config.mk` now holds this outline whatever synthesis
-gives. Since the freeze the RTL has changed only for the reports and the review named in each
-commit:
+The RTL was frozen at commit ed9ecee. Release 1.0 had a core of 1,729 x 2,045 um at (535.68,
+378.0) um in a die of 2,800 um (7.84 mm2). Release 1.1 keeps the RTL and lays it out on a square
+core of 1,912.80 x 1,912.68 um at (377.76, 378.0) um in a die of 2,666 um (7.11 mm2), 53% of
+release 1.0's as-built cells and macros (Kokum-CP Specification, section Die and core);
+`flow/config.mk` holds this outline whatever synthesis gives. Since the freeze the RTL has
+changed only for the reports and the review named in each commit:
 
 | commit | change | called for by |
 |---|---|---|

@@ -311,8 +311,15 @@ while 1 {
   # net does not reach the buffer's pin.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
     -skip_buffer_removal -match_cell_footprint
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
-    -match_cell_footprint
+
+  # New buffers only where sizing leaves a miss. In run r017 sizing alone
+  # reached +0.239 ns on the estimate, and the buffering pass gained 0.01 ns
+  # there by a chain of 21 rebuffers on one policy-unit path, which read
+  # -0.397 ns once routed and extracted.
+  if {[sta::worst_slack -max -corner slow] < 0.0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+      -match_cell_footprint
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   report_worst_slack -max
   report_worst_slack -min

@@ -13,3 +13,5 @@ r011,2026-12-21,41c70ad (flow as 05a5dc5),sign-off,0.322,0,0.088,0,0,1729x2045,5
 r012,2026-12-21,91211ec,sign-off,0.323,0,0.087,0,0,1729x2045,54.8,72495,"macro-pin stage after the ECO (6 weak buffers sized for 16 macro inputs) then final report GDS sign-off and own checks on a copy of r011 build (not a clean-checkout run); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; command 55 min; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
 r013,2026-12-22,ad99124 (flow as 91211ec),sign-off,0.379,0,0.085,0,0,1729x2045,54.8,72496,"clean make signoff on 12 threads: 5 h 08 min (GDS 3 h 41 min; command 61 min; own checks 26 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.382 ns; every own check passes; macro-pin stage sized 6 buffers for 16 pins; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
 r014,2026-12-22,ddca9f9,sign-off,0.408,0,0.086,0,0,1729x2045,54.8,72488,"clean make signoff on 12 threads: 3 h 13 min (GDS 2 h 21 min; command 50 min with the layout and netlist checks beside it; 3 min of checks after it); ECO sizes macro-input buffers from 0.45 ns; SIGNOFF OPEN (28 passed; open only routing top_layer tool row); electrical 37 of 37; DRC and LVS clean; IR VDD 0.90% VSS 0.68%; clk_sys skew 0.375 ns; every own check passes; macro-pin stage sized 1 buffer for 2 pins at 0.453 ns; release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
+r015,2026-12-22,15e954e,detailed route (two builds); ECO and final (first build),,,,0,,1729x2045,54.8,72489,"release 1.0 rebuilt twice at 6 threads: stages to global route the same in both (DEF compared); detailed routes differ from the first iteration (20015 and 20053 violations; 22095 of 68926 nets wired differently); two more detailed routes with address randomization off gave the same database after two iterations; growth factor refitted to 1.29 (956637 um2 unbuffered at global placement); first build taken to 6_final at 3 threads for the cell area by class (1237305 um2)"
+r016,2026-12-22,31265ef and d26c64b,global route,0.183 (flow estimate),,0.081,0,,1913x1913,52.9 (judged at global placement),72548,"square core of release 1.1 at 8 threads; no overflow; wire 6193972 um; channel congestion as release 1.0 and the spine less crowded; pad bands beside R2/R3 more crowded; clock tree leaves on sg13g2_buf_4 tried on the same placement: tree buffers 113219 to 67723 um2 and global route +0.155 ns setup and +0.080 ns hold with no overflow"

@@ -93,8 +93,8 @@ NEW_CELLS = {
         (ANTENNA, DIODE, "antenna_repair"),
     ],
     "5_4_eco": [
-        (r"eco_clock_\d+_\d+_buffer", BUFFER, "eco_clock"),
-        (r"eco_macro_pin_\d+_\d+_buffer", BUFFER, "eco_macro"),
+        (r"eco_clock_\d+_\d+_buffer\d*", BUFFER, "eco_clock"),
+        (r"eco_macro_pin_\d+_\d+_buffer\d*", BUFFER, "eco_macro"),
         (ANTENNA, DIODE, "antenna_repair"),
         (r"hold\d+", DELAY, "hold_eco"),
         (REPAIR_BUFFER, BUFFER, "eco_repair"),

@@ -366,7 +366,8 @@ outline (cases O1 to O4).
      - The goal is 7,108,000 um\ :sup:`2`, a die of 2,666 um. The core stands at (377.76, 378.0)
        um, on the site grid in x and the row grid in y, 375.44 and 375.32 um from the die's east
        and north edges.
-     - goals check of run r017's sign-off (``die_area_um2``)
+     - goals check of the sign-off of runs r018 and r019 (``die_area_um2`` 7,107,556
+       um\ :sup:`2`, passed)
    * - A2
      - CI judges utilization at global placement from the placed cells times 1.18. On release 1.0
        that read 51.8% where the final database stood at 54.8%, and on the new core it would read
@@ -384,7 +385,9 @@ outline (cases O1 to O4).
      - medium
      - Setup and hold are met at every corner in every mode, and the margins are reported beside
        r014's, with any margin lost explained by its path.
-     - run r017's sign-off, worst paths in its record
+     - sign-off of runs r018 and r019, worst paths in their records: the five worst setup
+       endpoints are one policy-unit path at the spine, and setup at the slow corner lost 0.171
+       ns against r014 in run r018
    * - A4
      - Six port 0 pads and seven pair-port pads sit beside macro rows. In release 1.0 their routes
        had bands of 215 um on the west and east; in release 1.1 the band is 55 um, of which the
@@ -392,8 +395,9 @@ outline (cases O1 to O4).
      - medium
      - The pad nets' routes and the band's congestion are checked at global route, before
        detailed routing.
-     - ``make congestion`` on run r016's global route (pad bands beside R1, R2 and R3, R4), run
-       r017's detailed route
+     - ``make congestion`` on run r016's global route (pad bands beside R1, R2 and R3, R4);
+       detailed routes of runs r017 and r019 with no violation left, and DRC of runs r018 and
+       r019
    * - O1
      - Port 0's sorting queue and receiver spill into the empty west end of the scoring channel
        (1,514 of ``u_reorder0``'s 4,861 cells at global placement of run r016, 1,508 in release
@@ -407,16 +411,18 @@ outline (cases O1 to O4).
        out of a region. Holding every window-channel unit there would also move the scoring
        array, 10,131 of whose 11,900 cells global placement puts in the window channel in both
        releases, into the scoring channel, a placement change that needs a trial of its own.
-     - run r016's global route (no overflow); run r017's detailed route and DRC
+     - run r016's global route (no overflow); detailed routes of runs r017 and r019 and DRC of
+       runs r018 and r019
    * - O2
      - ``clk_sys`` sinks go to the nearest branch buffer. On the wider core, 225 of port 1's FIFO
        flops fall to the west branch (84 in release 1.0), which grows to 750 sinks, and at the
        clock tree ``clk_sys`` reads 2.726 to 3.172 ns against 2.466 to 2.883 ns on release 1.0
        rebuilt, 0.33 ns less margin to the 3.5 ns limit.
-     - low
-     - Not fixed in release 1.1: the insertion and skew stay within their limits. Assigning the
-       sinks by port would restore the margin.
-     - ``check-clk-sys`` on run r017
+     - low, as reviewed
+     - Not fixed. On the routed chip the skew exceeds its limit: 0.749 ns in run r018, set by port
+       0's ``rx_data_sampled[3]``, which samples its pad beside the scoring channel and gets its
+       clock from the west branch around R2 and R3. Listed as pending.
+     - ``check-clk-sys`` on runs r018 and r019 (failed)
    * - O3
      - The congestion report fell back silently to the die edge when it found no pad cells and
        to the core width when it found no spine, and its pad-band rows cover a 57.76 um band in

@@ -505,12 +505,16 @@ abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/
 its own, and its five signal pads draw on the ring.
 
 The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
-policy. At this load the chip draws 145.5 mW (runs r011, r013 and r014, sign-off's ``power`` check). Of this,
+policy. At this load the chip draws 121.4 mW in release 1.1 (run r019, sign-off's ``power`` check; 145.5 mW
+in release 1.0, runs r011 to r014, before the clock tree's leaves were made smaller). The release
+1.0 figures that follow in this paragraph are run r014's. Of this,
 about 25 mW is the pad cells' own power and 120.6 mW is the core load on ``VDD``, about 100 mA at
 1.2 V, or some 20 mA for each of its five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
 Liberty power, so these figures are estimates.
 
-Sign-off's ``ir`` check of run r014 found the static drops below on the final grid, with each
+Run r019's ``ir`` check found 8.01 mV (0.67%) on ``VDD`` and 5.62 mV (0.47%) on ``VSS`` at the
+virus load, 10.01 and 7.03 mV at 1.25 times. Sign-off's ``ir`` check of run r014 found the static
+drops below on the final grid, with each
 rail fed at its five pads and the pads' own current left out. The specification allows 2% per
 rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
 itself. Static drop is linear in the load current, so the column at 1.25 times the power is the
@@ -567,7 +571,9 @@ that their own budgets allow. In scan both clocks come from the tester in phase 
 
 ``clk_sys`` reaches its registers through a trunk up the spine and three branches.
 ``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
-sign-off's extraction. On the final database of run r014 it found 2.230 to 2.605 ns over 1,064
+sign-off's extraction. On the final database of run r019 (release 1.1) it found 2.427 to 3.178
+ns and a skew of 0.751 ns, which misses the 0.6 ns limit (see Open items). On the final database
+of run r014 it found 2.230 to 2.605 ns over 1,064
 register clock pins, lock-up latches included, which meets the specification's 3.5 ns, and a
 skew of 0.375 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
 lock-up latches at 2.580 to 2.605 ns (run r013: 2.225 to 2.607 ns, 0.382 ns).
@@ -806,19 +812,22 @@ sign-off folder of run r014 in 152 s.
 Open items
 ==========
 
-The design is not signed off. Run r014 rebuilt the chip with ``make signoff NUM_CORES=12`` from a
-clean checkout of commit ddca9f9 in 3 h 13 min: sign-off passed setup, hold, slew, capacitance, fanout, clocks,
-DRC, LVS, IR drop and every functional check (SIGNOFF OPEN, 28 checks passed). What it leaves
-open:
+The design is not signed off. Run r019 built release 1.1's square core with ``make signoff
+NUM_CORES=10`` from a clean checkout of commit 7837ae1 in 1 h 38 min: sign-off passed setup,
+hold, slew, capacitance, fanout, clocks, DRC, LVS, IR drop and every functional check (SIGNOFF
+OPEN, 28 checks passed). What it leaves open:
 
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
-  clock shape above Metal5 elsewhere. The release run fails on this item alone.
-* Six macro inputs reach 0.463 to 0.486 ns of slew on the flow's extraction against the macros'
-  limit of 0.595 ns; sign-off passes them. They are driven straight by flip-flops.
+  clock shape above Metal5 elsewhere. A release run fails on this item.
+* The ``clk_sys`` skew from its pad is 0.751 ns against the specification's 0.6 ns (insertion
+  2.427 to 3.178 ns, within 3.5 ns). One register sets it: port 0's ``rx_data_sampled[3]``, at
+  3.178 ns, 0.36 ns after every other ``clk_sys`` register. Without it the spread is 2.427 to
+  2.814 ns. The board's budget for port 0 must allow for it until it is fixed.
+* Macro inputs of 0.45 to 0.5 ns of slew on the flow's extraction, against the macros' limit of
+  0.595 ns, are driven straight by flip-flops; sign-off passes them.
 
-The own checks passed on the final database of run r014: the four-state reset simulation, scan
-shift and capture, netlist MBIST, ``clk_sys`` insertion and skew (2.230 to 2.605 ns, 0.375 ns),
-utilization (54.8%), the window-close loop, the MBIST local drop and the signal layers. Every
-check failed on its bad input (``make test-checks``, run r014).
+The other own checks passed on the final database of run r019: the four-state reset simulation,
+scan shift and capture, netlist MBIST, utilization (51.9%), the window-close loop, the MBIST local
+drop and the signal layers. Release 1.0's figures are in the records of runs r013 and r014.

@@ -924,6 +924,13 @@ spare.
      - 54.8% (72,488 placed cells of 1,237,276 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
        over 3,535,689 um\ :sup:`2`)
      - measured, run r014 (check-utilization; run r013: 72,496 cells of 1,237,248 um\ :sup:`2`)
+   * - die and core of release 1.1
+     - 2,666 x 2,666 um; 1,912.80 x 1,912.68 um at (377.76, 378.0)
+     - derived, runs r016 to r019
+   * - utilization of release 1.1's final database
+     - 51.9% (72,816 placed cells of 1,196,834 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+       over 3,658,574 um\ :sup:`2`)
+     - measured, run r019 (check-utilization)
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.

@@ -8,46 +8,58 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![routed chip, run r014](runs/routing_r014.png)
+![placement by unit, run r019](runs/placement_r019.png)
 
-The design is **not signed off**, and only the command's own limit stands in the way: run r014,
-`make signoff NUM_CORES=12` from a clean checkout of commit ddca9f9, gave **SIGNOFF OPEN** with 28
+Release 1.1 lays the chip out on a square core of 1,912.80 x 1,912.68 um in a die of 2,666 um
+(7.11 mm2, 9.3% less than release 1.0's 7.84 mm2). The design is **not signed off**. Run r019,
+`make signoff NUM_CORES=10` from a clean checkout of commit 7837ae1, gave **SIGNOFF OPEN** with 28
 checks passed and open only the signal-layer limit, a row starting `tool:` because the command
-counts the bond pads, which the kit draws on TopMetal2, and so cannot judge a chip with bond pads
-on this item; the project's own check `check-signal-layers` stands in for it and passes. Every one
-of the project's own checks passes on r014's final database. `make signoff` took 3 h 13 min on
-twelve threads of this machine, under the 5-hour aim. The release run fails on the tool row
-alone (see Release).
+counts the bond pads, which the kit draws on TopMetal2; `check-signal-layers` stands in for it
+and passes. One of the project's own checks fails: the `clk_sys` skew from its pad is 0.751 ns
+against 0.6 ns (`check-clk-sys`, listed in `tb/pending`), set by one port 0 sampling register
+whose pad stands beside the scoring channel. `make signoff` took 1 h 38 min. Records:
+`runs/r019_clean_signoff.rst`, with the runs before it (r015 to r018) that led there.
 
-| target (specification) | limit | run r007 (first sign-off) | run r014 (clean checkout, commit ddca9f9) |
+| target (specification) | limit | run r014 (release 1.0 outline) | run r019 (release 1.1, clean checkout of 7837ae1) |
 |---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
 | singles lost under the virus load | 0 | 0 | 0 |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9 (worst seen) | 9; 12 derived worst case |
-| RTL coverage and mutants | the specification's bars | passed coverage, mutants 25 of 30 | passed (coverage 3 of 3); mutants 26 of 30 (86.7%), control 18 of 20 |
-| setup, func and mbist, slow corner | met | -1.720 ns, 137 endpoints (TNS -88.2 ns) | +0.408 ns, TNS 0 |
-| setup and recovery, shift and capture, slow corner | met | setup -0.083 ns, recovery -0.281 ns | +2.265 ns |
-| hold, every mode, fast corner | met | -0.023 ns, 2 endpoints | +0.086 ns |
-| slew, capacitance and fanout limits | met | 47 pins over in slew, 10 in capacitance | passed (electrical 37 of 37) |
-| clock slew at register pins, typical corner | at most 150 ps | 204.5 ps, 2 of 8,678 pins | passed (clocks 26 of 26) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.429 to 3.058 ns / 0.628 ns | 2.230 to 2.605 ns / 0.375 ns (check-clk-sys) |
-| core utilization | 53% +- 3 | 55.2% | 54.8% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 15.3 mV (1.27%), VSS 9.2 mV (0.76%) | VDD 10.86 mV (0.90%), VSS 8.14 mV (0.68%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 19.1 mV (1.59%), scaled | VDD 13.57 mV (1.13%), VSS 10.17 mV (0.85%), scaled |
-| scan shift and capture on the final netlist | every chain passes | shift passed | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) |
-| MBIST of every macro on the final netlist | done, no fail bit | done, no fail bit | MBIST PASS; a stuck read bit of ring bank 2 is reported |
-| DRC | clean | 47 (metal density 45, NW.b1 2) | clean (drc 3 of 3; the kit's 835 Pad.fR markers where each bond pad meets its I/O cell are noted, not counted) |
-| LVS | clean | clean | clean (lvs 25 of 25) |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case |
+| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) |
+| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.239 ns, TNS 0 (typical +2.710, fast +4.122) |
+| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.163 ns |
+| hold, every mode, fast corner | met | +0.086 ns | +0.068 ns (slow +0.225, typical +0.143) |
+| slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) |
+| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.427 to 3.178 ns / **0.751 ns, fails** (check-clk-sys, pending) |
+| core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 8.01 mV (0.67%), VSS 5.62 mV (0.47%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 10.01 mV (0.83%), VSS 7.03 mV (0.59%), scaled |
+| power at the virus load (estimate) | | 145.5 mW | 121.4 mW |
+| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) |
+| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS |
+| DRC | clean | clean (3 of 3) | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) |
+| LVS | clean | clean (25 of 25) | clean (25 of 25) |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
-| signal layers | Metal1 to Metal5 | 57 shapes above Metal5, all at bond pads | the same 57 bond pads (row starting `tool:`); check-signal-layers passes |
-| die area | at most 7,840,000 um2 | 7,840,000 um2 | 7,840,000 um2 (goals) |
-| `make signoff` from a clean checkout | under 5 hours | 6 h 14 min on twelve threads | 3 h 13 min on twelve threads of a 2.0 GHz machine (GDS at 2 h 21 min, command 50 min with the layout and netlist checks beside it, 3 min of checks after it); run r013 took 5 h 08 min |
+| signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes |
+| die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) |
+| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 38 min (10 threads, shared for 40 min with run r018) |
 
-The power figures rest in part on the SRAMs' typical-only power model and are estimates. The run
-record is `runs/r014_clean_signoff.rst`; `runs/runs.csv` lists every run. The record of run r013
-(the clean run before, 5 h 08 min) holds the IR maps of the first and final grid and the release
-run of v1.0; the records of runs r011 and r012 tell how the last electrical
-miss was closed.
+The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
+`runs/runs.csv` lists every run. Setup at the slow corner lost 0.169 ns against release 1.0, all
+on one policy-unit path at the wider spine (run r019 record). The standard cells are 40,470 um2
+(3.3%) smaller than release 1.0's, almost all of it in the clock tree's leaves.
+
+A rebuild does not repeat every figure. A new user's `make signoff NUM_CORES=12` of release 1.0's
+commit 15e954e, against run r014 at the same thread count, moved setup from +0.408 to +0.356 ns,
+hold from 0.0857 to 0.0866 ns, the standard cells from 1,237,280 to 1,237,430 um2, the wire from
+4,793,760 to 4,794,360 um, the power from 145.48 to 145.46 mW, `clk_sys` from 2.230-2.605 ns
+(0.375) to 2.247-2.629 ns (0.381) and the window-close loop from +3.160 to +3.156 ns; synthesis
+and IR repeated. Two builds at one thread count give the same database through the global route,
+and detailed routing is the first stage that differs, because its result follows the addresses
+of its objects (run r015). The flow's stages now run with address-space randomization off, with
+which two detailed routes from one global route gave the same database; a whole build has not
+been repeated so.
 
 ## What is closed and what is open
 
@@ -56,55 +68,67 @@ Closed since run r007, each by a fix at its cause:
 * RTL: the host map access and the MBIST bus are registered beside the macro rows, the three
   registers that r007 listed as retimed are removed, the unreachable ``join_last`` path is removed
   after an assertion showed that it never fired, and the window former takes a single only into
-  an empty arrival stage (design review case T2). Sign-off's rtl check passes without a retimed
-  listing (r009 to r014).
+  an empty arrival stage (design review case T2).
 * Timing: wire parasitics fitted to sign-off's extraction, repair margins at every stage, an ECO
   on the routed database that sizes weak drivers of long routed nets and of macro inputs and
   repairs on a fresh extraction, and a stage after it that sizes the weak buffers before macro
-  inputs still slow. Setup, hold, slew, capacitance and fanout are met in every mode at every
-  corner (r012, and r013 and r014 from a clean checkout).
+  inputs still slow. Since commit 7837ae1 the ECO inserts new buffers for setup only where sizing
+  leaves a miss, because in run r017 its buffering pass strung 21 rebuffers in series on one path
+  and took setup from +0.008 to -0.397 ns.
 * Clocks: clock gates and macro-pin registers placed by script, lock-up latches beside their
-  launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, and slew-buffer
-  chains that end late on `clk_sys` fed higher in the tree. Sign-off's clocks check passes and the
-  `clk_sys` skew is 0.375 ns (r014).
-* Utilization: tied reset pins share one tie cell among up to eight nearby pins (8,376 tie cells
-  to 2,107), which brought the core from 56.2% (r010) to 54.8% (r011, r013 and r014).
-* Floorplan and DRC: the frozen outline, a 2.5 um well gap between rows R2 and R3, hard keep-outs
-  on every macro edge, fill over the whole die inside the seal ring.
-* Power grid: a wider ring, wider TopMetal2 straps and no Metal5 over the scoring channel. At the
-  virus load the worst drop fell from 14.6 to 10.9 mV on VDD and from 10.4 to 8.1 mV on VSS
-  against the first grid on the same cells (sign-off's IR check, r011 and r013).
-* `make signoff` time: the own checks of the layout and netlist run beside the sign-off command,
-  and the ECO sizes the weak buffers before slow macro inputs from the macro-pin stage's
-  threshold, so the stage has little left to route (commit ddca9f9). From a clean checkout it
-  took 3 h 13 min (r014) against 5 h 08 min (r013), 5 h 19 min (r011) and 6 h 14 min (r007).
-* Verification: an MBIST fault run and a host-map collision phase in the bench, the lone-burst
-  bound stated as a requirement on the concentrators, mutant proofs, the scan check with a capture
-  cycle and the MBIST check reading its fail bit through the configuration port.
+  launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, slew-buffer
+  chains that end late on `clk_sys` fed higher in the tree, and `sg13g2_buf_4` leaf buffers in
+  place of the `sg13g2_buf_16` that the tree builder took for every buffer (45,500 um2 less at the
+  tree, run r016).
+* Utilization and outline: tied reset pins share one tie cell among up to eight nearby pins; the
+  square core of release 1.1 at 53% of release 1.0's as-built area, in a die of 2,666 um (7.11
+  mm2, 9.3% smaller); CI's growth factor refitted to 1.29 on release 1.0's placement.
+* Floorplan and DRC: a 2.5 um well gap between rows R2 and R3, hard keep-outs on every macro
+  edge, fill over the whole die inside the seal ring, and a spine of 343.84 um that takes the
+  added width, where release 1.0's global route was most crowded.
+* Power grid: a wider ring, wider TopMetal2 straps and no Metal5 over the scoring channel.
+* Repeatability: every stage up to the global route gives the same database in two builds at one
+  thread count; detailed routing did not, because its result follows the addresses of its
+  objects. The flow's stages now run with address-space randomization off, with which two
+  detailed routes from one global route gave the same database (run r015).
+* Antenna loops of detailed routing and of the ECO check the route after their third repair too.
+* Verification: an MBIST fault run and a host-map collision phase in the bench, mutant proofs,
+  the scan check with a capture cycle and the MBIST check reading its fail bit through the
+  configuration port; reports of cell area by class and of two builds compared stage by stage,
+  and layout pictures by unit and by layer, each seen to fail on a bad input.
 
 Open:
 
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
-  `tool:` in `signoff/pending`); the own check `check-signal-layers` stands in and passes (r014).
-  It was tried again with signoff 1.6d on r012's database on 2026-12-21 and in the whole sign-off
-  of runs r013 and r014, with the same finding.
-* The release: `signoff run --release` fails on the signal-layer row alone (open items fail a
-  release); see Release.
-* The ECO repairs once: a second round of repair stops with EST-0104 (inconsistent parasitics
-  state), also in a session of its own, whose cause was not found; the macro-pin stage covers the
-  case that a second round was needed for.
-* Six macro inputs at 0.463 to 0.486 ns of slew on the flow's extraction (limit 0.595 ns) are
-  driven straight by flip-flops, which neither the ECO nor the macro-pin stage sizes (r014; r013
-  had five).
-* The ECO's antenna loop would route a third repair without checking it again (r011: rounds of 5,
-  1 and 1 nets); r013 and r014 reached 0 nets within the checked rounds, and sign-off's antenna
-  check passed in every run. The macro-pin stage checks after each route.
-* Detailed routing did not repeat itself: from the same global route at the same twelve threads,
-  r013 and r014 differ after the first iteration (20,117 and 20,012 violations), although the
-  global route before it gave r013's wire length to the unit.
-* The stages that r014 left unchanged ran 25 to 40% faster than in r013 on the same machine and
-  thread count, and why was not found; had they taken r013's time, r014 would have taken about
-  4 h 25 min.
+  `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release allows no
+  open item, so every release run fails on this row.
+* The `clk_sys` skew from its pad: 0.751 ns against 0.6 ns in run r019 (0.749 ns in run r018),
+  set by port 0's `rx_data_sampled[3]`, which samples its pad beside the scoring channel's west
+  end and gets its clock from the west branch around rows R2 and R3, 0.36 ns after every other
+  `clk_sys` register. The tree's late-chain step (`CLK_SYS_LATE_LIMIT`, 0.2 ns) left it, since
+  the tree's estimate put it 0.17 ns after the median; at 0.1 ns a trial moved its chain one level
+  up at the clock tree, not yet routed. Listed in `tb/pending`; release 1.1 carries it.
+* Release 1.1's release run fails on the signal-layer row at least, as release 1.0's did (see
+  Release).
+* The ECO repairs once. A second round stops with EST-0104 because the parasitics estimator, once
+  started, stops at the first repair command after any sizing or diode move made outside a
+  repair command, whatever the round; a round that starts with an insertion passes. Moving the
+  ECO's own sizing and diode moves ahead of its reading of the extraction was tried in a session
+  on release 1.0's databases and got past that point, but has not been through routing, so
+  `ECO_ROUNDS` stays 1.
+* Macro inputs of 0.45 to 0.5 ns of slew driven straight by flip-flops (limit 0.595 ns), which
+  neither the ECO nor the macro-pin stage sizes: the calibration table's `A_ADDR[6:7]` behind the
+  smallest scan flop, whose twin `sg13g2_sdfrbpq_2` brings them to 0.27 ns in a what-if, and lane
+  1's map `A_DIN[32+i]`, because each `host_data_q` bit drives two map pins 430 um apart and
+  placement repair buffered only one side. Neither fix has been through the flow.
+* Port 0's sorting queue and receiver spill into the west end of the scoring channel, and 48 of
+  their nets pass R2 and R3 through the 57.76 um west pad band rather than the spine (design
+  review case O1). A placement region for them stops global placement; holding every
+  window-channel unit would also move the scoring array, which needs a trial.
+* `clk_sys` sinks go to the nearest branch buffer, and on the wider core the west branch takes
+  225 of port 1's FIFO flops, which costs about 0.3 ns of insertion margin (design review case
+  O2).
+* A whole build has not yet been repeated with randomization off.
 
 ## Release
 
@@ -113,7 +137,8 @@ sign-off runs, in `doc/releases.rst` (Kokum-CP Releases); tags are not kept in t
 Release 1.0 is commit cccdb38, built by run r013: its recorded run gave **SIGNOFF OPEN** and its
 release run **SIGNOFF FAIL** with 29 checks passed and all 21 recorded figures repeated, failed
 only on the signal-layer item, whose row starts `tool:` (open items fail a release). It is
-therefore not signed off. Release 1.1 is described under the table above.
+therefore not signed off. Release 1.1 is run r019 and its release run (Kokum-CP Releases, and the record of run r019,
+section Release run).
 
 ## RTL freeze
 
@@ -143,7 +168,7 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r014 (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r019 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -185,13 +210,13 @@ the ECO sizing the buffers before slow macro inputs (commit ddca9f9), it took 3 
 same twelve threads and machine: 2 h 21 min to the GDS (detailed routing 42 min, the ECO 34 min,
 the macro-pin stage 11.5 min), the command 50 min and 3 minutes of checks after it, with a peak of
 16 GB. Stages that r014 did not change also ran faster than in r013, for a reason not found (run
-r014 record, section Stages). For a release, add the
+r014 record, section Stages). In run r019, on the square core and ten threads of this machine, it took 1 h 38 min: 1 h 11 min
+to the GDS (detailed routing 23 min, the ECO 14 min) and 27 min for the command and the checks.
+For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
-`build/` may be a link to a folder outside the checkout. Runs repeat exactly at a fixed thread
-count on one machine up to detailed routing, which gave a slightly different routed database
-in runs r013 and r014 from the same global route; two machines of the same kind differed too
-(run r011 record).
+`build/` may be a link to a folder outside the checkout. The stages up to the global route repeat exactly; detailed routing repeated only once the flow
+ran with address-space randomization off (run r015), which the Makefile now does.
 
     make views
     make first-grid-ir ir-maps
@@ -212,6 +237,7 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were last built from run r014's final database and sign-off folder (`make views
-NUM_CORES=3`, 152 s: GDS 193.6 MB, LEF 23 kB, Liberty 40 kB a corner, netlists 16.2 and 18.4 MB,
-SPEF 80.6 MB a corner, SDC 3.1 to 3.3 kB a mode); they are build outputs and are not committed.
+The views were last built from run r019's final database and recorded sign-off folder (`make views
+NUM_CORES=3 VIEWS_PARASITICS=build/signoff/recorded/parasitics`: GDS 188.3 MB, LEF 22 kB, Liberty
+40 kB a corner, netlists 16.2 and 18.4 MB, SPEF 80.6 MB a corner, SDC 3.1 to 3.3 kB a mode);
+they are build outputs and are not committed.

@@ -28,7 +28,8 @@ built it, and the verdicts of both sign-off runs.
      - r019
      - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; own check
        ``check-clk-sys`` fails (skew 0.751 ns against 0.6 ns)
-     - RELEASE_VERDICT
+     - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
+       ``routing:top_layer``
      - core 1,912.80 x 1,912.68 um, die 2,666 um (7,107,556 um\ :sup:`2`)
 
 Release 1.0 is not signed off. Its only open item is the signal-layer limit, which the sign-off

@@ -333,3 +333,20 @@ leaves and were left.
 Release run
 -----------
 
+After the recorded run, the recorded sign-off folder was kept as ``build/signoff/recorded`` and
+``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`` ran on the same build and checkout, from
+19:27:01 to 19:52:56 (26 minutes), with the views, a CI run and the layout pictures beside it:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 1359 s
+   PASS  lvs          25 of 25 items passed, 1459 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL kokum_cp (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+The verdict of release 1.0's release run: every check passes and every recorded figure repeats,
+and the release fails on the signal-layer item alone, whose row starts ``tool:`` (a release
+allows nothing open). The own checks after it failed as in the recorded run (``check-clk-sys``
+and the scan bad-input case of r019's commit). Release 1.1 is therefore not signed off.

@@ -17,4 +17,4 @@ r015,2026-12-22,15e954e,detailed route (two builds); ECO and final (first build)
 r016,2026-12-22,31265ef and d26c64b,global route,0.183 (flow estimate),,0.081,0,,1913x1913,52.9 (judged at global placement),72548,"square core of release 1.1 at 8 threads; no overflow; wire 6193972 um; channel congestion as release 1.0 and the spine less crowded; pad bands beside R2/R3 more crowded; clock tree leaves on sg13g2_buf_4 tried on the same placement: tree buffers 113219 to 67723 um2 and global route +0.155 ns setup and +0.080 ns hold with no overflow"
 r017,2026-12-22,24752a1,ECO (sign-off stopped),-0.397 (ECO extraction),-1.96,0.036,0,,1913x1913,,,"clean make signoff of the square core at 12 threads; routed database met setup (+0.008 ns) and the ECO's buffering pass strung 21 rebuffers on one policy-unit path (-0.397 ns); stopped at the start of sign-off"
 r018,2026-12-22,7837ae1 (on r017's build from detailed route),sign-off,0.237,0,0.060,0,0,1913x1913,51.9,72830,"ECO with the buffering pass only where sizing leaves a miss, on a copy of r017's build (not a clean checkout); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); check-clk-sys fails (skew 0.749 ns); scan bad-input case passed by check-scan (case fixed in 3a2d922)"
-r019,2026-12-22,7837ae1,sign-off,0.239,0,0.068,0,0,1913x1913,51.9,72816,"clean make signoff of release 1.1 at 10 threads: 1 h 38 min (GDS 1 h 11 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); DRC and LVS clean; IR VDD 0.67% VSS 0.47%; power 121.4 mW; check-clk-sys fails (skew 0.751 ns); cell area 1196834 um2 (release 1.0 rebuilt 1237305)"
+r019,2026-12-22,7837ae1,sign-off,0.239,0,0.068,0,0,1913x1913,51.9,72816,"clean make signoff of release 1.1 at 10 threads: 1 h 38 min (GDS 1 h 11 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); DRC and LVS clean; IR VDD 0.67% VSS 0.47%; power 121.4 mW; check-clk-sys fails (skew 0.751 ns); cell area 1196834 um2 (release 1.0 rebuilt 1237305); release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"

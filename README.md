@@ -108,8 +108,9 @@ Open:
   `clk_sys` register. The tree's late-chain step (`CLK_SYS_LATE_LIMIT`, 0.2 ns) left it, since
   the tree's estimate put it 0.17 ns after the median; at 0.1 ns a trial moved its chain one level
   up at the clock tree, not yet routed. Listed in `tb/pending`; release 1.1 carries it.
-* Release 1.1's release run fails on the signal-layer row at least, as release 1.0's did (see
-  Release).
+* Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r019) gives
+  SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
+  signal-layer row, as release 1.0's did.
 * The ECO repairs once. A second round stops with EST-0104 because the parasitics estimator, once
   started, stops at the first repair command after any sizing or diode move made outside a
   repair command, whatever the round; a round that starts with an insertion passes. Moving the
@@ -137,8 +138,10 @@ sign-off runs, in `doc/releases.rst` (Kokum-CP Releases); tags are not kept in t
 Release 1.0 is commit cccdb38, built by run r013: its recorded run gave **SIGNOFF OPEN** and its
 release run **SIGNOFF FAIL** with 29 checks passed and all 21 recorded figures repeated, failed
 only on the signal-layer item, whose row starts `tool:` (open items fail a release). It is
-therefore not signed off. Release 1.1 is run r019 and its release run (Kokum-CP Releases, and the record of run r019,
-section Release run).
+therefore not signed off. Release 1.1 is commit 7837ae1, built by run r019: its recorded run gave **SIGNOFF OPEN** (28
+passed, open only the tool row, with `check-clk-sys` failing among the own checks) and its
+release run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated, failed only on
+the signal-layer item (record of run r019, section Release run).
 
 ## RTL freeze
 

@@ -4,7 +4,7 @@ r016: the square core of release 1.1, judged at placement and global route
 
 Release 1.1 moves the chip to a square core of 1,912.80 x 1,912.68 um at (377.76, 378.0) in a
 die of 2,666 um (commit 31265ef; Kokum-CP Specification, sections Die and core and Floorplan).
-Run r016 took the new outline through global route in ``/work/main`` at eight threads, with
+Run r016 took the new outline through global route in a checkout of its own at eight threads, with
 release 1.0's outline rebuilt beside it (run r015) for comparison, and then tried the clock tree
 with named leaf buffers on the same placement (commit d26c64b). No detailed route was run: the
 clean run r017 follows from it.

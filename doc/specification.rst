@@ -1598,6 +1598,16 @@ tree builder clusters it with that flop. The registers that load a macro output,
 inputs of a single macro row, are placed at the mean of those pins just outside the halo at the
 same step. Both moves follow the stitching of the scan chains, whose order they leave as it was.
 
+On the square die the four lowest port 0 data pads (``rx0_data[0]`` to ``rx0_data[3]``) lie
+beside the scoring channel, and global placement puts their sampling flops under R2. Their clock
+can reach them only round the middle rows through the spine, because the SRAMs leave Metal5 alone
+across them and it runs east to west. In run r019 the slew chain to ``rx_data_sampled[3]`` had
+1,832 um of wire between two buffers 374 um apart and arrived 0.36 ns after every other ``clk_sys``
+register, a skew of 0.751 ns. At the same step, every ``clk_sys`` flop under a macro of the middle
+rows is therefore moved straight north to 44 um above the top of the rows, into the west end of
+the window channel with the rest of the port, and its lock-up latch follows it. Its data net
+takes the west pad band past R2 and R3, as its output did before.
+
 In ``test_mode`` the four reset synchronizers pass ``rst_n`` to every reset pin (see Resets), and
 the path from ``rst_n`` is bounded to one ``clk_core`` period (7.142 ns) in every mode. After the
 clock trees each synchronizer output gets a buffered tree in place of the buffers that placement

@@ -115,6 +115,75 @@ dict for {name points} $targets {
 }
 utl::info FLW 932 "$placed registers placed at their macro pins, $spread left with pins in more than one row"
 
+# clk_sys registers under the middle rows
+# Port 0's lowest data pads lie beside the scoring channel, and global
+# placement pulls their sampling flops under R2. Their clock then comes from
+# the west branch round the middle rows through the spine, since the SRAMs
+# leave only Metal5 across them (run r019: 1,832 um of wire between two slew
+# buffers 374 um apart, 0.36 ns after every other clk_sys register). Each
+# such flop goes straight north, clear of the halo of the rows above, to the
+# west end of the window channel with the rest of the port.
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box getDX] > [$box getDY]} {
+    lappend rows [$box yMin]
+  }
+}
+set rows [lsort -unique -integer $rows]
+set south_row [lindex $rows 0]
+set north_row [lindex $rows end]
+set macros {}
+set middle {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box getDX] > [$box getDY] && [$box yMin] != $south_row && [$box yMin] != $north_row} {
+    lappend middle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set clear [expr {round(($::env(MACRO_HALO) + 4) * $dbu)}]
+set lifted 0
+foreach iterm [[[[$block findInst pad_clk_sys] findITerm p2c] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target ""
+  foreach macro $middle {
+    lassign $macro left bottom right top
+    if {$x >= $left && $x <= $right && $y < $bottom && ($target eq "" || $top + $clear < $target)} {
+      set target [expr {$top + $clear}]
+    }
+  }
+  if {$target eq ""} {
+    continue
+  }
+  set climbed 1
+  while {$climbed} {
+    set climbed 0
+    foreach macro $macros {
+      lassign $macro left bottom right top
+      if {$x >= $left - $clear && $x <= $right + $clear && $target >= $bottom - $clear && $target < $top + $clear} {
+        set target [expr {$top + $clear}]
+        set climbed 1
+      }
+    }
+  }
+  utl::info FLW 935 [format "%s moved north from %.1f to %.1f um" [$inst getName] \
+    [expr {$y / double($dbu)}] [expr {$target / double($dbu)}]]
+  place_centred $inst $x $target
+  incr lifted
+}
+utl::info FLW 936 "$lifted clk_sys registers moved from under the middle rows"
+
 # lock-up latches beside their launching flop
 # A latch that takes D from a flop and opens on that flop's clock is one
 # clock tree sink among that flop's neighbours, rather than a lone sink

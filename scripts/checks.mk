@@ -38,7 +38,8 @@ PARASITICS = CHECK_SPEF="$(SIGNOFF_SPEF)" CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_pa
 
 .PHONY: check-reset4state check-scan check-mbist-netlist check-clk-sys check-utilization \
   check-close-loop first-grid-ir ir-maps check-signal-layers check-mbist-drop test-checks \
-  test-checks-layout test-checks-parasitics cell-area test-cell-area compare-builds test-compare-builds
+  test-checks-layout test-checks-parasitics cell-area test-cell-area compare-builds test-compare-builds \
+  check-antenna-strict test-antenna-strict
 
 # four-state reset simulation of the RTL
 RESET4STATE_RTL ?= $(sort $(wildcard rtl/*.v))
@@ -199,6 +200,32 @@ check-mbist-drop:
 	  MBIST_DROP_NETS="VDD VSS" $(CHECK_OPENROAD) scripts/mbist_drop.tcl | tee $(MBIST_DROP_WORK)/run.log
 	@grep -q "^MBIST DROP PASS" $(MBIST_DROP_WORK)/run.log
 
+# metal antennas without credit for diodes joined only above
+# The kit's antenna deck counts a diode as protection even where only a
+# higher metal joins it to the gate, so it passes most nets that cross a
+# macro edge, and the sign-off command's antenna check reads the routed
+# wires, not the GDS. This check runs the kit's deck, with that credit
+# taken out in a copy written at run time into the work folder, on the
+# final GDS. A cumulative ratio up to 220 against the rule's 200 may stand
+# (the sign-off command's help, section closing, ihp-sg13g2). The deck runs
+# on one core, about 41 minutes on the final GDS of run r019.
+ANTENNA_GDS ?= $(FLOW_RESULTS)/6_final.gds
+ANTENNA_WORK ?= $(CHECK_DIR)/antenna
+ANTENNA_REPORT ?= $(ANTENNA_WORK)/antenna.lyrdb
+ANTENNA_RATIO_LIMIT ?= 220
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+$(ANTENNA_WORK)/antenna.lyrdb: $(ANTENNA_GDS)
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(@D)/antenna_no_diode.drc
+	@grep -q '"d" => diode' $(@D)/antenna_no_diode.drc || { echo "ANTENNA FAIL: the kit's deck no longer takes the edit"; exit 1; }
+	klayout -b -r $(@D)/antenna_no_diode.drc -rd input=$< -rd topcell=kokum_cp -rd report=$@.new > $(@D)/run.log 2>&1 \
+	  || { tail -5 $(@D)/run.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+check-antenna-strict: $(ANTENNA_REPORT)
+	python3 scripts/antenna_report.py --report $(ANTENNA_REPORT) --limit $(ANTENNA_RATIO_LIMIT)
+
 # every check must fail on its bad input, and for the expected reason
 CASES = $(CHECK_DIR)/cases
 
@@ -288,6 +315,13 @@ test-cell-area: $(CASES)/cell_area_spare_buffer.odb
 	  CELL_AREA_ODB=$(CASES)/cell_area_spare_buffer.odb CELL_AREA_STAGE=$(CELL_AREA_STAGE) \
 	  CELL_AREA_OUT=$(CASES)/cell_area.csv,CELL AREA FAIL: spare_buffer_0)
 	@echo "the area report failed on its bad input"
+
+# the antenna check must reject a gate above the ratio that may stand
+test-antenna-strict:
+	@mkdir -p $(CASES)
+	$(call expect_failure,check-antenna-strict,a marker database with a gate at a ratio of 230,\
+	  ANTENNA_REPORT=tests/cases/antenna_ratio_230.lyrdb,ANTENNA FAIL: 1 gates above a cumulative ratio of 220)
+	@echo "the antenna check failed on its bad input"
 
 # two builds of one commit, stage by stage
 # Each stage's database is written as DEF on both sides and compared by

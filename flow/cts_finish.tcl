@@ -387,10 +387,10 @@ while {$removed} {
 
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 922 [format "ungated clk_core registers at %.3f ns" $register_arrival]
+utl::info FLW 916 [format "ungated clk_core registers at %.3f ns" $register_arrival]
 foreach entry [concat $gates $memories] {
   lassign $entry name hang pins target
-  utl::info FLW 923 [format "%s: clock at %.3f ns, %.3f ns from its target" $name [mean_arrival $pins] \
+  utl::info FLW 917 [format "%s: clock at %.3f ns, %.3f ns from its target" $name [mean_arrival $pins] \
     [expr {[mean_arrival $pins] - $target}]]
 }
 
@@ -440,7 +440,7 @@ detailed_placement
 estimate_parasitics -placement
 dict for {branch pins} $branches {
   set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  utl::info FLW 924 [format "clk_sys %s branch: %d registers, %.3f to %.3f ns" $branch [llength $pins] \
+  utl::info FLW 918 [format "clk_sys %s branch: %d registers, %.3f to %.3f ns" $branch [llength $pins] \
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
@@ -520,11 +520,11 @@ for {set step 0} {$step < 6} {incr step} {
     set input [$head findITerm A]
     set above [tree_parent_net [$input getNet]]
     if {$above eq ""} {
-      utl::warn FLW 931 [format "%s at %.3f ns (median %.3f): no room higher in the tree for %s" \
+      utl::warn FLW 938 [format "%s at %.3f ns (median %.3f): no room higher in the tree for %s" \
         [lindex $entry 1] [lindex $entry 0] $median [$head getName]]
       continue
     }
-    utl::info FLW 930 [format "%s at %.3f ns (median %.3f): %s moved from %s to %s" [lindex $entry 1] \
+    utl::info FLW 937 [format "%s at %.3f ns (median %.3f): %s moved from %s to %s" [lindex $entry 1] \
       [lindex $entry 0] $median [$head getName] [[$input getNet] getName] [$above getName]]
     $input disconnect
     $input connect $above
@@ -536,7 +536,7 @@ for {set step 0} {$step < 6} {incr step} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 932 "$moves slew-buffer chains fed higher in the clk_sys tree"
+utl::info FLW 939 "$moves slew-buffer chains fed higher in the clk_sys tree"
 
 # lock-up latches against the clk_sys flops
 set latches {}
@@ -595,7 +595,7 @@ foreach inst [$block getInsts] {
     lappend chained [sta::find_instance [$inst getName]]
   }
 }
-utl::info FLW 925 "[llength $chained] chained rebuffers removed"
+utl::info FLW 919 "[llength $chained] chained rebuffers removed"
 
 # remove_buffers with no argument strips every buffer, the clock tree too
 if {[llength $chained]} {

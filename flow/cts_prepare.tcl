@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 920 "[llength $::memory_clock_pins] memory clock pins taken off the clock net"
+utl::info FLW 914 "[llength $::memory_clock_pins] memory clock pins taken off the clock net"
 
 # macro rows, south to north, without the upright calibration table
 set rows {}
@@ -87,7 +87,7 @@ foreach iterm $sinks {
   $iterm connect [$block findNet clk_sys_$nearest]
 }
 foreach branch {west north east} {
-  utl::info FLW 921 "clk_sys $branch branch: [expr {[llength [[$block findNet clk_sys_$branch] getITerms]] - 1}] sinks"
+  utl::info FLW 915 "clk_sys $branch branch: [expr {[llength [[$block findNet clk_sys_$branch] getITerms]] - 1}] sinks"
 }
 global_connect
 

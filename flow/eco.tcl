@@ -199,7 +199,7 @@ while 1 {
       incr count
     }
   }
-  utl::info FLW 950 "$count clock sinks given a buffer of their own"
+  utl::info FLW 948 "$count clock sinks given a buffer of their own"
 
   # macro inputs with slow edges
   # repair_design leaves the long nets from the placement's fanout buffers

@@ -37,7 +37,7 @@ foreach band [lsort -integer -index 0 $bands] {
   }
 }
 if {[llength $merged] != 3} {
-  utl::error FLW 930 "expected three macro bands, found [llength $merged]"
+  utl::error FLW 947 "expected three macro bands, found [llength $merged]"
 }
 set channels [list [list [lindex $merged 0 1] [lindex $merged 1 0]] \
   [list [lindex $merged 1 1] [lindex $merged 2 0]]]

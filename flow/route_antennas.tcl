@@ -13,7 +13,7 @@ foreach entry $::memory_diodes {
   [[$block findInst $diode] findITerm A] connect [[$gate findITerm $pin] getNet]
 }
 global_route -end_incremental
-utl::info FLW 931 "[llength $::memory_diodes] memory antenna diodes joined to their nets"
+utl::info FLW 946 "[llength $::memory_diodes] memory antenna diodes joined to their nets"
 
 # antenna repair
 # Diodes are sized for a ratio 10% below the rule, so that the detailed

@@ -58,7 +58,7 @@ foreach memory [$block getInsts] {
     }
   }
 }
-utl::info FLW 930 "$count antenna diodes at the memories"
+utl::info FLW 942 "$count antenna diodes at the memories"
 global_connect
 detailed_placement
 check_placement

@@ -18,7 +18,7 @@ foreach iterm [[$port getNet] getITerms] {
   }
 }
 if {$pad eq ""} {
-  utl::error FLW 960 "scan_en reaches no input pad"
+  utl::error FLW 967 "scan_en reaches no input pad"
 }
 set scan_enable [[$pad findITerm p2c] getNet]
 if {$scan_enable eq "NULL"} {
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
-utl::info FLW 961 "$count scan flops enabled by [$scan_enable getName]"
+utl::info FLW 968 "$count scan flops enabled by [$scan_enable getName]"
 
 # constraints of the scan netlist
 read_sdc $::env(SDC_FILE)

@@ -54,7 +54,7 @@ proc pad_net {port pin} {
       return [[[$iterm getInst] findITerm $pin] getNet]
     }
   }
-  utl::error FLW 970 "port $port reaches no pad"
+  utl::error FLW 982 "port $port reaches no pad"
 }
 
 # scan flops by clock, in serpentine order over bands of 60 um
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $clock]} {
-    utl::error FLW 971 "scan flop [$inst getName] is clocked from neither clock pad"
+    utl::error FLW 983 "scan flop [$inst getName] is clocked from neither clock pad"
   }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]

@@ -366,7 +366,7 @@ outline (cases O1 to O4).
      - The goal is 7,108,000 um\ :sup:`2`, a die of 2,666 um. The core stands at (377.76, 378.0)
        um, on the site grid in x and the row grid in y, 375.44 and 375.32 um from the die's east
        and north edges.
-     - goals check of the sign-off of runs r018 and r019 (``die_area_um2`` 7,107,556
+     - goals check of the sign-off of runs r018, r019 and r021 (``die_area_um2`` 7,107,556
        um\ :sup:`2`, passed)
    * - A2
      - CI judges utilization at global placement from the placed cells times 1.18. On release 1.0
@@ -385,9 +385,10 @@ outline (cases O1 to O4).
      - medium
      - Setup and hold are met at every corner in every mode, and the margins are reported beside
        r014's, with any margin lost explained by its path.
-     - sign-off of runs r018 and r019, worst paths in their records: the five worst setup
+     - sign-off of runs r018, r019 and r021, worst paths in their records: the worst setup
        endpoints are one policy-unit path at the spine, and setup at the slow corner lost 0.171
-       ns against r014 in run r018
+       ns against r014 in run r018 and 0.253 ns in run r021, where port 0's sorting queue
+       follows it (case O1)
    * - A4
      - Six port 0 pads and seven pair-port pads sit beside macro rows. In release 1.0 their routes
        had bands of 215 um on the west and east; in release 1.1 the band is 55 um, of which the
@@ -419,10 +420,13 @@ outline (cases O1 to O4).
        clock tree ``clk_sys`` reads 2.726 to 3.172 ns against 2.466 to 2.883 ns on release 1.0
        rebuilt, 0.33 ns less margin to the 3.5 ns limit.
      - low, as reviewed
-     - Not fixed. On the routed chip the skew exceeds its limit: 0.749 ns in run r018, set by port
-       0's ``rx_data_sampled[3]``, which samples its pad beside the scoring channel and gets its
-       clock from the west branch around R2 and R3. Listed as pending.
-     - ``check-clk-sys`` on runs r018 and r019 (failed)
+     - The branches are kept. On the routed chip the skew exceeded its limit, 0.751 ns in run
+       r019, set by port 0's ``rx_data_sampled[3]``, which sampled its pad under R2 and got its
+       clock round the middle rows through the spine. Every ``clk_sys`` flop under a macro of the
+       middle rows is now moved into the window channel after global placement (commit
+       84cba0a), and the west branch's tree came out 0.34 ns earlier.
+     - ``check-clk-sys`` on runs r018 and r019 (failed) and r021 (2.096 to 2.411 ns, skew 0.315
+       ns, passed)
    * - O3
      - The congestion report fell back silently to the die edge when it found no pad cells and
        to the core width when it found no spine, and its pad-band rows cover a 57.76 um band in

@@ -505,15 +505,15 @@ abut, so the I/O ring joins the three I/O supply pairs. The south side has no I/
 its own, and its five signal pads draw on the ring.
 
 The virus load has both ports at line rate, eight-single windows, an all-accept map and the split
-policy. At this load the chip draws 121.4 mW in release 1.1 (run r019, sign-off's ``power`` check; 145.5 mW
+policy. At this load the chip draws 121.4 mW in release 1.1 (runs r019 and r021, sign-off's ``power`` check; 145.5 mW
 in release 1.0, runs r011 to r014, before the clock tree's leaves were made smaller). The release
 1.0 figures that follow in this paragraph are run r014's. Of this,
 about 25 mW is the pad cells' own power and 120.6 mW is the core load on ``VDD``, about 100 mA at
 1.2 V, or some 20 mA for each of its five pads. The macros' share of the core load is 10.4 mW, taken from the SRAMs' typical-corner
 Liberty power, so these figures are estimates.
 
-Run r019's ``ir`` check found 8.01 mV (0.67%) on ``VDD`` and 5.62 mV (0.47%) on ``VSS`` at the
-virus load, 10.01 and 7.03 mV at 1.25 times. Sign-off's ``ir`` check of run r014 found the static
+Run r021's ``ir`` check found 7.52 mV (0.63%) on ``VDD`` and 5.40 mV (0.45%) on ``VSS`` at the
+virus load, 9.40 and 6.75 mV at 1.25 times (run r019: 8.01 and 5.62 mV). Sign-off's ``ir`` check of run r014 found the static
 drops below on the final grid, with each
 rail fed at its five pads and the pads' own current left out. The specification allows 2% per
 rail (24.0 mV) at 1.25 times the virus load's power, which is 1.6% (19.2 mV) at the virus load
@@ -571,8 +571,11 @@ that their own budgets allow. In scan both clocks come from the tester in phase 
 
 ``clk_sys`` reaches its registers through a trunk up the spine and three branches.
 ``make check-clk-sys`` measures the insertion delay from the pad at the slow corner with
-sign-off's extraction. On the final database of run r019 (release 1.1) it found 2.427 to 3.178
-ns and a skew of 0.751 ns, which misses the 0.6 ns limit (see Open items). On the final database
+sign-off's extraction. On the final database of run r021 (release 1.1) it found 2.096 to 2.411
+ns and a skew of 0.315 ns over the same 1,064 sinks, within both limits; the latest sinks are port
+1's sampling flops below the north spine gap. On the final database of run r019 it had found
+2.427 to 3.178 ns and a skew of 0.751 ns, set by a port 0 sampling flop under R2 whose clock came
+round the middle rows, which is now placed in the window channel. On the final database
 of run r014 it found 2.230 to 2.605 ns over 1,064
 register clock pins, lock-up latches included, which meets the specification's 3.5 ns, and a
 skew of 0.375 ns against its 0.6 ns. The latest sinks are port 0 receiver flip-flops and two scan
@@ -599,7 +602,7 @@ Port timing
 
 Every signal port is timed against the rising edge of ``clk_sys`` at its pin, into a board load of
 10 pF on the outputs. The budgets below are the specification's, and the slack is that of
-sign-off in the func mode of run r014 (setup at the slow corner, hold at whichever of the slow,
+sign-off in the func mode of run r021, release 1.1 (setup at the slow corner, hold at whichever of the slow,
 typical and fast corners is worse, with 5% on-chip variation and the clock uncertainty above),
 read from sign-off's timing files by ``make port-slacks``.
 
@@ -612,20 +615,20 @@ read from sign-off's timing files by ``make port-slacks``.
      - Worst hold slack (ns)
    * - ``rx0_data[15:0]``, ``rx0_valid``
      - valid from 10 ns after the edge until 2 ns after the next
-     - 8.954
-     - 0.166 (slow corner)
+     - 9.164
+     - 0.347 (slow corner)
    * - ``rx1_data[15:0]``, ``rx1_valid``
      - as port 0
-     - 9.091
-     - 0.250 (slow corner)
+     - 8.899
+     - 0.440 (slow corner)
    * - ``pair_stall``
      - valid 9 ns after the edge, no hold requirement
-     - 8.294
-     - 0.175 (fast corner)
+     - 8.246
+     - 0.218 (fast corner)
    * - ``pair_data[15:0]``, ``pair_valid``
      - clock to out at most 12 ns (output delay 8 ns), at least 0 ns, into 10 pF
-     - 2.913
-     - 2.500 (fast corner)
+     - 3.059
+     - 2.476 (fast corner)
 
 The output pads' Liberty limit of about 2.1 pF lies below the 10 pF board load. The outputs are
 therefore timed on the pads' delay tables, which reach 15 pF, and the slew limit at the pad's
@@ -633,10 +636,12 @@ outer pin is not judged. ``test_mode`` is static, ``scan_en`` changes only while
 stopped, and both are bounded to one core period on the chip.
 
 Inside the chip, setup, hold, recovery and removal are met in every mode at the slow, typical
-and fast corners (run r014). The worst setup slack is 0.408 ns in func and mbist and 2.265 ns in
-shift and capture, both at the slow corner, and the worst hold slack is 0.086 ns, at the fast
-corner. Run r013's port slacks differed from these by up to 0.048 ns (setup of ``pair_stall``)
-and 0.015 ns in hold; run r009's by up to 0.12 ns in hold on the receive ports.
+and fast corners (run r021). The worst setup slack is 0.155 ns in func and mbist and 2.049 ns in
+shift and capture, both at the slow corner, and the worst hold slack is 0.064 ns, at the fast
+corner. Release 1.0's port slacks (run r014) were 8.954 and 0.166 ns on port 0, 9.091 and 0.250
+ns on port 1, 8.294 and 0.175 ns on ``pair_stall`` and 2.913 and 2.500 ns on the pair port. Port
+0's hold rose in release 1.1 because four of its data nets now run from the pad past R2 and R3 to
+their sampling flops in the window channel.
 
 Configuration from reset to traffic
 ===================================
@@ -812,8 +817,8 @@ sign-off folder of run r014 in 152 s.
 Open items
 ==========
 
-The design is not signed off. Run r019 built release 1.1's square core with ``make signoff
-NUM_CORES=10`` from a clean checkout of commit 7837ae1 in 1 h 38 min: sign-off passed setup,
+The design is not signed off. Run r021 built release 1.1's square core with ``make signoff
+NUM_CORES=12`` from a clean checkout of commit 84cba0a in 1 h 36 min: sign-off passed setup,
 hold, slew, capacitance, fanout, clocks, DRC, LVS, IR drop and every functional check (SIGNOFF
 OPEN, 28 checks passed). What it leaves open:
 
@@ -821,13 +826,9 @@ OPEN, 28 checks passed). What it leaves open:
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
   (``make check-signal-layers``) finds these 57 shapes inside the pad cells and no signal or
   clock shape above Metal5 elsewhere. A release run fails on this item.
-* The ``clk_sys`` skew from its pad is 0.751 ns against the specification's 0.6 ns (insertion
-  2.427 to 3.178 ns, within 3.5 ns). One register sets it: port 0's ``rx_data_sampled[3]``, at
-  3.178 ns, 0.36 ns after every other ``clk_sys`` register. Without it the spread is 2.427 to
-  2.814 ns. The board's budget for port 0 must allow for it until it is fixed.
 * Macro inputs of 0.45 to 0.5 ns of slew on the flow's extraction, against the macros' limit of
   0.595 ns, are driven straight by flip-flops; sign-off passes them.
 
-The other own checks passed on the final database of run r019: the four-state reset simulation,
-scan shift and capture, netlist MBIST, utilization (51.9%), the window-close loop, the MBIST local
-drop and the signal layers. Release 1.0's figures are in the records of runs r013 and r014.
+Every own check passed on the final database of run r021: the four-state reset simulation,
+scan shift and capture, netlist MBIST, utilization (51.9%), ``clk_sys`` insertion and skew, the
+window-close loop, the MBIST local drop and the signal layers. Release 1.0's figures are in the records of runs r013 and r014.

@@ -24,10 +24,9 @@ built it, and the verdicts of both sign-off runs.
        ``routing:top_layer``
      - core 1,729 x 2,045 um, die 2,800 um (7,840,000 um\ :sup:`2`)
    * - 1.1
-     - 7837ae1
-     - r019
-     - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; own check
-       ``check-clk-sys`` fails (skew 0.751 ns against 0.6 ns)
+     - 84cba0a
+     - r021
+     - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; every own check passes
      - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
        ``routing:top_layer``
      - core 1,912.80 x 1,912.68 um, die 2,666 um (7,107,556 um\ :sup:`2`)
@@ -41,8 +40,10 @@ section Release run. It was tagged ``v1.0`` outside the main branch.
 Run r014 (commit ddca9f9, recorded on 15e954e) repeated release 1.0's verdicts with a shorter
 ``make signoff`` and was not made a release.
 
-Release 1.1 is the square core (run r019, ``make signoff NUM_CORES=10`` from a clean checkout in
-1 h 38 min) and is not signed off either. Beyond the signal-layer item it carries one miss of
-the project's own checks, the ``clk_sys`` skew, listed in ``tb/pending``. The runs before it on
-the square core (r016 to r018) found the outline, the clock tree's leaf buffers and the ECO's
-rebuffer chain; their records are under ``runs/``.
+Release 1.1 is the square core (run r021, ``make signoff NUM_CORES=12`` from a clean checkout in
+1 h 36 min) and is not signed off either. Its only open item is the signal-layer item, and every
+one of the project's own checks passes. The runs before it on the square core (r016 to r020)
+found the outline, the clock tree's leaf buffers, the ECO's rebuffer chain and the port 0
+sampling flops under R2. Run r019 (commit 7837ae1) was first recorded as release 1.1 with
+``check-clk-sys`` failing at a skew of 0.751 ns, and its release run also failed only on the
+signal-layer item. Run r021 replaces it, with the same outline, RTL and constraints.

@@ -926,11 +926,11 @@ spare.
      - measured, run r014 (check-utilization; run r013: 72,496 cells of 1,237,248 um\ :sup:`2`)
    * - die and core of release 1.1
      - 2,666 x 2,666 um; 1,912.80 x 1,912.68 um at (377.76, 378.0)
-     - derived, runs r016 to r019
+     - derived, runs r016 to r021
    * - utilization of release 1.1's final database
-     - 51.9% (72,816 placed cells of 1,196,834 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
+     - 51.9% (72,811 placed cells of 1,195,846 um\ :sup:`2` and macros of 701,752 um\ :sup:`2`
        over 3,658,574 um\ :sup:`2`)
-     - measured, run r019 (check-utilization)
+     - measured, run r021 (check-utilization; run r019: 72,816 cells of 1,196,834 um\ :sup:`2`)
 
 The target is 53% with a tolerance of 3 points, which the floorplan and scan settings check holds
 the placed design to.
@@ -1606,7 +1606,9 @@ across them and it runs east to west. In run r019 the slew chain to ``rx_data_sa
 register, a skew of 0.751 ns. At the same step, every ``clk_sys`` flop under a macro of the middle
 rows is therefore moved straight north to 44 um above the top of the rows, into the west end of
 the window channel with the rest of the port, and its lock-up latch follows it. Its data net
-takes the west pad band past R2 and R3, as its output did before.
+takes the west pad band past R2 and R3, as its output did before. In run r021 ``clk_sys`` then
+reached its registers at 2.096 to 2.411 ns, a skew of 0.315 ns, with no ``clk_sys`` buffer in the
+scoring channel.
 
 In ``test_mode`` the four reset synchronizers pass ``rst_n`` to every reset pin (see Resets), and
 the path from ``rst_n`` is bounded to one ``clk_core`` period (7.142 ns) in every mode. After the

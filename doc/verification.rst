@@ -441,7 +441,9 @@ Not covered
   the scan lock-up latches) and r010 (0.640 ns, through one port 0 input register at the end of a
   slew-buffer chain), so its bad-input test, which expects the same failure message, told nothing
   in those runs. On the final databases of runs r011, r013 and r014 it passes (0.390, 0.382 and
-  0.375 ns), and its bad-input test failed as it should.
+  0.375 ns), and its bad-input test failed as it should. On the square core it failed in runs r018
+  and r019 (0.749 and 0.751 ns, through a port 0 sampling flop under R2) and passes in run r021
+  (0.315 ns).
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.

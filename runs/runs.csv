@@ -18,3 +18,5 @@ r016,2026-12-22,31265ef and d26c64b,global route,0.183 (flow estimate),,0.081,0,
 r017,2026-12-22,24752a1,ECO (sign-off stopped),-0.397 (ECO extraction),-1.96,0.036,0,,1913x1913,,,"clean make signoff of the square core at 12 threads; routed database met setup (+0.008 ns) and the ECO's buffering pass strung 21 rebuffers on one policy-unit path (-0.397 ns); stopped at the start of sign-off"
 r018,2026-12-22,7837ae1 (on r017's build from detailed route),sign-off,0.237,0,0.060,0,0,1913x1913,51.9,72830,"ECO with the buffering pass only where sizing leaves a miss, on a copy of r017's build (not a clean checkout); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); check-clk-sys fails (skew 0.749 ns); scan bad-input case passed by check-scan (case fixed in 3a2d922)"
 r019,2026-12-22,7837ae1,sign-off,0.239,0,0.068,0,0,1913x1913,51.9,72816,"clean make signoff of release 1.1 at 10 threads: 1 h 38 min (GDS 1 h 11 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); DRC and LVS clean; IR VDD 0.67% VSS 0.47%; power 121.4 mW; check-clk-sys fails (skew 0.751 ns); cell area 1196834 um2 (release 1.0 rebuilt 1237305); release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
+r020,2026-12-22,84cba0a (on a copy of r019's build from global placement),global route,0.161 (global-route estimate),0,0.080,0,,1913x1913,,,"port 0's four clk_sys sampling flops moved from under R2 into the window channel at 8 threads; clk_sys 2.430-2.711 ns on the global-route database (r019: 2.795-3.229); signal-layer tool row tried again on r019 (same 57 bond-pad nets); antenna deck without diode credit on r019's GDS: two cells at 200.6 and 201.6 (under 220)"
+r021,2026-12-22,84cba0a,sign-off,0.155,0,0.064,0,0,1913x1913,51.9,72811,"clean make signoff of release 1.1 at 12 threads: 1 h 36 min (GDS 1 h 07 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); every own check passes; check-clk-sys 2.096-2.411 ns skew 0.315 ns; IR VDD 0.63% VSS 0.45%; power 121.4 mW; cell area 1195846 um2"

@@ -8,33 +8,32 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placement by unit, run r019](runs/placement_r019.png)
+![placement by unit, run r021](runs/placement_r021.png)
 
 Release 1.1 lays the chip out on a square core of 1,912.80 x 1,912.68 um in a die of 2,666 um
-(7.11 mm2, 9.3% less than release 1.0's 7.84 mm2). The design is **not signed off**. Run r019,
-`make signoff NUM_CORES=10` from a clean checkout of commit 7837ae1, gave **SIGNOFF OPEN** with 28
+(7.11 mm2, 9.3% less than release 1.0's 7.84 mm2). The design is **not signed off**. Run r021,
+`make signoff NUM_CORES=12` from a clean checkout of commit 84cba0a, gave **SIGNOFF OPEN** with 28
 checks passed and open only the signal-layer limit, a row starting `tool:` because the command
 counts the bond pads, which the kit draws on TopMetal2; `check-signal-layers` stands in for it
-and passes. One of the project's own checks fails: the `clk_sys` skew from its pad is 0.751 ns
-against 0.6 ns (`check-clk-sys`, listed in `tb/pending`), set by one port 0 sampling register
-whose pad stands beside the scoring channel. `make signoff` took 1 h 38 min. Records:
-`runs/r019_clean_signoff.rst`, with the runs before it (r015 to r018) that led there.
+and passes. Every one of the project's own checks passes, and each fails on its bad input.
+`make signoff` took 1 h 36 min. Records: `runs/r021_clean_signoff.rst`, with the runs before it
+(r015 to r020) that led there.
 
-| target (specification) | limit | run r014 (release 1.0 outline) | run r019 (release 1.1, clean checkout of 7837ae1) |
+| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) |
 |---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
 | singles lost under the virus load | 0 | 0 | 0 |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case |
 | RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) |
-| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.239 ns, TNS 0 (typical +2.710, fast +4.122) |
-| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.163 ns |
-| hold, every mode, fast corner | met | +0.086 ns | +0.068 ns (slow +0.225, typical +0.143) |
+| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) |
+| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns |
+| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) |
 | slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) |
 | clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.427 to 3.178 ns / **0.751 ns, fails** (check-clk-sys, pending) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) |
 | core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 8.01 mV (0.67%), VSS 5.62 mV (0.47%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 10.01 mV (0.83%), VSS 7.03 mV (0.59%), scaled |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled |
 | power at the virus load (estimate) | | 145.5 mW | 121.4 mW |
 | scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) |
 | MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS |
@@ -43,12 +42,14 @@ whose pad stands beside the scoring channel. `make signoff` took 1 h 38 min. Rec
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
 | signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes |
 | die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) |
-| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 38 min (10 threads, shared for 40 min with run r018) |
+| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) |
 
 The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
-`runs/runs.csv` lists every run. Setup at the slow corner lost 0.169 ns against release 1.0, all
-on one policy-unit path at the wider spine (run r019 record). The standard cells are 40,470 um2
-(3.3%) smaller than release 1.0's, almost all of it in the clock tree's leaves.
+`runs/runs.csv` lists every run. Setup at the slow corner lost 0.253 ns against release 1.0. The
+worst path is the policy unit's magnitude store at the wider spine, as in run r019, and the next
+ones are port 0's sorting queue where it spreads into the scoring channel (run r021 record). The
+standard cells are 41,459 um2 (3.4%) smaller than release 1.0's, almost all of it in the clock
+tree's leaves.
 
 A rebuild does not repeat every figure. A new user's `make signoff NUM_CORES=12` of release 1.0's
 commit 15e954e, against run r014 at the same thread count, moved setup from +0.408 to +0.356 ns,
@@ -79,7 +80,10 @@ Closed since run r007, each by a fix at its cause:
   launching flops, a clock-slew target of 120 ps, buffered test-mode reset trees, slew-buffer
   chains that end late on `clk_sys` fed higher in the tree, and `sg13g2_buf_4` leaf buffers in
   place of the `sg13g2_buf_16` that the tree builder took for every buffer (45,500 um2 less at the
-  tree, run r016).
+  tree, run r016). On the square core port 0's four lowest sampling flops sat under R2 beside
+  their pads, and their clock came round the middle rows through the spine; every `clk_sys` flop
+  under a middle row now moves into the window channel after global placement, which took the
+  `clk_sys` skew from 0.751 ns (run r019) to 0.315 ns (run r021).
 * Utilization and outline: tied reset pins share one tie cell among up to eight nearby pins; the
   square core of release 1.1 at 53% of release 1.0's as-built area, in a die of 2,666 um (7.11
   mm2, 9.3% smaller); CI's growth factor refitted to 1.29 on release 1.0's placement.
@@ -102,13 +106,7 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
   `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release allows no
   open item, so every release run fails on this row.
-* The `clk_sys` skew from its pad: 0.751 ns against 0.6 ns in run r019 (0.749 ns in run r018),
-  set by port 0's `rx_data_sampled[3]`, which samples its pad beside the scoring channel's west
-  end and gets its clock from the west branch around rows R2 and R3, 0.36 ns after every other
-  `clk_sys` register. The tree's late-chain step (`CLK_SYS_LATE_LIMIT`, 0.2 ns) left it, since
-  the tree's estimate put it 0.17 ns after the median; at 0.1 ns a trial moved its chain one level
-  up at the clock tree, not yet routed. Listed in `tb/pending`; release 1.1 carries it.
-* Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r019) gives
+* Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
   SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
   signal-layer row, as release 1.0's did.
 * The ECO repairs once. A second round stops with EST-0104 because the parasitics estimator, once
@@ -127,8 +125,12 @@ Open:
   review case O1). A placement region for them stops global placement; holding every
   window-channel unit would also move the scoring array, which needs a trial.
 * `clk_sys` sinks go to the nearest branch buffer, and on the wider core the west branch takes
-  225 of port 1's FIFO flops, which costs about 0.3 ns of insertion margin (design review case
-  O2).
+  port 1's FIFO flops (749 sinks in run r021). The insertion margin that this was found to cost
+  at the tree (design review case O2) is back: 2.411 ns at the latest sink against 3.5 ns.
+* The kit's antenna deck with no credit for diodes that only a higher metal joins
+  (`make check-antenna-strict`, 41 to 44 min on one core) is not part of `make signoff`. It found
+  two cells at cumulative ratios of 200.6 and 201.6 on run r019's GDS and one at 200.1 on run
+  r021's, under the 220 that may stand (records of runs r020 and r021).
 * A whole build has not yet been repeated with randomization off.
 
 ## Release
@@ -138,10 +140,11 @@ sign-off runs, in `doc/releases.rst` (Kokum-CP Releases); tags are not kept in t
 Release 1.0 is commit cccdb38, built by run r013: its recorded run gave **SIGNOFF OPEN** and its
 release run **SIGNOFF FAIL** with 29 checks passed and all 21 recorded figures repeated, failed
 only on the signal-layer item, whose row starts `tool:` (open items fail a release). It is
-therefore not signed off. Release 1.1 is commit 7837ae1, built by run r019: its recorded run gave **SIGNOFF OPEN** (28
-passed, open only the tool row, with `check-clk-sys` failing among the own checks) and its
+therefore not signed off. Release 1.1 is commit 84cba0a, built by run r021: its recorded run
+gave **SIGNOFF OPEN** (28 passed, open only the tool row, every own check passing) and its
 release run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated, failed only on
-the signal-layer item (record of run r019, section Release run).
+the signal-layer item (record of run r021, section Release run). Run r019 (commit 7837ae1) had
+been recorded as release 1.1 first, with `check-clk-sys` failing; run r021 replaces it.
 
 ## RTL freeze
 
@@ -171,7 +174,7 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r019 (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r021 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -215,6 +218,8 @@ the macro-pin stage 11.5 min), the command 50 min and 3 minutes of checks after 
 16 GB. Stages that r014 did not change also ran faster than in r013, for a reason not found (run
 r014 record, section Stages). In run r019, on the square core and ten threads of this machine, it took 1 h 38 min: 1 h 11 min
 to the GDS (detailed routing 23 min, the ECO 14 min) and 27 min for the command and the checks.
+In run r021, on twelve threads, it took 1 h 36 min: 1 h 07 min to the GDS (detailed routing
+21 min, the ECO 14 min) and 29 min for the command and the checks.
 For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;

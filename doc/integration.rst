@@ -541,7 +541,10 @@ database, ``make first-grid-ir`` gave 14.64 mV (1.22%) on ``VDD`` and 10.44 mV (
 with the same cells and power (18.30 and 13.05 mV at 1.25 times). ``make ir-maps`` draws the drop
 of the first and the final grid at 1.0 and 1.25 times the virus load from the voltage files of
 these two checks; the maps of run r013 are in its run record (run r014, on the same grid, read
-10.85 and 8.13 mV there; its first grid was not analysed).
+10.85 and 8.13 mV there; its first grid was not analysed). On release 1.1's square core (run
+r021) the first grid gave 11.49 mV (0.96%) on ``VDD`` and 7.38 mV (0.62%) on ``VSS`` against the
+final grid's 7.52 and 5.40 mV, at 96.5 mW in the core's rails; its maps are in run r021's
+record.
 
 Clocks
 ======

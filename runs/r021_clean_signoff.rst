@@ -264,6 +264,47 @@ record.
 
 .. image:: routing_r021.png
 
+IR maps and views
+-----------------
+
+``make first-grid-ir ir-maps IR_AFTER=build/signoff/recorded`` put the first grid (run r007's,
+``flow/pdn_first_grid.tcl``) in place of the final one on a copy of the final database, ran
+sign-off's IR check on it (5 min 29 s), and drew both grids at the same power:
+
+.. code-block:: text
+
+   VDD first grid: 1.00 x virus load, 96.5 mW of which macros 10.4 mW: worst drop 11.49 mV (0.958% of 1.2 V)
+   VDD first grid: 1.25 x virus load, 120.7 mW of which macros 13.1 mW: worst drop 14.37 mV (1.197% of 1.2 V)
+   VDD final grid: 1.00 x virus load, 96.5 mW of which macros 10.4 mW: worst drop 7.52 mV (0.627% of 1.2 V)
+   VDD final grid: 1.25 x virus load, 120.7 mW of which macros 13.1 mW: worst drop 9.40 mV (0.784% of 1.2 V)
+   VSS first grid: 1.00 x virus load, 96.5 mW of which macros 10.4 mW: worst drop 7.38 mV (0.615% of 1.2 V)
+   VSS first grid: 1.25 x virus load, 120.7 mW of which macros 13.1 mW: worst drop 9.23 mV (0.769% of 1.2 V)
+   VSS final grid: 1.00 x virus load, 96.5 mW of which macros 10.4 mW: worst drop 5.40 mV (0.450% of 1.2 V)
+   VSS final grid: 1.25 x virus load, 120.7 mW of which macros 13.1 mW: worst drop 6.75 mV (0.563% of 1.2 V)
+   IR MAPS PASS
+
+The power is that of the core's rails; the pads' own 24.9 mW is left out, as sign-off leaves it
+out. On the square core the final grid takes 3.97 mV off VDD and 1.98 mV off VSS against the first
+grid, and leaves 14.6 mV (VDD) and 17.3 mV (VSS) of margin against 24 mV at 1.25 times the load.
+The worst VDD point of the first grid lies at (1767, 1266) um, in the window channel's east half
+above R3, and that of the final grid at (908, 1190) um, just above R3 west of the spine, where the
+``clk_core`` tree's buffers gather; the worst VSS points are at (1492, 824) and (680, 1187) um.
+The maps at the virus load, one colour scale per rail, are images 0 and 2 of
+``build/checks/ir/ir_*.svg``:
+
+.. image:: ir_vdd_first_grid_r021.png
+.. image:: ir_vdd_final_grid_r021.png
+.. image:: ir_vss_first_grid_r021.png
+.. image:: ir_vss_final_grid_r021.png
+
+They rest in part on the SRAMs' typical-only power model and are estimates in that sense.
+
+``make views NUM_CORES=3 VIEWS_PARASITICS=build/signoff/recorded/parasitics`` wrote the hand-off
+views in 1 min 29 s: GDS 188.3 MB, LEF 21.7 kB, Liberty 40 kB a corner, netlists 16.2 and 18.4
+MB, SPEF 80.5 MB a corner. Each Liberty view was written in a session of its own corner; the
+rise delay of ``pair_valid`` into the smallest load reads 5.362 ns in the slow view, 3.265 ns in
+the typical and 2.245 ns in the fast one.
+
 Release run
 -----------
 

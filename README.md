@@ -245,7 +245,7 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were last built from run r019's final database and recorded sign-off folder (`make views
+The views were last built from run r021's final database and recorded sign-off folder (`make views
 NUM_CORES=3 VIEWS_PARASITICS=build/signoff/recorded/parasitics`: GDS 188.3 MB, LEF 22 kB, Liberty
-40 kB a corner, netlists 16.2 and 18.4 MB, SPEF 80.6 MB a corner, SDC 3.1 to 3.3 kB a mode);
+40 kB a corner, netlists 16.2 and 18.4 MB, SPEF 80.5 MB a corner, SDC 3.1 to 3.3 kB a mode);
 they are build outputs and are not committed.

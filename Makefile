@@ -12,7 +12,9 @@ SDC_FILE ?= constraints/flow.sdc
 # The flow's stages run with address-space randomization off. The detailed
 # router's result follows the addresses of its objects, so two builds at the
 # same thread count gave different routes from the same global route until
-# both ran so (run r015).
+# both ran so (run r015). The addresses still move with the length of the
+# checkout's path, and builds repeat only from paths of the same length
+# (run r021).
 ORFS = setarch $(shell uname -m) --addr-no-randomize $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE=$(abspath $(SDC_FILE))

@@ -264,6 +264,65 @@ record.
 
 .. image:: routing_r021.png
 
+Repeatability
+-------------
+
+A second build of commit 84cba0a, ``make final NUM_CORES=12`` in another fresh clone with an
+empty ``build/``, ran from 22:06 to 23:27 beside this run's sign-off and release run. ``make
+compare-builds`` found every stage the same through the global route, and detailed routing
+different (21,333 of 69,163 nets wired otherwise; 47 cells placed otherwise and 48 and 45
+antenna diodes or fillers in one build only), with
+address-space randomization off in both. The checkouts' paths differed in length (``/work/r021``
+and ``/work/r021b``). A third checkout with a path of the second one's length (``/work/r021c``)
+routed the second build's global route again in 22 minutes, and its detailed route, antenna
+rounds and routed database were the same as the second build's:
+
+.. code-block:: text
+
+   5_1_grt: same
+   5_2_route: same
+   5_route: same
+   BUILDS SAME at 3 stages
+
+Detailed routing therefore follows the memory layout, which with randomization off still moves
+with the length of the paths that the run holds. Two builds repeat exactly from checkouts whose
+paths have the same length; this was not tried with other differences of environment.
+
+The second build's final database, through sign-off's extraction, timing, power and IR checks
+(``--only parasitics,slack,power,ir,placement``) and the own clock and loop checks, against this
+run:
+
+.. list-table:: spread between two builds of one commit at twelve threads
+   :header-rows: 1
+
+   * - Figure
+     - Run r021
+     - Second build
+   * - setup, slow corner, func / shift
+     - +0.155 / +2.049 ns
+     - +0.119 / +2.140 ns
+   * - hold, fast corner / slow corner
+     - +0.0639 / +0.206 ns
+     - +0.0640 / +0.201 ns
+   * - standard cells
+     - 72,811, 1,195,846 um\ :sup:`2`
+     - 72,818, 1,195,922 um\ :sup:`2`
+   * - power at the virus load
+     - 121.42 mW
+     - 121.38 mW
+   * - IR, VDD / VSS
+     - 7.52 / 5.40 mV
+     - 7.51 / 5.39 mV
+   * - ``clk_sys`` insertion, skew
+     - 2.096 to 2.411 ns, 0.315 ns
+     - 2.094 to 2.409 ns, 0.315 ns
+   * - window-close loop
+     - +3.400 ns
+     - +3.430 ns
+   * - ECO round 1, its own extraction
+     - +0.033 ns
+     - -0.007 ns (TNS -0.01 ns)
+
 IR maps and views
 -----------------
 

@@ -51,16 +51,18 @@ ones are port 0's sorting queue where it spreads into the scoring channel (run r
 standard cells are 41,459 um2 (3.4%) smaller than release 1.0's, almost all of it in the clock
 tree's leaves.
 
-A rebuild does not repeat every figure. A new user's `make signoff NUM_CORES=12` of release 1.0's
-commit 15e954e, against run r014 at the same thread count, moved setup from +0.408 to +0.356 ns,
-hold from 0.0857 to 0.0866 ns, the standard cells from 1,237,280 to 1,237,430 um2, the wire from
-4,793,760 to 4,794,360 um, the power from 145.48 to 145.46 mW, `clk_sys` from 2.230-2.605 ns
-(0.375) to 2.247-2.629 ns (0.381) and the window-close loop from +3.160 to +3.156 ns; synthesis
-and IR repeated. Two builds at one thread count give the same database through the global route,
-and detailed routing is the first stage that differs, because its result follows the addresses
-of its objects (run r015). The flow's stages now run with address-space randomization off, with
-which two detailed routes from one global route gave the same database; a whole build has not
-been repeated so.
+A rebuild does not repeat every figure. Two builds of release 1.1's commit 84cba0a at twelve
+threads (run r021 and a second build beside it) gave the same database through the global route
+and moved setup from +0.155 to +0.119 ns (shift +2.049 to +2.140 ns), hold from 0.0639 to 0.0640
+ns, the standard cells from 1,195,846 to 1,195,922 um2, the power from 121.42 to 121.38 mW, IR
+from 7.52 / 5.40 to 7.51 / 5.39 mV, `clk_sys` from 2.096-2.411 to 2.094-2.409 ns (skew 0.315 ns
+in both) and the window-close loop from +3.400 to +3.430 ns. A new user's build of release 1.0's
+commit 15e954e moved setup from +0.408 to +0.356 ns against run r014 and the rest by as little.
+Detailed routing is the first stage that differs, because its result follows the memory layout.
+The flow's stages run with address-space randomization off, and with it two builds repeat
+exactly from checkouts whose paths have the same length: a third checkout routed the second
+build's global route to the same database, antenna rounds included (run r021 record, section
+Repeatability).
 
 ## What is closed and what is open
 
@@ -94,7 +96,8 @@ Closed since run r007, each by a fix at its cause:
 * Repeatability: every stage up to the global route gives the same database in two builds at one
   thread count; detailed routing did not, because its result follows the addresses of its
   objects. The flow's stages now run with address-space randomization off, with which two
-  detailed routes from one global route gave the same database (run r015).
+  builds from checkouts whose paths have the same length give the same routed database (runs
+  r015 and r021).
 * Antenna loops of detailed routing and of the ECO check the route after their third repair too.
 * Verification: an MBIST fault run and a host-map collision phase in the bench, mutant proofs,
   the scan check with a capture cycle and the MBIST check reading its fail bit through the
@@ -131,7 +134,9 @@ Open:
   (`make check-antenna-strict`, 41 to 44 min on one core) is not part of `make signoff`. It found
   two cells at cumulative ratios of 200.6 and 201.6 on run r019's GDS and one at 200.1 on run
   r021's, under the 220 that may stand (records of runs r020 and r021).
-* A whole build has not yet been repeated with randomization off.
+* Detailed routing still differs between checkouts whose paths differ in length, since the
+  memory layout follows them even with randomization off (run r021, where setup moved by 0.036
+  ns). The flow does not yet run from a path of fixed length.
 
 ## Release
 
@@ -223,8 +228,9 @@ In run r021, on twelve threads, it took 1 h 36 min: 1 h 07 min to the GDS (detai
 For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
-`build/` may be a link to a folder outside the checkout. The stages up to the global route repeat exactly; detailed routing repeated only once the flow
-ran with address-space randomization off (run r015), which the Makefile now does.
+`build/` may be a link to a folder outside the checkout. The stages up to the global route repeat exactly; detailed routing repeats only with
+address-space randomization off, which the Makefile sets, and from a checkout whose path has the
+same length (runs r015 and r021).
 
     make views
     make first-grid-ir ir-maps

@@ -1,6 +1,6 @@
-=====================================================================================
+==========================================================================================
 r020: port 0's sampling flops out from under R2, judged at the clock tree and global route
-=====================================================================================
+==========================================================================================
 
 Run r020 is a trial on a copy of run r019's build, from global placement to global route at
 eight threads, with the change of commit 84cba0a. It also holds two probes on run r019's final

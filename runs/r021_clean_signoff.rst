@@ -1,6 +1,6 @@
-=================================================================================
+==================================================================================
 r021: release 1.1 from a clean checkout, SIGNOFF OPEN with every own check passing
-=================================================================================
+==================================================================================
 
 Run r021 is ``make signoff NUM_CORES=12`` in a fresh clone of commit 84cba0a, with ``build/`` a
 link to an empty folder, from 20:57:30 to 22:33:07 on 2026-12-22: 1 h 36 min, under the 5-hour

@@ -177,7 +177,7 @@ changed only for the reports and the review named in each commit:
 | `constraints/` | SDC for the modes `func`, `mbist`, `shift` and `capture` |
 | `flow/` | OpenROAD-flow-scripts settings and the Tcl hooks for floorplan, pads, macros, power grid, scan, clock tree and routing |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings; the IR maps and the DRC marker report along the macro edges |
+| `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings, antennas without diode credit (outside `make signoff`); the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
 | `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r021 (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |

@@ -197,8 +197,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 15 minutes (7 of 7 steps passed) on a clean clone of commit 2d67828 with an empty HOME,
-beside run r014's release run.
+scan settings check and the mutant proofs. It took 8 min 29 s (7 of 7 steps passed) on a clean
+clone of commit 23b9e12 with an empty HOME.
 
     make signoff NUM_CORES=12
 

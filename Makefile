@@ -282,3 +282,4 @@ clean-flow:
 -include flow/signoff.mk
 -include scripts/checks.mk
 -include tests/mutants/proofs.mk
+include eco/eco.mk

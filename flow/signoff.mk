@@ -40,6 +40,10 @@ SIGNOFF_LAYOUT_CHECKS = check-reset4state check-scan check-mbist-netlist check-u
 SIGNOFF_PARASITIC_CHECKS = check-clk-sys check-close-loop test-checks-parasitics
 SIGNOFF_CHECKS_LOG = build/checks/layout_checks.log
 
+# Release 1.2 is a functional ECO on this database: once release 1.1 is
+# signed off, signoff-eco1 (eco/eco.mk) applies it and signs it off with
+# the same checks, whatever release 1.1's verdict.
+#
 # The checks run whatever the command's verdict, and the target fails if
 # either the command or any check failed. The command takes --record or
 # --release, not both; a release run compares its figures with the record
@@ -53,6 +57,7 @@ signoff: gds
 	echo "own checks of the layout and netlist, run beside the sign-off command ($(SIGNOFF_CHECKS_LOG)):"; \
 	cat $(SIGNOFF_CHECKS_LOG); \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_PARASITIC_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 # hand-off views

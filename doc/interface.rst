@@ -348,7 +348,8 @@ Registers
 =========
 
 Registers are 32 bits wide at 6-bit addresses. Unused bits read 0 and ignore writes. Unlisted
-addresses (0x1A to 0x3F) read 0 and ignore writes, and their packets are answered. The reset
+addresses (0x1B to 0x3F from release 1.2, 0x1A to 0x3F on release 1.1) read 0 and ignore writes,
+and their packets are answered. The reset
 value is the value after ``rst_n``. Access: R read only (writes ignored), RW read and write, W
 write only (reads return 0), RC read, and a write of any value clears.
 
@@ -363,8 +364,8 @@ write only (reads return 0), RC read, and a write of any value clears.
    * - 0x00
      - ID
      - R
-     - 0x4B435031
-     - chip identifier
+     - 0x4B435032
+     - chip identifier: 0x4B435032 from release 1.2, 0x4B435031 on release 1.1
    * - 0x01
      - CONTROL
      - RW
@@ -492,6 +493,12 @@ write only (reads return 0), RC read, and a write of any value clears.
      - RC
      - 0
      - [7:0] largest core cycles from the close of a two-single window to its record's FIFO write
+   * - 0x1A
+     - ORDER_ERRORS
+     - RC
+     - 0
+     - from release 1.2: descents in merged order, see Order errors (release 1.1: unlisted,
+       reads 0)
 
 Settings
 --------
@@ -567,11 +574,16 @@ A single that reaches the chip more than 8 cycles past the bound is merged behin
 of the burst that the merge passed before it arrived, the first of them with a later time
 included. It joins the window that is then open by the signed rule of Windows and records, so
 its pairs carry a negative time difference, with the burst single as crystal A. The window and
-its records are counted in WINDOWS and PAIRS as usual, and nothing counts the change of order.
+its records are counted in WINDOWS and PAIRS as usual. On release 1.1 nothing counts the change
+of order; from release 1.2 ORDER_ERRORS counts it once (see Order errors): the late single
+leaves the merge after a burst single with a later time. A second late single of the same
+port behind it, later than the first, adds nothing, since the two ascend.
 If that window has already closed by IDLE_TIMEOUT, the single opens a window of its own, and
-when no later single joins it, it is dropped as a window of one, which no counter counts.
+when no later single joins it, it is dropped as a window of one, which no counter counts. Such a
+single is not counted in ORDER_ERRORS either, because the close by IDLE_TIMEOUT discarded the
+time it would be compared with.
 Between the bound and 8 cycles past it, either order can occur, depending on the phase of the
-clocks.
+clocks, and ORDER_ERRORS then counts 1 or 0 accordingly.
 
 Counters
 --------
@@ -580,6 +592,37 @@ The counters are 32 bits wide and wrap. They are cleared by ``rst_n`` and by a c
 and each is cleared by a write to its address. An event in the cycle of the clear is kept, so the
 counter then reads 1. PAIR_LATENCY_MAX keeps the largest value seen since it was cleared, and an
 update in the cycle of its clear is lost.
+
+Order errors (release 1.2)
+--------------------------
+
+ORDER_ERRORS, at 0x1A from release 1.2, counts descents in merged order: every single that leaves
+the merge with a corrected time before that of the single that left the merge just before it, by
+the rule of Words (the difference of the two times modulo 2\ :sup:`24`, read as a signed 24-bit
+number, is negative), whatever the cause. Equal times are in order, whichever port comes first,
+and a run of late singles in ascending order counts once, at its first single. Every single that
+leaves the merge counts in this order, whether it later joins a window, opens one or is rejected.
+
+The time of the last single to leave the merge is discarded
+
+* at ``rst_n`` and at a core soft reset,
+* in every core cycle in which MBIST_SELECT is set,
+* in the core cycle in which a window closes by IDLE_TIMEOUT,
+
+and the next single to leave the merge is then not compared: after a pause in traffic the
+24-bit times of the two singles no longer compare. A single that leaves the merge in the very
+cycle of such a discard is not compared either, and it is the one that the single after it is
+compared with. Since a window stays open until a later single closes it or IDLE_TIMEOUT does,
+every pause longer than IDLE_TIMEOUT in the merge's output ends the comparison, and the settings
+rules keep IDLE_TIMEOUT nonzero.
+
+The counter follows the other counters (section Counters): 32 bits, wraps, cleared by ``rst_n``,
+by a core soft reset and by a write to 0x1A, with an event in the cycle of the write kept, so the
+counter then reads 1; kept by a sys soft reset, and in ``test_mode`` cleared by ``rst_n`` alone.
+A descent reaches the counter two core cycles after the single leaves the merge.
+
+On release 1.1 address 0x1A reads 0 and ID reads 0x4B435031, so host software tells the two
+releases apart by ID.
 
 Calibration table and map
 =========================
@@ -662,9 +705,13 @@ cycle in which the receivers accept again.
      - cut, ``pair_valid`` low at once
      - completed
      - completed
-   * - counters and PAIR_LATENCY_MAX
+   * - counters and PAIR_LATENCY_MAX (ORDER_ERRORS too, from release 1.2)
      - 0
      - 0
+     - kept
+   * - time of the last merged single, for ORDER_ERRORS (release 1.2)
+     - discarded
+     - discarded
      - kept
    * - registers and pointers
      - reset values

@@ -10,8 +10,9 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True, help="folder for the pictures")
-parser.add_argument("--kind", action="append", choices=("placement", "routing"),
-                    help="picture to write, both by default")
+parser.add_argument("--kind", action="append", choices=("placement", "routing", "eco"),
+                    help="picture to write, placement and routing by default")
+parser.add_argument("--start", help="start database of an ECO, whose cells the eco picture greys out")
 parser.add_argument("--pixels", type=int, default=1800, help="pixels across the die, half in the routing panels")
 parser.add_argument("--min-layer", default="Metal2")
 parser.add_argument("--max-layer", default="Metal5")
@@ -54,7 +55,7 @@ SCAN = ("scan muxes, lock-ups and enable buffers", "#b0bec5",
 # clock tree and the flow's own scripts give them, so that a cell of a unit
 # missing from the list fails the picture instead of passing as inserted
 INSERTED = ("clock and reset trees, repair, diodes and ties", "#212121",
-            r"(clkbuf_|clkload|clk_sys_|clock_slew_|gate_clock_|memory_clock_|reset_tree_|eco_|tie_merge_"
+            r"(clkbuf_|clkload|clk_sys_|clock_slew_|gate_clock_|memory_clock_|reset_tree_|eco_|eco1_|tie_merge_"
             r"|memory_antenna_|ANTENNA_|fanout|wire|hold|load_slew|max_length|max_cap|rebuffer|split|clone_"
             r"|place|input|output|delaybuf|PHY_|TAP_|TIEOFF_)")
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
@@ -353,8 +354,64 @@ def routing_picture(path):
     picture.save(path, picture.top.bbox().enlarged(round(10 * pixel)))
 
 
+# the cells that an ECO added, over the start database's cells in grey, on
+# the whole die and around the added cells
+def eco_picture(path):
+    if not args.start or not os.path.isfile(args.start):
+        fail(f"the eco picture needs the start database, {args.start} is not a file")
+    start_db = odb.dbDatabase.create()
+    odb.read_db(start_db, args.start)
+    start_names = {inst.getName() for inst in start_db.getChip().getBlock().getInsts()}
+    added = [(name, master, box) for name, master, box in cells if name not in start_names]
+    if not added:
+        fail(f"{args.odb} adds no standard cell to {args.start}")
+    area = kdb.Box()
+    for _, _, box in added:
+        area += box
+    area = area.enlarged(round(60 * microns))
+    for picture_path, view_box, pixels in ((path, die_box, args.pixels),
+                                           (path.replace(".png", "_zoom.png"), area, args.pixels)):
+        picture = Picture(view_box.width() / pixels)
+        shapes = {"text": picture.layer("#000000")}
+        shapes["outline"] = picture.layer(None, "#000000", width=2)
+        shapes["macro"] = picture.layer("#f2f2f2", "#000000", width=2)
+        shapes["core"] = picture.layer(None, "#606060")
+        units = {}
+        for name, master, box in added:
+            unit = classify(name, master)
+            if unit is None:
+                fail(f"added cell {name} belongs to no known unit")
+            if unit not in units:
+                units[unit] = [picture.layer(unit[1] if unit[0] != INSERTED[0] else "#ff1744"), 0]
+            units[unit][0].insert(box)
+            units[unit][1] += 1
+        start_cells = picture.layer("#d0d0d0")
+        for name, master, box in cells:
+            if name in start_names and box.overlaps(view_box):
+                start_cells.insert(box)
+        shapes["pad"] = picture.layer("#dddddd", "#909090")
+        draw_frame(picture, shapes, kdb.Trans(), 26)
+        pixel = picture.pixel
+        x = view_box.right + 40 * pixel
+        y = view_box.top - 30 * pixel
+        picture.text(shapes["text"], f"{len(added):,} cells added to {os.path.basename(args.start)}", x, y, 20)
+        y -= 50 * pixel
+        for (label, fill), (swatch, count) in sorted(units.items()):
+            swatch.insert(kdb.Box(round(x), round(y), round(x + 26 * pixel), round(y + 18 * pixel)))
+            picture.text(shapes["text"], f"{label} ({count:,})", x + 38 * pixel, y, 18)
+            y -= 30 * pixel
+        scale = 500 if view_box is die_box else 50
+        y -= 20 * pixel
+        picture.text(shapes["text"], f"{scale} um", x, y, 18)
+        shapes["text"].insert(kdb.Box(round(x), round(y - 16 * pixel), round(x) + scale * microns, round(y - 10 * pixel)))
+        frame = picture.top.bbox() & view_box.enlarged(round(600 * pixel)) if view_box is not die_box else picture.top.bbox()
+        picture.save(picture_path, frame.enlarged(round(10 * pixel)))
+
+
 os.makedirs(args.out, exist_ok=True)
 if "placement" in kinds:
     placement_picture(os.path.join(args.out, "placement_units.png"))
 if "routing" in kinds:
     routing_picture(os.path.join(args.out, "routing_layers.png"))
+if "eco" in kinds:
+    eco_picture(os.path.join(args.out, "eco_cells.png"))

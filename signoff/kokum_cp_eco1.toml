@@ -131,4 +131,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 720

@@ -1,0 +1,981 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_start.odb 6_0_eco_start.sdc
+package require json
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# setup slack on the placement estimate at every input pin within two gates
+# of the response-data register's D pins, before any change
+estimate_parasitics -placement
+set start_slacks [dict create]
+proc record_slacks {iterm depth} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  dict set ::start_slacks $iterm [get_property $pin slack_max]
+  set net [$iterm getNet]
+  if {$depth == 0 || $net eq "NULL"} {
+    return
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      foreach input [[$other getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+          record_slacks $input [expr {$depth - 1}]
+        }
+      }
+    }
+  }
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  record_slacks [[$block findInst "u_core/u_config_regs/response_data\\\[$bit\\\]\$_DFFE_PN0P_"] findITerm D] 3
+}
+
+# start state
+# Every cell's place is kept to prove after each legalization that none of
+# them moved.
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set start_diodes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    dict set start_diodes [$inst getName] 1
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] 1
+  }
+}
+utl::info FLW 1001 "[dict size $start_places] cells of the start database kept in place"
+
+# fillers and metal fill leave, and come back at the end
+remove_fillers
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+utl::info FLW 1002 "[llength $fills] metal fill shapes removed"
+global_route -start_incremental
+
+# helpers
+proc db_name {path name} {
+  return "$path/[string map {[ \\[ ] \\]} $name]"
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1003 "no instance $name in the start database"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1004 "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+set new_insts {}
+proc new_inst {master_name name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1005 "no cell $master_name"
+  }
+  if {[$::block findInst $name] ne "NULL"} {
+    utl::error FLW 1006 "instance $name exists already"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  lappend ::new_insts $inst
+  return $inst
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} {
+    utl::error FLW 1007 "net $name exists already"
+  }
+  return [odb::dbNet_create $::block $name]
+}
+
+# Loads of a start net are connected at the end, all through one tap buffer
+# where a net takes more than one, so that each tapped net gains exactly one
+# load.
+set taps [dict create]
+proc tap {inst pin net} {
+  dict lappend ::taps [$net getName] [list $inst $pin]
+}
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 1008 "[[$inst getMaster] getName] has no pin $pin"
+  }
+  $iterm connect $net
+}
+
+# new registers and their cones
+# The cones come from the reference netlist (eco/cones.py). Registers keep
+# the reference's names under their module's instance path, and take the
+# scan flop that the flow gives every register of release 1.1.
+set cones [json::json2dict [read [open $::env(ECO_CONES)]]]
+set register_master sg13g2_sdfrbpq_1
+set new_registers [dict create]
+set group_registers [dict create]
+dict for {path cone} $cones {
+  set nets [dict create]
+  foreach register [dict get $cone registers] {
+    set name [db_name $path [dict get $register name]]
+    set inst [new_inst $register_master $name]
+    set q_name [db_name $path [dict get $register Q]]
+    set q_net [new_net $q_name]
+    connect $inst Q $q_net
+    dict set nets [dict get $register Q] $q_net
+    dict set new_registers $name $inst
+    dict lappend group_registers $path $inst
+  }
+  dict set cones $path nets $nets
+}
+
+# Registers and input ports of each cone, as nets of the start database or
+# of the ECO. The window former's idle close is its window_open register
+# falling: that register rises only on a decision and falls only on an idle
+# close, which never comes with a decision, so window_open & !D is the
+# reference's idle_close_now.
+set window_open [find_inst {u_core/u_window_former/window_open$_DFFE_PN0P_}]
+set mbist_select [find_inst {u_core/u_config_regs/mbist_select_register$_DFFE_PN0P_}]
+set idle_close [new_inst sg13g2_nor2b_1 u_core/eco1_idle_close]
+set idle_close_net [new_net u_core/eco1_idle_close]
+tap $idle_close A [pin_net $window_open D]
+tap $idle_close B_N [pin_net $window_open Q]
+connect $idle_close Y $idle_close_net
+set discard [new_inst sg13g2_or2_1 u_core/eco1_discard_previous]
+set discard_net [new_net u_core/eco1_discard_previous]
+connect $discard A $idle_close_net
+tap $discard B [pin_net $mbist_select Q]
+connect $discard X $discard_net
+
+set order_error_net [[dict get $new_registers {u_core/u_time_merge/order_error_pulse$_DFF_PN0_} ] findITerm Q]
+set order_error_net [$order_error_net getNet]
+set input_nets [dict create \
+  u_core/u_time_merge [dict create out_ready [$block findNet u_core/merged_ready] discard_previous $discard_net] \
+  u_core/u_config_regs [dict create order_error_pulse $order_error_net]]
+
+set cone_cells 0
+dict for {path cone} $cones {
+  set nets [dict get $cone nets]
+  dict for {ref_net register} [dict get $cone existing_registers] {
+    dict set nets $ref_net [list start [pin_net [find_inst [db_name $path $register]] Q]]
+  }
+  foreach port [dict get $cone inputs] {
+    if {![dict exists $input_nets $path $port] || [dict get $input_nets $path $port] eq "NULL"} {
+      utl::error FLW 1009 "input $port of $path has no net in the database"
+    }
+    dict set nets $port [list start [dict get $input_nets $path $port]]
+  }
+  if {[llength [dict get $cone constants]]} {
+    utl::error FLW 1010 "the cone of $path reads constants, which the ECO does not tie"
+  }
+
+  foreach cell [dict get $cone cells] {
+    set inst [new_inst [dict get $cell type] [db_name $path eco1[dict get $cell name]]]
+    dict set cell_insts $path [dict get $cell name] $inst
+    incr cone_cells
+  }
+  foreach cell [dict get $cone cells] {
+    set inst [dict get $cell_insts $path [dict get $cell name]]
+    dict for {pin ref_net} [dict get $cell pins] {
+      if {![dict exists $nets $ref_net]} {
+        dict set nets $ref_net [new_net [db_name $path eco1_$ref_net]]
+      }
+      set net [dict get $nets $ref_net]
+      if {[lindex $net 0] eq "start"} {
+        tap $inst $pin [lindex $net 1]
+      } else {
+        connect $inst $pin $net
+      }
+    }
+  }
+  foreach register [dict get $cone registers] {
+    set inst [dict get $new_registers [db_name $path [dict get $register name]]]
+    set net [dict get $nets [dict get $register D]]
+    if {[lindex $net 0] eq "start"} {
+      tap $inst D [lindex $net 1]
+    } else {
+      connect $inst D $net
+    }
+  }
+  dict set cones $path nets $nets
+}
+utl::info FLW 1011 "[dict size $new_registers] registers and $cone_cells cells of the reference's cones created"
+
+# read of 0x1A and the new identifier
+# The response-data register loads read_value in the capture state, where
+# release 1.1 reads 0 at 0x1A and 0x4B435031 at 0x00. Each bit is forced to
+# 1 while 0x1A is captured with its counter bit set, bit 1 also while 0x00
+# is captured, and bit 0 to 0 while 0x00 is captured (bit 0 falls and bit 1
+# rises, so this is not an OR alone). A bit is forced where its timing
+# allows: at the D pin, or at early inputs of the gates before it, which
+# keeps the gate off the late load-enable path (sign-off of run r021: 0.175
+# to 0.232 ns at five D pins).
+set state {}
+foreach bit {0 1 2} {
+  lappend state [pin_net [find_inst "u_core/u_config_regs/packet_state\\\[$bit\\\]\$_DFFE_PN0P_"] Q]
+}
+set address {}
+foreach bit {0 1 2 3 4 5} {
+  lappend address [pin_net [find_inst "u_core/u_config_regs/packet_address\\\[$bit\\\]\$_DFFE_PN0P_"] Q]
+}
+
+proc gate {master name inputs output} {
+  set inst [new_inst $master u_core/u_config_regs/$name]
+  foreach {pin net} $inputs {
+    if {[dict exists $::start_nets [$net getName]]} {
+      tap $inst $pin $net
+    } else {
+      connect $inst $pin $net
+    }
+  }
+  set net [new_net u_core/u_config_regs/$name]
+  connect $inst $output $net
+  return $net
+}
+
+# capture is packet_state 5, 0x1A is 011010
+set capture_n [gate sg13g2_nand3b_1 eco1_capture_n [list A_N [lindex $state 1] B [lindex $state 2] C [lindex $state 0]] Y]
+set ones_1a_n [gate sg13g2_nand3_1 eco1_address_1a_ones_n [list A [lindex $address 4] B [lindex $address 3] C [lindex $address 1]] Y]
+set zeros_1a [gate sg13g2_or3_1 eco1_address_1a_zeros_n [list A [lindex $address 5] B [lindex $address 2] C [lindex $address 0]] X]
+set zeros_high [gate sg13g2_or3_1 eco1_address_00_high_n [list A [lindex $address 5] B [lindex $address 4] C [lindex $address 3]] X]
+set zeros_low [gate sg13g2_or3_1 eco1_address_00_low_n [list A [lindex $address 2] B [lindex $address 1] C [lindex $address 0]] X]
+set read_id [gate sg13g2_nor3_1 eco1_read_id [list A $capture_n B $zeros_high C $zeros_low] Y]
+set read_order_errors {}
+foreach copy {0 1 2 3} {
+  lappend read_order_errors [gate sg13g2_nor3_2 eco1_read_order_errors_$copy [list A $capture_n B $ones_1a_n C $zeros_1a] Y]
+}
+
+# where to force a net: the pin itself, or the inputs of its driver when the
+# net has no other load, whichever leaves the most setup slack
+set gate_delay 0.3
+proc best {options} {
+  set chosen ""
+  foreach option $options {
+    if {$chosen eq "" || [lindex $option 0] > [lindex $chosen 0]} {
+      set chosen $option
+    }
+  }
+  return $chosen
+}
+
+proc all_of {options} {
+  set slack 1e9
+  set actions {}
+  foreach option $options {
+    set slack [expr {min($slack, [lindex $option 0])}]
+    lappend actions {*}[lindex $option 1]
+  }
+  return [list $slack $actions]
+}
+
+proc force_options {iterm value depth} {
+  set here [list [expr {[dict get $::start_slacks $iterm] - $::gate_delay}] [list [list $iterm $value]]]
+  set net [$iterm getNet]
+  if {$depth == 0 || [loads $net] != 1} {
+    return $here
+  }
+  set inst [[driver $net] getInst]
+  set type [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]
+  set inputs [dict create]
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      dict set inputs [[$input getMTerm] getName] $input
+    }
+  }
+  set down [expr {$depth - 1}]
+  set one [expr {$value ? 0 : 1}]
+  switch $type {
+    sg13g2_nand2 - sg13g2_nand3 - sg13g2_nand4 {
+      if {$value} {
+        set below [best [lmap input [dict values $inputs] {force_options $input 0 $down}]]
+      } else {
+        set below [all_of [lmap input [dict values $inputs] {force_options $input 1 $down}]]
+      }
+    }
+    sg13g2_nor2 - sg13g2_nor3 - sg13g2_nor4 {
+      if {$value} {
+        set below [all_of [lmap input [dict values $inputs] {force_options $input 0 $down}]]
+      } else {
+        set below [best [lmap input [dict values $inputs] {force_options $input 1 $down}]]
+      }
+    }
+    sg13g2_o21ai {
+      lassign [lmap pin {A1 A2 B1} {dict get $inputs $pin}] a1 a2 b1
+      if {$value} {
+        set below [best [list [force_options $b1 0 $down] \
+          [all_of [list [force_options $a1 0 $down] [force_options $a2 0 $down]]]]]
+      } else {
+        set below [all_of [list [force_options $b1 1 $down] \
+          [best [list [force_options $a1 1 $down] [force_options $a2 1 $down]]]]]
+      }
+    }
+    sg13g2_a21oi {
+      lassign [lmap pin {A1 A2 B1} {dict get $inputs $pin}] a1 a2 b1
+      if {$value} {
+        set below [all_of [list [force_options $b1 0 $down] \
+          [best [list [force_options $a1 0 $down] [force_options $a2 0 $down]]]]]
+      } else {
+        set below [best [list [force_options $b1 1 $down] \
+          [all_of [list [force_options $a1 1 $down] [force_options $a2 1 $down]]]]]
+      }
+    }
+    sg13g2_inv {
+      set below [force_options [dict get $inputs A] $one $down]
+    }
+    sg13g2_buf {
+      set below [force_options [dict get $inputs A] $value $down]
+    }
+    default {
+      return $here
+    }
+  }
+  return [best [list $here $below]]
+}
+
+# The capture state loads read_value, so a D pin that release 1.1 drives as
+# a hold multiplexer (o21ai with B1 = NAND of A1 and the register's own Q)
+# has its hold select A1 low there, and its A2 alone sets the loaded value.
+proc hold_mux_option {flop iterm value} {
+  set inst [[driver [$iterm getNet]] getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_o21ai_1" || [loads [$iterm getNet]] != 1} {
+    return ""
+  }
+  set b1 [[[$inst findITerm B1] getNet] getName]
+  set select [[$inst findITerm A1] getNet]
+  set nand [[driver [[$inst findITerm B1] getNet]] getInst]
+  if {[loads [[$inst findITerm B1] getNet]] != 1 || [regsub {_[0-9]+$} [[$nand getMaster] getName] ""] ne "sg13g2_nand2"} {
+    return ""
+  }
+  set nets [lsort [list [[[$nand findITerm A] getNet] getName] [[[$nand findITerm B] getNet] getName]]]
+  if {$nets ne [lsort [list [$select getName] [[[$flop findITerm Q] getNet] getName]]]} {
+    return ""
+  }
+  set a2 [$inst findITerm A2]
+  return [list [expr {[dict get $::start_slacks $a2] - $::gate_delay}] [list [list $a2 [expr {!$value}]]]]
+}
+
+set gated [dict create]
+proc force_pin {iterm value condition name} {
+  set old [$iterm getNet]
+  set inst [$iterm getInst]
+  if {$value} {
+    set cell [new_inst sg13g2_or2_1 u_core/u_config_regs/$name]
+    set pins [list A $old B $condition]
+    set output X
+  } else {
+    set cell [new_inst sg13g2_nor2b_1 u_core/u_config_regs/$name]
+    set pins [list B_N $old A $condition]
+    set output Y
+  }
+  set net [new_net u_core/u_config_regs/$name]
+  $iterm disconnect
+  foreach {pin input} $pins {
+    if {[dict exists $::start_nets [$input getName]]} {
+      tap $cell $pin $input
+    } else {
+      connect $cell $pin $input
+    }
+  }
+  connect $cell $output $net
+  if {[dict exists $::start_places [$inst getName]]} {
+    $iterm connect $net
+  } else {
+    connect $inst [[$iterm getMTerm] getName] $net
+  }
+}
+
+set forced 0
+for {set bit 0} {$bit < 32} {incr bit} {
+  set flop [find_inst "u_core/u_config_regs/response_data\\\[$bit\\\]\$_DFFE_PN0P_"]
+  set count [pin_net [dict get $new_registers "u_core/u_config_regs/order_errors_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
+  set select [lindex $read_order_errors [expr {$bit / 8}]]
+  if {$bit == 1} {
+    set set_condition [gate sg13g2_a21o_1 eco1_response_set_$bit [list A1 $select A2 $count B1 $read_id] X]
+  } else {
+    set set_condition [gate sg13g2_and2_1 eco1_response_set_$bit [list A $select B $count] X]
+  }
+  set d [$flop findITerm D]
+  set plans [list [list 1 $set_condition set]]
+  if {$bit == 0} {
+    lappend plans [list 0 $read_id clear]
+  }
+  foreach plan $plans {
+    lassign $plan value condition kind
+    set option [best [concat [list [force_options $d $value 2]] [lsearch -all -inline -not [list [hold_mux_option $flop $d $value]] {}]]]
+    lassign $option slack actions
+    set step 0
+    foreach action $actions {
+      lassign $action iterm pin_value
+      force_pin $iterm $pin_value $condition eco1_response_${kind}_${bit}_$step
+      incr step
+      incr forced
+    }
+    utl::info FLW 1027 [format "response bit %d %s: %d pins forced, %.3f ns of setup slack expected" $bit $kind [llength $actions] $slack]
+  }
+}
+utl::info FLW 1028 "$forced pins forced for the read of 0x1A and the identifier"
+
+# placement
+# Each new cell moves to the mean of its neighbours for a number of rounds,
+# with the start cells fixed, first with each tapped net as a whole and then
+# with the tap chosen. Legalization then puts it in the nearest free sites.
+proc pin_place {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::places $inst]} {
+    return [dict get $::places $inst]
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$inst getBBox] getBox] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  return [list $x $y]
+}
+
+proc neighbour_mean {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set net_x 0.0
+    set net_y 0.0
+    set pins 0
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [pin_place $other] x y
+      set net_x [expr {$net_x + $x}]
+      set net_y [expr {$net_y + $y}]
+      incr pins
+    }
+    if {$pins} {
+      set sum_x [expr {$sum_x + $net_x / $pins}]
+      set sum_y [expr {$sum_y + $net_y / $pins}]
+      incr count
+    }
+  }
+  if {[dict exists $::pending $inst]} {
+    foreach net [dict get $::pending $inst] {
+      set net_x 0.0
+      set net_y 0.0
+      set pins 0
+      foreach other [$net getITerms] {
+        lassign [pin_place $other] x y
+        set net_x [expr {$net_x + $x}]
+        set net_y [expr {$net_y + $y}]
+        incr pins
+      }
+      set sum_x [expr {$sum_x + $net_x / $pins}]
+      set sum_y [expr {$sum_y + $net_y / $pins}]
+      incr count
+    }
+  }
+  return [list $count $sum_x $sum_y]
+}
+
+set places [dict create]
+set anchor [[find_inst {u_core/u_time_merge/merged_valid$_DFFE_PN0P_}] getLocation]
+foreach inst $new_insts {
+  dict set places $inst $anchor
+}
+proc relax {rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $::new_insts {
+      lassign [neighbour_mean $inst] count sum_x sum_y
+      if {$count} {
+        dict set ::places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+}
+
+set pending [dict create]
+dict for {name users} $taps {
+  foreach user $users {
+    dict lappend pending [lindex $user 0] [$block findNet $name]
+  }
+}
+relax 40
+
+
+# taps
+# A start net that feeds one new pin takes it; one that feeds more takes a
+# buffer beside them. Either way it gains one load. The net or buffered copy
+# of it that is tapped is the one nearest to the new pins that has room for
+# a load. Where none has room, the scan-chain load of the net moves behind
+# the tap buffer, which leaves the functional loads as they were.
+proc nearest_copy {net x y} {
+  set work [list $net]
+  set nearest ""
+  while {[llength $work]} {
+    set work [lassign $work current]
+    if {[loads $current] < 8} {
+      foreach iterm [$current getITerms] {
+        lassign [pin_place $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $distance < $shortest} {
+          set nearest $current
+          set shortest $distance
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend work $output
+        }
+      }
+    }
+  }
+  return $nearest
+}
+
+set tap_buffers 0
+set moved_scan 0
+set tapped {}
+dict for {name users} $taps {
+  set net [$block findNet $name]
+  set users_x 0.0
+  set users_y 0.0
+  foreach user $users {
+    lassign [dict get $places [lindex $user 0]] x y
+    set users_x [expr {$users_x + $x / [llength $users]}]
+    set users_y [expr {$users_y + $y / [llength $users]}]
+  }
+  set scan_load ""
+  set copy [nearest_copy $net $users_x $users_y]
+  if {$copy ne ""} {
+    set net $copy
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set scan_load $iterm
+      }
+    }
+    if {$scan_load eq ""} {
+      utl::error FLW 1012 "tapped net $name has [loads $net] loads and no buffered copy or scan load to make room"
+    }
+  }
+  lappend tapped $net
+  if {[llength $users] == 1 && $scan_load eq ""} {
+    lassign [lindex $users 0] inst pin
+    connect $inst $pin $net
+    continue
+  }
+  set buffer [new_inst sg13g2_buf_2 eco1_tap_$tap_buffers]
+  set buffered [new_net eco1_tap_$tap_buffers]
+  if {$scan_load ne ""} {
+    $scan_load disconnect
+    $scan_load connect $buffered
+    incr moved_scan
+  }
+  connect $buffer A $net
+  connect $buffer X $buffered
+  dict set places $buffer [list $users_x $users_y]
+  foreach user $users {
+    lassign $user inst pin
+    connect $inst $pin $buffered
+  }
+  incr tap_buffers
+}
+utl::info FLW 1013 "[dict size $taps] start nets tapped, $tap_buffers of them through a buffer, $moved_scan scan loads moved behind one"
+set pending [dict create]
+relax 40
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# clock, reset and scan enable of the new registers
+# The registers go in clusters of at most eight by place. Each cluster gets
+# a leaf buffer of the ungated clk_core tree (E4), a reset buffer of the
+# core logic reset and a scan-enable buffer of its own, each as the flow
+# builds them and fed from the nearest net of its tree, one level above the
+# leaves, that has room for another load.
+set unclustered [dict keys $new_registers]
+set clusters {}
+while {[llength $unclustered]} {
+  set seed ""
+  foreach name $unclustered {
+    lassign [dict get $places [dict get $new_registers $name]] x y
+    if {$seed eq "" || $x + $y < $best} {
+      set seed $name
+      set best [expr {$x + $y}]
+    }
+  }
+  lassign [dict get $places [dict get $new_registers $seed]] seed_x seed_y
+  set ranked {}
+  foreach name $unclustered {
+    lassign [dict get $places [dict get $new_registers $name]] x y
+    lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $name]
+  }
+  set cluster {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lappend cluster [lindex $entry 1]
+  }
+  lappend clusters $cluster
+  set unclustered [lmap name $unclustered {expr {$name in $cluster ? [continue] : $name}}]
+}
+
+proc upper_nets {pattern} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [loads $net] >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_net {nets x y} {
+  set nearest ""
+  foreach net $nets {
+    if {[loads $net] >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [pin_place $iterm] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < $shortest} {
+        set nearest $net
+        set shortest $distance
+      }
+    }
+  }
+  return $nearest
+}
+
+# Where the nets one level above the leaves have no room for every cluster,
+# the nearest level above
+# that has room gets a new buffer for each level below it, and the clusters'
+# buffers hang from the last, so that every new register has as many levels
+# to its root as the old ones.
+set all_x 0.0
+set all_y 0.0
+foreach inst [dict values $new_registers] {
+  lassign [dict get $places $inst] x y
+  set all_x [expr {$all_x + $x / [dict size $new_registers]}]
+  set all_y [expr {$all_y + $y / [dict size $new_registers]}]
+}
+set trees {}
+foreach {pin master stem leaves uppers} {
+  CLK sg13g2_buf_4 eco1_clock_leaf clkbuf_leaf_*_clk_core_in_regs {}
+  RESET_B sg13g2_buf_8 eco1_reset reset_tree_u_core_core_logic_reset_n_0_* {reset_tree_u_core_core_logic_reset_n_1_* reset_tree_u_core_core_logic_reset_n_2_*}
+  SCE sg13g2_buf_4 eco1_scan_enable scan_enable_0_*_buffer {scan_enable_1_*_buffer scan_enable_2_*_buffer}
+} {
+  set parents [upper_nets $leaves]
+  set room 0
+  foreach net $parents {
+    incr room [expr {8 - [loads $net]}]
+  }
+  if {$room < [llength $clusters] && [llength $uppers]} {
+    set upper ""
+    set depth 0
+    foreach pattern $uppers {
+      incr depth
+      set upper [nearest_net [upper_nets $pattern] $all_x $all_y]
+      if {$upper ne ""} {
+        break
+      }
+    }
+    if {$upper eq ""} {
+      utl::error FLW 1014 "no net above $leaves or $uppers has room for a load"
+    }
+    set net $upper
+    for {set level $depth} {$level >= 1} {incr level -1} {
+      set buffer [new_inst $master ${stem}_level_$level]
+      set output [new_net ${stem}_level_$level]
+      connect $buffer A $net
+      connect $buffer X $output
+      dict set places $buffer [list $all_x $all_y]
+      set net $output
+    }
+    set parents [list $net]
+    utl::info FLW 1020 "$pin: the nets above the leaves have room for $room clusters, $depth levels added from [$upper getName]"
+  }
+  if {![llength $parents]} {
+    utl::error FLW 1021 "no net above $leaves has room for a load"
+  }
+  lappend trees $pin $master $stem $parents
+}
+set index 0
+foreach cluster $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $cluster {
+    lassign [dict get $places [dict get $new_registers $name]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $cluster]}]
+  set y [expr {$sum_y / [llength $cluster]}]
+  foreach {pin master stem parents} $trees {
+    set parent [nearest_net $parents $x $y]
+    if {$parent eq ""} {
+      utl::error FLW 1015 "no net of the $pin tree has room for cluster $index"
+    }
+    set buffer [new_inst $master ${stem}_$index]
+    set net [new_net ${stem}_$index]
+    connect $buffer A $parent
+    connect $buffer X $net
+    foreach name $cluster {
+      connect [dict get $new_registers $name] $pin $net
+    }
+    dict set places $buffer [list $x $y]
+    utl::info FLW 1016 "cluster $index: $pin from [$parent getName] through [$buffer getName]"
+  }
+  incr index
+}
+
+# scan chains
+# The registers of each module join the chain of the nearest clk_core
+# register of release 1.1 that a clk_core register feeds, ahead of it, so
+# they sit behind the chain's lock-up latch. They are chained in order of
+# place from that register's scan input.
+proc clk_core_register {inst} {
+  if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {$clock ne "NULL" && [string match clknet_leaf_*_clk_core_in_regs [$clock getName]]}]
+}
+
+dict for {path registers} $group_registers {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $registers {
+    lassign [dict get $places $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $registers]}]
+  set y [expr {$sum_y / [llength $registers]}]
+  set next ""
+  foreach name [dict keys $start_places] {
+    set inst [$block findInst $name]
+    if {![clk_core_register $inst]} {
+      continue
+    }
+    set scan_net [[$inst findITerm SCD] getNet]
+    if {$scan_net eq "NULL"} {
+      continue
+    }
+    set scan_driver [driver $scan_net]
+    if {$scan_driver eq "NULL" || ![clk_core_register [$scan_driver getInst]]} {
+      continue
+    }
+    lassign [pin_place [$inst findITerm CLK]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$next eq "" || $distance < $shortest} {
+      set next $inst
+      set shortest $distance
+    }
+  }
+  set scan_net [[$next findITerm SCD] getNet]
+  set previous [[driver $scan_net] getInst]
+  lassign [pin_place [driver $scan_net]] from_x from_y
+  set left $registers
+  set order {}
+  while {[llength $left]} {
+    set nearest ""
+    foreach inst $left {
+      lassign [dict get $places $inst] px py
+      set distance [expr {abs($px - $from_x) + abs($py - $from_y)}]
+      if {$nearest eq "" || $distance < $shortest} {
+        set nearest $inst
+        set shortest $distance
+      }
+    }
+    lappend order $nearest
+    lassign [dict get $places $nearest] from_x from_y
+    set left [lsearch -all -inline -not -exact $left $nearest]
+  }
+  [$next findITerm SCD] disconnect
+  set net $scan_net
+  foreach inst $order {
+    connect $inst SCD $net
+    set net [[$inst findITerm Q] getNet]
+  }
+  connect $next SCD $net
+  utl::info FLW 1017 "[llength $order] registers of $path chained from [$previous getName] to [$next getName]"
+}
+
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  place_at $inst $x $y
+}
+
+# legalization of the new cells alone
+proc legalize {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {([dict exists $::start_places $name] || [dict exists $::start_diodes $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_places $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $::start_places $name]} {
+      incr moved
+    }
+  }
+  foreach name [dict keys $::start_diodes] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {$moved} {
+    utl::error FLW 1018 "$moved cells of the start database moved or changed"
+  }
+}
+legalize
+utl::info FLW 1019 "[llength $new_insts] new cells placed, no start cell moved"
+
+# repair of the new nets
+# Every cell and net of release 1.1 is dont_touch, so that the repair buffers
+# and sizes the ECO's own cells and nets alone. Their wires are estimated
+# from the placement.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+legalize
+repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_passes 20
+legalize
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [[$inst getMaster] getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    incr added
+  }
+}
+utl::info FLW 1022 "$added cells added after the repair"
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+# routing of the new and changed nets
+# Every net that reaches a new cell is routed again whole: the new nets,
+# the tapped nets, the response-data inputs and the chains' links.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 1023 "[dict size $touched] nets to route, $rerouted of them routed before"
+global_connect
+global_route -end_incremental
+set route_arguments {-verbose 1}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$route_arguments
+
+# antennas of the new wires, checked again after each repair's route
+for {set antenna_round 1} {1} {incr antenna_round} {
+  set violations [check_antennas]
+  utl::info FLW 1024 "antenna round $antenna_round: $violations nets break the rule"
+  if {!$violations} {
+    break
+  }
+  if {$antenna_round > 3} {
+    utl::error FLW 1025 "$violations nets still break the antenna rule after three repairs"
+  }
+  repair_antennas -ratio_margin 10
+  legalize
+  global_connect
+  detailed_route {*}$route_arguments
+}
+
+# fillers and metal fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+density_fill -rules $::env(FILL_CONFIG)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1763,6 +1763,104 @@ engine). Every core reset, soft resets included, clears the flags and the status
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
 
+Release 1.2
+===========
+
+Release 1.2 adds ORDER_ERRORS at 0x1A and the identifier 0x4B435032 (Kokum-CP Interface, section
+Order errors) to release 1.1 as a functional ECO on release 1.1's routed database. Release 1.1,
+commit 84cba0a, stays as it is: ``rtl/``, ``tb/``, the flow and the scripts build it unchanged.
+
+Logic
+-----
+
+``u_time_merge`` keeps the time of the single that last left its output register with a valid bit
+(``previous_time``, ``previous_valid``) and compares the next single that leaves against it with
+one 24-bit subtraction. A negative difference gives one pulse in ``order_error_pulse``, and
+``u_config_regs`` counts the pulses in ``order_errors_count`` as it counts the other events. The
+valid bit falls while MBIST_SELECT is set and in the cycle in which ``u_window_former`` closes a
+window by IDLE_TIMEOUT. The change adds 58 flip-flops, and synthesis gives the patched RTL 360
+cells more than release 1.1's (50,244 against 49,884 cell instances in the hierarchical netlists,
+where the changed modules appear once each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Bits
+     - Clock, reset
+   * - ``previous_time``
+     - ``time_merge``
+     - 24
+     - ``clk_core``, core logic reset
+   * - ``previous_valid``, ``order_error_pulse``
+     - ``time_merge``
+     - 1 each
+     - ``clk_core``, core logic reset
+   * - ``order_errors_count``
+     - ``config_regs``
+     - 32
+     - ``clk_core``, core logic reset
+
+Sources
+-------
+
+The change is ``eco/rtl.patch`` and ``eco/tb.patch``, cut against 84cba0a's ``rtl/`` and ``tb/``.
+``make`` compares ``rtl/`` and ``tb/`` with the hashes in ``eco/base.sha256`` (written by
+``make eco-base`` from 84cba0a; ``tb/pending`` is left out, since the list of open items follows
+the work) and only then applies both patches to copies under ``build/eco1/src``. The patched RTL
+goes through release 1.1's synthesis unchanged, as the flow variant ``eco1``, and that netlist is
+the reference for equivalence (``files.synth`` of the sign-off configuration ``kokum_cp-eco1``).
+
+ECO stage
+---------
+
+``eco/functional_eco.tcl`` runs on a copy of release 1.1's final database:
+
+* The fan-in cone of each new register's D pin is read from the reference netlist
+  (``eco/cones.py``) back to release 1.1's registers and the module's inputs, and its cells are
+  created under the module's instance path. The registers keep the reference's names and take the
+  scan flop that the flow gives every register.
+* The window former's idle close is its ``window_open`` register falling, which only an idle close
+  does, so the discard is ``mbist_select | (window_open & !D)`` on that register's own pins.
+* Each existing net that the new logic reads gains exactly one load: a tap buffer where it feeds
+  several new pins. The net tapped is the net itself or the buffered copy of it nearest to the new
+  pins that has room under the fanout limit of 8; where none has, the net's scan-chain load moves
+  behind the tap buffer.
+* The response-data register is forced to 1 while 0x1A is captured with the counter bit set, bit 1
+  also while 0x00 is captured, and bit 0 to 0 while 0x00 is captured. The load enable of that
+  register arrives late (sign-off of run r021: 0.175 to 0.232 ns of slack at five of its D pins),
+  so each bit is forced where the placement estimate leaves most slack: at the D pin, or at the
+  inputs of the gates before it. A D pin that release 1.1 drives as a hold multiplexer (an
+  ``o21ai`` whose B1 is the NAND of A1 and the register's own output) is forced at A2, because the
+  capture state loads the register and so holds A1 low.
+* New cells start at the mean of their neighbours and are legalized into free sites with every
+  cell of release 1.1 locked. A run fails if any of them moved or changed.
+* The new registers go in clusters of at most eight, and each cluster gets an ungated ``clk_core``
+  leaf buffer, a core logic reset buffer and a scan-enable buffer of its own, each fed from the
+  nearest net one level above the leaves that has room, or with new levels down from the nearest
+  level that has. No ``packet_clock`` leaf is used.
+* The registers of each module join the scan chain of the nearest ``clk_core`` register of
+  release 1.1 that a ``clk_core`` register feeds, ahead of it, so they sit behind the chain's
+  lock-up latch.
+* Only the new cells and nets are free for the repair (all others are dont_touch), which sizes and
+  buffers them for slew, fanout, setup and hold on the placement estimate.
+* Fillers and metal fill leave first. Every net that reaches a new cell is routed again whole, in an
+  incremental global route and a detailed route, with antenna rounds until none is left. Fillers
+  and metal fill are laid again, then the final report, the stream with release 1.1's seal ring
+  and the front-end fill follow as for release 1.1.
+
+Sign-off
+--------
+
+``kokum_cp-eco1`` includes the same locked limits, points at the patched RTL, bench and model and
+judges the ECO's database. Its ``[frozen]`` table starts from release 1.1's final database and
+keeps ports, pins, outline and placement. Its own goals are on the command's figures only:
+``cells_moved`` 0 and ``cells_added`` at most 720, twice the 360 cells by which synthesis of the
+patched RTL exceeds that of release 1.1. ``make signoff`` signs off release 1.1 and then the ECO,
+and every own check runs on the ECO's database, netlist and sign-off folder as well
+(``signoff-eco1`` in ``eco/eco.mk``). The IR maps set release 1.1's drop beside the ECO's.
+
 Verification
 ============
 

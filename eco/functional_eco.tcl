@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
+
+# The flow's session is interactive, where Tcl completes an unknown command
+# name to any command that it begins, so a mistyped name would run another.
+set ::tcl_interactive 0
 package require json
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -971,6 +975,8 @@ for {set antenna_round 1} {1} {incr antenna_round} {
   global_connect
   detailed_route {*}$route_arguments
 }
+
+write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
 # fillers and metal fill
 filler_placement $::env(FILL_CELLS)

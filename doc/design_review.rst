@@ -441,3 +441,64 @@ outline (cases O1 to O4).
      - ``make compare-builds`` runs it, and ``make test-compare-builds`` shows it failing on a
        placement with one cell moved by one site.
      - ``make test-compare-builds``
+
+Release 1.2 ECO
+===============
+
+The plan for ORDER_ERRORS and the identifier 0x4B435032 by a functional ECO (Kokum-CP
+Specification, section Release 1.2) was reviewed before the work, with the requirements and the
+release 1.1 project, by a reviewer who had no part in it. The cases below were found, and the plan
+and the ECO contain the fixes. Where a cell below names run r022, see that run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A freeze at ed9ecee, the first one, differs from release 1.1 (84cba0a) in nine RTL files. A
+       reference netlist from ed9ecee plus the patch fails equivalence against 1.1's database and
+       brings the window former's T2 fault back, and a patch cut against 84cba0a does not apply
+       to ed9ecee.
+     - high
+     - Both patches are cut against 84cba0a. ``make`` compares ``rtl/`` and ``tb/`` with
+       ``eco/base.sha256`` before it applies them, and ``make test-eco-base`` shows the check
+       failing on a changed ``config_regs.v``.
+     - ``make eco-sources`` and ``make test-eco-base`` in CI and in run r022; equiv in run r022
+   * - E2
+     - 0x4B435031 to 0x4B435032 clears bit 0 and sets bit 1. An OR at the response-data D pins
+       under the 0x00 decode reads 0x4B435033.
+     - high
+     - Bit 0 is forced to 0 and bit 1 to 1 while 0x00 is captured; the OR-like forcing serves
+       only 0x1A, which reads 0 on release 1.1.
+     - the ID read in every bench run of the patched bench; equiv and gatesim in run r022
+   * - E3
+     - Traffic stops for MBIST or a table fill and the next single comes 0x900000 ticks later.
+       Read as signed 24-bit the step is negative, so ORDER_ERRORS counts one on about every
+       second restart.
+     - medium
+     - The kept time is discarded while MBIST_SELECT is set and when a window closes by
+       IDLE_TIMEOUT.
+     - bench: the policies run's pause of IDLE_TIMEOUT + 20 cycles with an upper-half step, and
+       the mbist run's restart, both expecting no count
+   * - E4
+     - The nearest ``clk_core`` leaf to the counter can be a ``packet_clock`` leaf behind the
+       configuration clock gate. The counter then advances only during packets, and equivalence
+       fails on a gate that the reference lacks.
+     - medium
+     - The ECO gives the new registers leaf buffers of their own on the ungated ``clk_core``
+       tree, fed one level above the leaves, and never uses a ``packet_clock`` net.
+     - equiv in run r022; the bench's counts with no packet in flight; the ECO's clock report
+       in run r022
+   * - E5
+     - A goal on the window-close loop slack names a figure that the command does not measure, so
+       the goals check cannot run and fails the ECO's sign-off.
+     - medium
+     - Goals only on the command's figures (``cells_moved``, ``cells_added`` and the locked
+       bench goals); the loop, ``clk_sys``, utilization, scan and MBIST stay own checks, run on
+       the ECO's database, netlist and sign-off folder.
+     - goals and the own checks of ``make signoff`` in run r022

@@ -105,8 +105,10 @@ proc new_inst {master_name name} {
   return $inst
 }
 
+# A Verilog netlist cannot hold a net and an instance of one name, so new
+# nets never take the name of an instance.
 proc new_net {name} {
-  if {[$::block findNet $name] ne "NULL"} {
+  if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
     utl::error FLW 1007 "net $name exists already"
   }
   return [odb::dbNet_create $::block $name]
@@ -178,12 +180,12 @@ dict for {path cone} $cones {
 set window_open [find_inst {u_core/u_window_former/window_open$_DFFE_PN0P_}]
 set mbist_select [find_inst {u_core/u_config_regs/mbist_select_register$_DFFE_PN0P_}]
 set idle_close [new_inst sg13g2_nor2b_1 u_core/eco1_idle_close]
-set idle_close_net [new_net u_core/eco1_idle_close]
+set idle_close_net [new_net u_core/eco1_idle_close_net]
 tap $idle_close A [pin_net $window_open D]
 tap $idle_close B_N [pin_net $window_open Q]
 connect $idle_close Y $idle_close_net
 set discard [new_inst sg13g2_or2_1 u_core/eco1_discard_previous]
-set discard_net [new_net u_core/eco1_discard_previous]
+set discard_net [new_net u_core/eco1_discard_previous_net]
 connect $discard A $idle_close_net
 tap $discard B [pin_net $mbist_select Q]
 connect $discard X $discard_net
@@ -269,7 +271,7 @@ proc gate {master name inputs output} {
       connect $inst $pin $net
     }
   }
-  set net [new_net u_core/u_config_regs/$name]
+  set net [new_net u_core/u_config_regs/${name}_net]
   connect $inst $output $net
   return $net
 }
@@ -395,10 +397,14 @@ proc hold_mux_option {flop iterm value} {
   return [list [expr {[dict get $::start_slacks $a2] - $::gate_delay}] [list [list $a2 [expr {!$value}]]]]
 }
 
-set gated [dict create]
+# The forcing gates stay beside the pins that they force, and the set gates
+# beside their D pins, and neither pulls other new cells towards the
+# response register.
+set anchored [dict create]
 proc force_pin {iterm value condition name} {
   set old [$iterm getNet]
   set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found anchor_x anchor_y
   if {$value} {
     set cell [new_inst sg13g2_or2_1 u_core/u_config_regs/$name]
     set pins [list A $old B $condition]
@@ -408,7 +414,8 @@ proc force_pin {iterm value condition name} {
     set pins [list B_N $old A $condition]
     set output Y
   }
-  set net [new_net u_core/u_config_regs/$name]
+  dict set ::anchored $cell [list $anchor_x $anchor_y]
+  set net [new_net u_core/u_config_regs/${name}_net]
   $iterm disconnect
   foreach {pin input} $pins {
     if {[dict exists $::start_nets [$input getName]]} {
@@ -436,6 +443,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
     set set_condition [gate sg13g2_and2_1 eco1_response_set_$bit [list A $select B $count] X]
   }
   set d [$flop findITerm D]
+  lassign [$d getAvgXY] found anchor_x anchor_y
+  dict set anchored [find_inst u_core/u_config_regs/eco1_response_set_$bit] [list $anchor_x $anchor_y]
   set plans [list [list 1 $set_condition set]]
   if {$bit == 0} {
     lappend plans [list 0 $read_id clear]
@@ -467,7 +476,8 @@ proc pin_place {iterm} {
   }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
-    lassign [[$inst getBBox] getBox] x0 y0 x1 y1
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
     return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   }
   return [list $x $y]
@@ -476,7 +486,7 @@ proc pin_place {iterm} {
 proc neighbour_mean {inst} {
   set sum_x 0.0
   set sum_y 0.0
-  set count 0
+  set count 0.0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} {
@@ -486,7 +496,7 @@ proc neighbour_mean {inst} {
     set net_y 0.0
     set pins 0
     foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
+      if {[$other getInst] eq $inst || [dict exists $::anchored [$other getInst]]} {
         continue
       }
       lassign [pin_place $other] x y
@@ -497,7 +507,16 @@ proc neighbour_mean {inst} {
     if {$pins} {
       set sum_x [expr {$sum_x + $net_x / $pins}]
       set sum_y [expr {$sum_y + $net_y / $pins}]
-      incr count
+      set count [expr {$count + 1}]
+    }
+  }
+  set name [$inst getName]
+  dict for {path home} $::homes {
+    if {[string match $path/* $name]} {
+      lassign $home x y
+      set sum_x [expr {$sum_x + $::home_weight * $x}]
+      set sum_y [expr {$sum_y + $::home_weight * $y}]
+      set count [expr {$count + $::home_weight}]
     }
   }
   if {[dict exists $::pending $inst]} {
@@ -513,20 +532,38 @@ proc neighbour_mean {inst} {
       }
       set sum_x [expr {$sum_x + $net_x / $pins}]
       set sum_y [expr {$sum_y + $net_y / $pins}]
-      incr count
+      set count [expr {$count + 1}]
     }
   }
   return [list $count $sum_x $sum_y]
 }
 
 set places [dict create]
+# Each module's cells are also drawn to a register of it that release 1.1
+# placed, as strongly as by two nets, so that a cone stays beside its
+# module and a single long wire joins it to another.
+set home_weight 2.0
+set homes [dict create]
+foreach {path register} {
+  u_core/u_time_merge {u_core/u_time_merge/merged_valid$_DFFE_PN0P_}
+  u_core/u_config_regs {u_core/u_config_regs/pairs_count\[0\]$_DFF_PN0_}
+} {
+  lassign [pin_place [[find_inst $register] findITerm CLK]] x y
+  dict set homes $path [list $x $y]
+}
 set anchor [[find_inst {u_core/u_time_merge/merged_valid$_DFFE_PN0P_}] getLocation]
 foreach inst $new_insts {
   dict set places $inst $anchor
 }
+dict for {inst place} $anchored {
+  dict set places $inst $place
+}
 proc relax {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $::new_insts {
+      if {[dict exists $::anchored $inst]} {
+        continue
+      }
       lassign [neighbour_mean $inst] count sum_x sum_y
       if {$count} {
         dict set ::places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
@@ -611,7 +648,7 @@ dict for {name users} $taps {
     continue
   }
   set buffer [new_inst sg13g2_buf_2 eco1_tap_$tap_buffers]
-  set buffered [new_net eco1_tap_$tap_buffers]
+  set buffered [new_net eco1_tap_${tap_buffers}_net]
   if {$scan_load ne ""} {
     $scan_load disconnect
     $scan_load connect $buffered
@@ -642,29 +679,70 @@ proc place_at {inst x y} {
 # core logic reset and a scan-enable buffer of its own, each as the flow
 # builds them and fed from the nearest net of its tree, one level above the
 # leaves, that has room for another load.
-set unclustered [dict keys $new_registers]
 set clusters {}
-while {[llength $unclustered]} {
-  set seed ""
-  foreach name $unclustered {
-    lassign [dict get $places [dict get $new_registers $name]] x y
-    if {$seed eq "" || $x + $y < $best} {
-      set seed $name
-      set best [expr {$x + $y}]
+dict for {path registers} $group_registers {
+  set unclustered [lmap inst $registers {$inst getName}]
+  while {[llength $unclustered]} {
+    set seed ""
+    foreach name $unclustered {
+      lassign [dict get $places [dict get $new_registers $name]] x y
+      if {$seed eq "" || $x + $y < $best} {
+        set seed $name
+        set best [expr {$x + $y}]
+      }
     }
+    lassign [dict get $places [dict get $new_registers $seed]] seed_x seed_y
+    set ranked {}
+    foreach name $unclustered {
+      lassign [dict get $places [dict get $new_registers $name]] x y
+      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $name]
+    }
+    set cluster {}
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+      lappend cluster [lindex $entry 1]
+    }
+    lappend clusters [list $path $cluster]
+    set unclustered [lmap name $unclustered {expr {$name in $cluster ? [continue] : $name}}]
   }
-  lassign [dict get $places [dict get $new_registers $seed]] seed_x seed_y
-  set ranked {}
-  foreach name $unclustered {
-    lassign [dict get $places [dict get $new_registers $name]] x y
-    lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $name]
+}
+
+# The clock leaves of each module hang from the net that feeds the leaf of
+# a neighbouring register of release 1.1, the counters' for the counter and
+# merged_single's for the kept time, so that they have its insertion delay.
+# Where that net has no room for them, a buffer of its level beside it,
+# fed from the level above, takes them.
+set clock_neighbours [dict create \
+  u_core/u_time_merge {u_core/u_time_merge/merged_single\[0\]$_DFFE_PP_} \
+  u_core/u_config_regs {u_core/u_config_regs/pairs_count\[0\]$_DFF_PN0_}]
+set clock_parents [dict create]
+dict for {path registers} $group_registers {
+  set count 0
+  foreach entry $clusters {
+    incr count [expr {[lindex $entry 0] eq $path}]
   }
-  set cluster {}
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
-    lappend cluster [lindex $entry 1]
+  set leaf [pin_net [find_inst [dict get $clock_neighbours $path]] CLK]
+  if {[string match *packet_clock* [$leaf getName]] || ![string match clknet_leaf_*_clk_core_in_regs [$leaf getName]]} {
+    utl::error FLW 1029 "the clock leaf [$leaf getName] of $path's neighbour is not an ungated clk_core leaf"
   }
-  lappend clusters $cluster
-  set unclustered [lmap name $unclustered {expr {$name in $cluster ? [continue] : $name}}]
+  set parent [pin_net [[driver $leaf] getInst] A]
+  if {[loads $parent] + $count > 8} {
+    set level_driver [[driver $parent] getInst]
+    set above [pin_net $level_driver A]
+    if {[loads $above] >= 8} {
+      utl::error FLW 1030 "no room above [$parent getName] for the clock leaves of $path"
+    }
+    set buffer [new_inst [[$level_driver getMaster] getName] eco1_clock_[string map {/ _} $path]]
+    set net [new_net eco1_clock_[string map {/ _} $path]_net]
+    connect $buffer A $above
+    connect $buffer X $net
+    set box [$level_driver getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    dict set places $buffer [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    utl::info FLW 1031 "$path: [$parent getName] has no room for $count leaves, [$buffer getName] added beside its driver from [$above getName]"
+    set parent $net
+  }
+  dict set clock_parents $path $parent
+  utl::info FLW 1032 "$path: $count clock leaves from [$parent getName], the parent of [$leaf getName]"
 }
 
 proc upper_nets {pattern} {
@@ -715,7 +793,6 @@ foreach inst [dict values $new_registers] {
 }
 set trees {}
 foreach {pin master stem leaves uppers} {
-  CLK sg13g2_buf_4 eco1_clock_leaf clkbuf_leaf_*_clk_core_in_regs {}
   RESET_B sg13g2_buf_8 eco1_reset reset_tree_u_core_core_logic_reset_n_0_* {reset_tree_u_core_core_logic_reset_n_1_* reset_tree_u_core_core_logic_reset_n_2_*}
   SCE sg13g2_buf_4 eco1_scan_enable scan_enable_0_*_buffer {scan_enable_1_*_buffer scan_enable_2_*_buffer}
 } {
@@ -740,7 +817,7 @@ foreach {pin master stem leaves uppers} {
     set net $upper
     for {set level $depth} {$level >= 1} {incr level -1} {
       set buffer [new_inst $master ${stem}_level_$level]
-      set output [new_net ${stem}_level_$level]
+      set output [new_net ${stem}_level_${level}_net]
       connect $buffer A $net
       connect $buffer X $output
       dict set places $buffer [list $all_x $all_y]
@@ -755,7 +832,8 @@ foreach {pin master stem leaves uppers} {
   lappend trees $pin $master $stem $parents
 }
 set index 0
-foreach cluster $clusters {
+foreach entry $clusters {
+  lassign $entry path cluster
   set sum_x 0.0
   set sum_y 0.0
   foreach name $cluster {
@@ -765,13 +843,13 @@ foreach cluster $clusters {
   }
   set x [expr {$sum_x / [llength $cluster]}]
   set y [expr {$sum_y / [llength $cluster]}]
-  foreach {pin master stem parents} $trees {
+  foreach {pin master stem parents} [concat [list CLK sg13g2_buf_4 eco1_clock_leaf [list [dict get $clock_parents $path]]] $trees] {
     set parent [nearest_net $parents $x $y]
     if {$parent eq ""} {
       utl::error FLW 1015 "no net of the $pin tree has room for cluster $index"
     }
     set buffer [new_inst $master ${stem}_$index]
-    set net [new_net ${stem}_$index]
+    set net [new_net ${stem}_${index}_net]
     connect $buffer A $parent
     connect $buffer X $net
     foreach name $cluster {
@@ -932,50 +1010,160 @@ utl::info FLW 1022 "$added cells added after the repair"
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # routing of the new and changed nets
-# Every net that reaches a new cell is routed again whole: the new nets,
-# the tapped nets, the response-data inputs and the chains' links.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Every net that reaches a cell not in the start database is routed again
+# whole: the new nets, the tapped nets, the forced pins' nets and the
+# chains' links. The start database's diodes stay on their nets.
+proc new_cell {inst} {
+  return [expr {![dict exists $::start_places [$inst getName]] && ![dict exists $::start_diodes [$inst getName]]
+    && [[$inst getMaster] getType] ne "CORE_SPACER"}]
+}
+
+proc route_changed {cells stem} {
+  set touched [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  set rerouted 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      if {[dict exists $::start_nets $name]} {
+        dict set ::rerouted_start $name 1
+      }
+      incr rerouted
+    }
   }
-}
-utl::info FLW 1023 "[dict size $touched] nets to route, $rerouted of them routed before"
-global_connect
-global_route -end_incremental
-set route_arguments {-verbose 1}
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt {*}$route_arguments
-
-# antennas of the new wires, checked again after each repair's route
-for {set antenna_round 1} {1} {incr antenna_round} {
-  set violations [check_antennas]
-  utl::info FLW 1024 "antenna round $antenna_round: $violations nets break the rule"
-  if {!$violations} {
-    break
-  }
-  if {$antenna_round > 3} {
-    utl::error FLW 1025 "$violations nets still break the antenna rule after three repairs"
-  }
-  repair_antennas -ratio_margin 10
-  legalize
+  utl::info FLW 1023 "$stem: [dict size $touched] nets to route, $rerouted of them routed before"
   global_connect
-  detailed_route {*}$route_arguments
+  global_route -end_incremental
+  set route_arguments {-verbose 1}
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt {*}$route_arguments
+
+  # antennas of the new wires, checked again after each repair's route;
+  # the diodes are legalized with every other cell locked
+  for {set antenna_round 1} {1} {incr antenna_round} {
+    set violations [check_antennas]
+    utl::info FLW 1024 "$stem: antenna round $antenna_round: $violations nets break the rule"
+    if {!$violations} {
+      break
+    }
+    if {$antenna_round > 3} {
+      utl::error FLW 1025 "$violations nets still break the antenna rule after three repairs"
+    }
+    set before [dict create]
+    foreach inst [$::block getInsts] {
+      dict set before [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    foreach inst [$::block getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    global_connect
+    detailed_route {*}$route_arguments
+  }
 }
 
+set rerouted_start [dict create]
+route_changed [lmap inst [$block getInsts] {expr {[new_cell $inst] ? $inst : [continue]}}] 6_0_eco
+
+# repair on the extraction
+# The routed database is extracted as sign-off extracts it, in a session of
+# its own (as flow/eco.tcl does), and the new cells and nets alone are
+# repaired on that extraction; what changed is routed again.
+set stem $::env(OBJECTS_DIR)/6_0_eco
+write_db $stem.odb
+set ::env(EXTRACT_ODB) $stem.odb
+set ::env(EXTRACT_SPEF) $stem.spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
+dict for {corner scale} $::wire_corner_scale {
+  set source [open $stem.spef r]
+  set target [open $stem.$corner.spef w]
+  while {[gets $source line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $target "*C_UNIT $scale PF"
+      break
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+}
+file delete $stem.odb $stem.spef
+estimate_parasitics -placement
+dict for {corner scale} $::wire_corner_scale {
+  read_spef -corner $corner $stem.$corner.spef
+}
+utl::info FLW 1033 [format "routed and extracted: setup %.3f ns, hold %.3f ns" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  $inst setDoNotTouch [expr {![new_cell $inst]}]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [dict exists $start_nets [$net getName]]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -max_passes 20
+report_worst_slack -max
+report_worst_slack -min
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# only the repair's cells move, since every other cell is routed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 1018 "$moved cells of the start database moved or changed"
+}
+utl::info FLW 1034 "[llength $changed] cells new or resized by the repair on the extraction"
+if {[llength $changed]} {
+  route_changed $changed 6_0_eco_repair
+} else {
+  global_route -end_incremental
+}
+utl::info FLW 1035 "[dict size $rerouted_start] nets of the start database routed again"
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
 # fillers and metal fill

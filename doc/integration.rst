@@ -774,11 +774,39 @@ compared on each), and the two captures compared 8,390 and 8,870 bits with no mi
 runs r009 and r013. Only the 480 SRAM read registers have no
 known response after a ``clk_core`` capture, because they take the macros' outputs.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one register added by a functional ECO on its routed database.
+Nothing changes at the pins: the same 73 pads in the same places, the same die, supplies,
+clocks, modes, port timing constraints and test procedures. For the host:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Release 1.1
+     - Release 1.2
+   * - 0x00 ID
+     - 0x4B435031
+     - 0x4B435032
+   * - 0x1A ORDER_ERRORS
+     - unlisted, reads 0
+     - descents in merged order, RC, cleared like the other counters (Kokum-CP Interface, section
+       Order errors)
+
+Host software tells the releases apart by ID. A nonzero ORDER_ERRORS means that singles left the
+merge out of time order, which the concentrators cause when they break the lone-burst bound; such
+singles form pairs with a negative time difference. The scan chains hold 58 more flops behind the
+lock-up latch of the chains that they joined (see Scan test for the chain lengths of the run
+named in the README), and the views below are the ECO's.
+
 Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views`` after ``make signoff``, which leaves the
-final database, the GDS and sign-off's parasitics. Each Liberty view is written in an OpenROAD
+final database, the GDS and sign-off's parasitics. For release 1.2, ``make views-eco1`` writes the
+same views from the ECO's database, GDS and sign-off folder into ``build/views_eco1``. Each Liberty view is written in an OpenROAD
 session of its own with only its corner loaded.
 
 .. list-table::

@@ -416,6 +416,82 @@ reject. A script that cannot run fails. The scripts that read only the final dat
 netlist run beside the sign-off command with their bad inputs (``make test-checks-layout``), and
 those that read sign-off's extraction or folders after it (``make test-checks-parasitics``).
 
+Release 1.2
+===========
+
+Release 1.2's bench is the checked-in bench with ``eco/tb.patch`` applied to a copy (the
+testbench is locked). The patch was written from Kokum-CP Interface, section Order errors, by an
+engineer who did not write the RTL patch, and adds no run: the new cases go into the command's
+twelve runs. The model counts a descent when a single leaves the merge before the previous one by
+the signed 24-bit rule and drops the kept time at ``rst_n``, a core soft reset, MBIST_SELECT and
+a close by IDLE_TIMEOUT. Every counter check also reads 0x1A against the model and prints it, so
+ORDER_ERRORS reads 0 in every run without a descent, the workload at the virus load included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Count expected
+   * - every run
+     - ID read
+     - 0x4B435032
+   * - reorder
+     - lone bursts of 3 and 9 singles, a late single past the bound, two trials each
+     - 1 each, behind the last burst single, 5 ticks later
+   * - reorder
+     - a late single at the bound; a late single of equal time, port 1 first
+     - 0
+   * - reorder
+     - a late single behind bursts of 1 to 3; two ascending late singles
+     - 1 each; 1 for the pair
+   * - reorder
+     - a single 2\ :sup:`23` + 2 ticks after the opener with a single between, and an IDLE_TIMEOUT
+       sweep in which the late single is counted exactly when it joins the open window
+     - 0; WINDOWS and ORDER_ERRORS 1 together
+   * - policies
+     - a single 2\ :sup:`23` + 2 ticks after the opener with nothing between, window open, two trials
+     - 1 each
+   * - policies
+     - a pause of IDLE_TIMEOUT + 20 cycles, then a step in the upper half of the 24-bit range
+     - 0
+   * - mbist
+     - traffic restarted after MBIST_SELECT was set and cleared, the first single 50,000 ticks
+       before the last one before it
+     - 0
+   * - config
+     - a write to 0x1A in the cycle of a descent, found by stepping MERGE_HOLDOFF one core cycle at a
+       time between two table fills, and checked at descents of -1 to +2 cycles from the write
+     - 1 (the event is kept)
+   * - reset_hard, reset_core
+     - a count of 1, then a reset in mid-traffic; the first single after it is earlier than every
+       earlier single and lies in the upper half of the range
+     - 0
+   * - reset_sys
+     - a count of 1, then a sys soft reset
+     - 1 after the flush, then 2 once the next single is compared with the one before the reset
+   * - test_mode
+     - a count of 1, then a soft reset
+     - 1
+
+On the patched design the command's bench, coverage and mutant checks pass (lines 99.52%,
+branches 97.30%, mutants 26 of 30 with 18 of 20 in control logic; throughput 33.33, no single
+lost, two-single latency 9 cycles). The command's draw put no mutant in the new logic, so ten
+were made by hand in a copy of the patched RTL and run on the bench: eight are caught. Two
+survive and are left listed: the discard on MBIST_SELECT removed, since MBIST_SELECT may change
+only after a quiet interval, which always holds a close by IDLE_TIMEOUT that already drops the
+kept time, so the two cannot be told apart at the pins under legal use; and the merge's
+``out_ready`` ignored in the order check, which shows only when a descending single waits at the
+merge output behind a window-former stall that no pin sequence of the specification arranges.
+A second draw (``--seed 2``) fails the mutant bar on release 1.1 logic only.
+
+The ECO's database is judged by ``kokum_cp-eco1`` and by every check script of ``make signoff``,
+pointed at the ECO's database, netlist and sign-off folder in ``build/checks_eco1``, with their bad
+inputs. ``eco-check-clock`` reports the new registers' clock insertion beside release 1.1's
+registers on the same parent net and fails when a new register is clocked behind the
+configuration clock gate (its case names the response-data register). ``test-eco-base`` shows
+the base check refusing a changed ``config_regs.v``.
+
 Not covered
 ===========
 

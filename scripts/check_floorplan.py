@@ -435,7 +435,7 @@ def clock_port(net):
             return bterms[0].getName() if bterms else None
         if master.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
             net = inst.findITerm("CLK").getNet()
-        elif master.startswith(("sg13g2_buf", "sg13g2_inv")):
+        elif master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
             net = inst.findITerm("A").getNet()
         else:
             return None

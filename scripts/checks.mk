@@ -97,8 +97,10 @@ $(MBIST_WORK)/obj/mbist_sim: scripts/mbist_tb.sv $(MBIST_WORK)/netlist.v $(NETLI
 	$(VERILATE) --top-module mbist_tb -Mdir $(@D) -o mbist_sim $^ $(SRAM_MODELS) > $(MBIST_WORK)/build.log 2>&1 \
 	  || { tail -20 $(MBIST_WORK)/build.log; exit 1; }
 
+# the identifier that the netlist must read, release 1.1's unless given
+MBIST_ID ?= 4B435031
 check-mbist-netlist: $(MBIST_WORK)/obj/mbist_sim
-	$(MBIST_WORK)/obj/mbist_sim +verilator+rand+reset+2 | tee $(MBIST_WORK)/run.log
+	$(MBIST_WORK)/obj/mbist_sim +verilator+rand+reset+2 +id=$(MBIST_ID) | tee $(MBIST_WORK)/run.log
 	@grep -q "^MBIST PASS" $(MBIST_WORK)/run.log
 
 # clk_sys insertion delay and skew
@@ -237,7 +239,7 @@ define expect_failure
 	@grep "$(4)" $(CASES)/$(1).log | head -3
 endef
 
-$(CASES)/pair_transmitter.v: rtl/pair_transmitter.v tests/cases/reset4state_x_source.sed
+$(CASES)/pair_transmitter.v: $(filter %/pair_transmitter.v,$(RESET4STATE_RTL)) tests/cases/reset4state_x_source.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/reset4state_x_source.sed $< > $@
 	@! cmp -s $< $@ || { echo "reset4state_x_source.sed no longer changes $<"; exit 1; }
@@ -281,7 +283,7 @@ test-checks: test-checks-layout test-checks-parasitics
 test-checks-layout: $(CASES)/pair_transmitter.v $(CASES)/scan_enable_cut.odb $(CASES)/scan_enable_high.odb \
   $(CASES)/mbist_stuck_bit.odb $(CASES)/mbist_drop_cut_straps.odb $(CASES)/signal_layers_topmetal1.odb
 	$(call expect_failure,check-reset4state,pair transmitter output register reset to x,\
-	  RESET4STATE_RTL="$(filter-out rtl/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
+	  RESET4STATE_RTL="$(filter-out %/pair_transmitter.v,$(RESET4STATE_RTL)) $(CASES)/pair_transmitter.v" \
 	  RESET4STATE_WORK=$(CASES)/reset4state,RESET4STATE FAIL)
 	$(call expect_failure,check-scan,the first flop of chain 3 without scan enable,\
 	  SCAN_ODB=$(CASES)/scan_enable_cut.odb SCAN_WORK=$(CASES)/scan,chain 3: length [0-9]*. [0-9]* bits compared after [0-9]* shifts. [1-9])

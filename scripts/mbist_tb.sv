@@ -89,6 +89,7 @@ module mbist_tb;
 
   initial begin
     logic [31:0] value;
+    logic [31:0] expected_id;
     longint started;
     longint finished;
     int polls;
@@ -99,7 +100,9 @@ module mbist_tb;
 
     access(1'b0, ID, 32'd0, value);
     $display("ID reads %08h", value);
-    if (value != 32'h4B435031)
+    if (!$value$plusargs("id=%h", expected_id))
+      expected_id = 32'h4B435031;
+    if (value != expected_id)
       $fatal(1, "wrong ID");
 
     access(1'b1, CONTROL, 32'h4, value);

@@ -262,7 +262,7 @@ PICTURE_KINDS ?= placement routing
 pictures:
 	@mkdir -p $(PICTURES)
 	$(OPENROAD) -no_init -exit -python scripts/layout_pictures.py --odb $(ODB) --out $(PICTURES) \
-	  $(addprefix --kind ,$(PICTURE_KINDS)) --min-layer $(call routing_layer,MIN) --max-layer $(call routing_layer,MAX)
+	  $(addprefix --kind ,$(PICTURE_KINDS)) $(addprefix --start ,$(PICTURES_START)) --min-layer $(call routing_layer,MIN) --max-layer $(call routing_layer,MAX)
 
 # the pictures must reject a cell of a unit that has no colour, and a
 # database without signal wires

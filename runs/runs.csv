@@ -20,3 +20,4 @@ r018,2026-12-22,7837ae1 (on r017's build from detailed route),sign-off,0.237,0,0
 r019,2026-12-22,7837ae1,sign-off,0.239,0,0.068,0,0,1913x1913,51.9,72816,"clean make signoff of release 1.1 at 10 threads: 1 h 38 min (GDS 1 h 11 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); DRC and LVS clean; IR VDD 0.67% VSS 0.47%; power 121.4 mW; check-clk-sys fails (skew 0.751 ns); cell area 1196834 um2 (release 1.0 rebuilt 1237305); release run SIGNOFF FAIL only on the tool row (29 passed, record 21 of 21)"
 r020,2026-12-22,84cba0a (on a copy of r019's build from global placement),global route,0.161 (global-route estimate),0,0.080,0,,1913x1913,,,"port 0's four clk_sys sampling flops moved from under R2 into the window channel at 8 threads; clk_sys 2.430-2.711 ns on the global-route database (r019: 2.795-3.229); signal-layer tool row tried again on r019 (same 57 bond-pad nets); antenna deck without diode credit on r019's GDS: two cells at 200.6 and 201.6 (under 220)"
 r021,2026-12-22,84cba0a,sign-off,0.155,0,0.064,0,0,1913x1913,51.9,72811,"clean make signoff of release 1.1 at 12 threads: 1 h 36 min (GDS 1 h 07 min); SIGNOFF OPEN (28 passed; open only routing top_layer tool row); every own check passes; check-clk-sys 2.096-2.411 ns skew 0.315 ns; IR VDD 0.63% VSS 0.45%; power 121.4 mW; cell area 1195846 um2"
+r022,2026-12-23,40423ec (release 1.1 stages) and 747e415 (ECO),sign-off of release 1.2's ECO,-0.865,-2.619,0.065,0,0,1913x1913,52.1,73385,"release 1.1 rebuilt in a fresh clone at 12 threads (68 min to GDS; 6_final.def identical to r021's; its sign-off repeats r021's figures); ECO stage on its final database: 58 registers, 567 cells added, 0 moved or resized, 1,438 nets rerouted by the frozen count; kokum_cp-eco1 SIGNOFF FAIL (27 passed; failed slack: order_errors_count carry chain -0.865 ns at slow, clocks: 24 new CLK pins up to 322 ps of slew; routing top_layer: the tool row, not yet listed for eco1 when run); equiv, rtl, frozen, goals, bench, coverage, mutants, DRC, LVS, IR pass; not a release"

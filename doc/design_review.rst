@@ -475,7 +475,8 @@ and the ECO contain the fixes. Where a cell below names run r022, see that run's
      - high
      - Bit 0 is forced to 0 and bit 1 to 1 while 0x00 is captured; the OR-like forcing serves
        only 0x1A, which reads 0 on release 1.1.
-     - the ID read in every bench run of the patched bench; equiv and gatesim in run r022
+     - the ID read in every bench run of the patched bench; equiv and gatesim in run r022; the
+       netlist MBIST check, which read 4b435032 from the ECO's netlist
    * - E3
      - Traffic stops for MBIST or a table fill and the next single comes 0x900000 ticks later.
        Read as signed 24-bit the step is negative, so ORDER_ERRORS counts one on about every
@@ -492,8 +493,8 @@ and the ECO contain the fixes. Where a cell below names run r022, see that run's
      - medium
      - The ECO gives the new registers leaf buffers of their own on the ungated ``clk_core``
        tree, fed one level above the leaves, and never uses a ``packet_clock`` net.
-     - equiv in run r022; the bench's counts with no packet in flight; the ECO's clock report
-       in run r022
+     - equiv in run r022 (passed); the bench's counts with no packet in flight. The ECO's clock
+       report (``eco-check-clock``) crashed in run r022 and covers nothing yet
    * - E5
      - A goal on the window-close loop slack names a figure that the command does not measure, so
        the goals check cannot run and fails the ECO's sign-off.

@@ -797,9 +797,10 @@ clocks, modes, port timing constraints and test procedures. For the host:
 
 Host software tells the releases apart by ID. A nonzero ORDER_ERRORS means that singles left the
 merge out of time order, which the concentrators cause when they break the lone-burst bound; such
-singles form pairs with a negative time difference. The scan chains hold 58 more flops behind the
-lock-up latch of the chains that they joined (see Scan test for the chain lengths of the run
-named in the README), and the views below are the ECO's.
+singles form pairs with a negative time difference. The 58 new flops join scan chains 3 and 4
+behind their lock-up latches, which then hold 1,135 and 1,140 flops against 1,108 to 1,109 in the
+others (run r022). Release 1.2 is not released: the ECO of run r022 misses setup and clock slew
+(see Open items in the README and the record of run r022), so its views are not for hand-off yet.
 
 Hand-off views
 ==============

@@ -47,3 +47,11 @@ found the outline, the clock tree's leaf buffers, the ECO's rebuffer chain and t
 sampling flops under R2. Run r019 (commit 7837ae1) was first recorded as release 1.1 with
 ``check-clk-sys`` failing at a skew of 0.751 ns, and its release run also failed only on the
 signal-layer item. Run r021 replaces it, with the same outline, RTL and constraints.
+
+Release 1.2 (ORDER_ERRORS and the identifier 0x4B435032 by a functional ECO on release 1.1's
+routed database) is not made. Run r022 built the ECO on release 1.1's rebuilt database (identical
+to run r021's) with commits 38fd114 to 747e415 of the ECO's sources and scripts: its sign-off,
+``kokum_cp-eco1``, gave SIGNOFF FAIL with 27 checks passed, failed on setup (-0.865 ns at the slow
+corner on the counter's carry chain), clock slew at 24 new clock pins and the signal-layer item
+(listed as a ``tool:`` row for ``kokum_cp-eco1`` only after the run). Equivalence, the frozen
+check, DRC and LVS passed. No release run followed (record ``runs/r022_eco1.rst``).

@@ -1861,6 +1861,10 @@ patched RTL exceeds that of release 1.1. ``make signoff`` signs off release 1.1 
 and every own check runs on the ECO's database, netlist and sign-off folder as well
 (``signoff-eco1`` in ``eco/eco.mk``). The IR maps set release 1.1's drop beside the ECO's.
 
+Run r022 built the ECO on release 1.1's database: equivalence, the frozen check, DRC, LVS and IR
+drop pass, but setup misses by 0.865 ns at the slow corner on the counter's carry chain and 24
+new clock pins exceed the clock slew limit, so release 1.2 is not closed.
+
 Verification
 ============
 

@@ -19,30 +19,43 @@ and passes. Every one of the project's own checks passes, and each fails on its 
 `make signoff` took 1 h 36 min. Records: `runs/r021_clean_signoff.rst`, with the runs before it
 (r015 to r020) that led there.
 
-| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) |
-|---|---|---|---|
-| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) |
-| singles lost under the virus load | 0 | 0 | 0 |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case |
-| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) |
-| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) |
-| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns |
-| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) |
-| slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) |
-| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) |
-| core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled |
-| power at the virus load (estimate) | | 145.5 mW | 121.4 mW |
-| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) |
-| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS |
-| DRC | clean | clean (3 of 3) | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) |
-| LVS | clean | clean (25 of 25) | clean (25 of 25) |
-| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 |
-| signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes |
-| die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) |
-| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) |
+Release 1.2 adds ORDER_ERRORS at 0x1A and the identifier 0x4B435032 as a functional ECO on release
+1.1's routed database (Kokum-CP Specification, section Release 1.2; Kokum-CP Interface, section
+Order errors). Release 1.1's sources stay as they are; the change is `eco/rtl.patch` and
+`eco/tb.patch`, which `make` applies to copies under `build/eco1` after checking that `rtl/` and
+`tb/` are still 84cba0a's, and `eco/functional_eco.tcl`, which copies the new registers' cones
+from the patched RTL's synthesis into release 1.1's final database. `make signoff` signs off
+release 1.1 and then the ECO (`kokum_cp-eco1`). Run r022 gave the ECO's database: it is
+equivalent to the patched RTL, no cell of release 1.1 moved, 567 cells were added (the goal is
+720 at most), and DRC, LVS, IR drop and every functional check pass. It is **not timing-closed**:
+sign-off fails on setup at the slow corner (-0.865 ns on the counter's carry chain) and on clock
+slew at 24 of the new registers' clock pins (322 ps against 150 ps), so **release 1.2 is not
+released** (record: `runs/r022_eco1.rst`, picture `runs/eco_cells_r022.png`).
+
+| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) | run r022 (release 1.2 ECO, not closed) |
+|---|---|---|---|---|
+| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) | 33.33 (patched bench) |
+| singles lost under the virus load | 0 | 0 | 0 | 0 |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case | 9 |
+| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) | passed on the patched design |
+| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | **-0.865 ns**, TNS -2.619 ns (typical +2.339, fast +4.083) |
+| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns | +2.049 ns |
+| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) | +0.065 ns (slow +0.206, typical +0.127) |
+| slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
+| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) | **failed**: 24 new clock pins up to 322 ps |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | CLK_SYS PASS (check-clk-sys) |
+| core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) | 52.1% (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.59 mV (0.63%), VSS 5.45 mV (0.45%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.49 mV, VSS 6.81 mV, scaled |
+| power at the virus load (estimate) | | 145.5 mW | 121.4 mW | 122.2 mW |
+| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,140 flops) |
+| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS | MBIST PASS (after the check took the new ID, commit 747e415) |
+| DRC | clean | clean (3 of 3) | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) | clean (3 of 3) |
+| LVS | clean | clean (25 of 25) | clean (25 of 25) | clean (25 of 25) |
+| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
+| die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
+| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | not measured as one run (see run r022) |
 
 The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
 `runs/runs.csv` lists every run. Setup at the slow corner lost 0.253 ns against release 1.0. The
@@ -106,6 +119,22 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
+* Release 1.2's ECO misses setup by 0.865 ns at the slow corner on the ORDER_ERRORS counter,
+  whose copied carry chain (twenty gates) legalization spread over about 200 x 280 um, and
+  breaks the clock slew limit at 24 of the new registers' clock pins, whose leaf clusters were
+  formed before legalization (run r022). The ECO's repair on its own extraction read its changed
+  nets on the placement estimate. Not yet tried: a repair round on a fresh extraction of its own
+  changes, clusters formed after legalization, a cone resynthesized for delay or a placement
+  region for the counter. The response-data D pins read -0.002 ns after the ECO (0.175 ns before).
+* Release 1.2's ``make signoff`` has not been run as one command from a clean checkout: in run
+  r022 the ECO stage's make was stopped by mistake, its session finished on its own, and the
+  stamp was touched by hand before ``make signoff-eco1``. The ECO's clock report
+  (``eco-check-clock``) crashes in OpenROAD and has not been seen to pass or to fail on its case.
+  The 1.2 release run was not made.
+* Two hand-made mutants of the new logic survive the patched bench, because no legal pin
+  sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
+  first) and the merge's ready ignored by the order check (Kokum-CP Verification, section
+  Release 1.2).
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
   `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release allows no
   open item, so every release run fails on this row.
@@ -149,7 +178,9 @@ therefore not signed off. Release 1.1 is commit 84cba0a, built by run r021: its 
 gave **SIGNOFF OPEN** (28 passed, open only the tool row, every own check passing) and its
 release run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated, failed only on
 the signal-layer item (record of run r021, section Release run). Run r019 (commit 7837ae1) had
-been recorded as release 1.1 first, with `check-clk-sys` failing; run r021 replaces it.
+been recorded as release 1.1 first, with `check-clk-sys` failing; run r021 replaces it. Release
+1.2 is not made: run r022's sign-off of the ECO failed on setup and clock slew, so no release run
+followed.
 
 ## RTL freeze
 
@@ -197,8 +228,10 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 8 min 29 s (7 of 7 steps passed) on a clean
-clone of commit 23b9e12 with an empty HOME.
+scan settings check and the mutant proofs, and for release 1.2 the base check of `rtl/` and
+`tb/` with its bad-input test, the patch and the lock, design, bench, coverage and mutant checks
+of `kokum_cp-eco1` on the patched copy. It took 10 min 48 s (10 of 10 steps passed) on a clean
+clone of commit 7908b0a with an empty HOME.
 
     make signoff NUM_CORES=12
 
@@ -225,7 +258,11 @@ r014 record, section Stages). In run r019, on the square core and ten threads of
 to the GDS (detailed routing 23 min, the ECO 14 min) and 27 min for the command and the checks.
 In run r021, on twelve threads, it took 1 h 36 min: 1 h 07 min to the GDS (detailed routing
 21 min, the ECO 14 min) and 29 min for the command and the checks.
-For a release, add the
+Release 1.2's ECO stages (`make eco-gds`) run beside release 1.1's sign-off, and `make
+signoff-eco1` then signs the ECO off with every own check pointed at its database, netlist and
+sign-off folder (`build/checks_eco1`); `make views-eco1` writes its hand-off views. In run r022
+the ECO stage took 59 min on twelve threads beside release 1.1's sign-off, and `make
+signoff-eco1` 36 min. For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
 `build/` may be a link to a folder outside the checkout. The stages up to the global route repeat exactly; detailed routing repeats only with

@@ -1,6 +1,6 @@
-=========================================================================================
+===========================================================================================
 r022: release 1.2's ECO on release 1.1's rebuilt database, equivalent but not timing-closed
-=========================================================================================
+===========================================================================================
 
 Run r022 built release 1.1 in a fresh clone with ``build/`` linked to an empty folder and then ran
 the ECO of release 1.2 (ORDER_ERRORS at 0x1A and the identifier 0x4B435032) on its final

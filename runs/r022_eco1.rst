@@ -125,6 +125,12 @@ Sign-off of kokum_cp-eco1
    * - scan chains (check-scan)
      - 1,108 to 1,109 flops
      - 1,108 to 1,140 flops (chains 3 and 4 took 26 and 32), 2.9% apart
+   * - ``clk_sys`` insertion / skew (check-clk-sys)
+     - 2.096 to 2.411 ns / 0.315 ns
+     - 2.097 to 2.411 ns / 0.314 ns
+   * - window-close loop (check-close-loop)
+     - +3.400 ns
+     - +2.984 ns: the ECO reads the idle close at ``window_open``'s D net, which is in the loop
    * - DRC, LVS, router violations
      - clean, clean, 0
      - clean, clean, 0

@@ -125,7 +125,9 @@ Open:
   formed before legalization (run r022). The ECO's repair on its own extraction read its changed
   nets on the placement estimate. Not yet tried: a repair round on a fresh extraction of its own
   changes, clusters formed after legalization, a cone resynthesized for delay or a placement
-  region for the counter. The response-data D pins read -0.002 ns after the ECO (0.175 ns before).
+  region for the counter. The response-data D pins read -0.002 ns after the ECO (0.175 ns before),
+  and the window-close loop +2.984 ns (+3.400 ns in run r021), because the ECO reads the idle
+  close at `window_open`'s D net, which lies in the loop, against the plan's untouched loop.
 * Release 1.2's ``make signoff`` has not been run as one command from a clean checkout: in run
   r022 the ECO stage's make was stopped by mistake, its session finished on its own, and the
   stamp was touched by hand before ``make signoff-eco1``. The ECO's clock report

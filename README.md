@@ -232,8 +232,8 @@ It runs the lock, design, bench, coverage and mutant checks of `signoff`, the fl
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
 scan settings check and the mutant proofs, and for release 1.2 the base check of `rtl/` and
 `tb/` with its bad-input test, the patch and the lock, design, bench, coverage and mutant checks
-of `kokum_cp-eco1` on the patched copy. It took 10 min 48 s (10 of 10 steps passed) on a clean
-clone of commit 7908b0a with an empty HOME.
+of `kokum_cp-eco1` on the patched copy. It took 13 min 12 s (10 of 10 steps passed) on a clean
+clone of commit 25068b5 with an empty HOME; the commits after it change documents and records only.
 
     make signoff NUM_CORES=12
 

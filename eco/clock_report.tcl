@@ -43,6 +43,10 @@ proc clock_path {inst} {
   return $path
 }
 
+# The timing graph is built before the first pin's arrival is read: without
+# it, get_property on a pin crashes OpenROAD (run r022).
+report_worst_slack -max
+
 proc arrival {inst} {
   set pin [get_pins "[$inst getName]/CLK"]
   return [get_property $pin arrival_max_rise]

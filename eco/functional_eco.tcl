@@ -511,12 +511,19 @@ proc neighbour_mean {inst} {
     }
   }
   set name [$inst getName]
-  dict for {path home} $::homes {
-    if {[string match $path/* $name]} {
-      lassign $home x y
-      set sum_x [expr {$sum_x + $::home_weight * $x}]
-      set sum_y [expr {$sum_y + $::home_weight * $y}]
-      set count [expr {$count + $::home_weight}]
+  if {[dict exists $::group_cells $inst]} {
+    lassign [dict get $::windows [dict get $::group_cells $inst]] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + $::window_weight * ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + $::window_weight * ($y0 + $y1) / 2.0}]
+    set count [expr {$count + $::window_weight}]
+  } else {
+    dict for {path home} $::homes {
+      if {[string match $path/* $name]} {
+        lassign $home x y
+        set sum_x [expr {$sum_x + $::home_weight * $x}]
+        set sum_y [expr {$sum_y + $::home_weight * $y}]
+        set count [expr {$count + $::home_weight}]
+      }
     }
   }
   if {[dict exists $::pending $inst]} {
@@ -551,6 +558,124 @@ foreach {path register} {
   lassign [pin_place [[find_inst $register] findITerm CLK]] x y
   dict set homes $path [list $x $y]
 }
+
+# A module's new registers and their cones start in a window of free sites
+# near its home: release 1.1 left its core about half free, but in gaps
+# too narrow for a flop, so that legalization in the logic spreads a cone
+# over hundreds of microns (run r022: the counter's carry chain over about
+# 200 x 280 um and a clock leaf of 260 fF). The window is the nearest
+# square of window_side whose free row area is at least window_room times
+# the cells' area, counted in bins of window_bin from the start cells'
+# outlines; its cells are drawn to its centre as strongly as by four nets
+# and kept inside it while they relax. The window gives the global placer
+# below its starting places only: the placer is not fenced, since its
+# regions failed here (GPL-0304 at the first iteration).
+set window_side 100.0
+set window_bin 10.0
+set window_room 2.0
+set window_weight 4.0
+proc free_bins {} {
+  set bin [expr {round($::window_bin * $::dbu)}]
+  set die [$::block getDieArea]
+  set columns [expr {[$die xMax] / $bin + 1}]
+  set lines [expr {[$die yMax] / $bin + 1}]
+  set free [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set line [expr {[$box yMin] / $bin}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin + 1) * $bin}]} {
+      set end [expr {min(($x / $bin + 1) * $bin, [$box xMax])}]
+      dict incr free "[expr {$x / $bin}] $line" [expr {($end - $x) * [$box dy]}]
+    }
+  }
+  set full [expr {$bin * $bin}]
+  set rows [dict create]
+  dict for {key area} $free {
+    dict set rows $key $area
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock] || ![dict exists $::start_places [$inst getName]] && ![dict exists $::start_diodes [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+    if {[dict exists $free $key]} {
+      dict incr free $key [expr {-[$box getDX] * [$box getDY]}]
+    }
+  }
+  return [list $bin $columns $lines $rows $free]
+}
+
+proc free_window {x y area} {
+  lassign $::free_map bin columns lines rows free
+  set side [expr {round($::window_side / $::window_bin)}]
+  # prefix sums of the row area and the free area
+  for {set i 0} {$i <= $columns} {incr i} {
+    set row_sum($i,0) 0
+    set free_sum($i,0) 0
+  }
+  for {set j 1} {$j <= $lines} {incr j} {
+    set row_sum(0,$j) 0
+    set free_sum(0,$j) 0
+    set row_line 0
+    set free_line 0
+    for {set i 1} {$i <= $columns} {incr i} {
+      set key "[expr {$i - 1}] [expr {$j - 1}]"
+      if {[dict exists $rows $key]} {
+        incr row_line [dict get $rows $key]
+        incr free_line [expr {max(0, [dict get $free $key])}]
+      }
+      set row_sum($i,$j) [expr {$row_sum($i,[expr {$j - 1}]) + $row_line}]
+      set free_sum($i,$j) [expr {$free_sum($i,[expr {$j - 1}]) + $free_line}]
+    }
+  }
+  set need [expr {$::window_room * $area * $::dbu * $::dbu}]
+  set full [expr {0.9 * $side * $side * $bin * $bin}]
+  set chosen ""
+  for {set i 0} {$i + $side <= $columns} {incr i} {
+    for {set j 0} {$j + $side <= $lines} {incr j} {
+      set i1 [expr {$i + $side}]
+      set j1 [expr {$j + $side}]
+      set row_area [expr {$row_sum($i1,$j1) - $row_sum($i,$j1) - $row_sum($i1,$j) + $row_sum($i,$j)}]
+      set free_area [expr {$free_sum($i1,$j1) - $free_sum($i,$j1) - $free_sum($i1,$j) + $free_sum($i,$j)}]
+      if {$row_area < $full || $free_area < $need} {
+        continue
+      }
+      set cx [expr {($i + $side / 2.0) * $bin}]
+      set cy [expr {($j + $side / 2.0) * $bin}]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$chosen eq "" || $distance < [lindex $chosen 0]} {
+        set chosen [list $distance [expr {$i * $bin}] [expr {$j * $bin}] [expr {$i1 * $bin}] [expr {$j1 * $bin}] $free_area]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 1036 "no window of [expr {$::window_side}] um has room for [format %.0f $area] um2 of cells"
+  }
+  return $chosen
+}
+
+set free_map [free_bins]
+set group_cells [dict create]
+set windows [dict create]
+dict for {path registers} $group_registers {
+  set cells $registers
+  if {[dict exists $cell_insts $path]} {
+    lappend cells {*}[dict values [dict get $cell_insts $path]]
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    dict set group_cells $inst $path
+  }
+  lassign [dict get $homes $path] x y
+  lassign [free_window $x $y $area] distance x0 y0 x1 y1 free_area
+  dict set windows $path [list $x0 $y0 $x1 $y1]
+  utl::info FLW 1037 [format "%s: %d cells of %.0f um2 in the window (%.1f %.1f) to (%.1f %.1f) um, %.0f um from its home, %.0f um2 free" \
+    $path [llength $cells] $area [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$distance / $dbu}] [expr {$free_area / $dbu / $dbu}]]
+}
+
 set anchor [[find_inst {u_core/u_time_merge/merged_valid$_DFFE_PN0P_}] getLocation]
 foreach inst $new_insts {
   dict set places $inst $anchor
@@ -561,17 +686,26 @@ dict for {inst place} $anchored {
 proc relax {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $::new_insts {
-      if {[dict exists $::anchored $inst]} {
+      if {[dict exists $::anchored $inst] || [dict exists $::placed $inst]} {
         continue
       }
       lassign [neighbour_mean $inst] count sum_x sum_y
       if {$count} {
-        dict set ::places $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        if {[dict exists $::group_cells $inst]} {
+          lassign [dict get $::windows [dict get $::group_cells $inst]] x0 y0 x1 y1
+          set margin [expr {2.0 * $::dbu}]
+          set x [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
+          set y [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]
+        }
+        dict set ::places $inst [list $x $y]
       }
     }
   }
 }
 
+set placed [dict create]
 set pending [dict create]
 dict for {name users} $taps {
   foreach user $users {
@@ -673,36 +807,154 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# clock, reset and scan enable of the new registers
-# The registers go in clusters of at most eight by place. Each cluster gets
-# a leaf buffer of the ungated clk_core tree (E4), a reset buffer of the
-# core logic reset and a scan-enable buffer of its own, each as the flow
-# builds them and fed from the nearest net of its tree, one level above the
-# leaves, that has room for another load.
-set clusters {}
+# legalization of the new cells alone
+proc legalize {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {([dict exists $::start_places $name] || [dict exists $::start_diodes $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_places $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $::start_places $name]} {
+      incr moved
+    }
+  }
+  foreach name [dict keys $::start_diodes] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {$moved} {
+    utl::error FLW 1018 "$moved cells of the start database moved or changed"
+  }
+}
+# The cones, taps and read gates are placed first, so that the registers'
+# clusters, their tree buffers and the scan order follow the legal places.
+# From the relaxed places, the global placer moves the new cells alone, with
+# every start cell locked, each module's cells fenced in their window and
+# the density of every bin at most eco_density, start cells included; the
+# detailed placer then makes them legal. Relaxation alone put the cells of
+# the counter's carry chain up to 100 um apart inside their window, since
+# legalization scatters cells that converge on one point.
+set eco_density 0.65
+foreach inst $new_insts {
+  lassign [dict get $places $inst] x y
+  place_at $inst $x $y
+}
+# The clock, reset and scan-enable pins of each module's new registers
+# are joined by a temporary net each, as their trees will join them, so that
+# the placer keeps the registers together.
+set temporary_nets {}
 dict for {path registers} $group_registers {
-  set unclustered [lmap inst $registers {$inst getName}]
-  while {[llength $unclustered]} {
-    set seed ""
-    foreach name $unclustered {
-      lassign [dict get $places [dict get $new_registers $name]] x y
-      if {$seed eq "" || $x + $y < $best} {
-        set seed $name
-        set best [expr {$x + $y}]
-      }
+  foreach pin {CLK RESET_B SCE} {
+    set net [odb::dbNet_create $block eco1_placement_[string map {/ _} $path]_$pin]
+    foreach inst $registers {
+      connect $inst $pin $net
     }
-    lassign [dict get $places [dict get $new_registers $seed]] seed_x seed_y
-    set ranked {}
-    foreach name $unclustered {
-      lassign [dict get $places [dict get $new_registers $name]] x y
-      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $name]
+    lappend temporary_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([dict exists $start_places $name] || [dict exists $start_diodes $name]) && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# The forcing and set gates stay at the response register's D pins, and
+# their pins are left out of the global placement, so that they do not draw
+# each counter bit to its response bit and spread the counter.
+set anchored_pins {}
+dict for {inst place} $anchored {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend anchored_pins $iterm $net
+      $iterm disconnect
     }
-    set cluster {}
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
-      lappend cluster [lindex $entry 1]
-    }
+  }
+  $inst setPlacementStatus LOCKED
+}
+global_placement -skip_initial_place -density $eco_density
+foreach {iterm net} $anchored_pins {
+  $iterm connect $net
+}
+dict for {inst place} $anchored {
+  lassign $place x y
+  place_at $inst $x $y
+}
+foreach net $temporary_nets {
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([dict exists $start_places $name] || [dict exists $start_diodes $name]) && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  dict set places $inst [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  dict set placed $inst 1
+}
+utl::info FLW 1038 "[llength $new_insts] cells of the cones, taps and reads placed, no start cell moved"
+
+# clock, reset and scan enable of the new registers
+# The registers of each module are split by place, in halves across the
+# longer side of their spread, until each part is small enough: at most
+# clock_cluster registers on a clock leaf and at most eight on a reset or
+# scan-enable buffer. Each clock part gets a leaf buffer of the ungated
+# clk_core tree (E4) and each other part a reset buffer of the core logic
+# reset and a scan-enable buffer of its own, each as the flow builds them
+# and fed from the nearest net of its tree, one level above the leaves,
+# that has room for another load. The legal places of run r022's trial of
+# this split left a group's registers over up to 200 um, where eight
+# registers on one leaf drove up to 260 fF; five are at most a quarter of
+# a module.
+set clock_cluster 5
+proc bisect {names limit} {
+  if {[llength $names] <= $limit} {
+    return [list $names]
+  }
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [dict get $::places [dict get $::new_registers $name]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ranked {}
+  foreach name $names {
+    lappend ranked [list [lindex [dict get $::places [dict get $::new_registers $name]] $index] $name]
+  }
+  set sorted [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+set clusters {}
+set tree_clusters {}
+dict for {path registers} $group_registers {
+  set names [lmap inst $registers {$inst getName}]
+  foreach cluster [bisect $names $clock_cluster] {
     lappend clusters [list $path $cluster]
-    set unclustered [lmap name $unclustered {expr {$name in $cluster ? [continue] : $name}}]
+  }
+  foreach cluster [bisect $names 8] {
+    lappend tree_clusters [list $path $cluster]
   }
 }
 
@@ -801,7 +1053,7 @@ foreach {pin master stem leaves uppers} {
   foreach net $parents {
     incr room [expr {8 - [loads $net]}]
   }
-  if {$room < [llength $clusters] && [llength $uppers]} {
+  if {$room < [llength $tree_clusters] && [llength $uppers]} {
     set upper ""
     set depth 0
     foreach pattern $uppers {
@@ -831,32 +1083,43 @@ foreach {pin master stem leaves uppers} {
   }
   lappend trees $pin $master $stem $parents
 }
-set index 0
-foreach entry $clusters {
-  lassign $entry path cluster
+proc cluster_centre {cluster} {
   set sum_x 0.0
   set sum_y 0.0
   foreach name $cluster {
-    lassign [dict get $places [dict get $new_registers $name]] x y
+    lassign [dict get $::places [dict get $::new_registers $name]] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set x [expr {$sum_x / [llength $cluster]}]
-  set y [expr {$sum_y / [llength $cluster]}]
-  foreach {pin master stem parents} [concat [list CLK sg13g2_buf_4 eco1_clock_leaf [list [dict get $clock_parents $path]]] $trees] {
-    set parent [nearest_net $parents $x $y]
-    if {$parent eq ""} {
-      utl::error FLW 1015 "no net of the $pin tree has room for cluster $index"
-    }
-    set buffer [new_inst $master ${stem}_$index]
-    set net [new_net ${stem}_${index}_net]
-    connect $buffer A $parent
-    connect $buffer X $net
-    foreach name $cluster {
-      connect [dict get $new_registers $name] $pin $net
-    }
-    dict set places $buffer [list $x $y]
-    utl::info FLW 1016 "cluster $index: $pin from [$parent getName] through [$buffer getName]"
+  return [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+}
+proc cluster_buffer {pin master stem parents index cluster} {
+  lassign [cluster_centre $cluster] x y
+  set parent [nearest_net $parents $x $y]
+  if {$parent eq ""} {
+    utl::error FLW 1015 "no net of the $pin tree has room for cluster $index"
+  }
+  set buffer [new_inst $master ${stem}_$index]
+  set net [new_net ${stem}_${index}_net]
+  connect $buffer A $parent
+  connect $buffer X $net
+  foreach name $cluster {
+    connect [dict get $::new_registers $name] $pin $net
+  }
+  dict set ::places $buffer [list $x $y]
+  utl::info FLW 1016 "cluster $index: $pin of [llength $cluster] registers from [$parent getName] through [$buffer getName]"
+}
+set index 0
+foreach entry $clusters {
+  lassign $entry path cluster
+  cluster_buffer CLK sg13g2_buf_4 eco1_clock_leaf [list [dict get $clock_parents $path]] $index $cluster
+  incr index
+}
+set index 0
+foreach entry $tree_clusters {
+  lassign $entry path cluster
+  foreach {pin master stem parents} $trees {
+    cluster_buffer $pin $master $stem $parents $index $cluster
   }
   incr index
 }
@@ -934,45 +1197,33 @@ dict for {path registers} $group_registers {
   utl::info FLW 1017 "[llength $order] registers of $path chained from [$previous getName] to [$next getName]"
 }
 
+# The clock, reset and scan-enable buffers are placed at their clusters
+# once the registers have their legal places, and legalized in turn.
+set tree_cells 0
 foreach inst $new_insts {
-  lassign [dict get $places $inst] x y
-  place_at $inst $x $y
-}
-
-# legalization of the new cells alone
-proc legalize {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {([dict exists $::start_places $name] || [dict exists $::start_diodes $name]) && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  set moved 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::start_places $name]} {
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    if {[concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $::start_places $name]} {
-      incr moved
-    }
-  }
-  foreach name [dict keys $::start_diodes] {
-    set inst [$::block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  if {$moved} {
-    utl::error FLW 1018 "$moved cells of the start database moved or changed"
+  if {![dict exists $placed $inst]} {
+    lassign [dict get $places $inst] x y
+    place_at $inst $x $y
+    incr tree_cells
   }
 }
 legalize
-utl::info FLW 1019 "[llength $new_insts] new cells placed, no start cell moved"
+utl::info FLW 1019 "[llength $new_insts] new cells placed, $tree_cells of them for the clock, reset and scan-enable trees, no start cell moved"
+foreach inst $new_insts {
+  if {![string match eco1_clock_leaf_* [$inst getName]]} {
+    continue
+  }
+  set net [pin_net $inst X]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  utl::info FLW 1039 [format "%s: %d loads over %.1f x %.1f um" [$inst getName] [loads $net] \
+    [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}] [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]]
+}
 
 # repair of the new nets
 # Every cell and net of release 1.1 is dont_touch, so that the repair buffers
@@ -989,6 +1240,9 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+if {[info exists ::env(ECO_STOP)]} {
+  report_checks -path_delay max -group_path_count 1 -path_group clk_core -fields {slew cap fanout} -digits 3
+}
 repair_design -slew_margin 20 -cap_margin 20
 legalize
 repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_buffer_removal
@@ -1008,6 +1262,14 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1022 "$added cells added after the repair"
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+# trials may stop here, judged on the placement estimate
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -group_path_count 1 -path_group clk_core -fields {slew cap fanout} -digits 3
+  exit
+}
 
 # routing of the new and changed nets
 # Every net that reaches a cell not in the start database is routed again
@@ -1018,151 +1280,14 @@ proc new_cell {inst} {
     && [[$inst getMaster] getType] ne "CORE_SPACER"}]
 }
 
-proc route_changed {cells stem} {
-  set touched [dict create]
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set rerouted 0
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      if {[dict exists $::start_nets $name]} {
-        dict set ::rerouted_start $name 1
-      }
-      incr rerouted
-    }
-  }
-  utl::info FLW 1023 "$stem: [dict size $touched] nets to route, $rerouted of them routed before"
-  global_connect
-  global_route -end_incremental
-  set route_arguments {-verbose 1}
-  detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt {*}$route_arguments
-
-  # antennas of the new wires, checked again after each repair's route;
-  # the diodes are legalized with every other cell locked
-  for {set antenna_round 1} {1} {incr antenna_round} {
-    set violations [check_antennas]
-    utl::info FLW 1024 "$stem: antenna round $antenna_round: $violations nets break the rule"
-    if {!$violations} {
-      break
-    }
-    if {$antenna_round > 3} {
-      utl::error FLW 1025 "$violations nets still break the antenna rule after three repairs"
-    }
-    set before [dict create]
-    foreach inst [$::block getInsts] {
-      dict set before [$inst getName] 1
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    repair_antennas -ratio_margin 10
-    detailed_placement
-    foreach inst [$::block getInsts] {
-      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    global_connect
-    detailed_route {*}$route_arguments
-  }
-}
+source $::env(ECO_SCRIPTS)/route_changed.tcl
 
 set rerouted_start [dict create]
 route_changed [lmap inst [$block getInsts] {expr {[new_cell $inst] ? $inst : [continue]}}] 6_0_eco
 
-# repair on the extraction
-# The routed database is extracted as sign-off extracts it, in a session of
-# its own (as flow/eco.tcl does), and the new cells and nets alone are
-# repaired on that extraction; what changed is routed again.
-set stem $::env(OBJECTS_DIR)/6_0_eco
-write_db $stem.odb
-set ::env(EXTRACT_ODB) $stem.odb
-set ::env(EXTRACT_SPEF) $stem.spef
-exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-  $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/6_0_eco_extract.log 2>@1
-dict for {corner scale} $::wire_corner_scale {
-  set source [open $stem.spef r]
-  set target [open $stem.$corner.spef w]
-  while {[gets $source line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-      puts $target "*C_UNIT $scale PF"
-      break
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-}
-file delete $stem.odb $stem.spef
-estimate_parasitics -placement
-dict for {corner scale} $::wire_corner_scale {
-  read_spef -corner $corner $stem.$corner.spef
-}
-utl::info FLW 1033 [format "routed and extracted: setup %.3f ns, hold %.3f ns" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-  $inst setDoNotTouch [expr {![new_cell $inst]}]
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch [dict exists $start_nets [$net getName]]
-}
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_passes 20
-report_worst_slack -max
-report_worst_slack -min
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# only the repair's cells move, since every other cell is routed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_places $name] && [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
-    incr moved
-  }
-}
-if {$moved} {
-  utl::error FLW 1018 "$moved cells of the start database moved or changed"
-}
-utl::info FLW 1034 "[llength $changed] cells new or resized by the repair on the extraction"
-if {[llength $changed]} {
-  route_changed $changed 6_0_eco_repair
-} else {
-  global_route -end_incremental
-}
+# The first route closes this round; the repair round (eco/repair_round.tcl)
+# reads sign-off's extraction of the filled database and repairs what it
+# finds.
 utl::info FLW 1035 "[dict size $rerouted_start] nets of the start database routed again"
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
@@ -1171,5 +1296,21 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 density_fill -rules $::env(FILL_CONFIG)
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_filled.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_filled.sdc
+
+# the start database's cells, diodes and nets, which the repair round keeps
+set start_list {}
+dict for {name place} $start_places {
+  lappend start_list "cell $name $place"
+}
+foreach name [dict keys $start_diodes] {
+  lappend start_list "diode $name"
+}
+foreach name [dict keys $start_nets] {
+  lappend start_list "net $name"
+}
+set start_file [open $::env(RESULTS_DIR)/6_0_eco_start_names.txt w]
+puts $start_file [join $start_list \n]
+close $start_file
+utl::info FLW 1040 "[llength $start_list] cells, diodes and nets of the start database listed"

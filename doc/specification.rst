@@ -1834,12 +1834,24 @@ ECO stage
   inputs of the gates before it. A D pin that release 1.1 drives as a hold multiplexer (an
   ``o21ai`` whose B1 is the NAND of A1 and the register's own output) is forced at A2, because the
   capture state loads the register and so holds A1 low.
-* New cells start at the mean of their neighbours and are legalized into free sites with every
-  cell of release 1.1 locked. A run fails if any of them moved or changed.
-* The new registers go in clusters of at most eight, and each cluster gets an ungated ``clk_core``
-  leaf buffer, a core logic reset buffer and a scan-enable buffer of its own, each fed from the
-  nearest net one level above the leaves that has room, or with new levels down from the nearest
-  level that has. No ``packet_clock`` leaf is used.
+* New cells start at the mean of their neighbours, each module's registers and cones inside the
+  nearest 100 x 100 um window of free rows with twice their area. From there the global placer
+  moves the new cells alone, with every cell of release 1.1 locked and a bin density of at most
+  0.65, release 1.1's cells counted. While it runs, the forcing and set gates' pins are left out
+  (those gates go back to the response register's D pins), so that they do not draw each counter
+  bit towards its response bit, and each module's registers have their clock, reset and
+  scan-enable pins joined by one temporary net each. The detailed placer then makes the new cells
+  legal with every cell of release 1.1 locked, and a run fails if any of those moved or changed.
+  In run r022, relaxation and legalization alone spread the counter's carry chain over about
+  200 x 280 um.
+* Once the registers are legal, each module's registers are split by place, in halves across the
+  longer side, until each part has at most five registers for a clock leaf and at most eight for
+  a reset or scan-enable buffer. Each clock part gets an ungated ``clk_core`` leaf buffer, fed from
+  the parent of a neighbouring release 1.1 register's leaf, or from a new buffer of that level
+  where the parent has no room. Each other part gets a core logic reset buffer and a scan-enable
+  buffer of its own. These are fed from the nearest net one level above the leaves that has room,
+  or through new levels down from the nearest level that has room. No ``packet_clock`` leaf is
+  used.
 * The registers of each module join the scan chain of the nearest ``clk_core`` register of
   release 1.1 that a ``clk_core`` register feeds, ahead of it, so they sit behind the chain's
   lock-up latch.
@@ -1847,8 +1859,16 @@ ECO stage
   buffers them for slew, fanout, setup and hold on the placement estimate.
 * Fillers and metal fill leave first. Every net that reaches a new cell is routed again whole, in an
   incremental global route and a detailed route, with antenna rounds until none is left. Fillers
-  and metal fill are laid again, then the final report, the stream with release 1.1's seal ring
-  and the front-end fill follow as for release 1.1.
+  and metal fill are laid again (``6_0_eco_filled.odb``).
+* The repair round (``eco/repair_round.tcl``, ``make eco-round``) reads sign-off's own extraction
+  of that database: the parasitics check of ``kokum_cp-eco1`` alone, run on it in a folder of its
+  own, one SPEF a corner. It judges the paths through every output of a new cell and through the
+  driver of every tapped net. Where those miss 0.05 ns of setup or 0.02 ns of hold, it repairs the
+  new cells and nets alone, legalizes the repair's cells with every other cell locked and routes
+  their nets again. Otherwise the database passes unchanged as ``6_1_fill.odb``. Run r022
+  repaired on the ECO's own extraction, which read +0.03 ns where sign-off read -0.865 ns. Then
+  the final report, the stream with release 1.1's seal ring and the front-end fill follow as for
+  release 1.1.
 
 Sign-off
 --------

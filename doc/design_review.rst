@@ -2,9 +2,9 @@
 Kokum-CP Design Review
 ======================
 
-The specification was reviewed before design work by reviewers who had no part in it and had only
-the requirements and the specification. They worked concrete cases through it and recomputed its
-budgets. Each fault below was shown by a failing case, and the design now contains the fix. The
+The specification was reviewed before design work, in a review apart from its writing that had only
+the requirements and the specification. The review worked concrete cases through it and recomputed
+its budgets. Each fault below was shown by a failing case, and the design now contains the fix. The
 runs named are testbench runs, runs of the flow or the project's own check scripts, all described
 in Kokum-CP Verification. Every testbench run named here passes on the RTL at commit 76ec7f2. The
 flow has run through detailed placement (runs r001 to r003). The clock tree, routing, the layout
@@ -344,8 +344,8 @@ Release 1.1 outline
 Release 1.1 lays the chip out again on a square core (see Kokum-CP Specification, sections Die
 and core and Floorplan). Before the outline moved, the plan for it was reviewed for budgets and
 limits that break at the new outline (cases A1 to A4). After the change was made, it was checked
-against the requirements by one reviewer who had no part in it, working from the requirements,
-the plan and the commit, with the figures of the first placement and global route of the new
+against the requirements in a review apart from the change, working from the requirements, the
+plan and the commit, with the figures of the first placement and global route of the new
 outline (cases O1 to O4).
 
 .. list-table::
@@ -447,8 +447,7 @@ Release 1.2 ECO
 
 The plan for ORDER_ERRORS and the identifier 0x4B435032 by a functional ECO (Kokum-CP
 Specification, section Release 1.2) was reviewed before the work, with the requirements and the
-release 1.1 project, by a reviewer who had no part in it. The cases below were found, and the plan
-and the ECO contain the fixes. Where a cell below names run r022, see that run's record.
+release 1.1 project. The cases below were found, and the plan and the ECO contain the fixes. Where a cell below names run r022, see that run's record.
 
 .. list-table::
    :header-rows: 1

@@ -1863,8 +1863,9 @@ ECO stage
 * The repair round (``eco/repair_round.tcl``, ``make eco-round``) reads sign-off's own extraction
   of that database: the parasitics check of ``kokum_cp-eco1`` alone, run on it in a folder of its
   own, one SPEF a corner. It judges the paths through every output of a new cell and through the
-  driver of every tapped net. Where those miss 0.05 ns of setup or 0.02 ns of hold, it repairs the
-  new cells and nets alone, legalizes the repair's cells with every other cell locked and routes
+  driver of every tapped net. Where those miss setup (a margin of 0 in the flow's session, which
+  reads 0.11 to 0.13 ns worse than sign-off on the same SPEF) or 0.02 ns of hold, it repairs
+  setup and hold on the new cells and nets alone, legalizes the repair's cells with every other cell locked and routes
   their nets again. Otherwise the database passes unchanged as ``6_1_fill.odb``. Run r022
   repaired on the ECO's own extraction, which read +0.03 ns where sign-off read -0.865 ns. Then
   the final report, the stream with release 1.1's seal ring and the front-end fill follow as for

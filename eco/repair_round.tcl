@@ -22,7 +22,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source $::env(ECO_SCRIPTS)/route_changed.tcl
 
-set setup_margin 0.05
+# The flow's session reads setup 0.11 to 0.13 ns worse than sign-off on the
+# same SPEF (run r022's database: -0.992 against -0.865 ns; the trial of
+# commit 6bda036: +0.046 against +0.155 ns), so a margin of 0 here is about
+# 0.1 ns at sign-off.
+set setup_margin 0.0
 set hold_margin 0.02
 
 # release 1.1's cells, diodes and nets, as the functional ECO listed them
@@ -153,7 +157,10 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   }
   global_route -start_incremental
   read_signoff_extraction
-  repair_design -slew_margin 20 -cap_margin 20
+  # Slew, capacitance and fanout are the functional ECO's repair's, on the
+  # placement estimate: here repair_design stops with RSZ-3006 on a new net
+  # whose loads include a cell of release 1.1, such as a scan link back into
+  # release 1.1's chain (run r023, order_errors_count[0]).
   repair_timing -setup -setup_margin 0.1 -max_passes 20 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_passes 20
   lassign [eco_slacks] pin_count setup hold

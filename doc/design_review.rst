@@ -447,7 +447,7 @@ Release 1.2 ECO
 
 The plan for ORDER_ERRORS and the identifier 0x4B435032 by a functional ECO (Kokum-CP
 Specification, section Release 1.2) was reviewed before the work, with the requirements and the
-release 1.1 project. The cases below were found, and the plan and the ECO contain the fixes. Where a cell below names run r022, see that run's record.
+release 1.1 project. The cases below were found, and the plan and the ECO contain the fixes. Where a cell below names a run, see that run's record.
 
 .. list-table::
    :header-rows: 1
@@ -467,15 +467,16 @@ release 1.1 project. The cases below were found, and the plan and the ECO contai
      - Both patches are cut against 84cba0a. ``make`` compares ``rtl/`` and ``tb/`` with
        ``eco/base.sha256`` before it applies them, and ``make test-eco-base`` shows the check
        failing on a changed ``config_regs.v``.
-     - ``make eco-sources`` and ``make test-eco-base`` in CI and in run r022; equiv in run r022
+     - ``make eco-sources`` and ``make test-eco-base`` in CI and in runs r022 and r025; equiv in
+       runs r022 and r025 (passed)
    * - E2
      - 0x4B435031 to 0x4B435032 clears bit 0 and sets bit 1. An OR at the response-data D pins
        under the 0x00 decode reads 0x4B435033.
      - high
      - Bit 0 is forced to 0 and bit 1 to 1 while 0x00 is captured; the OR-like forcing serves
        only 0x1A, which reads 0 on release 1.1.
-     - the ID read in every bench run of the patched bench; equiv and gatesim in run r022; the
-       netlist MBIST check, which read 4b435032 from the ECO's netlist
+     - the ID read in every bench run of the patched bench; equiv and gatesim in runs r022 and
+       r025; the netlist MBIST check, which read 4b435032 from the ECO's netlist in both
    * - E3
      - Traffic stops for MBIST or a table fill and the next single comes 0x900000 ticks later.
        Read as signed 24-bit the step is negative, so ORDER_ERRORS counts one on about every
@@ -492,8 +493,11 @@ release 1.1 project. The cases below were found, and the plan and the ECO contai
      - medium
      - The ECO gives the new registers leaf buffers of their own on the ungated ``clk_core``
        tree, fed one level above the leaves, and never uses a ``packet_clock`` net.
-     - equiv in run r022 (passed); the bench's counts with no packet in flight. The ECO's clock
-       report (``eco-check-clock``) crashed in run r022 and covers nothing yet
+     - equiv in runs r022 and r025 (passed); the bench's counts with no packet in flight;
+       ``eco-check-clock`` in run r025: every new register on a leaf of its own fed from the
+       ungated ``clk_core`` tree (``clknet_7_12_0``, ``clknet_7_26_0``), skew 0.092 and 0.096 ns
+       to the neighbouring registers of release 1.1, and its case, the response-data register
+       behind the configuration clock gate, failed as it must
    * - E5
      - A goal on the window-close loop slack names a figure that the command does not measure, so
        the goals check cannot run and fails the ECO's sign-off.
@@ -501,4 +505,5 @@ release 1.1 project. The cases below were found, and the plan and the ECO contai
      - Goals only on the command's figures (``cells_moved``, ``cells_added`` and the locked
        bench goals); the loop, ``clk_sys``, utilization, scan and MBIST stay own checks, run on
        the ECO's database, netlist and sign-off folder.
-     - goals and the own checks of ``make signoff`` in run r022
+     - goals (6 of 6) and the own checks of ``make signoff``, run on the ECO's database, in runs
+       r022 and r025

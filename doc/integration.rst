@@ -797,10 +797,14 @@ clocks, modes, port timing constraints and test procedures. For the host:
 
 Host software tells the releases apart by ID. A nonzero ORDER_ERRORS means that singles left the
 merge out of time order, which the concentrators cause when they break the lone-burst bound; such
-singles form pairs with a negative time difference. The 58 new flops join scan chains 3 and 4
-behind their lock-up latches, which then hold 1,135 and 1,140 flops against 1,108 to 1,109 in the
-others (run r022). Release 1.2 is not released: the ECO of run r022 misses setup and clock slew
-(see Open items in the README and the record of run r022), so its views are not for hand-off yet.
+singles form pairs with a negative time difference. The 58 new flops join scan chain 4 behind its
+lock-up latch, between flops of port 1's sorting queue, and that chain then holds 1,166
+flops against 1,108 to 1,109 in the others (run r025; the ECO picks the chain of the nearest
+``clk_core`` register, so the split can change with the build). Test programs for release 1.2
+shift 1,166 bits on that chain; the chains' ports and scan procedure are unchanged. The pins'
+timing is release 1.1's: sign-off of run r025 gives the ECO +0.078 ns of setup and +0.062 ns of
+hold, the figures of release 1.1 built in the same run. Release 1.2 has the same single open
+item as release 1.1, the signal-layer tool row (Kokum-CP Releases).
 
 Hand-off views
 ==============

@@ -30,6 +30,14 @@ built it, and the verdicts of both sign-off runs.
      - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
        ``routing:top_layer``
      - core 1,912.80 x 1,912.68 um, die 2,666 um (7,107,556 um\ :sup:`2`)
+   * - 1.2
+     - 7b00746 (release 1.1's sources of 84cba0a, the ECO's patches and scripts)
+     - r025
+     - ``kokum_cp-eco1``: SIGNOFF OPEN, 29 checks passed, open only ``routing:top_layer``;
+       ``frozen`` and ``equiv`` pass; every own check passes on the ECO's database
+     - ``kokum_cp-eco1``: SIGNOFF FAIL, 30 passed, all 21 recorded figures repeated, failed only
+       ``routing:top_layer``
+     - release 1.1's
 
 Release 1.0 is not signed off. Its only open item is the signal-layer limit, which the sign-off
 command cannot judge on a chip with bond pads, because the kit draws them on TopMetal2. A release
@@ -49,9 +57,20 @@ sampling flops under R2. Run r019 (commit 7837ae1) was first recorded as release
 signal-layer item. Run r021 replaces it, with the same outline, RTL and constraints.
 
 Release 1.2 (ORDER_ERRORS and the identifier 0x4B435032 by a functional ECO on release 1.1's
-routed database) is not made. Run r022 built the ECO on release 1.1's rebuilt database (identical
-to run r021's) with commits 38fd114 to 747e415 of the ECO's sources and scripts: its sign-off,
-``kokum_cp-eco1``, gave SIGNOFF FAIL with 27 checks passed, failed on setup (-0.865 ns at the slow
-corner on the counter's carry chain), clock slew at 24 new clock pins and the signal-layer item
-(listed as a ``tool:`` row for ``kokum_cp-eco1`` only after the run). Equivalence, the frozen
-check, DRC and LVS passed. No release run followed (record ``runs/r022_eco1.rst``).
+routed database) is commit 7b00746, built by run r025: ``make signoff NUM_CORES=12`` from a clean
+checkout in 2 h 01 min, which built and signed off release 1.1 and then the ECO. The ECO's
+recorded run gave SIGNOFF OPEN with 29 checks passed and open only the signal-layer item, and its
+release run (``make signoff SIGNOFF_FLAGS=--release`` on the same build, 58 min 41 s for both
+levels) SIGNOFF FAIL with 30 passed, all 21 recorded figures repeated, failed only on that item.
+Like releases 1.0 and 1.1 it is therefore not signed off, for the same single tool row, and
+release 1.1's open items stay in it, since they are in the frozen base. Release 1.1 rebuilt in
+the same run is not run r021's database (its detailed route differed; run r025 record, section
+Release 1.1 in this build): its recorded run gave SIGNOFF OPEN with 28 passed (setup +0.078 ns)
+and its release run SIGNOFF FAIL with 29 passed and all 21 figures repeated, failed only on the
+same item. The record is ``runs/r025_eco1_clean.rst``.
+
+Run r022 built the ECO first and failed on setup (-0.865 ns on the counter's carry chain) and on
+clock slew at 24 new clock pins (record ``runs/r022_eco1.rst``). Run r023 stopped in the ECO's
+repair round (RSZ-3006), and run r024 (commit 603ed65) gave the same verdicts as run r025 but
+compared the ECO's IR drop with itself and lost its build with the machine before its release
+run (both in the record of run r025, section Runs before it).

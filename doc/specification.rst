@@ -1842,8 +1842,9 @@ ECO stage
   bit towards its response bit, and each module's registers have their clock, reset and
   scan-enable pins joined by one temporary net each. The detailed placer then makes the new cells
   legal with every cell of release 1.1 locked, and a run fails if any of those moved or changed.
-  In run r022, relaxation and legalization alone spread the counter's carry chain over about
-  200 x 280 um.
+  In run r022, before the global placer took this part, relaxation and legalization alone spread
+  the counter's carry chain over about 200 x 280 um and missed setup by 0.865 ns; in run r025 the
+  chain has +0.517 ns.
 * Once the registers are legal, each module's registers are split by place, in halves across the
   longer side, until each part has at most five registers for a clock leaf and at most eight for
   a reset or scan-enable buffer. Each clock part gets an ungated ``clk_core`` leaf buffer, fed from
@@ -1866,7 +1867,8 @@ ECO stage
   driver of every tapped net. Where those miss setup (a margin of 0 in the flow's session, which
   reads 0.11 to 0.13 ns worse than sign-off on the same SPEF) or 0.02 ns of hold, it repairs
   setup and hold on the new cells and nets alone, legalizes the repair's cells with every other cell locked and routes
-  their nets again. Otherwise the database passes unchanged as ``6_1_fill.odb``. Run r022
+  their nets again. Otherwise the database passes unchanged as ``6_1_fill.odb``, as in run r025
+  (+0.022 ns of setup and +0.061 ns of hold through the ECO's pins in that session). Run r022
   repaired on the ECO's own extraction, which read +0.03 ns where sign-off read -0.865 ns. Then
   the final report, the stream with release 1.1's seal ring and the front-end fill follow as for
   release 1.1.
@@ -1883,8 +1885,11 @@ and every own check runs on the ECO's database, netlist and sign-off folder as w
 (``signoff-eco1`` in ``eco/eco.mk``). The IR maps set release 1.1's drop beside the ECO's.
 
 Run r022 built the ECO on release 1.1's database: equivalence, the frozen check, DRC, LVS and IR
-drop pass, but setup misses by 0.865 ns at the slow corner on the counter's carry chain and 24
-new clock pins exceed the clock slew limit, so release 1.2 is not closed.
+drop passed, but setup missed by 0.865 ns at the slow corner on the counter's carry chain and 24
+new clock pins exceeded the clock slew limit. Run r025, with the placement and repair round
+above, gave ``kokum_cp-eco1`` SIGNOFF OPEN with 29 checks passed and open only the signal-layer
+tool row (setup +0.078 ns, hold +0.062 ns, 554 cells added, none of release 1.1's moved), every
+own check passing on the ECO's database, and a release run that failed only on that row.
 
 Verification
 ============

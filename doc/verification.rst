@@ -489,8 +489,8 @@ The ECO's database is judged by ``kokum_cp-eco1`` and by every check script of `
 pointed at the ECO's database, netlist and sign-off folder in ``build/checks_eco1``, with their bad
 inputs. ``eco-check-clock`` reports the new registers' clock insertion beside release 1.1's
 registers on the same parent net and fails when a new register is clocked behind the
-configuration clock gate (its case names the response-data register). ``test-eco-base`` shows
-the base check refusing a changed ``config_regs.v``.
+configuration clock gate (its case names the response-data register); in run r025 it passed
+and its case failed. ``test-eco-base`` shows the base check refusing a changed ``config_regs.v``.
 
 Not covered
 ===========

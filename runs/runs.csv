@@ -23,3 +23,4 @@ r021,2026-12-22,84cba0a,sign-off,0.155,0,0.064,0,0,1913x1913,51.9,72811,"clean m
 r022,2026-12-23,40423ec (release 1.1 stages) and 747e415 (ECO),sign-off of release 1.2's ECO,-0.865,-2.619,0.065,0,0,1913x1913,52.1,73385,"release 1.1 rebuilt in a fresh clone at 12 threads (68 min to GDS; 6_final.def identical to r021's; its sign-off repeats r021's figures); ECO stage on its final database: 58 registers, 567 cells added, 0 moved or resized, 1,438 nets rerouted by the frozen count; kokum_cp-eco1 SIGNOFF FAIL (27 passed; failed slack: order_errors_count carry chain -0.865 ns at slow, clocks: 24 new CLK pins up to 322 ps of slew; routing top_layer: the tool row, not yet listed for eco1 when run); equiv, rtl, frozen, goals, bench, coverage, mutants, DRC, LVS, IR pass; not a release"
 r023,2026-12-23,6bda036 (ECO gds and partial sign-off on 603ed65),sign-off of release 1.2's ECO (partial),0.078,0,0.062,0,,1913x1913,,,"clean make signoff at 12 threads with other jobs beside it: release 1.1's 6_final.def differed from r021's (cause not found), its sign-off SIGNOFF OPEN (28 passed; setup +0.078 ns, hold +0.0625 ns); the ECO stage placed and routed (ECO paths +0.022 ns setup, +0.061 ns hold in the flow's session) and its repair round stopped with RSZ-3006 in repair_design on a new net with a scan load of release 1.1; after 603ed65 (no repair_design) the ECO's GDS and sign-off's slack, clocks, electrical, frozen, equiv and antenna checks passed (setup +0.078 ns, hold +0.062 ns, clock slew 77 ps); not a release"
 r024,2026-12-23,603ed65,sign-off of release 1.1 and the ECO,0.155,0,0.064,0,0,1913x1913,,,"clean make signoff at 12 threads: 1 h 51 min; release 1.1's 6_final.def equal to r021's, its sign-off repeated r021's figures; kokum_cp-eco1 SIGNOFF OPEN (29 passed; open only routing top_layer tool row), setup +0.155 ns, hold +0.0638 ns, power 122.11 mW; own checks on the ECO passed, but its IR maps compared the ECO with itself (fixed in 7b00746); the machine was replaced before its release run and records, so its build is lost and r025 repeats it"
+r025,2026-12-23,7b00746,sign-off of release 1.1 and the ECO (release 1.2),0.078,0,0.062,0,0,1913x1913,52.1,73371,"clean make signoff at 12 threads: 2 h 01 min (CI beside it for 18 min), exit 0; release 1.1's 6_final.def b773e6f9 as in r023, not r021's (SIGNOFF OPEN, 28 passed, setup +0.078 ns); ECO: 554 cells added, 0 removed, resized or moved, 1,011 nets rerouted, nothing to repair; kokum_cp-eco1 SIGNOFF OPEN (29 passed; open only routing top_layer tool row), setup +0.078 ns, hold +0.062 ns, response-data D +0.181 ns, counter chain +0.517 ns; every own check passes (chains 1,108 to 1,166, clk_sys 2.096-2.420 ns skew 0.324 ns, IR VDD 0.631% VSS 0.453%, ECO clock skew 0.092/0.096 ns); release run SIGNOFF FAIL only on the tool row for both levels (record 21 of 21); release 1.2"

@@ -25,37 +25,42 @@ Order errors). Release 1.1's sources stay as they are; the change is `eco/rtl.pa
 `eco/tb.patch`, which `make` applies to copies under `build/eco1` after checking that `rtl/` and
 `tb/` are still 84cba0a's, and `eco/functional_eco.tcl`, which copies the new registers' cones
 from the patched RTL's synthesis into release 1.1's final database. `make signoff` signs off
-release 1.1 and then the ECO (`kokum_cp-eco1`). Run r022 gave the ECO's database: it is
-equivalent to the patched RTL, no cell of release 1.1 moved, 567 cells were added (the goal is
-720 at most), and DRC, LVS, IR drop and every functional check pass. It is **not timing-closed**:
-sign-off fails on setup at the slow corner (-0.865 ns on the counter's carry chain) and on clock
-slew at 24 of the new registers' clock pins (322 ps against 150 ps), so **release 1.2 is not
-released** (record: `runs/r022_eco1.rst`, picture `runs/eco_cells_r022.png`).
+release 1.1 and then the ECO (`kokum_cp-eco1`). Run r025, `make signoff NUM_CORES=12` from a clean
+checkout of commit 7b00746 in 2 h 01 min, gave for the ECO **SIGNOFF OPEN** with 29 checks passed
+and open only the same signal-layer tool row; `frozen` (no cell of release 1.1 moved or resized,
+554 cells added against a goal of at most 720) and `equiv` pass, and every own check passes on the
+ECO's database, netlist and sign-off folder. Release 1.2 is therefore **not signed off** either,
+for the same single tool row as releases 1.0 and 1.1. Its release run (`make signoff SIGNOFF_FLAGS=--release` on the same build) gave **SIGNOFF FAIL**
+with 30 checks passed and all 21 recorded figures repeated, failed only on that row. Records:
+`runs/r025_eco1_clean.rst`, with runs r022 to r024 before it; picture of the new cells
+`runs/eco_cells_r025.png`.
 
-| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) | run r022 (release 1.2 ECO, not closed) |
+![cells added by the ECO over release 1.1's placement, run r025](runs/eco_cells_r025.png)
+
+| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) | run r025 (release 1.2 ECO, clean checkout of 7b00746) |
 |---|---|---|---|---|
 | throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) | 33.33 (patched bench) |
 | singles lost under the virus load | 0 | 0 | 0 | 0 |
 | two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case | 9 |
-| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) | passed on the patched design |
-| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | **-0.865 ns**, TNS -2.619 ns (typical +2.339, fast +4.083) |
-| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns | +2.049 ns |
-| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) | +0.065 ns (slow +0.206, typical +0.127) |
+| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) | passed on the patched design (lines 99.5%, branches 97.3%; mutants 26 of 30, control 18 of 20) |
+| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | +0.078 ns, TNS 0 (typical +2.624, fast +4.074); release 1.1 rebuilt in the same run +0.078 ns |
+| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns | +2.141 ns |
+| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) | +0.0623 ns (slow +0.202, typical +0.119) |
 | slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
-| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) | **failed**: 24 new clock pins up to 322 ps |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | CLK_SYS PASS (check-clk-sys) |
+| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) | passed (clocks 26 of 26; 77.1 ps) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | 2.096 to 2.420 ns / 0.324 ns (check-clk-sys) |
 | core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) | 52.1% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.59 mV (0.63%), VSS 5.45 mV (0.45%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.49 mV, VSS 6.81 mV, scaled |
-| power at the virus load (estimate) | | 145.5 mW | 121.4 mW | 122.2 mW |
-| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,140 flops) |
-| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS | MBIST PASS (after the check took the new ID, commit 747e415) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.57 mV (0.631%), VSS 5.44 mV (0.453%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.46 mV (0.789%), VSS 6.80 mV (0.567%), scaled |
+| power at the virus load (estimate) | | 145.5 mW | 121.4 mW | 122.1 mW |
+| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,166 flops, 5.0% apart) |
+| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS | MBIST PASS (ID 4b435032) |
 | DRC | clean | clean (3 of 3) | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) | clean (3 of 3) |
 | LVS | clean | clean (25 of 25) | clean (25 of 25) | clean (25 of 25) |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
 | signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
 | die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
-| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | not measured as one run (see run r022) |
+| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | 2 h 01 min for release 1.1 and the ECO (12 threads; CI beside it for 18 min) |
 
 The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
 `runs/runs.csv` lists every run. Setup at the slow corner lost 0.253 ns against release 1.0. The
@@ -75,7 +80,12 @@ Detailed routing is the first stage that differs, because its result follows the
 The flow's stages run with address-space randomization off, and with it two builds repeat
 exactly from checkouts whose paths have the same length: a third checkout routed the second
 build's global route to the same database, antenna rounds included (run r021 record, section
-Repeatability).
+Repeatability). That does not always hold: of five fresh clones of the same length at twelve
+threads, runs r021, r022 and r024 gave release 1.1's `6_final.def` with sha256 9c699d79... and
+runs r023 and r025 gave b773e6f9..., with setup +0.078 ns, hold +0.0625 ns and 121.41 mW at
+sign-off. The cause was not found; one not tested is the size of the process environment, which
+moves the main thread's stack even with randomization off (run r025 record). Release 1.2's ECO is
+built on whichever database the checkout's build gives, and its frozen check compares with that.
 
 ## What is closed and what is open
 
@@ -110,7 +120,16 @@ Closed since run r007, each by a fix at its cause:
   thread count; detailed routing did not, because its result follows the addresses of its
   objects. The flow's stages now run with address-space randomization off, with which two
   builds from checkouts whose paths have the same length give the same routed database (runs
-  r015 and r021).
+  r015 and r021), though not in every run (runs r023 and r025; see the paragraph after the targets table).
+* Release 1.2's ECO: run r022 missed setup by 0.865 ns on the counter's copied carry chain and
+  broke the clock slew limit at 24 new clock pins. The new cells are now placed by the global
+  placer alone with release 1.1 locked, at a bin density of at most 0.65, with each module's
+  clock, reset and scan-enable pins held together while it runs; clock leaves of at most five
+  registers and reset and scan-enable buffers of at most eight are formed by place after
+  legalization; and a repair round reads sign-off's own extraction of the ECO. In run r025 the
+  chain has +0.517 ns, each leaf spans at most 70 um across and 78 um up, clock slew is 77 ps and nothing was
+  left to repair. `eco-check-clock`, which crashed OpenROAD in run r022, passes and fails on its
+  case, and `make signoff` ran release 1.1 and the ECO as one command from a clean checkout.
 * Antenna loops of detailed routing and of the ECO check the route after their third repair too.
 * Verification: an MBIST fault run and a host-map collision phase in the bench, mutant proofs,
   the scan check with a capture cycle and the MBIST check reading its fail bit through the
@@ -119,30 +138,30 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* Release 1.2's ECO misses setup by 0.865 ns at the slow corner on the ORDER_ERRORS counter,
-  whose copied carry chain (twenty gates) legalization spread over about 200 x 280 um, and
-  breaks the clock slew limit at 24 of the new registers' clock pins, whose leaf clusters were
-  formed before legalization (run r022). The ECO's repair on its own extraction read its changed
-  nets on the placement estimate. Not yet tried: a repair round on a fresh extraction of its own
-  changes, clusters formed after legalization, a cone resynthesized for delay or a placement
-  region for the counter. The response-data D pins read -0.002 ns after the ECO (0.175 ns before),
-  and the window-close loop +2.984 ns (+3.400 ns in run r021), because the ECO reads the idle
-  close at `window_open`'s D net, which lies in the loop, against the plan's untouched loop.
-* Release 1.2's ``make signoff`` has not been run as one command from a clean checkout: in run
-  r022 the ECO stage's make was stopped by mistake, its session finished on its own, and the
-  stamp was touched by hand before ``make signoff-eco1``. The ECO's clock report
-  (``eco-check-clock``) crashes in OpenROAD and has not been seen to pass or to fail on its case.
-  The 1.2 release run was not made.
+* Release 1.2's ECO (run r025) adds loads to the nets that it reads, and its forcing gates sit
+  before the response-data register: at sign-off the response-data D pins keep +0.181 ns (release
+  1.1 in the same build +0.290 ns), the counter's carry chain +0.517 ns and the new registers'
+  hold +0.085 ns. The window-close loop reads +3.084 ns (+3.425 ns for release 1.1 in the same
+  build), since the ECO reads the idle close at `window_open`'s D net, which lies in the loop,
+  against the plan's untouched loop. The 58 new flops all went into scan chain 4 (1,166 flops
+  against 1,108 to 1,109, 5.0% apart, within the 10% limit).
+* The ECO's repair round reads sign-off's SPEF in the flow's OpenROAD session, which times the
+  whole design 0.11 to 0.16 ns worse than sign-off on the same SPEF (run r025: -0.048 ns against
+  +0.078 ns). The round's setup margin is 0 for that reason, and `repair_design` is left out of
+  it since it stopped with RSZ-3006 on a new net with a scan link of release 1.1 (run r023).
 * Two hand-made mutants of the new logic survive the patched bench, because no legal pin
   sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
   first) and the merge's ready ignored by the order check (Kokum-CP Verification, section
   Release 1.2).
-* The signal-layer limit, which the command cannot judge for a chip with bond pads (row starting
-  `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release allows no
-  open item, so every release run fails on this row.
+* The signal-layer limit, which the command cannot judge for a chip with bond pads (rows starting
+  `tool:` in `tb/pending` for `kokum_cp` and `kokum_cp-eco1`); the own check `check-signal-layers`
+  stands in. A release allows no open item, so every release run fails on this row. It was tried
+  again with signoff 1.6d, the version on this machine, in runs r024 and r025 and alone on run
+  r022's release 1.1 database (438 s): the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
   SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
-  signal-layer row, as release 1.0's did.
+  signal-layer row, as release 1.0's did, and so do both release runs after run r025 (release 1.1
+  rebuilt: 29 passed; release 1.2: 30 passed).
 * The ECO repairs once. A second round stops with EST-0104 because the parasitics estimator, once
   started, stops at the first repair command after any sizing or diode move made outside a
   repair command, whatever the round; a round that starts with an insertion passes. Moving the
@@ -167,7 +186,9 @@ Open:
   r021's, under the 220 that may stand (records of runs r020 and r021).
 * Detailed routing still differs between checkouts whose paths differ in length, since the
   memory layout follows them even with randomization off (run r021, where setup moved by 0.036
-  ns). The flow does not yet run from a path of fixed length.
+  ns), and in runs r023 and r025 it differed between checkouts whose paths have the same length
+  (setup +0.078 ns against +0.155 ns). The flow does not yet run from a path of fixed length or
+  with a fixed environment.
 
 ## Release
 
@@ -181,8 +202,12 @@ gave **SIGNOFF OPEN** (28 passed, open only the tool row, every own check passin
 release run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated, failed only on
 the signal-layer item (record of run r021, section Release run). Run r019 (commit 7837ae1) had
 been recorded as release 1.1 first, with `check-clk-sys` failing; run r021 replaces it. Release
-1.2 is not made: run r022's sign-off of the ECO failed on setup and clock slew, so no release run
-followed.
+1.2 is commit 7b00746, built by run r025: the ECO's recorded run gave **SIGNOFF OPEN** (29
+passed, open only the tool row, `frozen` and `equiv` passing, every own check passing on the
+ECO's database) and its release run **SIGNOFF FAIL** with 30 passed and all 21 recorded figures
+repeated, failed only on the signal-layer item (record of run r025, section Release run). Run
+r022's ECO had failed on setup and clock slew, and run r024's build was lost before its release
+run.
 
 ## RTL freeze
 
@@ -212,7 +237,7 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings, antennas without diode credit (outside `make signoff`); the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run r021 (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` and `kokum_cp-eco1` in run r025, which its release run compared (generated; `make signoff` rewrites it) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -232,8 +257,10 @@ It runs the lock, design, bench, coverage and mutant checks of `signoff`, the fl
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
 scan settings check and the mutant proofs, and for release 1.2 the base check of `rtl/` and
 `tb/` with its bad-input test, the patch and the lock, design, bench, coverage and mutant checks
-of `kokum_cp-eco1` on the patched copy. It took 13 min 12 s (10 of 10 steps passed) on a clean
-clone of commit 25068b5 with an empty HOME; the commits after it change documents and records only.
+of `kokum_cp-eco1` on the patched copy. It took 12 min 21 s (10 of 10 steps passed) on a clean
+clone of commit f68fb5b under `env -i` with only `PATH` and an empty HOME, beside run r025's
+detailed route. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
+caller's environment lacks them.
 
     make signoff NUM_CORES=12
 
@@ -264,12 +291,16 @@ Release 1.2's ECO stages (`make eco-gds`) run beside release 1.1's sign-off, and
 signoff-eco1` then signs the ECO off with every own check pointed at its database, netlist and
 sign-off folder (`build/checks_eco1`); `make views-eco1` writes its hand-off views. In run r022
 the ECO stage took 59 min on twelve threads beside release 1.1's sign-off, and `make
-signoff-eco1` 36 min. For a release, add the
+signoff-eco1` 36 min. In run r025, one `make signoff NUM_CORES=12` for both took 2 h 01 min:
+release 1.1's GDS at 1 h 01 min, the ECO from its reference synthesis to its GDS in 22 min beside
+release 1.1's sign-off, and the ECO's sign-off and own checks in the 31 min after release 1.1's
+sign-off ended. Its release run took 58 min 41 s for both levels.
+For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;
 `build/` may be a link to a folder outside the checkout. The stages up to the global route repeat exactly; detailed routing repeats only with
 address-space randomization off, which the Makefile sets, and from a checkout whose path has the
-same length (runs r015 and r021).
+same length (runs r015 and r021), and even then not in every run (runs r023 and r025).
 
     make views
     make first-grid-ir ir-maps

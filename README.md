@@ -257,9 +257,10 @@ It runs the lock, design, bench, coverage and mutant checks of `signoff`, the fl
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
 scan settings check and the mutant proofs, and for release 1.2 the base check of `rtl/` and
 `tb/` with its bad-input test, the patch and the lock, design, bench, coverage and mutant checks
-of `kokum_cp-eco1` on the patched copy. It took 12 min 21 s (10 of 10 steps passed) on a clean
-clone of commit f68fb5b under `env -i` with only `PATH` and an empty HOME, beside run r025's
-detailed route. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
+of `kokum_cp-eco1` on the patched copy. It took 13 min 58 s (10 of 10 steps passed) on a clean
+clone of commit e76f6ec under `env -i` with only `PATH` and an empty HOME, with nothing else
+running (12 min 21 s on commit f68fb5b beside run r025's detailed route); the commit after it
+changes this line only. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
 caller's environment lacks them.
 
     make signoff NUM_CORES=12

@@ -657,7 +657,7 @@ words and a packet that finds it full is dropped.
 #. Hold ``rst_n`` low for at least 40 ns with both clocks running, then release it. Keep
    ``test_mode`` and ``scan_en`` low. Keep ``valid`` low on both ports for the first four
    ``clk_sys`` rising edges.
-#. Read ID (0x00) and check 0x4B435031.
+#. Read ID (0x00) and check 0x4B435032 (0x4B435031 on release 1.1).
 #. If the memories are to be tested, run MBIST now (see Memory BIST), since it leaves the table
    and the map undefined.
 #. Write the settings: WINDOW_WIDTH, TIME_LIMIT, SORT_SPAN, SORT_TIMEOUT, MERGE_HOLDOFF and

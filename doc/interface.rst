@@ -229,14 +229,15 @@ cycles.
 Each receiver writes a complete single into an eight-entry FIFO towards the core. A single that
 finds the FIFO full is dropped and counted in DROPS0 or DROPS1, and on port 0 a configuration
 packet that finds it full is dropped and counted in DROPS0 as well. A gap inside a single is
-counted only while the receiver accepts, not while it discards. SINGLES0 and SINGLES1 count the
-singles that the core takes from the FIFOs, without packets.
+counted unless the receiver discards that single because its logic is in reset or a flush runs,
+so it is counted on both ports while MBIST_SELECT is set. SINGLES0 and SINGLES1 count the singles
+that the core takes from the FIFOs, without packets.
 
 A receiver accepts or discards whole singles. The choice is latched while its beat counter is at
-beat 0, so it changes only at a single boundary. It discards
-singles, without counting them, while the logic behind it is in reset, during a flush (see Resets)
-and while MBIST_SELECT is set. During a flush it discards configuration packets too. While
-MBIST_SELECT is set it still accepts packets.
+beat 0, so it changes only at a single boundary. It discards complete singles, without counting
+them, while the logic behind it is in reset, during a flush (see Resets) and while MBIST_SELECT
+is set. During a flush it discards configuration packets too. While MBIST_SELECT is set it still
+accepts packets.
 
 Framing after rst_n
 -------------------
@@ -275,10 +276,11 @@ opens on a single. A following single joins it when (t - t\ :sub:`open`) mod 2\ 
 as signed, is at most WINDOW_WIDTH, where t is its corrected time and t\ :sub:`open` that of the
 opening single. The first single that does not join closes the window and opens the next. A
 window also closes when no single has arrived for IDLE_TIMEOUT core cycles (0 disables the
-timeout). Singles outside their energy window take part in windows like any other. A single
-that reaches the merge after the other port's burst has left it (settings outside the rules
-below) is merged out of time order. It joins the open window by the same signed rule, and its
-pairs carry a negative time difference.
+timeout). A single that arrives at that boundary may join the window or open the next. Singles
+outside their energy window take part in windows like any other. A single that reaches the merge
+after the other port's burst has left it (settings outside the rules below) is merged out of time
+order. It joins the open window by the same signed rule, and its pairs carry a negative time
+difference.
 
 A window of one single is dropped and not counted. A group of more than eight singles is
 rejected, counted in OVERSIZE, and gives no records. Windows of 2 to 8 singles are counted in
@@ -650,9 +652,9 @@ chip does not order the modules, so the host writes both (A, B) and (B, A).
 
 TABLE_POINTER wraps from 255 to 0 and MAP_POINTER from 511 to 0. A TABLE_FILL makes 256 writes
 and a MAP_FILL 512, one a core cycle at most, and their responses are sent when they have
-completed. The contents of
-the table and the map are undefined after power-up and after MBIST, and must be written before
-singles are sent.
+completed. A fill leaves TABLE_POINTER and MAP_POINTER unchanged. The contents of the table and
+the map are undefined after power-up and after MBIST, and must be written before singles are
+sent.
 
 Resets
 ======
@@ -732,13 +734,13 @@ cycle in which the receivers accept again.
 
 The two soft reset bits may be written together, and the effects then add.
 
-In ``test_mode`` the logic resets follow ``rst_n`` alone. A write to SOFT_RESET then runs the
-flush and nothing else, so counters, registers and the MBIST status are kept. Records are sent as
-usual, but ``pair_data[7:0]`` carries the scan outputs, so only ``pair_data[15:8]`` and
-``pair_valid`` show the record. ``pair_valid`` stays
-low while the transmitter's logic is in reset and during the flush once the current record has
-ended. ``rst_n`` must be low for at least 40 ns. Its release is synchronized in each domain, and
-the core leaves reset two ``clk_core`` edges after ``rst_n`` rises.
+In ``test_mode`` the logic resets follow ``rst_n`` alone. This holds at the functional clocks with
+``scan_en`` low. A write to SOFT_RESET then runs the flush and nothing else, so counters,
+registers and the MBIST status are kept. Records are sent as usual, but ``pair_data[7:0]``
+carries the scan outputs, so only ``pair_data[15:8]`` and ``pair_valid`` show the record.
+``pair_valid`` stays low while the transmitter's logic is in reset and during the flush once the
+current record has ended. ``rst_n`` must be low for at least 40 ns. Its release is synchronized in
+each domain, and the core leaves reset two ``clk_core`` edges after ``rst_n`` rises.
 
 Memory BIST
 ===========
@@ -894,5 +896,6 @@ Cases
      - The packets are lost. The host sends the next packet after the flush has ended.
    * - SOFT_RESET and earlier responses
      - pair FIFO
-     - Responses not yet started when the flush clears the FIFO are lost. The register changes
-       they answer have been made.
+     - Responses in the FIFO that have not started when the flush clears it are lost, and the
+       register changes they answer have been made. A response still waiting for room is sent
+       after the flush, and lost when SOFT_RESET[0] is set.

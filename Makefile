@@ -152,9 +152,6 @@ ci-flow: $(STAMPS)/globalplace.done
 
 # the whole of continuous integration
 # Every step runs, and the target fails at the end if any of them failed.
-# Release 1.2's sources are checked against their base and patched, and
-# its configuration's lock, design, bench and mutant checks run on the
-# patched copy.
 # The project's netlist and layout check scripts need a clock tree and take
 # longer than CI allows, so they and their tests run in the full sign-off.
 CI_OUT := build/ci
@@ -176,9 +173,6 @@ ci:
 	step test-check-floorplan $(MAKE) --no-print-directory test-check-floorplan ODB=$(CI_ODB) STAGE=global; \
 	step prove-mutants $(MAKE) --no-print-directory prove-mutants; \
 	step test-prove-mutants $(MAKE) --no-print-directory test-prove-mutants; \
-	step eco-sources $(MAKE) --no-print-directory eco-sources; \
-	step test-eco-base $(MAKE) --no-print-directory test-eco-base; \
-	step signoff-eco1 signoff run signoff/kokum_cp_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_eco1; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -288,4 +282,3 @@ clean-flow:
 -include flow/signoff.mk
 -include scripts/checks.mk
 -include tests/mutants/proofs.mk
-include eco/eco.mk

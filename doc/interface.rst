@@ -509,23 +509,31 @@ The settings must satisfy these rules for singles to be merged in order:
 
 * SORT_SPAN is at least the largest magnitude of the time offsets in the table.
 * SORT_TIMEOUT is nonzero and outlasts the time a port takes to advance its raw time by
-  2 x SORT_SPAN.
+  2 x SORT_SPAN at its pins.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF, and MERGE_HOLDOFF greater than SORT_TIMEOUT.
 * The concentrators keep to the lone burst bound below.
 
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
-allows offsets of up to 210 ns in magnitude. WINDOW_WIDTH is 13 bits so that any time difference
-inside a window fits the 14-bit field of the record.
+allows offsets of up to 210 ns in magnitude. The SORT_TIMEOUT rule is judged on the singles at the
+pins and holds however long the merge holds a port, because a sorting queue does not release on
+its timeout while singles of its port wait in the receive FIFO behind it. WINDOW_WIDTH is 13 bits
+so that any time difference inside a window fits the 14-bit field of the record.
+
+Two consecutive singles of a window stay in that window when their last beats at the pins are at
+most IDLE_TIMEOUT - MERGE_HOLDOFF - SORT_TIMEOUT - 6 core cycles apart, since the later one can
+wait SORT_TIMEOUT + 2 cycles in its sorting queue and MERGE_HOLDOFF at the merge after the earlier
+one has passed both at once.
 
 Lone bursts
 -----------
 
 A lone burst is a run of singles on one port that reach the merge while the other port's sorting
 queue holds none. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
-cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
-it, and then passes the burst at one single every two cycles. A single on the other port that
+cycle in which it reaches the merge, keeps that wait while its port holds further singles anywhere
+from the receive FIFO to the sorting queue, and then passes the burst at one single every two
+cycles at most. A single on the other port that
 reaches the merge while the burst is held is compared with the burst's head and goes out in time
 order. A single that reaches it after the burst has been passed beyond its time cannot be put
 back in order. This gives a requirement on the concentrators, stated for the last beats of the
@@ -551,10 +559,10 @@ singles at the pins, in ``clk_core`` cycles:
        corrected time (usually the burst's second single, so at line rate W is at most 12.4)
 
 Both ports take the same number of cycles from the pins to their sorting queues, and a single
-alone in its sorting queue waits SORT_TIMEOUT + 2 cycles there, the worst case assumed for the
-single on the other port. The burst's first single reaches the merge W cycles after it entered
-its queue, and its k-th single after it (k = 1, 2, ...) is passed MERGE_HOLDOFF + 2k cycles after
-that. The single on the other port stays in order when it reaches the merge at least one cycle
+alone in its sorting queue waits SORT_TIMEOUT + 2 cycles there at most, the worst case assumed for
+the single on the other port. The burst's first single reaches the merge W cycles after it
+entered its queue, and its k-th single after it (k = 1, 2, ...) is passed no earlier than
+MERGE_HOLDOFF + 2k cycles after that. The single on the other port stays in order when it reaches the merge at least one cycle
 before the burst single behind it is passed, which gives the bound above with 4 cycles left for
 the phase between the two clocks. For a burst at line rate with W = 12.4 and the settings of the
 testbench (SORT_TIMEOUT 12, MERGE_HOLDOFF 120), the bound is 117.4 cycles after the burst's first
@@ -563,9 +571,10 @@ of equal time by 100.6 and 62.2 cycles (35 and 22 whole ``clk_sys`` cycles). Eve
 burst at line rate therefore shortens the allowed port skew by about 6.4 cycles.
 
 The bound is exact for bursts of up to nine singles before the late one, which all wait in the
-sorting queue and its output register when the hold-off ends. The merge passes them every two
+sorting queue and its output register when the hold-off ends, and which the merge passes every two
 cycles. Further singles of a longer burst wait in the receive FIFO, and are passed more slowly as
-they refill the sorting queue, which only adds margin. The sorting queue holds nine singles of a
+they refill the sorting queue. While they wait, a held single that the SORT_SPAN rule has not yet
+released leaves only when the refilled queue holds eight. Both only add margin. The sorting queue holds nine singles of a
 held burst and the receive FIFO eight more. A single that arrives while seventeen singles of its
 port wait is dropped at the receiver and counted in DROPS0 or DROPS1. At line rate the eighteenth
 single of a lone burst comes 142.8 cycles after the first, and the hold-off ends about

@@ -389,19 +389,30 @@ Sorting queues
 
 Offsets can reorder a port's own stream when two singles are closer than the difference of their
 offsets. Each port therefore passes an eight-entry sorting queue that releases singles in
-corrected-time order. The head is released once the newest raw time on its port has moved past
-its corrected time by SORT_SPAN ticks, the largest programmed offset magnitude. It is also
-released when any held single has waited SORT_TIMEOUT cycles, and at once when eight singles are
-held. A single therefore leaves about SORT_TIMEOUT + 2 cycles after it arrives at the latest. The
-timeout matters at low count rates, where the next single on the port can be far away.
+corrected-time order. The head is released once the newest raw time on its port is at least
+SORT_SPAN ticks past its corrected time, where SORT_SPAN is the largest programmed offset magnitude,
+and at once when eight singles are held. It is also released when any held single has waited
+SORT_TIMEOUT cycles, unless the port is backed up. A single of a port that is not backed up
+therefore leaves about SORT_TIMEOUT + 2 cycles after it arrives at the latest. The timeout matters
+at low count rates, where the next single on the port can be far away.
+
+A port is backed up from a cycle in which a single waits in its receive FIFO while the queue is
+full, or while the calibration cannot pop it (a host table access, a flush, or a configuration
+packet ahead of it that the register file has not yet taken), until the first cycle in which
+neither the FIFO nor the calibration stage holds a single of that port. A single that waited there
+reaches the queue later than its raw time implies, so the time that a held single has waited no
+longer shows how far the port's raw time has moved. While the port is backed up the head leaves
+only by the SORT_SPAN rule or because eight singles are held, and a held single whose timeout
+passed in that time leaves once the backup has ended.
 
 Every held single has a raw time within twice SORT_SPAN of the port's newest raw time. Order is
 therefore guaranteed while no eight singles of one port lie within 2 x SORT_SPAN of raw time, so
-that the queue is never forced to release early. At line rate a port delivers a single every
-60 ns, and eight singles span seven intervals, so this holds for offsets up to 210 ns in
-magnitude. SORT_TIMEOUT must also outlast the time a port takes to advance its raw time by
-2 x SORT_SPAN, or a timed-out head can leave ahead of a later single with an earlier corrected
-time.
+that the queue is never forced to release early, and while SORT_TIMEOUT outlasts the time a port
+takes to advance its raw time by 2 x SORT_SPAN at the pins, so that a timed-out head cannot leave
+ahead of a later single with an earlier corrected time. Because the timeout is held off during a
+backup, the second rule holds at the pins however long the merge holds the port. At line rate a
+port delivers a single every 60 ns, and eight singles span seven intervals, so order holds for
+offsets up to 210 ns in magnitude.
 
 Merge and window former
 -----------------------
@@ -411,10 +422,12 @@ first on equal times. The comparison is registered, and the merge loads only an 
 register, so that the window former's ready does not reach back into the sorting queues in the
 same cycle. The merge therefore sends at most one single every two cycles, and the window former
 receives at most one single every two cycles. When one queue is empty, the head of the other waits
-before it is sent alone. The wait is counted from the start of that side's lone burst and is kept
-while the sorting queue hands over the next head, so a backlog on one port waits MERGE_HOLDOFF
-cycles once and not once a single. The count restarts when the other side shows a head, or after
-three cycles in which the lone side has no head.
+before it is sent alone. The wait is counted from the cycle in which the first head of that side's
+lone burst reaches the merge. It is kept while the port still holds singles anywhere from its
+receive FIFO to the sorting queue's output register, so a backlog on one port waits MERGE_HOLDOFF
+cycles once and not once a single, however slowly the calibration refills the queue behind it. The
+count restarts when the other side shows a head, or after three cycles in which the lone port holds
+no single.
 
 Because the wait counts from the first single of the burst and the burst then leaves at one single
 every two cycles, a late single of the other port keeps its order only within a bound that depends

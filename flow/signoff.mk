@@ -40,27 +40,19 @@ SIGNOFF_LAYOUT_CHECKS = check-reset4state check-scan check-mbist-netlist check-u
 SIGNOFF_PARASITIC_CHECKS = check-clk-sys check-close-loop test-checks-parasitics
 SIGNOFF_CHECKS_LOG = build/checks/layout_checks.log
 
-# Release 1.2 is a functional ECO on this database. Its stages (eco-gds in
-# eco/eco.mk) run beside release 1.1's sign-off, and once that has ended
-# signoff-eco1 signs the ECO off with the same checks, whatever release
-# 1.1's verdict.
-#
 # The checks run whatever the command's verdict, and the target fails if
 # either the command or any check failed. The command takes --record or
 # --release, not both; a release run compares its figures with the record
 # that a recorded run wrote, so it follows one: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 signoff: gds
-	@mkdir -p $(dir $(SIGNOFF_CHECKS_LOG)) $(dir $(ECO_BUILD_LOG)); status=0; \
-	$(MAKE) --no-print-directory eco-gds > $(ECO_BUILD_LOG) 2>&1 & eco=$$!; \
+	@mkdir -p $(dir $(SIGNOFF_CHECKS_LOG)); status=0; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_LAYOUT_CHECKS) > $(SIGNOFF_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/kokum_cp.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/kokum_cp || status=1; \
 	wait $$checks || { status=1; echo "own checks of the layout and netlist FAILED"; }; \
 	echo "own checks of the layout and netlist, run beside the sign-off command ($(SIGNOFF_CHECKS_LOG)):"; \
 	cat $(SIGNOFF_CHECKS_LOG); \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_PARASITIC_CHECKS) || status=1; \
-	wait $$eco || { status=1; echo "release 1.2's ECO stages FAILED ($(ECO_BUILD_LOG)):"; tail -20 $(ECO_BUILD_LOG); }; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 # hand-off views

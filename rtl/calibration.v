@@ -30,7 +30,9 @@ module calibration (
   output [23:0] single_raw_time,
   output [39:0] single_data,
   input [1:0] single_ready,
-  output [1:0] single_taken
+  output [1:0] single_taken,
+  output [1:0] port_waiting,
+  output [1:0] port_stalled
 );
 
   reg last_port;
@@ -122,6 +124,10 @@ module calibration (
   end
 
   assign single_taken = taken;
+
+  // singles of each port still ahead of its sorting queue, and pops held back by the host or a flush
+  assign port_waiting = {!fifo1_empty || in_flight[1], !fifo0_empty || in_flight[0]};
+  assign port_stalled = {!fifo1_empty && (table_valid || hold), !fifo0_empty && (table_valid || hold || (is_packet && packet_valid))};
 
   // configuration packets
   always @(posedge clock or negedge reset_n) begin

@@ -49,6 +49,7 @@ module config_regs #(
   input reject_pulse,
   input pair_pulse,
   input record_drop_pulse,
+  input order_error_pulse,
   input [7:0] latency_max,
   output latency_clear,
   output mbist_start,
@@ -83,6 +84,7 @@ module config_regs #(
   localparam ADDRESS_PAIRS = 6'h17;
   localparam ADDRESS_RECORD_DROPS = 6'h18;
   localparam ADDRESS_PAIR_LATENCY_MAX = 6'h19;
+  localparam ADDRESS_ORDER_ERRORS = 6'h1A;
 
   localparam PACKET_IDLE = 3'd0;
   localparam PACKET_EXECUTE = 3'd1;
@@ -135,6 +137,7 @@ module config_regs #(
   reg [31:0] policy_rejects_count;
   reg [31:0] pairs_count;
   reg [31:0] record_drops_count;
+  reg [31:0] order_errors_count;
 
   reg [31:0] read_value;
 
@@ -457,6 +460,7 @@ module config_regs #(
       policy_rejects_count <= 32'd0;
       pairs_count <= 32'd0;
       record_drops_count <= 32'd0;
+      order_errors_count <= 32'd0;
     end else begin
       singles0_count <= (execute_write && packet_address == ADDRESS_SINGLES0) ? {31'd0, single_taken[0]} : singles0_count + {31'd0, single_taken[0]};
       singles1_count <= (execute_write && packet_address == ADDRESS_SINGLES1) ? {31'd0, single_taken[1]} : singles1_count + {31'd0, single_taken[1]};
@@ -467,6 +471,7 @@ module config_regs #(
       policy_rejects_count <= (execute_write && packet_address == ADDRESS_POLICY_REJECTS) ? {31'd0, reject_pulse} : policy_rejects_count + {31'd0, reject_pulse};
       pairs_count <= (execute_write && packet_address == ADDRESS_PAIRS) ? {31'd0, pair_pulse} : pairs_count + {31'd0, pair_pulse};
       record_drops_count <= (execute_write && packet_address == ADDRESS_RECORD_DROPS) ? {31'd0, record_drop_pulse} : record_drops_count + {31'd0, record_drop_pulse};
+      order_errors_count <= (execute_write && packet_address == ADDRESS_ORDER_ERRORS) ? {31'd0, order_error_pulse} : order_errors_count + {31'd0, order_error_pulse};
     end
   end
 
@@ -475,7 +480,7 @@ module config_regs #(
 
   always @(*) begin
     case (packet_address)
-      ADDRESS_ID: read_value = 32'h4B435031;
+      ADDRESS_ID: read_value = 32'h4B435032;
       ADDRESS_CONTROL: read_value = {29'd0, mbist_select_register, policy_register};
       ADDRESS_WINDOW_WIDTH: read_value = {19'd0, window_width_register};
       ADDRESS_TIME_LIMIT: read_value = {19'd0, time_limit_register};
@@ -496,6 +501,7 @@ module config_regs #(
       ADDRESS_PAIRS: read_value = pairs_count;
       ADDRESS_RECORD_DROPS: read_value = record_drops_count;
       ADDRESS_PAIR_LATENCY_MAX: read_value = {24'd0, latency_max};
+      ADDRESS_ORDER_ERRORS: read_value = order_errors_count;
       default: read_value = 32'd0;
     endcase
   end

@@ -83,6 +83,10 @@ module kokum_core (
   wire [23:0] single_raw_time;
   wire [39:0] single_data;
   wire [1:0] single_ready;
+  wire [1:0] port_waiting;
+  wire [1:0] port_stalled;
+  wire sorted0_holding;
+  wire sorted1_holding;
   wire [1:0] single_taken;
 
   // sorting and merge
@@ -112,6 +116,8 @@ module kokum_core (
   wire window_pair_ready;
   wire window_pulse;
   wire oversize_pulse;
+  wire window_idle_close;
+  wire order_error_pulse;
   wire [7:0] cycle_count;
   wire [3:0] bank_enable;
   wire [3:0] bank_write;
@@ -421,7 +427,9 @@ module kokum_core (
     .single_raw_time(single_raw_time),
     .single_data(single_data),
     .single_ready(single_ready),
-    .single_taken(single_taken)
+    .single_taken(single_taken),
+    .port_waiting(port_waiting),
+    .port_stalled(port_stalled)
   );
 
   reorder_queue u_reorder0 (
@@ -435,7 +443,10 @@ module kokum_core (
     .in_ready(single_ready[0]),
     .out_valid(sorted0_valid),
     .out_single(sorted0_single),
-    .out_ready(sorted0_ready)
+    .out_ready(sorted0_ready),
+    .upstream_waiting(port_waiting[0]),
+    .upstream_stalled(port_stalled[0]),
+    .holding(sorted0_holding)
   );
 
   reorder_queue u_reorder1 (
@@ -449,7 +460,10 @@ module kokum_core (
     .in_ready(single_ready[1]),
     .out_valid(sorted1_valid),
     .out_single(sorted1_single),
-    .out_ready(sorted1_ready)
+    .out_ready(sorted1_ready),
+    .upstream_waiting(port_waiting[1]),
+    .upstream_stalled(port_stalled[1]),
+    .holding(sorted1_holding)
   );
 
   time_merge u_time_merge (
@@ -462,9 +476,13 @@ module kokum_core (
     .in1_valid(sorted1_valid),
     .in1_single(sorted1_single),
     .in1_ready(sorted1_ready),
+    .port0_holding(port_waiting[0] || sorted0_holding),
+    .port1_holding(port_waiting[1] || sorted1_holding),
     .out_valid(merged_valid),
     .out_single(merged_single),
-    .out_ready(merged_ready)
+    .out_ready(merged_ready),
+    .discard_previous(mbist_select || window_idle_close),
+    .order_error(order_error_pulse)
   );
 
   // windows and ring
@@ -491,7 +509,8 @@ module kokum_core (
     .pair_ready(window_pair_ready),
     .window_pulse(window_pulse),
     .oversize_pulse(oversize_pulse),
-    .cycle_count(cycle_count)
+    .cycle_count(cycle_count),
+    .idle_close_now(window_idle_close)
   );
 
   window_loader u_window_loader (
@@ -813,6 +832,7 @@ module kokum_core (
     .reject_pulse(reject_pulse),
     .pair_pulse(pair_pulse),
     .record_drop_pulse(record_drop_pulse),
+    .order_error_pulse(order_error_pulse),
     .latency_max(latency_max),
     .latency_clear(latency_clear),
     .mbist_start(mbist_start),

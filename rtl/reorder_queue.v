@@ -9,7 +9,10 @@ module reorder_queue (
   output in_ready,
   output out_valid,
   output [39:0] out_single,
-  input out_ready
+  input out_ready,
+  input upstream_waiting,
+  input upstream_stalled,
+  output holding
 );
 
   localparam SLOTS = 8;
@@ -33,6 +36,7 @@ module reorder_queue (
   reg [SLOTS-1:0] slot_timed;
   reg [SLOTS-1:0] slot_expired;
 
+  reg backed_up;
   reg head_due;
   reg head_stable;
   reg held_valid;
@@ -133,12 +137,25 @@ module reorder_queue (
     end
   endgenerate
 
+  // backlog
+  // A single that waits in the receive fifo or the calibration stage while the queue is full, or
+  // while the calibration cannot pop it, reaches the queue later than its raw time implies. The
+  // timeout release is held off until nothing of the port waits upstream, because a held single's
+  // timeout no longer shows that the port's raw time has moved on.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      backed_up <= 1'b0;
+    end else begin
+      backed_up <= upstream_waiting && (backed_up || upstream_stalled || slot_valid[SLOTS-1]);
+    end
+  end
+
   // head release
   assign head_time = slot_single[23:0];
   assign head_margin = release_limit - head_time;
   assign output_free = !held_valid || out_ready;
   // the head stays during an insert cycle, so the single that leaves is always the smallest held
-  assign head_leaves = slot_valid[0] && output_free && !insert && ((head_due && head_stable) || (|(slot_expired & slot_valid)) || slot_valid[SLOTS-1]);
+  assign head_leaves = slot_valid[0] && output_free && !insert && ((head_due && head_stable) || (!backed_up && (|(slot_expired & slot_valid))) || slot_valid[SLOTS-1]);
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -256,5 +273,6 @@ module reorder_queue (
 
   assign out_valid = held_valid;
   assign out_single = held_single;
+  assign holding = pending || slot_valid[0] || held_valid;
 
 endmodule

@@ -8,9 +8,13 @@ module time_merge (
   input in1_valid,
   input [39:0] in1_single,
   output in1_ready,
+  input port0_holding,
+  input port1_holding,
   output out_valid,
   output [39:0] out_single,
-  input out_ready
+  input out_ready,
+  input discard_previous,
+  output order_error
 );
 
   reg port0_first;
@@ -46,25 +50,26 @@ module time_merge (
   end
 
   // hold-off for a lone head
-  // Each side's wait runs from the start of its lone burst and is kept while the sorting
-  // queue hands over the next head, so a backlog behind a held head passes without a new
-  // wait. It restarts when the other side shows a head, or after three cycles without one.
+  // Each side's wait runs from the first head of its lone burst and is kept while its port still
+  // holds singles anywhere from the receive fifo to the sorting queue's output, so a backlog
+  // waits once however slowly the calibration refills the queue. It restarts when the other
+  // side shows a head, or after three cycles in which the port holds no single.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       gap0 <= 2'd3;
       gap1 <= 2'd3;
     end else begin
-      gap0 <= in0_valid ? 2'd0 : (gap0 == 2'd3 ? gap0 : gap0 + 2'd1);
-      gap1 <= in1_valid ? 2'd0 : (gap1 == 2'd3 ? gap1 : gap1 + 2'd1);
+      gap0 <= port0_holding ? 2'd0 : (gap0 == 2'd3 ? gap0 : gap0 + 2'd1);
+      gap1 <= port1_holding ? 2'd0 : (gap1 == 2'd3 ? gap1 : gap1 + 2'd1);
     end
   end
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited0 <= 16'd0;
-    end else if (in1_valid || (!in0_valid && gap0 == 2'd3)) begin
+    end else if (in1_valid || (!port0_holding && gap0 == 2'd3)) begin
       waited0 <= 16'd0;
-    end else if (!waited0_enough) begin
+    end else if (!waited0_enough && (in0_valid || waited0 != 16'd0)) begin
       waited0 <= waited0 + 16'd1;
     end
   end
@@ -72,9 +77,9 @@ module time_merge (
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited1 <= 16'd0;
-    end else if (in0_valid || (!in1_valid && gap1 == 2'd3)) begin
+    end else if (in0_valid || (!port1_holding && gap1 == 2'd3)) begin
       waited1 <= 16'd0;
-    end else if (!waited1_enough) begin
+    end else if (!waited1_enough && (in1_valid || waited1 != 16'd0)) begin
       waited1 <= waited1 + 16'd1;
     end
   end
@@ -109,5 +114,36 @@ module time_merge (
 
   assign out_valid = merged_valid;
   assign out_single = merged_single;
+
+  // order check (release 1.2)
+  // The time of the single that last left the output register is kept with a valid bit. A
+  // single that leaves with a time before it, by the signed 24-bit rule of the single word,
+  // gives one order-error pulse; equal times are in order. While discard_previous is set
+  // (MBIST_SELECT, or the cycle in which a window closes by IDLE_TIMEOUT) the kept time is
+  // dropped, and a single that leaves in such a cycle is not compared but is kept.
+  reg previous_valid;
+  reg [23:0] previous_time;
+  reg order_error_pulse;
+  wire leaving;
+  wire [23:0] step;
+
+  assign leaving = merged_valid && out_ready;
+  assign step = merged_single[23:0] - previous_time;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      previous_valid <= 1'b0;
+      previous_time <= 24'd0;
+      order_error_pulse <= 1'b0;
+    end else begin
+      previous_valid <= leaving || (previous_valid && !discard_previous);
+      if (leaving) begin
+        previous_time <= merged_single[23:0];
+      end
+      order_error_pulse <= leaving && previous_valid && !discard_previous && step[23];
+    end
+  end
+
+  assign order_error = order_error_pulse;
 
 endmodule

@@ -21,7 +21,8 @@ module window_former (
   input pair_ready,
   output window_pulse,
   output oversize_pulse,
-  output [7:0] cycle_count
+  output [7:0] cycle_count,
+  output idle_close_now
 );
 
   reg [7:0] cycle;
@@ -185,6 +186,7 @@ module window_former (
   assign idle_expired = (idle_timeout != 16'd0) && (idle_count >= idle_timeout);
   assign idle_close = window_open && idle_expired && !arrived_valid && !compare_valid && !decide_valid && room;
   assign close = (decide && window_open && !joins) || idle_close;
+  assign idle_close_now = idle_close;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -97,8 +97,8 @@ $(MBIST_WORK)/obj/mbist_sim: scripts/mbist_tb.sv $(MBIST_WORK)/netlist.v $(NETLI
 	$(VERILATE) --top-module mbist_tb -Mdir $(@D) -o mbist_sim $^ $(SRAM_MODELS) > $(MBIST_WORK)/build.log 2>&1 \
 	  || { tail -20 $(MBIST_WORK)/build.log; exit 1; }
 
-# the identifier that the netlist must read, release 1.1's unless given
-MBIST_ID ?= 4B435031
+# the identifier that the netlist must read
+MBIST_ID ?= 4B435032
 check-mbist-netlist: $(MBIST_WORK)/obj/mbist_sim
 	$(MBIST_WORK)/obj/mbist_sim +verilator+rand+reset+2 +id=$(MBIST_ID) | tee $(MBIST_WORK)/run.log
 	@grep -q "^MBIST PASS" $(MBIST_WORK)/run.log

@@ -101,7 +101,7 @@ module mbist_tb;
     access(1'b0, ID, 32'd0, value);
     $display("ID reads %08h", value);
     if (!$value$plusargs("id=%h", expected_id))
-      expected_id = 32'h4B435031;
+      expected_id = 32'h4B435032;
     if (value != expected_id)
       $fatal(1, "wrong ID");
 

@@ -78,13 +78,13 @@ reason = "the board's 10 pF lies above the output pads' Liberty limit of about 2
 # crossings between clk_core and clk_sys
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo*write_gray*", "*fifo*read_gray*", "*fifo*write_binary*", "*fifo*read_binary*", "*fifo*side_up*"]
-reason = "Gray pointers and side-ready flags of the asynchronous fifos, each through a two-flop synchronizer of the other clock. Synthesis merges the top Gray bit with the top bit of the binary count."
+from = ["*fifo*write_gray*", "*fifo*read_gray*", "*u_rx_fifo*write_binary[3]*", "*u_rx_fifo*read_binary[3]*", "*u_pair_fifo*write_binary[4]*", "*u_pair_fifo*read_binary[4]*", "*fifo*side_up*"]
+reason = "Gray pointers and side-ready flags of the asynchronous fifos, each through a two-flop synchronizer of the other clock. The top bit of a Gray pointer equals the top bit of its binary count, and synthesis keeps the two as one register under the count's name, so that bit alone of each count is listed (bit 3 of the receive fifos' counts, bit 4 of the pair fifo's)."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_config_regs*flush_*", "*u_sys_reset_control*ack_out*", "*u_receiver*drop_state*", "*u_config_regs*mbist_select_register*"]
-reason = "soft reset handshake, dropped-single toggles and the MBIST select, each a level or a toggle that stays until the other side has seen it"
+from = ["*u_config_regs*flush_request_register*", "*u_config_regs*flush_sys_reset*", "*u_sys_reset_control*ack_out*", "*u_receiver*drop_state*", "*u_config_regs*mbist_select_register*"]
+reason = "soft reset handshake (the flush request, the sys reset select and the acknowledge), dropped-single toggles and the MBIST select, each a level or a toggle that stays until the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"

@@ -27,14 +27,15 @@ package kokum_model;
   localparam logic [5:0] REG_PAIRS            = 6'h17;
   localparam logic [5:0] REG_RECORD_DROPS     = 6'h18;
   localparam logic [5:0] REG_PAIR_LATENCY_MAX = 6'h19;
+  localparam logic [5:0] REG_ORDER_ERRORS     = 6'h1A;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B43_5031;
+  localparam logic [31:0] ID_VALUE = 32'h4B43_5032;
 
   localparam int POLICY_KEEP   = 0;
   localparam int POLICY_SPLIT  = 1;
   localparam int POLICY_REJECT = 2;
 
-  // counters 0x10 to 0x18 by index
+  // counters 0x10 to 0x18 by index, then ORDER_ERRORS
   localparam int COUNT_SINGLES0       = 0;
   localparam int COUNT_SINGLES1       = 1;
   localparam int COUNT_DROPS0         = 2;
@@ -44,7 +45,8 @@ package kokum_model;
   localparam int COUNT_POLICY_REJECTS = 6;
   localparam int COUNT_PAIRS          = 7;
   localparam int COUNT_RECORD_DROPS   = 8;
-  localparam int COUNTERS             = 9;
+  localparam int COUNT_ORDER_ERRORS   = 9;
+  localparam int COUNTERS             = 10;
 
   // a single as sent, with the unwrapped raw time
   typedef struct {
@@ -222,6 +224,11 @@ package kokum_model;
     int window_closer [int];
     bit scored [int];
 
+    // time of the last single to leave the merge, for ORDER_ERRORS
+    bit     order_known;
+    longint order_last;
+    bit     order_last_maybe;
+
     string  last_error;
     owner_t last_owner;
     int     group_answered [int];
@@ -234,6 +241,7 @@ package kokum_model;
       visible = '1;
       window_next = 0;
       required_total = 0;
+      order_known = 0;
       clear_counters();
     endfunction
 
@@ -253,10 +261,31 @@ package kokum_model;
     function void hard_reset();
       setup.hard_reset();
       clear_counters();
+      discard_order();
     endfunction
 
     function void core_reset();
       clear_counters();
+      discard_order();
+    endfunction
+
+    // The next single to leave the merge is not compared. The chip discards the time at a core
+    // reset, while MBIST_SELECT is set and when a window closes by IDLE_TIMEOUT.
+    function void discard_order();
+      order_known = 0;
+    endfunction
+
+    // a single that leaves the merge before the one ahead of it, by the signed 24-bit rule
+    function void merge_leave(single_t s, longint t);
+      if (order_known && time_difference(order_last, t) < 0) begin
+        if (s.maybe || order_last_maybe)
+          count(COUNT_ORDER_ERRORS, 0, 1);
+        else
+          count(COUNT_ORDER_ERRORS, 1, 1);
+      end
+      order_known = 1;
+      order_last = t;
+      order_last_maybe = s.maybe;
     endfunction
 
     function longint corrected(single_t s, kokum_setup old_setup, kokum_setup new_setup);
@@ -309,6 +338,9 @@ package kokum_model;
           times.insert(position, corrected(burst[i], old_setup, new_setup));
         end
       end
+
+      foreach (ordered[i])
+        merge_leave(ordered[i], times[i]);
 
       // windows on the opening single
       start = 0;
@@ -635,8 +667,8 @@ package kokum_model;
             mask = '0;
         end
         default: begin
-          if (packet.address >= REG_SINGLES0 && packet.address <= REG_RECORD_DROPS) begin
-            int index = int'(packet.address - REG_SINGLES0);
+          if ((packet.address >= REG_SINGLES0 && packet.address <= REG_RECORD_DROPS) || packet.address == REG_ORDER_ERRORS) begin
+            int index = packet.address == REG_ORDER_ERRORS ? COUNT_ORDER_ERRORS : int'(packet.address - REG_SINGLES0);
             if (packet.write) begin
               count_low[index] = 0;
               count_high[index] = 0;

@@ -1776,12 +1776,24 @@ engine). Every core reset, soft resets included, clears the flags and the status
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
+release 1.1. The RTL holds release 1.2's logic (ORDER_ERRORS at 0x1A and the identifier
+0x4B435032) and the sorting queues and merge of sections Sorting queues and Merge and window
+former: the timeout release is held off while a port is backed up, and a lone backlog waits
+MERGE_HOLDOFF once. The identifier stays 0x4B435032, since the registers are those of release 1.2.
+Floorplan, grid, clock trees and flow settings are release 1.1's.
+
 Release 1.2
 ===========
 
-Release 1.2 adds ORDER_ERRORS at 0x1A and the identifier 0x4B435032 (Kokum-CP Interface, section
-Order errors) to release 1.1 as a functional ECO on release 1.1's routed database. Release 1.1,
-commit 84cba0a, stays as it is: ``rtl/``, ``tb/``, the flow and the scripts build it unchanged.
+Release 1.2 added ORDER_ERRORS at 0x1A and the identifier 0x4B435032 (Kokum-CP Interface, section
+Order errors) to release 1.1 as a functional ECO on release 1.1's routed database. Its scripts and
+patches stay in ``eco/`` and run at commit 508a550, where ``rtl/`` and ``tb/`` were still release
+1.1's (commit 84cba0a) and ``make signoff`` built release 1.1 and then the ECO. From release 1.3
+the logic below is part of ``rtl/``, and ``eco/`` is outside the build and CI.
 
 Logic
 -----

@@ -31,8 +31,7 @@ module calibration (
   output [39:0] single_data,
   input [1:0] single_ready,
   output [1:0] single_taken,
-  output [1:0] port_waiting,
-  output [1:0] port_stalled
+  output [1:0] port_waiting
 );
 
   reg last_port;
@@ -125,9 +124,8 @@ module calibration (
 
   assign single_taken = taken;
 
-  // singles of each port still ahead of its sorting queue, and pops held back by the host or a flush
+  // singles of each port still ahead of its sorting queue
   assign port_waiting = {!fifo1_empty || in_flight[1], !fifo0_empty || in_flight[0]};
-  assign port_stalled = {!fifo1_empty && (table_valid || hold), !fifo0_empty && (table_valid || hold || (is_packet && packet_valid))};
 
   // configuration packets
   always @(posedge clock or negedge reset_n) begin

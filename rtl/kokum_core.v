@@ -84,7 +84,6 @@ module kokum_core (
   wire [39:0] single_data;
   wire [1:0] single_ready;
   wire [1:0] port_waiting;
-  wire [1:0] port_stalled;
   wire sorted0_holding;
   wire sorted1_holding;
   wire [1:0] single_taken;
@@ -428,8 +427,7 @@ module kokum_core (
     .single_data(single_data),
     .single_ready(single_ready),
     .single_taken(single_taken),
-    .port_waiting(port_waiting),
-    .port_stalled(port_stalled)
+    .port_waiting(port_waiting)
   );
 
   reorder_queue u_reorder0 (
@@ -445,7 +443,6 @@ module kokum_core (
     .out_single(sorted0_single),
     .out_ready(sorted0_ready),
     .upstream_waiting(port_waiting[0]),
-    .upstream_stalled(port_stalled[0]),
     .holding(sorted0_holding)
   );
 
@@ -462,7 +459,6 @@ module kokum_core (
     .out_single(sorted1_single),
     .out_ready(sorted1_ready),
     .upstream_waiting(port_waiting[1]),
-    .upstream_stalled(port_stalled[1]),
     .holding(sorted1_holding)
   );
 

@@ -11,7 +11,6 @@ module reorder_queue (
   output [39:0] out_single,
   input out_ready,
   input upstream_waiting,
-  input upstream_stalled,
   output holding
 );
 
@@ -138,15 +137,14 @@ module reorder_queue (
   endgenerate
 
   // backlog
-  // A single that waits in the receive fifo or the calibration stage while the queue is full, or
-  // while the calibration cannot pop it, reaches the queue later than its raw time implies. The
-  // timeout release is held off until nothing of the port waits upstream, because a held single's
-  // timeout no longer shows that the port's raw time has moved on.
+  // A single that waits in the receive fifo while the queue is full reaches the queue later than
+  // its raw time implies, so a held single's timeout no longer shows that the port's raw time has
+  // moved on. The timeout release is held off until nothing of the port waits upstream.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       backed_up <= 1'b0;
     end else begin
-      backed_up <= upstream_waiting && (backed_up || upstream_stalled || slot_valid[SLOTS-1]);
+      backed_up <= upstream_waiting && (backed_up || slot_valid[SLOTS-1]);
     end
   end
 

@@ -568,6 +568,12 @@ module kokum_cp_tb;
       model.discard_order();
   endtask
 
+  // records still missing have been reported, and the next case is judged without them
+  task automatic settle_case(string what);
+    settle(what);
+    void'(model.give_up_missing());
+  endtask
+
   task automatic give_up_missing_records();
     int missing = model.give_up_missing();
     model.count(COUNT_PAIRS, -missing, -missing);
@@ -1091,6 +1097,9 @@ module kokum_cp_tb;
     late_run_phase();
     check_counters("late single counters");
     idle_close_phase();
+    lone_backlog_phase();
+    quiet_interval_phase();
+    line_rate_offset_phase();
   endtask
 
   // A late single that finds the window closed by IDLE_TIMEOUT opens a window of its own and is
@@ -1157,6 +1166,163 @@ module kokum_cp_tb;
     if (count != windows)
       fail($sformatf("IDLE_TIMEOUT %0d: the late single %s the window but ORDER_ERRORS reads %0d", timeout,
                      windows != 0 ? "joins" : "does not join", count));
+  endtask
+
+  // Port 0 sends a lone burst of eleven singles at line rate, four at offset 0 and then j0 to j6,
+  // 50 ticks apart, of which j0 has +160 and j6 -160. The merge holds the burst once, so j6 is
+  // merged between j2 and j3 and opens the first split record with j3.
+  task automatic lone_backlog_phase();
+    longint      raw = traffic.clock_ticks;
+    logic [14:0] crystals [7];
+    logic [47:0] first;
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd160);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd65);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd200);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd500);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd400);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd4);
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(160, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(-160, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+
+    for (int i = 0; i < 4; i++)
+      void'(traffic.add_single(raw + 50 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+    foreach (crystals[j]) begin
+      crystals[j] = traffic.crystal_in($urandom_range(127, 8));
+      if (j == 0)
+        crystals[j] = {7'd2, 1'b0, 7'($urandom())};
+      if (j == 6)
+        crystals[j] = {7'd2, 1'b1, 7'($urandom())};
+      void'(traffic.add_single(raw + 2000 + 50 * j, crystals[j], 9'(210 + j), 0));
+    end
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    commit();
+    first = pair_record(crystals[6], crystals[3], 10, 7);
+    if (!model.required.exists(first))
+      fail($sformatf("the model does not expect %012h, j6 and j3 of a window of seven", first));
+    settle_case("lone backlog");
+    check_counters("lone backlog counters");
+  endtask
+
+  // A lone burst of sixteen singles on port 0 at line rate, and exactly a quiet interval after it
+  // a write of TIME_LIMIT 0. Every record of the burst must be out by then, since any pair scored
+  // after the write is refused.
+  task automatic quiet_interval_phase();
+    longint times [$];
+
+    // eight windows of two
+    for (int i = 0; i < 16; i++)
+      times.push_back(100 * (i / 2) + 5 * (i % 2));
+    quiet_interval_trial("eight windows of two", 800, 10, times, 8, 2);
+
+    // one window of eight among windows of one
+    times.delete();
+    for (int i = 0; i < 16; i++)
+      times.push_back(i < 6 ? 1000 * i : i < 14 ? 8000 + 10 * (i - 6) : 12000 + 1000 * i);
+    quiet_interval_trial("one window of eight", 402, 100, times, 4, 8);
+  endtask
+
+  task automatic quiet_interval_trial(string what, int idle_timeout, int width, longint times [$], int records, int size);
+    longint raw = traffic.clock_ticks;
+    real    quiet;
+    real    deadline;
+    int     last;
+    int     expected = 0;
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd0);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd12);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd400);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'(idle_timeout));
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'(width));
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+    quiet = quiet_ns();
+
+    foreach (times[i])
+      last = traffic.add_single(raw + times[i], traffic.crystal_in($urandom_range(127, 8)), 9'(200 + i), 0);
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    // the packet's first beat is the first clk_sys beat at least Q after the last beat of the burst
+    traffic.items[0].push_back(traffic.gap_item(ITEM_IDLE, int'($ceil(quiet / SYS_PERIOD_NS)) - 1));
+    traffic.items[0].push_back(traffic.packet_item(1'b1, REG_TIME_LIMIT, '0));
+    commit();
+    foreach (model.required[record])
+      if (record[2:0] == 3'(size - 1))
+        expected += model.required[record];
+    if (expected != records)
+      fail($sformatf("%s: the model expects %0d records of size %0d, not %0d", what, expected, size, records));
+
+    // Q is timed from the last beat of the burst as driven on rx0_data, to the third beat of each
+    // record as sampled on pair_data. A record written at the end of Q takes 4 clk_sys more for the
+    // pair FIFO crossing and the transmitter and 2 for its later beats, and 2 are left as margin.
+    while (!sent_ns.exists(last))
+      @(posedge clk_sys);
+    deadline = sent_ns[last] + quiet + 8.0 * SYS_PERIOD_NS;
+    wait_ns(deadline - $realtime);
+    if (model.required_total != 0)
+      fail($sformatf("%s: %0d of %0d records not out within Q (%.0f ns) of the last single:%s", what,
+                     model.required_total, records, quiet, model.describe_missing(4)));
+    settle_case(what);
+    check_counters($sformatf("%s counters", what));
+  endtask
+
+  localparam int LINE_RATE_SEED = 4;
+
+  // Both ports at line rate with offsets of +200, -200 and 0, close to the 210-tick limit of the
+  // settings rules. Eight singles of a port span at least 415 ticks of raw time, and the seven
+  // that advance it by 400 ticks take 58.8 core cycles, under SORT_TIMEOUT.
+  task automatic line_rate_offset_phase();
+    int     offsets [3] = '{200, -200, 0};
+    longint base = traffic.clock_ticks;
+
+    // the draw has its own seed, so that it does not move with the phases ahead of it
+    void'($urandom(LINE_RATE_SEED));
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd69);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd129);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd398);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'($urandom_range(150, 20)));
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    for (int h = 0; h < 256; h++)
+      traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(offsets[$urandom_range(2)], 1, 511));
+
+    // four map bits in five
+    traffic.add_packet(1'b1, REG_MAP_POINTER, 32'd0);
+    for (int w = 0; w < 512; w++) begin
+      logic [31:0] bits;
+      for (int b = 0; b < 32; b++)
+        bits[b] = $urandom_range(4) != 0;
+      traffic.add_packet(1'b1, REG_MAP_DATA, bits);
+    end
+    commit();
+    wait_outstanding(10000.0, "line-rate offset setup");
+    clear_counters();
+
+    for (int k = 0; k < 600; k++) begin
+      void'(traffic.add_single(base + 60 * k + $urandom_range(5), 15'($urandom()), 9'($urandom_range(511, 1)), 0));
+      void'(traffic.add_single(base + 30 + 60 * k + $urandom_range(5), 15'($urandom()), 9'($urandom_range(511, 1)), 1));
+    end
+    traffic.clock_ticks = base + 60 * 600 + 100000;
+    traffic.launch();
+    commit();
+    settle_case("line-rate offsets");
+    expect_order_errors(0, "none, both ports at line rate within the settings rules");
+    check_counters("line-rate offset counters");
   endtask
 
   // Late singles that tie with the single ahead of them or ascend behind the first late one add

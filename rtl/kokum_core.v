@@ -84,8 +84,8 @@ module kokum_core (
   wire [39:0] single_data;
   wire [1:0] single_ready;
   wire [1:0] port_waiting;
-  wire sorted0_holding;
-  wire sorted1_holding;
+  wire sorted0_backlog;
+  wire sorted1_backlog;
   wire [1:0] single_taken;
 
   // sorting and merge
@@ -443,7 +443,7 @@ module kokum_core (
     .out_single(sorted0_single),
     .out_ready(sorted0_ready),
     .upstream_waiting(port_waiting[0]),
-    .holding(sorted0_holding)
+    .backlog(sorted0_backlog)
   );
 
   reorder_queue u_reorder1 (
@@ -459,7 +459,7 @@ module kokum_core (
     .out_single(sorted1_single),
     .out_ready(sorted1_ready),
     .upstream_waiting(port_waiting[1]),
-    .holding(sorted1_holding)
+    .backlog(sorted1_backlog)
   );
 
   time_merge u_time_merge (
@@ -472,8 +472,8 @@ module kokum_core (
     .in1_valid(sorted1_valid),
     .in1_single(sorted1_single),
     .in1_ready(sorted1_ready),
-    .port0_holding(port_waiting[0] || sorted0_holding),
-    .port1_holding(port_waiting[1] || sorted1_holding),
+    .port0_backlog(sorted0_backlog),
+    .port1_backlog(sorted1_backlog),
     .out_valid(merged_valid),
     .out_single(merged_single),
     .out_ready(merged_ready),

@@ -11,7 +11,7 @@ module reorder_queue (
   output [39:0] out_single,
   input out_ready,
   input upstream_waiting,
-  output holding
+  output backlog
 );
 
   localparam SLOTS = 8;
@@ -26,6 +26,7 @@ module reorder_queue (
   reg [15:0] pending_deadline;
   reg pending_timed;
   reg pending_expired;
+  reg pending_late;
   reg [SLOTS-1:0] order;
   reg order_shifted;
 
@@ -34,11 +35,13 @@ module reorder_queue (
   reg [SLOTS*16-1:0] slot_deadline;
   reg [SLOTS-1:0] slot_timed;
   reg [SLOTS-1:0] slot_expired;
+  reg [SLOTS-1:0] slot_late;
 
   reg backed_up;
   reg head_due;
   reg head_stable;
   reg held_valid;
+  reg held_late;
   reg [39:0] held_single;
 
   wire arrive;
@@ -104,6 +107,7 @@ module reorder_queue (
       pending_single <= in_single;
       pending_deadline <= cycle + sort_timeout;
       pending_timed <= sort_timeout != 16'd0;
+      pending_late <= backed_up;
     end
   end
 
@@ -176,11 +180,13 @@ module reorder_queue (
       wire [15:0] lower_deadline;
       wire lower_timed;
       wire lower_expired;
+      wire lower_late;
       wire upper_valid;
       wire [39:0] upper_single;
       wire [15:0] upper_deadline;
       wire upper_timed;
       wire upper_expired;
+      wire upper_late;
 
       assign slot_hit[i] = slot_valid[i] && slot_timed[i] && (cycle == slot_deadline[16*i+15:16*i]);
 
@@ -190,12 +196,14 @@ module reorder_queue (
         assign lower_deadline = 16'd0;
         assign lower_timed = 1'b0;
         assign lower_expired = 1'b0;
+        assign lower_late = 1'b0;
       end else begin : g_lower
         assign lower_valid = slot_valid[i-1];
         assign lower_single = slot_single[40*i-1:40*(i-1)];
         assign lower_deadline = slot_deadline[16*i-1:16*(i-1)];
         assign lower_timed = slot_timed[i-1];
         assign lower_expired = slot_expired[i-1] || slot_hit[i-1];
+        assign lower_late = slot_late[i-1];
       end
 
       if (i == SLOTS - 1) begin : g_top
@@ -204,12 +212,14 @@ module reorder_queue (
         assign upper_deadline = 16'd0;
         assign upper_timed = 1'b0;
         assign upper_expired = 1'b0;
+        assign upper_late = 1'b0;
       end else begin : g_upper
         assign upper_valid = slot_valid[i+1];
         assign upper_single = slot_single[40*(i+2)-1:40*(i+1)];
         assign upper_deadline = slot_deadline[16*(i+2)-1:16*(i+1)];
         assign upper_timed = slot_timed[i+1];
         assign upper_expired = slot_expired[i+1] || slot_hit[i+1];
+        assign upper_late = slot_late[i+1];
       end
 
       assign take_new = insert && first_after[i];
@@ -239,14 +249,17 @@ module reorder_queue (
           slot_single[40*i+39:40*i] <= pending_single;
           slot_deadline[16*i+15:16*i] <= pending_deadline;
           slot_timed[i] <= pending_timed;
+          slot_late[i] <= pending_late;
         end else if (take_lower) begin
           slot_single[40*i+39:40*i] <= lower_single;
           slot_deadline[16*i+15:16*i] <= lower_deadline;
           slot_timed[i] <= lower_timed;
+          slot_late[i] <= lower_late;
         end else if (take_upper) begin
           slot_single[40*i+39:40*i] <= upper_single;
           slot_deadline[16*i+15:16*i] <= upper_deadline;
           slot_timed[i] <= upper_timed;
+          slot_late[i] <= upper_late;
         end
       end
     end
@@ -266,11 +279,13 @@ module reorder_queue (
   always @(posedge clock) begin
     if (head_leaves) begin
       held_single <= slot_single[39:0];
+      held_late <= slot_late[0];
     end
   end
 
   assign out_valid = held_valid;
   assign out_single = held_single;
-  assign holding = pending || slot_valid[0] || held_valid;
+  // a single that entered during a backup, or the backup itself, keeps the merge's lone wait
+  assign backlog = backed_up || (pending && pending_late) || (|(slot_valid & slot_late)) || (held_valid && held_late);
 
 endmodule

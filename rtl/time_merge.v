@@ -8,8 +8,8 @@ module time_merge (
   input in1_valid,
   input [39:0] in1_single,
   output in1_ready,
-  input port0_holding,
-  input port1_holding,
+  input port0_backlog,
+  input port1_backlog,
   output out_valid,
   output [39:0] out_single,
   input out_ready,
@@ -50,24 +50,25 @@ module time_merge (
   end
 
   // hold-off for a lone head
-  // Each side's wait runs from the first head of its lone burst and is kept while its port still
-  // holds singles anywhere from the receive fifo to the sorting queue's output, so a backlog
-  // waits once however slowly the calibration refills the queue. It restarts when the other
-  // side shows a head, or after three cycles in which the port holds no single.
+  // Each side's wait runs from the first head of its lone burst and is kept while the sorting
+  // queue hands over the next head. It is also kept while the port's sorting queue is backed up
+  // or still holds singles that waited behind it, so a backlog waits once however slowly the
+  // calibration refills the queue. It restarts when the other side shows a head, or after three
+  // cycles in which the lone side has neither a head nor a backlog.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       gap0 <= 2'd3;
       gap1 <= 2'd3;
     end else begin
-      gap0 <= port0_holding ? 2'd0 : (gap0 == 2'd3 ? gap0 : gap0 + 2'd1);
-      gap1 <= port1_holding ? 2'd0 : (gap1 == 2'd3 ? gap1 : gap1 + 2'd1);
+      gap0 <= (in0_valid || port0_backlog) ? 2'd0 : (gap0 == 2'd3 ? gap0 : gap0 + 2'd1);
+      gap1 <= (in1_valid || port1_backlog) ? 2'd0 : (gap1 == 2'd3 ? gap1 : gap1 + 2'd1);
     end
   end
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited0 <= 16'd0;
-    end else if (in1_valid || (!port0_holding && gap0 == 2'd3)) begin
+    end else if (in1_valid || (!in0_valid && !port0_backlog && gap0 == 2'd3)) begin
       waited0 <= 16'd0;
     end else if (!waited0_enough && (in0_valid || waited0 != 16'd0)) begin
       waited0 <= waited0 + 16'd1;
@@ -77,7 +78,7 @@ module time_merge (
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited1 <= 16'd0;
-    end else if (in0_valid || (!port1_holding && gap1 == 2'd3)) begin
+    end else if (in0_valid || (!in1_valid && !port1_backlog && gap1 == 2'd3)) begin
       waited1 <= 16'd0;
     end else if (!waited1_enough && (in1_valid || waited1 != 16'd0)) begin
       waited1 <= waited1 + 16'd1;

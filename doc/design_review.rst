@@ -507,3 +507,94 @@ release 1.1 project. The cases below were found, and the plan and the ECO contai
        the ECO's database, netlist and sign-off folder.
      - goals (6 of 6) and the own checks of ``make signoff``, run on the ECO's database, in runs
        r022 and r025
+
+Release 1.3 merge repair
+========================
+
+The repair of the sorting queues and the merge (Kokum-CP Specification, sections Sorting queues
+and Merge and window former) was reviewed on its first RTL, with the requirements and the changed
+plan, by working cases cycle by cycle and in a small simulation of the calibration, both sorting
+queues and the merge. M1 and M2 are the faults that called for the repair. The plan and the RTL
+contain the fixes of M1 to M4 and M6. The testbench cases named are in the reorder run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Both ports at line rate, offsets of +200, -200 or 0, SORT_SPAN 200, SORT_TIMEOUT 69. The
+       merge holds port 0 while port 1's head waits in its queue, port 0's queue fills and the
+       port backs up into its receive FIFO, and the held singles' timeouts pass. Once the merge
+       takes again, the timed-out heads leave every two cycles while the calibration refills the
+       queue, and a later single with an earlier corrected time leaves behind them.
+     - high
+     - The timeout release is held off while the port is backed up, from a single waiting in the
+       FIFO behind a full queue until neither the FIFO nor the calibration stage holds one.
+     - bench cases line-rate offsets (600 singles a port, ORDER_ERRORS 0) and lone backlog
+       (first split record {A j6, B j3}); both fail on release 1.2's RTL
+   * - M2
+     - Port 1 silent, MERGE_HOLDOFF 400. Sixteen singles on port 0 at line rate are held, and
+       after the hold the nine in the queue leave every two cycles, the queue runs dry while the
+       calibration refills it, and the rest wait MERGE_HOLDOFF again. Records come up to 1,559
+       cycles after the last single against Q = 1,292, and a window of eight splits.
+     - high
+     - The lone wait is kept while the port is backed up or its queue holds a single that
+       entered during the backup.
+     - bench cases eight windows of two (every record within Q, TIME_LIMIT 0 written at Q) and
+       one window of eight; both fail on release 1.2's RTL
+   * - M3
+     - The first draft also backed a port up while the calibration could not pop its FIFO head.
+       A MAP_FILL followed by two packets leaves the third packet at port 0's FIFO head, and a
+       single already in port 0's queue can then neither time out nor be released by a later
+       single. Port 1's later single overtakes it, and the pair is lost.
+     - high
+     - Only a full queue backs a port up. Singles behind a waiting packet can still reach their
+       queue late, so the Settings rules of Kokum-CP Interface now have the host send a packet
+       only once the response of the packet two ahead of it has been received.
+     - bench case packet behind a fill (one record, ORDER_ERRORS 0); it fails on the first
+       draft's RTL
+   * - M4
+     - The first draft kept the lone wait while the port held any single. Port 0 alone at one
+       single every 20 cycles with SORT_SPAN 200 always holds a single waiting for the SORT_SPAN
+       rule, so the wait never restarted, the stream became one endless lone burst, and a single
+       of port 1 sent with zero skew left the merge behind port 0's next single.
+     - medium
+     - The wait is kept for a backlog only, and otherwise restarts after three cycles without a
+       head, as in release 1.2.
+     - a scratch run of this traffic: in order on the RTL of release 1.3 and of release 1.2,
+       out of order on the first draft's (not kept in the bench, because the traffic breaks the
+       lone burst bound)
+   * - M5
+     - Port 0 backs up in a lone burst of seventeen singles while port 1 sends one single.
+       The single's head restarts port 0's wait, so the backlog waits MERGE_HOLDOFF again, and
+       the backlog's last single then waits its own SORT_TIMEOUT after it enters. With
+       SORT_TIMEOUT 399, MERGE_HOLDOFF 400 and IDLE_TIMEOUT 401 the last record comes about
+       1,595 cycles after the last single against Q = 1,280. Release 1.2 misses Q in the same
+       way.
+     - medium
+     - None in the RTL, because the restart on the other port's head keeps order in two-port
+       traffic. Kokum-CP Interface, section Quiet interval, states Q for traffic that fills no
+       sorting queue and the derived bound Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF +
+       IDLE_TIMEOUT + 210 for traffic that does, and the README lists Q as missed there.
+     - bench cases backlog with a single of the other port, and a single of the other port
+       behind the backlog (records within Q')
+   * - M6
+     - The calibration pops a port's next single only after the queue has inserted the last
+       one, seven cycles apart and not five. The throughput table gave the calibration 60% of
+       the line-rate budget.
+     - low
+     - Specification corrected (seven cycles, 83%). Line rate holds, since 7 is less than 8.4.
+     - the workload run, 33.33 singles per microsecond
+   * - M7
+     - Holding the timeout off whenever a single of the port waits upstream, and not only during
+       a backup, would hold the single on the other port of a lone burst past SORT_TIMEOUT + 2
+       cycles in its queue when a second single of that port follows it within a few cycles,
+       which the lone burst bound assumes it does not (worked on paper, not simulated).
+     - medium
+     - The hold-off applies to a backed-up port only, so the bound stands as stated.
+     - bench lone burst phase, at the bound and 9 cycles past it, for bursts of three and nine

@@ -512,6 +512,8 @@ The settings must satisfy these rules for singles to be merged in order:
   2 x SORT_SPAN at its pins.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF, and MERGE_HOLDOFF greater than SORT_TIMEOUT.
 * The concentrators keep to the lone burst bound below.
+* No configuration packet waits at the head of port 0's receive FIFO while singles follow it. The
+  host sends a packet only once the response of the packet two ahead of it has been received.
 
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
@@ -531,9 +533,9 @@ Lone bursts
 
 A lone burst is a run of singles on one port that reach the merge while the other port's sorting
 queue holds none. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
-cycle in which it reaches the merge, keeps that wait while its port holds further singles anywhere
-from the receive FIFO to the sorting queue, and then passes the burst at one single every two
-cycles at most. A single on the other port that
+cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
+it or wait behind it in the receive FIFO, and then passes the burst at one single every two cycles
+at most. A burst that waited in the receive FIFO is passed without a second wait. A single on the other port that
 reaches the merge while the burst is held is compared with the burst's head and goes out in time
 order. A single that reaches it after the burst has been passed beyond its time cannot be put
 back in order. This gives a requirement on the concentrators, stated for the last beats of the
@@ -833,6 +835,20 @@ The fixed part is the sum of the stage bounds below, rounded up to 80:
      - 1
    * - total
      - 74
+
+Q assumes that no sorting queue fills, so that no single waits in a receive FIFO behind a full
+queue. A queue fills only while the merge holds its port's head, which takes a lone burst of more
+than nine singles, or a burst held while the other port's queue holds a single that it has not yet
+released. When that happens before the quiet interval, the last singles can take two timeouts
+and a second hold-off: the other port's last single reaches the merge after its SORT_TIMEOUT, the
+backlog drains, the backlog's last single waits SORT_TIMEOUT in its queue once it has entered, and
+a single left alone after that waits MERGE_HOLDOFF. For such traffic the bound is
+
+  Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 210 core cycles
+
+Its fixed part is the 74 cycles above, the merge stage counted twice, the drain of a backed-up
+port (seventeen singles at one pop every seven cycles, 119 cycles) and the two-cycle head stage of
+the second timeout, 197 cycles, rounded up to 210.
 
 With SORT_TIMEOUT or IDLE_TIMEOUT at 0, a single can wait for the next single, and no quiet
 interval exists. The bound assumes no table or map fill and no flush in the interval. A single

@@ -380,8 +380,8 @@ and a single outside its energy window is kept and flagged. Flagged singles open
 in windows like any other, and a lane does not accept a pair that contains one.
 
 Each port has at most one single between its FIFO and its sorting queue, because a table read
-cannot be stalled once issued. A single is popped only when its queue has room, so a port takes at
-most one single every five core cycles. A host table access, or a flush in progress, blocks every
+cannot be stalled once issued. A single is popped only when its queue has room and has inserted
+the single before it, so a port takes at most one single every seven core cycles. A host table access, or a flush in progress, blocks every
 pop in that cycle.
 
 Sorting queues
@@ -397,13 +397,13 @@ therefore leaves about SORT_TIMEOUT + 2 cycles after it arrives at the latest. T
 at low count rates, where the next single on the port can be far away.
 
 A port is backed up from a cycle in which a single waits in its receive FIFO while the queue is
-full, or while the calibration cannot pop it (a host table access, a flush, or a configuration
-packet ahead of it that the register file has not yet taken), until the first cycle in which
-neither the FIFO nor the calibration stage holds a single of that port. A single that waited there
-reaches the queue later than its raw time implies, so the time that a held single has waited no
-longer shows how far the port's raw time has moved. While the port is backed up the head leaves
-only by the SORT_SPAN rule or because eight singles are held, and a held single whose timeout
-passed in that time leaves once the backup has ended.
+full until the first cycle in which neither the FIFO nor the calibration stage holds a single of
+that port. A single that waited there reaches the queue later than its raw time implies, so the
+time that a held single has waited no longer shows how far the port's raw time has moved. While
+the port is backed up the head leaves only by the SORT_SPAN rule or because eight singles are
+held, and a held single whose timeout passed in that time leaves once the backup has ended. A
+single that enters the queue during a backup is marked as part of the port's backlog until it
+leaves the queue's output register.
 
 Every held single has a raw time within twice SORT_SPAN of the port's newest raw time. Order is
 therefore guaranteed while no eight singles of one port lie within 2 x SORT_SPAN of raw time, so
@@ -412,7 +412,10 @@ takes to advance its raw time by 2 x SORT_SPAN at the pins, so that a timed-out 
 ahead of a later single with an earlier corrected time. Because the timeout is held off during a
 backup, the second rule holds at the pins however long the merge holds the port. At line rate a
 port delivers a single every 60 ns, and eight singles span seven intervals, so order holds for
-offsets up to 210 ns in magnitude.
+offsets up to 210 ns in magnitude. Only a full queue backs a port up. A configuration packet that
+waits at the head of port 0's FIFO for the register file also holds the singles behind it, and
+these can then be merged out of order, which the host avoids by the packet rule of Kokum-CP
+Interface, section Settings.
 
 Merge and window former
 -----------------------
@@ -423,11 +426,11 @@ register, so that the window former's ready does not reach back into the sorting
 same cycle. The merge therefore sends at most one single every two cycles, and the window former
 receives at most one single every two cycles. When one queue is empty, the head of the other waits
 before it is sent alone. The wait is counted from the cycle in which the first head of that side's
-lone burst reaches the merge. It is kept while the port still holds singles anywhere from its
-receive FIFO to the sorting queue's output register, so a backlog on one port waits MERGE_HOLDOFF
-cycles once and not once a single, however slowly the calibration refills the queue behind it. The
-count restarts when the other side shows a head, or after three cycles in which the lone port holds
-no single.
+lone burst reaches the merge, and is kept while the sorting queue hands over the next head. It is
+also kept while the port's queue is backed up or still holds a single of its backlog, so a
+backlog on one port waits MERGE_HOLDOFF cycles once and not once a single, however slowly the
+calibration refills the queue behind it. The count restarts when the other side shows a head, or
+after three cycles in which the lone side has neither a head nor a backlog.
 
 Because the wait counts from the first single of the burst and the burst then leaves at one single
 every two cycles, a late single of the other port keeps its order only within a bound that depends
@@ -591,10 +594,10 @@ Each stage must take less time per single than that:
      - Cycles per window of eight singles
      - Arrival time of eight singles
      - Load
-   * - calibration, one single a port every five cycles, four per port
-     - 20
+   * - calibration, one single a port every seven cycles, four per port
+     - 28
      - 33.6
-     - 60%
+     - 83%
    * - merge, one single every two cycles
      - 16
      - 33.6

@@ -419,10 +419,9 @@ those that read sign-off's extraction or folders after it (``make test-checks-pa
 Release 1.2
 ===========
 
-Release 1.2's bench is the checked-in bench with ``eco/tb.patch`` applied to a copy (the
-testbench is locked). The patch was written from Kokum-CP Interface, section Order errors, by an
-engineer who did not write the RTL patch, and adds no run: the new cases go into the command's
-twelve runs. The model counts a descent when a single leaves the merge before the previous one by
+Release 1.2's cases were written as ``eco/tb.patch`` from Kokum-CP Interface, section Order
+errors, by an engineer who did not write the RTL patch, and from release 1.3 they are part of the
+checked-in bench. They add no run: the new cases go into the command's twelve runs. The model counts a descent when a single leaves the merge before the previous one by
 the signed 24-bit rule and drops the kept time at ``rst_n``, a core soft reset, MBIST_SELECT and
 a close by IDLE_TIMEOUT. Every counter check also reads 0x1A against the model and prints it, so
 ORDER_ERRORS reads 0 in every run without a descent, the workload at the virus load included.
@@ -485,9 +484,9 @@ kept time, so the two cannot be told apart at the pins under legal use; and the 
 merge output behind a window-former stall that no pin sequence of the specification arranges.
 A second draw (``--seed 2``) fails the mutant bar on release 1.1 logic only.
 
-The ECO's database is judged by ``kokum_cp-eco1`` and by every check script of ``make signoff``,
-pointed at the ECO's database, netlist and sign-off folder in ``build/checks_eco1``, with their bad
-inputs. ``eco-check-clock`` reports the new registers' clock insertion beside release 1.1's
+At commit 508a550 the ECO's database is judged by ``kokum_cp-eco1`` and by every check script of
+``make signoff``, pointed at the ECO's database, netlist and sign-off folder in
+``build/checks_eco1``, with their bad inputs. ``eco-check-clock`` reports the new registers' clock insertion beside release 1.1's
 registers on the same parent net and fails when a new register is clocked behind the
 configuration clock gate (its case names the response-data register); in run r025 it passed
 and its case failed. ``test-eco-base`` shows the base check refusing a changed ``config_regs.v``.

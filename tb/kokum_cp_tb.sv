@@ -344,6 +344,7 @@ module kokum_cp_tb;
   real     sent_ns [int];
   int      records_at_send [int];
   real     last_single_ns = 0.0;
+  real     last_pair_ns = 0.0;
   bit      check_pin_latency = 1'b0;
   real     pin_latency_worst_ns = 0.0;
   logic [31:0] response_value [64];
@@ -460,6 +461,7 @@ module kokum_cp_tb;
       end
       return;
     end
+    last_pair_ns = $realtime;
     if (!model.check_pair(record)) begin
       fail(model.last_error);
       describe_crystal(record[46:32]);
@@ -1099,7 +1101,9 @@ module kokum_cp_tb;
     idle_close_phase();
     lone_backlog_phase();
     quiet_interval_phase();
+    quiet_backlog_phase();
     line_rate_offset_phase();
+    packet_behind_fill_phase();
   endtask
 
   // A late single that finds the window closed by IDLE_TIMEOUT opens a window of its own and is
@@ -1279,6 +1283,71 @@ module kokum_cp_tb;
     check_counters($sformatf("%s counters", what));
   endtask
 
+  // Port 0 sends seventeen singles at line rate, 60 ticks apart, and backs its sorting queue up.
+  // Port 1 sends one single, S1. The bound is Q', and a write of TIME_LIMIT 0 exactly Q' after
+  // the last single refuses any pair scored later.
+  task automatic quiet_backlog_phase();
+    // S1 30 ticks after the first single, its last beat 11 clk_sys after that single's
+    quiet_backlog_trial("backlog with a single of the other port", 399, 120, 30, 11);
+
+    // S1 30 ticks after the last single, its last beat in the same cycle
+    quiet_backlog_trial("a single of the other port behind the backlog", 60, 100, 990, 48);
+  endtask
+
+  task automatic quiet_backlog_trial(string what, int sort_timeout, int width, int step, int delay);
+    longint raw = traffic.clock_ticks;
+    real    quiet;
+    real    backlog_quiet;
+    real    deadline;
+    real    last_ns;
+    int     last;
+    int     other;
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'(sort_timeout));
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd400);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd401);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'(width));
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+    quiet = quiet_ns();
+    backlog_quiet = real'(2 * model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 210)
+                    * core_period_ns;
+
+    for (int i = 0; i < 17; i++)
+      last = traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 8)), 9'(200 + i), 0);
+    other = traffic.add_single(raw + step, traffic.crystal_in($urandom_range(127, 8)), 9'd250, 1);
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, delay));
+    traffic.items[0].push_back(traffic.gap_item(ITEM_IDLE, int'($ceil(backlog_quiet / SYS_PERIOD_NS)) - 1));
+    traffic.items[0].push_back(traffic.packet_item(1'b1, REG_TIME_LIMIT, '0));
+    commit();
+    if (model.required_total == 0)
+      fail($sformatf("%s: the model expects no records", what));
+
+    // Timed as in the quiet interval trials, from the last beat of the last single on rx_data to
+    // the third beat of each record on pair_data. The same 8 clk_sys are allowed for the pair FIFO
+    // crossing, the transmitter, the two later beats and margin.
+    while (!sent_ns.exists(last) || !sent_ns.exists(other))
+      @(posedge clk_sys);
+    last_ns = sent_ns[last] > sent_ns[other] ? sent_ns[last] : sent_ns[other];
+    deadline = last_ns + backlog_quiet + 8.0 * SYS_PERIOD_NS;
+    wait_ns(deadline - $realtime);
+    if (model.required_total != 0)
+      fail($sformatf("%s: %0d records not out within Q' (%.0f ns) of the last single:%s", what,
+                     model.required_total, backlog_quiet, model.describe_missing(4)));
+    settle_case(what);
+    $display("note: %s: last record %.0f clk_core after the last single, Q %.0f, Q' %.0f", what,
+             (last_pair_ns - last_ns) / core_period_ns, quiet / core_period_ns, backlog_quiet / core_period_ns);
+    check_counters($sformatf("%s counters", what));
+  endtask
+
   localparam int LINE_RATE_SEED = 4;
 
   // Both ports at line rate with offsets of +200, -200 and 0, close to the 210-tick limit of the
@@ -1323,6 +1392,46 @@ module kokum_cp_tb;
     settle_case("line-rate offsets");
     expect_order_errors(0, "none, both ports at line rate within the settings rules");
     check_counters("line-rate offset counters");
+  endtask
+
+  // Port 0 sends S0 and behind it, at line rate, a MAP_FILL and two reads. The fill writes the map's
+  // own contents, so S0 and S1 score alike before and after it. The second read waits at the fifo
+  // head for the whole fill, and S0 must still leave its sorting queue on SORT_TIMEOUT. Otherwise
+  // port 1's S1, 10 ticks later, is merged alone and both close as windows of one.
+  task automatic packet_behind_fill_phase();
+    longint      raw = traffic.clock_ticks;
+    logic [14:0] first = traffic.crystal_in($urandom_range(127, 8));
+    logic [14:0] second = traffic.crystal_in($urandom_range(127, 8));
+    logic [47:0] record = pair_record(first, second, 10, 2);
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd80);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd120);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd160);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd30);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+
+    void'(traffic.add_single(raw, first, 9'd200, 0));
+    void'(traffic.add_single(raw + 10, second, 9'd210, 1));
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    traffic.items[0].push_back(traffic.packet_item(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF));
+    traffic.items[0].push_back(traffic.packet_item(1'b0, REG_ID, '0));
+    traffic.items[0].push_back(traffic.packet_item(1'b0, REG_CONTROL, '0));
+    // S1's last beat 2 clk_sys (5.6 clk_core) after S0's
+    traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 2));
+    commit();
+    if (model.required_total != 1 || !model.required.exists(record))
+      fail($sformatf("the model does not expect %012h alone, S0 and S1 in a window of two", record));
+    settle_case("packet behind a fill");
+    expect_order_errors(0, "none, S0 leaves its sorting queue during the fill");
+    check_counters("packet behind a fill counters");
   endtask
 
   // Late singles that tie with the single ahead of them or ascend behind the first late one add

@@ -806,12 +806,36 @@ timing is release 1.1's: sign-off of run r025 gives the ECO +0.078 ns of setup a
 hold, the figures of release 1.1 built in the same run. Release 1.2 has the same single open
 item as release 1.1, the signal-layer tool row (Kokum-CP Releases).
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the whole RTL, which holds release 1.2's registers and sorting
+queues and a merge with changed rules. The pins, die, pads, supplies, clocks, modes, port timing
+constraints and test procedures are those of releases 1.1 and 1.2, and the ID reads 0x4B435032 as
+on release 1.2, so host software cannot tell the two apart by ID. For the concentrators and the
+host:
+
+* A port that backs up behind the merge keeps its corrected-time order, so the Settings rules of
+  Kokum-CP Interface hold at the pins however long the merge holds a port. On release 1.2 and
+  earlier they did not (both ports at line rate with offsets of 200 ticks and SORT_SPAN 200 merged
+  singles out of order).
+* A lone backlog waits MERGE_HOLDOFF once. On release 1.2 and earlier it waited again each time
+  its sorting queue ran dry, which split windows and delayed records past the quiet interval.
+* The host sends a packet only once the response of the packet two ahead of it has been received
+  (Kokum-CP Interface, section Settings), and a configuration change that must be exact after a
+  port has backed up waits Q' rather than Q (section Quiet interval).
+
+The scan chains hold 1,118 to 1,119 flops each (8,950 in all, run r028); test programs for release
+1.3 are generated from its own netlist. Sign-off of run r028 gives +0.313 ns of setup and +0.053 ns
+of hold at the slow and fast corners. Release 1.3 has the same single open item as release 1.1,
+the signal-layer tool row (Kokum-CP Releases).
+
 Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/views`` after ``make signoff``, which leaves the
-final database, the GDS and sign-off's parasitics. For release 1.2, ``make views-eco1`` writes the
-same views from the ECO's database, GDS and sign-off folder into ``build/views_eco1``. Each Liberty view is written in an OpenROAD
+final database, the GDS and sign-off's parasitics. Release 1.2's views come from ``make
+views-eco1`` at commit 508a550. Each Liberty view is written in an OpenROAD
 session of its own with only its corner loaded.
 
 .. list-table::

@@ -38,6 +38,13 @@ built it, and the verdicts of both sign-off runs.
      - ``kokum_cp-eco1``: SIGNOFF FAIL, 30 passed, all 21 recorded figures repeated, failed only
        ``routing:top_layer``
      - release 1.1's
+   * - 1.3
+     - 9414ac4
+     - r028
+     - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; every own check passes
+     - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
+       ``routing:top_layer``
+     - release 1.1's
 
 Release 1.0 is not signed off. Its only open item is the signal-layer limit, which the sign-off
 command cannot judge on a chip with bond pads, because the kit draws them on TopMetal2. A release
@@ -74,3 +81,13 @@ clock slew at 24 new clock pins (record ``runs/r022_eco1.rst``). Run r023 stoppe
 repair round (RSZ-3006), and run r024 (commit 603ed65) gave the same verdicts as run r025 but
 compared the ECO's IR drop with itself and lost its build with the machine before its release
 run (both in the record of run r025, section Runs before it).
+
+Release 1.3 is a new layout of the whole RTL, which holds release 1.2's logic and the repaired
+sorting queues and merge (commit 9414ac4, run r028: ``make signoff NUM_CORES=12`` from a clean
+checkout in 1 h 29 min). Its recorded run gave SIGNOFF OPEN with 28 checks passed and open only
+the signal-layer item, with every own check passing, and its release run (26 min 21 s on the same
+build) SIGNOFF FAIL with 29 passed and all 21 recorded figures repeated, failed only on that item.
+It is not signed off either, for the same single tool row. It keeps one stated figure short: the
+quiet interval Q holds only for traffic that fills no sorting queue (Kokum-CP Interface, section
+Quiet interval). Runs r026 and r027 built two drafts of the repair and were stopped before routing
+ended. The record is ``runs/r028_clean_signoff.rst``.

@@ -1787,7 +1787,8 @@ release 1.1. The RTL holds release 1.2's logic (ORDER_ERRORS at 0x1A and the ide
 0x4B435032) and the sorting queues and merge of sections Sorting queues and Merge and window
 former: the timeout release is held off while a port is backed up, and a lone backlog waits
 MERGE_HOLDOFF once. The identifier stays 0x4B435032, since the registers are those of release 1.2.
-Floorplan, grid, clock trees and flow settings are release 1.1's.
+Floorplan, grid, clock trees and flow settings are release 1.1's. Run r028 gave SIGNOFF OPEN with
+open only the signal-layer tool row and every own check passing (setup +0.313 ns, hold +0.053 ns).
 
 Release 1.2
 ===========

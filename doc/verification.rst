@@ -419,12 +419,13 @@ those that read sign-off's extraction or folders after it (``make test-checks-pa
 Release 1.2
 ===========
 
-Release 1.2's cases were written as ``eco/tb.patch`` from Kokum-CP Interface, section Order
-errors, by an engineer who did not write the RTL patch, and from release 1.3 they are part of the
-checked-in bench. They add no run: the new cases go into the command's twelve runs. The model counts a descent when a single leaves the merge before the previous one by
-the signed 24-bit rule and drops the kept time at ``rst_n``, a core soft reset, MBIST_SELECT and
-a close by IDLE_TIMEOUT. Every counter check also reads 0x1A against the model and prints it, so
-ORDER_ERRORS reads 0 in every run without a descent, the workload at the virus load included.
+Release 1.2's cases were written as ``eco/tb.patch`` from Kokum-CP Interface, section Order errors
+apart from the RTL patch, and from release 1.3 they are part of the checked-in bench. They add no
+run: the new cases go into the command's twelve runs. The model counts a descent when a single
+leaves the merge before the previous one by the signed 24-bit rule and drops the kept time at
+``rst_n``, a core soft reset, MBIST_SELECT and a close by IDLE_TIMEOUT. Every counter check also
+reads 0x1A against the model and prints it, so ORDER_ERRORS reads 0 in every run without a descent,
+the workload at the virus load included.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +491,51 @@ At commit 508a550 the ECO's database is judged by ``kokum_cp-eco1`` and by every
 registers on the same parent net and fails when a new register is clocked behind the
 configuration clock gate (its case names the response-data register); in run r025 it passed
 and its case failed. ``test-eco-base`` shows the base check refusing a changed ``config_regs.v``.
+
+Release 1.3
+===========
+
+The repair of the sorting queues and the merge added seven cases to the reorder run, written from
+the failing cases of the design review (section Release 1.3 merge repair), apart from the RTL
+change. Each of the first five fails on the RTL before the repair or on a draft of
+it, as named, and every one passes on release 1.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic and settings
+     - Checks
+   * - line-rate offsets (M1)
+     - both ports at line rate, 600 singles each, offsets of +200, -200 or 0, SORT_SPAN 200,
+       SORT_TIMEOUT 69, MERGE_HOLDOFF 129, WINDOW_WIDTH drawn from 20 to 150, map density 0.8
+     - every record against the model, ORDER_ERRORS 0; fails on release 1.2's RTL
+   * - lone backlog (M1)
+     - eleven singles on port 0 alone, offsets +160 and -160 on two of them, SORT_SPAN 160
+     - first split record {A j6, B j3, +10, size 7}; fails on release 1.2's RTL
+   * - eight windows of two (M2)
+     - sixteen singles on port 0 held by MERGE_HOLDOFF 400, SORT_SPAN 0, TIME_LIMIT 0 written at Q
+     - all eight records within Q at the pins; fails on release 1.2's RTL
+   * - one window of eight (M2)
+     - as above with IDLE_TIMEOUT 402 and WINDOW_WIDTH 100, eight of the sixteen within the width
+     - one window of eight, four records; fails on release 1.2's RTL
+   * - packet behind a fill (M3)
+     - a single in port 0's queue, a MAP_FILL and two packets behind it on port 0, and port 1's
+       single 10 ticks later
+     - one record {A S0, B S1, +10}, ORDER_ERRORS 0; fails on the draft 83ab884
+   * - backlog with a single of the other port (M5)
+     - seventeen singles on port 0 at line rate, one single of port 1, SORT_TIMEOUT 399,
+       MERGE_HOLDOFF 400, IDLE_TIMEOUT 401
+     - every record within Q' at the pins, TIME_LIMIT 0 written at Q'; prints the measured time
+       (1,595 cycles against Q 1,280 and Q' 1,809); fails with Q in place of Q'
+   * - a single of the other port behind the backlog (M5)
+     - as above with SORT_TIMEOUT 60 and port 1's single after the backlog's last
+     - as above (1,029 cycles against Q 941 and Q' 1,131); fails with Q in place of Q'
+
+The steady one-port traffic of case M4 was run once in a scratch copy of the bench and is not kept,
+because it breaks the lone burst bound, so the order it should give is not a rule of Kokum-CP
+Interface. The bench check took 33 s in the sign-off of run r028, and coverage and mutants passed
+there at the figures of Release 1.2 above.
 
 Not covered
 ===========

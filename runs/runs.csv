@@ -24,3 +24,6 @@ r022,2026-12-23,40423ec (release 1.1 stages) and 747e415 (ECO),sign-off of relea
 r023,2026-12-23,6bda036 (ECO gds and partial sign-off on 603ed65),sign-off of release 1.2's ECO (partial),0.078,0,0.062,0,,1913x1913,,,"clean make signoff at 12 threads with other jobs beside it: release 1.1's 6_final.def differed from r021's (cause not found), its sign-off SIGNOFF OPEN (28 passed; setup +0.078 ns, hold +0.0625 ns); the ECO stage placed and routed (ECO paths +0.022 ns setup, +0.061 ns hold in the flow's session) and its repair round stopped with RSZ-3006 in repair_design on a new net with a scan load of release 1.1; after 603ed65 (no repair_design) the ECO's GDS and sign-off's slack, clocks, electrical, frozen, equiv and antenna checks passed (setup +0.078 ns, hold +0.062 ns, clock slew 77 ps); not a release"
 r024,2026-12-23,603ed65,sign-off of release 1.1 and the ECO,0.155,0,0.064,0,0,1913x1913,,,"clean make signoff at 12 threads: 1 h 51 min; release 1.1's 6_final.def equal to r021's, its sign-off repeated r021's figures; kokum_cp-eco1 SIGNOFF OPEN (29 passed; open only routing top_layer tool row), setup +0.155 ns, hold +0.0638 ns, power 122.11 mW; own checks on the ECO passed, but its IR maps compared the ECO with itself (fixed in 7b00746); the machine was replaced before its release run and records, so its build is lost and r025 repeats it"
 r025,2026-12-23,7b00746,sign-off of release 1.1 and the ECO (release 1.2),0.078,0,0.062,0,0,1913x1913,52.1,73371,"clean make signoff at 12 threads: 2 h 01 min (CI beside it for 18 min), exit 0; release 1.1's 6_final.def b773e6f9 as in r023, not r021's (SIGNOFF OPEN, 28 passed, setup +0.078 ns); ECO: 554 cells added, 0 removed, resized or moved, 1,011 nets rerouted, nothing to repair; kokum_cp-eco1 SIGNOFF OPEN (29 passed; open only routing top_layer tool row), setup +0.078 ns, hold +0.062 ns, response-data D +0.181 ns, counter chain +0.517 ns; every own check passes (chains 1,108 to 1,166, clk_sys 2.096-2.420 ns skew 0.324 ns, IR VDD 0.631% VSS 0.453%, ECO clock skew 0.092/0.096 ns); release run SIGNOFF FAIL only on the tool row for both levels (record 21 of 21); release 1.2"
+r026,2026-12-24,83ab884,synthesis (stopped),,,,,,1913x1913,,,"make signoff at 6 threads on the first merge repair (release 1.2's logic in rtl/, timeout hold-off also on a blocked pop, lone wait kept while a port holds any single); stopped in synthesis when the design review showed the blocked-pop backup starving a queued single (case M3); not a release"
+r027,2026-12-24,06b3b21,global route (stopped in detailed routing),-0.05,,0.08,0,,1913x1913,,73108,"make signoff at 12 threads on 06b3b21 (blocked-pop term removed); global route with no overflow, flow-session estimate setup -0.05 ns and hold +0.08 ns after the route's repair; stopped in detailed routing because the lone wait kept for any held single turned steady one-port traffic into an endless lone burst (case M4, fixed in 35b7d60); not a release"
+r028,2026-12-24,9414ac4,sign-off (release 1.3),0.313,0,0.0528,0,0,1913x1913,52.2,73561,"clean make signoff at 12 threads: 1 h 29 min, exit 0 (CI beside it for 8 min, 7 of 7 passed); new layout of release 1.2's logic with the repaired sorting queues and merge; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,118 to 1,119, clk_sys 2.151-2.417 ns skew 0.267 ns, close loop +2.408 ns, IR VDD 0.617% VSS 0.425%, 1.25x 0.772%/0.531%); crossing list narrowed to the bits that cross (11 of 11); release run SIGNOFF FAIL only on the tool row, record 21 of 21; release 1.3"

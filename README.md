@@ -8,84 +8,70 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placement by unit, run r021](runs/placement_r021.png)
+![placement by unit, run r028](runs/placement_r028.png)
 
-Release 1.1 lays the chip out on a square core of 1,912.80 x 1,912.68 um in a die of 2,666 um
-(7.11 mm2, 9.3% less than release 1.0's 7.84 mm2). The design is **not signed off**. Run r021,
-`make signoff NUM_CORES=12` from a clean checkout of commit 84cba0a, gave **SIGNOFF OPEN** with 28
-checks passed and open only the signal-layer limit, a row starting `tool:` because the command
-counts the bond pads, which the kit draws on TopMetal2; `check-signal-layers` stands in for it
-and passes. Every one of the project's own checks passes, and each fails on its bad input.
-`make signoff` took 1 h 36 min. Records: `runs/r021_clean_signoff.rst`, with the runs before it
-(r015 to r020) that led there.
+Release 1.3 is a new layout of the whole RTL on release 1.1's square core of 1,912.80 x 1,912.68
+um in a die of 2,666 um (7.11 mm2). The RTL holds release 1.2's ORDER_ERRORS register and
+identifier 0x4B435032, and sorting queues and a merge that keep each port's corrected-time order
+when a port backs up behind the merge, and let a lone backlog wait MERGE_HOLDOFF once (Kokum-CP
+Specification, sections Sorting queues and Merge and window former). The design is **not signed
+off**. Run r028, `make signoff NUM_CORES=12` from a clean checkout of commit 9414ac4, gave
+**SIGNOFF OPEN** with 28 checks passed and open only the signal-layer limit, a row starting
+`tool:` because the command counts the bond pads, which the kit draws on TopMetal2;
+`check-signal-layers` stands in for it and passes. Every one of the project's own checks passes,
+and each fails on its bad input. `make signoff` took 1 h 29 min. Record:
+`runs/r028_clean_signoff.rst`.
 
-Release 1.2 adds ORDER_ERRORS at 0x1A and the identifier 0x4B435032 as a functional ECO on release
-1.1's routed database (Kokum-CP Specification, section Release 1.2; Kokum-CP Interface, section
-Order errors). Release 1.1's sources stay as they are; the change is `eco/rtl.patch` and
-`eco/tb.patch`, which `make` applies to copies under `build/eco1` after checking that `rtl/` and
-`tb/` are still 84cba0a's, and `eco/functional_eco.tcl`, which copies the new registers' cones
-from the patched RTL's synthesis into release 1.1's final database. `make signoff` signs off
-release 1.1 and then the ECO (`kokum_cp-eco1`). Run r025, `make signoff NUM_CORES=12` from a clean
-checkout of commit 7b00746 in 2 h 01 min, gave for the ECO **SIGNOFF OPEN** with 29 checks passed
-and open only the same signal-layer tool row; `frozen` (no cell of release 1.1 moved or resized,
-554 cells added against a goal of at most 720) and `equiv` pass, and every own check passes on the
-ECO's database, netlist and sign-off folder. Release 1.2 is therefore **not signed off** either,
-for the same single tool row as releases 1.0 and 1.1. Its release run (`make signoff SIGNOFF_FLAGS=--release` on the same build) gave **SIGNOFF FAIL**
-with 30 checks passed and all 21 recorded figures repeated, failed only on that row. Records:
-`runs/r025_eco1_clean.rst`, with runs r022 to r024 before it; picture of the new cells
-`runs/eco_cells_r025.png`.
+One stated figure is not kept: the quiet interval Q of Kokum-CP Interface holds only for traffic
+that fills no sorting queue. A port that backs up while the other port sends can take a second
+hold-off and a second timeout, and the bound is then Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF +
+IDLE_TIMEOUT + 210 core cycles. Release 1.2 misses Q in the same traffic (design review case M5).
 
-![cells added by the ECO over release 1.1's placement, run r025](runs/eco_cells_r025.png)
-
-| target (specification) | limit | run r014 (release 1.0 outline) | run r021 (release 1.1, clean checkout of 84cba0a) | run r025 (release 1.2 ECO, clean checkout of 7b00746) |
+| target (specification) | limit | run r021 (release 1.1, clean checkout of 84cba0a) | run r025 (release 1.2 ECO, clean checkout of 7b00746) | run r028 (release 1.3, clean checkout of 9414ac4) |
 |---|---|---|---|---|
-| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 (sign-off bench) | 33.33 (patched bench) |
+| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 (sign-off bench) | 33.33 (patched bench) | 33.33 |
 | singles lost under the virus load | 0 | 0 | 0 | 0 |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case | 9 |
-| RTL coverage and mutants | the specification's bars | passed; mutants 26 of 30, control 18 of 20 | passed (coverage and mutants) | passed on the patched design (lines 99.5%, branches 97.3%; mutants 26 of 30, control 18 of 20) |
-| setup, func and mbist, slow corner | met | +0.408 ns, TNS 0 | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | +0.078 ns, TNS 0 (typical +2.624, fast +4.074); release 1.1 rebuilt in the same run +0.078 ns |
-| setup and recovery, shift and capture, slow corner | met | +2.265 ns | +2.049 ns | +2.141 ns |
-| hold, every mode, fast corner | met | +0.086 ns | +0.064 ns (slow +0.206, typical +0.127) | +0.0623 ns (slow +0.202, typical +0.119) |
-| slew, capacitance and fanout limits | met | passed (37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
-| clock slew at register pins, typical corner | at most 150 ps | passed (26 of 26) | passed (clocks 26 of 26) | passed (clocks 26 of 26; 77.1 ps) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.230 to 2.605 ns / 0.375 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | 2.096 to 2.420 ns / 0.324 ns (check-clk-sys) |
-| core utilization | 53% +- 3 | 54.8% | 51.9% (check-utilization) | 52.1% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 10.86 mV, VSS 8.14 mV | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.57 mV (0.631%), VSS 5.44 mV (0.453%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | 13.57 / 10.17 mV, scaled | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.46 mV (0.789%), VSS 6.80 mV (0.567%), scaled |
-| power at the virus load (estimate) | | 145.5 mW | 121.4 mW | 122.1 mW |
-| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,166 flops, 5.0% apart) |
-| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS | MBIST PASS (ID 4b435032) |
-| DRC | clean | clean (3 of 3) | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) | clean (3 of 3) |
-| LVS | clean | clean (25 of 25) | clean (25 of 25) | clean (25 of 25) |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9 | 9; 12 derived worst case |
+| merge order at line rate, offsets up to 210 ns (Interface, Settings) | in order | not tested | out of order at +-200 ns on release 1.2's RTL (bench case, design review case M1) | in order (bench: 600 singles a port at +-200 ns, ORDER_ERRORS 0) |
+| lone burst bound (Interface, Lone bursts) | in order at the bound | passed (bench) | passed (patched bench) | passed (bench, at the bound and 9 cycles past it) |
+| quiet interval (Interface, Quiet interval) | Q = SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 80 | not tested | missed on release 1.2's RTL: a backlog waited MERGE_HOLDOFF twice (bench case, design review case M2) | **missed** when a port backs up while the other sends: 1,595 cycles against Q = 1,280 (new bound Q' 1,809); met without a backup (bench: sixteen singles held by MERGE_HOLDOFF 400) |
+| RTL coverage and mutants | the specification's bars | passed (coverage and mutants) | passed on the patched design (lines 99.5%, branches 97.3%; mutants 26 of 30, control 18 of 20) | passed (lines 99.52%, branches 97.31%; mutants 26 of 30, control 18 of 20) |
+| setup, func and mbist, slow corner | met | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | +0.078 ns, TNS 0 (typical +2.624, fast +4.074) | +0.313 ns, TNS 0 (typical +2.837, fast +4.200) |
+| setup and recovery, shift and capture, slow corner | met | +2.049 ns | +2.141 ns | +1.112 ns |
+| hold, every mode, fast corner | met | +0.064 ns (slow +0.206, typical +0.127) | +0.0623 ns (slow +0.202, typical +0.119) | +0.0528 ns (slow +0.249, typical +0.164) |
+| slew, capacitance and fanout limits | met | passed (electrical 37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
+| clock slew at register pins, typical corner | at most 150 ps | passed (clocks 26 of 26) | passed (clocks 26 of 26; 77.1 ps) | passed (clocks 26 of 26; 74.8 ps) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | 2.096 to 2.420 ns / 0.324 ns (check-clk-sys) | 2.151 to 2.417 ns / 0.267 ns (check-clk-sys) |
+| window-close decision in one core cycle | met | +3.400 ns (check-close-loop) | +3.084 ns | +2.408 ns |
+| core utilization | 53% +- 3 | 51.9% (check-utilization) | 52.1% (check-utilization) | 52.2% (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.57 mV (0.631%), VSS 5.44 mV (0.453%) | VDD 7.41 mV (0.617%), VSS 5.10 mV (0.425%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.46 mV (0.789%), VSS 6.80 mV (0.567%), scaled | VDD 9.26 mV (0.772%), VSS 6.37 mV (0.531%), scaled |
+| power at the virus load (estimate) | | 121.4 mW | 122.1 mW | 122.4 mW |
+| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,166 flops, 5.0% apart) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,118 to 1,119 flops) |
+| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) |
+| DRC | clean | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) | clean (3 of 3) | clean (3 of 3) |
+| LVS | clean | clean (25 of 25) | clean (25 of 25) | clean |
 | routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| signal layers | Metal1 to Metal5 | 57 bond pads on TopMetal2 (tool row) | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
-| die area | at most 7,108,000 um2 (release 1.1) | 7,840,000 um2 | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
-| `make signoff` from a clean checkout | under 5 hours | 3 h 13 min (12 threads, 2.0 GHz machine) | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | 2 h 01 min for release 1.1 and the ECO (12 threads; CI beside it for 18 min) |
+| signal layers | Metal1 to Metal5 | the same 57 bond pads on TopMetal2 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
+| die area | at most 7,108,000 um2 (release 1.1) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
+| `make signoff` from a clean checkout | under 5 hours | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | 2 h 01 min for release 1.1 and the ECO (12 threads; CI beside it for 18 min) | 1 h 29 min (12 threads; CI beside it for 8 min) |
 
 The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
-`runs/runs.csv` lists every run. Setup at the slow corner lost 0.253 ns against release 1.0. The
-worst path is the policy unit's magnitude store at the wider spine, as in run r019, and the next
-ones are port 0's sorting queue where it spreads into the scoring channel (run r021 record). The
-standard cells are 41,459 um2 (3.4%) smaller than release 1.0's, almost all of it in the clock
-tree's leaves.
+`runs/runs.csv` lists every run. The worst setup path of run r028 lies in port 0's sorting queue,
+whose cells spread into the scoring channel and south of the middle row as in release 1.1 (design
+review case O1); the policy unit's store, first in release 1.1, is no longer first. The worst
+shift and capture path is capture's maximum delay from the pair FIFO's storage to the
+transmitter, across two strings of wire buffers (run r028 record).
 
 A rebuild does not repeat every figure. Two builds of release 1.1's commit 84cba0a at twelve
 threads (run r021 and a second build beside it) gave the same database through the global route
-and moved setup from +0.155 to +0.119 ns (shift +2.049 to +2.140 ns), hold from 0.0639 to 0.0640
-ns, the standard cells from 1,195,846 to 1,195,922 um2, the power from 121.42 to 121.38 mW, IR
-from 7.52 / 5.40 to 7.51 / 5.39 mV, `clk_sys` from 2.096-2.411 to 2.094-2.409 ns (skew 0.315 ns
-in both) and the window-close loop from +3.400 to +3.430 ns. A new user's build of release 1.0's
-commit 15e954e moved setup from +0.408 to +0.356 ns against run r014 and the rest by as little.
-Detailed routing is the first stage that differs, because its result follows the memory layout.
-The flow's stages run with address-space randomization off, and with it two builds repeat
-exactly from checkouts whose paths have the same length: a third checkout routed the second
-build's global route to the same database, antenna rounds included (run r021 record, section
-Repeatability). That does not always hold: of five fresh clones of the same length at twelve
-threads, runs r021, r022 and r024 gave release 1.1's `6_final.def` with sha256 9c699d79... and
-runs r023 and r025 gave b773e6f9..., with setup +0.078 ns, hold +0.0625 ns and 121.41 mW at
-sign-off. The cause was not found; one not tested is the size of the process environment, which
-moves the main thread's stack even with randomization off (run r025 record). Release 1.2's ECO is
-built on whichever database the checkout's build gives, and its frozen check compares with that.
+and moved setup from +0.155 to +0.119 ns and the other figures by as little. Detailed routing is
+the first stage that differs, because its result follows the memory layout. The flow's stages run
+with address-space randomization off, and with it two builds repeat exactly from checkouts whose
+paths have the same length (run r021 record, section Repeatability), though not always: of five
+fresh clones of the same length, runs r021, r022 and r024 gave release 1.1's `6_final.def` with
+sha256 9c699d79... and runs r023 and r025 gave b773e6f9..., with setup +0.078 ns. The cause was
+not found (run r025 record).
 
 ## What is closed and what is open
 
@@ -130,7 +116,17 @@ Closed since run r007, each by a fix at its cause:
   chain has +0.517 ns, each leaf spans at most 70 um across and 78 um up, clock slew is 77 ps and nothing was
   left to repair. `eco-check-clock`, which crashed OpenROAD in run r022, passes and fails on its
   case, and `make signoff` ran release 1.1 and the ECO as one command from a clean checkout.
+  Its scripts and patches stay in `eco/` and run at commit 508a550.
 * Antenna loops of detailed routing and of the ECO check the route after their third repair too.
+* Merge order (release 1.3): a sorting queue holds its timeout off while its port is backed up
+  behind a full queue, so a timed-out head no longer leaves ahead of a later single of its port
+  with an earlier corrected time (design review case M1), and a lone backlog waits
+  MERGE_HOLDOFF once (case M2). The bench's four cases of these faults fail on release 1.2's RTL
+  and pass on release 1.3's, as do the cases of the two drafts stopped in runs r026 and r027
+  (cases M3 and M4).
+* Crossing list: the first two entries name the bits that cross (the top bit of each FIFO's
+  binary count, the flush request and the sys reset select) instead of whole binary counts and
+  every `flush_` register; the crossing check found exactly those in run r028.
 * Verification: an MBIST fault run and a host-map collision phase in the bench, mutant proofs,
   the scan check with a capture cycle and the MBIST check reading its fail bit through the
   configuration port; reports of cell area by class and of two builds compared stage by stage,
@@ -138,31 +134,29 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* Release 1.2's ECO (run r025) adds loads to the nets that it reads, and its forcing gates sit
-  before the response-data register: at sign-off the response-data D pins keep +0.181 ns (release
-  1.1 in the same build +0.290 ns), the counter's carry chain +0.517 ns and the new registers'
-  hold +0.085 ns. The window-close loop reads +3.084 ns (+3.425 ns for release 1.1 in the same
-  build), since the ECO reads the idle close at `window_open`'s D net, which lies in the loop,
-  against the plan's untouched loop. The 58 new flops all went into scan chain 4 (1,166 flops
-  against 1,108 to 1,109, 5.0% apart, within the 10% limit).
-* The ECO's repair round reads sign-off's SPEF in the flow's OpenROAD session, which times the
-  whole design 0.11 to 0.16 ns worse than sign-off on the same SPEF (run r025: -0.048 ns against
-  +0.078 ns). The round's setup margin is 0 for that reason, and `repair_design` is left out of
-  it since it stopped with RSZ-3006 on a new net with a scan link of release 1.1 (run r023).
-* Two hand-made mutants of the new logic survive the patched bench, because no legal pin
+* The quiet interval Q of Kokum-CP Interface is missed for traffic that backs a port up while
+  the other port sends (design review case M5): the other port's single restarts the backlog's
+  lone wait, and the backlog's last single waits its own SORT_TIMEOUT after it enters. The bench
+  measured 1,595 cycles against Q = 1,280 and 1,029 against 941, within the derived bound
+  Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 210 (1,809 and 1,131). Dropping that
+  restart would break order in two-port traffic, so the bound, not the RTL, was changed.
+* Release 1.3 reads the identifier 0x4B435032, as release 1.2 does, so host software cannot
+  tell the two apart by ID; only the merge's rules differ (Kokum-CP Integration, section
+  Release 1.3).
+* Two hand-made mutants of release 1.2's logic survive the bench, because no legal pin
   sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
   first) and the merge's ready ignored by the order check (Kokum-CP Verification, section
   Release 1.2).
-* The signal-layer limit, which the command cannot judge for a chip with bond pads (rows starting
-  `tool:` in `tb/pending` for `kokum_cp` and `kokum_cp-eco1`); the own check `check-signal-layers`
-  stands in. A release allows no open item, so every release run fails on this row. It was tried
-  again with signoff 1.6d, the version on this machine, in runs r024 and r025 and alone on run
-  r022's release 1.1 database (438 s): the same 57 bond-pad nets each time.
+* The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
+  starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
+  allows no open item, so every release run fails on this row. It was tried again with signoff
+  1.6d, the version on this machine, in runs r024, r025 and r028 and alone on run r022's release
+  1.1 database (438 s): the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
   SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
   signal-layer row, as release 1.0's did, and so do both release runs after run r025 (release 1.1
-  rebuilt: 29 passed; release 1.2: 30 passed).
-* The ECO repairs once. A second round stops with EST-0104 because the parasitics estimator, once
+  rebuilt: 29 passed; release 1.2: 30 passed) and the release run after run r028.
+* The flow's ECO on the routed database repairs once. A second round stops with EST-0104 because the parasitics estimator, once
   started, stops at the first repair command after any sizing or diode move made outside a
   repair command, whatever the round; a round that starts with an insertion passes. Moving the
   ECO's own sizing and diode moves ahead of its reading of the extraction was tried in a session
@@ -179,7 +173,8 @@ Open:
   window-channel unit would also move the scoring array, which needs a trial.
 * `clk_sys` sinks go to the nearest branch buffer, and on the wider core the west branch takes
   port 1's FIFO flops (749 sinks in run r021). The insertion margin that this was found to cost
-  at the tree (design review case O2) is back: 2.411 ns at the latest sink against 3.5 ns.
+  at the tree (design review case O2) is back: 2.417 ns at the latest sink against 3.5 ns (run
+  r028).
 * The kit's antenna deck with no credit for diodes that only a higher metal joins
   (`make check-antenna-strict`, 41 to 44 min on one core) is not part of `make signoff`. It found
   two cells at cumulative ratios of 200.6 and 201.6 on run r019's GDS and one at 200.1 on run
@@ -207,7 +202,10 @@ passed, open only the tool row, `frozen` and `equiv` passing, every own check pa
 ECO's database) and its release run **SIGNOFF FAIL** with 30 passed and all 21 recorded figures
 repeated, failed only on the signal-layer item (record of run r025, section Release run). Run
 r022's ECO had failed on setup and clock slew, and run r024's build was lost before its release
-run.
+run. Release 1.3 is commit 9414ac4, built by run r028: its recorded run gave **SIGNOFF OPEN** (28
+passed, open only the tool row, every own check passing) and its release run **SIGNOFF FAIL** with
+29 passed and all 21 recorded figures repeated, failed only on the signal-layer item (record of run
+r028, section Release run).
 
 ## RTL freeze
 
@@ -225,6 +223,8 @@ changed only for the reports and the review named in each commit:
 | d529330 | host map access registered in each lane beside its map copy | run r007, setup -1.720 ns to a map address pin |
 | 48ae12f | MBIST bus registered once per macro row | run r007, slew 2.87 ns at a BIST address pin |
 | 7583307 | the window former takes a single only into an empty arrival stage | design review case T2 |
+| 83ab884 | release 1.2's ORDER_ERRORS and ID from `eco/rtl.patch` taken into `rtl/`; sorting queue timeout held off while the port is backed up; lone wait kept for a backlog | release 1.3; design review cases M1 and M2 |
+| 06b3b21, 35b7d60 | backup on a full queue alone; lone wait kept for marked backlog singles only | design review cases M3 and M4 |
 
 ## Layout of the repository
 
@@ -237,7 +237,8 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings, antennas without diode credit (outside `make signoff`); the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` and `kokum_cp-eco1` in run r025, which its release run compared (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` in run r028, which its release run compared (generated; `make signoff` rewrites it) |
+| `eco/` | release 1.2's functional ECO: the RTL and bench patches against release 1.1, the ECO scripts and `eco/eco.mk`. They are outside `make signoff` and CI from release 1.3, whose RTL holds the change, and run at commit 508a550 (`make signoff` there builds release 1.1 and the ECO) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
 
@@ -255,12 +256,9 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs, and for release 1.2 the base check of `rtl/` and
-`tb/` with its bad-input test, the patch and the lock, design, bench, coverage and mutant checks
-of `kokum_cp-eco1` on the patched copy. It took 13 min 58 s (10 of 10 steps passed) on a clean
-clone of commit e76f6ec under `env -i` with only `PATH` and an empty HOME, with nothing else
-running (12 min 21 s on commit f68fb5b beside run r025's detailed route); the commit after it
-changes this line only. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
+scan settings check and the mutant proofs. It took 8 min 31 s (7 of 7 steps passed) on a clean
+clone of commit 9414ac4 under `env -i` with only `PATH` and an empty HOME, beside run r028's
+placement. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
 caller's environment lacks them.
 
     make signoff NUM_CORES=12
@@ -287,15 +285,10 @@ the macro-pin stage 11.5 min), the command 50 min and 3 minutes of checks after 
 r014 record, section Stages). In run r019, on the square core and ten threads of this machine, it took 1 h 38 min: 1 h 11 min
 to the GDS (detailed routing 23 min, the ECO 14 min) and 27 min for the command and the checks.
 In run r021, on twelve threads, it took 1 h 36 min: 1 h 07 min to the GDS (detailed routing
-21 min, the ECO 14 min) and 29 min for the command and the checks.
-Release 1.2's ECO stages (`make eco-gds`) run beside release 1.1's sign-off, and `make
-signoff-eco1` then signs the ECO off with every own check pointed at its database, netlist and
-sign-off folder (`build/checks_eco1`); `make views-eco1` writes its hand-off views. In run r022
-the ECO stage took 59 min on twelve threads beside release 1.1's sign-off, and `make
-signoff-eco1` 36 min. In run r025, one `make signoff NUM_CORES=12` for both took 2 h 01 min:
-release 1.1's GDS at 1 h 01 min, the ECO from its reference synthesis to its GDS in 22 min beside
-release 1.1's sign-off, and the ECO's sign-off and own checks in the 31 min after release 1.1's
-sign-off ended. Its release run took 58 min 41 s for both levels.
+21 min, the ECO 14 min) and 29 min for the command and the checks. In run r028 (release 1.3), on
+twelve threads, it took 1 h 29 min: 1 h 03 min to the GDS (detailed routing 23 min, the ECO and
+the macro-pin stage 14 min) and 26 min for the command and the checks. At commit 508a550 the same
+command also ran release 1.2's ECO and its sign-off (2 h 01 min in run r025).
 For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
 record that the first run wrote. Each stage runs again only when the content of its inputs changes;

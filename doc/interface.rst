@@ -520,8 +520,9 @@ releases its head early when it is full. Order is therefore kept while no eight 
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
 allows offsets of up to 210 ns in magnitude. The SORT_TIMEOUT rule is judged on the singles at the
 pins and holds however long the merge holds a port, because a sorting queue does not release on
-its timeout while singles of its port wait in the receive FIFO behind it. WINDOW_WIDTH is 13 bits
-so that any time difference inside a window fits the 14-bit field of the record.
+its timeout while singles of its port wait in the receive FIFO behind it once it is full.
+WINDOW_WIDTH is 13 bits so that any time difference inside a window fits the 14-bit field of the
+record.
 
 Two consecutive singles of a window stay in that window when their last beats at the pins are at
 most IDLE_TIMEOUT - MERGE_HOLDOFF - SORT_TIMEOUT - 6 core cycles apart, since the later one can

@@ -216,12 +216,14 @@ ANTENNA_WORK ?= $(CHECK_DIR)/antenna
 ANTENNA_REPORT ?= $(ANTENNA_WORK)/antenna.lyrdb
 ANTENNA_RATIO_LIMIT ?= 220
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# The deck writes its report relative to the folder of the layout it reads, so the report is
+# named by its absolute path.
 $(ANTENNA_WORK)/antenna.lyrdb: $(ANTENNA_GDS)
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(@D)/antenna_no_diode.drc
 	@grep -q '"d" => diode' $(@D)/antenna_no_diode.drc || { echo "ANTENNA FAIL: the kit's deck no longer takes the edit"; exit 1; }
-	klayout -b -r $(@D)/antenna_no_diode.drc -rd input=$< -rd topcell=kokum_cp -rd report=$@.new > $(@D)/run.log 2>&1 \
+	klayout -b -r $(@D)/antenna_no_diode.drc -rd input=$< -rd topcell=kokum_cp -rd report=$(abspath $@.new) > $(@D)/run.log 2>&1 \
 	  || { tail -5 $(@D)/run.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 

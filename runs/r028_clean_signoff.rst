@@ -246,5 +246,9 @@ from the final database.
 Not done or not checked
 -----------------------
 
-* ``make check-antenna-strict`` (outside ``make signoff``) was not run on this GDS.
+* ``make check-antenna-strict`` (outside ``make signoff``) first crashed on this GDS after 40 min:
+  the kit's deck opened the relative report path under the layout's folder, exited 0, and the
+  target failed at its ``mv``. With the report named by its absolute path (commit 15fc228, copied
+  into this build's checkout) it ran 41 min 35 s and gave ``0 gates with markers`` and ANTENNA
+  PASS (limit 220).
 * The hand-off views were written after the release run (section Views).

@@ -13,7 +13,10 @@ module async_fifo #(
   input read_flush,
   input read_enable,
   output [WIDTH-1:0] read_data,
-  output read_empty
+  output read_empty,
+  output [DEPTH_LOG2:0] read_visible,
+  output [DEPTH_LOG2:0] read_pointer,
+  output [(1<<DEPTH_LOG2)-1:0] read_flags
 );
 
   localparam DEPTH = 1 << DEPTH_LOG2;
@@ -40,6 +43,7 @@ module async_fifo #(
   wire read_accept;
   wire [POINTER-1:0] read_binary_next;
   wire [POINTER-1:0] read_gray_next;
+  wire [POINTER-1:0] write_binary_synced;
 
   // pointer crossings
   synchronizer #(
@@ -100,6 +104,22 @@ module async_fifo #(
   assign read_binary_next = read_binary + {{(POINTER-1){1'b0}}, read_accept};
   assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+
+  // read-side view of the queue, for a reader that looks past the head
+  // The flags are the top bit of every word. Only words between read_pointer and read_visible
+  // have passed the synchronizer, and the reader must mask the rest.
+  genvar k;
+  generate
+    for (k = 0; k < POINTER; k = k + 1) begin : g_write_binary
+      assign write_binary_synced[k] = ^write_gray_synced[POINTER-1:k];
+    end
+    for (k = 0; k < DEPTH; k = k + 1) begin : g_flags
+      assign read_flags[k] = storage[k][WIDTH-1];
+    end
+  endgenerate
+
+  assign read_visible = write_binary_synced;
+  assign read_pointer = read_binary;
 
   always @(posedge read_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin

@@ -4,9 +4,14 @@ module calibration (
   input hold,
   input [48:0] fifo0_data,
   input fifo0_empty,
+  input [3:0] fifo0_visible,
+  input [3:0] fifo0_pointer,
+  input [7:0] fifo0_flags,
   output fifo0_read,
   input [47:0] fifo1_data,
   input fifo1_empty,
+  input [3:0] fifo1_visible,
+  input [3:0] fifo1_pointer,
   output fifo1_read,
   output config_valid,
   output [38:0] config_packet,
@@ -30,12 +35,25 @@ module calibration (
   output [23:0] single_raw_time,
   output [39:0] single_data,
   input [1:0] single_ready,
+  output [15:0] single_stamp,
   output [1:0] single_taken,
-  output [1:0] port_waiting
+  output [15:0] cycle,
+  output [1:0] port_waiting,
+  output port0_blocked
 );
 
   reg last_port;
   reg [1:0] in_flight;
+
+  reg [15:0] cycle_count;
+  reg [3:0] seen0;
+  reg [3:0] seen1;
+  reg [15:0] stamps0 [0:7];
+  reg [15:0] stamps1 [0:7];
+  reg [15:0] lookup_stamp;
+  reg [15:0] macro_stamp;
+  reg [15:0] table_stamp;
+  reg [15:0] out_stamp;
 
   reg request_enable;
   reg request_write;
@@ -86,6 +104,9 @@ module calibration (
   wire pick1;
   wire lookup;
   wire [47:0] head;
+  wire [3:0] fifo0_count;
+  wire [7:0] fifo0_held;
+  wire fifo0_single;
 
   // head selection
   // a single is popped only when its sorting queue has room and no other single of that port is
@@ -110,6 +131,47 @@ module calibration (
     end
   end
 
+  // arrival stamps
+  // Each receive fifo word is stamped with the core cycle in which the synchronized write pointer
+  // passes it. A sorting queue uses the stamp to tell how long a single waited upstream.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      cycle_count <= 16'd0;
+      seen0 <= 4'd0;
+      seen1 <= 4'd0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+      seen0 <= fifo0_visible;
+      seen1 <= fifo1_visible;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (fifo0_visible != seen0) begin
+      stamps0[seen0[2:0]] <= cycle_count;
+    end
+    if (fifo1_visible != seen1) begin
+      stamps1[seen1[2:0]] <= cycle_count;
+    end
+  end
+
+  assign cycle = cycle_count;
+
+  // port 0 singles anywhere in the fifo, packets excluded
+  assign fifo0_count = fifo0_visible - fifo0_pointer;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_held
+      localparam [2:0] INDEX = k;
+      wire [2:0] place;
+      assign place = INDEX - fifo0_pointer[2:0];
+      assign fifo0_held[k] = ({1'b0, place} < fifo0_count) && !fifo0_flags[k];
+    end
+  endgenerate
+
+  assign fifo0_single = !fifo0_empty && (|fifo0_held);
+
   // singles between the fifo and the sorting queues, one per port at most
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -125,7 +187,10 @@ module calibration (
   assign single_taken = taken;
 
   // singles of each port still ahead of its sorting queue
-  assign port_waiting = {!fifo1_empty || in_flight[1], !fifo0_empty || in_flight[0]};
+  assign port_waiting = {!fifo1_empty || in_flight[1], fifo0_single || in_flight[0]};
+
+  // a port 0 single held behind a packet that waits for the register file
+  assign port0_blocked = fifo0_single && is_packet && packet_valid;
 
   // configuration packets
   always @(posedge clock or negedge reset_n) begin
@@ -240,14 +305,17 @@ module calibration (
     if (lookup) begin
       lookup_port <= pick1;
       lookup_word <= head;
+      lookup_stamp <= pick1 ? stamps1[fifo1_pointer[2:0]] : stamps0[fifo0_pointer[2:0]];
     end
     if (lookup_valid) begin
       macro_port <= lookup_port;
       macro_word <= lookup_word;
+      macro_stamp <= lookup_stamp;
     end
     if (macro_valid) begin
       table_port <= macro_port;
       table_word <= macro_word;
+      table_stamp <= macro_stamp;
     end
   end
 
@@ -271,11 +339,13 @@ module calibration (
     if (table_valid_stage) begin
       out_raw_time <= table_word[47:24];
       out_single <= {energy_ok, table_word[23:9], corrected_time};
+      out_stamp <= table_stamp;
     end
   end
 
   assign single_valid = out_valid;
   assign single_raw_time = out_raw_time;
   assign single_data = out_single;
+  assign single_stamp = out_stamp;
 
 endmodule

@@ -65,6 +65,11 @@ module kokum_core (
   wire [47:0] fifo1_data;
   wire fifo0_empty;
   wire fifo1_empty;
+  wire [3:0] fifo0_visible;
+  wire [3:0] fifo0_pointer;
+  wire [7:0] fifo0_flags;
+  wire [3:0] fifo1_visible;
+  wire [3:0] fifo1_pointer;
   wire fifo0_read;
   wire fifo1_read;
 
@@ -84,8 +89,15 @@ module kokum_core (
   wire [39:0] single_data;
   wire [1:0] single_ready;
   wire [1:0] port_waiting;
+  wire port0_blocked;
+  wire [15:0] single_stamp;
+  wire [15:0] core_cycle;
   wire sorted0_backlog;
   wire sorted1_backlog;
+  wire sorted0_old;
+  wire sorted1_old;
+  wire sorted0_idle;
+  wire sorted1_idle;
   wire [1:0] single_taken;
 
   // sorting and merge
@@ -354,7 +366,10 @@ module kokum_core (
     .read_flush(core_flush),
     .read_enable(fifo0_read),
     .read_data(fifo0_data),
-    .read_empty(fifo0_empty)
+    .read_empty(fifo0_empty),
+    .read_visible(fifo0_visible),
+    .read_pointer(fifo0_pointer),
+    .read_flags(fifo0_flags)
   );
 
   async_fifo #(
@@ -372,7 +387,10 @@ module kokum_core (
     .read_flush(core_flush),
     .read_enable(fifo1_read),
     .read_data(fifo1_data),
-    .read_empty(fifo1_empty)
+    .read_empty(fifo1_empty),
+    .read_visible(fifo1_visible),
+    .read_pointer(fifo1_pointer),
+    .read_flags()
   );
 
   async_fifo #(
@@ -390,7 +408,10 @@ module kokum_core (
     .read_flush(sys_flush),
     .read_enable(pair_fifo_read),
     .read_data(pair_fifo_read_data),
-    .read_empty(pair_fifo_empty)
+    .read_empty(pair_fifo_empty),
+    .read_visible(),
+    .read_pointer(),
+    .read_flags()
   );
 
   // calibration, sorting and merge
@@ -400,9 +421,14 @@ module kokum_core (
     .hold(hold),
     .fifo0_data(fifo0_data),
     .fifo0_empty(fifo0_empty),
+    .fifo0_visible(fifo0_visible),
+    .fifo0_pointer(fifo0_pointer),
+    .fifo0_flags(fifo0_flags),
     .fifo0_read(fifo0_read),
     .fifo1_data(fifo1_data),
     .fifo1_empty(fifo1_empty),
+    .fifo1_visible(fifo1_visible),
+    .fifo1_pointer(fifo1_pointer),
     .fifo1_read(fifo1_read),
     .config_valid(config_valid),
     .config_packet(config_packet),
@@ -426,8 +452,11 @@ module kokum_core (
     .single_raw_time(single_raw_time),
     .single_data(single_data),
     .single_ready(single_ready),
+    .single_stamp(single_stamp),
     .single_taken(single_taken),
-    .port_waiting(port_waiting)
+    .cycle(core_cycle),
+    .port_waiting(port_waiting),
+    .port0_blocked(port0_blocked)
   );
 
   reorder_queue u_reorder0 (
@@ -435,15 +464,21 @@ module kokum_core (
     .reset_n(core_logic_reset_n),
     .sort_span(sort_span),
     .sort_timeout(sort_timeout),
+    .merge_holdoff(merge_holdoff),
+    .cycle(core_cycle),
     .in_valid(single_valid[0]),
     .in_raw_time(single_raw_time),
     .in_single(single_data),
+    .in_stamp(single_stamp),
     .in_ready(single_ready[0]),
     .out_valid(sorted0_valid),
     .out_single(sorted0_single),
     .out_ready(sorted0_ready),
     .upstream_waiting(port_waiting[0]),
-    .backlog(sorted0_backlog)
+    .upstream_blocked(port0_blocked),
+    .backlog(sorted0_backlog),
+    .out_old(sorted0_old),
+    .idle(sorted0_idle)
   );
 
   reorder_queue u_reorder1 (
@@ -451,15 +486,21 @@ module kokum_core (
     .reset_n(core_logic_reset_n),
     .sort_span(sort_span),
     .sort_timeout(sort_timeout),
+    .merge_holdoff(merge_holdoff),
+    .cycle(core_cycle),
     .in_valid(single_valid[1]),
     .in_raw_time(single_raw_time),
     .in_single(single_data),
+    .in_stamp(single_stamp),
     .in_ready(single_ready[1]),
     .out_valid(sorted1_valid),
     .out_single(sorted1_single),
     .out_ready(sorted1_ready),
     .upstream_waiting(port_waiting[1]),
-    .backlog(sorted1_backlog)
+    .upstream_blocked(1'b0),
+    .backlog(sorted1_backlog),
+    .out_old(sorted1_old),
+    .idle(sorted1_idle)
   );
 
   time_merge u_time_merge (
@@ -474,6 +515,10 @@ module kokum_core (
     .in1_ready(sorted1_ready),
     .port0_backlog(sorted0_backlog),
     .port1_backlog(sorted1_backlog),
+    .port0_old(sorted0_old),
+    .port1_old(sorted1_old),
+    .port0_idle(sorted0_idle),
+    .port1_idle(sorted1_idle),
     .out_valid(merged_valid),
     .out_single(merged_single),
     .out_ready(merged_ready),

@@ -3,20 +3,27 @@ module reorder_queue (
   input reset_n,
   input [13:0] sort_span,
   input [15:0] sort_timeout,
+  input [15:0] merge_holdoff,
+  input [15:0] cycle,
   input in_valid,
   input [23:0] in_raw_time,
   input [39:0] in_single,
+  input [15:0] in_stamp,
   output in_ready,
   output out_valid,
   output [39:0] out_single,
   input out_ready,
   input upstream_waiting,
-  output backlog
+  input upstream_blocked,
+  output backlog,
+  output out_old,
+  output idle
 );
 
   localparam SLOTS = 8;
+  localparam [15:0] NORMAL_DELAY = 16'd16;
+  localparam [15:0] OLD_MARGIN = 16'd8;
 
-  reg [15:0] cycle;
   reg [23:0] latest_raw;
   reg [23:0] release_limit;
 
@@ -43,6 +50,12 @@ module reorder_queue (
   reg held_valid;
   reg held_late;
   reg [39:0] held_single;
+  reg [15:0] held_deadline;
+  reg held_timed;
+  reg held_expired;
+  reg held_new;
+  reg old_check;
+  reg idle_check;
 
   wire arrive;
   wire insert;
@@ -57,18 +70,18 @@ module reorder_queue (
   wire [SLOTS-1:0] slot_hit;
   wire [23:0] head_time;
   wire [23:0] head_margin;
+  wire [15:0] upstream_delay;
+  wire [15:0] late_by;
+  wire upstream_late;
+  wire [15:0] arrival_deadline;
+  wire arrival_expired;
+  wire held_hit;
+  wire [15:0] since_deadline;
+  wire [15:0] old_after;
 
   // arrival
   assign in_ready = !pending && !slot_valid[SLOTS-1];
   assign arrive = in_valid && in_ready;
-
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      cycle <= 16'd0;
-    end else begin
-      cycle <= cycle + 16'd1;
-    end
-  end
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -82,6 +95,15 @@ module reorder_queue (
     end
   end
 
+  // deadline
+  // A single that waited upstream longer than a free path takes is given the deadline that its
+  // stamp implies, so a backup does not add to its timeout.
+  assign upstream_delay = cycle - in_stamp;
+  assign upstream_late = upstream_delay > NORMAL_DELAY;
+  assign late_by = upstream_delay - NORMAL_DELAY;
+  assign arrival_deadline = upstream_late ? in_stamp + NORMAL_DELAY + sort_timeout : cycle + sort_timeout;
+  assign arrival_expired = upstream_late && (late_by >= sort_timeout);
+
   // a new single is compared in its first cycle here and inserted in the second
   assign pending_hit = pending_timed && (cycle == pending_deadline);
   assign insert = pending && pending_ordered;
@@ -94,7 +116,7 @@ module reorder_queue (
     end else if (arrive) begin
       pending <= 1'b1;
       pending_ordered <= 1'b0;
-      pending_expired <= 1'b0;
+      pending_expired <= arrival_expired && (sort_timeout != 16'd0);
     end else if (pending) begin
       pending <= !pending_ordered;
       pending_ordered <= 1'b1;
@@ -105,7 +127,7 @@ module reorder_queue (
   always @(posedge clock) begin
     if (arrive) begin
       pending_single <= in_single;
-      pending_deadline <= cycle + sort_timeout;
+      pending_deadline <= arrival_deadline;
       pending_timed <= sort_timeout != 16'd0;
       pending_late <= backed_up;
     end
@@ -141,14 +163,15 @@ module reorder_queue (
   endgenerate
 
   // backlog
-  // A single that waits in the receive fifo while the queue is full reaches the queue later than
-  // its raw time implies, so a held single's timeout no longer shows that the port's raw time has
-  // moved on. The timeout release is held off until nothing of the port waits upstream.
+  // A single that waits in the receive fifo behind a full queue or a waiting packet reaches the
+  // queue later than its raw time implies, so a held single's timeout no longer shows that the
+  // port's raw time has moved on. The timeout release is held off until no single of the port
+  // waits upstream.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       backed_up <= 1'b0;
     end else begin
-      backed_up <= upstream_waiting && (backed_up || slot_valid[SLOTS-1]);
+      backed_up <= upstream_waiting && (backed_up || slot_valid[SLOTS-1] || upstream_blocked);
     end
   end
 
@@ -280,8 +303,35 @@ module reorder_queue (
     if (head_leaves) begin
       held_single <= slot_single[39:0];
       held_late <= slot_late[0];
+      held_deadline <= slot_deadline[15:0];
+      held_timed <= slot_timed[0];
     end
   end
+
+  // age of the single in the output register
+  // The single is old once its deadline lies MERGE_HOLDOFF - SORT_TIMEOUT + OLD_MARGIN cycles
+  // back, that is at least MERGE_HOLDOFF + OLD_MARGIN cycles after its stamp. The flag is a cycle
+  // late and is not shown for a single that has just entered the register.
+  assign held_hit = held_valid && held_timed && (cycle == held_deadline);
+  assign since_deadline = cycle - held_deadline;
+  assign old_after = merge_holdoff - sort_timeout + OLD_MARGIN;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      held_expired <= 1'b0;
+      held_new <= 1'b0;
+      old_check <= 1'b0;
+      idle_check <= 1'b0;
+    end else begin
+      held_expired <= head_leaves ? (slot_expired[0] || slot_hit[0]) : (held_expired || held_hit);
+      held_new <= head_leaves;
+      old_check <= held_expired && !since_deadline[15] && (since_deadline >= old_after);
+      idle_check <= !upstream_waiting && !pending && !slot_valid[0] && !held_valid;
+    end
+  end
+
+  assign out_old = old_check && !held_new;
+  assign idle = idle_check;
 
   assign out_valid = held_valid;
   assign out_single = held_single;

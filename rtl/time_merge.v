@@ -10,6 +10,10 @@ module time_merge (
   output in1_ready,
   input port0_backlog,
   input port1_backlog,
+  input port0_old,
+  input port1_old,
+  input port0_idle,
+  input port1_idle,
   output out_valid,
   output [39:0] out_single,
   input out_ready,
@@ -23,6 +27,8 @@ module time_merge (
   reg [1:0] gap1;
   reg [15:0] waited0;
   reg [15:0] waited1;
+  reg met0;
+  reg met1;
   reg merged_valid;
   reg [39:0] merged_single;
 
@@ -30,6 +36,10 @@ module time_merge (
   wire both;
   wire waited0_enough;
   wire waited1_enough;
+  wire restart0;
+  wire restart1;
+  wire alone0;
+  wire alone1;
   wire output_free;
   wire take0;
   wire take1;
@@ -65,10 +75,13 @@ module time_merge (
     end
   end
 
+  assign restart0 = !in0_valid && !port0_backlog && gap0 == 2'd3;
+  assign restart1 = !in1_valid && !port1_backlog && gap1 == 2'd3;
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited0 <= 16'd0;
-    end else if (in1_valid || (!in0_valid && !port0_backlog && gap0 == 2'd3)) begin
+    end else if (in1_valid || restart0) begin
       waited0 <= 16'd0;
     end else if (!waited0_enough && (in0_valid || waited0 != 16'd0)) begin
       waited0 <= waited0 + 16'd1;
@@ -78,10 +91,24 @@ module time_merge (
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       waited1 <= 16'd0;
-    end else if (in0_valid || (!in1_valid && !port1_backlog && gap1 == 2'd3)) begin
+    end else if (in0_valid || restart1) begin
       waited1 <= 16'd0;
     end else if (!waited1_enough && (in1_valid || waited1 != 16'd0)) begin
       waited1 <= waited1 + 16'd1;
+    end
+  end
+
+  // a side whose wait the other side's head restarted
+  // Such a side's head may also go alone once it is old and the other port holds no single at
+  // all, from its receive fifo to its output register. Any single of the other port that the
+  // lone burst bound keeps in order would by then be held there.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      met0 <= 1'b0;
+      met1 <= 1'b0;
+    end else begin
+      met0 <= restart0 ? 1'b0 : (met0 || (in1_valid && (in0_valid || port0_backlog)));
+      met1 <= restart1 ? 1'b0 : (met1 || (in0_valid && (in1_valid || port1_backlog)));
     end
   end
 
@@ -92,8 +119,11 @@ module time_merge (
   // The merge takes a single only into an empty output register, so the window former's
   // ready never reaches back into the sorting queues in the same cycle.
   assign output_free = !merged_valid;
-  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : waited0_enough);
-  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : waited1_enough);
+  // a port whose single waits upstream or behind the backup is never passed by the other alone
+  assign alone0 = !port1_backlog && (waited0_enough || (met0 && port0_old && port1_idle));
+  assign alone1 = !port0_backlog && (waited1_enough || (met1 && port1_old && port0_idle));
+  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : alone0);
+  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : alone1);
   assign in0_ready = take0;
   assign in1_ready = take1;
 

@@ -1104,6 +1104,7 @@ module kokum_cp_tb;
     quiet_backlog_phase();
     line_rate_offset_phase();
     packet_behind_fill_phase();
+    single_behind_packet_phase();
   endtask
 
   // A late single that finds the window closed by IDLE_TIMEOUT opens a window of its own and is
@@ -1284,8 +1285,8 @@ module kokum_cp_tb;
   endtask
 
   // Port 0 sends seventeen singles at line rate, 60 ticks apart, and backs its sorting queue up.
-  // Port 1 sends one single, S1. The bound is Q', and a write of TIME_LIMIT 0 exactly Q' after
-  // the last single refuses any pair scored later.
+  // Port 1 sends one single, S1. The backlog is held to Q as well, and a write of TIME_LIMIT 0
+  // exactly Q after the last single refuses any pair scored later.
   task automatic quiet_backlog_phase();
     // S1 30 ticks after the first single, its last beat 11 clk_sys after that single's
     quiet_backlog_trial("backlog with a single of the other port", 399, 120, 30, 11);
@@ -1297,7 +1298,6 @@ module kokum_cp_tb;
   task automatic quiet_backlog_trial(string what, int sort_timeout, int width, int step, int delay);
     longint raw = traffic.clock_ticks;
     real    quiet;
-    real    backlog_quiet;
     real    deadline;
     real    last_ns;
     int     last;
@@ -1316,8 +1316,6 @@ module kokum_cp_tb;
     fill_wait();
     clear_counters();
     quiet = quiet_ns();
-    backlog_quiet = real'(2 * model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 210)
-                    * core_period_ns;
 
     for (int i = 0; i < 17; i++)
       last = traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 8)), 9'(200 + i), 0);
@@ -1325,7 +1323,7 @@ module kokum_cp_tb;
     traffic.clock_ticks += 100000;
     traffic.launch();
     traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, delay));
-    traffic.items[0].push_back(traffic.gap_item(ITEM_IDLE, int'($ceil(backlog_quiet / SYS_PERIOD_NS)) - 1));
+    traffic.items[0].push_back(traffic.gap_item(ITEM_IDLE, int'($ceil(quiet / SYS_PERIOD_NS)) - 1));
     traffic.items[0].push_back(traffic.packet_item(1'b1, REG_TIME_LIMIT, '0));
     commit();
     if (model.required_total == 0)
@@ -1337,14 +1335,14 @@ module kokum_cp_tb;
     while (!sent_ns.exists(last) || !sent_ns.exists(other))
       @(posedge clk_sys);
     last_ns = sent_ns[last] > sent_ns[other] ? sent_ns[last] : sent_ns[other];
-    deadline = last_ns + backlog_quiet + 8.0 * SYS_PERIOD_NS;
+    deadline = last_ns + quiet + 8.0 * SYS_PERIOD_NS;
     wait_ns(deadline - $realtime);
     if (model.required_total != 0)
-      fail($sformatf("%s: %0d records not out within Q' (%.0f ns) of the last single:%s", what,
-                     model.required_total, backlog_quiet, model.describe_missing(4)));
+      fail($sformatf("%s: %0d records not out within Q (%.0f ns) of the last single:%s", what,
+                     model.required_total, quiet, model.describe_missing(4)));
     settle_case(what);
-    $display("note: %s: last record %.0f clk_core after the last single, Q %.0f, Q' %.0f", what,
-             (last_pair_ns - last_ns) / core_period_ns, quiet / core_period_ns, backlog_quiet / core_period_ns);
+    $display("note: %s: last record %.0f clk_core after the last single, Q %.0f", what,
+             (last_pair_ns - last_ns) / core_period_ns, quiet / core_period_ns);
     check_counters($sformatf("%s counters", what));
   endtask
 
@@ -1432,6 +1430,62 @@ module kokum_cp_tb;
     settle_case("packet behind a fill");
     expect_order_errors(0, "none, S0 leaves its sorting queue during the fill");
     check_counters("packet behind a fill counters");
+  endtask
+
+  // Port 0 sends A, 22 reads of ID and B back to back while pair_stall is high, and port 1 is
+  // silent. The responses fill the pair FIFO, so a later read waits at port 0's FIFO head with B
+  // behind it. B's corrected time is 340 ticks before A's, and A must stay in its sorting queue
+  // until B has passed the packets, however long the stall lasts.
+  task automatic single_behind_packet_phase();
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd250);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd300);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd700);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd400);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 1, 511));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'h10);
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(200, 1, 511));
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(-200, 1, 511));
+    commit();
+    fill_wait();
+
+    // stall released while B still waits behind the reads, and after A's window would have closed
+    single_behind_packet_trial("single behind waiting packets, stall 400", 400);
+    single_behind_packet_trial("single behind waiting packets, stall 1500", 1500);
+  endtask
+
+  task automatic single_behind_packet_trial(string what, int stall_cycles);
+    longint      raw = traffic.clock_ticks;
+    logic [14:0] crystal_a = 15'h0800;
+    logic [14:0] crystal_b = 15'h0880;
+    logic [47:0] record = pair_record(crystal_b, crystal_a, 340, 2);
+    int          single_b;
+
+    clear_counters();
+    stall_request = 1'b1;
+    sys_cycles(2);
+
+    void'(traffic.add_single(raw, crystal_a, 9'd200, 0));
+    single_b = traffic.add_single(raw + 60, crystal_b, 9'd210, 0);
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    for (int k = 0; k < 22; k++)
+      traffic.items[0].insert(1, traffic.packet_item(1'b0, REG_ID, '0));
+    commit();
+    if (model.required_total != 1 || !model.required.exists(record))
+      fail($sformatf("%s: the model does not expect %012h alone, B ahead of A in a window of two", what, record));
+
+    while (!sent_ns.exists(single_b))
+      @(posedge clk_sys);
+    wait_ns(sent_ns[single_b] + real'(stall_cycles) * core_period_ns - $realtime);
+    stall_request = 1'b0;
+
+    settle_case(what);
+    expect_order_errors(0, $sformatf("none, B leaves the merge ahead of A (%s)", what));
+    check_counters($sformatf("%s counters", what));
   endtask
 
   // Late singles that tie with the single ahead of them or ascend behind the first late one add

@@ -553,9 +553,9 @@ contain the fixes of M1 to M4 and M6. The testbench cases named are in the reord
        single already in port 0's queue can then neither time out nor be released by a later
        single. Port 1's later single overtakes it, and the pair is lost.
      - high
-     - Only a full queue backs a port up. Singles behind a waiting packet can still reach their
-       queue late, so the Settings rules of Kokum-CP Interface now have the host send a packet
-       only once the response of the packet two ahead of it has been received.
+     - A port is backed up only while a single of it waits upstream: behind a full queue or,
+       from release 1.4, behind a waiting packet (section Release 1.4 merge repair, N1). A packet
+       with no single behind it backs nothing up.
      - bench case packet behind a fill (one record, ORDER_ERRORS 0); it fails on the first
        draft's RTL
    * - M4
@@ -577,12 +577,11 @@ contain the fixes of M1 to M4 and M6. The testbench cases named are in the reord
        1,595 cycles after the last single against Q = 1,280. Release 1.2 misses Q in the same
        way.
      - medium
-     - None in the RTL, because the restart on the other port's head keeps order in two-port
-       traffic. Kokum-CP Interface, section Quiet interval, states Q for traffic that fills no
-       sorting queue and the derived bound Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF +
-       IDLE_TIMEOUT + 210 for traffic that does, and the README lists Q as missed there.
+     - Release 1.3 left it in the RTL, since the restart on the other port's head keeps order in
+       two-port traffic. Release 1.4 mends it with stamp deadlines and old heads (section
+       Release 1.4 merge repair, N2 and N3).
      - bench cases backlog with a single of the other port, and a single of the other port
-       behind the backlog (records within Q')
+       behind the backlog (records within Q)
    * - M6
      - The calibration pops a port's next single only after the queue has inserted the last
        one, seven cycles apart and not five. The throughput table gave the calibration 60% of
@@ -598,3 +597,80 @@ contain the fixes of M1 to M4 and M6. The testbench cases named are in the reord
      - medium
      - The hold-off applies to a backed-up port only, so the bound stands as stated.
      - bench lone burst phase, at the bound and 9 cycles past it, for bursts of three and nine
+
+Release 1.4 merge repair
+========================
+
+Release 1.4 mends the two faults that release 1.3 left in the sorting queues and the merge (M3
+with a single behind the packet, and M5). The changes were worked through on the failing cases,
+on the bench and on a scratch stress run (Kokum-CP Verification, section Release 1.4). The items
+below are the faults and the hazards of the change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or handling
+     - Covered by
+   * - N1
+     - Port 1 silent. Port 0 sends A, 22 reads and B back to back with the pair port stalled. A
+       read waits at the FIFO head for room in the pair FIFO with B behind it, the queue is not
+       full, and A leaves on its timeout ahead of B, whose corrected time is 340 ticks earlier.
+     - high
+     - The calibration reads the packet flags of the words in port 0's FIFO. A single behind a
+       packet that waits for the register file backs the port up.
+     - bench case single behind waiting packets (stalls of 400 and 1,500 cycles)
+   * - N2
+     - Case M5. After the other port's single has passed, the backlog waits MERGE_HOLDOFF again,
+       and its last single enters its queue late and waits a whole SORT_TIMEOUT there.
+     - medium
+     - Every FIFO word is stamped when it becomes visible. A single that reached its queue more
+       than 16 cycles after its stamp gets the deadline SORT_TIMEOUT + 16 cycles after the stamp,
+       and a head whose wait the other side restarted may go alone once it is old and the other
+       port holds no single.
+     - bench cases backlog with a single of the other port, and a single of the other port
+       behind the backlog
+   * - N3
+     - Keeping a backlog's wait whenever the other side shows a head would let a young backlog
+       single go alone at line rate while the other port's next single, earlier, is still in its
+       queue or on its way to the FIFO.
+     - high
+     - A head goes alone on the new rule only when it is old (at least MERGE_HOLDOFF + 19 cycles
+       after its last beat) and the other port holds no single from its FIFO to its output
+       register. A single that the lone burst bound keeps ahead of the head is then in its FIFO
+       at least 11 cycles earlier (Kokum-CP Specification, section Merge and window former).
+     - bench case line-rate offsets, and the scratch stress run (ORDER_ERRORS 0 in every trial)
+   * - N4
+     - The stamp deadline needs 16 cycles to cover the longest free path from the FIFO to the
+       queue. With less, a single that only waited its turn would get an early deadline while
+       nothing backs its port up.
+     - medium
+     - The free path is at most 13 cycles by construction (Kokum-CP Specification, section
+       Front end). Every single of the bench that arrived while its port was not backed up
+       reached its queue 5 or 6 cycles after its stamp (instrumented copy of the RTL, workload,
+       latency and reorder runs).
+     - derivation and the instrumented runs
+   * - N5
+     - A single that waits behind a packet now holds port 1 as well, since neither port is passed
+       alone while the other is backed up. With the pair port stalled long enough, port 1 fills
+       and drops singles (DROPS1) where release 1.3 merged them out of order.
+     - low
+     - Stated in Kokum-CP Interface, sections Cases and Quiet interval.
+     - not covered by a bench case
+   * - N6
+     - Stamps and deadlines are 16-bit cycle counts. A single that waits upstream more than
+       65,535 cycles gets the deadline of a fresh single, and a head held more than 32,767 cycles
+       past its deadline is not seen as old.
+     - low
+     - Both errors delay a single and cannot reorder it. Left as they are.
+     - reasoning only
+   * - N7
+     - A table fill or a host table access also stops the calibration's pops, but does not back
+       the port up, so a timed-out head can still leave ahead of a single that waits behind a
+       table fill.
+     - low
+     - Left as it is: fills are made with singles stopped (Kokum-CP Interface, section Cases).
+     - not covered

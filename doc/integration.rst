@@ -821,9 +821,6 @@ host:
   singles out of order).
 * A lone backlog waits MERGE_HOLDOFF once. On release 1.2 and earlier it waited again each time
   its sorting queue ran dry, which split windows and delayed records past the quiet interval.
-* The host sends a packet only once the response of the packet two ahead of it has been received
-  (Kokum-CP Interface, section Settings), and a configuration change that must be exact after a
-  port has backed up waits Q' rather than Q (section Quiet interval).
 
 The scan chains hold 1,118 to 1,119 flops each (8,950 in all, run r028); test programs for release
 1.3 are generated from its own netlist. Sign-off of run r028 gives +0.313 ns of setup and +0.053 ns

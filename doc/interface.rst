@@ -512,15 +512,15 @@ The settings must satisfy these rules for singles to be merged in order:
   2 x SORT_SPAN at its pins.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF, and MERGE_HOLDOFF greater than SORT_TIMEOUT.
 * The concentrators keep to the lone burst bound below.
-* No configuration packet waits at the head of port 0's receive FIFO while singles follow it. The
-  host sends a packet only once the response of the packet two ahead of it has been received.
 
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
 allows offsets of up to 210 ns in magnitude. The SORT_TIMEOUT rule is judged on the singles at the
-pins and holds however long the merge holds a port, because a sorting queue does not release on
-its timeout while singles of its port wait in the receive FIFO behind it once it is full.
+pins and holds however long the merge or a waiting configuration packet holds a port, because a
+sorting queue does not release on its timeout while a single of its port waits in the receive
+FIFO behind a full queue or behind a packet. Packets may be sent back to back, with singles
+between and after them.
 WINDOW_WIDTH is 13 bits so that any time difference inside a window fits the 14-bit field of the
 record.
 
@@ -536,10 +536,12 @@ A lone burst is a run of singles on one port that reach the merge while the othe
 queue holds none. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
 cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
 it or wait behind it in the receive FIFO, and then passes the burst at one single every two cycles
-at most. A burst that waited in the receive FIFO is passed without a second wait. A single on the other port that
-reaches the merge while the burst is held is compared with the burst's head and goes out in time
-order. A single that reaches it after the burst has been passed beyond its time cannot be put
-back in order. This gives a requirement on the concentrators, stated for the last beats of the
+at most. A burst that waited in the receive FIFO is passed without a second wait, also when a
+single of the other port goes out between its singles. A single on the other port that reaches
+the merge while the burst is held is compared with the burst's head and goes out in time order.
+A burst is not passed alone while a single of the other port waits behind a full sorting queue
+or a waiting configuration packet, or has entered its queue after such a wait. A single that
+reaches the merge after the burst has been passed beyond its time cannot be put back in order. This gives a requirement on the concentrators, stated for the last beats of the
 singles at the pins, in ``clk_core`` cycles:
 
   t\ :sub:`L` - t\ :sub:`1` <= MERGE_HOLDOFF - SORT_TIMEOUT + 2 x n + W - 7
@@ -837,24 +839,17 @@ The fixed part is the sum of the stage bounds below, rounded up to 80:
    * - total
      - 74
 
-Q assumes that no sorting queue fills, so that no single waits in a receive FIFO behind a full
-queue. A queue fills only while the merge holds its port's head, which takes a lone burst of more
-than nine singles, or a burst held while the other port's queue holds a single that it has not yet
-released. When that happens before the quiet interval, the last singles can take two timeouts
-and a second hold-off: the other port's last single reaches the merge after its SORT_TIMEOUT, the
-backlog drains, the backlog's last single waits SORT_TIMEOUT in its queue once it has entered, and
-a single left alone after that waits MERGE_HOLDOFF. For such traffic the bound is
-
-  Q' = 2 x SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 210 core cycles
-
-Its fixed part is the 74 cycles above, the merge stage counted twice, the drain of a backed-up
-port (seventeen singles at one pop every seven cycles, 119 cycles) and the two-cycle head stage of
-the second timeout, 197 cycles, rounded up to 210.
+Q also holds when a sorting queue has filled before the quiet interval. A single that waited in
+its receive FIFO behind the full queue keeps the deadline of its stamp, so the wait upstream counts
+against its SORT_TIMEOUT, and the merge holds a backlog for MERGE_HOLDOFF once, also when a single
+of the other port goes out between its singles.
 
 With SORT_TIMEOUT or IDLE_TIMEOUT at 0, a single can wait for the next single, and no quiet
-interval exists. The bound assumes no table or map fill and no flush in the interval. A single
-that follows the packet on either port before the response has been received may be processed
-with the old or the new value.
+interval exists. The bound assumes no table or map fill, no flush and no stall of the pair port in
+the interval. A single that waits behind a configuration packet whose response waits for room in
+the pair FIFO is held, with the singles queued ahead of it, until the packet has been taken. A
+single that follows the packet on either port before the response has been received may be
+processed with the old or the new value.
 
 Cases
 -----
@@ -894,8 +889,10 @@ Cases
    * - configuration response and pair records
      - pair FIFO write
      - The response goes first. A response waits for room and is never dropped, and the next
-       packet's response waits behind it, so port 0 can back up and drop singles. A record that
-       finds the FIFO full is dropped, one a cycle while the FIFO stays full.
+       packet's response waits behind it, so port 0 can back up and drop singles. Singles behind a
+       waiting packet keep their order, and while one waits there the singles already queued
+       and port 1's singles wait too. A record that finds the FIFO full is dropped, one a cycle
+       while the FIFO stays full.
    * - two-single record and queued records
      - pair FIFO write
      - The two-single record goes first, after a response. The order between windows is free, and

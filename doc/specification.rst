@@ -384,6 +384,14 @@ cannot be stalled once issued. A single is popped only when its queue has room a
 the single before it, so a port takes at most one single every seven core cycles. A host table access, or a flush in progress, blocks every
 pop in that cycle.
 
+Every word of a receive FIFO is stamped with the core cycle in which the synchronized write pointer
+passes it, and the stamp goes with the single to its sorting queue. The calibration unit also reads
+the packet flag of every word that port 0's FIFO holds, so it knows whether a single waits there
+behind a packet. A single popped at once reaches its queue 5 core cycles after its stamp. One that
+becomes visible just after the port's last pop waits 7 cycles for the next, and one more cycle
+each for the other port's pop and a host table access, so a single that nothing holds up reaches
+its queue at most 13 cycles after its stamp.
+
 Sorting queues
 --------------
 
@@ -391,31 +399,35 @@ Offsets can reorder a port's own stream when two singles are closer than the dif
 offsets. Each port therefore passes an eight-entry sorting queue that releases singles in
 corrected-time order. The head is released once the newest raw time on its port is at least
 SORT_SPAN ticks past its corrected time, where SORT_SPAN is the largest programmed offset magnitude,
-and at once when eight singles are held. It is also released when any held single has waited
-SORT_TIMEOUT cycles, unless the port is backed up. A single of a port that is not backed up
-therefore leaves about SORT_TIMEOUT + 2 cycles after it arrives at the latest. The timeout matters
-at low count rates, where the next single on the port can be far away.
+and at once when eight singles are held. It is also released when any held single has passed its
+deadline, unless the port is backed up. The deadline is SORT_TIMEOUT cycles after the single enters
+the queue. For a single that reached the queue more than 16 cycles after its stamp, the upper bound
+of a free path, it is SORT_TIMEOUT + 16 cycles after the stamp, so time spent waiting upstream
+counts against the timeout. A single of a port that is not backed up therefore leaves about
+SORT_TIMEOUT + 2 cycles after it arrives at the latest. The timeout matters at low count rates,
+where the next single on the port can be far away.
 
-A port is backed up from a cycle in which a single waits in its receive FIFO while the queue is
-full until the first cycle in which neither the FIFO nor the calibration stage holds a single of
-that port. A single that waited there reaches the queue later than its raw time implies, so the
-time that a held single has waited no longer shows how far the port's raw time has moved. While
-the port is backed up the head leaves only by the SORT_SPAN rule or because eight singles are
-held, and a held single whose timeout passed in that time leaves once the backup has ended. A
-single that enters the queue during a backup is marked as part of the port's backlog until it
-leaves the queue's output register.
+A port is backed up from a cycle in which a single of the port waits in its receive FIFO behind a
+full queue, or behind a configuration packet that waits for the register file, until the first
+cycle in which neither the FIFO nor the calibration stage holds a single of that port. Packets
+alone in the FIFO back nothing up. A single that waited there reaches the queue later than its raw
+time implies, so the time that a held single has waited no longer shows how far the port's raw
+time has moved. While the port is backed up the head leaves only by the SORT_SPAN rule or because
+eight singles are held, and a held single whose deadline passed in that time leaves once the backup
+has ended. A single that enters the queue during a backup is marked as part of the port's backlog
+until it leaves the queue's output register.
 
 Every held single has a raw time within twice SORT_SPAN of the port's newest raw time. Order is
 therefore guaranteed while no eight singles of one port lie within 2 x SORT_SPAN of raw time, so
 that the queue is never forced to release early, and while SORT_TIMEOUT outlasts the time a port
 takes to advance its raw time by 2 x SORT_SPAN at the pins, so that a timed-out head cannot leave
-ahead of a later single with an earlier corrected time. Because the timeout is held off during a
-backup, the second rule holds at the pins however long the merge holds the port. At line rate a
+ahead of a later single with an earlier corrected time. A single that waits upstream longer than
+a free path takes backs its port up, and the timeout is held off during a backup, so the second
+rule holds at the pins however long the merge or a waiting packet holds the port. At line rate a
 port delivers a single every 60 ns, and eight singles span seven intervals, so order holds for
-offsets up to 210 ns in magnitude. Only a full queue backs a port up. A configuration packet that
-waits at the head of port 0's FIFO for the register file also holds the singles behind it, and
-these can then be merged out of order, which the host avoids by the packet rule of Kokum-CP
-Interface, section Settings.
+offsets up to 210 ns in magnitude. The singles queued ahead of a waiting packet wait as long as
+the packet does when a single follows it, which with the pair port stalled can be long (Kokum-CP
+Interface, section Quiet interval).
 
 Merge and window former
 -----------------------
@@ -427,10 +439,22 @@ same cycle. The merge therefore sends at most one single every two cycles, and t
 receives at most one single every two cycles. When one queue is empty, the head of the other waits
 before it is sent alone. The wait is counted from the cycle in which the first head of that side's
 lone burst reaches the merge, and is kept while the sorting queue hands over the next head. It is
-also kept while the port's queue is backed up or still holds a single of its backlog, so a
-backlog on one port waits MERGE_HOLDOFF cycles once and not once a single, however slowly the
-calibration refills the queue behind it. The count restarts when the other side shows a head, or
-after three cycles in which the lone side has neither a head nor a backlog.
+also kept while the port's queue is backed up or still holds a single of its backlog, however
+slowly the calibration refills the queue behind it. The count restarts when the other side shows
+a head, or after three cycles in which the lone side has neither a head nor a backlog.
+
+A side whose count the other side's head has restarted may also send its head alone once that
+head is old and the other port holds no single anywhere from its receive FIFO to its queue's
+output register. A head is old when its deadline lies MERGE_HOLDOFF - SORT_TIMEOUT + 8 cycles
+back, which is at least MERGE_HOLDOFF + 8 cycles after its stamp and MERGE_HOLDOFF + 19 cycles
+after its last beat at the pins (a stamp comes 11 to 13 cycles after the last beat). Any single
+of the other port that the lone burst bound of Kokum-CP Interface keeps ahead of that head ends
+its last beat at most MERGE_HOLDOFF - 5 cycles after the head's, because the k-th single of a
+burst comes at least 8.4k cycles after the first and the bound grows by only 2 cycles a single,
+so that single is in its FIFO at least 11 cycles before the head is old. A backlog
+therefore waits MERGE_HOLDOFF once, also when a single of the other port passes between its
+singles. No head is sent alone while the other port is backed up or holds a single of its
+backlog, since those singles may be earlier.
 
 Because the wait counts from the first single of the burst and the burst then leaves at one single
 every two cycles, a late single of the other port keeps its order only within a bound that depends
@@ -1778,6 +1802,15 @@ the register file registers the start (derived from the RTL and counted in a sim
 engine). Every core reset, soft resets included, clears the flags and the status. SRAM contents are
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
+release 1.3. It adds the arrival stamps and packet flags of section Front end, the backup behind a
+waiting packet and the stamp deadline of section Sorting queues, and the merge rules of section
+Merge and window former. The registers and the identifier 0x4B435032 are those of release 1.3.
+Floorplan, grid, clock trees and flow settings are release 1.1's.
 
 Release 1.3
 ===========

@@ -526,16 +526,52 @@ it, as named, and every one passes on release 1.3's RTL.
    * - backlog with a single of the other port (M5)
      - seventeen singles on port 0 at line rate, one single of port 1, SORT_TIMEOUT 399,
        MERGE_HOLDOFF 400, IDLE_TIMEOUT 401
-     - every record within Q' at the pins, TIME_LIMIT 0 written at Q'; prints the measured time
-       (1,595 cycles against Q 1,280 and Q' 1,809); fails with Q in place of Q'
+     - every record within Q at the pins, TIME_LIMIT 0 written at Q; prints the time of the last
+       record; fails on release 1.3's RTL (section Release 1.4)
    * - a single of the other port behind the backlog (M5)
      - as above with SORT_TIMEOUT 60 and port 1's single after the backlog's last
-     - as above (1,029 cycles against Q 941 and Q' 1,131); fails with Q in place of Q'
+     - as above; fails on release 1.3's RTL
 
 The steady one-port traffic of case M4 was run once in a scratch copy of the bench and is not kept,
 because it breaks the lone burst bound, so the order it should give is not a rule of Kokum-CP
 Interface. The bench check took 33 s in the sign-off of run r028, and coverage and mutants passed
 there at the figures of Release 1.2 above.
+
+Release 1.4
+===========
+
+Release 1.4 adds one case to the reorder run, and the two backed-up-port cases of release 1.3
+(M5) are now judged against Q. The case was written from the specification of the failing
+traffic, apart from the RTL change. All three fail on release 1.3's RTL and pass on release
+1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic and settings
+     - Checks and results
+   * - single behind waiting packets
+     - port 0 sends A (offset +200), 22 reads of ID and B (raw 60 ticks after A, offset -200) back
+       to back with ``pair_stall`` high, port 1 silent, SORT_TIMEOUT 250, MERGE_HOLDOFF 300,
+       IDLE_TIMEOUT 700, WINDOW_WIDTH 400; the stall ends 400 core cycles after B's last beat, and
+       in a second trial 1,500
+     - one record {A B, B A, +340}, ORDER_ERRORS 0 and the 22 responses; release 1.3 gives
+       {A A, B B, -340} with ORDER_ERRORS 1, and no record after the 1,500-cycle stall
+   * - backlog with a single of the other port
+     - as in section Release 1.3
+     - last record 867 cycles after the last single against Q 1,280 (release 1.3: 1,595)
+   * - a single of the other port behind the backlog
+     - as in section Release 1.3
+     - last record 855 cycles against Q 941 (release 1.3: 1,029)
+
+Every other case of the bench passes unchanged on release 1.4's RTL. Beside the bench, a scratch
+copy of it drove both ports at line rate for 120 singles a port in 120 trials, with SORT_SPAN 200,
+offsets of +200, -200 or 0, SORT_TIMEOUT drawn from 60 to 200, MERGE_HOLDOFF up to 250 cycles
+above it, a port skew from -100 to +200 ticks, and port 1 pausing for up to 40 single intervals
+after runs of 3 to 20 singles. ORDER_ERRORS read 0 in every trial on release 1.4's RTL and on
+release 1.3's. This stress traffic is not kept, because its pauses break the lone burst bound and
+the model then expects other windows than the chip forms, in both releases alike.
 
 Not covered
 ===========

@@ -1105,6 +1105,8 @@ module kokum_cp_tb;
     line_rate_offset_phase();
     packet_behind_fill_phase();
     single_behind_packet_phase();
+    backlog_last_single_phase();
+    held_single_phase();
   endtask
 
   // A late single that finds the window closed by IDLE_TIMEOUT opens a window of its own and is
@@ -1485,6 +1487,151 @@ module kokum_cp_tb;
 
     settle_case(what);
     expect_order_errors(0, $sformatf("none, B leaves the merge ahead of A (%s)", what));
+    check_counters($sformatf("%s counters", what));
+  endtask
+
+  // Port 1 is silent. Port 0 sends S0 to S8, which the merge holds and which fill the sorting queue,
+  // and after a pause S9 to S16, which wait in the receive FIFO until the hold ends. S16 (+200) is
+  // the backlog's last single and keeps the deadline of its stamp. U (-200) follows it by 60 ticks
+  // of raw time, is 340 ticks earlier in corrected time and must leave the merge ahead of it. U's
+  // corrected time also lies between S13 and S14, so it joins the window of S9 to S15 and S16 is
+  // left alone.
+  task automatic backlog_last_single_phase();
+    longint      raw = traffic.clock_ticks;
+    logic [14:0] crystals [18];
+    int          singles [18];
+    int          delay;
+    real         after_s14;
+    real         after_s16;
+    logic [47:0] record;
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd390);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd400);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd800);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd400);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'h10);
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(200, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(-200, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+
+    // S0 to S16 at line rate, raw time running on through a pause of 34 singles
+    for (int i = 0; i < 17; i++) begin
+      int slot = i < 9 ? i : i + 34;
+      crystals[i] = i == 16 ? {7'd8, 1'b0, 7'($urandom())} : traffic.crystal_in($urandom_range(127, 9));
+      singles[i] = traffic.add_single(raw + 60 * slot, crystals[i], 9'(200 + i), 0);
+    end
+    crystals[17] = {7'd8, 1'b1, 7'($urandom())};
+    singles[17] = traffic.add_single(raw + 60 * 51, crystals[17], 9'd250, 0);
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+
+    // S16's last beat 420 clk_core after S0's, about 30 before the hold ends
+    traffic.items[0].insert(9, traffic.gap_item(ITEM_IDLE, 102));
+
+    // S14 is the earliest single with a later corrected time than U's, so U's last beat goes on the
+    // latest clk_sys edge less than SORT_TIMEOUT after S14's. S14 ends 6 clk_sys before S16.
+    delay = int'($ceil(real'(model.setup.sort_timeout) * core_period_ns / SYS_PERIOD_NS)) - 1 - 6 - 3;
+    traffic.items[0].insert(18, traffic.gap_item(ITEM_IDLE, delay));
+    commit();
+    record = pair_record(crystals[17], crystals[14], 20, 8);
+    if (!model.required.exists(record))
+      fail($sformatf("the model does not expect %012h, U and S14 in a window of eight", record));
+
+    while (!sent_ns.exists(singles[17]))
+      @(posedge clk_sys);
+    after_s14 = (sent_ns[singles[17]] - sent_ns[singles[14]]) / core_period_ns;
+    after_s16 = (sent_ns[singles[17]] - sent_ns[singles[16]]) / core_period_ns;
+    $display("note: U %.1f clk_core after S16 and %.1f after S14, SORT_TIMEOUT %0d, record %012h", after_s16,
+             after_s14, model.setup.sort_timeout, record);
+    if (after_s14 >= real'(model.setup.sort_timeout) || after_s16 >= real'(model.setup.sort_timeout))
+      fail("U comes SORT_TIMEOUT or more after a single that it must precede");
+
+    settle_case("last single of a backlog");
+    expect_order_errors(0, "none, U leaves the merge ahead of S16");
+    check_counters("last single of a backlog counters");
+  endtask
+
+  // Port 0 backs up behind seventeen singles at line rate, and port 1's P (+200) ends in the same
+  // cycle as the seventeenth. P then waits at the merge for port 0 to drain. L (-200) follows on
+  // port 0 300 clk_core after the seventeenth single, inside the lone burst bound counted from P
+  // and 400 ticks of raw time after it, and is 30 ticks earlier than P. P must wait for L.
+  task automatic held_single_phase();
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd60);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd400);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd401);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd100);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'h10);
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(200, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(-200, 16, 500));
+    commit();
+    fill_wait();
+
+    // the second trial meets the core cycle counter, which stamps the singles, at another phase
+    held_single_trial("held single of port 1", 0);
+    held_single_trial("held single of port 1, 2100 cycles later", 2100);
+  endtask
+
+  task automatic held_single_trial(string what, int shift);
+    longint      raw = traffic.clock_ticks;
+    logic [14:0] crystal_p = {7'd8, 1'b0, 7'($urandom())};
+    logic [14:0] crystal_l = {7'd8, 1'b1, 7'($urandom())};
+    logic [47:0] record = pair_record(crystal_l, crystal_p, 30, 2);
+    real         bound = real'(model.setup.merge_holdoff) - 5.0;
+    real         quiet;
+    real         deadline;
+    real         after_last;
+    real         after_held;
+    int          gap = int'($floor(300.0 * core_period_ns / SYS_PERIOD_NS)) - 3;
+    int          last;
+    int          held;
+    int          late;
+
+    clear_counters();
+    quiet = quiet_ns();
+    for (int i = 0; i < 17; i++)
+      last = traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 9)), 9'(200 + i), 0);
+    held = traffic.add_single(raw + 990, crystal_p, 9'd250, 1);
+    late = traffic.add_single(raw + 1360, crystal_l, 9'd260, 0);
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 48));
+    traffic.items[0].insert(17, traffic.gap_item(ITEM_IDLE, gap));
+    sys_cycles(int'($ceil(real'(shift) * core_period_ns / SYS_PERIOD_NS)));
+    commit();
+    if (!model.required.exists(record))
+      fail($sformatf("%s: the model does not expect %012h, L and P in a window of two", what, record));
+
+    while (!sent_ns.exists(late) || !sent_ns.exists(held))
+      @(posedge clk_sys);
+    after_last = (sent_ns[late] - sent_ns[last]) / core_period_ns;
+    after_held = (sent_ns[late] - sent_ns[held]) / core_period_ns;
+    $display("note: %s: L %.1f clk_core after the seventeenth single and %.1f after P, bound %.0f", what,
+             after_last, after_held, bound);
+    if (after_held > bound)
+      fail($sformatf("%s: L comes past the lone burst bound counted from P", what));
+
+    // timed as in the quiet interval trials, from L's last beat
+    deadline = sent_ns[late] + quiet + 8.0 * SYS_PERIOD_NS;
+    wait_ns(deadline - $realtime);
+    if (model.required_total != 0)
+      fail($sformatf("%s: %0d records not out within Q (%.0f ns) of L:%s", what, model.required_total, quiet,
+                     model.describe_missing(4)));
+    settle_case(what);
+    $display("note: %s: last record %.0f clk_core after L, Q %.0f", what,
+             (last_pair_ns - sent_ns[late]) / core_period_ns, quiet / core_period_ns);
+    expect_order_errors(0, $sformatf("none, L leaves the merge ahead of P (%s)", what));
     check_counters($sformatf("%s counters", what));
   endtask
 

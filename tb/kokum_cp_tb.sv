@@ -1558,10 +1558,11 @@ module kokum_cp_tb;
     check_counters("last single of a backlog counters");
   endtask
 
-  // Port 0 backs up behind seventeen singles at line rate, and port 1's P (+200) ends in the same
-  // cycle as the seventeenth. P then waits at the merge for port 0 to drain. L (-200) follows on
-  // port 0 300 clk_core after the seventeenth single, inside the lone burst bound counted from P
-  // and 400 ticks of raw time after it, and is 30 ticks earlier than P. P must wait for L.
+  // One port backs up behind seventeen singles at line rate, and the other port's P (+200) ends in
+  // the same cycle as the seventeenth. P then waits at the merge for the backlog to drain. L (-200)
+  // follows on the backed-up port 300 clk_core after the seventeenth single, inside the lone burst
+  // bound counted from P and 400 ticks of raw time after it, and is 30 ticks earlier than P. P must
+  // wait for L. Each port takes each role.
   task automatic held_single_phase();
     traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
     traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd60);
@@ -1579,11 +1580,13 @@ module kokum_cp_tb;
     fill_wait();
 
     // the second trial meets the core cycle counter, which stamps the singles, at another phase
-    held_single_trial("held single of port 1", 0);
-    held_single_trial("held single of port 1, 2100 cycles later", 2100);
+    held_single_trial("held single of port 1", 0, 0);
+    held_single_trial("held single of port 1, 2100 cycles later", 2100, 0);
+    held_single_trial("held single of port 0", 0, 1);
+    held_single_trial("held single of port 0, 2100 cycles later", 2100, 1);
   endtask
 
-  task automatic held_single_trial(string what, int shift);
+  task automatic held_single_trial(string what, int shift, int backlog);
     longint      raw = traffic.clock_ticks;
     logic [14:0] crystal_p = {7'd8, 1'b0, 7'($urandom())};
     logic [14:0] crystal_l = {7'd8, 1'b1, 7'($urandom())};
@@ -1601,13 +1604,13 @@ module kokum_cp_tb;
     clear_counters();
     quiet = quiet_ns();
     for (int i = 0; i < 17; i++)
-      last = traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 9)), 9'(200 + i), 0);
-    held = traffic.add_single(raw + 990, crystal_p, 9'd250, 1);
-    late = traffic.add_single(raw + 1360, crystal_l, 9'd260, 0);
+      last = traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 9)), 9'(200 + i), backlog);
+    held = traffic.add_single(raw + 990, crystal_p, 9'd250, 1 - backlog);
+    late = traffic.add_single(raw + 1360, crystal_l, 9'd260, backlog);
     traffic.clock_ticks += 100000;
     traffic.launch();
-    traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, 48));
-    traffic.items[0].insert(17, traffic.gap_item(ITEM_IDLE, gap));
+    traffic.items[1 - backlog].push_front(traffic.gap_item(ITEM_IDLE, 48));
+    traffic.items[backlog].insert(17, traffic.gap_item(ITEM_IDLE, gap));
     sys_cycles(int'($ceil(real'(shift) * core_period_ns / SYS_PERIOD_NS)));
     commit();
     if (!model.required.exists(record))

@@ -509,7 +509,8 @@ The settings must satisfy these rules for singles to be merged in order:
 
 * SORT_SPAN is at least the largest magnitude of the time offsets in the table.
 * SORT_TIMEOUT is nonzero and outlasts the time a port takes to advance its raw time by
-  2 x SORT_SPAN at its pins.
+  2 x SORT_SPAN at its pins: two singles of one port whose raw times differ by less than
+  2 x SORT_SPAN end their last beats less than SORT_TIMEOUT core cycles apart.
 * IDLE_TIMEOUT is greater than MERGE_HOLDOFF, and MERGE_HOLDOFF greater than SORT_TIMEOUT.
 * The concentrators keep to the lone burst bound below.
 

@@ -540,10 +540,12 @@ there at the figures of Release 1.2 above.
 Release 1.4
 ===========
 
-Release 1.4 adds one case to the reorder run, and the two backed-up-port cases of release 1.3
-(M5) are now judged against Q. The case was written from the specification of the failing
-traffic, apart from the RTL change. All three fail on release 1.3's RTL and pass on release
-1.4's.
+Release 1.4 adds three cases to the reorder run, and the two backed-up-port cases of release 1.3
+(M5) are now judged against Q. The cases were written from the specification, apart from the RTL
+change. The first three below fail on release 1.3's RTL, and every case passes on release 1.4's.
+The last two hold the new rules at their edges and were added when the mutant check found two
+changes of the new logic that the first three do not show (``late_by >= sort_timeout`` stuck at 1,
+and bit 11 of the cycle count inverted in the age of the head).
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +566,18 @@ traffic, apart from the RTL change. All three fail on release 1.3's RTL and pass
    * - a single of the other port behind the backlog
      - as in section Release 1.3
      - last record 855 cycles against Q 941 (release 1.3: 1,029)
+   * - backlog's last single
+     - port 1 silent, SORT_TIMEOUT 390, MERGE_HOLDOFF 400; nine singles held by the merge, a
+       pause, eight more that wait in the receive FIFO, the last (S16) with offset +200, then U
+       with offset -200, raw 60 ticks after S16 and 372 cycles after it at the pins
+     - U leaves the merge ahead of S16 (ORDER_ERRORS 0, U's records against the model); S16 must
+       keep its stamp deadline and not leave once the backup ends
+   * - held single of the other port
+     - the traffic of the case above it, offsets +200 on P and -200 on a single L sent 300 cycles
+       after the backlog's last single, within the lone burst bound counted from P; four trials,
+       with the backlog on each port and 2,100 cycles apart
+     - L leaves the merge ahead of P in one window, records within Q of L (556 cycles against
+       941), ORDER_ERRORS 0
 
 Every other case of the bench passes unchanged on release 1.4's RTL. Beside the bench, a scratch
 copy of it drove both ports at line rate for 120 singles a port in 120 trials, with SORT_SPAN 200,

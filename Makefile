@@ -130,9 +130,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	touch $@
 
 # Macro inputs that the ECO's last extraction still finds slow get their weak
-# buffers sized up, with no new net (eco_pins.tcl), and the stage lays the
-# fillers and metal fill again. The ECO sizes from the same threshold, so
-# the stage normally has nothing to route.
+# buffers sized up, and slow delay cells a buffer after them (eco_pins.tcl),
+# and the stage lays the fillers and metal fill again. The ECO sizes from
+# the same threshold, so the stage normally has little to route.
 $(STAMPS)/ecopins.done: $(STAMPS)/ecopins.inputs
 	rm -f $(RESULTS)/6_1_fill.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco_pins

@@ -827,6 +827,24 @@ The scan chains hold 1,118 to 1,119 flops each (8,950 in all, run r028); test pr
 of hold at the slow and fast corners. Release 1.3 has the same single open item as release 1.1,
 the signal-layer tool row (Kokum-CP Releases).
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the whole RTL with sorting queues and a merge that keep order and
+the quiet interval Q when a port backs up. The pins, die, pads, supplies, clocks, modes, port
+timing constraints, registers and test procedures are those of release 1.3, and the ID reads
+0x4B435032 as on releases 1.2 and 1.3, so host software cannot tell the three apart by ID. For the
+concentrators and the host:
+
+* Configuration packets may be sent back to back between singles. A single of port 0 behind a
+  packet that waits for the register file keeps its corrected-time order. While it waits, the
+  singles already queued on port 0 and every single of port 1 wait too, so with the pair port
+  stalled both receive FIFOs can fill and drop singles (DROPS0, DROPS1), where release 1.3 merged
+  port 1's singles ahead of port 0's out of order.
+* The quiet interval Q holds also when a port has backed up (Kokum-CP Interface, section Quiet
+  interval). Release 1.3 could take up to 2 x SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 210
+  cycles in such traffic.
+
 Hand-off views
 ==============
 

@@ -4,17 +4,17 @@
 # 0.612 ns against 0.595 ns at three BIST data pins of lane 0's map, behind
 # an sg13g2_buf_1 fanout buffer that an sg13g2_buf_2 fed over 0.14 pF of
 # wire (0.468 ns at its input). A second round of repair stops with EST-0104
-# (Kokum-CP run r009 and r011 records), so this stage only sizes cells: on a
-# fresh extraction of the ECO's database, every weak buffer (sg13g2_buf_1 or
-# sg13g2_buf_2) that drives a macro input above ECO_PIN_SLEW at the slow
-# corner becomes an sg13g2_buf_4, and so does each weak buffer before it
-# whose output is above ECO_PIN_UPSTREAM_SLEW. No net is created or split.
-# The resized cells are legalized with every other cell locked, their nets
-# are routed again, and the fillers and metal fill are laid again as the
-# ECO lays them. The ECO's own round sizes weak buffers from the same
+# (Kokum-CP run r009 and r011 records), so this stage runs no repair
+# command: on a fresh extraction of the ECO's database, every weak buffer
+# (sg13g2_buf_1 or sg13g2_buf_2) that drives a macro input above
+# ECO_PIN_SLEW at the slow corner becomes an sg13g2_buf_4, and so does each
+# weak buffer before it whose output is above ECO_PIN_UPSTREAM_SLEW. A delay
+# cell above ECO_PIN_SLEW, which cannot be sized, gets a buffer after it.
+# The new and resized cells are legalized with every other cell locked,
+# their nets are routed again, and the fillers and metal fill are laid again
+# as the ECO lays them. The ECO's own round sizes weak buffers from the same
 # threshold (eco.tcl), so this stage routes only where the ECO's changes
-# leave a macro input slow behind a weak buffer; with nothing to size it
-# routes nothing.
+# leave such a cell slow; with nothing to change it routes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block [ord::get_db_block]
@@ -105,7 +105,33 @@ dict for {name cell} $chosen {
 }
 utl::info FLW 992 "[dict size $chosen] weak buffers sized up for $slow_pins macro inputs above $pin_slew ns"
 
-# placement of the resized cells only
+# delay cells with slow outputs
+# The ECO's hold repair can put a delay cell, which comes in one drive
+# strength only, in front of a long net or a macro input (run r029:
+# sg13g2_dlygate4sd3_1 cells at 0.668 ns into a ring bank's BIST address
+# pin and at 310.8 fF on a policy-unit net, against 0.595 ns and 300 fF at
+# sign-off). Each delay cell whose output is above ECO_PIN_SLEW gets an
+# sg13g2_buf_4 beside it that takes over all its loads, which only adds to
+# the delay that the hold repair wanted.
+set count 0
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set slew [get_property $output slew_max]
+  if {$slew <= $pin_slew} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+  utl::info FLW 995 [format "%s (%s) at %.3f ns into %d loads" [get_full_name $cell] [get_property $cell ref_name] \
+    $slew [llength $loads]]
+  set name eco_delay_output_$count
+  insert_buffer -buffer_cell $strong_buffer -load_pins $loads -location $location \
+    -buffer_name ${name}_buffer -net_name $name
+  incr count
+}
+utl::info FLW 996 "$count delay cells above $pin_slew ns given a buffer"
+
+# placement of the new and resized cells only
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -138,7 +164,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 993 "[llength $moved] cells resized, [dict size $touched] nets routed again"
+utl::info FLW 993 "[llength $moved] cells new or resized, [dict size $touched] nets routed again"
 global_connect
 global_route -end_incremental
 if {[llength $moved]} {

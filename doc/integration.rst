@@ -845,6 +845,11 @@ concentrators and the host:
   interval). Release 1.3 could take up to 2 x SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 210
   cycles in such traffic.
 
+The scan chains hold 1,163 to 1,164 flops each (9,306 in all, run r030); test programs for release
+1.4 are generated from its own netlist. Sign-off of run r030 gives +0.132 ns of setup and +0.054 ns
+of hold at the slow and fast corners. Release 1.4 has the same single open item as release 1.1,
+the signal-layer tool row (Kokum-CP Releases).
+
 Hand-off views
 ==============
 
@@ -892,10 +897,10 @@ sign-off folder of run r014 in 152 s.
 Open items
 ==========
 
-The design is not signed off. Run r021 built release 1.1's square core with ``make signoff
-NUM_CORES=12`` from a clean checkout of commit 84cba0a in 1 h 36 min: sign-off passed setup,
-hold, slew, capacitance, fanout, clocks, DRC, LVS, IR drop and every functional check (SIGNOFF
-OPEN, 28 checks passed). What it leaves open:
+The design is not signed off. Run r030 built release 1.4 with ``make signoff NUM_CORES=12`` from
+a clean checkout of commit 507ab9b in 2 h 01 min: sign-off passed setup, hold, slew, capacitance,
+fanout, clocks, DRC, LVS, IR drop and every functional check (SIGNOFF OPEN, 28 checks passed).
+What it leaves open:
 
 * The specification's routing limit of Metal5 counts the bond pads, which the kit draws on
   TopMetal2, so sign-off's routing check finds 57 nets above Metal5. The project's own check
@@ -904,6 +909,7 @@ OPEN, 28 checks passed). What it leaves open:
 * Macro inputs of 0.45 to 0.5 ns of slew on the flow's extraction, against the macros' limit of
   0.595 ns, are driven straight by flip-flops; sign-off passes them.
 
-Every own check passed on the final database of run r021: the four-state reset simulation,
-scan shift and capture, netlist MBIST, utilization (51.9%), ``clk_sys`` insertion and skew, the
-window-close loop, the MBIST local drop and the signal layers. Release 1.0's figures are in the records of runs r013 and r014.
+Every own check passed on the final database of run r030: the four-state reset simulation,
+scan shift and capture, netlist MBIST, utilization (54.0%), ``clk_sys`` insertion and skew, the
+window-close loop, the MBIST local drop and the signal layers. The figures of releases 1.0 to 1.3
+are in the records of runs r013, r014, r021, r025 and r028.

@@ -45,6 +45,13 @@ built it, and the verdicts of both sign-off runs.
      - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
        ``routing:top_layer``
      - release 1.1's
+   * - 1.4
+     - 507ab9b
+     - r030
+     - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; every own check passes
+     - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
+       ``routing:top_layer``
+     - release 1.1's
 
 Release 1.0 is not signed off. Its only open item is the signal-layer limit, which the sign-off
 command cannot judge on a chip with bond pads, because the kit draws them on TopMetal2. A release
@@ -91,3 +98,12 @@ It is not signed off either, for the same single tool row. It keeps one stated f
 quiet interval Q holds only for traffic that fills no sorting queue (Kokum-CP Interface, section
 Quiet interval). Runs r026 and r027 built two drafts of the repair and were stopped before routing
 ended. The record is ``runs/r028_clean_signoff.rst``.
+
+Release 1.4 is a new layout of the RTL with the sorting queues and merge repaired for singles
+behind a waiting configuration packet and for the quiet interval of a backed-up port (commit
+507ab9b, run r030: ``make signoff NUM_CORES=12`` from a clean checkout in 2 h 01 min). Its recorded
+run gave SIGNOFF OPEN with 28 checks passed and open only the signal-layer item, with every own
+check passing, and its release run (on the same build) SIGNOFF FAIL with 29 passed and all 21 recorded figures repeated,
+failed only on that item. It is not signed off either, for the same single tool row. It keeps every stated figure, the quiet
+interval Q included. Run r029 built the same RTL before two bench cases and the macro-pin fix and
+failed on mutants and on two electrical pins. The record is ``runs/r030_clean_signoff.rst``.

@@ -582,10 +582,13 @@ and bit 11 of the cycle count inverted in the age of the head).
 Every other case of the bench passes unchanged on release 1.4's RTL. Beside the bench, a scratch
 copy of it drove both ports at line rate for 120 singles a port in 120 trials, with SORT_SPAN 200,
 offsets of +200, -200 or 0, SORT_TIMEOUT drawn from 60 to 200, MERGE_HOLDOFF up to 250 cycles
-above it, a port skew from -100 to +200 ticks, and port 1 pausing for up to 40 single intervals
-after runs of 3 to 20 singles. ORDER_ERRORS read 0 in every trial on release 1.4's RTL and on
+above it and a port skew from -100 to +200 ticks. In 60 of the trials port 1 paused for up to 40
+single intervals after runs of 3 to 20 singles. ORDER_ERRORS read 0 in every trial on release 1.4's RTL and on
 release 1.3's. This stress traffic is not kept, because its pauses break the lone burst bound and
-the model then expects other windows than the chip forms, in both releases alike.
+the model then expects other windows and counter values than the chip gives, in both releases
+alike, so only ORDER_ERRORS was judged. The bench check took 36 s in the sign-off of run r030,
+coverage reached 99.54% of lines and 97.39% of branches, and the mutant check caught 26 of 30
+(bar 26) and 16 of 20 in control logic (bar 14).
 
 Not covered
 ===========

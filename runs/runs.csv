@@ -27,3 +27,5 @@ r025,2026-12-23,7b00746,sign-off of release 1.1 and the ECO (release 1.2),0.078,
 r026,2026-12-24,83ab884,synthesis (stopped),,,,,,1913x1913,,,"make signoff at 6 threads on the first merge repair (release 1.2's logic in rtl/, timeout hold-off also on a blocked pop, lone wait kept while a port holds any single); stopped in synthesis when the design review showed the blocked-pop backup starving a queued single (case M3); not a release"
 r027,2026-12-24,06b3b21,global route (stopped in detailed routing),-0.05,,0.08,0,,1913x1913,,73108,"make signoff at 12 threads on 06b3b21 (blocked-pop term removed); global route with no overflow, flow-session estimate setup -0.05 ns and hold +0.08 ns after the route's repair; stopped in detailed routing because the lone wait kept for any held single turned steady one-port traffic into an endless lone burst (case M4, fixed in 35b7d60); not a release"
 r028,2026-12-24,9414ac4,sign-off (release 1.3),0.313,0,0.0528,0,0,1913x1913,52.2,73561,"clean make signoff at 12 threads: 1 h 29 min, exit 0 (CI beside it for 8 min, 7 of 7 passed); new layout of release 1.2's logic with the repaired sorting queues and merge; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,118 to 1,119, clk_sys 2.151-2.417 ns skew 0.267 ns, close loop +2.408 ns, IR VDD 0.617% VSS 0.425%, 1.25x 0.772%/0.531%); crossing list narrowed to the bits that cross (11 of 11); release run SIGNOFF FAIL only on the tool row, record 21 of 21; release 1.3"
+r029,2026-12-24,3132518,sign-off (not a release),0.128,0,0.061,0,0,1913x1913,,,"clean make signoff at 12 threads: 1 h 51 min, exit 2; first layout of the merge repair for waiting packets and Q (arrival stamps, backup behind a waiting packet, old heads); SIGNOFF FAIL, 26 passed: mutants 25 of 30 (bar 26; two bench cases added for the survivors of the new logic) and electrical (0.663 ns into A_BIST_ADDR[4] of ring bank 1 and 310.8 fF on a policy-unit net, both behind delay cells of the ECO's hold repair; the macro-pin stage now buffers slow delay cells, 507ab9b, tried on a copy of this build: electrical 37 of 37, setup +0.132 ns); routing top_layer open (tool row); every own check passed; not a release"
+r030,2026-12-24,507ab9b,sign-off (release 1.4),0.132,0,0.0539,0,0,1913x1913,54.0,77739,"clean make signoff at 12 threads: 2 h 01 min, exit 0 (run r029's sign-off and a three-thread trial beside it for part of the time); SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,163 to 1,164, clk_sys 2.099-2.388 ns skew 0.289 ns, close loop +2.556 ns, IR VDD 0.644% VSS 0.434%); bench: Q kept for backed-up ports (867 and 855 cycles against 1,280 and 941), single behind waiting packets in order; mutants 26 of 30 and 16 of 20; release 1.4"

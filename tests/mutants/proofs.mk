@@ -34,7 +34,7 @@ prove-mutants:
 # head_stable held at 1
 test-prove-mutants:
 	$(call prove_mutant,98_bit0,tests/cases/mutant_98_bit0.sed,rtl/pair_transmitter.v,pair_transmitter)
-	@grep -q "^Networks are not equivalent" $(MUTANT_WORK)/98_bit0/abc.log
+	@grep -qi "^Networks are not equivalent" $(MUTANT_WORK)/98_bit0/abc.log
 	$(call prove_mutant,28_stuck,tests/cases/mutant_28_stuck.sed,rtl/reorder_queue.v,reorder_queue)
-	@grep -q "^Networks are not equivalent" $(MUTANT_WORK)/28_stuck/abc.log
+	@grep -qi "^Networks are not equivalent" $(MUTANT_WORK)/28_stuck/abc.log
 	@echo "MUTANT PROOF CASES PASS"

@@ -891,8 +891,8 @@ session of its own with only its corner loaded.
      - copies of ``constraints/*.sdc``, which sign-off reads for each mode
 
 The timing models describe the func mode only and carry the timing of the database that they
-are built from. ``make views NUM_CORES=3`` wrote all of these files from the final database and
-sign-off folder of run r014 in 152 s.
+are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
+sign-off folder of run r030 (release 1.4) in 105 s.
 
 Open items
 ==========

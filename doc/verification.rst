@@ -246,12 +246,17 @@ draw.
      - b05dcac
      - 26 of 30 (86.7%), met
      - 18 of 20 (90%), met
+   * - whole sign-off of run r030 (release 1.4, commit 507ab9b)
+     - 7bb791d
+     - 26 of 30 (86.7%), met
+     - 16 of 20 (80%), met
 
 In the draw on the RTL of commit 677e8d9 the command's own proof showed that mutants 19 and 27 of
 the first set change no output, and replaced them. Control mutant 100 (``scoring_array.v:228``, a
 host map access taken while a pair enters the lanes) survived the run at commit 677e8d9. The config
 run has caught it since the bench of commit b05dcac, in the last run with three unexpected and eight
-missing records. The survivors of the last run:
+missing records. Release 1.4's RTL moved the draw again, so run r030's mutant numbers differ from
+those above. Its survivors:
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +277,7 @@ missing records. The survivors of the last run:
        at the output of its reset synchronizer, so a proof must hold the whole core and both clocks,
        which was not attempted.
    * - 2
-     - ``async_fifo.v:78``, ``write_side_up`` of the pair FIFO stuck at 1
+     - ``async_fifo.v:82``, ``write_side_up`` of the pair FIFO stuck at 1
      - Neither caught nor proved. ``rst_n`` is the only reset of either side of the pair FIFO, and a
        soft reset flushes both sides, in which ``write_side_up`` stays 1. The mutant differs only
        after ``rst_n``, in the one ``clk_core`` cycle in which the write side first sees the read
@@ -301,16 +306,17 @@ missing records. The survivors of the last run:
        kept, saw 47 such reads (27 in reorder, 12 in policies), so the runs reach the change and
        pass with it. The loader alone differs at ``load_valid``, so a proof must hold the loader,
        the scoring array's operand sets and the record builder together, which was not attempted.
-   * - 28
-     - ``reorder_queue.v:143``, ``head_stable`` of ``u_reorder1`` without reset
+   * - 29
+     - ``reorder_queue.v:185``, ``head_stable`` of ``u_reorder1`` without reset
      - Proved equal to the design at the outputs of ``reorder_queue`` (``make prove-mutants``,
-       ``tests/mutants/28.sed``).
-   * - 98
+       ``tests/mutants/28.sed``, named by its number in the draw on commit 677e8d9's RTL).
+   * - 100 (control)
      - ``pair_transmitter.v:50``, bit 1 of the beat count inverted on every load but the start
      - Proved equal to the design at the outputs of ``pair_transmitter`` (``make prove-mutants``,
-       ``tests/mutants/98.sed``). The beats count 0, 3, 2, and an idle transmitter holds 2.
-   * - 102
-     - ``calibration.v:108``, ``last_port`` inverted
+       ``tests/mutants/98.sed``, named likewise). The beats count 0, 3, 2, and an idle
+       transmitter holds 2.
+   * - 105 (control)
+     - ``calibration.v:130``, ``last_port`` inverted
      - Neither caught nor proved. The calibration then serves again the port it served last when
        both become ready in the same cycle. A port becomes ready again only once its single in
        flight has reached its sorting queue, or its packet has been taken, so the ports still

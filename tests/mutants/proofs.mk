@@ -7,6 +7,8 @@ MUTANT_WORK ?= build/mutants
 # Survivors of the sign-off mutant check that are equal to the design at the outputs of their
 # module. Each proof compares the module with its mutant from a common start of zeros, as the
 # sign-off command's own proof does, with every input free, reset included.
+# Mutants are named by their numbers in the draw on commit 677e8d9's RTL; in run r030's draw
+# they are 100 and 29.
 define prove_mutant
 	@mkdir -p $(MUTANT_WORK)/$(1)
 	sed -f $(2) $(3) > $(MUTANT_WORK)/$(1)/mutant.v

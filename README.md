@@ -157,8 +157,9 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
   starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
   allows no open item, so every release run fails on this row. It was tried again with signoff
-  1.6d, the version on this machine, in runs r024, r025, r028, r029 and r030 and alone on run r022's release
-  1.1 database (438 s): the same 57 bond-pad nets each time.
+  1.6d, the version on this machine, in runs r024, r025, r028, r029 and r030, alone on run r022's release
+  1.1 database (438 s) and with the routing group alone on run r030's final database (339 s):
+  the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
   SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
   signal-layer row, as release 1.0's did, and so do both release runs after run r025 (release 1.1
@@ -249,7 +250,7 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings, antennas without diode credit (outside `make signoff`); the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` in run r028, which its release run compared (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` in run r030, which its release run compared (generated; `make signoff` rewrites it) |
 | `eco/` | release 1.2's functional ECO: the RTL and bench patches against release 1.1, the ECO scripts and `eco/eco.mk`. They are outside `make signoff` and CI from release 1.3, whose RTL holds the change, and run at commit 508a550 (`make signoff` there builds release 1.1 and the ECO) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |

@@ -202,8 +202,8 @@ with its own output folder.
      - 1 min 45 s
      - every view of Kokum-CP Integration, section Hand-off views, one OpenROAD session per corner
    * - ``make check-antenna-strict``
-     - ANTENNA_TIME
-     - ANTENNA_RESULT
+     - 43 min 47 s
+     - ANTENNA PASS, no gate with a marker (limit 220)
 
 .. list-table::
    :header-rows: 1

@@ -186,8 +186,8 @@ Open:
 * The kit's antenna deck with no credit for diodes that only a higher metal joins
   (`make check-antenna-strict`, 41 to 44 min on one core) is not part of `make signoff`. It found
   two cells at cumulative ratios of 200.6 and 201.6 on run r019's GDS and one at 200.1 on run
-  r021's, under the 220 that may stand (records of runs r020 and r021), and no marker on run
-  r028's (41 min 35 s).
+  r021's, under the 220 that may stand (records of runs r020 and r021), and no marker on runs
+  r028's (41 min 35 s) and r030's (43 min 47 s).
 * Detailed routing still differs between checkouts whose paths differ in length, since the
   memory layout follows them even with randomization off (run r021, where setup moved by 0.036
   ns), and in runs r023 and r025 it differed between checkouts whose paths have the same length

@@ -549,9 +549,11 @@ Release 1.4
 Release 1.4 adds three cases to the reorder run, and the two backed-up-port cases of release 1.3
 (M5) are now judged against Q. The cases were written from the specification, apart from the RTL
 change. The first three below fail on release 1.3's RTL, and every case passes on release 1.4's.
-The last two hold the new rules at their edges and were added when the mutant check found two
+The next two hold the new rules at their edges and were added when the mutant check found two
 changes of the new logic that the first three do not show (``late_by >= sort_timeout`` stuck at 1,
-and bit 11 of the cycle count inverted in the age of the head).
+and bit 11 of the cycle count inverted in the age of the head). The last two were added for the
+control mutants 97 and 103 of the sorting queues, which survived the mutant check of run r030.
+They were not run on release 1.3's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +586,29 @@ and bit 11 of the cycle count inverted in the age of the head).
        with the backlog on each port and 2,100 cycles apart
      - L leaves the merge ahead of P in one window, records within Q of L (556 cycles against
        941), ORDER_ERRORS 0
+   * - no limit under SORT_TIMEOUT 0
+     - port 0 silent, SORT_TIMEOUT 0, SORT_SPAN 200, MERGE_HOLDOFF 100, IDLE_TIMEOUT 200; port 1
+       sends seven singles 20 ticks apart, which fill slots 0 to 6 of its sorting queue, then
+       nothing for 66,536 core cycles (a turn of the 16-bit cycle count and 1,000 more), then a
+       single 100,000 ticks later
+     - no record during the pause, because SORT_TIMEOUT 0 sets no limit (Kokum-CP Interface,
+       section Registers), then the three records of the window of seven against the model, both
+       met. Catches control mutant 97 (``reorder_queue.v:270``, ``slot_timed[4]``
+       of ``u_reorder1`` stuck at 1), which lets the queue go when the count comes back to the
+       arrival of the single in slot 4 and gives three unexpected records in the pause
+   * - deadline in each slot
+     - port 1 silent, SORT_SPAN 200, SORT_TIMEOUT 300, MERGE_HOLDOFF 700, IDLE_TIMEOUT 1,300;
+       port 0 sends X (offset +200) and then k singles that sort ahead of it, the last ending about
+       260 cycles after X, so X reaches its deadline in slot k; seven trials for k = 0 to 6, and for
+       k = 0 a single P that sorts behind X
+     - every record within Q + 2(n - 1) core cycles of X's last beat, for n singles in the window
+       (X waits SORT_TIMEOUT at most and the singles ahead of it leave first, and the burst passes
+       one single every two cycles after the hold), plus 8 ``clk_sys`` cycles at the pins and 3
+       for each record ahead; last records 2,351 to 2,390 cycles after X against bounds of 2,404
+       to 2,431. Catches control mutant 103 (``reorder_queue.v:214``, the deadline compare of
+       slot 4 of ``u_reorder0`` stuck at 0) in trial k = 4, and the same change in any slot from 0
+       to 6 in trial k, where X waits for P's deadline (k = 0, last record after 2,608 cycles) or
+       for the next trial's singles
 
 Every other case of the bench passes unchanged on release 1.4's RTL. Beside the bench, a scratch
 copy of it drove both ports at line rate for 120 singles a port in 120 trials, with SORT_SPAN 200,
@@ -595,6 +620,35 @@ the model then expects other windows and counter values than the chip gives, in 
 alike, so only ORDER_ERRORS was judged. The bench check took 36 s in the sign-off of run r030,
 coverage reached 99.54% of lines and 97.39% of branches, and the mutant check caught 26 of 30
 (bar 26) and 16 of 20 in control logic (bar 14).
+
+The two cases for mutants 97 and 103 were checked on copies of the RTL with each change made by
+hand, the compare removed in one slot of ``u_reorder0`` at a time for mutant 103, and with the
+real RTL every run passes. The reorder run now simulates 194,617 core cycles (1.39 ms) instead of
+90,856, which adds about 0.5 s of simulation, and its watchdog is 2 ms instead of 1 ms. The
+changes in slots 0 to 2 also fail earlier cases of the reorder run (the reordered ports, the low
+rate and the lone burst bound), so they were run as well on a copy of the bench that runs only the
+two new cases, where each fails in its own trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, 12 runs (``signoff run --only bench -j 4``)
+     - passed, 32 s, 2.6 s of simulation
+   * - coverage
+     - 99.54% of lines (1,285 of 1,291), 97.39% of branches (596 of 612)
+   * - mutants, all modules (``--only design,bench,coverage,mutants -j 4``, 382 s)
+     - 26 of 30 (bar 26), 2 more proved equivalent
+   * - mutants, control logic
+     - 18 of 20 (bar 14), mutants 97 and 103 caught by the reorder run
+
+The survivors of that run are the known ones of section Mutants under this draw's numbers: 0
+(the core logic reset's ``test_mode`` bypass), 2 (``write_side_up`` of the pair FIFO), 8
+(``window_loader.v:123``), 29 (``head_stable`` of ``u_reorder1`` without reset, proved equal in
+``tests/mutants/28.sed``), and in control logic 100 (``pair_transmitter.v:50``, proved equal in
+``tests/mutants/98.sed``) and 105 (``calibration.v:130``, the value loaded into ``last_port``
+inverted).
 
 Not covered
 ===========

@@ -1107,6 +1107,8 @@ module kokum_cp_tb;
     single_behind_packet_phase();
     backlog_last_single_phase();
     held_single_phase();
+    untimed_queue_phase();
+    deadline_slot_phase();
   endtask
 
   // A late single that finds the window closed by IDLE_TIMEOUT opens a window of its own and is
@@ -1636,6 +1638,133 @@ module kokum_cp_tb;
              (last_pair_ns - sent_ns[late]) / core_period_ns, quiet / core_period_ns);
     expect_order_errors(0, $sformatf("none, L leaves the merge ahead of P (%s)", what));
     check_counters($sformatf("%s counters", what));
+  endtask
+
+  // SORT_TIMEOUT 0 sets no limit on the wait in a sorting queue (Kokum-CP Interface, Registers, 0x07),
+  // so a single waits for the next single of its port (Quiet interval). Port 1 sends seven singles
+  // within 120 ticks of each other under SORT_SPAN 200, which hold slots 0 to 6 of its queue, and
+  // port 0 is silent. No record may come while the port idles for a whole turn of the 16-bit core
+  // cycle count that stamps the singles, and 1,000 cycles more for the merge hold, the idle close
+  // and the way to the pins. A single 100,000 ticks later then lets the seven out as one window.
+  task automatic untimed_queue_phase();
+    longint raw = traffic.clock_ticks;
+    int     received;
+    int     last;
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd0);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd100);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd200);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd400);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+
+    // seven singles, then a turn of the cycle count
+    for (int i = 0; i < 7; i++)
+      last = traffic.add_single(raw + 20 * i, traffic.crystal_in($urandom_range(127, 9)), 9'(200 + i), 1);
+    traffic.launch();
+    received = records_received;
+    commit();
+    if (model.required_total != 3)
+      fail($sformatf("the model expects %0d records, not 3 of a window of seven", model.required_total));
+    while (!sent_ns.exists(last))
+      @(posedge clk_sys);
+    wait_ns(sent_ns[last] + real'(65536 + 1000) * core_period_ns - $realtime);
+    $display("note: %0d records in %0d clk_core after seven singles under SORT_TIMEOUT 0", records_received - received,
+             65536 + 1000);
+    if (records_received != received)
+      fail($sformatf("%0d records came while seven singles waited under SORT_TIMEOUT 0", records_received - received));
+
+    // the releasing single then waits in turn
+    void'(traffic.add_single(raw + 100000, traffic.crystal_in($urandom_range(127, 9)), 9'd250, 1));
+    traffic.launch();
+    commit();
+    settle_case("seven singles under SORT_TIMEOUT 0");
+
+    // a single under a timeout lets it out
+    write_register(REG_SORT_TIMEOUT, 40);
+    void'(traffic.add_single(raw + 200000, traffic.crystal_in($urandom_range(127, 9)), 9'd250, 1));
+    traffic.clock_ticks = raw + 300000;
+    traffic.launch();
+    commit();
+    settle("last single under SORT_TIMEOUT 0");
+    check_counters("SORT_TIMEOUT 0 counters");
+  endtask
+
+  // Port 1 is silent. Port 0 sends X (offset +200) and then k singles that sort ahead of it, so X
+  // sits in slot k of its sorting queue when its SORT_TIMEOUT runs out. The last of them ends
+  // SORT_TIMEOUT - 40 cycles after X, so it is queued before X's deadline, and their own deadlines
+  // lie nearly SORT_TIMEOUT later. For k = 0 a single P sorted behind X is sent instead, so that X
+  // has a partner. One trial for each k from 0 to 6 puts X's deadline in every slot that leaves the
+  // queue short of full.
+  task automatic deadline_slot_phase();
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd200);
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'd300);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd700);
+
+    // IDLE_TIMEOUT - MERGE_HOLDOFF - SORT_TIMEOUT - 6 leaves 294 cycles between last beats at the
+    // pins that keep two singles in one window, more than the 260 between X and the last single.
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd1300);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd400);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 16, 500));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'h10);
+    traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(200, 16, 500));
+    commit();
+    fill_wait();
+    clear_counters();
+    for (int ahead = 0; ahead < 7; ahead++)
+      deadline_slot_trial(ahead);
+    check_counters("deadline slot counters");
+  endtask
+
+  task automatic deadline_slot_trial(int ahead);
+    longint raw = traffic.clock_ticks;
+    string  what = $sformatf("X in slot %0d at its deadline", ahead);
+    int     size = ahead > 0 ? ahead + 1 : 2;
+    int     records = size / 2;
+    int     gap;
+    int     x;
+    real    bound;
+
+    // corrected times: X at raw + 200, P at raw + 210, the singles ahead of X 3 ticks apart up to raw + 198
+    x = traffic.add_single(raw, {7'd8, 1'b0, 7'($urandom())}, 9'd250, 0);
+    if (ahead == 0)
+      void'(traffic.add_single(raw + 10, {7'd8, 1'b0, 7'($urandom())}, 9'd260, 0));
+    for (int j = 1; j <= ahead; j++)
+      void'(traffic.add_single(raw + 198 - 3 * (ahead - j), traffic.crystal_in($urandom_range(127, 9)), 9'(200 + j), 0));
+    traffic.clock_ticks += 100000;
+    traffic.launch();
+    gap = int'($floor(real'(model.setup.sort_timeout - 40) * core_period_ns / SYS_PERIOD_NS)) - 3 * (size - 1);
+    traffic.items[0].insert(1, traffic.gap_item(ITEM_IDLE, gap));
+    commit();
+    if (model.required_total != records)
+      fail($sformatf("%s: the model expects %0d records, not %0d", what, model.required_total, records));
+
+    // X waits at most SORT_TIMEOUT in its queue, and the singles sorted ahead of it leave before it.
+    // P ends less than SORT_TIMEOUT after X and MERGE_HOLDOFF exceeds twice SORT_TIMEOUT, so P
+    // reaches the merge while X is held. Q counted from X's last beat then covers the hold, the
+    // idle close and the stages, and the burst passes a single every two cycles after the hold.
+    // At the pins 8 clk_sys are allowed as in the quiet interval trials, and 3 for every record
+    // that leaves ahead of the last one.
+    bound = real'(model.setup.sort_timeout + model.setup.merge_holdoff + model.setup.idle_timeout + 80 + 2 * (size - 1))
+            * core_period_ns + real'(8 + 3 * (records - 1)) * SYS_PERIOD_NS;
+    while (!sent_ns.exists(x))
+      @(posedge clk_sys);
+    wait_ns(sent_ns[x] + bound - $realtime);
+    if (model.required_total != 0)
+      fail($sformatf("%s: %0d of %0d records not out within %.0f ns of X:%s", what, model.required_total, records,
+                     bound, model.describe_missing(4)));
+    settle_case(what);
+    $display("note: %s: last record %.0f clk_core after X, bound %.0f", what, (last_pair_ns - sent_ns[x]) / core_period_ns,
+             bound / core_period_ns);
   endtask
 
   // Late singles that tie with the single ahead of them or ascend behind the first late one add
@@ -2630,8 +2759,12 @@ module kokum_cp_tb;
   endtask
 
   // watchdog
+  // The reorder run idles through a whole turn of the core cycle count, so it gets twice as long.
   real watchdog_ns = 1000000.0;
   initial begin
+    string run;
+    if ($value$plusargs("test=%s", run) && run == "reorder")
+      watchdog_ns = 2000000.0;
     #(watchdog_ns);
     $display("BENCH FAIL watchdog after %.0f ns in test %s", watchdog_ns, test_name);
     $finish;

@@ -147,9 +147,10 @@ Open:
   port 1's singles wait too, so a long stall of the pair port can fill both receive FIFOs and drop
   singles (design review case N5, no bench case). A table fill still stops the calibration
   without backing a port up (case N7); fills are made with singles stopped.
-* Four mutants of the control logic survive the bench (16 of 20 caught, bar 14), among them
-  the timeout compare of port 0's sorting queue (`slot_hit` stuck at 0); the all-logic
-  draw passes at its bar, 26 of 30.
+* Two mutants of the control logic survive the bench (18 of 20 caught, bar 14): the pair
+  transmitter's beat count, proved equal to the design, and the calibration's `last_port`. The
+  sorting queues' two survivors of run r030 are caught by two reorder cases (Kokum-CP
+  Verification, section Release 1.4). The all-logic draw passes at its bar, 26 of 30.
 * Two hand-made mutants of release 1.2's logic survive the bench, because no legal pin
   sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
   first) and the merge's ready ignored by the order check (Kokum-CP Verification, section

@@ -327,8 +327,11 @@ those above. Its survivors:
        probe of the twelve runs on the RTL, outside the testbench and not kept, saw both ports ready
        together in 5,557 cycles, and every run passes with the change.
 
-Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held low)
-survived every run before the mbist_fault run and is caught by it.
+The arguments and probes for mutants 0, 2, 8 and 105 were made on the RTL of an earlier release
+and were not repeated on release 1.4's. Control mutants 97 and 103 of run r030's draw, in the
+sorting queues, survived that run and are caught by two cases added after it (section Release
+1.4). Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held
+low) survived every run before the mbist_fault run and is caught by it.
 
 Check scripts
 =============
@@ -681,11 +684,11 @@ Not covered
 * The bad-input case of the scan shift check could not be built on the final database at first:
   the first flop of chain 3 sits behind a hold delay cell, and the case script found no scan input
   on the pad's net. It now follows buffers and delay cells, as the chain tracer does.
-* Mutants meet both bars in the last run (see Mutants). Of its survivors, 28 and 98 are proved
-  equal to the design at their module's outputs. Survivors 0, 2, 8 and 102 are held to be
-  invisible at the pins by the arguments in the table, which no proof covers. If they are, the
-  bar of 26 of 30 over all modules is met with no margin, and better tests cannot add to it on
-  this RTL.
+* Mutants meet both bars in the last run (section Release 1.4). Of its survivors, 29 and 100 are
+  proved equal to the design at their module's outputs. Survivors 0, 2, 8 and 105 are held to be
+  invisible at the pins by the arguments in the table of section Mutants, which no proof covers.
+  If they are, the bar of 26 of 30 over all modules is met with no margin, and better tests
+  cannot add to it on this RTL.
 * MBIST fails are simulated for one macro, the calibration table, by the mbist_fault run, and for
   ring bank 2 by the bad-input test of the netlist MBIST script. The fail bits of the other six
   macros are checked by no simulation.

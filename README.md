@@ -147,10 +147,11 @@ Open:
   port 1's singles wait too, so a long stall of the pair port can fill both receive FIFOs and drop
   singles (design review case N5, no bench case). A table fill still stops the calibration
   without backing a port up (case N7); fills are made with singles stopped.
-* Two mutants of the control logic survive the bench (18 of 20 caught, bar 14): the pair
-  transmitter's beat count, proved equal to the design, and the calibration's `last_port`. The
-  sorting queues' two survivors of run r030 are caught by two reorder cases (Kokum-CP
-  Verification, section Release 1.4). The all-logic draw passes at its bar, 26 of 30.
+* Two mutants of the control logic survive the bench (18 of 20 caught, bar 14, in CI on commit
+  a5930e0): the pair transmitter's beat count, proved equal to the design, and the calibration's
+  `last_port`. The sorting queues' two survivors of run r030 are caught by two reorder cases
+  added after release 1.4 (Kokum-CP Verification, section Release 1.4). The all-logic draw
+  passes at its bar, 26 of 30.
 * Two hand-made mutants of release 1.2's logic survive the bench, because no legal pin
   sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
   first) and the merge's ready ignored by the order check (Kokum-CP Verification, section
@@ -270,9 +271,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 8 min 31 s (7 of 7 steps passed) on a clean
-clone of commit 9414ac4 under `env -i` with only `PATH` and an empty HOME, beside run r028's
-placement. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
+scan settings check and the mutant proofs. It took 8 min 52 s (7 of 7 steps passed) on a clean
+clone of commit a5930e0 under `env -i` with only `PATH` and an empty HOME. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
 caller's environment lacks them.
 
     make signoff NUM_CORES=12

@@ -1,6 +1,6 @@
-==========================================================================================
+==================================================================================================
 r030: release 1.4, the merge repaired for waiting packets and Q, SIGNOFF OPEN only on the tool row
-==========================================================================================
+==================================================================================================
 
 Run r030 is ``make signoff NUM_CORES=12`` in a fresh clone of commit 507ab9b, with ``build/`` a
 link to an empty folder, from 07:35:45 to 09:37:11 on 2026-12-24: 2 h 01 min 26 s, exit status 0.

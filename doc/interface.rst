@@ -517,7 +517,12 @@ The settings must satisfy these rules for singles to be merged in order:
 In short, SORT_TIMEOUT < MERGE_HOLDOFF < IDLE_TIMEOUT. A sorting queue holds eight singles and
 releases its head early when it is full. Order is therefore kept while no eight singles of one
 port lie within 2 x SORT_SPAN of raw time, which at line rate (one single every 60 ns on a port)
-allows offsets of up to 210 ns in magnitude. The SORT_TIMEOUT rule is judged on the singles at the
+allows offsets of up to 210 ns in magnitude. Within these rules both ports can run at line rate
+together, whatever offsets the table holds. While a port's sorting queue holds a single, the port
+has a floor, the earlier of that queue's head and the port's newest raw time less SORT_SPAN, and
+no later single of the port can be earlier than it. The other port's head is merged as soon as it
+is at or before the floor, a head of port 1 only when strictly before, so port 0 goes first on
+equal times. The SORT_TIMEOUT rule is judged on the singles at the
 pins and holds however long the merge or a waiting configuration packet holds a port, because a
 sorting queue does not release on its timeout while a single of its port waits in the receive
 FIFO behind a full queue or behind a packet. Packets may be sent back to back, with singles
@@ -534,7 +539,8 @@ Lone bursts
 -----------
 
 A lone burst is a run of singles on one port that reach the merge while the other port's sorting
-queue holds none. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
+queue holds none. A single that reaches the merge while that queue holds a single is not held by
+the rules below once it is no later than that port's floor (Settings). The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
 cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
 it or wait behind it in the receive FIFO, and then passes the burst at one single every two cycles
 at most. A burst that waited in the receive FIFO is passed without a second wait, also when a

@@ -429,6 +429,14 @@ offsets up to 210 ns in magnitude. The singles queued ahead of a waiting packet 
 the packet does when a single follows it, which with the pair port stalled can be long (Kokum-CP
 Interface, section Quiet interval).
 
+Each queue also gives the merge a floor, the earliest corrected time that its port can still hand
+over. The release limit is the port's newest raw time less SORT_SPAN. The floor is the head's time
+when the head is at or before that limit, and the limit otherwise. No later single of the port can
+be earlier, because its raw time is at least the newest one and its offset at least -SORT_SPAN.
+This holds during a backup too, since the singles waiting upstream are later in raw time. The floor
+is registered and is shown only while the queue holds a single, so the limit of a port that has
+gone quiet is never compared across the 24-bit wrap.
+
 Merge and window former
 -----------------------
 
@@ -436,8 +444,16 @@ Merge and window former
 first on equal times. The comparison is registered, and the merge loads only an empty output
 register, so that the window former's ready does not reach back into the sorting queues in the
 same cycle. The merge therefore sends at most one single every two cycles, and the window former
-receives at most one single every two cycles. When one queue is empty, the head of the other waits
-before it is sent alone. The wait is counted from the cycle in which the first head of that side's
+receives at most one single every two cycles.
+
+When only one port has a head at the merge and the other port's queue holds singles that it has
+not yet released, the head goes as soon as it is at or before that port's floor (see Sorting
+queues). Port 1's head needs a floor strictly later than its time, so port 0 keeps equal times
+first. This compare is registered too. It keeps both ports moving at line rate when their offsets
+differ, because each queue releases its head by its own SORT_SPAN rule, and a port's head would
+otherwise wait for the other port's head while its own singles back up into the receive FIFO.
+
+When the other queue is empty, the head waits before it is sent alone. The wait is counted from the cycle in which the first head of that side's
 lone burst reaches the merge, and is kept while the sorting queue hands over the next head. It is
 also kept while the port's queue is backed up or still holds a single of its backlog, however
 slowly the calibration refills the queue behind it. The count restarts when the other side shows

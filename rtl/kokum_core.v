@@ -98,6 +98,10 @@ module kokum_core (
   wire sorted1_old;
   wire sorted0_idle;
   wire sorted1_idle;
+  wire sorted0_floor_valid;
+  wire sorted1_floor_valid;
+  wire [23:0] sorted0_floor_time;
+  wire [23:0] sorted1_floor_time;
   wire [1:0] single_taken;
 
   // sorting and merge
@@ -478,7 +482,9 @@ module kokum_core (
     .upstream_blocked(port0_blocked),
     .backlog(sorted0_backlog),
     .out_old(sorted0_old),
-    .idle(sorted0_idle)
+    .idle(sorted0_idle),
+    .floor_valid(sorted0_floor_valid),
+    .floor_time(sorted0_floor_time)
   );
 
   reorder_queue u_reorder1 (
@@ -500,7 +506,9 @@ module kokum_core (
     .upstream_blocked(1'b0),
     .backlog(sorted1_backlog),
     .out_old(sorted1_old),
-    .idle(sorted1_idle)
+    .idle(sorted1_idle),
+    .floor_valid(sorted1_floor_valid),
+    .floor_time(sorted1_floor_time)
   );
 
   time_merge u_time_merge (
@@ -519,6 +527,10 @@ module kokum_core (
     .port1_old(sorted1_old),
     .port0_idle(sorted0_idle),
     .port1_idle(sorted1_idle),
+    .floor0_valid(sorted0_floor_valid),
+    .floor0_time(sorted0_floor_time),
+    .floor1_valid(sorted1_floor_valid),
+    .floor1_time(sorted1_floor_time),
     .out_valid(merged_valid),
     .out_single(merged_single),
     .out_ready(merged_ready),

@@ -17,7 +17,9 @@ module reorder_queue (
   input upstream_blocked,
   output backlog,
   output out_old,
-  output idle
+  output idle,
+  output floor_valid,
+  output [23:0] floor_time
 );
 
   localparam SLOTS = 8;
@@ -56,6 +58,8 @@ module reorder_queue (
   reg held_new;
   reg old_check;
   reg idle_check;
+  reg floor_held;
+  reg [23:0] floor_register;
 
   wire arrive;
   wire insert;
@@ -191,6 +195,24 @@ module reorder_queue (
       head_stable <= !head_leaves && !(insert && at_or_after[0]);
     end
   end
+
+  // floor
+  // No single that the port has still to hand over is earlier than the release limit, since its
+  // raw time is at least the newest one and its offset at least -SORT_SPAN, nor earlier than the
+  // head. The floor is shown only while the queue holds a single, so that a stale limit of an idle
+  // port is never compared across the 24-bit wrap.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      floor_held <= 1'b0;
+      floor_register <= 24'd0;
+    end else begin
+      floor_held <= slot_valid[0];
+      floor_register <= (slot_valid[0] && !head_margin[23]) ? head_time : release_limit;
+    end
+  end
+
+  assign floor_valid = floor_held;
+  assign floor_time = floor_register;
 
   // sorted slots, head at 0
   generate

@@ -14,6 +14,10 @@ module time_merge (
   input port1_old,
   input port0_idle,
   input port1_idle,
+  input floor0_valid,
+  input [23:0] floor0_time,
+  input floor1_valid,
+  input [23:0] floor1_time,
   output out_valid,
   output [39:0] out_single,
   input out_ready,
@@ -29,10 +33,14 @@ module time_merge (
   reg [15:0] waited1;
   reg met0;
   reg met1;
+  reg ahead0;
+  reg ahead1;
   reg merged_valid;
   reg [39:0] merged_single;
 
   wire [23:0] difference;
+  wire [23:0] lead0;
+  wire [23:0] lead1;
   wire both;
   wire waited0_enough;
   wire waited1_enough;
@@ -112,6 +120,25 @@ module time_merge (
     end
   end
 
+  // a head at or before the other port's floor
+  // Nothing that the other port can still send is earlier, so the head goes without waiting for
+  // that port's head. Port 1 needs a floor strictly later, so that port 0 keeps equal times
+  // first. The compare is registered like the head compare. It still holds in the next cycle,
+  // because the head stays while it is not taken and the floor bounds every single that the other
+  // port has not yet moved to its output register.
+  assign lead0 = floor1_time - in0_single[23:0];
+  assign lead1 = floor0_time + ~in1_single[23:0];
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ahead0 <= 1'b0;
+      ahead1 <= 1'b0;
+    end else begin
+      ahead0 <= in0_valid && !take0 && floor1_valid && !lead0[23];
+      ahead1 <= in1_valid && !take1 && floor0_valid && !lead1[23];
+    end
+  end
+
   assign waited0_enough = waited0 >= merge_holdoff;
   assign waited1_enough = waited1 >= merge_holdoff;
 
@@ -122,8 +149,8 @@ module time_merge (
   // a port whose single waits upstream or behind the backup is never passed by the other alone
   assign alone0 = !port1_backlog && (waited0_enough || (met0 && port0_old && port1_idle));
   assign alone1 = !port0_backlog && (waited1_enough || (met1 && port1_old && port0_idle));
-  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : alone0);
-  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : alone1);
+  assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : (alone0 || ahead0));
+  assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : (alone1 || ahead1));
   assign in0_ready = take0;
   assign in1_ready = take1;
 

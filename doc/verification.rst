@@ -110,7 +110,9 @@ the testbench runs have not been simulated on a netlist of the current RTL.
        the lone burst bound of Kokum-CP Interface (41 and 46 ``clk_sys`` cycles after the burst's
        first single) and 9 core cycles past it (46 and 50). In the next phase a single reaches the
        merge after the other port's burst has left it, and a last phase sends a single
-       2\ :sup:`23` + 2 ticks after the opener of an open two-single window.
+       2\ :sup:`23` + 2 ticks after the opener of an open two-single window. Both ports also run
+       at line rate with offsets that the ports swap in blocks (section Receive FIFOs at line
+       rate).
      - merged order and records against the model. At the bound the port 1 single opens the
        window that the burst's last single joins. Past the bound, and in the next phase, the
        port 1 single must join the open window by the signed rule, with a negative time
@@ -652,6 +654,85 @@ The survivors of that run are the known ones of section Mutants under this draw'
 ``tests/mutants/28.sed``), and in control logic 100 (``pair_transmitter.v:50``, proved equal in
 ``tests/mutants/98.sed``) and 105 (``calibration.v:130``, the value loaded into ``last_port``
 inverted).
+
+Receive FIFOs at line rate
+==========================
+
+With both ports at line rate and offsets inside the range of Kokum-CP Interface, section Settings,
+release 1.4 loses singles at the receive FIFOs. The reorder run holds such traffic to the counters
+of sections Singles ports and Counters of that document. The case was written from the interface,
+apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic and settings
+     - Checks
+   * - line-rate offset blocks
+     - Both ports at line rate from the same ``clk_sys`` cycle, 300 singles a port, port 0's
+       single k at raw time R + 60k and port 1's at R + 30 + 60k. The table gives +A to every
+       even half-module and -A to every odd one, with energy windows 1 to 511. Port 0 sends from
+       even half-modules for B singles and from odd ones for the next B, and port 1 in the
+       opposite phase. WINDOW_WIDTH 50, TIME_LIMIT 8,191, split policy, map filled with
+       0x77777777. Three trials: A = 150 and B = 6 (SORT_SPAN 150, SORT_TIMEOUT 55,
+       MERGE_HOLDOFF 115, IDLE_TIMEOUT 370), then A = 200 with B = 6 and with B = 7 (SORT_SPAN
+       200, SORT_TIMEOUT 69, MERGE_HOLDOFF 129, IDLE_TIMEOUT 398).
+     - SINGLES0 and SINGLES1 must read 300 and DROPS0 and DROPS1 0, checked against these
+       values and against the model. ORDER_ERRORS must read 0, and every record must match the
+       model (222, 220 and 221 records).
+
+The traffic meets every rule of the settings. Eight singles of a port span 420 ticks, more than
+2 x SORT_SPAN, and two singles of a port less than 2 x SORT_SPAN apart end their last beats at
+most 50.4 core cycles apart, under SORT_TIMEOUT. A single that sorts ahead of one sent before it on
+the other port trails that single by 58.8 core cycles at most, and the lone burst bound is 99
+cycles or more here. The map refuses every pair whose module B ends in binary 11, so the records
+take about three quarters of the pair port's rate. An all-accept map would give 294 records in
+the time of 300 with blocks of seven.
+
+The case fails on release 1.4's RTL (reorder run, ``+verilator+seed+1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - DROPS0
+     - DROPS1
+     - SINGLES0
+     - SINGLES1
+     - ORDER_ERRORS
+     - Records missing
+     - Records unexpected
+   * - A = 150, B = 6
+     - 37
+     - 41
+     - 263
+     - 259
+     - 0
+     - 69
+     - 2
+   * - A = 200, B = 6
+     - 62
+     - 68
+     - 238
+     - 232
+     - 0
+     - 96
+     - 7
+   * - A = 200, B = 7
+     - 90
+     - 93
+     - 210
+     - 207
+     - 0
+     - 144
+     - 12
+
+The run stops at its limit of 25 errors in the counter check of the second trial, so the third
+trial's figures come from a copy of the bench with that limit lifted, which is not kept. In that
+copy every later case of the reorder run passes, and the run simulates 214,802 core cycles
+instead of 194,617. A copy that ran the first trial alone with offsets of +100 and -100 lost no
+single on release 1.4's RTL and passed. The case has not yet been run on a repaired RTL.
 
 Not covered
 ===========

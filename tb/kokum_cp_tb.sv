@@ -1103,6 +1103,7 @@ module kokum_cp_tb;
     quiet_interval_phase();
     quiet_backlog_phase();
     line_rate_offset_phase();
+    line_rate_offset_blocks_phase();
     packet_behind_fill_phase();
     single_behind_packet_phase();
     backlog_last_single_phase();
@@ -1394,6 +1395,69 @@ module kokum_cp_tb;
     settle_case("line-rate offsets");
     expect_order_errors(0, "none, both ports at line rate within the settings rules");
     check_counters("line-rate offset counters");
+  endtask
+
+  // Both ports at line rate, offset +A on every even half-module and -A on every odd one. Port 0
+  // changes kind every B singles and port 1 takes the other kind, so the two ports swap offsets in
+  // opposite phase. The settings rules hold. Eight singles of a port span 420 ticks, more than
+  // 2 x SORT_SPAN. Two singles of a port less than 2 x SORT_SPAN apart end their last beats at most
+  // six intervals (50.4 core cycles) apart, under SORT_TIMEOUT, and SORT_TIMEOUT < MERGE_HOLDOFF <
+  // IDLE_TIMEOUT. A single that comes after one of the other port but sorts ahead of it trails it by
+  // seven intervals (58.8 core cycles) at most, inside the lone burst bound of 99 cycles or more.
+  task automatic line_rate_offset_blocks_phase();
+    line_rate_offset_blocks_trial(150, 6, 55, 115, 370);
+    line_rate_offset_blocks_trial(200, 6, 69, 129, 398);
+    line_rate_offset_blocks_trial(200, 7, 69, 129, 398);
+  endtask
+
+  task automatic line_rate_offset_blocks_trial(int offset, int block, int sort_timeout, int merge_holdoff,
+                                               int idle_timeout);
+    string       what = $sformatf("line-rate offset blocks, A %0d, B %0d", offset, block);
+    longint      raw = traffic.clock_ticks;
+    logic [31:0] singles [2];
+    logic [31:0] drops [2];
+
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'(offset));
+    traffic.add_packet(1'b1, REG_SORT_TIMEOUT, 32'(sort_timeout));
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'(merge_holdoff));
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'(idle_timeout));
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd50);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_CONTROL, 32'(POLICY_SPLIT));
+    traffic.add_packet(1'b1, REG_TABLE_POINTER, 32'd0);
+    for (int h = 0; h < 256; h++)
+      traffic.add_packet(1'b1, REG_TABLE_DATA, table_entry(h % 2 == 0 ? offset : -offset, 1, 511));
+    // Three map bits in four keep the records near three quarters of the pair port's rate. With
+    // an all-accept map, blocks of seven give 294 records in the time of 300.
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'h7777_7777);
+    commit();
+    fill_wait();
+    clear_counters();
+
+    // Crystals follow k rather than a draw, so that the phases after this one keep their draws.
+    for (int k = 0; k < 300; k++) begin
+      bit odd = (k / block) % 2;
+      void'(traffic.add_single(raw + 60 * k, {7'(k), odd, 7'(k / 128)}, 9'd200, 0));
+      void'(traffic.add_single(raw + 30 + 60 * k, {7'(k + 64), !odd, 7'(k / 128)}, 9'd210, 1));
+    end
+    traffic.clock_ticks = raw + 60 * 300 + 100000;
+    traffic.launch();
+    commit();
+    settle_case(what);
+
+    // held to the traffic, since the model predicts no drop
+    read_value(REG_SINGLES0, singles[0]);
+    read_value(REG_SINGLES1, singles[1]);
+    read_value(REG_DROPS0, drops[0]);
+    read_value(REG_DROPS1, drops[1]);
+    $display("note: %s: SINGLES0 %0d, SINGLES1 %0d, DROPS0 %0d, DROPS1 %0d", what, singles[0], singles[1],
+             drops[0], drops[1]);
+    if (drops[0] != 0 || drops[1] != 0)
+      fail($sformatf("%s: DROPS0 %0d and DROPS1 %0d, expected 0 and 0", what, drops[0], drops[1]));
+    if (singles[0] != 300 || singles[1] != 300)
+      fail($sformatf("%s: SINGLES0 %0d and SINGLES1 %0d, expected 300 and 300", what, singles[0], singles[1]));
+    expect_order_errors(0, $sformatf("none, %s", what));
+    check_counters($sformatf("%s counters", what));
   endtask
 
   // Port 0 sends S0 and behind it, at line rate, a MAP_FILL and two reads. The fill writes the map's

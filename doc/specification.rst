@@ -1819,6 +1819,14 @@ engine). Every core reset, soft resets included, clears the flags and the status
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
 
+Release 1.5
+===========
+
+Release 1.5 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
+release 1.4. It adds the floor of section Sorting queues and the merge rule that uses it, of
+section Merge and window former. The registers and the identifier 0x4B435032 are those of release
+1.4. Floorplan, grid, clock trees and flow settings are release 1.1's.
+
 Release 1.4
 ===========
 

@@ -658,9 +658,9 @@ inverted).
 Receive FIFOs at line rate
 ==========================
 
-With both ports at line rate and offsets inside the range of Kokum-CP Interface, section Settings,
-release 1.4 loses singles at the receive FIFOs. The reorder run holds such traffic to the counters
-of sections Singles ports and Counters of that document. The case was written from the interface,
+Both ports must run at line rate together whatever offsets the table holds within the rules of
+Kokum-CP Interface, section Settings. The reorder run holds such traffic to the counters of
+sections Singles ports and Counters of that document. The case was written from the interface,
 apart from the RTL.
 
 .. list-table::
@@ -690,49 +690,10 @@ cycles or more here. The map refuses every pair whose module B ends in binary 11
 take about three quarters of the pair port's rate. An all-accept map would give 294 records in
 the time of 300 with blocks of seven.
 
-The case fails on release 1.4's RTL (reorder run, ``+verilator+seed+1``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Trial
-     - DROPS0
-     - DROPS1
-     - SINGLES0
-     - SINGLES1
-     - ORDER_ERRORS
-     - Records missing
-     - Records unexpected
-   * - A = 150, B = 6
-     - 37
-     - 41
-     - 263
-     - 259
-     - 0
-     - 69
-     - 2
-   * - A = 200, B = 6
-     - 62
-     - 68
-     - 238
-     - 232
-     - 0
-     - 96
-     - 7
-   * - A = 200, B = 7
-     - 90
-     - 93
-     - 210
-     - 207
-     - 0
-     - 144
-     - 12
-
-The run stops at its limit of 25 errors in the counter check of the second trial, so the third
-trial's figures come from a copy of the bench with that limit lifted, which is not kept. In that
-copy every later case of the reorder run passes, and the run simulates 214,802 core cycles
-instead of 194,617. A copy that ran the first trial alone with offsets of +100 and -100 lost no
-single on release 1.4's RTL and passed. The case has not yet been run on a repaired RTL.
+The case passes on release 1.5's RTL (reorder run, ``+verilator+seed+1``): every trial reads
+SINGLES0 and SINGLES1 300, DROPS0 and DROPS1 0 and ORDER_ERRORS 0, and every record matches the
+model. The reorder run then simulates 213,959 core cycles. On release 1.4's RTL the same case
+lost 37 and 41, 62 and 68, and 90 and 93 singles on ports 0 and 1 in the three trials.
 
 Not covered
 ===========

@@ -674,3 +674,63 @@ below are the faults and the hazards of the change itself.
      - low
      - Left as it is: fills are made with singles stopped (Kokum-CP Interface, section Cases).
      - not covered
+
+Release 1.5 merge repair
+========================
+
+Release 1.5 mends a fault that releases 1.2 to 1.4 share: with both ports at line rate and
+offsets of opposite sign on the two ports, a head waited at the merge for the other port's head
+and its receive FIFO overflowed. The change was worked through on the failing case, on the bench
+and on scratch probe runs with random offsets and bursty traffic, by the engineers who wrote it,
+without a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or handling
+     - Covered by
+   * - P1
+     - Both ports at line rate, every even half-module at +150 and every odd one at -150, the
+       ports swapping in blocks of six in opposite phase. At each swap one port's head is 300
+       ticks earlier than the other port's queued singles and waits until that port's head is
+       released by the SORT_SPAN rule, although that port's release limit has already passed it.
+       The waiting port's queue fills, and on release 1.4's RTL its FIFO dropped 37 to 93 of 300
+       singles in the bench case.
+     - high
+     - Each sorting queue shows a floor, the earlier of its head and its release limit, while it
+       holds a single. The other port's head goes once it is at or before the floor.
+     - bench case line-rate offset blocks (A = 150 and 200, blocks of six and seven)
+   * - P2
+     - A floor taken from the release limit of a port that has been quiet for 2\ :sup:`23`
+       ticks or more reads as later than any head across the 24-bit wrap, and would pass a lone
+       burst at once, ahead of the lone burst bound.
+     - high
+     - The floor is shown only while the queue holds a single, whose raw time is recent by the
+       SORT_TIMEOUT rule. A lone burst keeps its hold-off.
+     - bench runs of the lone burst bound; reasoning for the wrap
+   * - P3
+     - A head of port 1 equal to port 0's floor could leave ahead of a later single of port 0 with
+       the same time, where the merge's rule puts port 0 first.
+     - low
+     - Port 1's head needs a floor strictly later than its time.
+     - bench case ties between the ports
+   * - P4
+     - The floor rests on every later single of its port having an offset of at least
+       -SORT_SPAN, also while the port is backed up or a packet that changes the table waits in
+       its FIFO.
+     - medium
+     - The settings rules hold at every moment, so a packet can change the table only within
+       SORT_SPAN, and singles upstream are later in raw time than the newest one. A setting
+       outside the rules can reorder, as it could before.
+     - bench cases single behind waiting packets; reasoning
+   * - P5
+     - A lone single of one port waits up to SORT_TIMEOUT + 2 cycles in its queue, and the other
+       port's head waits with it when it lies between that port's release limit and the single.
+     - low
+     - Left as it is, since that port can still send an earlier single within its timeout. In
+       scratch probe runs with short random pauses on both ports no single was lost.
+     - scratch probe runs only

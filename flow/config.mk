@@ -135,6 +135,15 @@ export CTS_BUF_DISTANCE = 100
 # clock tree, routing and finishing settings
 -include $(FLOW_DIR)/backend.mk
 
+# routing
+# The pair FIFO and transmitter lie on both sides of ring bank 1, whose east
+# end meets the core edge beside the pair port's pads, so nets that cross
+# the macro row there have only the core ring's gcells to pass. Run r030
+# cleared its overflow in 27 of the flow's 30 extra iterations, and run
+# r031's netlist, with the sorting queues' floors, kept 14 after 30; with
+# 100 allowed it reached none after about 52.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
 # detailed routing
 # Fillers fill the rows before detailed routing, so the flow's own antenna
 # repair after it finds no room for diodes (DPL-0036). route_repair.tcl

@@ -850,6 +850,27 @@ The scan chains hold 1,163 to 1,164 flops each (9,306 in all, run r030); test pr
 of hold at the slow and fast corners. Release 1.4 has the same single open item as release 1.1,
 the signal-layer tool row (Kokum-CP Releases).
 
+Release 1.5
+===========
+
+Release 1.5 is a new layout of the whole RTL with a merge that keeps both ports moving at line
+rate whatever offsets the table holds within the settings rules. The pins, die, pads, supplies,
+clocks, modes, port timing constraints, registers and test procedures are those of release 1.4,
+and the ID reads 0x4B435032 as on releases 1.2 to 1.4, so host software cannot tell them apart by
+ID. For the concentrators and the host:
+
+* Both ports may run at line rate together with offsets of up to 210 ns in magnitude on any
+  half-modules. On releases 1.2 to 1.4, offsets of opposite sign on the two ports made a port's
+  head wait at the merge, and its receive FIFO dropped singles (DROPS0, DROPS1).
+* A head that is no later than the other port's floor (Kokum-CP Interface, section Settings)
+  leaves the merge without waiting for that port's head. Lone bursts, the quiet interval Q and the
+  order of singles behind a waiting packet are as on release 1.4.
+
+The scan chains hold 1,169 to 1,170 flops each (9,358 in all, run r032); test programs for release
+1.5 are generated from its own netlist. Sign-off of run r032 gives +0.043 ns of setup and
++0.0214 ns of hold at the slow and fast corners. Release 1.5 has the same single open item as
+release 1.1, the signal-layer tool row (Kokum-CP Releases).
+
 Hand-off views
 ==============
 
@@ -897,8 +918,8 @@ sign-off folder of run r030 (release 1.4) in 105 s.
 Open items
 ==========
 
-The design is not signed off. Run r030 built release 1.4 with ``make signoff NUM_CORES=12`` from
-a clean checkout of commit 507ab9b in 2 h 01 min: sign-off passed setup, hold, slew, capacitance,
+The design is not signed off. Run r032 built release 1.5 with ``make signoff NUM_CORES=12`` from
+a clean checkout of commit 208bb30 in 2 h 34 min: sign-off passed setup, hold, slew, capacitance,
 fanout, clocks, DRC, LVS, IR drop and every functional check (SIGNOFF OPEN, 28 checks passed).
 What it leaves open:
 
@@ -909,7 +930,7 @@ What it leaves open:
 * Macro inputs of 0.45 to 0.5 ns of slew on the flow's extraction, against the macros' limit of
   0.595 ns, are driven straight by flip-flops; sign-off passes them.
 
-Every own check passed on the final database of run r030: the four-state reset simulation,
-scan shift and capture, netlist MBIST, utilization (54.0%), ``clk_sys`` insertion and skew, the
-window-close loop, the MBIST local drop and the signal layers. The figures of releases 1.0 to 1.3
-are in the records of runs r013, r014, r021, r025 and r028.
+Every own check passed on the final database of run r032: the four-state reset simulation,
+scan shift and capture, netlist MBIST, utilization (54.2%), ``clk_sys`` insertion and skew, the
+window-close loop, the MBIST local drop and the signal layers. The figures of releases 1.0 to 1.4
+are in the records of runs r013, r014, r021, r025, r028 and r030.

@@ -52,6 +52,13 @@ built it, and the verdicts of both sign-off runs.
      - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
        ``routing:top_layer``
      - release 1.1's
+   * - 1.5
+     - 208bb30
+     - r032
+     - SIGNOFF OPEN, 28 checks passed, open only ``routing:top_layer``; every own check passes
+     - SIGNOFF FAIL, 29 passed, all 21 recorded figures repeated, failed only
+       ``routing:top_layer``
+     - release 1.1's
 
 Release 1.0 is not signed off. Its only open item is the signal-layer limit, which the sign-off
 command cannot judge on a chip with bond pads, because the kit draws them on TopMetal2. A release
@@ -107,3 +114,13 @@ check passing, and its release run (on the same build) SIGNOFF FAIL with 29 pass
 failed only on that item. It is not signed off either, for the same single tool row. It keeps every stated figure, the quiet
 interval Q included. Run r029 built the same RTL before two bench cases and the macro-pin fix and
 failed on mutants and on two electrical pins. The record is ``runs/r030_clean_signoff.rst``.
+
+Release 1.5 is a new layout of the RTL with the sorting queues' floors and the merge rule that
+uses them, so both ports at line rate lose no single whatever offsets the table holds within the
+settings rules (commit 208bb30, run r032: ``make signoff NUM_CORES=12`` from a clean checkout in
+2 h 34 min). Its recorded run gave SIGNOFF OPEN with 28 checks passed and open only the
+signal-layer item, with every own check passing (setup +0.043 ns, hold +0.0214 ns). Its release run (34 min 14 s on the same build)
+gave SIGNOFF FAIL with 29 passed and all 21 recorded figures repeated, failed only on that item.
+It is not signed off either, for the same single tool row. It keeps every stated figure. Run r031
+built the same RTL first and stopped in global routing with 14 overflows. The record is
+``runs/r032_clean_signoff.rst``.

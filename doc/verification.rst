@@ -252,13 +252,18 @@ draw.
      - 7bb791d
      - 26 of 30 (86.7%), met
      - 16 of 20 (80%), met
+   * - whole sign-off of run r032 (release 1.5, commit 208bb30)
+     - 2ed08d8
+     - 26 of 30 (86.7%), met
+     - 18 of 20 (90%), met
 
 In the draw on the RTL of commit 677e8d9 the command's own proof showed that mutants 19 and 27 of
 the first set change no output, and replaced them. Control mutant 100 (``scoring_array.v:228``, a
 host map access taken while a pair enters the lanes) survived the run at commit 677e8d9. The config
 run has caught it since the bench of commit b05dcac, in the last run with three unexpected and eight
 missing records. Release 1.4's RTL moved the draw again, so run r030's mutant numbers differ from
-those above. Its survivors:
+those above. Its survivors, which run r032's draw on release 1.5's RTL left again under the same
+numbers:
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +335,9 @@ those above. Its survivors:
        together in 5,557 cycles, and every run passes with the change.
 
 The arguments and probes for mutants 0, 2, 8 and 105 were made on the RTL of an earlier release
-and were not repeated on release 1.4's. Control mutants 97 and 103 of run r030's draw, in the
-sorting queues, survived that run and are caught by two cases added after it (section Release
-1.4). Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held
+and were not repeated on release 1.4's or 1.5's. Control mutants 97 and 103 of run r030's draw, in
+the sorting queues, survived that run and are caught by two cases added after it (section Release
+1.4), also in run r032. Control mutant 101 of the first draw (``mbist_engine.v:126``, the MBIST read strobe held
 low) survived every run before the mbist_fault run and is caught by it.
 
 Check scripts

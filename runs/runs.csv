@@ -29,3 +29,5 @@ r027,2026-12-24,06b3b21,global route (stopped in detailed routing),-0.05,,0.08,0
 r028,2026-12-24,9414ac4,sign-off (release 1.3),0.313,0,0.0528,0,0,1913x1913,52.2,73561,"clean make signoff at 12 threads: 1 h 29 min, exit 0 (CI beside it for 8 min, 7 of 7 passed); new layout of release 1.2's logic with the repaired sorting queues and merge; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,118 to 1,119, clk_sys 2.151-2.417 ns skew 0.267 ns, close loop +2.408 ns, IR VDD 0.617% VSS 0.425%, 1.25x 0.772%/0.531%); crossing list narrowed to the bits that cross (11 of 11); release run SIGNOFF FAIL only on the tool row, record 21 of 21; release 1.3"
 r029,2026-12-24,3132518,sign-off (not a release),0.128,0,0.061,0,0,1913x1913,,,"clean make signoff at 12 threads: 1 h 51 min, exit 2; first layout of the merge repair for waiting packets and Q (arrival stamps, backup behind a waiting packet, old heads); SIGNOFF FAIL, 26 passed: mutants 25 of 30 (bar 26; two bench cases added for the survivors of the new logic) and electrical (0.663 ns into A_BIST_ADDR[4] of ring bank 1 and 310.8 fF on a policy-unit net, both behind delay cells of the ECO's hold repair; the macro-pin stage now buffers slow delay cells, 507ab9b, tried on a copy of this build: electrical 37 of 37, setup +0.132 ns); routing top_layer open (tool row); every own check passed; not a release"
 r030,2026-12-24,507ab9b,sign-off (release 1.4),0.132,0,0.0539,0,0,1913x1913,54.0,77739,"clean make signoff at 12 threads: 2 h 01 min, exit 0 (run r029's sign-off and a three-thread trial beside it for part of the time); SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,163 to 1,164, clk_sys 2.099-2.388 ns skew 0.289 ns, close loop +2.556 ns, IR VDD 0.644% VSS 0.434%); bench: Q kept for backed-up ports (867 and 855 cycles against 1,280 and 941), single behind waiting packets in order; mutants 26 of 30 and 16 of 20; release 1.4"
+r031,2026-12-24,a5bf0ce,global route (failed; trial),0.04,0,0.08,14,,1913x1913,,,"make final at 8 threads on a5bf0ce (sorting-queue floors and the merge rule that uses them); clock tree estimate setup +0.04 ns and hold +0.08 ns (run r030: +0.05 and +0.08); global route stopped with GRT-0116, 14 overflows after the flow's 30 extra iterations, ten in the core ring at the east end of ring bank 1 beside the pair port pads; the same placement reached no overflow after about 52 of 100 iterations (208bb30); stopped during the route's repair to free the cores for run r032; not a release"
+r032,2026-12-24,208bb30,sign-off (release 1.5),0.043,0,0.0214,0,0,1913x1913,54.2,77903,"clean make signoff at 12 threads: 2 h 34 min, exit 0 (trial r031 beside it for its first 30 min); sorting-queue floors and the merge rule that uses them; global route with 100 extra iterations, no overflow; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,169 to 1,170, clk_sys 2.148-2.454 ns skew 0.307 ns, close loop +2.322 ns, IR VDD 0.631% VSS 0.447%); bench: line-rate offset blocks lose no single (release 1.4: 37 to 93 of 300); mutants 26 of 30 and 18 of 20; release 1.5"

@@ -5,19 +5,19 @@ kokum_cp,bench_measure_end_ns,50839.3
 kokum_cp,bench_measure_start_ns,22039.3
 kokum_cp,bench_throughput_msps,33.33
 kokum_cp,bench_two_single_latency_cycles,9
-kokum_cp,cell_area_um2,1.27488e+06
+kokum_cp,cell_area_um2,1.28003e+06
 kokum_cp,core_area_um2,3.65857e+06
 kokum_cp,die_area_um2,7.10756e+06
-kokum_cp,excepted_endpoints,7484
+kokum_cp,excepted_endpoints,7696
 kokum_cp,exceptions,48
-kokum_cp,hold_slack_ns,0.053942
+kokum_cp,hold_slack_ns,0.021367
 kokum_cp,max_delays_ns,7.142
 kokum_cp,period_ns,7.142
-kokum_cp,power_mw,125.222
-kokum_cp,setup_slack_ns,0.131681
-kokum_cp,synth_cells,62069
-kokum_cp,timed_endpoints,84990
-kokum_cp,wire_length_um,5.12642e+06
+kokum_cp,power_mw,125.649
+kokum_cp,setup_slack_ns,0.043051
+kokum_cp,synth_cells,62241
+kokum_cp,timed_endpoints,85616
+kokum_cp,wire_length_um,5.23309e+06
 kokum_cp-eco1,bench_cycles,7941
 kokum_cp-eco1,bench_lost_singles,0
 kokum_cp-eco1,bench_measure_end_ns,50839.3

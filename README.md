@@ -8,57 +8,59 @@ resolves multiple coincidences by a programmed policy and sends 48-bit pair reco
 16-bit port. The core runs at 140 MHz. The chip has 73 pads, eight SRAM macros, MBIST and full
 scan, and is implemented flat as the level `kokum_cp`.
 
-![placement by unit, run r030](runs/placement_r030.png)
+![placement by unit, run r032](runs/placement_r032.png)
 
-Release 1.4 is a new layout of the whole RTL on release 1.1's square core of 1,912.80 x 1,912.68
-um in a die of 2,666 um (7.11 mm2). Its sorting queues and merge keep each port's corrected-time
-order when a single waits behind a configuration packet, and keep the quiet interval Q when a port
-has backed up: every receive FIFO word is stamped when it becomes visible, a single that waited
-upstream keeps the deadline of its stamp, and a backlog waits MERGE_HOLDOFF once (Kokum-CP
-Specification, sections Front end, Sorting queues and Merge and window former). The registers and
-the identifier 0x4B435032 are release 1.3's. The design is **not signed off**. Run r030, `make
-signoff NUM_CORES=12` from a clean checkout of commit 507ab9b, gave **SIGNOFF OPEN** with 28 checks
-passed and open only the signal-layer limit, a row starting `tool:` because the command counts
-the bond pads, which the kit draws on TopMetal2; `check-signal-layers` stands in for it and
-passes. Every one of the project's own checks passes, and each fails on its bad input. `make
-signoff` took 2 h 01 min. Record: `runs/r030_clean_signoff.rst`. Every figure that the
-specification states is kept.
+Release 1.5 is a new layout of the whole RTL on release 1.1's square core of 1,912.80 x 1,912.68
+um in a die of 2,666 um (7.11 mm2). Its sorting queues each show the merge a floor, the earliest
+corrected time that their port can still send, and the merge sends the other port's head once it
+is at or before that floor, so both ports at line rate lose no single whatever offsets the table
+holds within the settings rules (Kokum-CP Specification, sections Sorting queues and Merge and
+window former). The registers and the identifier 0x4B435032 are release 1.4's. The design is
+**not signed off**. Run r032, `make signoff NUM_CORES=12` from a clean checkout of commit
+208bb30, gave **SIGNOFF OPEN** with 28 checks passed and open only the signal-layer limit, a row
+starting `tool:` because the command counts the bond pads, which the kit draws on TopMetal2;
+`check-signal-layers` stands in for it and passes. Every one of the project's own checks passes,
+and each fails on its bad input. `make signoff` took 2 h 34 min. Record:
+`runs/r032_clean_signoff.rst`. Every figure that the specification states is kept.
 
-| target (specification) | limit | run r021 (release 1.1, clean checkout of 84cba0a) | run r025 (release 1.2 ECO, clean checkout of 7b00746) | run r028 (release 1.3, clean checkout of 9414ac4) | run r030 (release 1.4, clean checkout of 507ab9b) |
-|---|---|---|---|---|---|
-| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 (sign-off bench) | 33.33 (patched bench) | 33.33 | 33.33 |
-| singles lost under the virus load | 0 | 0 | 0 | 0 | 0 |
-| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9 | 9; 12 derived worst case | 9; 12 derived worst case |
-| merge order at line rate, offsets up to 210 ns (Interface, Settings) | in order | not tested | out of order at +-200 ns on release 1.2's RTL (bench case, design review case M1) | in order (bench: 600 singles a port at +-200 ns, ORDER_ERRORS 0) | in order (bench, as release 1.3); a single behind a waiting packet in order (bench: 22 reads, stalls of 400 and 1,500 cycles) |
-| lone burst bound (Interface, Lone bursts) | in order at the bound | passed (bench) | passed (patched bench) | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) |
-| quiet interval (Interface, Quiet interval) | Q = SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 80 | not tested | missed on release 1.2's RTL: a backlog waited MERGE_HOLDOFF twice (bench case, design review case M2) | **missed** when a port backs up while the other sends: 1,595 cycles against Q = 1,280 (new bound Q' 1,809); met without a backup (bench: sixteen singles held by MERGE_HOLDOFF 400) | met, also after a backup: 867 cycles against Q = 1,280 and 855 against 941 (bench) |
-| RTL coverage and mutants | the specification's bars | passed (coverage and mutants) | passed on the patched design (lines 99.5%, branches 97.3%; mutants 26 of 30, control 18 of 20) | passed (lines 99.52%, branches 97.31%; mutants 26 of 30, control 18 of 20) | passed (lines 99.54%, branches 97.39%; mutants 26 of 30, control 16 of 20) |
-| setup, func and mbist, slow corner | met | +0.155 ns, TNS 0 (typical +2.707, fast +4.100) | +0.078 ns, TNS 0 (typical +2.624, fast +4.074) | +0.313 ns, TNS 0 (typical +2.837, fast +4.200) | +0.132 ns, TNS 0 (typical +2.591, fast +3.985) |
-| setup and recovery, shift and capture, slow corner | met | +2.049 ns | +2.141 ns | +1.112 ns | +0.538 ns |
-| hold, every mode, fast corner | met | +0.064 ns (slow +0.206, typical +0.127) | +0.0623 ns (slow +0.202, typical +0.119) | +0.0528 ns (slow +0.249, typical +0.164) | +0.0539 ns (slow +0.278, typical +0.156) |
-| slew, capacitance and fanout limits | met | passed (electrical 37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
-| clock slew at register pins, typical corner | at most 150 ps | passed (clocks 26 of 26) | passed (clocks 26 of 26; 77.1 ps) | passed (clocks 26 of 26; 74.8 ps) | passed (clocks 26 of 26; 84.4 ps) |
-| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.096 to 2.411 ns / 0.315 ns (check-clk-sys) | 2.096 to 2.420 ns / 0.324 ns (check-clk-sys) | 2.151 to 2.417 ns / 0.267 ns (check-clk-sys) | 2.099 to 2.388 ns / 0.289 ns (check-clk-sys) |
-| window-close decision in one core cycle | met | +3.400 ns (check-close-loop) | +3.084 ns | +2.408 ns | +2.556 ns |
-| core utilization | 53% +- 3 | 51.9% (check-utilization) | 52.1% (check-utilization) | 52.2% (check-utilization) | 54.0% (check-utilization) |
-| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 7.52 mV (0.63%), VSS 5.40 mV (0.45%) | VDD 7.57 mV (0.631%), VSS 5.44 mV (0.453%) | VDD 7.41 mV (0.617%), VSS 5.10 mV (0.425%) | VDD 7.73 mV (0.644%), VSS 5.21 mV (0.434%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | VDD 9.40 mV (0.78%), VSS 6.75 mV (0.56%), scaled | VDD 9.46 mV (0.789%), VSS 6.80 mV (0.567%), scaled | VDD 9.26 mV (0.772%), VSS 6.37 mV (0.531%), scaled | VDD 9.66 mV (0.805%), VSS 6.51 mV (0.543%), scaled |
-| power at the virus load (estimate) | | 121.4 mW | 122.1 mW | 122.4 mW | 125.2 mW |
-| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,108 to 1,166 flops, 5.0% apart) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,118 to 1,119 flops) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,163 to 1,164 flops) |
-| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) |
-| DRC | clean | clean (3 of 3; the kit's Pad.fR markers at the bond pads noted) | clean (3 of 3) | clean (3 of 3) | clean (3 of 3) |
-| LVS | clean | clean (25 of 25) | clean (25 of 25) | clean | clean |
-| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| signal layers | Metal1 to Metal5 | the same 57 bond pads on TopMetal2 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
-| die area | at most 7,108,000 um2 (release 1.1) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
-| `make signoff` from a clean checkout | under 5 hours | 1 h 36 min (12 threads, shared for its last 27 min with a second build) | 2 h 01 min for release 1.1 and the ECO (12 threads; CI beside it for 18 min) | 1 h 29 min (12 threads; CI beside it for 8 min) | 2 h 01 min (12 threads; a second sign-off and a trial beside it for part of the time) |
+| target (specification) | limit | run r028 (release 1.3, clean checkout of 9414ac4) | run r030 (release 1.4, clean checkout of 507ab9b) | run r032 (release 1.5, clean checkout of 208bb30) |
+| --- | --- | --- | --- | --- |
+| throughput, both ports at line rate (virus load) | at least 33.0 singles/us | 33.33 | 33.33 | 33.33 |
+| singles lost under the virus load | 0 | 0 | 0 | 0 |
+| two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case | 9; 12 derived worst case |
+| merge order at line rate, offsets up to 210 ns (Interface, Settings) | in order | in order (bench: 600 singles a port at +-200 ns, ORDER_ERRORS 0) | in order (bench, as release 1.3); a single behind a waiting packet in order (bench: 22 reads, stalls of 400 and 1,500 cycles) | in order (bench, as release 1.4, and the line-rate offset blocks below, ORDER_ERRORS 0) |
+| both ports at line rate, offsets up to 210 ns, no single lost (Interface, Settings) | 0 lost | not tested | **missed**: 37/41, 62/68 and 90/93 of 300 singles lost on ports 0/1 (bench case added after the release, run on its RTL) | 0 lost (bench: offsets of +-150 and +-200 swapped between the ports in blocks of six and seven, 300 singles a port) |
+| lone burst bound (Interface, Lone bursts) | in order at the bound | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) |
+| quiet interval (Interface, Quiet interval) | Q = SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 80 | **missed** when a port backs up while the other sends: 1,595 cycles against Q = 1,280 (new bound Q' 1,809); met without a backup (bench: sixteen singles held by MERGE_HOLDOFF 400) | met, also after a backup: 867 cycles against Q = 1,280 and 855 against 941 (bench) | met, also after a backup (bench, as release 1.4) |
+| RTL coverage and mutants | the specification's bars | passed (lines 99.52%, branches 97.31%; mutants 26 of 30, control 18 of 20) | passed (lines 99.54%, branches 97.39%; mutants 26 of 30, control 16 of 20) | passed (lines 99.54%, branches 97.41%; mutants 26 of 30, control 18 of 20) |
+| setup, func and mbist, slow corner | met | +0.313 ns, TNS 0 (typical +2.837, fast +4.200) | +0.132 ns, TNS 0 (typical +2.591, fast +3.985) | +0.043 ns, TNS 0 (typical +2.452, fast +3.880) |
+| setup and recovery, shift and capture, slow corner | met | +1.112 ns | +0.538 ns | +0.521 ns |
+| hold, every mode, fast corner | met | +0.0528 ns (slow +0.249, typical +0.164) | +0.0539 ns (slow +0.278, typical +0.156) | +0.0214 ns (slow +0.231, typical +0.163) |
+| slew, capacitance and fanout limits | met | passed (electrical 37 of 37) | passed (electrical 37 of 37) | passed (electrical 37 of 37) |
+| clock slew at register pins, typical corner | at most 150 ps | passed (clocks 26 of 26; 74.8 ps) | passed (clocks 26 of 26; 84.4 ps) | passed (clocks 26 of 26; 77.8 ps) |
+| clk_sys insertion / skew from its pad, slow corner | 3.5 ns / 0.6 ns | 2.151 to 2.417 ns / 0.267 ns (check-clk-sys) | 2.099 to 2.388 ns / 0.289 ns (check-clk-sys) | 2.148 to 2.454 ns / 0.307 ns (check-clk-sys) |
+| window-close decision in one core cycle | met | +2.408 ns | +2.556 ns | +2.322 ns |
+| core utilization | 53% +- 3 | 52.2% (check-utilization) | 54.0% (check-utilization) | 54.2% (check-utilization) |
+| static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 7.41 mV (0.617%), VSS 5.10 mV (0.425%) | VDD 7.73 mV (0.644%), VSS 5.21 mV (0.434%) | VDD 7.57 mV (0.631%), VSS 5.36 mV (0.447%) |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | VDD 9.26 mV (0.772%), VSS 6.37 mV (0.531%), scaled | VDD 9.66 mV (0.805%), VSS 6.51 mV (0.543%), scaled | VDD 9.47 mV (0.789%), VSS 6.70 mV (0.558%), scaled |
+| power at the virus load (estimate) |  | 122.4 mW | 125.2 mW | 125.6 mW |
+| scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,118 to 1,119 flops) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,163 to 1,164 flops) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,169 to 1,170 flops) |
+| MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) |
+| DRC | clean | clean (3 of 3) | clean (3 of 3) | clean (3 of 3) |
+| LVS | clean | clean | clean | clean (25 of 25) |
+| routing: antennas, detailed-route violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| signal layers | Metal1 to Metal5 | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes | the same 57 (tool row); check-signal-layers passes |
+| die area | at most 7,108,000 um2 (release 1.1) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) | 7,107,556 um2 (goals passed) |
+| `make signoff` from a clean checkout | under 5 hours | 1 h 29 min (12 threads; CI beside it for 8 min) | 2 h 01 min (12 threads; a second sign-off and a trial beside it for part of the time) | 2 h 34 min (12 threads; a trial run beside it for its first 30 min) |
 
 The power and IR figures rest in part on the SRAMs' typical-only power model and are estimates.
-`runs/runs.csv` lists every run. The worst setup path of run r030 runs from the register file's
-packet state to a lane's clock-gate enable; port 0's sorting queue, first in run r028, still
-spreads into the scoring channel (design review case O1). The worst shift and capture path is
-capture's maximum delay from the pair FIFO's storage to the transmitter (run r028 record). The
-IR drop at 1.25 times the virus load is scaled from the sign-off figures, not run.
+`runs/runs.csv` lists every run, and the records of runs r021, r025 and earlier keep the figures
+of releases 1.0 to 1.2. The worst setup path of run r032 runs from the pair FIFO's read-pointer
+synchronizer to the record builder, and its worst hold path at the fast corner (+0.0214 ns) lies
+inside the record builder; port 0's sorting queue still spreads into the scoring channel (design
+review case O1). The worst shift and capture path is capture's maximum delay from the pair FIFO's
+storage to the transmitter. The IR drop at 1.25 times the virus load is scaled from the sign-off
+figures, not run.
 
 A rebuild does not repeat every figure. Two builds of release 1.1's commit 84cba0a at twelve
 threads (run r021 and a second build beside it) gave the same database through the global route
@@ -128,6 +130,12 @@ Closed since run r007, each by a fix at its cause:
   single of the other port (cases M5, N2). The host packet rule and the bound Q' of release 1.3
   are withdrawn. The bench's three cases of these faults fail on release 1.3's RTL and pass on
   release 1.4's, and two more hold the new rules at their edges.
+* Receive FIFOs at line rate (release 1.5): each sorting queue shows the merge a floor, and a
+  head at or before the other port's floor no longer waits for that port's head, so both ports
+  at line rate with offsets of opposite sign no longer overflow a receive FIFO (design review case
+  P1). The bench case of the fault loses 37 to 93 singles a port on release 1.4's RTL and none on
+  release 1.5's. The global route allows 100 extra iterations, since the pair FIFO's nets that
+  cross ring bank 1's row left 14 overflows after the flow's 30 (run r031).
 * Delay cells of the ECO's hold repair that drove a macro input and a long net too slowly (run
   r029's electrical failure) get a buffer in the macro-pin stage.
 * Crossing list: the first two entries name the bits that cross (the top bit of each FIFO's
@@ -140,18 +148,17 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* Releases 1.2, 1.3 and 1.4 all read the identifier 0x4B435032, so host software cannot tell
-  them apart by ID; only the merge's rules differ (Kokum-CP Integration, sections Release 1.3 and
-  Release 1.4).
+* Releases 1.2 to 1.5 all read the identifier 0x4B435032, so host software cannot tell them
+  apart by ID; only the merge's rules differ (Kokum-CP Integration, sections Release 1.3 to
+  Release 1.5).
 * While a single of port 0 waits behind a packet whose response waits for room in the pair FIFO,
   port 1's singles wait too, so a long stall of the pair port can fill both receive FIFOs and drop
   singles (design review case N5, no bench case). A table fill still stops the calibration
   without backing a port up (case N7); fills are made with singles stopped.
-* Two mutants of the control logic survive the bench (18 of 20 caught, bar 14, in CI on commit
-  a5930e0): the pair transmitter's beat count, proved equal to the design, and the calibration's
-  `last_port`. The sorting queues' two survivors of run r030 are caught by two reorder cases
-  added after release 1.4 (Kokum-CP Verification, section Release 1.4). The all-logic draw
-  passes at its bar, 26 of 30.
+* Two mutants of the control logic survive the bench (18 of 20 caught, bar 14, in run r032):
+  the pair transmitter's beat count, proved equal to the design, and the calibration's
+  `last_port`. The all-logic draw passes at its bar, 26 of 30, with the same survivors as run
+  r030's (Kokum-CP Verification, section Not covered).
 * Two hand-made mutants of release 1.2's logic survive the bench, because no legal pin
   sequence shows them: the discard on MBIST_SELECT removed (a close by IDLE_TIMEOUT always comes
   first) and the merge's ready ignored by the order check (Kokum-CP Verification, section
@@ -159,13 +166,13 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
   starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
   allows no open item, so every release run fails on this row. It was tried again with signoff
-  1.6d, the version on this machine, in runs r024, r025, r028, r029 and r030, alone on run r022's release
+  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030 and r032, alone on run r022's release
   1.1 database (438 s) and with the routing group alone on run r030's final database (339 s):
   the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
   SIGNOFF FAIL with 29 checks passed and all 21 recorded figures repeated, failed only on the
   signal-layer row, as release 1.0's did, and so do both release runs after run r025 (release 1.1
-  rebuilt: 29 passed; release 1.2: 30 passed) and the release runs after runs r028 and r030.
+  rebuilt: 29 passed; release 1.2: 30 passed) and the release runs after runs r028, r030 and r032.
 * The flow's ECO on the routed database repairs once. A second round stops with EST-0104 because the parasitics estimator, once
   started, stops at the first repair command after any sizing or diode move made outside a
   repair command, whatever the round; a round that starts with an insertion passes. Moving the
@@ -220,7 +227,11 @@ r028, section Release run). Release 1.4 is commit 507ab9b, built by run r030: it
 gave **SIGNOFF OPEN** (28 passed, open only the tool row, every own check passing) and its release
 run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated, failed only on the
 signal-layer item (record of run r030, section Release run). Run r029 built the same RTL first
-and failed on mutants and two electrical pins.
+and failed on mutants and two electrical pins. Release 1.5 is commit 208bb30, built by run r032: its recorded
+run gave **SIGNOFF OPEN** (28 passed, open only the tool row, every own check passing) and its
+release run **SIGNOFF FAIL** with 29 passed and all 21 recorded figures repeated,
+failed only on the signal-layer item (record of run r032, section Release run). Run r031 built the same RTL first and stopped in global routing
+with 14 overflows.
 
 ## RTL freeze
 
@@ -240,6 +251,8 @@ changed only for the reports and the review named in each commit:
 | 7583307 | the window former takes a single only into an empty arrival stage | design review case T2 |
 | 83ab884 | release 1.2's ORDER_ERRORS and ID from `eco/rtl.patch` taken into `rtl/`; sorting queue timeout held off while the port is backed up; lone wait kept for a backlog | release 1.3; design review cases M1 and M2 |
 | 06b3b21, 35b7d60 | backup on a full queue alone; lone wait kept for marked backlog singles only | design review cases M3 and M4 |
+| 3132518 | receive FIFO words stamped, backup behind a waiting packet, old heads sent alone | release 1.4; design review cases N1 and N2 |
+| a5bf0ce | sorting queues show a floor, and a head at or before the other port's floor is merged | release 1.5; design review case P1 |
 
 ## Layout of the repository
 
@@ -252,7 +265,7 @@ changed only for the reports and the review named in each commit:
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks: scan shift and capture, netlist MBIST with a fault read back through the configuration port, four-state reset, clk_sys insertion, utilization, window-close loop, signal layers, MBIST local drop, floorplan settings, antennas without diode credit (outside `make signoff`); the IR maps and the DRC marker report along the macro edges |
 | `doc/` | specification, interface, design review and verification plan (reStructuredText) |
-| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` in run r030, which its release run compared (generated; `make signoff` rewrites it) |
+| `runs/` | the table of runs (`runs.csv`), a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote for `kokum_cp` in run r032, which its release run compared (generated; `make signoff` rewrites it) |
 | `eco/` | release 1.2's functional ECO: the RTL and bench patches against release 1.1, the ECO scripts and `eco/eco.mk`. They are outside `make signoff` and CI from release 1.3, whose RTL holds the change, and run at commit 508a550 (`make signoff` there builds release 1.1 and the ECO) |
 | `tests/cases/` | inputs the project's checks must reject |
 | `tests/mutants/` | proofs that surviving mutants are equal to the design at their module's outputs (`make prove-mutants`) |
@@ -303,7 +316,10 @@ In run r021, on twelve threads, it took 1 h 36 min: 1 h 07 min to the GDS (detai
 twelve threads, it took 1 h 29 min: 1 h 03 min to the GDS (detailed routing 23 min, the ECO and
 the macro-pin stage 14 min) and 26 min for the command and the checks. In run r030 (release 1.4)
 it took 2 h 01 min on twelve threads, with run r029's sign-off and a three-thread trial beside it
-for part of the time. At commit 508a550 the same
+for part of the time. In run r032 (release 1.5) it took 2 h 34 min on twelve threads: 2 h 00 min
+to the GDS (global routing 45 min, 34 of them in the repair after the route, detailed routing
+24 min) and 35 min for the command and the checks, with the trial run r031 beside it for its
+first 30 minutes. At commit 508a550 the same
 command also ran release 1.2's ECO and its sign-off (2 h 01 min in run r025).
 For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the

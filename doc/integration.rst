@@ -913,7 +913,7 @@ session of its own with only its corner loaded.
 
 The timing models describe the func mode only and carry the timing of the database that they
 are built from. ``make views NUM_CORES=4`` wrote all of these files from the final database and
-sign-off folder of run r030 (release 1.4) in 105 s.
+sign-off folder of run r032 (release 1.5) in 107 s.
 
 Open items
 ==========

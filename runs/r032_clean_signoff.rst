@@ -163,7 +163,7 @@ Figures
 Setup at the slow corner is 0.089 ns smaller than release 1.4's and met, and hold at the fast
 corner 0.033 ns smaller and met. Both worst paths run into the record builder beside the pair
 FIFO, east of the scoring channel, and neither crosses the sorting queues or the merge. Scaled
-to 1.25 times the virus load the IR drop is 9.47 mV (0.789%) on VDD and 6.70 mV (0.558%) on VSS
+to 1.25 times the virus load the IR drop is 9.46 mV (0.789%) on VDD and 6.70 mV (0.558%) on VSS
 against 24 mV (derived from the figures above, not run). The power and IR figures rest in part
 on the SRAMs' typical-only power model and are estimates.
 
@@ -205,3 +205,63 @@ The only failure is the signal-layer item, since a release allows no open item. 
 therefore not signed off, for the same single tool row as releases 1.0 to 1.4. The own checks
 beside and after the release run's command passed again and every bad-input case failed as it
 must, so ``make`` exited 2 on the command's verdict alone.
+
+Checks after the record
+-----------------------
+
+These ran on the same build and sign-off folder after the release run, from the checkout of
+commit 208bb30, each with its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Time
+     - Result
+   * - ``make first-grid-ir ir-maps`` (four threads)
+     - 7 min 38 s
+     - IR MAPS PASS, figures below
+   * - ``make views NUM_CORES=4``
+     - 1 min 47 s
+     - every view of Kokum-CP Integration, section Hand-off views, one OpenROAD session per corner;
+       the slow and fast Liberty views carry different delays
+   * - ``make check-antenna-strict`` (beside the release run)
+     - 47 min 31 s
+     - ANTENNA PASS, no gate with a marker (limit 220)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, load
+     - VDD worst drop
+     - VSS worst drop
+   * - first grid, virus load (100.8 mW)
+     - 11.89 mV (0.991%)
+     - 7.86 mV (0.655%)
+   * - first grid, 1.25 x
+     - 14.87 mV (1.239%)
+     - 9.82 mV (0.818%)
+   * - final grid, virus load (100.8 mW)
+     - 7.57 mV (0.631%)
+     - 5.36 mV (0.447%)
+   * - final grid, 1.25 x
+     - 9.46 mV (0.789%)
+     - 6.70 mV (0.558%)
+
+The 1.25 x rows are the 1.00 x drop multiplied by 1.25 (``scripts/ir_map.py --load 1.25``),
+since static drop is linear in the load current; no separate analysis was run at that load. The
+powers in the table are the loads that the IR analysis placed on the core grid, 10.4 mW of them in
+the macros.
+
+Not done or not checked
+-----------------------
+
+* The signal-layer item was not tried alone again; the whole sign-off of this run found the same
+  57 bond-pad nets.
+* The probe runs of section Cause and fix are not kept and are not part of the bench. The case
+  in which one port's lone single waits out its timeout while the other port runs at line rate
+  (design review case P5) has no bench case.
+* The worst hold path at the fast corner has +0.0214 ns, against +0.0539 ns in run r030, and
+  setup at the slow corner +0.043 ns; neither was widened by a further ECO.
+* The pair FIFO still lies on both sides of ring bank 1, and the global route needed about 52
+  iterations for it. A placement region that would keep it on one side was not tried.

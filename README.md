@@ -42,7 +42,7 @@ and each fails on its bad input. `make signoff` took 2 h 34 min. Record:
 | window-close decision in one core cycle | met | +2.408 ns | +2.556 ns | +2.322 ns |
 | core utilization | 53% +- 3 | 52.2% (check-utilization) | 54.0% (check-utilization) | 54.2% (check-utilization) |
 | static IR drop per rail at the virus load | 1.6% (19.2 mV) | VDD 7.41 mV (0.617%), VSS 5.10 mV (0.425%) | VDD 7.73 mV (0.644%), VSS 5.21 mV (0.434%) | VDD 7.57 mV (0.631%), VSS 5.36 mV (0.447%) |
-| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | VDD 9.26 mV (0.772%), VSS 6.37 mV (0.531%), scaled | VDD 9.66 mV (0.805%), VSS 6.51 mV (0.543%), scaled | VDD 9.47 mV (0.789%), VSS 6.70 mV (0.558%), scaled |
+| static IR drop per rail at 1.25 times the virus load | 2% (24 mV) | VDD 9.26 mV (0.772%), VSS 6.37 mV (0.531%), scaled | VDD 9.66 mV (0.805%), VSS 6.51 mV (0.543%), scaled | VDD 9.46 mV (0.789%), VSS 6.70 mV (0.558%), scaled |
 | power at the virus load (estimate) |  | 122.4 mW | 125.2 mW | 125.6 mW |
 | scan shift and capture on the final netlist | every chain passes | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,118 to 1,119 flops) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,163 to 1,164 flops) | SCAN SHIFT PASS, SCAN CAPTURE PASS (8 chains, 1,169 to 1,170 flops) |
 | MBIST of every macro on the final netlist | done, no fail bit | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) | MBIST PASS (ID 4b435032) |
@@ -196,7 +196,7 @@ Open:
   (`make check-antenna-strict`, 41 to 44 min on one core) is not part of `make signoff`. It found
   two cells at cumulative ratios of 200.6 and 201.6 on run r019's GDS and one at 200.1 on run
   r021's, under the 220 that may stand (records of runs r020 and r021), and no marker on runs
-  r028's (41 min 35 s) and r030's (43 min 47 s).
+  r028's (41 min 35 s), r030's (43 min 47 s) and r032's (47 min 31 s, beside the release run).
 * Detailed routing still differs between checkouts whose paths differ in length, since the
   memory layout follows them even with randomization off (run r021, where setup moved by 0.036
   ns), and in runs r023 and r025 it differed between checkouts whose paths have the same length
@@ -284,8 +284,8 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock, design, bench, coverage and mutant checks of `signoff`, the flow through
 global placement with its own checks, `signoff --early` on the placed database, the floorplan and
-scan settings check and the mutant proofs. It took 8 min 52 s (7 of 7 steps passed) on a clean
-clone of commit a5930e0 under `env -i` with only `PATH` and an empty HOME. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
+scan settings check and the mutant proofs. It took 10 min 58 s (7 of 7 steps passed) on a clean
+clone of commit ee933cd under `env -i` with only `PATH` and an empty HOME. `.ci/run` gives `PDK_ROOT` and `FLOW_HOME` the machine image's places when the
 caller's environment lacks them.
 
     make signoff NUM_CORES=12
@@ -347,7 +347,7 @@ carry the same cells and power.
 | SDC of each mode, as sign-off reads it | `views/kokum_cp_{func,mbist,shift,capture}.sdc` | `make views` |
 | static drop maps | `checks/ir/ir_vdd.svg`, `checks/ir/ir_vss.svg` | `make ir-maps` |
 
-The views were last built from run r021's final database and recorded sign-off folder (`make views
-NUM_CORES=3 VIEWS_PARASITICS=build/signoff/recorded/parasitics`: GDS 188.3 MB, LEF 22 kB, Liberty
-40 kB a corner, netlists 16.2 and 18.4 MB, SPEF 80.5 MB a corner, SDC 3.1 to 3.3 kB a mode);
+The views were last built from run r032's final database and sign-off folder (`make views
+NUM_CORES=4`, 1 min 47 s: GDS 194.2 MB, LEF 22 kB, Liberty 40 kB a corner, netlists 17.3 and
+19.7 MB, SPEF 87.2 MB a corner, SDC 3.1 to 3.3 kB a mode);
 they are build outputs and are not committed.

@@ -515,6 +515,7 @@ module kokum_core (
     .clock(clk_core),
     .reset_n(core_logic_reset_n),
     .merge_holdoff(merge_holdoff),
+    .sort_timeout(sort_timeout),
     .in0_valid(sorted0_valid),
     .in0_single(sorted0_single),
     .in0_ready(sorted0_ready),

@@ -2,6 +2,7 @@ module time_merge (
   input clock,
   input reset_n,
   input [15:0] merge_holdoff,
+  input [15:0] sort_timeout,
   input in0_valid,
   input [39:0] in0_single,
   output in0_ready,
@@ -35,6 +36,7 @@ module time_merge (
   reg met1;
   reg ahead0;
   reg ahead1;
+  reg timeout_on;
   reg merged_valid;
   reg [39:0] merged_single;
 
@@ -139,6 +141,21 @@ module time_merge (
     end
   end
 
+  // a side whose head the other port's floor holds
+  // While the other port's sorting queue holds a single, that single reaches the merge within its
+  // SORT_TIMEOUT, or sooner by its SORT_SPAN rule, and is then compared with the head. A head that
+  // is not at or before that port's floor therefore is not sent alone, however long it has waited,
+  // so a single of the other port that has entered its sorting queue before the lone rule passes
+  // the burst single behind it stays in order. With SORT_TIMEOUT at 0 a queued single may wait for
+  // its port's next single, so the floor holds nothing then. The setting is registered.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timeout_on <= 1'b0;
+    end else begin
+      timeout_on <= sort_timeout != 16'd0;
+    end
+  end
+
   assign waited0_enough = waited0 >= merge_holdoff;
   assign waited1_enough = waited1 >= merge_holdoff;
 
@@ -147,8 +164,11 @@ module time_merge (
   // ready never reaches back into the sorting queues in the same cycle.
   assign output_free = !merged_valid;
   // a port whose single waits upstream or behind the backup is never passed by the other alone
-  assign alone0 = !port1_backlog && (waited0_enough || (met0 && port0_old && port1_idle));
-  assign alone1 = !port0_backlog && (waited1_enough || (met1 && port1_old && port0_idle));
+  // nor while the other port's floor is shown and SORT_TIMEOUT is nonzero
+  assign alone0 = !port1_backlog && !(timeout_on && floor1_valid) &&
+                  (waited0_enough || (met0 && port0_old && port1_idle));
+  assign alone1 = !port0_backlog && !(timeout_on && floor0_valid) &&
+                  (waited1_enough || (met1 && port1_old && port0_idle));
   assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : (alone0 || ahead0));
   assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : (alone1 || ahead1));
   assign in0_ready = take0;

@@ -102,6 +102,10 @@ module kokum_core (
   wire sorted1_floor_valid;
   wire [23:0] sorted0_floor_time;
   wire [23:0] sorted1_floor_time;
+  wire sorted0_head_valid;
+  wire sorted1_head_valid;
+  wire [23:0] sorted0_head_time;
+  wire [23:0] sorted1_head_time;
   wire [1:0] single_taken;
 
   // sorting and merge
@@ -484,7 +488,9 @@ module kokum_core (
     .out_old(sorted0_old),
     .idle(sorted0_idle),
     .floor_valid(sorted0_floor_valid),
-    .floor_time(sorted0_floor_time)
+    .floor_time(sorted0_floor_time),
+    .head_valid(sorted0_head_valid),
+    .head_single_time(sorted0_head_time)
   );
 
   reorder_queue u_reorder1 (
@@ -508,7 +514,9 @@ module kokum_core (
     .out_old(sorted1_old),
     .idle(sorted1_idle),
     .floor_valid(sorted1_floor_valid),
-    .floor_time(sorted1_floor_time)
+    .floor_time(sorted1_floor_time),
+    .head_valid(sorted1_head_valid),
+    .head_single_time(sorted1_head_time)
   );
 
   time_merge u_time_merge (
@@ -532,6 +540,10 @@ module kokum_core (
     .floor0_time(sorted0_floor_time),
     .floor1_valid(sorted1_floor_valid),
     .floor1_time(sorted1_floor_time),
+    .queue0_valid(sorted0_head_valid),
+    .queue0_time(sorted0_head_time),
+    .queue1_valid(sorted1_head_valid),
+    .queue1_time(sorted1_head_time),
     .out_valid(merged_valid),
     .out_single(merged_single),
     .out_ready(merged_ready),

@@ -19,7 +19,9 @@ module reorder_queue (
   output out_old,
   output idle,
   output floor_valid,
-  output [23:0] floor_time
+  output [23:0] floor_time,
+  output head_valid,
+  output [23:0] head_single_time
 );
 
   localparam SLOTS = 8;
@@ -213,6 +215,8 @@ module reorder_queue (
 
   assign floor_valid = floor_held;
   assign floor_time = floor_register;
+  assign head_valid = slot_valid[0];
+  assign head_single_time = head_time;
 
   // sorted slots, head at 0
   generate

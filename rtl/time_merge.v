@@ -19,6 +19,10 @@ module time_merge (
   input [23:0] floor0_time,
   input floor1_valid,
   input [23:0] floor1_time,
+  input queue0_valid,
+  input [23:0] queue0_time,
+  input queue1_valid,
+  input [23:0] queue1_time,
   output out_valid,
   output [39:0] out_single,
   input out_ready,
@@ -37,12 +41,16 @@ module time_merge (
   reg ahead0;
   reg ahead1;
   reg timeout_on;
+  reg clear0;
+  reg clear1;
   reg merged_valid;
   reg [39:0] merged_single;
 
   wire [23:0] difference;
   wire [23:0] lead0;
   wire [23:0] lead1;
+  wire [23:0] lag0;
+  wire [23:0] lag1;
   wire both;
   wire waited0_enough;
   wire waited1_enough;
@@ -141,18 +149,26 @@ module time_merge (
     end
   end
 
-  // a side whose head the other port's floor holds
-  // While the other port's sorting queue holds a single, that single reaches the merge within its
-  // SORT_TIMEOUT, or sooner by its SORT_SPAN rule, and is then compared with the head. A head that
-  // is not at or before that port's floor therefore is not sent alone, however long it has waited,
-  // so a single of the other port that has entered its sorting queue before the lone rule passes
-  // the burst single behind it stays in order. With SORT_TIMEOUT at 0 a queued single may wait for
-  // its port's next single, so the floor holds nothing then. The setting is registered.
+  // a head behind a single in the other queue
+  // While the other port's sorting queue holds a single earlier than the head, that single reaches
+  // the merge within its SORT_TIMEOUT, or sooner by its SORT_SPAN rule, and must go first. The
+  // head is then not sent alone however long it has waited, so a single of the other port that
+  // enters its queue before the lone rule passes the burst single behind it stays in order. With
+  // SORT_TIMEOUT at 0 a queued single may wait for its port's next single, so nothing is held then.
+  // The compare is registered like the floor compare and reads the queue a cycle back, as the
+  // floor does. It is cleared for a head that has just arrived, so a stale result only holds.
+  assign lag0 = queue1_time - in0_single[23:0];
+  assign lag1 = queue0_time + ~in1_single[23:0];
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       timeout_on <= 1'b0;
+      clear0 <= 1'b0;
+      clear1 <= 1'b0;
     end else begin
       timeout_on <= sort_timeout != 16'd0;
+      clear0 <= in0_valid && !take0 && queue1_valid && !lag0[23];
+      clear1 <= in1_valid && !take1 && queue0_valid && !lag1[23];
     end
   end
 
@@ -164,10 +180,10 @@ module time_merge (
   // ready never reaches back into the sorting queues in the same cycle.
   assign output_free = !merged_valid;
   // a port whose single waits upstream or behind the backup is never passed by the other alone
-  // nor while the other port's floor is shown and SORT_TIMEOUT is nonzero
-  assign alone0 = !port1_backlog && !(timeout_on && floor1_valid) &&
+  // nor ahead of an earlier single in the other queue while SORT_TIMEOUT is nonzero
+  assign alone0 = !port1_backlog && !(timeout_on && floor1_valid && !clear0) &&
                   (waited0_enough || (met0 && port0_old && port1_idle));
-  assign alone1 = !port0_backlog && !(timeout_on && floor0_valid) &&
+  assign alone1 = !port0_backlog && !(timeout_on && floor0_valid && !clear1) &&
                   (waited1_enough || (met1 && port1_old && port0_idle));
   assign take0 = output_free && in0_valid && (both ? (order_known && port0_first) : (alone0 || ahead0));
   assign take1 = output_free && in1_valid && (both ? (order_known && !port0_first) : (alone1 || ahead1));

@@ -1825,7 +1825,8 @@ Release 1.5
 Release 1.5 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
 release 1.4. It adds the floor of section Sorting queues and the merge rule that uses it, of
 section Merge and window former. The registers and the identifier 0x4B435032 are those of release
-1.4. Floorplan, grid, clock trees and flow settings are release 1.1's.
+1.4. Floorplan, grid and clock trees are release 1.1's, and the global route allows 100 extra
+congestion iterations.
 
 Release 1.4
 ===========

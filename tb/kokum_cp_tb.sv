@@ -644,13 +644,21 @@ module kokum_cp_tb;
     descents = 0;
   endtask
 
-  // One port sends a single and the other port singles at the given steps from its time, 20
-  // cycles past the lone burst bound for a burst of one (n = 0 and W = SORT_TIMEOUT + 2, so
-  // MERGE_HOLDOFF - 5). The late singles leave the merge behind the first and join its window.
+  // One port sends a single and the other port singles at the given steps from its time,
+  // SORT_TIMEOUT + 20 cycles past the lone burst bound for a burst of one (n = 0), which is 10
+  // cycles beyond the span where either order can occur. The first single's port sends nothing
+  // after it, so its wait W is SORT_TIMEOUT + 2, or at most 4 under SORT_SPAN 0. The late singles
+  // leave the merge behind the first and join its window.
   task automatic late_singles(string what, int burst_port, int steps [$]);
-    real    bound = real'(model.setup.merge_holdoff) - 5.0;
-    int     delay = int'($ceil((bound + 20.0) * core_period_ns / SYS_PERIOD_NS));
+    real    timeout = real'(model.setup.sort_timeout);
+    real    wait_first = timeout + 2.0;
+    real    bound;
+    int     delay;
     longint raw = traffic.clock_ticks;
+    if (model.setup.sort_span == 0 && wait_first > 4.0)
+      wait_first = 4.0;
+    bound = real'(model.setup.merge_holdoff) - timeout + wait_first - 7.0;
+    delay = int'($ceil((bound + timeout + 20.0) * core_period_ns / SYS_PERIOD_NS));
     if (real'(delay + 3 * steps.size()) * SYS_PERIOD_NS / core_period_ns + 20.0 > real'(model.setup.idle_timeout))
       fail($sformatf("late single at %0d clk_sys would meet the IDLE_TIMEOUT close", delay));
     void'(traffic.add_single(raw, traffic.crystal_in($urandom_range(127, 8)), 9'd200, burst_port));
@@ -1099,6 +1107,7 @@ module kokum_cp_tb;
     late_run_phase();
     check_counters("late single counters");
     idle_close_phase();
+    lone_bound_timeout_phase();
     lone_backlog_phase();
     quiet_interval_phase();
     quiet_backlog_phase();
@@ -1871,8 +1880,9 @@ module kokum_cp_tb;
 
   // Lone bursts of n + 1 singles 100 ticks apart on port 0 at line rate, and on port 1 one single 5
   // ticks before the burst's last. Port 1 sends at the lone burst bound of Kokum-CP Interface, where
-  // its single must open the window that the last burst single joins, and 9 core cycles past it,
-  // where it must be merged behind that single and join its window with a negative time difference.
+  // its single must open the window that the last burst single joins, and more than SORT_TIMEOUT +
+  // 10 core cycles past it, where it must be merged behind that single and join its window with a
+  // negative time difference.
   task automatic lone_burst_phase();
     int  sizes [2] = '{2, 8};
     real interval = 3.0 * SYS_PERIOD_NS / core_period_ns;
@@ -1886,7 +1896,7 @@ module kokum_cp_tb;
       int  n = sizes[k];
       real bound = lone_burst_bound(n, interval);
       for (int past = 0; past < 2; past++) begin
-        int delay = past ? int'($ceil((bound + 9.0) * core_period_ns / SYS_PERIOD_NS))
+        int delay = past ? int'($ceil((bound + real'(model.setup.sort_timeout) + 11.0) * core_period_ns / SYS_PERIOD_NS))
                          : int'($floor(bound * core_period_ns / SYS_PERIOD_NS));
         $display("note: lone burst of %0d, port 1 at %0d clk_sys, bound %.1f clk_core", n + 1, delay, bound);
         for (int w = 0; w < 2; w++) begin
@@ -1920,6 +1930,61 @@ module kokum_cp_tb;
     real wait_first = (interval + 4.0 < timeout + 2.0) ? interval + 4.0 : timeout + 2.0;
     return real'(model.setup.merge_holdoff) - timeout + 2.0 * n + wait_first - 7.0;
   endfunction
+
+  // Lone bursts of twelve singles 60 ticks apart on port 0 at line rate, under SORT_SPAN 30, and one
+  // single on port 1 midway between burst singles n - 1 and n, sent at the lone burst bound. At
+  // WINDOW_WIDTH 10 every single is alone, so the model expects no record, and a port 1 single
+  // merged behind burst single n joins that single's window by the signed rule and gives a record.
+  // The two trials of a point start half a core cycle apart in phase.
+  task automatic lone_bound_timeout_phase();
+    int  timeouts [2] = '{40, 12};
+    real interval = 3.0 * SYS_PERIOD_NS / core_period_ns;
+    traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 1, 511));
+    traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
+    traffic.add_packet(1'b1, REG_WINDOW_WIDTH, 32'd10);
+    traffic.add_packet(1'b1, REG_TIME_LIMIT, 32'd8191);
+    traffic.add_packet(1'b1, REG_SORT_SPAN, 32'd30);
+    traffic.add_packet(1'b1, REG_MERGE_HOLDOFF, 32'd120);
+    traffic.add_packet(1'b1, REG_IDLE_TIMEOUT, 32'd700);
+    commit();
+    fill_wait();
+
+    foreach (timeouts[k]) begin
+      write_register(REG_SORT_TIMEOUT, 32'(timeouts[k]));
+      wait_outstanding(5000.0, "lone bound setup");
+      for (int n = 1; n <= 9; n++) begin
+        real bound = lone_burst_bound(n, interval);
+        int  delay = int'($floor(bound * core_period_ns / SYS_PERIOD_NS));
+        $display("note: lone burst of 12, SORT_TIMEOUT %0d, n = %0d, port 1 at %0d clk_sys, bound %.1f clk_core",
+                 timeouts[k], n, delay, bound);
+        for (int w = 0; w < 2; w++) begin
+          longint raw = traffic.clock_ticks;
+          clear_order_errors();
+          for (int i = 0; i < 12; i++)
+            void'(traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
+          void'(traffic.add_single(raw + 60 * n - 30, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1));
+          traffic.clock_ticks += 100000;
+          traffic.launch();
+          traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, delay));
+          core_phase_at(0.5 * w);
+          commit();
+          settle("lone burst of 12 at the bound");
+          expect_order_errors(0, $sformatf("none, port 1's single ahead of burst single %0d", n));
+        end
+      end
+    end
+  endtask
+
+  // returns at a clk_sys edge that trails a clk_core rising edge by the given fraction of a core
+  // period, or by up to 0.2 more
+  task automatic core_phase_at(real fraction);
+    real phase;
+    do begin
+      @(posedge clk_sys);
+      phase = ($realtime - core_period_ns / 2.0) / core_period_ns;
+      phase -= $floor(phase);
+    end while (phase < fraction || phase >= fraction + 0.2);
+  endtask
 
   // A single that reaches the merge after MERGE_HOLDOFF has passed the other port's lone burst is
   // merged behind it although its time is earlier. It joins the open window by the signed rule, and

@@ -108,11 +108,12 @@ the testbench runs have not been simulated on a netlist of the current RTL.
        lone burst, with later singles inserted behind the timed-out one, and lone bursts of three
        and nine singles on port 0 with one port 1 single 5 ticks before the burst's last, sent at
        the lone burst bound of Kokum-CP Interface (41 and 46 ``clk_sys`` cycles after the burst's
-       first single) and 9 core cycles past it (46 and 50). In the next phase a single reaches the
-       merge after the other port's burst has left it, and a last phase sends a single
-       2\ :sup:`23` + 2 ticks after the opener of an open two-single window. Both ports also run
-       at line rate with offsets that the ports swap in blocks (section Receive FIFOs at line
-       rate).
+       first single) and SORT_TIMEOUT + 11 core cycles past it (51 and 55). In the next phase a
+       single reaches the merge after the other port's burst has left it, and a last phase sends a
+       single 2\ :sup:`23` + 2 ticks after the opener of an open two-single window. Both ports
+       also run at line rate with offsets that the ports swap in blocks (section Receive FIFOs at
+       line rate), and lone bursts of twelve singles meet a port 1 single at the bound under
+       SORT_TIMEOUT 40 and 12 (section Lone burst bound at large SORT_TIMEOUT).
      - merged order and records against the model. At the bound the port 1 single opens the
        window that the burst's last single joins. Past the bound, and in the next phase, the
        port 1 single must join the open window by the signed rule, with a negative time
@@ -456,6 +457,10 @@ the workload at the virus load included.
      - lone bursts of 3 and 9 singles, a late single past the bound, two trials each
      - 1 each, behind the last burst single, 5 ticks later
    * - reorder
+     - lone bursts of 12 singles with a port 1 single at the bound behind 1 to 9 of them, at
+       SORT_TIMEOUT 40 and 12, two trials each
+     - 0
+   * - reorder
      - a late single at the bound; a late single of equal time, port 1 first
      - 0
    * - reorder
@@ -700,6 +705,94 @@ SINGLES0 and SINGLES1 300, DROPS0 and DROPS1 0 and ORDER_ERRORS 0, and every rec
 model. The reorder run then simulates 213,959 core cycles. On release 1.4's RTL the same case
 lost 37 and 41, 62 and 68, and 90 and 93 singles on ports 0 and 1 in the three trials.
 
+Lone burst bound at large SORT_TIMEOUT
+======================================
+
+The lone burst bound of Kokum-CP Interface, section Lone bursts, must hold at any SORT_TIMEOUT
+that meets the rules of section Settings. A large SORT_TIMEOUT lowers the bound, and the other
+port's single can then still wait in its sorting queue when the hold-off of the burst ends. The
+reorder run holds the bound at two values of SORT_TIMEOUT. The case was written from the
+interface, apart from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic and settings
+     - Checks
+   * - lone burst bound at large SORT_TIMEOUT
+     - Port 0 sends twelve singles back to back, single i at raw time T + 60i, and port 1 sends
+       one single at T + 60n - 30, between burst singles n - 1 and n. Port 1's single starts
+       floor(bound x 7.142 / 20) ``clk_sys`` cycles after port 0's first single, with the bound
+       taken for n and W = 12.4, which gives 31 to 36 cycles at SORT_TIMEOUT 40 and 41 to 46 at
+       SORT_TIMEOUT 12. WINDOW_WIDTH 10, TIME_LIMIT 8,191, SORT_SPAN 30, MERGE_HOLDOFF 120,
+       IDLE_TIMEOUT 700, every offset 0, energy windows 1 to 511, map all ones. For n = 1 to 9 at
+       each SORT_TIMEOUT there are two trials. The first starts at a ``clk_sys`` edge 0 to 0.2 of
+       a core cycle after a ``clk_core`` rising edge, the second 0.5 to 0.7 after one.
+     - ORDER_ERRORS, cleared before each trial, must read 0, and no record may come. At
+       WINDOW_WIDTH 10 every single is alone, so a port 1 single merged behind burst single n
+       joins the window of the burst single ahead of it by the signed rule, and its record has a
+       negative time difference.
+
+The traffic meets every rule of Kokum-CP Interface, section Settings. The burst's second single
+is 60 ticks after its first, more than SORT_SPAN, so it sets W, and its last beat comes 8.4 core
+cycles after the first one's. Both RTLs were run in the reorder run with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - SORT_TIMEOUT 40
+     - SORT_TIMEOUT 12
+   * - release 1.5, commit 2a4910d
+     - n = 1 to 3 in order, n = 4 to 9 out of order in both trials (ORDER_ERRORS 1 and one
+       record in each, the port 1 single behind burst single n to n + 3)
+     - n = 4 out of order in both trials (ORDER_ERRORS 1, behind burst single 4), every other
+       point in order
+   * - commit 0ce852f, bench on commit 89d7452
+     - every trial in order, ORDER_ERRORS 0, no record
+     - every trial in order, ORDER_ERRORS 0, no record
+
+On release 1.5's RTL, for n = 5 at 34 ``clk_sys`` cycles (bound 95.4), the first trial gave the
+record 086df61ffb51, which pairs the burst single of T + 420 with port 1's single of T + 270 at a
+time difference of -150. The run stops at the bench's limit of 25 errors during the point n = 4 at
+SORT_TIMEOUT 12. The figures for SORT_TIMEOUT 12 above come from a scratch copy of the bench with
+that limit raised, in which the run continued to its end with 28 errors and no other failure.
+
+The two cases of the reorder run that send past the bound failed with the bench of commit 0ce852f
+on the RTL of that commit, because the single stayed in order. The lone bursts of three and nine
+singles sent it 9 cycles past the bound (46 and 50 ``clk_sys`` cycles), and the last late-single
+phase sent its late singles 20 cycles past a bound taken as MERGE_HOLDOFF - 5. Both gave
+unexpected records. Since that commit either order can occur up to SORT_TIMEOUT + 10 cycles past
+the bound, so the lone bursts' single now comes SORT_TIMEOUT + 11 cycles past it (51 and 55
+``clk_sys`` cycles). The late singles come SORT_TIMEOUT + 20 cycles past the bound for a burst of
+one. Their W is SORT_TIMEOUT + 2, or at most 4 under SORT_SPAN 0, because the lone single's port
+sends nothing after it. The reset and test_mode runs send their late single through the same
+task, and under their settings it stays inside IDLE_TIMEOUT 160, which the task checks before it
+sends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Late singles
+     - Bound
+     - Old delay
+     - New delay
+   * - reorder run, SORT_SPAN 40, SORT_TIMEOUT 24, MERGE_HOLDOFF 60
+     - 55 cycles
+     - 27 ``clk_sys`` cycles
+     - 36 ``clk_sys`` cycles
+   * - reset and test_mode runs, SORT_SPAN 0, SORT_TIMEOUT 32, MERGE_HOLDOFF 96
+     - 61 cycles
+     - 40 ``clk_sys`` cycles
+     - 41 ``clk_sys`` cycles
+
+Every one of the twelve runs passes on the RTL of commit 0ce852f with the bench of commit 89d7452
+(``+verilator+seed+1``), and the workload and latency figures are unchanged. The reorder run
+simulates 257,829 core cycles (1.84 ms) instead of 213,959 before the new case, inside its 2 ms
+watchdog. On release 1.5's RTL the two moved cases still find the late single behind the burst,
+as expected.
+
 Not covered
 ===========
 
@@ -742,14 +835,17 @@ Not covered
 * The 12-cycle worst case of a two-single window needs a bank conflict, a pending host map access
   and a response in the same window. The latency run measured 9 cycles, and the worst case rests on
   the analysis in Kokum-CP Specification.
-* The lone burst bound of Kokum-CP Interface is derived from the merge and the sorting queues and
-  tested for bursts of three and nine singles at line rate, with SORT_TIMEOUT 12 and
-  MERGE_HOLDOFF 120, at the bound and 9 cycles past it. Other settings, bursts slower than line
-  rate, bursts of more than nine singles and the loss of singles once seventeen of a held burst
-  wait are covered by the derivation alone. A sweep outside the testbench, not kept, found for
-  bursts of 2, 3, 5, 9 and 10 singles the change from in order to out of order within one
-  ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and saw the
-  eighteenth single of a line-rate burst dropped.
+* The lone burst bound of Kokum-CP Interface is derived from the merge and the sorting queues. It
+  is tested at line rate with MERGE_HOLDOFF 120 for bursts of three and nine singles under
+  SORT_TIMEOUT 12, at the bound and SORT_TIMEOUT + 11 cycles past it, and for bursts of twelve
+  with 1 to 9 singles ahead of the other port's single under SORT_TIMEOUT 40 and 12, at the bound
+  only. No case sends the other port's single between the bound and SORT_TIMEOUT + 10 cycles past
+  it, where either order can occur. Other settings, bursts slower than line rate, more than nine
+  burst singles ahead of the other port's single and the loss of singles once seventeen of a held
+  burst wait are covered by the derivation alone. A sweep outside the testbench on an earlier RTL,
+  not kept, found for bursts of 2, 3, 5, 9 and 10 singles the change from in order to out of
+  order within one ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and
+  saw the eighteenth single of a line-rate burst dropped.
 * The window former's stop on a full descriptor or two-single queue of four is not exercised.
   A probe of every run on the RTL before the ``join_last`` path was removed, outside the
   testbench and not kept, saw those queues hold one entry at most, also with table-fill backlogs

@@ -596,7 +596,8 @@ contain the fixes of M1 to M4 and M6. The testbench cases named are in the reord
        which the lone burst bound assumes it does not (worked on paper, not simulated).
      - medium
      - The hold-off applies to a backed-up port only, so the bound stands as stated.
-     - bench lone burst phase, at the bound and 9 cycles past it, for bursts of three and nine
+     - bench lone burst phase, at the bound and SORT_TIMEOUT + 11 cycles past it, for bursts of
+       three and nine
 
 Release 1.4 merge repair
 ========================
@@ -682,7 +683,8 @@ Release 1.5 mends a fault that releases 1.2 to 1.4 share: with both ports at lin
 offsets of opposite sign on the two ports, a head waited at the merge for the other port's head
 and its receive FIFO overflowed. The change was worked through on the failing case, on the bench
 and on scratch probe runs with random offsets and bursty traffic, by the engineers who wrote it,
-without a separate review.
+without a separate review. Case P6 was found after release 1.5 and is mended in release 1.6,
+worked through in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +736,17 @@ without a separate review.
      - Left as it is, since that port can still send an earlier single within its timeout. In
        scratch probe runs with short random pauses on both ports no single was lost.
      - scratch probe runs only
+   * - P6
+     - A lone burst of twelve singles at line rate on port 0 and one single of port 1 within the
+       lone burst bound (SORT_SPAN 30, SORT_TIMEOUT 40, MERGE_HOLDOFF 120, the single 95.2 cycles
+       after the burst's first, bound 95.4 for n = 5). Its floor appears when it enters its
+       sorting queue, so the five burst singles before it leave on the floor rule during the
+       hold-off, and the lone rule then passes the next ones at the hold-off's end while it still
+       waits in its queue. On release 1.5's RTL it is merged behind T + 420, and ORDER_ERRORS counts
+       1. Releases 1.3 and 1.4 kept the case in order.
+     - high
+     - Release 1.6: while SORT_TIMEOUT is nonzero, a head is not sent alone while the other queue
+       holds an earlier single, and each queue hands the merge its head for the compare. Holding
+       every head later than the floor instead would also hold a head behind a later queued single
+       past its hold-off, against the window rule of Kokum-CP Interface, section Settings.
+     - bench case lone bursts of twelve (n = 1 to 9 at SORT_TIMEOUT 40 and 12)

@@ -540,7 +540,9 @@ Lone bursts
 
 A lone burst is a run of singles on one port that reach the merge while the other port's sorting
 queue holds none. A single that reaches the merge while that queue holds a single is not held by
-the rules below once it is no later than that port's floor (Settings). The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
+the rules below once it is no later than that port's floor (Settings). While SORT_TIMEOUT is
+nonzero, a single that is later than a single held in that queue is never passed alone: it waits
+until that port's head reaches the merge and goes out in time order. The merge holds the burst's first single for MERGE_HOLDOFF core cycles from the
 cycle in which it reaches the merge, keeps that wait while the later singles of the burst follow
 it or wait behind it in the receive FIFO, and then passes the burst at one single every two cycles
 at most. A burst that waited in the receive FIFO is passed without a second wait, also when a
@@ -576,15 +578,17 @@ the single on the other port. The burst's first single reaches the merge W cycle
 entered its queue, and its k-th single after it (k = 1, 2, ...) is passed no earlier than
 MERGE_HOLDOFF + 2k cycles after that. The single on the other port stays in order when it reaches the merge at least one cycle
 before the burst single behind it is passed, which gives the bound above with 4 cycles left for
-the phase between the two clocks. For a burst at line rate with W = 12.4 and the settings of the
+the phase between the two clocks. It also stays in order when it has only entered its sorting
+queue by then, since from the next cycle no burst single later than it is passed alone, so the bound holds
+with SORT_TIMEOUT + 2 cycles to spare. For a burst at line rate with W = 12.4 and the settings of the
 testbench (SORT_TIMEOUT 12, MERGE_HOLDOFF 120), the bound is 117.4 cycles after the burst's first
 single for n = 2 and 129.4 for n = 8, which lets the other port's single trail the burst single
 of equal time by 100.6 and 62.2 cycles (35 and 22 whole ``clk_sys`` cycles). Every single of a long
 burst at line rate therefore shortens the allowed port skew by about 6.4 cycles.
 
-The bound is exact for bursts of up to nine singles before the late one, which all wait in the
-sorting queue and its output register when the hold-off ends, and which the merge passes every two
-cycles. Further singles of a longer burst wait in the receive FIFO, and are passed more slowly as
+The passing rate that the bound assumes is exact for bursts of up to nine singles before the late
+one, which all wait in the sorting queue and its output register when the hold-off ends, and which
+the merge passes every two cycles. Further singles of a longer burst wait in the receive FIFO, and are passed more slowly as
 they refill the sorting queue. While they wait, a held single that the SORT_SPAN rule has not yet
 released leaves only when the refilled queue holds eight. Both only add margin. The sorting queue holds nine singles of a
 held burst and the receive FIFO eight more. A single that arrives while seventeen singles of its
@@ -593,9 +597,9 @@ single of a lone burst comes 142.8 cycles after the first, and the hold-off ends
 MERGE_HOLDOFF + W + 14 cycles after the first, so with MERGE_HOLDOFF above about 110 a lone burst
 at line rate that lasts longer loses singles.
 
-A single that reaches the chip more than 8 cycles past the bound is merged behind every single
-of the burst that the merge passed before it arrived, the first of them with a later time
-included. It joins the window that is then open by the signed rule of Windows and records, so
+A single that reaches the chip more than SORT_TIMEOUT + 10 cycles past the bound is merged behind
+every single of the burst that the merge passed before the cycle after it entered its sorting
+queue, the first of them with a later time included, and ahead of the burst's later singles. It joins the window that is then open by the signed rule of Windows and records, so
 its pairs carry a negative time difference, with the burst single as crystal A. The window and
 its records are counted in WINDOWS and PAIRS as usual. On release 1.1 nothing counts the change
 of order; from release 1.2 ORDER_ERRORS counts it once (see Order errors): the late single
@@ -605,8 +609,9 @@ If that window has already closed by IDLE_TIMEOUT, the single opens a window of 
 when no later single joins it, it is dropped as a window of one, which no counter counts. Such a
 single is not counted in ORDER_ERRORS either, because the close by IDLE_TIMEOUT discarded the
 time it would be compared with.
-Between the bound and 8 cycles past it, either order can occur, depending on the phase of the
-clocks, and ORDER_ERRORS then counts 1 or 0 accordingly.
+Between the bound and SORT_TIMEOUT + 10 cycles past it, either order can occur, depending on the
+phase of the clocks and on the cycle in which the single enters its sorting queue, and
+ORDER_ERRORS then counts 1 or 0 accordingly.
 
 Counters
 --------

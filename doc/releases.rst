@@ -121,6 +121,10 @@ settings rules (commit 208bb30, run r032: ``make signoff NUM_CORES=12`` from a c
 2 h 34 min). Its recorded run gave SIGNOFF OPEN with 28 checks passed and open only the
 signal-layer item, with every own check passing (setup +0.043 ns, hold +0.0214 ns). Its release run (34 min 14 s on the same build)
 gave SIGNOFF FAIL with 29 passed and all 21 recorded figures repeated, failed only on that item.
-It is not signed off either, for the same single tool row. It keeps every stated figure. Run r031
+It is not signed off either, for the same single tool row. It breaks one stated figure, the lone
+burst bound of Kokum-CP Interface: a single of the other port within the bound can be merged
+behind later burst singles, since its floor let the burst singles before it leave during the
+hold-off and the rest then went at the hold-off's end (design review case P6). The bench case of
+that fault, added after the release, fails on its RTL. Run r031
 built the same RTL first and stopped in global routing with 14 overflows. The record is
 ``runs/r032_clean_signoff.rst``.

@@ -453,6 +453,13 @@ first. This compare is registered too. It keeps both ports moving at line rate w
 differ, because each queue releases its head by its own SORT_SPAN rule, and a port's head would
 otherwise wait for the other port's head while its own singles back up into the receive FIFO.
 
+While SORT_TIMEOUT is nonzero, a head is never sent alone while the other queue holds a single
+earlier than it (for a head of port 1, at or before it), however long the head has waited. That
+single reaches the merge within its SORT_TIMEOUT, or sooner by its SORT_SPAN rule, and the two
+heads are then compared. Each queue hands the merge its own head for this compare, which is
+registered like the floor compare and reads the queue one cycle back, as the floor does. With
+SORT_TIMEOUT at 0 a queued single may wait for its port's next single, so the rule is off then.
+
 When the other queue is empty, the head waits before it is sent alone. The wait is counted from the cycle in which the first head of that side's
 lone burst reaches the merge, and is kept while the sorting queue hands over the next head. It is
 also kept while the port's queue is backed up or still holds a single of its backlog, however
@@ -1818,6 +1825,16 @@ the register file registers the start (derived from the RTL and counted in a sim
 engine). Every core reset, soft resets included, clears the flags and the status. SRAM contents are
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
+
+Release 1.6
+===========
+
+Release 1.6 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
+release 1.5. It adds the rule of section Merge and window former that holds a lone head behind an
+earlier single in the other sorting queue, which keeps the lone burst bound of Kokum-CP Interface
+that release 1.5 broke. The registers and the identifier 0x4B435032 are those of release 1.5.
+Floorplan, grid and clock trees are release 1.1's, and the global route allows 100 extra
+congestion iterations.
 
 Release 1.5
 ===========

@@ -749,7 +749,7 @@ cycles after the first one's. Both RTLs were run in the reorder run with ``+veri
        record in each, the port 1 single behind burst single n to n + 3)
      - n = 4 out of order in both trials (ORDER_ERRORS 1, behind burst single 4), every other
        point in order
-   * - commit 0ce852f, bench on commit 89d7452
+   * - release 1.6, commit f6972b1, bench of commit feeb992
      - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record
 
@@ -759,39 +759,32 @@ time difference of -150. The run stops at the bench's limit of 25 errors during 
 SORT_TIMEOUT 12. The figures for SORT_TIMEOUT 12 above come from a scratch copy of the bench with
 that limit raised, in which the run continued to its end with 28 errors and no other failure.
 
-The two cases of the reorder run that send past the bound failed with the bench of commit 0ce852f
-on the RTL of that commit, because the single stayed in order. The lone bursts of three and nine
-singles sent it 9 cycles past the bound (46 and 50 ``clk_sys`` cycles), and the last late-single
-phase sent its late singles 20 cycles past a bound taken as MERGE_HOLDOFF - 5. Both gave
-unexpected records. Since that commit either order can occur up to SORT_TIMEOUT + 10 cycles past
-the bound, so the lone bursts' single now comes SORT_TIMEOUT + 11 cycles past it (51 and 55
-``clk_sys`` cycles). The late singles come SORT_TIMEOUT + 20 cycles past the bound for a burst of
-one. Their W is SORT_TIMEOUT + 2, or at most 4 under SORT_SPAN 0, because the lone single's port
-sends nothing after it. The reset and test_mode runs send their late single through the same
-task, and under their settings it stays inside IDLE_TIMEOUT 160, which the task checks before it
-sends.
+The two cases of the reorder run that send past the bound send beyond the span of SORT_TIMEOUT +
+10 cycles past it in which Kokum-CP Interface, section Lone bursts, allows either order. The lone
+bursts of three and nine singles send the other port's single SORT_TIMEOUT + 11 cycles past the
+bound (51 and 55 ``clk_sys`` cycles). The late singles come SORT_TIMEOUT + 20 cycles past the
+bound for a burst of one, whose W is SORT_TIMEOUT + 2, or at most 4 under SORT_SPAN 0, because
+the lone single's port sends nothing after it. The reset and test_mode runs send their late single
+through the same task, and under their settings it stays inside IDLE_TIMEOUT 160, which the task
+checks before it sends.
 
 .. list-table::
    :header-rows: 1
 
    * - Late singles
      - Bound
-     - Old delay
-     - New delay
+     - Delay
    * - reorder run, SORT_SPAN 40, SORT_TIMEOUT 24, MERGE_HOLDOFF 60
      - 55 cycles
-     - 27 ``clk_sys`` cycles
      - 36 ``clk_sys`` cycles
    * - reset and test_mode runs, SORT_SPAN 0, SORT_TIMEOUT 32, MERGE_HOLDOFF 96
      - 61 cycles
-     - 40 ``clk_sys`` cycles
      - 41 ``clk_sys`` cycles
 
-Every one of the twelve runs passes on the RTL of commit 0ce852f with the bench of commit 89d7452
+Every one of the twelve runs passes on the RTL of commit f6972b1 with the bench of commit feeb992
 (``+verilator+seed+1``), and the workload and latency figures are unchanged. The reorder run
-simulates 257,829 core cycles (1.84 ms) instead of 213,959 before the new case, inside its 2 ms
-watchdog. On release 1.5's RTL the two moved cases still find the late single behind the burst,
-as expected.
+simulates 257,829 core cycles (1.84 ms), inside its 2 ms watchdog. On release 1.5's RTL the two
+cases past the bound find the late single behind the burst, as they must.
 
 Not covered
 ===========

@@ -52,8 +52,10 @@ module time_merge (
   wire [23:0] lag0;
   wire [23:0] lag1;
   wire both;
-  wire waited0_enough;
-  wire waited1_enough;
+  reg waited0_enough;
+  reg waited1_enough;
+  wire [15:0] waited0_next;
+  wire [15:0] waited1_next;
   wire restart0;
   wire restart1;
   wire alone0;
@@ -96,23 +98,24 @@ module time_merge (
   assign restart0 = !in0_valid && !port0_backlog && gap0 == 2'd3;
   assign restart1 = !in1_valid && !port1_backlog && gap1 == 2'd3;
 
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      waited0 <= 16'd0;
-    end else if (in1_valid || restart0) begin
-      waited0 <= 16'd0;
-    end else if (!waited0_enough && (in0_valid || waited0 != 16'd0)) begin
-      waited0 <= waited0 + 16'd1;
-    end
-  end
+  // The compare with MERGE_HOLDOFF is taken on the next count and registered, so that it stays
+  // out of the path from the merge's take into the sorting queues' slot shift.
+  assign waited0_next = (in1_valid || restart0) ? 16'd0 :
+                        (!waited0_enough && (in0_valid || waited0 != 16'd0)) ? waited0 + 16'd1 : waited0;
+  assign waited1_next = (in0_valid || restart1) ? 16'd0 :
+                        (!waited1_enough && (in1_valid || waited1 != 16'd0)) ? waited1 + 16'd1 : waited1;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      waited0 <= 16'd0;
       waited1 <= 16'd0;
-    end else if (in0_valid || restart1) begin
-      waited1 <= 16'd0;
-    end else if (!waited1_enough && (in1_valid || waited1 != 16'd0)) begin
-      waited1 <= waited1 + 16'd1;
+      waited0_enough <= 1'b0;
+      waited1_enough <= 1'b0;
+    end else begin
+      waited0 <= waited0_next;
+      waited1 <= waited1_next;
+      waited0_enough <= waited0_next >= merge_holdoff;
+      waited1_enough <= waited1_next >= merge_holdoff;
     end
   end
 
@@ -172,8 +175,6 @@ module time_merge (
     end
   end
 
-  assign waited0_enough = waited0 >= merge_holdoff;
-  assign waited1_enough = waited1 >= merge_holdoff;
 
   // selection
   // The merge takes a single only into an empty output register, so the window former's

@@ -749,7 +749,7 @@ cycles after the first one's. Both RTLs were run in the reorder run with ``+veri
        record in each, the port 1 single behind burst single n to n + 3)
      - n = 4 out of order in both trials (ORDER_ERRORS 1, behind burst single 4), every other
        point in order
-   * - release 1.6, commit f6972b1, bench of commit feeb992
+   * - release 1.6's RTL, commit 5b42d8a, bench of commit feeb992
      - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record
 
@@ -781,7 +781,7 @@ checks before it sends.
      - 61 cycles
      - 41 ``clk_sys`` cycles
 
-Every one of the twelve runs passes on the RTL of commit f6972b1 with the bench of commit feeb992
+Every one of the twelve runs passes on the RTL of commit 5b42d8a with the bench of commit feeb992
 (``+verilator+seed+1``), and the workload and latency figures are unchanged. The reorder run
 simulates 257,829 core cycles (1.84 ms), inside its 2 ms watchdog. On release 1.5's RTL the two
 cases past the bound find the late single behind the burst, as they must.

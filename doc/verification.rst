@@ -112,8 +112,9 @@ the testbench runs have not been simulated on a netlist of the current RTL.
        single reaches the merge after the other port's burst has left it, and a last phase sends a
        single 2\ :sup:`23` + 2 ticks after the opener of an open two-single window. Both ports
        also run at line rate with offsets that the ports swap in blocks (section Receive FIFOs at
-       line rate), and lone bursts of twelve singles meet a port 1 single at the bound under
-       SORT_TIMEOUT 40 and 12 (section Lone burst bound at large SORT_TIMEOUT).
+       line rate), and lone bursts of twelve singles meet a single of the other port at the
+       bound, on port 0 under SORT_TIMEOUT 40 and 12 and on port 1 under SORT_TIMEOUT 40 (section
+       Lone burst bound at large SORT_TIMEOUT).
      - merged order and records against the model. At the bound the port 1 single opens the
        window that the burst's last single joins. Past the bound, and in the next phase, the
        port 1 single must join the open window by the signed rule, with a negative time
@@ -457,8 +458,9 @@ the workload at the virus load included.
      - lone bursts of 3 and 9 singles, a late single past the bound, two trials each
      - 1 each, behind the last burst single, 5 ticks later
    * - reorder
-     - lone bursts of 12 singles with a port 1 single at the bound behind 1 to 9 of them, at
-       SORT_TIMEOUT 40 and 12, two trials each
+     - lone bursts of 12 singles with a single of the other port at the bound behind 1 to 9 of
+       them, on port 0 at SORT_TIMEOUT 40 and 12 and on port 1 at SORT_TIMEOUT 40, two trials
+       each
      - 0
    * - reorder
      - a late single at the bound; a late single of equal time, port 1 first
@@ -721,43 +723,53 @@ interface, apart from the RTL.
      - Traffic and settings
      - Checks
    * - lone burst bound at large SORT_TIMEOUT
-     - Port 0 sends twelve singles back to back, single i at raw time T + 60i, and port 1 sends
-       one single at T + 60n - 30, between burst singles n - 1 and n. Port 1's single starts
-       floor(bound x 7.142 / 20) ``clk_sys`` cycles after port 0's first single, with the bound
-       taken for n and W = 12.4, which gives 31 to 36 cycles at SORT_TIMEOUT 40 and 41 to 46 at
-       SORT_TIMEOUT 12. WINDOW_WIDTH 10, TIME_LIMIT 8,191, SORT_SPAN 30, MERGE_HOLDOFF 120,
-       IDLE_TIMEOUT 700, every offset 0, energy windows 1 to 511, map all ones. For n = 1 to 9 at
-       each SORT_TIMEOUT there are two trials. The first starts at a ``clk_sys`` edge 0 to 0.2 of
-       a core cycle after a ``clk_core`` rising edge, the second 0.5 to 0.7 after one.
+     - One port sends twelve singles back to back, single i at raw time T + 60i, and the other
+       port sends one single at T + 60n - 30, between burst singles n - 1 and n. That single
+       starts floor(bound x 7.142 / 20) ``clk_sys`` cycles after the burst's first single, with
+       the bound taken for n and W = 12.4, which gives 31 to 36 cycles at SORT_TIMEOUT 40 and 41
+       to 46 at SORT_TIMEOUT 12. The bursts are sent on port 0 at SORT_TIMEOUT 40 and 12, then on
+       port 1 at SORT_TIMEOUT 40. WINDOW_WIDTH 10, TIME_LIMIT 8,191, SORT_SPAN 30, MERGE_HOLDOFF
+       120, IDLE_TIMEOUT 700, every offset 0, energy windows 1 to 511, map all ones. For n = 1 to
+       9 in each of the three cases there are two trials. The first starts at a ``clk_sys`` edge 0
+       to 0.2 of a core cycle after a ``clk_core`` rising edge, the second 0.5 to 0.7 after one.
      - ORDER_ERRORS, cleared before each trial, must read 0, and no record may come. At
-       WINDOW_WIDTH 10 every single is alone, so a port 1 single merged behind burst single n
-       joins the window of the burst single ahead of it by the signed rule, and its record has a
-       negative time difference.
+       WINDOW_WIDTH 10 every single is alone, so a single merged behind burst single n joins the
+       window of the burst single ahead of it by the signed rule, and its record has a negative
+       time difference.
 
 The traffic meets every rule of Kokum-CP Interface, section Settings. The burst's second single
 is 60 ticks after its first, more than SORT_SPAN, so it sets W, and its last beat comes 8.4 core
-cycles after the first one's. Both RTLs were run in the reorder run with ``+verilator+seed+1``:
+cycles after the first one's. Both RTLs were run in the reorder run with ``+verilator+seed+1``,
+with the bench of commit feeb992 for the port 0 bursts and again with the bench of this commit,
+which adds the port 1 bursts and leaves the port 0 results as they were:
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
-     - SORT_TIMEOUT 40
-     - SORT_TIMEOUT 12
+     - Port 0 bursts, SORT_TIMEOUT 40
+     - Port 0 bursts, SORT_TIMEOUT 12
+     - Port 1 bursts, SORT_TIMEOUT 40
    * - release 1.5, commit 2a4910d
      - n = 1 to 3 in order, n = 4 to 9 out of order in both trials (ORDER_ERRORS 1 and one
        record in each, the port 1 single behind burst single n to n + 3)
      - n = 4 out of order in both trials (ORDER_ERRORS 1, behind burst single 4), every other
        point in order
-   * - release 1.6's RTL, commit 5b42d8a, bench of commit feeb992
+     - n = 1 to 4 in order, n = 5 to 9 out of order in both trials (ORDER_ERRORS 1 and one
+       record in each, the port 0 single behind burst single n to n + 2)
+   * - release 1.6's RTL, commit 5b42d8a
+     - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record
 
 On release 1.5's RTL, for n = 5 at 34 ``clk_sys`` cycles (bound 95.4), the first trial gave the
 record 086df61ffb51, which pairs the burst single of T + 420 with port 1's single of T + 270 at a
-time difference of -150. The run stops at the bench's limit of 25 errors during the point n = 4 at
-SORT_TIMEOUT 12. The figures for SORT_TIMEOUT 12 above come from a scratch copy of the bench with
-that limit raised, in which the run continued to its end with 28 errors and no other failure.
+time difference of -150. For the port 1 burst at the same point the first trial gave the record
+2dc373f9fd31, at a time difference of -90 (port 0's single behind burst single 6). The run stops
+at the bench's limit of 25 errors during the point n = 4 at SORT_TIMEOUT 12, before the port 1
+bursts. The figures for SORT_TIMEOUT 12 and for the port 1 bursts above come from a scratch copy
+of the bench with that limit raised, in which the run continued to its end with 48 errors (28
+before the port 1 bursts were added) and no other failure.
 
 The two cases of the reorder run that send past the bound send beyond the span of SORT_TIMEOUT +
 10 cycles past it in which Kokum-CP Interface, section Lone bursts, allows either order. The lone
@@ -781,9 +793,10 @@ checks before it sends.
      - 61 cycles
      - 41 ``clk_sys`` cycles
 
-Every one of the twelve runs passes on the RTL of commit 5b42d8a with the bench of commit feeb992
-(``+verilator+seed+1``), and the workload and latency figures are unchanged. The reorder run
-simulates 257,829 core cycles (1.84 ms), inside its 2 ms watchdog. On release 1.5's RTL the two
+Every one of the twelve runs passes on the RTL of commit 5b42d8a with the bench of this commit
+(``+verilator+seed+1``), and the workload and latency figures are unchanged. The port 1 bursts
+raise the reorder run from 257,829 to 279,288 core cycles (1.99 ms), which left less than 6 us
+to its 2 ms watchdog, so the reorder run's watchdog is now 2.5 ms. On release 1.5's RTL the two
 cases past the bound find the late single behind the burst, as they must.
 
 Not covered
@@ -831,14 +844,15 @@ Not covered
 * The lone burst bound of Kokum-CP Interface is derived from the merge and the sorting queues. It
   is tested at line rate with MERGE_HOLDOFF 120 for bursts of three and nine singles under
   SORT_TIMEOUT 12, at the bound and SORT_TIMEOUT + 11 cycles past it, and for bursts of twelve
-  with 1 to 9 singles ahead of the other port's single under SORT_TIMEOUT 40 and 12, at the bound
-  only. No case sends the other port's single between the bound and SORT_TIMEOUT + 10 cycles past
-  it, where either order can occur. Other settings, bursts slower than line rate, more than nine
-  burst singles ahead of the other port's single and the loss of singles once seventeen of a held
-  burst wait are covered by the derivation alone. A sweep outside the testbench on an earlier RTL,
-  not kept, found for bursts of 2, 3, 5, 9 and 10 singles the change from in order to out of
-  order within one ``clk_sys`` cycle above the exact bound (4 cycles above the requirement), and
-  saw the eighteenth single of a line-rate burst dropped.
+  with 1 to 9 singles ahead of the other port's single, on port 0 under SORT_TIMEOUT 40 and 12 and
+  on port 1 under SORT_TIMEOUT 40, at the bound only. No case sends the other port's single
+  between the bound and SORT_TIMEOUT + 10 cycles past it, where either order can occur. Other
+  settings, bursts slower than line rate, more than nine burst singles ahead of the other port's
+  single and the loss of singles once seventeen of a held burst wait are covered by the
+  derivation alone. A sweep outside the testbench on an earlier RTL, not kept, found for bursts
+  of 2, 3, 5, 9 and 10 singles the change from in order to out of order within one ``clk_sys``
+  cycle above the exact bound (4 cycles above the requirement), and saw the eighteenth single of
+  a line-rate burst dropped.
 * The window former's stop on a full descriptor or two-single queue of four is not exercised.
   A probe of every run on the RTL before the ``join_last`` path was removed, outside the
   testbench and not kept, saw those queues hold one entry at most, also with table-fill backlogs

@@ -1931,13 +1931,15 @@ module kokum_cp_tb;
     return real'(model.setup.merge_holdoff) - timeout + 2.0 * n + wait_first - 7.0;
   endfunction
 
-  // Lone bursts of twelve singles 60 ticks apart on port 0 at line rate, under SORT_SPAN 30, and one
-  // single on port 1 midway between burst singles n - 1 and n, sent at the lone burst bound. At
-  // WINDOW_WIDTH 10 every single is alone, so the model expects no record, and a port 1 single
-  // merged behind burst single n joins that single's window by the signed rule and gives a record.
-  // The two trials of a point start half a core cycle apart in phase.
+  // Lone bursts of twelve singles 60 ticks apart at line rate, under SORT_SPAN 30, and one single
+  // on the other port midway between burst singles n - 1 and n, sent at the lone burst bound. At
+  // WINDOW_WIDTH 10 every single is alone, so the model expects no record, and a single merged
+  // behind burst single n joins that single's window by the signed rule and gives a record. Port 0
+  // sends the bursts at SORT_TIMEOUT 40 and 12, then port 1 at SORT_TIMEOUT 40. The two trials of a
+  // point start half a core cycle apart in phase.
   task automatic lone_bound_timeout_phase();
-    int  timeouts [2] = '{40, 12};
+    int  burst_ports [3] = '{0, 0, 1};
+    int  timeouts [3] = '{40, 12, 40};
     real interval = 3.0 * SYS_PERIOD_NS / core_period_ns;
     traffic.add_packet(1'b1, REG_TABLE_FILL, table_entry(0, 1, 511));
     traffic.add_packet(1'b1, REG_MAP_FILL, 32'hFFFF_FFFF);
@@ -1950,26 +1952,28 @@ module kokum_cp_tb;
     fill_wait();
 
     foreach (timeouts[k]) begin
+      int burst_port = burst_ports[k];
+      int other = 1 - burst_port;
       write_register(REG_SORT_TIMEOUT, 32'(timeouts[k]));
       wait_outstanding(5000.0, "lone bound setup");
       for (int n = 1; n <= 9; n++) begin
         real bound = lone_burst_bound(n, interval);
         int  delay = int'($floor(bound * core_period_ns / SYS_PERIOD_NS));
-        $display("note: lone burst of 12, SORT_TIMEOUT %0d, n = %0d, port 1 at %0d clk_sys, bound %.1f clk_core",
-                 timeouts[k], n, delay, bound);
+        $display("note: lone burst of 12 on port %0d, SORT_TIMEOUT %0d, n = %0d, port %0d at %0d clk_sys, bound %.1f clk_core",
+                 burst_port, timeouts[k], n, other, delay, bound);
         for (int w = 0; w < 2; w++) begin
           longint raw = traffic.clock_ticks;
           clear_order_errors();
           for (int i = 0; i < 12; i++)
-            void'(traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, 0));
-          void'(traffic.add_single(raw + 60 * n - 30, traffic.crystal_in($urandom_range(127, 8)), 9'd220, 1));
+            void'(traffic.add_single(raw + 60 * i, traffic.crystal_in($urandom_range(127, 8)), 9'd200, burst_port));
+          void'(traffic.add_single(raw + 60 * n - 30, traffic.crystal_in($urandom_range(127, 8)), 9'd220, other));
           traffic.clock_ticks += 100000;
           traffic.launch();
-          traffic.items[1].push_front(traffic.gap_item(ITEM_IDLE, delay));
+          traffic.items[other].push_front(traffic.gap_item(ITEM_IDLE, delay));
           core_phase_at(0.5 * w);
           commit();
           settle("lone burst of 12 at the bound");
-          expect_order_errors(0, $sformatf("none, port 1's single ahead of burst single %0d", n));
+          expect_order_errors(0, $sformatf("none, port %0d's single ahead of burst single %0d", other, n));
         end
       end
     end
@@ -2888,12 +2892,13 @@ module kokum_cp_tb;
   endtask
 
   // watchdog
-  // The reorder run idles through a whole turn of the core cycle count, so it gets twice as long.
+  // The reorder run idles through a whole turn of the core cycle count and simulates about 2 ms,
+  // so it gets 2.5 ms.
   real watchdog_ns = 1000000.0;
   initial begin
     string run;
     if ($value$plusargs("test=%s", run) && run == "reorder")
-      watchdog_ns = 2000000.0;
+      watchdog_ns = 2500000.0;
     #(watchdog_ns);
     $display("BENCH FAIL watchdog after %.0f ns in test %s", watchdog_ns, test_name);
     $finish;

@@ -319,6 +319,49 @@ while 1 {
   if {[sta::worst_slack -max -corner slow] < 0.0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
       -match_cell_footprint
+
+    # new rebuffer chains
+    # In run r034 this pass strung about 50 sg13g2_buf_1 rebuffers along the pair FIFO's
+    # full-flag path, which the estimate passed and the extraction read at -2.590 ns. A new
+    # rebuffer that drives or is driven by another new one is taken out again, and those paths
+    # are repaired by sizing alone. Only buffers of this pass are removed, whose nets the
+    # incremental route has not yet routed.
+    set chained {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] || ![string match *rebuffer* [$inst getName]]} {
+        continue
+      }
+      set driver ""
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+          }
+        }
+      }
+      set loads {}
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]
+          }
+        }
+      }
+      set new_driver [expr {$driver ne "" && ![dict exists $before $driver] && [string match *rebuffer* $driver]}]
+      set new_load [expr {[llength $loads] == 1 && ![dict exists $before [lindex $loads 0]] \
+        && [string match *rebuffer* [lindex $loads 0]]}]
+      if {$new_driver || $new_load} {
+        lappend chained [sta::find_instance [$inst getName]]
+      }
+    }
+    utl::info FLW 949 "[llength $chained] new chained rebuffers removed"
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+        -skip_buffer_removal -match_cell_footprint
+    }
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
   report_worst_slack -max

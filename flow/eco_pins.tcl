@@ -95,16 +95,24 @@ foreach pin [get_pins -quiet -filter "direction == input" */u_macro/*] {
     set driver [driver_of [get_pins -of_objects $driver -filter "direction == input"]]
   }
 }
+# slow delay cells, measured before any cell changes
+set slow_delays {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set slew [get_property $output slew_max]
+  if {$slew <= $pin_slew} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+  lappend slow_delays $cell $slew $loads $location
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-dict for {name cell} $chosen {
-  replace_cell $cell $strong_buffer
-}
-utl::info FLW 992 "[dict size $chosen] weak buffers sized up for $slow_pins macro inputs above $pin_slew ns"
-
 # delay cells with slow outputs
 # The ECO's hold repair can put a delay cell, which comes in one drive
 # strength only, in front of a long net or a macro input (run r029:
@@ -114,14 +122,7 @@ utl::info FLW 992 "[dict size $chosen] weak buffers sized up for $slow_pins macr
 # sg13g2_buf_4 beside it that takes over all its loads, which only adds to
 # the delay that the hold repair wanted.
 set count 0
-foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set slew [get_property $output slew_max]
-  if {$slew <= $pin_slew} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+foreach {cell slew loads location} $slow_delays {
   utl::info FLW 995 [format "%s (%s) at %.3f ns into %d loads" [get_full_name $cell] [get_property $cell ref_name] \
     $slew [llength $loads]]
   set name eco_delay_output_$count
@@ -130,6 +131,14 @@ foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
   incr count
 }
 utl::info FLW 996 "$count delay cells above $pin_slew ns given a buffer"
+
+# The weak buffers are sized after the insertions. In run r034 one replace_cell ahead of
+# them made the first insert_buffer stop with EST-0104 (inconsistent parasitics state),
+# the estimator's rule against a repair command after a change made outside one.
+dict for {name cell} $chosen {
+  replace_cell $cell $strong_buffer
+}
+utl::info FLW 992 "[dict size $chosen] weak buffers sized up for $slow_pins macro inputs above $pin_slew ns"
 
 # placement of the new and resized cells only
 set moved {}

@@ -683,8 +683,8 @@ Release 1.5 mends a fault that releases 1.2 to 1.4 share: with both ports at lin
 offsets of opposite sign on the two ports, a head waited at the merge for the other port's head
 and its receive FIFO overflowed. The change was worked through on the failing case, on the bench
 and on scratch probe runs with random offsets and bursty traffic, by the engineers who wrote it,
-without a separate review. Case P6 was found after release 1.5 and is mended in release 1.6,
-worked through in the same way.
+without a separate review. Case P6 was found after release 1.5 and is mended in the RTL after it,
+worked through in the same way. No release holds that mend yet.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +745,7 @@ worked through in the same way.
        waits in its queue. On release 1.5's RTL it is merged behind T + 420, and ORDER_ERRORS counts
        1. Releases 1.3 and 1.4 kept the case in order.
      - high
-     - Release 1.6: while SORT_TIMEOUT is nonzero, a head is not sent alone while the other queue
+     - RTL after release 1.5: while SORT_TIMEOUT is nonzero, a head is not sent alone while the other queue
        holds an earlier single, and each queue hands the merge its head for the compare. Holding
        every head later than the floor instead would also hold a head behind a later queued single
        past its hold-off, against the window rule of Kokum-CP Interface, section Settings.

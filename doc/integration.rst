@@ -866,8 +866,8 @@ ID. For the concentrators and the host:
   leaves the merge without waiting for that port's head. The quiet interval Q and the order of
   singles behind a waiting packet are as on release 1.4.
 * A single within the lone burst bound (Kokum-CP Interface, section Lone bursts) can be merged
-  behind later singles of the other port's burst, which release 1.4 kept in order. Release 1.6
-  mends this.
+  behind later singles of the other port's burst, which release 1.4 kept in order. The RTL after
+  release 1.5 mends this, and no release holds it yet.
 
 The scan chains hold 1,169 to 1,170 flops each (9,358 in all, run r032); test programs for release
 1.5 are generated from its own netlist. Sign-off of run r032 gives +0.043 ns of setup and

@@ -128,3 +128,10 @@ hold-off and the rest then went at the hold-off's end (design review case P6). T
 that fault, added after the release, fails on its RTL. Run r031
 built the same RTL first and stopped in global routing with 14 overflows. The record is
 ``runs/r032_clean_signoff.rst``.
+
+The RTL after release 1.5 mends that fault and is in no release. Run r034 laid it out (``make
+final NUM_CORES=12`` from a clean checkout of commit 5b42d8a, then ``make signoff NUM_CORES=12``
+in the same checkout at commit 948de68 from the ECO on) and gave SIGNOFF FAIL on setup (-0.310
+ns), hold (-0.056 ns) and one open net, besides the tool row, so no release run followed. Trial
+run r033 built an earlier version of the same RTL and was stopped in global routing. The record
+is ``runs/r034_signoff.rst``.

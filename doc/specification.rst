@@ -1826,15 +1826,16 @@ engine). Every core reset, soft resets included, clears the flags and the status
 undefined after the test and must be written again. The procedure and the fail bit of each macro are
 given in Kokum-CP Interface, section Memory BIST.
 
-Release 1.6
-===========
+After release 1.5
+=================
 
-Release 1.6 is a new layout of the whole design from ``rtl/``, built by ``make signoff`` like
-release 1.5. It adds the rule of section Merge and window former that holds a lone head behind an
-earlier single in the other sorting queue, which keeps the lone burst bound of Kokum-CP Interface
-that release 1.5 broke. The registers and the identifier 0x4B435032 are those of release 1.5.
-Floorplan, grid and clock trees are release 1.1's, and the global route allows 100 extra
-congestion iterations.
+The RTL in ``rtl/`` adds to release 1.5 the rule of section Merge and window former that holds a
+lone head behind an earlier single in the other sorting queue, which keeps the lone burst bound of
+Kokum-CP Interface that release 1.5 broke, and registers the merge's hold-off compare. The
+registers and the identifier 0x4B435032 are those of release 1.5. No release holds this RTL yet.
+Run r034 laid it out with release 1.1's floorplan, grid and clock trees, 100 extra congestion
+iterations in the global route and the ECO's new chained rebuffers removed, and sign-off failed
+(Kokum-CP Releases).
 
 Release 1.5
 ===========

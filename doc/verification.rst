@@ -757,7 +757,7 @@ which adds the port 1 bursts and leaves the port 0 results as they were:
        point in order
      - n = 1 to 4 in order, n = 5 to 9 out of order in both trials (ORDER_ERRORS 1 and one
        record in each, the port 0 single behind burst single n to n + 2)
-   * - release 1.6's RTL, commit 5b42d8a
+   * - RTL after release 1.5, commit 5b42d8a
      - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record
      - every trial in order, ORDER_ERRORS 0, no record

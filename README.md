@@ -21,7 +21,21 @@ window former). The registers and the identifier 0x4B435032 are release 1.4's. T
 starting `tool:` because the command counts the bond pads, which the kit draws on TopMetal2;
 `check-signal-layers` stands in for it and passes. Every one of the project's own checks passes,
 and each fails on its bad input. `make signoff` took 2 h 34 min. Record:
-`runs/r032_clean_signoff.rst`. Every figure that the specification states is kept.
+`runs/r032_clean_signoff.rst`. Every figure that the specification states is kept but one: the
+lone burst bound of Kokum-CP Interface is **missed**, since a single of the other port within the
+bound can be merged behind later singles of the burst (design review case P6). The bench case of
+that fault, written after the release, fails on its RTL.
+
+The RTL after release 1.5 mends the fault: while SORT_TIMEOUT is nonzero, the merge no longer
+sends a head alone while the other port's sorting queue holds an earlier single (Kokum-CP
+Specification, section After release 1.5). Its bench passes, the lone bursts of twelve included.
+Run r034 laid it out (`make final NUM_CORES=12` from a clean checkout of commit 5b42d8a, then
+`make signoff NUM_CORES=12` in the same checkout at commit 948de68, which changes the ECO and the
+macro-pin stage, from the ECO on) and gave **SIGNOFF FAIL**: setup -0.310 ns at the slow corner
+and hold -0.056 ns at the fast corner, both in every mode, and one open net of the register file
+after the ECO, besides the tool row. This RTL is therefore in no release, and the last finished
+layout that passes every check but the tool row is run r032 of commit 208bb30 (release 1.5).
+Record: `runs/r034_signoff.rst`.
 
 | target (specification) | limit | run r028 (release 1.3, clean checkout of 9414ac4) | run r030 (release 1.4, clean checkout of 507ab9b) | run r032 (release 1.5, clean checkout of 208bb30) |
 | --- | --- | --- | --- | --- |
@@ -30,7 +44,7 @@ and each fails on its bad input. `make signoff` took 2 h 34 min. Record:
 | two-single window, close to pair FIFO | at most 12 core cycles | 9; 12 derived worst case | 9; 12 derived worst case | 9; 12 derived worst case |
 | merge order at line rate, offsets up to 210 ns (Interface, Settings) | in order | in order (bench: 600 singles a port at +-200 ns, ORDER_ERRORS 0) | in order (bench, as release 1.3); a single behind a waiting packet in order (bench: 22 reads, stalls of 400 and 1,500 cycles) | in order (bench, as release 1.4, and the line-rate offset blocks below, ORDER_ERRORS 0) |
 | both ports at line rate, offsets up to 210 ns, no single lost (Interface, Settings) | 0 lost | not tested | **missed**: 37/41, 62/68 and 90/93 of 300 singles lost on ports 0/1 (bench case added after the release, run on its RTL) | 0 lost (bench: offsets of +-150 and +-200 swapped between the ports in blocks of six and seven, 300 singles a port) |
-| lone burst bound (Interface, Lone bursts) | in order at the bound | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) |
+| lone burst bound (Interface, Lone bursts) | in order at the bound | passed (bench, at the bound and 9 cycles past it) | passed (bench, at the bound and 9 cycles past it) | **missed**: a single at the bound merged behind later burst singles (bench case added after the release, run on its RTL: lone bursts of twelve, out of order for n = 4 to 9 at SORT_TIMEOUT 40 and n = 4 at SORT_TIMEOUT 12) |
 | quiet interval (Interface, Quiet interval) | Q = SORT_TIMEOUT + MERGE_HOLDOFF + IDLE_TIMEOUT + 80 | **missed** when a port backs up while the other sends: 1,595 cycles against Q = 1,280 (new bound Q' 1,809); met without a backup (bench: sixteen singles held by MERGE_HOLDOFF 400) | met, also after a backup: 867 cycles against Q = 1,280 and 855 against 941 (bench) | met, also after a backup (bench, as release 1.4) |
 | RTL coverage and mutants | the specification's bars | passed (lines 99.52%, branches 97.31%; mutants 26 of 30, control 18 of 20) | passed (lines 99.54%, branches 97.39%; mutants 26 of 30, control 16 of 20) | passed (lines 99.54%, branches 97.41%; mutants 26 of 30, control 18 of 20) |
 | setup, func and mbist, slow corner | met | +0.313 ns, TNS 0 (typical +2.837, fast +4.200) | +0.132 ns, TNS 0 (typical +2.591, fast +3.985) | +0.043 ns, TNS 0 (typical +2.452, fast +3.880) |
@@ -136,6 +150,13 @@ Closed since run r007, each by a fix at its cause:
   P1). The bench case of the fault loses 37 to 93 singles a port on release 1.4's RTL and none on
   release 1.5's. The global route allows 100 extra iterations, since the pair FIFO's nets that
   cross ring bank 1's row left 14 overflows after the flow's 30 (run r031).
+* Merge order at the lone burst bound, in the RTL after release 1.5 but in no release: while
+  SORT_TIMEOUT is nonzero, a head is no longer sent alone while the other port's sorting queue
+  holds an earlier single, so a single within the lone burst bound is merged in order again after
+  release 1.5's floor rule (design review case P6). The bench's lone bursts of twelve, with the
+  other port's single at the bound for n = 1 to 9, fail on release 1.5's RTL and pass on the new
+  RTL. The hold-off compare with MERGE_HOLDOFF is registered, out of the path from the merge into
+  the sorting queues.
 * Delay cells of the ECO's hold repair that drove a macro input and a long net too slowly (run
   r029's electrical failure) get a buffer in the macro-pin stage.
 * Crossing list: the first two entries name the bits that cross (the top bit of each FIFO's
@@ -148,6 +169,16 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
+* The RTL after release 1.5 has been laid out only by run r034, which failed sign-off. Setup
+  misses by 0.310 ns from the register file's `flush_state[1]` through a hold delay cell in the
+  pair FIFO and the record builder into the policy unit, whose clock arrives 0.42 ns earlier, and
+  hold by 0.056 ns inside the policy unit. One net of the register file is open after the ECO. In
+  that run the ECO's buffering pass first strung about 50 rebuffers along one pair-FIFO path
+  (-2.590 ns); the ECO now removes new chained rebuffers and repairs those paths by sizing (commit
+  948de68), and the open net was not traced to that removal. The global route needed 69 of its
+  100 extra iterations.
+* The picture script knows no unit for a cell that gate cloning puts at the top level
+  (`clone18835` in run r034), so `make pictures` refuses that final database.
 * Releases 1.2 to 1.5 all read the identifier 0x4B435032, so host software cannot tell them
   apart by ID; only the merge's rules differ (Kokum-CP Integration, sections Release 1.3 to
   Release 1.5).
@@ -166,7 +197,7 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
   starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
   allows no open item, so every release run fails on this row. It was tried again with signoff
-  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030 and r032, alone on run r022's release
+  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030, r032 and r034, alone on run r022's release
   1.1 database (438 s) and with the routing group alone on run r030's final database (339 s):
   the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
@@ -253,6 +284,7 @@ changed only for the reports and the review named in each commit:
 | 06b3b21, 35b7d60 | backup on a full queue alone; lone wait kept for marked backlog singles only | design review cases M3 and M4 |
 | 3132518 | receive FIFO words stamped, backup behind a waiting packet, old heads sent alone | release 1.4; design review cases N1 and N2 |
 | a5bf0ce | sorting queues show a floor, and a head at or before the other port's floor is merged | release 1.5; design review case P1 |
+| 0ce852f, f6972b1, 5b42d8a | a lone head is held behind an earlier single in the other sorting queue while SORT_TIMEOUT is nonzero; the hold-off compare registered | design review case P6 (after release 1.5, in no release yet); trial run r033 (setup estimate at the clock tree) |
 
 ## Layout of the repository
 

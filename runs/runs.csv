@@ -31,3 +31,5 @@ r029,2026-12-24,3132518,sign-off (not a release),0.128,0,0.061,0,0,1913x1913,,,"
 r030,2026-12-24,507ab9b,sign-off (release 1.4),0.132,0,0.0539,0,0,1913x1913,54.0,77739,"clean make signoff at 12 threads: 2 h 01 min, exit 0 (run r029's sign-off and a three-thread trial beside it for part of the time); SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,163 to 1,164, clk_sys 2.099-2.388 ns skew 0.289 ns, close loop +2.556 ns, IR VDD 0.644% VSS 0.434%); bench: Q kept for backed-up ports (867 and 855 cycles against 1,280 and 941), single behind waiting packets in order; mutants 26 of 30 and 16 of 20; release 1.4"
 r031,2026-12-24,a5bf0ce,global route (failed; trial),0.04,0,0.08,14,,1913x1913,,,"make final at 8 threads on a5bf0ce (sorting-queue floors and the merge rule that uses them); clock tree estimate setup +0.04 ns and hold +0.08 ns (run r030: +0.05 and +0.08); global route stopped with GRT-0116, 14 overflows after the flow's 30 extra iterations, ten in the core ring at the east end of ring bank 1 beside the pair port pads; the same placement reached no overflow after about 52 of 100 iterations (208bb30); stopped during the route's repair to free the cores for run r032; not a release"
 r032,2026-12-24,208bb30,sign-off (release 1.5),0.043,0,0.0214,0,0,1913x1913,54.2,77903,"clean make signoff at 12 threads: 2 h 34 min, exit 0 (trial r031 beside it for its first 30 min); sorting-queue floors and the merge rule that uses them; global route with 100 extra iterations, no overflow; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,169 to 1,170, clk_sys 2.148-2.454 ns skew 0.307 ns, close loop +2.322 ns, IR VDD 0.631% VSS 0.447%); bench: line-rate offset blocks lose no single (release 1.4: 37 to 93 of 300); mutants 26 of 30 and 18 of 20; release 1.5"
+r033,2026-12-25,f6972b1,clock tree (stopped; trial),-0.34,,0.08,,,1913x1913,,,"make final at 12 threads on f6972b1 (a lone head held behind an earlier single in the other sorting queue); after the clock-tree repair the flow's estimate read setup -0.34 ns (release 1.5's trial r031: +0.04); an STA session on its 4_cts.odb put the worst clk_core path through the merge's hold-off compare into port 0's sorting-queue slot shift, so the compare was registered (5b42d8a); stopped in global routing; a build of 0ce852f before it was stopped in placement when the hold was narrowed to earlier queued singles; not a release"
+r034,2026-12-25,948de68,sign-off (failed; not a release),-0.310,,-0.0564,0,0,1913x1913,54.3,78179,"make final at 12 threads from a clean clone of 5b42d8a (RTL after release 1.5: lone head held behind an earlier single in the other sorting queue) stopped in the macro-pin stage with EST-0104 after the ECO's buffering pass had strung about 50 rebuffers on one pair-FIFO path (round 1 -2.590 ns); the clone brought to 948de68 (new chained rebuffers removed in the ECO, macro-pin stage inserts before it sizes) and make signoff at 12 threads redid the ECO on (1 h 06 min): round 1 -0.454 ns, hold -0.094 ns; global route no overflow after 69 of 100 extra iterations; SIGNOFF FAIL, 25 passed, failed slack (setup -0.310 ns flush_state to policy unit, hold -0.056 ns in the policy unit), parasitics, lvs and routing opens on one open net of config_regs, and routing top_layer (tool row); own checks pass; bench lone bursts of twelve pass; IR VDD 0.657% VSS 0.429%; mutants 26 of 30 and 18 of 20; not a release"

@@ -28,7 +28,8 @@ that fault, written after the release, fails on its RTL.
 
 The RTL after release 1.5 mends the fault: while SORT_TIMEOUT is nonzero, the merge no longer
 sends a head alone while the other port's sorting queue holds an earlier single (Kokum-CP
-Specification, section After release 1.5). Its bench passes, the lone bursts of twelve included.
+Specification, section After release 1.5). Its bench passes, the lone bursts of twelve included
+(sign-off's bench 16 of 16, coverage and mutants passed in run r034).
 Run r034 laid it out (`make final NUM_CORES=12` from a clean checkout of commit 5b42d8a, then
 `make signoff NUM_CORES=12` in the same checkout at commit 948de68, which changes the ECO and the
 macro-pin stage, from the ECO on) and gave **SIGNOFF FAIL**: setup -0.310 ns at the slow corner

@@ -133,6 +133,32 @@ proc fanout_violations {} {
   return $count
 }
 
+# pins of every routed signal net
+# A routed net keeps its wire through the repair. Where the repair changes
+# which pins the net joins without new or resized cells on it, the wire no
+# longer reaches them: repair_timing swaps the inputs of a gate, and
+# remove_buffers joins a buffer's two nets. Each such net is routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc routed_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
 # rounds of repair
 # A round extracts the layout, stops when the slow corner's setup and the
 # fast corner's hold keep ECO_STOP_MARGIN and no pin breaks a slew,
@@ -157,11 +183,12 @@ while 1 {
   set extracted $round
   incr round
 
-  # cells as they stand before the repair
+  # cells and routed nets as they stand before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  set pins_before [routed_net_pins]
   global_route -start_incremental
 
   # Antenna diodes leave their nets until the repair has ended, then each
@@ -324,8 +351,8 @@ while 1 {
     # In run r034 this pass strung about 50 sg13g2_buf_1 rebuffers along the pair FIFO's
     # full-flag path, which the estimate passed and the extraction read at -2.590 ns. A new
     # rebuffer that drives or is driven by another new one is taken out again, and those paths
-    # are repaired by sizing alone. Only buffers of this pass are removed, whose nets the
-    # incremental route has not yet routed.
+    # are repaired by sizing alone. Only buffers of this pass are removed; the routed net
+    # that a removal joins to another is routed again below, as its pins have changed.
     set chained {}
     foreach inst [$block getInsts] {
       if {[dict exists $before [$inst getName]] || ![string match *rebuffer* [$inst getName]]} {
@@ -401,13 +428,24 @@ while 1 {
       }
     }
   }
+  set rejoined 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      incr rejoined
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 952 "[dict size $touched] nets routed again"
+  utl::info FLW 952 "[dict size $touched] nets routed again, $rejoined of them with pins changed on unchanged cells"
   global_connect
   global_route -end_incremental
   set route_arguments {-verbose 1}

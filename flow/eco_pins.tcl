@@ -1,20 +1,23 @@
-# macro inputs after the ECO
+# the ECO's last misses and macro inputs after the ECO
 # The ECO repairs once (ECO_ROUNDS), and its round 1 extraction can still
-# find macro inputs above their slew limit: in run r011 sign-off read
-# 0.612 ns against 0.595 ns at three BIST data pins of lane 0's map, behind
-# an sg13g2_buf_1 fanout buffer that an sg13g2_buf_2 fed over 0.14 pF of
-# wire (0.468 ns at its input). A second round of repair stops with EST-0104
-# (Kokum-CP run r009 and r011 records), so this stage runs no repair
-# command: on a fresh extraction of the ECO's database, every weak buffer
+# miss setup or hold, or find macro inputs above their slew limit: in run
+# r011 sign-off read 0.612 ns against 0.595 ns at three BIST data pins of
+# lane 0's map, behind an sg13g2_buf_1 fanout buffer that an sg13g2_buf_2
+# fed over 0.14 pF of wire (0.468 ns at its input). A second round of
+# repair in the ECO's session stops with EST-0104 (Kokum-CP run r009 and r011
+# records), so this stage repairs in a session of its own, on a fresh
+# extraction of the ECO's database. It first repairs the setup and hold
+# misses that the extraction finds (below). Then every weak buffer
 # (sg13g2_buf_1 or sg13g2_buf_2) that drives a macro input above
 # ECO_PIN_SLEW at the slow corner becomes an sg13g2_buf_4, and so does each
 # weak buffer before it whose output is above ECO_PIN_UPSTREAM_SLEW. A delay
 # cell above ECO_PIN_SLEW, which cannot be sized, gets a buffer after it.
 # The new and resized cells are legalized with every other cell locked,
-# their nets are routed again, and the fillers and metal fill are laid again
-# as the ECO lays them. The ECO's own round sizes weak buffers from the same
-# threshold (eco.tcl), so this stage routes only where the ECO's changes
-# leave such a cell slow; with nothing to change it routes nothing.
+# their nets and every routed net whose pins changed are routed again, and
+# the fillers and metal fill are laid again as the ECO lays them. The ECO's
+# own round sizes weak buffers from the same threshold (eco.tcl), so this
+# stage normally has little to route; with nothing to change it routes
+# nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set block [ord::get_db_block]
@@ -62,6 +65,150 @@ dict for {corner scale} $::wire_corner_scale {
   read_spef -corner $corner $stem.$corner.spef
 }
 
+# the ECO's last misses
+# The ECO repairs once, and its round 1 extraction can still miss setup or
+# hold (run r034 and a clean build of commit b0eb4ef: setup -0.34 ns at the
+# slow corner, hold -0.06 ns at the fast one). A setup miss there ran
+# through a delay cell of an earlier hold repair that had put a path's
+# every load behind it, the setup-critical gate's too. On this fresh
+# extraction, a delay cell on the worst path of a setup endpoint below
+# ECO_STOP_MARGIN becomes a buffer where hold allows it, the setup repair
+# then sizes without new buffers, and the hold repair puts delay only on
+# the loads whose hold needs it and whose setup allows it. The routed nets
+# whose pins change are routed again (below, as in eco.tcl).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+set setup [sta::worst_slack -max -corner slow]
+set hold [sta::worst_slack -min -corner fast]
+utl::info FLW 984 [format "extracted: setup %.3f ns (TNS %.2f ns), hold %.3f ns" \
+  $setup [sta::total_negative_slack -max -corner slow] $hold]
+# Delay cells of the earlier hold repairs on the worst path of each setup
+# endpoint below ECO_STOP_MARGIN, whose hold slack at the fast corner keeps
+# ECO_HOLD_MARGIN without them: a delay cell is taken as 0.3 ns there
+# (sg13g2_dlygate4sd3_1 read 0.245 to 0.259 ns at the fast corner on run
+# r035's extraction), and its buffer as nothing. In run r035 three delay
+# cells stood in series on one record-builder path with 0.489 ns of hold
+# slack at the fast corner and -0.369 ns of setup at the slow one. Each
+# pass reads the worst paths again, since a path freed of one cell can
+# show another.
+# A removed buffer's two nets cannot be joined in the incremental global
+# route where a net's route does not reach the buffer's pin (GRT-0703), so
+# each such delay cell becomes an sg13g2_buf_2 on the same nets. The
+# extraction is read again after each pass's edits, as in eco.tcl after the
+# diodes leave their nets, since a repair command after an edit made outside
+# one stops with EST-0104 (inconsistent parasitics state).
+set fast_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
+set delay_allowance 0.3
+
+# Buffers with slow outputs on paths within ECO_SETUP_MARGIN are sized up,
+# read on this extraction before any repair: the repair times each net
+# that it touches on the placement estimate, which misses a long routed net
+# (run r036: an sg13g2_buf_4 of the record builder drove 0.400 pF at 0.622
+# ns of slew on the pair FIFO's worst path, read at +0.087 ns on the
+# estimate and -0.253 ns once extracted). From 0.3 ns of slew at the slow
+# corner, an sg13g2_buf_1 or sg13g2_buf_2 becomes an sg13g2_buf_4, as in
+# the ECO (eco.tcl), and an sg13g2_buf_4 or sg13g2_buf_8 an sg13g2_buf_16.
+set slow_buffers {}
+foreach {master larger} {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
+                         sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_16} {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $::env(ECO_SETUP_MARGIN)
+        && [get_property $pin slew_max] > 0.3} {
+      lappend slow_buffers $cell $larger [get_property $pin slew_max] $slack
+    }
+  }
+}
+foreach {cell larger slew slack} $slow_buffers {
+  utl::info FLW 989 [format "%s (%s) at %.3f ns of slew on a path of %.3f ns becomes an %s" \
+    [get_full_name $cell] [get_property $cell ref_name] $slew $slack $larger]
+  replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+}
+if {[llength $slow_buffers]} {
+  estimate_parasitics -placement
+  dict for {corner scale} $::wire_corner_scale {
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+set setup_delays [dict create]
+for {set pass 1} {$pass <= 10} {incr pass} {
+  # The paths are read whole before any hold slack is asked for, since that
+  # search frees the paths that find_timing_paths returned.
+  set path_delays {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_STOP_MARGIN)] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [string match sg13g2_dlygate* [get_property $cell ref_name]]
+          && [get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    if {[llength $cells]} {
+      lappend path_delays [get_property $path slack] $cells
+    }
+  }
+  set chosen_delays [dict create]
+  foreach {path_slack cells} $path_delays {
+    foreach name $cells {
+      # a path through a cell already chosen waits for the next pass
+      if {[dict exists $chosen_delays $name]} {
+        break
+      }
+      set cell [get_cells $name]
+      set hold_slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+      if {$hold_slack - $delay_allowance >= $::env(ECO_HOLD_MARGIN)} {
+        dict set chosen_delays $name $cell
+        utl::info FLW 985 [format "pass %d: %s (%s), hold slack %.3f ns, on a setup path of %.3f ns becomes an sg13g2_buf_2" \
+          $pass $name [get_property $cell ref_name] $hold_slack $path_slack]
+        break
+      }
+    }
+  }
+  if {![dict size $chosen_delays]} {
+    break
+  }
+  dict for {name cell} $chosen_delays {
+    replace_cell $cell $fast_buffer
+    dict set setup_delays $name $cell
+  }
+  estimate_parasitics -placement
+  dict for {corner scale} $::wire_corner_scale {
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
+if {$setup < $::env(ECO_STOP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -match_cell_footprint
+}
+if {[dict size $setup_delays] || [sta::worst_slack -min -corner fast] < $::env(ECO_STOP_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint
+}
+utl::info FLW 986 [format "%d delay cells made buffers; after the repair, on the estimate for changed nets: setup %.3f ns, hold %.3f ns" \
+  [dict size $setup_delays] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
 # weak buffers on the way to slow macro inputs
 set strong_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
 set weak {sg13g2_buf_1 sg13g2_buf_2}
@@ -108,11 +255,6 @@ foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*" *] {
   lappend slow_delays $cell $slew $loads $location
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 # delay cells with slow outputs
 # The ECO's hold repair can put a delay cell, which comes in one drive
 # strength only, in front of a long net or a macro input (run r029:
@@ -167,16 +309,59 @@ foreach inst $moved {
     }
   }
 }
+set rejoined 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr rejoined
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 993 "[llength $moved] cells new or resized, [dict size $touched] nets routed again"
+utl::info FLW 993 "[llength $moved] cells new or resized, [dict size $touched] nets routed again, $rejoined of them with pins changed on unchanged cells"
 global_connect
+
+# signal nets that the ECO left with no route
+# The ECO's incremental global route can drop a net that its repair made
+# and changed again, and the net then has neither a guide nor a wire (run
+# r035: u_core/u_config_regs/net20595, after the ECO removed a chained
+# rebuffer). An incremental global route of its own does not route such a
+# net when only its pins are moved, so each is made again under its own
+# name with the same pins, which the incremental route then routes, as it
+# routes the nets that a repair makes.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"
+      || [llength [$net getGuides]] || [dict exists $touched [$net getName]]
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set name [$net getName]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  $net rename ${name}_unrouted
+  set remade [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm connect $remade
+  }
+  odb::dbNet_destroy $net
+  dict set touched $name $remade
+  incr unrouted
+  utl::info FLW 987 "$name had no route and is made again with its [llength $iterms] pins"
+}
+utl::info FLW 988 "$unrouted signal nets without a route made again"
 global_route -end_incremental
-if {[llength $moved]} {
+if {[dict size $touched]} {
   set route_arguments {-verbose 1}
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_pins_drc.rpt {*}$route_arguments
   # antennas of the new wires, checked again after each repair's route

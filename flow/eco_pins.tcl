@@ -67,10 +67,10 @@ dict for {corner scale} $::wire_corner_scale {
 
 # the ECO's last misses
 # The ECO repairs once, and its round 1 extraction can still miss setup or
-# hold (run r034 and a clean build of commit b0eb4ef: setup -0.34 ns at the
-# slow corner, hold -0.06 ns at the fast one). A setup miss there ran
-# through a delay cell of an earlier hold repair that had put a path's
-# every load behind it, the setup-critical gate's too. On this fresh
+# hold (a clean build of commit b0eb4ef: setup -0.343 ns at the slow corner
+# and hold -0.062 ns at the fast one at sign-off). Its worst setup path ran
+# through a delay cell (0.654 ns) that the ECO's hold repair had put in
+# series on it. On this fresh
 # extraction, a delay cell on the worst path of a setup endpoint below
 # ECO_STOP_MARGIN becomes a buffer where hold allows it, the setup repair
 # then sizes without new buffers, and the hold repair puts delay only on
@@ -106,9 +106,10 @@ utl::info FLW 984 [format "extracted: setup %.3f ns (TNS %.2f ns), hold %.3f ns"
 # endpoint below ECO_STOP_MARGIN, whose hold slack at the fast corner keeps
 # ECO_HOLD_MARGIN without them: a delay cell is taken as 0.3 ns there
 # (sg13g2_dlygate4sd3_1 read 0.245 to 0.259 ns at the fast corner on run
-# r035's extraction), and its buffer as nothing. In run r035 three delay
-# cells stood in series on one record-builder path with 0.489 ns of hold
-# slack at the fast corner and -0.369 ns of setup at the slow one. Each
+# r035's final database, extracted as here), and its buffer as nothing.
+# There three delay cells stood in series on one record-builder path with
+# 0.489 ns of hold slack at the fast corner and -0.369 ns of setup at the
+# slow one (sign-off: -0.259 ns). Each
 # pass reads the worst paths again, since a path freed of one cell can
 # show another.
 # A removed buffer's two nets cannot be joined in the incremental global

@@ -331,11 +331,12 @@ utl::info FLW 993 "[llength $moved] cells new or resized, [dict size $touched] n
 global_connect
 
 # signal nets that the ECO left with no route
-# The ECO's incremental global route can drop a net that its repair made
-# and changed again, and the net then has neither a guide nor a wire (run
-# r035: u_core/u_config_regs/net20595, after the ECO removed a chained
-# rebuffer). An incremental global route of its own does not route such a
-# net when only its pins are moved, so each is made again under its own
+# The ECO's incremental global route can drop a net that its repair made,
+# and the net then has neither a guide nor a wire (run r035:
+# u_core/u_config_regs/net20595, driven by a rebuffer of the ECO's
+# buffering pass; which edit lost it was not traced). An incremental global
+# route of its own does not route such a net when one of its pins is only
+# disconnected and connected again, so each is made again under its own
 # name with the same pins, which the incremental route then routes, as it
 # routes the nets that a repair makes.
 set unrouted 0

@@ -129,9 +129,11 @@ that fault, added after the release, fails on its RTL. Run r031
 built the same RTL first and stopped in global routing with 14 overflows. The record is
 ``runs/r032_clean_signoff.rst``.
 
-The RTL after release 1.5 mends that fault and is in no release. Run r034 laid it out (``make
-final NUM_CORES=12`` from a clean checkout of commit 5b42d8a, then ``make signoff NUM_CORES=12``
-in the same checkout at commit 948de68 from the ECO on) and gave SIGNOFF FAIL on setup (-0.310
-ns), hold (-0.056 ns) and one open net, besides the tool row, so no release run followed. Trial
-run r033 built an earlier version of the same RTL and was stopped in global routing. The record
-is ``runs/r034_signoff.rst``.
+The RTL after release 1.5 mends that fault and is in no release. Its latest layout, run r038,
+gave SIGNOFF FAIL on setup alone besides the tool row: -0.0104 ns at the slow corner on two
+endpoints of the pair FIFO, so no release run followed. Run r035 (``make signoff NUM_CORES=12``
+in a fresh clone of commit b0eb4ef, with the ECO script of commit 50038e4) built its stages up to
+the ECO, and run r038 ran the macro-pin stage of commit 689ff31 and sign-off on a copy of that
+build. Runs r034 to r037 before it missed setup by 0.310 to 0.063 ns, and runs r034 and r035
+also left one net of the register file open (run r034 missed hold too). The record is
+``runs/r038_signoff.rst``.

@@ -1833,9 +1833,10 @@ The RTL in ``rtl/`` adds to release 1.5 the rule of section Merge and window for
 lone head behind an earlier single in the other sorting queue, which keeps the lone burst bound of
 Kokum-CP Interface that release 1.5 broke, and registers the merge's hold-off compare. The
 registers and the identifier 0x4B435032 are those of release 1.5. No release holds this RTL yet.
-Run r034 laid it out with release 1.1's floorplan, grid and clock trees, 100 extra congestion
-iterations in the global route and the ECO's new chained rebuffers removed, and sign-off failed
-(Kokum-CP Releases).
+Run r038 laid it out with release 1.1's floorplan, grid and clock trees, 100 extra congestion
+iterations in the global route, the ECO's new chained rebuffers removed, and a macro-pin stage
+that also routes the nets that the ECO left unrouted and repairs its last setup and hold misses;
+sign-off failed on setup by 0.0104 ns (Kokum-CP Releases).
 
 Release 1.5
 ===========

@@ -33,3 +33,7 @@ r031,2026-12-24,a5bf0ce,global route (failed; trial),0.04,0,0.08,14,,1913x1913,,
 r032,2026-12-24,208bb30,sign-off (release 1.5),0.043,0,0.0214,0,0,1913x1913,54.2,77903,"clean make signoff at 12 threads: 2 h 34 min, exit 0 (trial r031 beside it for its first 30 min); sorting-queue floors and the merge rule that uses them; global route with 100 extra iterations, no overflow; SIGNOFF OPEN, 28 passed, open only routing top_layer (tool row); every own check passes (chains 1,169 to 1,170, clk_sys 2.148-2.454 ns skew 0.307 ns, close loop +2.322 ns, IR VDD 0.631% VSS 0.447%); bench: line-rate offset blocks lose no single (release 1.4: 37 to 93 of 300); mutants 26 of 30 and 18 of 20; release 1.5"
 r033,2026-12-25,f6972b1,clock tree (stopped; trial),-0.34,,0.08,,,1913x1913,,,"make final at 12 threads on f6972b1 (a lone head held behind an earlier single in the other sorting queue); after the clock-tree repair the flow's estimate read setup -0.34 ns (release 1.5's trial r031: +0.04); an STA session on its 4_cts.odb put the worst clk_core path through the merge's hold-off compare into port 0's sorting-queue slot shift, so the compare was registered (5b42d8a); stopped in global routing; a build of 0ce852f before it was stopped in placement when the hold was narrowed to earlier queued singles; not a release"
 r034,2026-12-25,948de68,sign-off (failed; not a release),-0.310,,-0.0564,0,0,1913x1913,54.3,78179,"make final at 12 threads from a clean clone of 5b42d8a (RTL after release 1.5: lone head held behind an earlier single in the other sorting queue) stopped in the macro-pin stage with EST-0104 after the ECO's buffering pass had strung about 50 rebuffers on one pair-FIFO path (round 1 -2.590 ns); the clone brought to 948de68 (new chained rebuffers removed in the ECO, macro-pin stage inserts before it sizes) and make signoff at 12 threads redid the ECO on (1 h 06 min): round 1 -0.454 ns, hold -0.094 ns; global route no overflow after 69 of 100 extra iterations; SIGNOFF FAIL, 25 passed, failed slack (setup -0.310 ns flush_state to policy unit, hold -0.056 ns in the policy unit), parasitics, lvs and routing opens on one open net of config_regs, and routing top_layer (tool row); own checks pass; bench lone bursts of twelve pass; IR VDD 0.657% VSS 0.429%; mutants 26 of 30 and 18 of 20; not a release"
+r035,2026-12-26,b0eb4ef,sign-off (failed; not a release),-0.259,,,0,,1913x1913,,,"make signoff at 12 threads in a fresh clone of b0eb4ef, its ECO script replaced before the ECO began by the one committed as 50038e4 (routed nets whose pins changed routed again: 97 of 1,683) and with uncommitted macro-pin stages; global route no overflow after 69 of 100 extra iterations; ECO round 1 -0.453 ns, hold -0.091 ns; a first macro-pin stage that removed delay cells stopped with GRT-0703; the next (six delay cells made buffers in one pass) gave SIGNOFF FAIL, 25 passed: setup -0.259 ns (record_second to large_record), hold met, and the register file net u_core/u_config_regs/net20595 with no guide and no wire (parasitics, routing opens, lvs); not a release"
+r036,2026-12-26,b0eb4ef,sign-off (stopped; not a release),-0.151,,,0,,1913x1913,,,"make signoff at 12 threads on a copy of r035's build in a clone of b0eb4ef with the ECO script of 50038e4 and an uncommitted macro-pin stage with delay-cell passes guarded by hold slack and the unrouted net made again: net20595 routed, parasitics and routing opens pass; setup -0.151 ns (write_full_flag to pair FIFO storage[9][6]), hold met; the sign-off process was killed by the kernel's OOM killer during lvs and drc with three other jobs on the machine, so no verdict; not a release"
+r037,2026-12-26,50038e4,sign-off (stopped; not a release),-0.063,,,0,,1913x1913,,,"on a copy of r035's build in a clone of 50038e4 with an uncommitted macro-pin stage: as r036 plus every buffer above 0.3 ns of slew on a path within 0.3 ns made an sg13g2_buf_16: setup -0.063 ns on 8 endpoints, hold met, routing opens pass; stopped in drc and lvs to free memory for r038; not a release"
+r038,2026-12-26,689ff31,sign-off (failed; not a release),-0.0104,0,0.0605,0,0,1913x1913,54.4,,"make signoff at 12 threads on a copy of r035's build in a clone of 50038e4 whose macro-pin stage was the file committed as 689ff31 (slow buffers sized up by size class, delay-cell passes, net20595 made again): 75 buffers sized up, no delay cell changed, net20595 routed; 1 h 22 min; SIGNOFF FAIL, 27 passed, failed slack (setup -0.0104 ns on 2 endpoints, write_full_flag to pair FIFO storage, its clock 1.57 ns later than theirs), open routing top_layer (tool row); hold +0.0605 ns fast; parasitics, routing opens, LVS and DRC pass; own checks pass (chains 1,170-1,171, clk_sys 2.050-2.432 ns skew 0.382 ns, close loop +2.717 ns, utilization 54.4%); IR VDD 7.87 mV VSS 5.14 mV; 125.7 mW; bench 16 of 16; not a release"

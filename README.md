@@ -26,17 +26,21 @@ lone burst bound of Kokum-CP Interface is **missed**, since a single of the othe
 bound can be merged behind later singles of the burst (design review case P6). The bench case of
 that fault, written after the release, fails on its RTL.
 
-The RTL after release 1.5 mends the fault: while SORT_TIMEOUT is nonzero, the merge no longer
-sends a head alone while the other port's sorting queue holds an earlier single (Kokum-CP
-Specification, section After release 1.5). Its bench passes, the lone bursts of twelve included
-(sign-off's bench 16 of 16, coverage and mutants passed in run r034).
-Run r034 laid it out (`make final NUM_CORES=12` from a clean checkout of commit 5b42d8a, then
-`make signoff NUM_CORES=12` in the same checkout at commit 948de68, which changes the ECO and the
-macro-pin stage, from the ECO on) and gave **SIGNOFF FAIL**: setup -0.310 ns at the slow corner
-and hold -0.056 ns at the fast corner, both in every mode, and one open net of the register file
-after the ECO, besides the tool row. This RTL is therefore in no release, and the last finished
-layout that passes every check but the tool row is run r032 of commit 208bb30 (release 1.5).
-Record: `runs/r034_signoff.rst`.
+The RTL after release 1.5 mends the fault: while SORT_TIMEOUT is nonzero, the merge no longer sends
+a head alone while the other port's sorting queue holds an earlier single (Kokum-CP Specification,
+section After release 1.5). Its bench passes, the lone bursts of twelve included (sign-off's bench
+16 of 16, coverage and mutants passed in run r038). Its latest layout, run r038, gives **SIGNOFF
+FAIL** on one item besides the tool row: setup **misses by 0.0104 ns** at the slow corner in the
+func and mbist modes, on 2 of 19,951 endpoints (0.0105 ns in all), from the pair FIFO's
+`write_full_flag` through the record builder back into the pair FIFO's storage, whose clock arrives
+1.57 ns earlier than the flag's. Hold, parasitics, routing opens, LVS and DRC pass. Run r035, `make
+signoff NUM_CORES=12` in a fresh clone of commit b0eb4ef, built every stage up to detailed routing,
+and its ECO ran with the script of commit 50038e4; run r038 ran the macro-pin stage of commit
+689ff31 and sign-off again on a copy of its build (98ca4c6 and 572661f change only that stage's
+comments). A clean checkout of this commit builds the same stages, but detailed routing does not
+repeat on every machine (see below), so its sign-off may differ. This RTL is therefore in no
+release, and the last finished layout that passes every check but the tool row is run r032 of
+commit 208bb30 (release 1.5). Record: `runs/r038_signoff.rst`.
 
 | target (specification) | limit | run r028 (release 1.3, clean checkout of 9414ac4) | run r030 (release 1.4, clean checkout of 507ab9b) | run r032 (release 1.5, clean checkout of 208bb30) |
 | --- | --- | --- | --- | --- |
@@ -170,16 +174,16 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* The RTL after release 1.5 has been laid out only by run r034, which failed sign-off. Setup
-  misses by 0.310 ns from the register file's `flush_state[1]` through a hold delay cell in the
-  pair FIFO and the record builder into the policy unit, whose clock arrives 0.42 ns earlier, and
-  hold by 0.056 ns inside the policy unit. One net of the register file is open after the ECO. In
-  that run the ECO's buffering pass first strung about 50 rebuffers along one pair-FIFO path
-  (-2.590 ns); the ECO now removes new chained rebuffers and repairs those paths by sizing (commit
-  948de68), and the open net was not traced to that removal. The global route needed 69 of its
-  100 extra iterations.
+* Setup of the RTL after release 1.5 is **missed by 0.0104 ns** at the slow corner in run r038
+  (2 endpoints: bit 6 of the pair FIFO's words 9 and 6, at -0.0104 and -0.0001 ns). The path
+  runs from the pair FIFO's `write_full_flag` through the record builder and eight wire buffers
+  back into the pair FIFO's storage, and the flag's clock arrives 1.57 ns after the storage's
+  (4.19 against 2.62 ns at the slow corner). A gate on it, an `sg13g2_a22oi_1`, has no larger
+  size in the kit. The clock tree was not changed. The global route needed 69 of its 100 extra
+  iterations in run r035, as in run r034.
 * The picture script knows no unit for a cell that gate cloning puts at the top level
-  (`clone18835` in run r034), so `make pictures` refuses that final database.
+  (`clone18835`, made by the ECO of runs r034 and r035), so `make pictures` refuses those
+  final databases.
 * Releases 1.2 to 1.5 all read the identifier 0x4B435032, so host software cannot tell them
   apart by ID; only the merge's rules differ (Kokum-CP Integration, sections Release 1.3 to
   Release 1.5).
@@ -198,7 +202,7 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
   starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
   allows no open item, so every release run fails on this row. It was tried again with signoff
-  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030, r032 and r034, alone on run r022's release
+  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030, r032 and r034 to r038, alone on run r022's release
   1.1 database (438 s) and with the routing group alone on run r030's final database (339 s):
   the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives

@@ -129,13 +129,20 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	mv $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_4_eco.sdc
 	touch $@
 
-# Macro inputs that the ECO's last extraction still finds slow get their weak
-# buffers sized up, and slow delay cells a buffer after them (eco_pins.tcl),
-# and the stage lays the fillers and metal fill again. The ECO sizes from
-# the same threshold, so the stage normally has little to route.
+# The ECO's last setup and hold misses are repaired, macro inputs that the
+# ECO's last extraction still finds slow get their weak buffers sized up,
+# and slow delay cells a buffer after them (eco_pins.tcl), and the stage
+# lays the fillers and metal fill again. It runs ECO_PINS_PASSES times
+# (config.mk), each pass on a fresh extraction of the last; the last pass
+# writes 6_1_fill.
+ECO_PINS_PASSES := $(shell awk '$$1 == "export" && $$2 == "ECO_PINS_PASSES" { print $$4 }' flow/config.mk)
 $(STAMPS)/ecopins.done: $(STAMPS)/ecopins.inputs
-	rm -f $(RESULTS)/6_1_fill.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco_pins
+	rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/5_5_eco_pins_*.odb
+	test -n "$(ECO_PINS_PASSES)"
+	for pass in $$(seq 1 $(ECO_PINS_PASSES)); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_pins.tcl RUN_LOG_NAME_STEM=5_5_eco_pins_$$pass \
+	    ECO_PINS_PASS=$$pass || exit 1; \
+	done
 	test -f $(RESULTS)/6_1_fill.odb
 	touch $@
 

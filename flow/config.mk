@@ -172,3 +172,10 @@ export ECO_STOP_MARGIN = 0.02
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_EXTRACT_TCL = $(FLOW_DIR)/eco_extract.tcl
+# The macro-pin stage (eco_pins.tcl) repairs the ECO's last misses on a
+# fresh extraction of its database, and a second pass repairs on a fresh
+# extraction of the first's, since a pass times the nets that it changes on
+# the placement estimate (run r038, one pass: +0.015 ns of setup on the
+# estimate, -0.0104 ns at sign-off; trial r040, a second pass on r038's
+# database: +0.150 ns in sign-off's timing group).
+export ECO_PINS_PASSES = 2

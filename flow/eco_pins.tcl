@@ -18,8 +18,20 @@
 # own round sizes weak buffers from the same threshold (eco.tcl), so this
 # stage normally has little to route; with nothing to change it routes
 # nothing.
+# The stage runs ECO_PINS_PASSES times, each pass in a session of its own
+# on a fresh extraction of the previous pass's database (ECO_PINS_PASS
+# counts from 1): the repairs below time the nets that they change on the
+# placement estimate, and only the next extraction shows what they gained
+# (run r038: the estimate read +0.015 ns of setup after the one pass, and
+# sign-off -0.0104 ns). The first pass reads the ECO's database and the
+# last writes 6_1_fill.
+set pass $::env(ECO_PINS_PASS)
+set passes $::env(ECO_PINS_PASSES)
+set pass_input [expr {$pass == 1 ? "5_4_eco" : "5_5_eco_pins_[expr {$pass - 1}]"}]
+set pass_output [expr {$pass == $passes ? "6_1_fill" : "5_5_eco_pins_$pass"}]
+utl::info FLW 997 "pass $pass of $passes: $pass_input to $pass_output"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design $pass_input.odb $pass_input.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -39,12 +51,12 @@ utl::info FLW 990 "$fills metal fill shapes removed"
 
 # extraction as in eco.tcl: the kit's rules and cut resistances in a session
 # of its own, scaled to the slow and fast corners as sign-off scales them
-set stem $::env(OBJECTS_DIR)/5_5_eco_pins
+set stem $::env(OBJECTS_DIR)/5_5_eco_pins_$pass
 write_db $stem.odb
 set ::env(EXTRACT_ODB) $stem.odb
 set ::env(EXTRACT_SPEF) $stem.spef
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-  $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/5_5_eco_pins_extract.log 2>@1
+  $::env(ECO_EXTRACT_TCL) > $::env(LOG_DIR)/5_5_eco_pins_${pass}_extract.log 2>@1
 dict for {corner scale} $::wire_corner_scale {
   set source [open $stem.spef r]
   set target [open $stem.$corner.spef w]
@@ -152,8 +164,61 @@ if {[llength $slow_buffers]} {
     read_spef -corner $corner $stem.$corner.spef
   }
 }
+# Gates with slow outputs on failing setup paths
+# A gate whose output is above 0.3 ns of slew at the slow corner on the
+# worst path of a setup endpoint below ECO_STOP_MARGIN gets an sg13g2_buf_4
+# beside it that takes over all its loads, so that the gate drives a short
+# net and the buffer the long one. In run r038 every setup endpoint below
+# 0.1 ns at sign-off but one ran through one sg13g2_a22oi_1 of the record
+# builder, the largest size of its cell, at 0.547 ns of slew into 39.3 fF
+# of wire (0.464 ns). Gates of the sizes that the setup repair can choose
+# get the buffer too, since the wire and not the gate sets their delay.
+# Buffers, inverters, delay cells, storage cells, clock gates, ties, pads
+# and macros are left to the other rules. The gates are chosen here, on the
+# extraction, and get their buffers after the repairs (below): a gate's net
+# keeps its extracted wire once its loads have left it, and the buffer's
+# new net is estimated over the same length, so a repair after the
+# insertion would time the long wire twice.
+set slow_gate_names [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_STOP_MARGIN)] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|inv|dly|sdf|df|dl|slgcp|lgcp|tie|IO|antenna|fill|decap)} $master]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.3 && ![dict exists $slow_gate_names [get_full_name $cell]]} {
+      dict set slow_gate_names [get_full_name $cell] [list $slew [get_property $path slack]]
+    }
+  }
+}
+# The buffer adds delay on every path through the gate, so a gate whose
+# output has less than ECO_HOLD_MARGIN + 0.1 ns of hold slack keeps its net,
+# 0.1 ns being allowed for the buffer. The paths are read whole before any
+# hold slack is asked for (below).
+set slow_gates [dict create]
+dict for {name figures} $slow_gate_names {
+  lassign $figures slew path_slack
+  set cell [get_cells $name]
+  set hold_slack [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_min]
+  if {![string is double -strict $hold_slack] || $hold_slack < $::env(ECO_HOLD_MARGIN) + 0.1} {
+    utl::info FLW 998 [format "%s (%s) at %.3f ns of slew on a setup path of %.3f ns keeps its net: hold slack %s ns" \
+      $name [get_property $cell ref_name] $slew $path_slack $hold_slack]
+    continue
+  }
+  utl::info FLW 998 [format "%s (%s) at %.3f ns of slew on a setup path of %.3f ns, hold slack %.3f ns, is chosen for an sg13g2_buf_4" \
+    $name [get_property $cell ref_name] $slew $path_slack $hold_slack]
+  dict set slow_gates $name $cell
+}
+
 set setup_delays [dict create]
-for {set pass 1} {$pass <= 10} {incr pass} {
+for {set delay_pass 1} {$delay_pass <= 10} {incr delay_pass} {
   # The paths are read whole before any hold slack is asked for, since that
   # search frees the paths that find_timing_paths returned.
   set path_delays {}
@@ -183,7 +248,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$hold_slack - $delay_allowance >= $::env(ECO_HOLD_MARGIN)} {
         dict set chosen_delays $name $cell
         utl::info FLW 985 [format "pass %d: %s (%s), hold slack %.3f ns, on a setup path of %.3f ns becomes an sg13g2_buf_2" \
-          $pass $name [get_property $cell ref_name] $hold_slack $path_slack]
+          $delay_pass $name [get_property $cell ref_name] $hold_slack $path_slack]
         break
       }
     }
@@ -268,12 +333,27 @@ set count 0
 foreach {cell slew loads location} $slow_delays {
   utl::info FLW 995 [format "%s (%s) at %.3f ns into %d loads" [get_full_name $cell] [get_property $cell ref_name] \
     $slew [llength $loads]]
-  set name eco_delay_output_$count
+  set name eco_pins_${pass}_delay_output_$count
   insert_buffer -buffer_cell $strong_buffer -load_pins $loads -location $location \
     -buffer_name ${name}_buffer -net_name $name
   incr count
 }
 utl::info FLW 996 "$count delay cells above $pin_slew ns given a buffer"
+
+# the chosen gates' buffers, beside each gate, with the loads that the
+# gate has after the repairs
+set count 0
+dict for {name cell} $slow_gates {
+  set cell [get_cells $name]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"]
+  set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {expr {double($value) / $dbu}}]
+  set net_name eco_pins_${pass}_gate_output_$count
+  insert_buffer -buffer_cell $strong_buffer -load_pins $loads -location $location \
+    -buffer_name ${net_name}_buffer -net_name $net_name
+  incr count
+}
+utl::info FLW 999 "$count gates with slow outputs given a buffer"
 
 # The weak buffers are sized after the insertions. In run r034 one replace_cell ahead of
 # them made the first insert_buffer stop with EST-0104 (inconsistent parasitics state),
@@ -365,7 +445,7 @@ utl::info FLW 988 "$unrouted signal nets without a route made again"
 global_route -end_incremental
 if {[dict size $touched]} {
   set route_arguments {-verbose 1}
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_pins_drc.rpt {*}$route_arguments
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_pins_${pass}_drc.rpt {*}$route_arguments
   # antennas of the new wires, checked again after each repair's route
   for {set antenna_round 1} {1} {incr antenna_round} {
     set violations [check_antennas]
@@ -385,5 +465,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 density_fill -rules $::env(FILL_CONFIG)
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$pass_output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$pass_output.sdc

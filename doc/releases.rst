@@ -129,11 +129,9 @@ that fault, added after the release, fails on its RTL. Run r031
 built the same RTL first and stopped in global routing with 14 overflows. The record is
 ``runs/r032_clean_signoff.rst``.
 
-The RTL after release 1.5 mends that fault and is in no release. Its latest layout, run r038,
-gave SIGNOFF FAIL on setup alone besides the tool row: -0.0104 ns at the slow corner on two
-endpoints of the pair FIFO, so no release run followed. Run r035 (``make signoff NUM_CORES=12``
-in a fresh clone of commit b0eb4ef, with the ECO script of commit 50038e4) built its stages up to
-the ECO, and run r038 ran the macro-pin stage of commit 689ff31 and sign-off on a copy of that
-build. Runs r034 to r037 before it missed setup by 0.310 to 0.063 ns, and runs r034 and r035
-also left one net of the register file open (run r034 missed hold too). The record is
-``runs/r038_signoff.rst``.
+The RTL after release 1.5 mends that fault and is in no release. Its latest layout, run r039,
+``make signoff NUM_CORES=12`` from a clean checkout with the flow of commit 9fb74aa, gave SIGNOFF
+OPEN with 28 checks passed, open only on the tool row: setup +0.155 ns at the slow corner and hold
++0.0598 ns at the fast corner. No release run followed. Runs r034, r035 and r038 before it failed on
+setup (by 0.310, 0.259 and 0.0104 ns), runs r034 and r035 also on one open net of the register
+file, and run r034 on hold; runs r036 and r037 ended without a verdict. The record is ``runs/r039_signoff.rst``.

@@ -254,20 +254,34 @@ result. It repairs once, because a second round stopped with EST-0104 (inconsist
 state) in run r009, and again in a trial on run r010's routed database that ran the second round
 in an OpenROAD session of its own on the first round's database; its cause was not found.
 
-A stage after the ECO (``flow/eco_pins.tcl``) takes the macro inputs that the ECO's single round
-leaves slow. It extracts the ECO's database as the ECO does and sizes every weak buffer
-(``sg13g2_buf_1`` or ``sg13g2_buf_2``) that drives a macro input above 0.45 ns at the slow
-corner to ``sg13g2_buf_4``, and each weak buffer before it whose output is above 0.3 ns. It
-creates and splits no net, so the estimator's state that stops a second round does not arise.
-The resized cells are legalized with every other cell locked, their nets are routed again with
-antenna rounds until none is left, and the fillers and metal fill are laid again. In run r011,
-without this stage, sign-off read 0.612 ns at three BIST data inputs of lane 0's map behind an
-``sg13g2_buf_1``; in run r012 the stage sized six buffers for sixteen macro inputs above 0.45 ns
-and routed eight nets again, and in run r013, from a clean checkout, it sized the same six and
-sign-off passed every electrical item. Each of those pins had been above 0.45 ns but under
-0.5 ns on the ECO's first extraction, so the ECO now sizes from the stage's threshold; in run
-r014 the stage sized one buffer (0.453 ns) and routed two nets, and sign-off again passed every
-electrical item.
+A stage after the ECO, the macro-pin stage (``flow/eco_pins.tcl``), runs in two passes, each in an
+OpenROAD session of its own on a fresh extraction, made as the ECO makes it, of the database before
+it: the first pass reads the ECO's database and the second the first's. On its extraction and before
+any repair command, a pass sizes up every buffer with more than 0.3 ns of output slew on a path
+within 0.3 ns (``sg13g2_buf_1`` and ``_2`` to ``_4``, ``_4`` and ``_8`` to ``_16``), chooses every
+gate with more than 0.3 ns of output slew on the worst path of a setup endpoint below 0.02 ns whose
+output has at least 0.15 ns of hold slack, and makes each delay cell on such a path an
+``sg13g2_buf_2`` where its output keeps 0.35 ns of hold slack. Where setup is below 0.02 ns it then
+repairs setup by sizing alone, and where hold is below 0.02 ns or a delay cell became a buffer it
+repairs hold with delay cells to a margin of 0.05 ns. It gives each chosen gate an ``sg13g2_buf_4``
+beside it that takes all its loads, gives each delay cell above 0.45 ns an ``sg13g2_buf_4`` after
+it, and sizes every weak buffer (``sg13g2_buf_1`` or ``sg13g2_buf_2``) that drives a macro input
+above 0.45 ns at the slow corner to ``sg13g2_buf_4``, with each weak buffer before it whose output
+is above 0.3 ns. Every signal net that has neither a wire nor a global-route guide is made again
+with the same pins, so that the incremental global route routes it. The new and resized cells are
+legalized with every other cell locked, their nets and every routed net whose pins changed are
+routed again with antenna rounds until none is left, and the fillers and metal fill are laid again.
+The second pass is there because a pass times the nets that it changes on the placement estimate
+until the next extraction: in run r038, with one pass, the estimate read +0.015 ns of setup after
+the repair and sign-off -0.0104 ns.
+
+The stage began with the macro inputs alone. In run r011, without it, sign-off read 0.612 ns at
+three BIST data inputs of lane 0's map behind an ``sg13g2_buf_1``; in run r012 the stage sized six
+buffers for sixteen macro inputs above 0.45 ns and routed eight nets again, and in run r013, from a
+clean checkout, it sized the same six and sign-off passed every electrical item. Each of those pins
+had been above 0.45 ns but under 0.5 ns on the ECO's first extraction, so the ECO now sizes from the
+stage's threshold; in run r014 the stage sized one buffer (0.453 ns) and routed two nets, and
+sign-off again passed every electrical item.
 
 Pads
 ====
@@ -1833,10 +1847,11 @@ The RTL in ``rtl/`` adds to release 1.5 the rule of section Merge and window for
 lone head behind an earlier single in the other sorting queue, which keeps the lone burst bound of
 Kokum-CP Interface that release 1.5 broke, and registers the merge's hold-off compare. The
 registers and the identifier 0x4B435032 are those of release 1.5. No release holds this RTL yet.
-Run r038 laid it out with release 1.1's floorplan, grid and clock trees, 100 extra congestion
-iterations in the global route, the ECO's new chained rebuffers removed, and a macro-pin stage
-that also routes the nets that the ECO left unrouted and repairs its last setup and hold misses;
-sign-off failed on setup by 0.0104 ns (Kokum-CP Releases).
+Run r039 laid it out with release 1.1's floorplan, grid and clock trees, 100 extra congestion
+iterations in the global route, the ECO's new chained rebuffers removed, and the two-pass
+macro-pin stage of section Flow constraints, which also routes the nets that the ECO left unrouted
+and repairs its last setup and hold misses; sign-off was open only on the tool row (Kokum-CP
+Releases).
 
 Release 1.5
 ===========

@@ -37,3 +37,5 @@ r035,2026-12-26,b0eb4ef,sign-off (failed; not a release),-0.259,,,0,,1913x1913,,
 r036,2026-12-26,b0eb4ef,sign-off (stopped; not a release),-0.151,,,0,,1913x1913,,,"make signoff at 12 threads on a copy of r035's build in a clone of b0eb4ef with the ECO script of 50038e4 and an uncommitted macro-pin stage with delay-cell passes guarded by hold slack and the unrouted net made again: net20595 routed, parasitics and routing opens pass; setup -0.151 ns (write_full_flag to pair FIFO storage[9][6]), hold met; the sign-off process was killed by the kernel's OOM killer during lvs and drc with three other jobs on the machine, so no verdict; not a release"
 r037,2026-12-26,50038e4,sign-off (stopped; not a release),-0.063,,,0,,1913x1913,,,"on a copy of r035's build in a clone of 50038e4 with an uncommitted macro-pin stage: as r036 plus every buffer above 0.3 ns of slew on a path within 0.3 ns made an sg13g2_buf_16: setup -0.063 ns on 8 endpoints, hold met, routing opens pass; stopped in drc and lvs to free memory for r038; not a release"
 r038,2026-12-26,689ff31,sign-off (failed; not a release),-0.0104,0,0.0605,0,0,1913x1913,54.4,,"make signoff at 12 threads on a copy of r035's build in a clone of 50038e4 whose macro-pin stage was the file committed as 689ff31 (slow buffers sized up by size class, delay-cell passes, net20595 made again): 75 buffers sized up, no delay cell changed, net20595 routed; 1 h 22 min; SIGNOFF FAIL, 27 passed, failed slack (setup -0.0104 ns on 2 endpoints, write_full_flag to pair FIFO storage, its clock 1.57 ns later than theirs), open routing top_layer (tool row); hold +0.0605 ns fast; parasitics, routing opens, LVS and DRC pass; own checks pass (chains 1,170-1,171, clk_sys 2.050-2.432 ns skew 0.382 ns, close loop +2.717 ns, utilization 54.4%); IR VDD 7.87 mV VSS 5.14 mV; 125.7 mW; bench 16 of 16; not a release"
+r039,2026-12-27,9fb74aa,sign-off (open on the tool row; not a release),0.155,0,0.0598,0,0,1913x1913,54.4,,"make signoff at 12 threads in a fresh clone of 6d07c3a, stopped after detailed routing, fast-forwarded to 9fb74aa and started again (stages to detailed routing kept by their stamps, as r035's: 69 of 100 extra global-route iterations); ECO as r035's; macro-pin pass 1 from -0.453 ns (15 gates buffered, net20595 made again), pass 2 from -0.015 ns on the flow's extraction; SIGNOFF OPEN, 28 passed, open routing top_layer (tool row); setup +0.155 / +2.461 / +3.827 ns, shift and capture +1.233 ns, hold +0.286 / +0.162 / +0.0598 ns; parasitics, routing opens, LVS and DRC pass; own checks pass (chains 1,170-1,171, clk_sys 2.050-2.432 ns skew 0.382 ns, close loop +2.717 ns, utilization 54.4%); IR VDD 7.88 mV VSS 5.14 mV; 125.8 mW; bench 16 of 16; 5 h 02 min in all; not a release"
+r040,2026-12-27,9fb74aa,sign-off trial (not a release),0.150,0,0.060,0,0,1913x1913,,,"trial: the macro-pin stage of 9fb74aa as a second pass alone at 3 threads on a copy of r038's build: its extraction read -0.120 ns; 4 gates given a buffer, 54 cells new or resized, 113 nets routed again; signoff run without --record on the result: SIGNOFF FAIL, 28 passed, open routing top_layer (tool row), failed record (excepted_endpoints 7,716 against release 1.5's recorded 7,696); setup +0.150 ns, hold +0.060 ns; LVS and DRC pass; not a release"

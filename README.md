@@ -29,18 +29,17 @@ that fault, written after the release, fails on its RTL.
 The RTL after release 1.5 mends the fault: while SORT_TIMEOUT is nonzero, the merge no longer sends
 a head alone while the other port's sorting queue holds an earlier single (Kokum-CP Specification,
 section After release 1.5). Its bench passes, the lone bursts of twelve included (sign-off's bench
-16 of 16, coverage and mutants passed in run r038). Its latest layout, run r038, gives **SIGNOFF
-FAIL** on one item besides the tool row: setup **misses by 0.0104 ns** at the slow corner in the
-func and mbist modes, on 2 of 19,951 endpoints (0.0105 ns in all), from the pair FIFO's
-`write_full_flag` through the record builder back into the pair FIFO's storage, whose clock arrives
-1.57 ns earlier than the flag's. Hold, parasitics, routing opens, LVS and DRC pass. Run r035, `make
-signoff NUM_CORES=12` in a fresh clone of commit b0eb4ef, built every stage up to detailed routing,
-and its ECO ran with the script of commit 50038e4; run r038 ran the macro-pin stage of commit
-689ff31 and sign-off again on a copy of its build (98ca4c6 and 572661f change only that stage's
-comments). A clean checkout of this commit builds the same stages, but detailed routing does not
-repeat on every machine (see below), so its sign-off may differ. This RTL is therefore in no
-release, and the last finished layout that passes every check but the tool row is run r032 of
-commit 208bb30 (release 1.5). Record: `runs/r038_signoff.rst`.
+16 of 16, coverage and mutants passed in run r039). Its latest layout, run r039, `make signoff
+NUM_CORES=12` from a clean checkout with the flow of commit 9fb74aa, gives **SIGNOFF OPEN** with 28
+checks passed, open only on the tool row below: setup +0.155 ns at the slow corner, hold +0.0598 ns
+at the fast corner, no open net, LVS and DRC clean, and every own check passed. The clone was
+made at commit 6d07c3a and fast-forwarded to 9fb74aa once detailed routing had ended, since
+9fb74aa changes only the macro-pin stage (its script, its recipe and one setting in the ECO's
+section of the flow settings); the input stamps kept the earlier stages, and the ECO onward ran on 9fb74aa's files. A clean
+checkout of this commit builds the same stages, but detailed routing does not repeat on every
+machine (see below), so its sign-off may differ. No release run was made, so this RTL is in no
+release, and the last release, 1.5, is run r032 of commit 208bb30. Record:
+`runs/r039_signoff.rst`.
 
 | target (specification) | limit | run r028 (release 1.3, clean checkout of 9414ac4) | run r030 (release 1.4, clean checkout of 507ab9b) | run r032 (release 1.5, clean checkout of 208bb30) |
 | --- | --- | --- | --- | --- |
@@ -164,6 +163,10 @@ Closed since run r007, each by a fix at its cause:
   the sorting queues.
 * Delay cells of the ECO's hold repair that drove a macro input and a long net too slowly (run
   r029's electrical failure) get a buffer in the macro-pin stage.
+* The ECO's last setup and hold misses and a register-file net that it left without a route (runs
+  r034 to r038): the macro-pin stage makes every signal net without a wire or a guide again, and
+  repairs in two passes, each on a fresh extraction, with a buffer beside each slow gate on a
+  failing setup path (run r039: setup +0.155 ns, hold +0.0598 ns, no open net).
 * Crossing list: the first two entries name the bits that cross (the top bit of each FIFO's
   binary count, the flush request and the sys reset select) instead of whole binary counts and
   every `flush_` register; the crossing check found exactly those in run r028.
@@ -174,16 +177,9 @@ Closed since run r007, each by a fix at its cause:
 
 Open:
 
-* Setup of the RTL after release 1.5 is **missed by 0.0104 ns** at the slow corner in run r038
-  (2 endpoints: bit 6 of the pair FIFO's words 9 and 6, at -0.0104 and -0.0001 ns). The path
-  runs from the pair FIFO's `write_full_flag` through the record builder and eight wire buffers
-  back into the pair FIFO's storage, and the flag's clock arrives 1.57 ns after the storage's
-  (4.19 against 2.62 ns at the slow corner). A gate on it, an `sg13g2_a22oi_1`, has no larger
-  size in the kit. The clock tree was not changed. The global route needed 69 of its 100 extra
-  iterations in run r035, as in run r034.
 * The picture script knows no unit for a cell that gate cloning puts at the top level
-  (`clone18835`, made by the ECO of runs r034 and r035), so `make pictures` refuses those
-  final databases.
+  (`clone18835`, made by the ECO of runs r034, r035 and r039), so `make pictures` refuses those
+  final databases by unit; their routing pictures are made.
 * Releases 1.2 to 1.5 all read the identifier 0x4B435032, so host software cannot tell them
   apart by ID; only the merge's rules differ (Kokum-CP Integration, sections Release 1.3 to
   Release 1.5).
@@ -202,7 +198,7 @@ Open:
 * The signal-layer limit, which the command cannot judge for a chip with bond pads (the row
   starting `tool:` in `tb/pending`); the own check `check-signal-layers` stands in. A release
   allows no open item, so every release run fails on this row. It was tried again with signoff
-  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030, r032 and r034 to r038, alone on run r022's release
+  1.6d, the version on this machine, in runs r024, r025, r028, r029, r030, r032 and r034 to r039 and trial r040, alone on run r022's release
   1.1 database (438 s) and with the routing group alone on run r030's final database (339 s):
   the same 57 bond-pad nets each time.
 * Release 1.1's release run (`make signoff SIGNOFF_FLAGS=--release` after run r021) gives
@@ -356,7 +352,10 @@ it took 2 h 01 min on twelve threads, with run r029's sign-off and a three-threa
 for part of the time. In run r032 (release 1.5) it took 2 h 34 min on twelve threads: 2 h 00 min
 to the GDS (global routing 45 min, 34 of them in the repair after the route, detailed routing
 24 min) and 35 min for the command and the checks, with the trial run r031 beside it for its
-first 30 minutes. At commit 508a550 the same
+first 30 minutes. Run r039 took 5 h 02 min on twelve threads, with a three-thread trial, its
+sign-off and a CI run beside it for much of the time: global routing 1 h 27 min, detailed routing
+46 min, the ECO 38 min, the macro-pin stage's two passes 36 min, and 59 min for the GDS, the
+command and the checks. At commit 508a550 the same
 command also ran release 1.2's ECO and its sign-off (2 h 01 min in run r025).
 For a release, add the
 release bars in a second run: `make signoff SIGNOFF_FLAGS=--release` compares its figures with the
